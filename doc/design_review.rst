@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and budgets. Rows R1 to R11 are the faults found that way. Rows A to E
+were found by a second reading of the fixed plan against the interface, and
+rows F and G while this specification was written. Every fix is in
+``plan.rst`` and ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Raw tiles at the target rate. Slice 0's ten reads leave back to back,
+       an in-order memory returns them back to back, and the slice takes one
+       beat every 4 cycles. The skid fills, ``axi_rready`` falls and the other
+       slices wait: 13.8 samples a cycle in a cycle model, 16.6 Gsample/s
+       against 36.
+     - serious
+     - The AR arbiter issues at most one read every 4 cycles for each slice,
+       and a tile's first read goes ahead of continuation reads.
+     - ``test=raw_workload``: ``decode_gsps`` at least 36 on raw tiles, and an
+       assertion that counts R-channel stall cycles
+   * - R2
+     - Three fixed tile slots per slice cover only about 105 cycles of read
+       latency. At 120 cycles the model gave 34.2 Gsample/s.
+     - serious
+     - The bitstream buffer is a 32-beat ring per slice, allocated by the beat
+       count of the entry and freed when row 7 ends. The latency it covers is
+       an assumption on the SoC (see row G for its value).
+     - ``test=latency_coded`` at 200 cycles on 2:1 content and
+       ``test=latency_raw`` at 90 cycles on raw content, each against 36
+       Gsample/s
+   * - R3
+     - ``rst_n`` falls with a 10-beat write half sent and 20 reads
+       outstanding. The NoC, not reset, takes the next tile's beats for the old
+       burst and returns old read beats to new tiles.
+     - serious
+     - ``rst_n`` is also the reset of the AXI port and of the NoC bridge's
+       side, and every valid and ready output is forced low as soon as the
+       reset is asserted.
+     - ``test=reset_main``: ``rst_n`` in mid-traffic with the memory model
+       reset with it, and protocol checkers on the AXI and tile ports
+   * - R4
+     - After ``rst_n`` alone the main domain's copies of the bases and enables
+       are reset or unknown, since they arrive only after a ring write.
+     - serious
+     - On release of either reset the whole bank is copied once, and
+       ``mc_req_ready`` and ``rec_ready`` stay low until the copy is applied.
+       The recovery time includes the copy.
+     - ``test=reset_main``, ``test=reset_ring``, ``test=reset_both`` with
+       traffic in the first cycle the ports accept, and ``test=xprop_reset``
+       in four states
+   * - R5
+     - An error beat gives a row length past the fetched data and the rows
+       stall for good, or a late error beat follows a return beat already sent
+       without the error flag.
+     - serious
+     - A slice starts a tile only when all its beats are in. On an error
+       response, a row length above 1,024 or a header and rows longer than
+       the fetched length, it returns 16 zero beats with ``mc_ret_err``.
+     - ``test=rresp_error`` with SLVERR on the first, a middle and the last
+       beat, and ``test=bad_header`` with a header that points past the data
+   * - R6
+     - The motion compensation requests a slot right after its last ``rec``
+       beat, and a fill issued before the entry write's response installs the
+       old entry.
+     - serious
+     - ``rec_done`` outputs. The entry is written after the tile data's last
+       response, the line is invalidated after the entry's response, and a
+       fill in flight is dropped. The interface rule is stated against
+       ``rec_done``.
+     - the request-path model (``make model``), and ``test=rec_done_race``,
+       which requests a tile in the cycle after its ``rec_done`` and in the
+       cycle after a fill returns for its line
+   * - R7
+     - With 97,200 tiles a picture, an entry stride gives 97,200 mod 64 = 48,
+       so half the cache lines of odd slots are filled from the wrong 64-byte
+       line.
+     - serious
+     - ``slot_base``, ``slot_stride``, ``lt_base`` and ``lt_stride`` are in
+       64-byte units.
+     - ``test=slot_stride``: several slots at a stride of 97,200 tiles
+   * - R8
+     - At about 2.5 W/mm2 (3.5 over the slices), one source per 50 um bump
+       gives about 4.2% drop, against 1.5% for the top and 1% at the sensor's
+       pins.
+     - serious
+     - The grid is sized for 2.5 W/mm2. The bumps are modeled as 16 um pads
+       on a 40 um pitch for each rail, each feeding every M9 strap under it,
+       with one VDD and one VSS pad over the sensor. The M8 and M9 straps are
+       widened first if the drop misses.
+     - sign-off IR drop at the top and the sensor-pin drop script, on the
+       first routed top
+   * - R9
+     - A 345 x 259 um outline, sized from the total area at 63%, starts the
+       slices at about 73%, because the sensor's position fixes the slice
+       width at 0.45 W minus 30 um.
+     - serious
+     - The die is sized from the slice at 63%, about 365 x 274 um at the
+       estimate. The outline is fixed at RTL freeze from the synthesized slice
+       area.
+     - the floorplan script's report of each partition's starting
+       utilization, and the floorplan check in CI (63% or below)
+   * - R10
+     - Input register, transport, SRAM, compare, transport and AR register
+       take all 6 cycles of the hit path, so a fill write, an invalidation or
+       AR arbitration makes it 7.
+     - serious
+     - No transport stages (a buffered wire crosses the die height in about
+       200 ps, inside the address and arbitration cycles). Lookups go ahead
+       of fills and invalidations, and a hit's first read has a reserved
+       arbitration slot. The 6 cycles hold while ``axi_arready`` is high.
+     - ``test=hit_latency``: ``hit_ar_cycles`` over the workload and over a
+       run with fills and invalidations interleaved
+   * - R11
+     - At the sensor's rows the spine has about 860 usable vertical tracks,
+       and the read data to the upper slices plus the pins of the lower slices
+       facing that row need about 865.
+     - moderate
+     - The slice abstract keeps pins off the 36 um of its edge that faces the
+       sensor, and the read data to the upper slices runs on M7 over the lower
+       slices.
+     - global route of the first top, with no overflow around the sensor
+   * - A
+     - ``rec_done`` is raised at the entry write's response while the
+       invalidation still waits behind lookups. A request in the next cycle
+       hits the old line and reads the new data with the old length.
+     - serious
+     - ``rec_done`` waits for the invalidation as well as the response. A
+       fill outstanding for the line is not installed. Requests already
+       waiting on it are served from its data, and a later request starts a
+       new table read.
+     - ``test=inval_race``
+   * - B
+     - A tile's first read, sent in its reserved slot, overtakes the previous
+       tile's continuation reads on the same ID. Beats matched to tiles in
+       descriptor order land in the wrong tile's ring space.
+     - serious
+     - The top records each read's ring address in a per-slice queue in issue
+       order and gives every returning beat its address. Slices allocate and
+       decode tiles in descriptor order.
+     - ``test=first_read_overtake``
+   * - C
+     - A ring write lands in the main domain while requests are in flight. A
+       tile is addressed with the old base and read after the change, or a
+       line filled from the old table base hits afterwards.
+     - serious
+     - A copy is applied only when the main domain is idle. While it waits,
+       ``mc_req_ready`` is low and ``rec_ready`` falls at the next tile
+       boundary. Applying it clears every valid bit of the cache.
+     - ``test=cfg_copy_busy``
+   * - D
+     - The motion compensation requests a tile while it is being encoded, or
+       starts encoding it while an earlier request's reads are outstanding.
+       One tile then returns a mix of old and new beats under one entry.
+     - serious
+     - None in the block, because it cannot see which requests belong to
+       which picture. Interface rules 1 and 2 forbid both, and the testbench
+       checks them with assertions.
+     - ``test=mc_rules``, which also shows each assertion failing once on a
+       stimulus that breaks the rule
+   * - E
+     - A table fill gets an error response, and the requests waiting on it
+       either hang or use a garbage entry. Entries 0 and 21 to 30 have no
+       defined outcome.
+     - serious
+     - An errored fill installs nothing, and each request waiting on it
+       returns 16 zero beats with ``mc_ret_err``. Invalid entries give the
+       same error tile without a tile read.
+     - ``test=lt_error``
+   * - F
+     - A corrupt row whose codes run past its stated length is parsed up to
+       1,024 bits from its start, past the tile's own beats. The read can meet
+       a beat of the next tile being written to the same register-file
+       address in the same cycle.
+     - serious
+     - A row decoder never reads outside its tile's beats. Such a read gives
+       zero bits and does not touch the SRAM.
+     - ``test=bad_row_codes``
+   * - G
+     - A slice accepts a tile only while 10 ring beats are free, so at 2:1
+       five tiles are resident, not six. The ring then covers about 230
+       cycles of read latency at 2:1, not 300, and about 78 cycles raw. At
+       90 cycles on raw content a slice finishes a tile every
+       (90 + 127) / 3 = 72.3 cycles, which gives about 34.0 Gsample/s.
+     - moderate
+     - None yet. The assumption on the SoC states the derived figures
+       (``plan.rst``, Bitstream buffer and read latency).
+       ``test=latency_raw`` keeps the 90 cycles of R2, and a result below 36
+       is listed as a miss.
+     - ``test=latency_raw``, ``test=latency_coded``
+
+Coverage by a test is planned until the testbench runs it, and none of the
+tests above has run yet. The planned tests are ``raw_workload``,
+``latency_coded``, ``latency_raw``, ``reset_main``, ``reset_ring``,
+``reset_both``, ``xprop_reset``, ``rresp_error``, ``bad_header``,
+``rec_done_race``, ``slot_stride``, ``hit_latency``, ``inval_race``,
+``first_read_overtake``, ``cfg_copy_busy``, ``mc_rules``, ``lt_error`` and
+``bad_row_codes``. The request-path model has not been run at this revision.
+The runs for R8, R9 and R11 come with the first floorplan and the first routed
+top.

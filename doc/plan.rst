@@ -1,0 +1,981 @@
+Sundarbans-FBC specification
+============================
+
+Sundarbans-FBC is the lossless reference-frame compressor of one codec core.
+It decodes 64x8 tiles of 10-bit samples for motion compensation at 32 samples a
+cycle and encodes reconstructed tiles at 8 samples a cycle. DRAM is reached
+through one AXI4 master with 512-bit data. The target is ASAP7 at 1.2 GHz
+(0.833 ns) at SS, 0.63 V, 100 C.
+
+A tile is predicted sample by sample with the median edge predictor, and each
+mapped residual is sent as a Golomb-Rice code whose parameter follows a running
+magnitude. Every tile has a fixed 640-byte slot in DRAM and a 5-bit entry in a
+length table. A tile that would code longer than its slot is stored raw.
+
+The ports and registers, the ordering rules and the resets as seen from outside
+are specified in ``interface.rst``. Integration notes are in
+``integration.rst``.
+
+Levels
+------
+
+We build the block in two levels. The top, ``fbc_top``, holds the request front
+end, the length-table cache, the AXI master, the return crossbar, the
+configuration ring and the thermal sensor. The decode slice is a hardened
+partition placed four times, and the encoder is a hardened partition placed
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module (instances)
+     - Cells, estimate
+     - Memories
+     - Routing layers
+   * - Top
+     - ``fbc_top``
+     - 35,000
+     - 2 x ``fakeram7_256x256`` (length-table cache)
+     - M1 to M7, power on M8 and M9
+   * - Decode slice
+     - ``fbc_slice`` (``u_slice0`` to ``u_slice3``)
+     - 48,000 each
+     - 2 x ``fakeregfile_128x64`` (bitstream buffer),
+       4 x ``fakeregfile_64x64`` (line buffer)
+     - M1 to M5
+   * - Encoder
+     - ``fbc_enc`` (``u_enc``)
+     - 65,000
+     - 4 x ``fakeregfile_64x64`` (input buffer),
+       2 x ``fakeregfile_128x64`` (code buffer)
+     - M1 to M6
+   * - Thermal sensor
+     - ``fbc_tsense`` (``u_tsense``)
+     - black box, 24 x 24 um
+     - none
+     - signal pins on M4 (north side), supply pins on M6
+
+This makes 32 SRAMs and about 4 x 48,000 + 65,000 + 35,000 = 292,000 cells. The
+partitions stay well under the 110,000 cells that sign-off handles in one
+level.
+
+The sizing parameter is ``ROWS`` in ``fbc_pkg``, the number of rows coded in
+parallel in a slice and in the encoder. It is 8. The specification accepts 4
+to 8, and at 4 the part drops to 8K60.
+
+Coded format
+------------
+
+This section defines the format bit for bit. Samples are
+``x[r][i]`` with row ``r`` = 0..7 and column ``i`` = 0..63, each 10 bits
+unsigned.
+
+Prediction
+~~~~~~~~~~
+
+Each sample is predicted from its left neighbor ``a = x[r][i-1]``, the sample
+above ``b = x[r-1][i]`` and the upper-left sample ``c = x[r-1][i-1]``. Missing
+neighbors are replaced as follows, so every tile decodes on its own:
+
+- ``r = 0``, ``i = 0``: ``a = b = c = 512``.
+- ``r = 0``, ``i > 0``: ``b = c = a``. The prediction is then ``a``.
+- ``r > 0``, ``i = 0``: ``a = c = b``. The prediction is then ``b``.
+
+The prediction is the median edge predictor:
+
+- if ``c >= max(a, b)``, then ``p = min(a, b)``,
+- else if ``c <= min(a, b)``, then ``p = max(a, b)``,
+- else ``p = a + b - c``.
+
+``p`` always lies in 0..1023.
+
+Residual mapping
+~~~~~~~~~~~~~~~~
+
+The encoder forms ``d = (x - p) mod 1024`` and the signed residual
+``e = d - 1024`` if ``d >= 512``, else ``e = d`` (range -512..511). The mapped
+value is ``m = 2e`` for ``e >= 0`` and ``m = -2e - 1`` for ``e < 0`` (range
+0..1023).
+
+The decoder inverts this with ``e = -((m + 1) >> 1)`` when ``m`` is odd and
+``e = m >> 1`` when it is even, then ``x = (p + e) mod 1024``, taken in
+0..1023.
+
+Parameter state
+~~~~~~~~~~~~~~~
+
+Each row has a 12-bit magnitude state ``A``, which restarts at
+``A_init = 16`` at the start of every row. After a sample with mapped value
+``m`` it becomes ``A' = A - (A >> 2) + m``. ``A`` never exceeds 4,092, because
+``0.75 A + 1023`` has its fixed point there.
+
+The parameter function is ``K(A) = min(9, bitlen(A >> 2))``, where
+``bitlen(v)`` is the position of the highest set bit plus one and
+``bitlen(0) = 0``.
+
+Sample ``i`` is coded with ``k_i = K(A after sample i-2)``. The state after
+samples -1 and -2 is ``A_init``, so ``k_0 = k_1 = K(16) = 3``,
+``k_2 = K(A_0)``, ``k_3 = K(A_1)`` and so on. This lag of one extra sample
+keeps the state update out of the decoder's parse loop.
+
+Codes
+~~~~~
+
+For a mapped value ``m`` and parameter ``k`` the quotient is ``q = m >> k``.
+
+- If ``q < 6``, the code is ``q`` zero bits, a one bit, then the low ``k`` bits
+  of ``m``, most significant first. Its length is ``q + 1 + k`` (1 to 15 bits).
+- If ``q >= 6``, the code is an escape: six zero bits, then ``m[9:0]`` most
+  significant first. Its length is 16 bits.
+
+No code is longer than 16 bits. The decoder looks at a 16-bit window. If its
+first six bits are all zero, the code is an escape and ``m`` is the next 10
+bits. Otherwise ``q`` is the number of leading zeros (0 to 5), and ``m`` is
+``q << k`` plus the ``k`` bits that follow the one bit.
+
+A row is the 64 codes of its samples in column order. Its length ``L_r`` is at
+most 64 x 16 = 1,024 bits.
+
+Tile stream
+~~~~~~~~~~~
+
+A coded tile is a header of the eight row lengths ``L_0`` to ``L_7``, each an
+11-bit field sent most significant bit first (88 bits), followed by rows 0 to 7
+concatenated without gaps. Its length is ``T = 88 + L_0 + ... + L_7`` bits.
+
+- If ``T <= 5120``, the tile is stored coded. Its entry is
+  ``E = ceil(T / 256)`` (1 to 20, in 32-byte units) and it is fetched as
+  ``B = ceil(E / 2)`` beats of 64 bytes (1 to 10). The encoder writes ``B``
+  full beats, and bits ``T`` to ``512 B - 1`` are zero.
+- If ``T > 5120``, the tile is stored raw, with ``E = 31`` and 10 beats.
+
+A coded tile is valid when every ``L_r <= 1024`` and ``T <= 256 E``. The
+decoder checks both (see the decode path).
+
+Bit placement
+~~~~~~~~~~~~~
+
+Stream bit ``j`` is bit ``j mod 8`` of byte ``j / 8`` of the slot. On the
+little-endian AXI bus that is bit ``j mod 512`` of beat ``j / 512``. Every
+field, header and code alike, is written most significant bit first into
+increasing ``j``.
+
+A raw tile holds sample ``n = 64 r + i`` in slot bits ``10 n`` to ``10 n + 9``,
+value bit ``v`` at slot bit ``10 n + v``. That is plain little-endian packing
+of 5,120 bits in 10 beats.
+
+Length-table entry
+~~~~~~~~~~~~~~~~~~
+
+Each tile has one byte in the length table, with ``E`` in bits [4:0] and bits
+[7:5] zero. The encoder writes the upper bits as zero and the decoder ignores
+them. Valid entries are 1 to 20 and 31. Entries 0 and 21 to 30 are invalid,
+and a request for such a tile returns an error tile without any tile read.
+Each 64-byte DRAM line holds 64 entries, so the encoder can write one entry
+with a one-byte strobe.
+
+Addresses
+~~~~~~~~~
+
+Bases and strides are ring registers in 64-byte units. For tile ``n`` of
+picture slot ``s``:
+
+- the tile's slot is at ``(slot_base + s * slot_stride) * 64 + n * 640``,
+- its entry byte is at ``(lt_base + s * lt_stride) * 64 + n``.
+
+Because the bases and strides are in 64-byte units, a slot starts on a beat
+boundary and a cache line (32 entries) never straddles two DRAM lines. Note
+that ``n * 640`` is ``n * 512 + n * 128``, so the tile offset needs no
+multiplier.
+
+Example
+~~~~~~~
+
+A tile with every sample at 512 maps every residual to 0. The parameters run
+3, 3, 2, 2, 1, 1, 1, 1 and then 0, so a row codes in
+4 + 4 + 3 + 3 + 2 + 2 + 2 + 2 + 56 x 1 = 78 bits. Then ``T = 88 + 8 x 78 = 712``,
+``E = 3`` and ``B = 2``. The header field 78 is ``00001001110``, so bits 0 to
+7 of the slot are 0, 0, 0, 0, 1, 0, 0, 1 and byte 0 is 0x90. The test vectors
+in ``tests/cases/ref_vectors.txt`` carry this tile and others with their first
+16 bytes.
+
+Decode path
+-----------
+
+Front end
+~~~~~~~~~
+
+The front end takes ``mc_req`` (slot, tile, tag) at the north edge and assigns
+it to a slice in rotation. It accepts a request only when the next slice has a
+free descriptor and 10 free ring beats that no other request has reserved, and
+when the miss table can take a miss from every request already accepted and
+not yet looked up. An accepted request therefore never waits for space.
+
+Each request looks its entry up in the length-table cache. A hit sends the
+tile's descriptor to its slice and its first AXI read within 6 cycles (see
+Main sizes and margins). A miss joins the fill in flight for its line, unless
+that fill has been dropped, or starts one. The tile address is formed beside the lookup, from the slot's base
+and stride and ``n * 640``, so it is ready when the entry is.
+
+The front end releases the 10 reserved beats when the entry is known and
+allocates the tile's ``B`` beats in its slice's ring, contiguous and wrapping
+at 32. A tile's descriptor goes to its slice when its entry is known, so a hit
+can pass an earlier miss of the same slice. Error tiles (invalid entry or
+failed fill) take a descriptor and no ring space.
+
+AR arbiter
+~~~~~~~~~~
+
+Tile reads are single 64-byte beats (ARLEN 0) with the slice number as ID.
+The arbiter gives each cycle to, in order of priority:
+
+1. the first read of a hit, in its reserved slot,
+2. the first read of a tile whose fill has returned,
+3. a length-table fill (ID 4),
+4. continuation reads, round robin over the slices.
+
+A slice gets at most one read every 4 cycles, except that a first read is not
+held back by this pacing. An in-order memory then returns each slice's beats no
+faster than the slice can write them, and one slice's raw tile does not block
+the R channel for the others.
+
+Read return
+~~~~~~~~~~~
+
+The R channel enters a two-entry skid buffer at the south edge, so
+``axi_rready`` is a register output. Fill beats (ID 4) go to the cache. Tile
+beats are registered again in the spine and sent to their slice with the ring
+address that the top recorded when it issued the read, in a per-slice queue in
+issue order. A beat for a slice that took a beat in the last 3 cycles waits in
+the skid.
+
+Slice
+~~~~~
+
+A slice writes each beat from its 512-bit beat register into the bitstream
+buffer at 128 bits a cycle, 64 bits into each of its two SRAMs, so a beat
+takes 4 cycles. The buffer is a ring of 32 beats.
+
+The slice takes its descriptors in order and starts a tile only when all its
+beats are in. Before the rows start it checks the header (``L_r <= 1024`` and
+``T <= 256 E``) and forms the eight row start positions. If any beat had an
+error response or the header fails, the slice returns the error tile instead
+(16 beats of zero with ``mc_ret_err``), so a bad tile can neither hang the rows
+nor follow a clean beat. A row decoder never reads past its tile's own beats.
+A read beyond them gives zero bits and does not touch the SRAM, so a corrupt
+row can neither collide with a beat being written nor read another tile.
+
+Eight row decoders work as a wavefront, row ``r`` two samples behind row
+``r-1``, and advance together. A row that is starved of bits stalls all eight
+for that cycle. The wavefront runs on across tile boundaries: row ``r`` starts
+the next tile right after its own last sample, so the 14 cycles of row skew
+are paid once per busy period. A raw tile steps each row by 10 bits a sample
+without prediction and keeps the same timing.
+
+Each row decoder has two loops that close in one cycle:
+
+- The parse loop takes the bit position, finds the leading zeros or the escape
+  in the 16-bit window, forms the code length and the next position. It needs
+  only the position and ``k``, which is already known because of the lag.
+- The reconstruction loop takes the left sample, forms the prediction and adds
+  the residual modulo 1024. We compute ``min(a,b)+e``, ``max(a,b)+e`` and
+  ``a+b-c+e`` beside the comparisons and select at the end.
+
+A short residual queue between the loops decouples them.
+
+The line buffer turns the wavefront into raster order and holds two tiles in
+16-bit sample slots. Each row collects four samples and writes one 64-bit
+word, and word ``w`` of a row goes to SRAM ``w mod 4``. Rows of equal parity
+write in the same cycle, to four different SRAMs. A return beat is half a row
+(32 samples, 8 words), read in two cycles, and the slice needs one beat every
+four cycles.
+
+Return crossbar
+~~~~~~~~~~~~~~~
+
+The crossbar merges the four slices onto ``mc_ret``, one beat a cycle, with
+round-robin arbitration. Beats of one tile stay in order. Beats of different
+tiles can interleave. ``mc_ret`` has no ready, because the motion compensation
+reserves space when it requests.
+
+Length-table cache
+------------------
+
+The cache is two-way set-associative with one ``fakeram7_256x256`` per way. A
+line holds 32 entries of one (slot, tile / 32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Definition
+   * - Set
+     - ``tile[12:5]`` (256 sets)
+   * - Tag
+     - ``{slot[3:0], tile[16:13]}`` (8 bits)
+   * - SRAM word
+     - [7:0] tag, entry ``e`` = ``tile[4:0]`` at
+       [8+5e+4 : 8+5e], bits [255:168] zero
+   * - Valid, LRU
+     - flip-flops, one valid bit per way and set, one LRU bit per set
+   * - Fill
+     - reads the 64-byte DRAM line holding the entry (ID 4) and installs the
+       32-entry half selected by ``tile[5]``
+   * - Misses
+     - up to 4 outstanding, hit under miss
+   * - Port priority
+     - lookups first, then fills and invalidations
+
+Lookups win every conflict at the single-port SRAMs, so the hit path never
+waits. A fill or an invalidation waits for a cycle without a lookup. Requests
+that wait on a fill take their entries from the fill data, not from the SRAM,
+so a line that is evicted before they are served does them no harm.
+
+An invalidation follows each entry write. It reads the set, clears the valid
+bit of the way that holds the line, and marks every fill of that line still in
+the miss table as dropped. A dropped fill is not installed. The outcomes where
+requests meet on one line are specified in ``interface.rst``.
+
+Applying a configuration copy clears every valid bit.
+
+Encode path
+-----------
+
+``rec`` brings 8 samples a cycle of one tile in row-major order, with the slot
+and tile index on the tile's first beat. Beats reach the encoder down the west
+channel through its input port, with 16 credits.
+
+The input buffer holds three tiles. It packs four 80-bit input beats into five
+64-bit words, so a tile takes 80 words and three tiles take 240 of the 256
+words of its four SRAMs. A tile that codes longer than its slot is then still
+in the buffer when its raw copy is sent, while the next two tiles arrive.
+
+Row encoder ``r`` codes row ``r`` at one sample a cycle, starting once its row
+has arrived, that is 8 r + 8 cycles into the tile. It finishes 64 cycles later,
+just when row ``r`` of the next tile is in, so the encoder keeps 8 samples a
+cycle. Each row's code goes into its own 1,024-bit region of the code buffer,
+which holds two tiles (2 x 8 x 1,024 bits, exactly its two SRAMs).
+
+The code merger writes the header and the rows, bit-aligned, as 512-bit beats
+to the top. A tile with ``T > 5120`` is sent raw from the input buffer instead.
+Tiles leave the encoder in arrival order.
+
+The top writes each tile as bursts of up to 10 beats (AWID 5), split at 4 KB
+boundaries. After the tile's last write response it writes the entry byte
+(AWID 6, one beat, one-byte strobe). After that write's response it
+invalidates the matching cache line, and once the invalidation is done it
+raises ``rec_done`` with the slot and tile. If any data write of the tile had
+an error response, the entry is written as 0, so a later decode returns the
+error tile rather than wrong samples.
+
+Configuration ring and thermal sensor
+-------------------------------------
+
+The ring runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``). It follows
+the serial trim DAC of the "DAC8840 octal trim DAC" model (functionality
+section): frames of address and data shift through a chain of nodes on the
+rising clock edge, each node passes the bit it shifts out to the next, and a
+load strobe makes each node act on the frame it holds. We widen the frame to
+24 bits (8-bit address, 16-bit data), sample the load strobe on the clock edge
+instead of using it as a level, give each node an address range, and add
+reads. The frame and register map are in ``interface.rst``.
+
+Two nodes sit in the top: the configuration node (enables, bases, strides) and
+the sensor node. The configuration reaches the main domain through a
+four-phase request and acknowledge handshake. The ring side copies its bank
+into a holding register, raises the request, and keeps the holding register
+still until the acknowledge comes back. The main side applies the copy only
+when it is idle, clears the cache, and acknowledges. A ring write during a
+transfer leads to another transfer after it. The main side asks the ring side
+for a transfer when it leaves reset, and the ring side starts one when it
+leaves reset.
+
+The sensor controller is in the ring domain next to the sensor. The sensor's
+port works like the "ADS7818 sampling 12-bit A/D converter" model (behavior
+process). A falling ``ts_cs_n`` starts a conversion, the next falling edge of
+``ts_clk`` drives a 0 on ``ts_dout``, and the following twelve falling edges
+each drive one result bit, most significant first. Each bit is valid 1.5 ns
+after its edge. After the last bit our black box drives 0, where the reference
+model releases its output. ``ts_cs_n`` needs 200 ps setup and 100 ps hold to
+the falling edge. The reference model also samples only after its input has
+been in sample mode for 350 ns, so the controller keeps ``ts_cs_n`` high for
+at least 70 ``ring_clk`` cycles before each conversion, counted from the end of
+the previous one or from the ring reset.
+
+The controller launches ``ts_cs_n`` on the rising edge of ``ring_clk``, which
+gives the sensor half a cycle (2.5 ns) of setup, and captures each bit on the
+rising edge after the falling edge that drove it. That leaves
+2.5 - 1.5 = 1.0 ns for the 150 ps uncertainty and the skew of the ring tree.
+A conversion takes 13 ``ring_clk`` cycles after ``ts_cs_n`` falls. The
+controller never raises ``ts_cs_n`` during a conversion except through the ring
+reset, so the bit-order change that the reference model makes on such an edge
+is never used. ``ts_clk`` is ``ring_clk`` through the ring tree.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper of our own. The kit's models of the register
+files are unusable, so we keep our own behavioral models of the three macros in
+``views/sram/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Count
+     - Macro (size)
+     - Wrapper
+     - Use
+   * - Top
+     - 2
+     - ``fakeram7_256x256`` (33.25 x 84.0 um)
+     - ``fbc_sram_sp256x256``
+     - length-table cache, one per way
+   * - Each slice
+     - 2
+     - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - ``fbc_sram_2c128x64``
+     - bitstream buffer, 32 beats of 512 bits
+   * - Each slice
+     - 4
+     - ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - ``fbc_sram_2c64x64``
+     - line buffer, two tiles of 16-bit slots
+   * - Encoder
+     - 4
+     - ``fakeregfile_64x64``
+     - ``fbc_sram_2c64x64``
+     - input buffer, three tiles
+   * - Encoder
+     - 2
+     - ``fakeregfile_128x64``
+     - ``fbc_sram_2c128x64``
+     - code buffer, two tiles of 8 x 1,024 bits
+
+That is 2 + 4 x 6 + 6 = 32 macros. The sizes are those of the kit's LEF
+abstracts.
+
+Both clocks of every two-clock register file are tied to ``clk``. We use each
+as one read port and one write port in the same clock. Read data is valid in
+the cycle after the read and holds while no read is made. No address is read
+in the cycle in which it is written, and an assertion in the wrapper checks
+this. The single-port SRAMs give read data in the cycle after a read.
+
+Partition ports
+---------------
+
+Every partition port is registered at both ends, next to its pin, and every
+port is budgeted once for all four slice placements.
+
+``fbc_slice``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous, active low, from the top's registered reset tree
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - ``SLICE_CHAINS`` (12)
+     - stitched in layout, unused in RTL
+   * - ``scan_out``
+     - out
+     - ``SLICE_CHAINS`` (12)
+     - tied low in RTL
+   * - ``desc_valid``
+     - in
+     - 1
+     - a new tile for this slice, in allocation order
+   * - ``desc_tag``
+     - in
+     - 6
+     - request tag
+   * - ``desc_base``
+     - in
+     - 5
+     - ring beat index of the tile's first beat (wraps at 32)
+   * - ``desc_beats``
+     - in
+     - 4
+     - beats fetched, 1 to 10, or 0 for an error tile
+   * - ``desc_raw``
+     - in
+     - 1
+     - raw tile (10 beats, no header)
+   * - ``desc_err``
+     - in
+     - 1
+     - error tile: no beats come, return 16 zero beats with the error flag
+   * - ``desc_entry``
+     - in
+     - 5
+     - length entry ``E``, for the check ``T <= 256 E``
+   * - ``rd_valid``
+     - in
+     - 1
+     - one R beat for this slice
+   * - ``rd_addr``
+     - in
+     - 5
+     - ring beat index where the beat is written
+   * - ``rd_err``
+     - in
+     - 1
+     - RRESP was not OKAY
+   * - ``rd_data``
+     - in
+     - 512
+     - beat data
+   * - ``free_valid``
+     - out
+     - 1
+     - pulse: the oldest tile is done with its ring space (row 7 decoded, or
+       raw or error tile done)
+   * - ``ret_valid``
+     - out
+     - 1
+     - one return beat
+   * - ``ret_tag``
+     - out
+     - 6
+     - request tag
+   * - ``ret_beat``
+     - out
+     - 4
+     - beat index 0 to 15
+   * - ``ret_err``
+     - out
+     - 1
+     - error tile
+   * - ``ret_data``
+     - out
+     - 320
+     - 32 samples
+   * - ``ret_credit``
+     - in
+     - 1
+     - pulse: the top moved one beat of this slice onto ``mc_ret``
+
+The top holds the slice's credits: 32 ring beats, 8 descriptors and 4 return
+beats after reset.
+
+- A descriptor takes one descriptor credit and ``desc_beats`` ring credits.
+  ``free_valid`` returns both for the oldest tile.
+- The top allocates ring space in descriptor order, contiguous and wrapping at
+  32, and sends a descriptor no later than its tile's first ``rd`` beat.
+- The top sends a slice at most one ``rd`` beat every 4 cycles. Beats can
+  arrive in any order across tiles, because a tile's first read can overtake
+  the previous tile's continuation reads. Each beat carries its ring address.
+- The slice decodes its tiles in descriptor order. It starts a tile when all
+  its beats are in, and an error tile at once.
+- The slice never has more than 4 return beats without a ``ret_credit``.
+
+``fbc_enc``
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - as the slice
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``ENC_CHAINS`` (16)
+     - as the slice
+   * - ``in_valid``
+     - in
+     - 1
+     - one ``rec`` beat
+   * - ``in_slot``
+     - in
+     - 4
+     - slot, from the tile's first beat
+   * - ``in_tile``
+     - in
+     - 17
+     - tile index, from the tile's first beat
+   * - ``in_data``
+     - in
+     - 80
+     - 8 samples
+   * - ``in_credit``
+     - out
+     - 1
+     - pulse: one input beat credit returned
+   * - ``wb_valid``
+     - out
+     - 1
+     - one 512-bit write beat of a tile
+   * - ``wb_first``
+     - out
+     - 1
+     - first beat of the tile
+   * - ``wb_last``
+     - out
+     - 1
+     - last beat of the tile
+   * - ``wb_slot``
+     - out
+     - 4
+     - slot
+   * - ``wb_tile``
+     - out
+     - 17
+     - tile index
+   * - ``wb_entry``
+     - out
+     - 5
+     - ``E`` (1 to 20 or 31), valid on every beat
+   * - ``wb_beats``
+     - out
+     - 4
+     - ``B`` (1 to 10), valid on every beat
+   * - ``wb_data``
+     - out
+     - 512
+     - beat data, stream bit ``j`` of the beat at bit ``j``
+   * - ``wb_credit``
+     - in
+     - 1
+     - pulse: the top took one write beat
+
+The top starts with 16 input credits and the encoder with 4 write-beat
+credits. Tiles leave the encoder in arrival order.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Uncertainty setup, hold
+   * - ``clk``
+     - ``clk`` (north, above the spine)
+     - 0.833 ns
+     - 10 ns
+     - 25 ps, 10 ps
+   * - ``ring_clk``
+     - ``ring_clk`` (west)
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 150 ps, 10 ps
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and the
+tester drives both clocks at 100 MHz. Each scan chain stays inside one clock
+domain, so no lockup latch is needed. The chains are 12 per slice, 16 in the
+encoder, 8 in the top's ``clk`` domain and 1 in the ring domain, 73 in all.
+The two clocks meet only at synchronizers and at the qualified configuration
+crossing.
+
+``clk`` enters at the north edge above the spine. A trunk down the spine drives
+the partitions' clock pins, which sit at the middle of their spine-facing
+edges, and the top's own groups. SRAM clock pins hang on the register tree,
+not on a tree of their own. The 30 register files have two clock pins each and
+the cache SRAMs one, so the tree drives 62 SRAM clock pins.
+
+The insertion delay from ``clk`` to every flip-flop and SRAM clock pin, through
+both levels, is at most 650 ps, with skew within 120 ps. We share it out as
+follows:
+
+- Each partition's own tree takes about 250 ps from its clock pin, with a
+  spread of 60 ps.
+- The top's trunk reaches every partition clock pin within
+  650 - 250 - 60 / 2 = 370 ps, with the pins matched within 60 ps. The two
+  spreads add up to the 120 ps of skew.
+- The top balances its own sinks to the partitions' mean arrival, within the
+  same 120 ps.
+
+``ring_clk`` has a small tree from the west edge to the ring logic and the
+sensor controller, and it drives ``ts_clk``.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-flop synchronizer
+(``fbc_rst_sync``) in its own domain. The top's flip-flops and the partitions
+use synchronous reset, because ASAP7 scan flip-flops have no reset pin. The
+partitions get the main reset through a registered tree of 3 stages, so every
+partition flip-flop is reset at most 4 cycles after the synchronizer output
+falls. Only control state is reset, not wide data registers. Synchronizers use
+flip-flops with asynchronous reset.
+
+``rst_n`` is also the reset of the AXI port, and the NoC bridge resets its side
+with it. Every valid and ready output is forced low by the synchronized reset
+as soon as the reset is asserted, ahead of its pin register's next edge. What
+each reset does, its minimum length and its recovery time are in
+``interface.rst``.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north:  mc_req  rec           clk   mc_ret  rec_done
+    +--------+-------------------+------+-------------------+
+    | cache  |  slice 1          |spine |  slice 3          |
+    | SRAM 1 |  (u_slice1, R0)   | xbar |  (u_slice3, MY)   |
+    |        |                   |      |                   |
+    | front  +-------------------+------+-------------------+
+    | end    |  slice 0          |sensor|  slice 2          |
+    |        |  (u_slice0, R0)   |R fan |  (u_slice2, MY)   |
+    | cache  |                   |      |                   |
+    | SRAM 0 +-------------------+------+-------------------+
+    | ring   |  encoder (u_enc)                             |
+    |        |                                              |
+    +--------+----------------------------------------------+
+    south:  axi_ar  axi_r               axi_aw  axi_w  axi_b
+    west:   ring_*, and scan_* below the ring
+
+The die is a 4:3 rectangle, fixed at RTL freeze.
+
+- The sensor's lower-left corner is at 55% of the width and 40% of the height,
+  in the spine between slices 0 and 2. It has a 6 um keep-out for cells, and
+  its LEF obstructs M1 to M6, so only M7 crosses it.
+- The spine, between the two slice columns, is the top's own placement region.
+  It holds the return crossbar, the read-data fan-out and the sensor
+  controller, next to the sensor. The slices face it with all their data pins,
+  the left column in R0 and the right column mirrored. The 512-bit read data
+  comes up from the south edge and fans out to the four slices around the
+  keep-out.
+- A slice keeps its pins off the 36 um of its edge that faces the sensor and
+  its keep-out, and the read data for the upper slices runs on M7 over the
+  lower ones.
+- The west column holds both cache SRAMs with their pins toward the front end,
+  the front end itself and the ring logic. The request path runs from
+  ``mc_req`` at the north edge through the cache to ``axi_ar`` at the south
+  edge.
+- The encoder is a flat partition along the south, under the slices. ``rec``
+  reaches it down the west channel, and its write data leaves its south edge
+  straight to ``axi_w``.
+- Channels between partitions are at most 12 um wide. The top routes over the
+  slices on M6 and M7 and over the encoder on M7.
+- Partitions start at 63% utilization. The floorplan script reports each
+  partition's starting utilization.
+
+The sensor controller sits in the spine next to the sensor, not in the west
+column. The ring logic in the west column reaches it with a few ring-domain
+signals, which have the whole 5 ns period.
+
+Power
+-----
+
+M8 and M9 carry power over the whole die. The partitions' grids end on their
+top layer (M5 for the slices, M6 for the encoder) and are joined by via stacks
+from M8. The cache SRAMs get M5 straps across their M4 pins, and the sensor's
+M6 supply pins get their own stacks. Each SRAM counts as 3 mW and the sensor
+as 2 mW. The grid is sized for about 2.5 W/mm2 (3.5 W/mm2 over the slices).
+
+The top is fed at the chip's bumps, which we model as 16 um pads on a 40 um
+pitch for each rail, each pad feeding every M9 strap under it, with one VDD and
+one VSS pad over the sensor. If the drop misses, the M8 and M9 straps are
+widened first.
+
+Main sizes and margins
+----------------------
+
+Throughput
+~~~~~~~~~~
+
+- Decode: 4 slices x 8 rows x 1 sample = 32 samples a cycle, and
+  32 x 1.2 GHz = 38.4 Gsample/s against the 36 Gsample/s needed (7% margin).
+- At 36 Gsample/s each slice must finish a tile every
+  512 / (36 / 1.2 / 4) = 68.3 cycles. At full rate it takes 64.
+- Return: each slice sends 16 beats a tile, one every 4 cycles, so the four
+  slices fill ``mc_ret`` at one beat a cycle.
+- Read bandwidth: on raw content, 32 samples a cycle need 10 beats every 16
+  cycles, or 0.63 of the R channel's one beat a cycle. Each slice needs 10
+  beats every 64 cycles and the pacing allows 16.
+- Encode: 8 samples a cycle, 8 x 1.2 GHz = 9.6 Gsample/s. A raw tile needs 10
+  write beats every 64 cycles.
+
+Bitstream buffer and read latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring of 32 beats covers a certain AXI read latency ``L`` (cycles from the
+AR handshake to the R beat at the port). A tile holds its ring space from its
+acceptance until its row 7 ends:
+
+- 6 cycles from the request to the AR handshake,
+- ``L``,
+- ``4 (B - 1)`` cycles of pacing for the remaining beats,
+- 3 cycles from the R port to the slice's beat register (skid, spine register
+  and slice port register),
+- 4 cycles to write the last beat into the buffer,
+- 64 + 2 x 7 = 78 cycles of wavefront until row 7 ends.
+
+A slice accepts a tile only while 10 beats are free, so at most three raw tiles
+(30 beats) or five 5-beat tiles at 2:1 (25 beats) are resident. At the needed
+68.3 cycles a tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - ``B``
+     - Resident tiles
+     - Hold allowed
+     - Fixed part
+     - ``L`` covered
+   * - Raw
+     - 10
+     - 3
+     - 3 x 68.3 = 205
+     - 6 + 36 + 3 + 4 + 78 = 127
+     - about 78 cycles
+   * - 2:1
+     - 5
+     - 5
+     - 5 x 68.3 = 341
+     - 6 + 16 + 3 + 4 + 78 = 107
+     - about 234 cycles
+
+The ring could hold six 2:1 tiles (30 beats), which would cover
+6 x 68.3 - 107 = 303 cycles, but the room kept for a possible raw tile leaves
+five. We state about
+230 cycles at 2:1 and about 80 cycles raw as the assumption on the SoC.
+
+Hit path
+~~~~~~~~
+
+A request that hits issues its first AXI read within 6 cycles while
+``axi_arready`` is high. The path runs the full height of the die, from
+``mc_req`` at the north edge through the west column to ``axi_ar`` at the
+south edge, and has no transport stages. A buffered wire crosses the die
+height in about 200 ps, which fits in the address and arbitration cycles.
+
+We count clock edges from the edge that takes the request (edge 0) to the edge
+of the AR handshake. Each edge loads one register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Logic in the cycle before it
+   * - 0
+     - ``mc_req`` pin register
+     - request handshake
+   * - 1
+     - SRAM address
+     - slice choice, set index, wire to the west column, and the first
+       partial sums of the tile address
+   * - 2
+     - SRAM read data, both ways
+     - SRAM access
+   * - 3
+     - hit, entry and tile address
+     - tag compare, way select, entry check, tile address sum
+   * - 4
+     - AR arbitration result
+     - arbitration, with the first read in its reserved slot
+   * - 5
+     - ``axi_ar`` pin register
+     - wire to the south edge
+   * - 6
+     - (AR handshake)
+     - ``axi_arvalid`` and ``axi_arready`` high
+
+Lookups never wait for fills or invalidations, and a hit's first read has its
+own arbitration slot, so no other traffic adds a cycle.
+
+Die size
+~~~~~~~~
+
+The sensor's position, not the total area, sizes the die. For a die of width
+``W`` the sensor and its keep-out end at ``0.55 W + 24 + 6`` um, and the right
+slice column fills the rest, so a slice is ``0.45 W - 30`` um wide. The slice
+height follows from ``H = 0.75 W`` after the encoder row and two 12 um
+channels. We size the die so that the slice starts at 63% utilization. With the
+estimated cell counts this gives about 365 x 274 um, where the slice is
+0.45 x 365 - 30 = 134 um wide and the sensor's keep-out spans x = 194.75 to
+230.75 um and y = 103.5 to 139.5 um. A die sized from the total area at 63%
+would start the slices at about 73%. The outline is fixed at RTL freeze from
+the synthesized slice and encoder areas.
+
+IR drop
+~~~~~~~
+
+The limit is 2% per rail, and the drops of the two levels add, so we share it
+out. At 0.63 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - At 0.63 V
+   * - Inside a partition
+     - 0.5%
+     - 3.15 mV
+   * - Top grid, bumps to partition grid or top cell
+     - 1.5%
+     - 9.45 mV
+   * - Total per rail
+     - 2%
+     - 12.6 mV
+   * - Sensor supply pins, total
+     - 1%
+     - 6.3 mV
+
+The sensor draws 2 mW, or 3.2 mA at 0.63 V.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are the outside share of the period, counted from the mean clock
+arrival, because the codec core and the NoC bridge balance to our insertion
+delay. Every top port is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside share
+     - Inside share (period - outside - setup uncertainty)
+   * - ``mc_*``, ``rec_*``
+     - north
+     - 330 ps
+     - 833 - 330 - 25 = 478 ps
+   * - ``axi_*``
+     - south
+     - 420 ps
+     - 833 - 420 - 25 = 388 ps
+   * - ``ring_*``
+     - west
+     - 2.0 ns
+     - 5,000 - 2,000 - 150 = 2,850 ps
+   * - ``scan_*``, in ``shift``
+     - west
+     - 3.0 ns
+     - 10,000 - 3,000 - 150 = 6,850 ps
+
+The inside share holds the pin register's clock-to-output or setup and the wire
+to the pin. In ``shift`` both clocks carry the larger uncertainty, 150 ps. Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
