@@ -47,7 +47,7 @@ module fbc_cfg (
   logic        ring_reset_n;
   logic        sdi_q;
   logic        ld_q;
-  logic        chain;        // sensor node to register node
+  logic        chain;        // register node to sensor node
 
   logic        cfg_write;
   logic [4:0]  cfg_index;
@@ -87,8 +87,8 @@ module fbc_cfg (
   end
 
   // RING NODES
-  // The sensor node is first from ring_sdi, so a transaction shifts the register node's
-  // frame first and the register node's contents leave ring_sdo first.
+  // The register node is first from ring_sdi, so a transaction shifts the sensor node's
+  // frame first and the sensor node's contents leave ring_sdo first.
   fbc_ring_node #(
     .MATCH      (7'h20),
     .MASK       (7'h7E),
@@ -96,9 +96,9 @@ module fbc_cfg (
   ) u_ts_node (
     .clk   (ring_clk),
     .rst_n (ring_reset_n),
-    .sdi   (sdi_q),
+    .sdi   (chain),
     .ld    (ld_q),
-    .sdo   (chain),
+    .sdo   (ring_sdo),
     .write (ts_write),
     .index (ts_index),
     .wdata (ts_wdata),
@@ -112,9 +112,9 @@ module fbc_cfg (
   ) u_cfg_node (
     .clk   (ring_clk),
     .rst_n (ring_reset_n),
-    .sdi   (chain),
+    .sdi   (sdi_q),
     .ld    (ld_q),
-    .sdo   (ring_sdo),
+    .sdo   (chain),
     .write (cfg_write),
     .index (cfg_index),
     .wdata (cfg_wdata),

@@ -121,22 +121,24 @@ module cfg_tb;
   endtask
 
   // RING MASTER
-  // A transaction shifts the register node's frame, then the sensor node's, and raises
+  // A transaction shifts the sensor node's frame, then the register node's, and raises
   // ring_ld for one cycle. It returns what the previous load left in the nodes, which
-  // leaves ring_sdo during these 48 shifts. Callers follow it at once with another
+  // leaves ring_sdo during these 48 shifts, as {register node, sensor node}. Callers follow it at once with another
   // transaction or with ring_idle, so that ring_ld is high for exactly one cycle.
   task automatic transact(input logic [23:0] cfg_frame, input logic [23:0] ts_frame,
                           output logic [47:0] out);
     logic [47:0] bits;
-    bits = {cfg_frame, ts_frame};
+    logic [47:0] seen;
+    bits = {ts_frame, cfg_frame};
     for (int j = 0; j < 48; j++) begin
       @(negedge ring_clk);
-      if (j > 0) out[48 - j] = ring_sdo;
+      if (j > 0) seen[48 - j] = ring_sdo;
       ring_sdi = bits[47 - j];
       ring_ld = 1'b0;
     end
     @(negedge ring_clk);
-    out[0] = ring_sdo;
+    seen[0] = ring_sdo;
+    out = {seen[23:0], seen[47:24]};
     ring_ld = 1'b1;
   endtask
 
