@@ -1,0 +1,101 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. A few targets of the specification lie across the
+levels or outside what it measures, so we check them with short scripts of our own in ``scripts/``:
+timing and the clock tree through both levels, the floorplan rules that CI holds the placed layout to,
+the SLVT share, the drop at the sensor's supply pins, and two simulations. Each script takes its inputs
+as arguments, prints a ``FAIL`` line for every violation, and ends with one line
+``CHECK name PASS|FAIL figure``. It exits non-zero on a violation and also when it cannot judge: a
+missing or unreadable file, an unparsed line, a missing report section or no objects found.
+
+``make check-scripts-selftest`` (``tests/checks.mk``) runs every script on the cases in
+``tests/cases/``. Each bad case must fail with its named message, and each good case must pass.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 20 28
+
+   * - Script
+     - Checks
+     - Limit
+     - Seen to fail on
+   * - ``check_floorplan.tcl``
+     - Placed DEF of one level with the flow's settings: starting utilization from the floorplan
+       stage, channels between stacked partitions, sensor position and keep-out, pin edges, the
+       slice's pins kept off the span facing the sensor, macro orientations, die aspect, the highest
+       routing layer in ``config.mk`` and in any routed signal wire, and every scan chain traced
+       through the netlist from ``scan_in`` to ``scan_out``
+     - 63% utilization, 12 um channels, sensor corner at 0.55 W and 0.40 H within one site, no cell
+       within 6 um, 4:3 within 1%, M5, M6 and M7, chains of at most 1,000 flops in one clock
+       domain
+     - One fault each in copies of a small slice and top written by
+       ``tests/cases/floorplan/cases.tcl``, for example a flop 6 um from the sensor (``1 instances
+       within 6 um of the sensor``), a 14 um channel, a chain with one flop on ``ring_clk`` and a
+       broken chain (17 bad cases)
+   * - ``flat_timing.tcl``
+     - Setup at the slow corner and hold at the slow and fast corners of one mode, on the linked
+       netlists of all levels with each partition's parasitics read under its instance
+     - No negative slack
+     - ``slice_slow_path.spef`` with 3 pF on one data net inside a slice (setup WNS -22,791 ps), and
+       a missing partition SPEF
+   * - ``clock_tree.tcl``
+     - Insertion delay from ``clk`` to every flip-flop and SRAM clock pin through both levels, and
+       the spread between the earliest and the latest, without the derates
+     - 650 ps and 120 ps at the slow corner, fast reported
+     - ``slice_slow_clock.spef`` with 600 fF on a slice's clock net (1,148 ps, skew 1,041 ps)
+   * - ``vt_share.py``
+     - Share of ``_SL`` cells in each level's netlist and in the flattened design, tap, fill and
+       decap cells left out
+     - 35% of cells
+     - ``slvt_heavy_slice.v`` (75.00% in the slice), and a top whose slice netlist is missing
+   * - ``sensor_ir.py``
+     - Static drop at the sensor's ``VDD`` and ``VSS`` nodes in the sign-off run's voltage files, in
+       mV and in percent of the supply in the power file
+     - 1% of the supply
+     - ``high_drop_VDD.voltage.csv`` (9.90 mV, 1.414% of 700 mV), and a ground file without sensor
+       nodes
+   * - ``scan_shift.sh``
+     - Simulation of a stitched netlist with the cell models: 64 random bits per chain shifted in
+       with ``scan_en`` high, all chains at once, must come out on ``scan_out`` after exactly the
+       chain's listed length, all true or all inverted
+     - Every chain of the chain lists, every scan port
+     - ``broken_chain.v`` (a scan input tied to a functional net), and a chain list one flop longer
+       than the netlist
+   * - ``x_after_reset.sh``
+     - Four-state simulation of ``fbc_top`` with idle, driven inputs: no control output is X or Z
+       from the last 16 cycles of reset on, through the copy after reset, a ring write of ``CTRL``
+       and the copy that follows. The readys must rise, so the copy is seen
+     - No unknown ``*_valid``, ``*_ready``, ``mc_ret_err``, ``axi_wlast`` or ``ring_sdo``
+     - ``valid_x_top.sv``, a stand-in of the top whose ``mc_ret_valid`` has no reset
+
+Inputs
+------
+
+- The chain list is the one that the scan stitching writes next to each level's database
+  (``scan_chains.tsv``): a header line, then one tab-separated line per chain with its scan port
+  index, clock port, flop count, first and last flop. At the top, the partitions' chains are given
+  with the offset of their first top scan port (``0:`` for ``u_slice0``, ``12:`` for ``u_slice1`` and
+  so on), because the top's own list holds only its own chains.
+- Flat timing and the clock tree read one SPEF per level for both corners, since the kit has one RC
+  set. Partition instances without their own SPEF stop the run, and so does a loaded net without
+  parasitics. Each mode is a run of its own.
+- The voltage files are read by their column names (instance, terminal, layer and voltage), so the
+  column order does not matter. The supply is the highest node of the power file, the feed, unless
+  ``--supply`` gives it. The sign-off's drop analysis runs at the typical corner by default, so the
+  percentage is of that corner's supply, not of the 0.63 V of the slow corner.
+- The simulations call the command in ``SIMULATE`` with the testbench's top and a file list. Both
+  clocks of the top run from the tester's clock in the scan shift, as in ``shift`` mode.
+
+Limits of the checks
+--------------------
+
+- Insertion delay is taken as the latest arrival of either edge at each sink, and the skew as the
+  spread over all sinks, which is stricter than the skew between launching and capturing registers.
+- Channels are judged only between partitions stacked in y. The gap between the slice columns is the
+  spine, the top's own placement region, and is reported.
+- ``sensor_ir.py`` was tried only on voltage files that we wrote in the column layout of OpenROAD's
+  drop analysis (instance, terminal, layer, x, y, voltage), not yet on a file of the sign-off run.

@@ -1,0 +1,31 @@
+module fbc_slice (clk, rst_n, scan_en, scan_in, scan_out, rd_valid, ret_valid);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input rd_valid;
+  output ret_valid;
+  wire gated_clk;
+  wire q0;
+  wire q1;
+  wire q1_buffered;
+  wire q2;
+  wire q3;
+  wire q3_inverted;
+  wire q4;
+  wire d1;
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(rd_valid), .SE(scan_en), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_R u_flop0 (.CLK(clk), .D(rd_valid), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+  AND2x2_ASAP7_75t_L u_and (.A(q0), .B(rst_n), .Y(d1));
+  SDFHx1_ASAP7_75t_SL u_flop1 (.CLK(gated_clk), .D(d1), .SE(scan_en), .SI(q0), .QN(q1));
+  BUFx2_ASAP7_75t_R u_repeater (.A(q1), .Y(q1_buffered));
+  SDFHx2_ASAP7_75t_L u_flop2 (.CLK(gated_clk), .D(q1), .SE(scan_en), .SI(q1_buffered), .QN(q2));
+  BUFx2_ASAP7_75t_R u_out0 (.A(q2), .Y(scan_out[0]));
+  SDFLx1_ASAP7_75t_R u_flop3 (.CLK(clk), .D(q2), .SE(scan_en), .SI(scan_in[1]), .QN(q3));
+  INVx1_ASAP7_75t_SL u_inverter (.A(q3), .Y(q3_inverted));
+  SDFHx1_ASAP7_75t_R u_flop4 (.CLK(clk), .D(q3), .SE(scan_en), .SI(q3_inverted), .QN(q4));
+  INVx1_ASAP7_75t_R u_ret (.A(q4), .Y(ret_valid));
+  BUFx2_ASAP7_75t_R u_out1 (.A(q4), .Y(scan_out[1]));
+endmodule

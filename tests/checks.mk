@@ -1,0 +1,102 @@
+# SELF-TEST OF THE PROJECT'S OWN CHECKS
+# Every check runs on its bad cases, which must fail with the named message, and on its good case.
+SELFTEST := build/checks/selftest
+CASES := tests/cases
+CHECK_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# $(1) pass or fail, $(2) case, $(3) message that a failure must print, $(4) command
+expect = $(4) > $(SELFTEST)/$(2).log 2>&1 && status=0 || status=$$?; \
+  if { [ $(1) = pass ] && [ $$status -eq 0 ]; } || \
+     { [ $(1) = fail ] && [ $$status -ne 0 ] && grep -q -E '$(3)' $(SELFTEST)/$(2).log; }; then \
+    echo "ok     $(2), expected to $(1)"; \
+  else \
+    echo "WRONG  $(2): expected $(1) with '$(3)', exit $$status"; tail -8 $(SELFTEST)/$(2).log; exit 1; \
+  fi
+
+# FLOORPLAN
+slice_layout = -lef $(CHECK_LEF)/asap7_tech_1x_201209.lef -lef $(CHECK_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  -lef $(CHECK_LEF)/fakeregfile_64x64.lef -max_layer M5 -chain_count 2 -pins '*=east' -keepoff east:15,30 \
+  -orient fakeregfile_64x64=R0,MY
+slice_check = scripts/check_floorplan.tcl -level slice $(slice_layout) -def $(SELFTEST)/floorplan/$(1).def \
+  -floorplan_def $(SELFTEST)/floorplan/$(2).def -config $(3) -chains $(SELFTEST)/floorplan/$(4).tsv
+top_layout = -lef $(CHECK_LEF)/asap7_tech_1x_201209.lef -lef $(CHECK_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  -lef $(CHECK_LEF)/fakeram7_256x256.lef -lef views/tsense/fbc_tsense.lef -lef $(CASES)/floorplan/fbc_slice_abstract.lef \
+  -config flow/fbc_top/config.mk -max_layer M7 -chains $(SELFTEST)/floorplan/top_chains.tsv -chain_count 2 -aspect 4:3 \
+  -pins 'mc_*=north' -pins 'rec_*=north' -pins clk=north -pins rst_n=north -pins 'axi_*=south' -pins 'ring_*=west' \
+  -pins 'scan_*=west' -below 'scan_*,ring_*' -orient fakeram7_256x256=R0,MX -orient fbc_slice=R0,MY \
+  -orient fbc_enc=R0 -orient fbc_tsense=R0
+top_check = scripts/check_floorplan.tcl -level top $(top_layout) -def $(SELFTEST)/floorplan/$(1).def
+slice_config := flow/fbc_slice/config.mk
+
+selftest-floorplan:
+	@mkdir -p $(SELFTEST)
+	@$(CASES)/floorplan/cases.tcl $(SELFTEST)/floorplan slice > $(SELFTEST)/floorplan_slice_cases.log 2>&1
+	@$(CASES)/floorplan/cases.tcl $(SELFTEST)/floorplan top > $(SELFTEST)/floorplan_top_cases.log 2>&1
+	@$(call expect,pass,floorplan_slice,,$(call slice_check,slice,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,pass,floorplan_slice_routed,,$(call slice_check,slice_routed,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_full,starting utilization 68,$(call slice_check,slice,slice_floorplan_full,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_pin_west,rd_valid on west,$(call slice_check,slice_pin_west,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_pin_keepoff,1 pins on the east edge between,$(call slice_check,slice_pin_keepoff,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_macro_rotated,in R180,$(call slice_check,slice_macro_rotated,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_config_m7,routes up to M7,$(call slice_check,slice,slice_floorplan,$(CASES)/floorplan/slice_config_m7.mk,slice_chains))
+	@$(call expect,fail,floorplan_slice_routed_m6,signal wires above M5,$(call slice_check,slice_routed_m6,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_chain_broken,chain 0 .*broken after 1 flops,$(call slice_check,slice_chain_broken,slice_floorplan,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_chains_missing,lists 1 chains. expected 2,$(call slice_check,slice,slice_floorplan,$(slice_config),slice_chains_missing))
+	@$(call expect,fail,floorplan_slice_chains_long,chain 0 holds 1200 flops,$(call slice_check,slice,slice_floorplan,$(slice_config),slice_chains_long))
+	@$(call expect,fail,floorplan_slice_no_file,cannot read,$(call slice_check,slice,slice_floorplan,$(slice_config),no_such_list))
+	@$(call expect,pass,floorplan_top,,$(call top_check,top))
+	@$(call expect,fail,floorplan_top_keepout,1 instances within 6 um of the sensor,$(call top_check,top_keepout))
+	@$(call expect,fail,floorplan_top_sensor_moved,FAIL sensor lower left,$(call top_check,top_sensor_moved))
+	@$(call expect,fail,floorplan_top_channel,channel u_slice0 to u_slice1 14,$(call top_check,top_channel))
+	@$(call expect,fail,floorplan_top_pin_north,axi_arvalid on north,$(call top_check,top_pin_north))
+	@$(call expect,fail,floorplan_top_scan_above_ring,scan_\* pins reach,$(call top_check,top_scan_above_ring))
+	@$(call expect,fail,floorplan_top_chain_two_clocks,clocks clk ring_clk,$(call top_check,top_chain_two_clocks))
+	@$(call expect,fail,floorplan_top_aspect,die aspect 1.2903,$(call top_check,top_aspect))
+
+# FLAT TIMING AND CLOCK TREE
+check_libs = $(foreach group,AO_RVT_$(2)_nldm_211120.lib.gz INVBUF_RVT_$(2)_nldm_220122.lib.gz \
+  OA_RVT_$(2)_nldm_211120.lib.gz SIMPLE_RVT_$(2)_nldm_211120.lib.gz SEQ_RVT_$(2)_nldm_220123.lib,\
+  -$(1)_lib $(CHECK_LIB)/asap7sc7p5t_$(group)) -$(1)_lib $(CHECK_LIB)/fakeregfile_64x64.lib
+flat_case = -top fbc_top -netlist $(CASES)/timing/slice.v -netlist $(CASES)/timing/top.v -spef $(CASES)/timing/top.spef \
+  -instance_spef u_slice0=$(CASES)/timing/$(1).spef -instance_spef u_slice1=$(CASES)/timing/slice.spef \
+  $(call check_libs,slow,SS) $(call check_libs,fast,FF) -sdc $(CASES)/timing/top.sdc
+
+selftest-timing:
+	@mkdir -p $(SELFTEST)
+	@$(call expect,pass,flat_timing,,scripts/flat_timing.tcl $(call flat_case,slice) -mode func)
+	@$(call expect,fail,flat_timing_slow_path,FAIL setup at slow,scripts/flat_timing.tcl $(call flat_case,slice_slow_path) -mode func)
+	@$(call expect,fail,flat_timing_no_partition_spef,no -instance_spef for partition u_slice1,scripts/flat_timing.tcl $(subst -instance_spef u_slice1=$(CASES)/timing/slice.spef,,$(call flat_case,slice)) -mode func)
+	@$(call expect,pass,clock_tree,,scripts/clock_tree.tcl $(call flat_case,slice))
+	@$(call expect,fail,clock_tree_slow_clock,FAIL insertion delay .* at slow,scripts/clock_tree.tcl $(call flat_case,slice_slow_clock))
+
+# SLVT SHARE AND SENSOR DROP
+selftest-netlists:
+	@mkdir -p $(SELFTEST)
+	@$(call expect,pass,vt_share,,scripts/vt_share.py $(CASES)/vt_share/slice.v $(CASES)/vt_share/top.v)
+	@$(call expect,fail,vt_share_slvt_heavy,FAIL fbc_slice has 75.00% SLVT,scripts/vt_share.py $(CASES)/vt_share/slvt_heavy_slice.v $(CASES)/vt_share/top.v)
+	@$(call expect,fail,vt_share_missing_level,fbc_slice. which has no netlist,scripts/vt_share.py $(CASES)/vt_share/top.v)
+	@$(call expect,pass,sensor_ir,,scripts/sensor_ir.py --power $(CASES)/sensor_ir/good_VDD.voltage.csv --ground $(CASES)/sensor_ir/good_VSS.voltage.csv)
+	@$(call expect,fail,sensor_ir_high_drop,FAIL power pin VDD of u_tsense drops 9.90 mV,scripts/sensor_ir.py --power $(CASES)/sensor_ir/high_drop_VDD.voltage.csv --ground $(CASES)/sensor_ir/good_VSS.voltage.csv)
+	@$(call expect,fail,sensor_ir_no_sensor,no node of instance u_tsense,scripts/sensor_ir.py --power $(CASES)/sensor_ir/good_VDD.voltage.csv --ground $(CASES)/sensor_ir/no_sensor_VSS.voltage.csv)
+
+# SIMULATIONS
+# SIMULATE names the four-state simulator's run command, which takes the testbench's top and a file list.
+scan_case = scripts/scan_shift.sh --top fbc_slice --netlist $(CASES)/scan/$(1).v --cells $(CHECK_CELL_MODELS) \
+  --chains $(CASES)/scan/$(2).tsv --work $(SELFTEST)/scan_$(1)_$(2) --simulate '$(SIMULATE)'
+xprop_case = scripts/x_after_reset.sh --file rtl/fbc_pkg.sv --file $(CASES)/xprop/$(1).sv \
+  --work $(SELFTEST)/xprop_$(1) --simulate '$(SIMULATE)'
+
+selftest-simulations:
+	@mkdir -p $(SELFTEST)
+	@test -n '$(SIMULATE)' || { echo "SIMULATE is not set"; exit 1; }
+	@$(call expect,pass,scan_shift,,$(call scan_case,chains,chains))
+	@$(call expect,fail,scan_shift_broken_chain,FAIL chain 0: .* bits wrong,$(call scan_case,broken_chain,chains))
+	@$(call expect,fail,scan_shift_wrong_length,FAIL chain 1: .* bits wrong after 3 cycles,$(call scan_case,chains,chains_wrong_length))
+	@$(call expect,pass,x_after_reset,,$(call xprop_case,good_top))
+	@$(call expect,fail,x_after_reset_valid_x,FAIL mc_ret_valid is x,$(call xprop_case,valid_x_top))
+
+check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations
+
+.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-netlists selftest-simulations
