@@ -332,10 +332,23 @@ waits. A fill or an invalidation waits for a cycle without a lookup. Requests
 that wait on a fill take their entries from the fill data, not from the SRAM,
 so a line that is evicted before they are served does them no harm.
 
-An invalidation follows each entry write. It reads the set, clears the valid
-bit of the way that holds the line, and marks every fill of that line still in
-the miss table as dropped. A dropped fill is not installed. The outcomes where
-requests meet on one line are specified in ``interface.rst``.
+An invalidation follows each entry write. In the cycle of the entry write's
+response, every miss-table entry of that line that is not yet installed is
+marked dropped, including a fill whose data has already returned. The
+invalidation then reads the set when no lookup needs the SRAM and clears the
+valid bit of the way that holds the line. Marking the drop at the response,
+not at the set read, matters: a fill installed between the response and the
+set read would otherwise carry the old entries past the invalidation. A
+dropped fill is not installed. Requests already waiting on it take their
+entries from its data, and later misses of that line start a new fill.
+
+A miss-table entry stays one cycle after its fill is installed, and a miss of
+its line in that cycle joins it. Without that cycle a lookup that read the SRAM
+just before the install would fetch the line again and install it in both
+ways. ``rec_done`` is raised only after the invalidation has cleared the
+valid bit. The outcomes where requests meet on one line are specified in
+``interface.rst``, and ``model.rst`` gives the model checks behind these
+rules.
 
 Applying a configuration copy clears every valid bit.
 
@@ -694,8 +707,11 @@ The two clocks meet only at synchronizers and at the qualified configuration
 crossing.
 
 ``clk`` enters at the north edge above the spine. A trunk down the spine drives
-the partitions' clock pins, which sit at the middle of their spine-facing
-edges, and the top's own groups. SRAM clock pins hang on the register tree,
+the partitions' clock pins and the top's own groups. A partition's clock pin
+sits on its spine-facing edge, as near the middle as the edge allows. On the
+slice the middle of that edge falls inside the 36 um span that faces the
+sensor, where no pin may stand, so the slice's clock pin sits just above that
+span. SRAM clock pins hang on the register tree,
 not on a tree of their own. The 30 register files have two clock pins each and
 the cache SRAMs one, so the tree drives 62 SRAM clock pins.
 

@@ -1,0 +1,674 @@
+-- SIZES
+
+const
+  SLICES: 2;
+  TAGS: 2;
+  TILES: 2;
+  TILES_PER_LINE: 2;
+  LINES: 1;
+  WAYS: 2;
+  RING: 3;              -- ring beats per slice
+  DESCS: 2;             -- descriptor slots per slice
+  MAXB: 2;              -- beats of the longest tile
+  MISSES: 2;            -- miss table entries
+  RETB: 2;              -- return beats per tile
+  REWRITTEN: 0;         -- the tile that the encoder rewrites
+  FILL_ERRORS: true;
+  CFG_COPIES: true;
+
+type
+  slice_t: 0..SLICES-1;
+  tag_t: scalarset(TAGS);
+  tile_t: 0..TILES-1;
+  line_t: 0..LINES-1;
+  offset_t: 0..TILES_PER_LINE-1;
+  way_t: 0..WAYS-1;
+  ring_t: 0..RING-1;
+  miss_t: 0..MISSES-1;
+  version_t: 0..1;
+  beats_t: 0..MAXB;
+
+  phase_t: enum {IDLE, LOOKUP, MISS_WAIT, READY, ISSUED};
+  write_t: enum {W_IDLE, W_ENTRY, W_ENTRY_MEM, W_INVAL, W_DONE};
+
+  request_t: record
+    phase: phase_t;
+    tile: tile_t;
+    slice: slice_t;
+    newest: boolean;    -- rec_done of the tile came before the request
+    entry: version_t;
+    err: boolean;       -- error tile, no reads
+    poisoned: boolean;  -- a fill error reached this request
+    miss: miss_t;
+    base: ring_t;
+    beats: beats_t;
+    issued: beats_t;
+    next_ret: 0..RETB;
+  end;
+
+  way_rec_t: record
+    valid: boolean;
+    line: line_t;
+    entry: array [offset_t] of version_t;
+    stale: boolean;     -- read before the last configuration copy
+  end;
+
+  fill_t: record
+    valid: boolean;
+    line: line_t;
+    dropped: boolean;
+    stale: boolean;
+    served: boolean;
+    snap: array [offset_t] of version_t;
+  end;
+
+  read_t: record
+    tag: tag_t;
+    index: beats_t;
+    addr: ring_t;
+  end;
+
+  desc_t: record
+    tag: tag_t;
+    base: ring_t;
+    beats: beats_t;
+  end;
+
+  beat_t: record
+    present: boolean;
+    version: version_t;
+  end;
+
+  slice_rec_t: record
+    avail: 0..RING;                  -- ring credit after worst-case reservations
+    descs: 0..DESCS;                 -- descriptor credit
+    wp: ring_t;
+    owner: array [ring_t] of tag_t;  -- undefined when free
+    desc: array [0..DESCS-1] of desc_t;
+    desc_n: 0..DESCS;
+    rdq: array [0..RING-1] of read_t;
+    rdq_n: 0..RING;
+    slot: array [ring_t] of beat_t;
+    ret_busy: boolean;
+    ret_tag: tag_t;
+    ret_beat: 0..RETB-1;
+    ret_err: boolean;
+  end;
+
+-- STATE
+
+var
+  req: array [tag_t] of request_t;
+  lq: array [0..TAGS-1] of tag_t;
+  lq_n: 0..TAGS;
+  rr: slice_t;
+  cache: array [way_t] of way_rec_t;
+  fills: array [miss_t] of fill_t;
+  fq: array [0..MISSES-1] of miss_t;
+  fq_n: 0..MISSES;
+  slices: array [slice_t] of slice_rec_t;
+  mem_entry: array [tile_t] of version_t;
+  mem_data: array [tile_t] of version_t;
+  wr: array [tile_t] of write_t;
+  inval_pending: array [tile_t] of boolean;
+  cfg_pending: boolean;
+  draining: boolean;              -- no new requests, copies or rewrites
+
+-- HELPERS
+
+function line_of(n: tile_t): line_t;
+begin
+  return n / TILES_PER_LINE;
+end;
+
+function offset_of(n: tile_t): offset_t;
+begin
+  return n % TILES_PER_LINE;
+end;
+
+function beats_of(v: version_t): beats_t;
+begin
+  if v = 0 then return 1; else return 2; endif;
+end;
+
+function reserved(s: slice_t): 0..TAGS;
+var count: 0..TAGS;
+begin
+  count := 0;
+  for t: tag_t do
+    if req[t].phase != IDLE & req[t].slice = s
+       & (req[t].phase = LOOKUP | req[t].phase = MISS_WAIT | req[t].phase = READY) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function allocated(s: slice_t): 0..RING;
+var sum: 0..RING;
+begin
+  sum := 0;
+  for i := 0 to DESCS-1 do
+    if i < slices[s].desc_n then
+      sum := sum + slices[s].desc[i].beats;
+    endif;
+  endfor;
+  return sum;
+end;
+
+function owned(s: slice_t): 0..RING;
+var count: 0..RING;
+begin
+  count := 0;
+  for a: ring_t do
+    if !isundefined(slices[s].owner[a]) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function free_fills(): 0..MISSES;
+var count: 0..MISSES;
+begin
+  count := 0;
+  for m: miss_t do
+    if !fills[m].valid then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+function front_idle(): boolean;
+begin
+  return lq_n = 0
+       & (forall t: tag_t do req[t].phase = IDLE | req[t].phase = ISSUED endforall)
+       & (forall m: miss_t do !fills[m].valid endforall);
+end;
+
+procedure clear_request(t: tag_t);
+begin
+  undefine req[t];
+  req[t].phase := IDLE;
+end;
+
+procedure clear_fill(m: miss_t);
+begin
+  undefine fills[m];
+  fills[m].valid := false;
+end;
+
+procedure clear_way(w: way_t);
+begin
+  undefine cache[w];
+  cache[w].valid := false;
+end;
+
+procedure issue_read(t: tag_t);
+var s: slice_t;
+begin
+  s := req[t].slice;
+  assert slices[s].rdq_n < RING "read queue overflow";
+  alias r: slices[s].rdq[slices[s].rdq_n] do
+    r.tag := t;
+    r.index := req[t].issued;
+    r.addr := (req[t].base + req[t].issued) % RING;
+  endalias;
+  slices[s].rdq_n := slices[s].rdq_n + 1;
+  req[t].issued := req[t].issued + 1;
+end;
+
+-- REQUEST ACCEPT
+
+ruleset t: tag_t; n: tile_t do
+  rule "mc_req"
+    req[t].phase = IDLE
+    & !draining
+    & !cfg_pending
+    & slices[rr].avail >= MAXB
+    & slices[rr].descs >= 1
+    & free_fills() > lq_n
+    & (wr[n] = W_IDLE | wr[n] = W_DONE)
+  ==>
+  begin
+    req[t].phase := LOOKUP;
+    req[t].tile := n;
+    req[t].slice := rr;
+    req[t].newest := wr[n] = W_DONE;
+    req[t].err := false;
+    req[t].poisoned := false;
+    req[t].issued := 0;
+    req[t].next_ret := 0;
+    slices[rr].avail := slices[rr].avail - MAXB;
+    slices[rr].descs := slices[rr].descs - 1;
+    rr := (rr + 1) % SLICES;
+    lq[lq_n] := t;
+    lq_n := lq_n + 1;
+  end;
+end;
+
+-- LOOKUP
+
+rule "lookup"
+  lq_n > 0
+  & (exists w: way_t do cache[w].valid & cache[w].line = line_of(req[lq[0]].tile) endexists
+     | exists m: miss_t do !fills[m].valid | (fills[m].line = line_of(req[lq[0]].tile) & !fills[m].dropped) endexists)
+==>
+var t: tag_t; l: line_t; hit: boolean; joined: boolean;
+begin
+  t := lq[0];
+  l := line_of(req[t].tile);
+  assert req[t].phase = LOOKUP "lookup of a request not in the front end";
+  hit := false;
+  for w: way_t do
+    if !hit & cache[w].valid & cache[w].line = l then
+      assert !cache[w].stale "hit on a line read before the configuration copy";
+      hit := true;
+      req[t].entry := cache[w].entry[offset_of(req[t].tile)];
+      req[t].phase := READY;
+    endif;
+  endfor;
+
+  if !hit then
+    joined := false;
+    for m: miss_t do
+      if !joined & fills[m].valid & fills[m].line = l & !fills[m].dropped then
+        joined := true;
+        req[t].miss := m;
+        req[t].phase := MISS_WAIT;
+      endif;
+    endfor;
+    for m: miss_t do
+      if !joined & !fills[m].valid then
+        joined := true;
+        fills[m].valid := true;
+        fills[m].line := l;
+        fills[m].dropped := false;
+        fills[m].stale := false;
+        fills[m].served := false;
+        fq[fq_n] := m;
+        fq_n := fq_n + 1;
+        req[t].miss := m;
+        req[t].phase := MISS_WAIT;
+      endif;
+    endfor;
+    assert joined "lookup fired without progress";
+  endif;
+
+  for i := 0 to TAGS-2 do
+    if i + 1 < lq_n then lq[i] := lq[i+1]; endif;
+  endfor;
+  undefine lq[TAGS-1];
+  lq_n := lq_n - 1;
+end;
+
+-- LENGTH-TABLE FILL (ID 4)
+
+ruleset m: miss_t do
+  rule "fill_serve"
+    fills[m].valid & !fills[m].served
+  ==>
+  begin
+    for o: offset_t do
+      fills[m].snap[o] := mem_entry[fills[m].line * TILES_PER_LINE + o];
+    endfor;
+    fills[m].served := true;
+  end;
+end;
+
+ruleset bad: boolean do
+  rule "fill_resp"
+    fq_n > 0 & fills[fq[0]].served & (!bad | FILL_ERRORS)
+  ==>
+  var m: miss_t; victim: way_t; found: boolean;
+  begin
+    m := fq[0];
+    assert fills[m].valid "fill response without a fill";
+
+    if !bad & !fills[m].dropped then
+      for w: way_t do
+        assert !(cache[w].valid & cache[w].line = fills[m].line) "line installed twice";
+      endfor;
+      found := false;
+      for w: way_t do
+        if !found & !cache[w].valid then
+          found := true;
+          victim := w;
+        endif;
+      endfor;
+      assert found "no free way for a line that is not cached";
+      cache[victim].valid := true;
+      cache[victim].line := fills[m].line;
+      cache[victim].entry := fills[m].snap;
+      cache[victim].stale := fills[m].stale;
+    endif;
+
+    -- waiters take the entry from the fill data, even when it was dropped
+    for t: tag_t do
+      if req[t].phase = MISS_WAIT & req[t].miss = m then
+        if bad then
+          req[t].err := true;
+          req[t].poisoned := true;
+        else
+          req[t].entry := fills[m].snap[offset_of(req[t].tile)];
+        endif;
+        undefine req[t].miss;
+        req[t].phase := READY;
+      endif;
+    endfor;
+
+    clear_fill(m);
+    for i := 0 to MISSES-2 do
+      if i + 1 < fq_n then fq[i] := fq[i+1]; endif;
+    endfor;
+    undefine fq[MISSES-1];
+    fq_n := fq_n - 1;
+  end;
+end;
+
+-- ALLOCATION AND FIRST READ
+
+ruleset t: tag_t do
+  rule "alloc"
+    req[t].phase = READY
+  ==>
+  var s: slice_t; b: beats_t;
+  begin
+    s := req[t].slice;
+    if req[t].err then
+      b := 0;
+    else
+      b := beats_of(req[t].entry);
+    endif;
+
+    for i := 0 to MAXB-1 do
+      if i < b then
+        assert isundefined(slices[s].owner[(slices[s].wp + i) % RING]) "ring beat allocated twice";
+        slices[s].owner[(slices[s].wp + i) % RING] := t;
+      endif;
+    endfor;
+    assert slices[s].desc_n < DESCS "descriptor slot allocated twice";
+
+    req[t].base := slices[s].wp;
+    req[t].beats := b;
+    slices[s].wp := (slices[s].wp + b) % RING;
+    slices[s].avail := slices[s].avail + MAXB - b;
+    slices[s].desc[slices[s].desc_n].tag := t;
+    slices[s].desc[slices[s].desc_n].base := req[t].base;
+    slices[s].desc[slices[s].desc_n].beats := b;
+    slices[s].desc_n := slices[s].desc_n + 1;
+    req[t].phase := ISSUED;
+
+    if b > 0 then
+      issue_read(t);
+    endif;
+  end;
+
+  -- CONTINUATION READS
+
+  rule "continue_read"
+    req[t].phase = ISSUED & req[t].issued < req[t].beats
+  ==>
+  begin
+    issue_read(t);
+  end;
+end;
+
+-- TILE READS (ID = SLICE)
+
+ruleset s: slice_t do
+  rule "read_resp"
+    slices[s].rdq_n > 0
+  ==>
+  var t: tag_t; a: ring_t;
+  begin
+    t := slices[s].rdq[0].tag;
+    a := slices[s].rdq[0].addr;
+    assert req[t].phase = ISSUED & req[t].slice = s "read beat for a tile the slice does not hold";
+    assert slices[s].owner[a] = t "beat written to ring space of another tile";
+    assert a = (req[t].base + slices[s].rdq[0].index) % RING "beat at the wrong ring address";
+    assert !slices[s].slot[a].present "beat overwrites a beat not yet decoded";
+
+    slices[s].slot[a].present := true;
+    slices[s].slot[a].version := mem_data[req[t].tile];
+
+    for k := 0 to RING-2 do
+      if k + 1 < slices[s].rdq_n then slices[s].rdq[k] := slices[s].rdq[k+1]; endif;
+    endfor;
+    undefine slices[s].rdq[RING-1];
+    slices[s].rdq_n := slices[s].rdq_n - 1;
+  end;
+end;
+
+-- SLICE DECODE AND FREE
+
+ruleset s: slice_t do
+  rule "decode"
+    slices[s].desc_n > 0
+    & !slices[s].ret_busy
+    & forall k: beats_t do
+        k >= slices[s].desc[0].beats
+        | slices[s].slot[(slices[s].desc[0].base + k) % RING].present
+      endforall
+  ==>
+  var t: tag_t; d: desc_t; bad: boolean; a: ring_t;
+  begin
+    d := slices[s].desc[0];
+    t := d.tag;
+    assert req[t].phase = ISSUED "decode of a tile without a request";
+    bad := req[t].err;
+    for k := 0 to MAXB-1 do
+      if k < d.beats then
+        a := (d.base + k) % RING;
+        assert slices[s].slot[a].version = req[t].entry "tile mixes versions";
+        undefine slices[s].slot[a];
+        slices[s].slot[a].present := false;
+      endif;
+    endfor;
+    if !bad & req[t].newest then
+      assert req[t].entry = 1 "stale length entry after rec_done";
+    endif;
+
+    slices[s].ret_busy := true;
+    slices[s].ret_tag := t;
+    slices[s].ret_beat := 0;
+    slices[s].ret_err := bad;
+
+    -- free_valid after row 7 returns the ring beats and the descriptor slot
+    for k := 0 to MAXB-1 do
+      if k < d.beats then
+        assert slices[s].owner[(d.base + k) % RING] = t "freed ring beat not owned by the tile";
+        undefine slices[s].owner[(d.base + k) % RING];
+      endif;
+    endfor;
+    slices[s].avail := slices[s].avail + d.beats;
+    slices[s].descs := slices[s].descs + 1;
+    for i := 0 to DESCS-2 do
+      if i + 1 < slices[s].desc_n then slices[s].desc[i] := slices[s].desc[i+1]; endif;
+    endfor;
+    undefine slices[s].desc[DESCS-1];
+    slices[s].desc_n := slices[s].desc_n - 1;
+
+    -- An empty ring is the same from any start, so the model restarts it at beat 0.
+    if slices[s].desc_n = 0 then
+      slices[s].wp := 0;
+    endif;
+  end;
+
+  -- RETURN BEATS
+
+  rule "ret_beat"
+    slices[s].ret_busy
+  ==>
+  var t: tag_t;
+  begin
+    t := slices[s].ret_tag;
+    assert req[t].phase = ISSUED "return beat for an idle tag";
+    assert slices[s].ret_beat = req[t].next_ret "return beats out of order";
+    assert slices[s].ret_err = req[t].poisoned "error flag differs from the responses";
+    if req[t].next_ret = RETB-1 then
+      clear_request(t);
+      slices[s].ret_busy := false;
+      undefine slices[s].ret_tag;
+      undefine slices[s].ret_beat;
+      undefine slices[s].ret_err;
+    else
+      req[t].next_ret := req[t].next_ret + 1;
+      slices[s].ret_beat := slices[s].ret_beat + 1;
+    endif;
+  end;
+end;
+
+-- ENCODER WRITES, INVALIDATION, REC_DONE
+
+ruleset n: tile_t do
+  -- A tile is rewritten only after the last return beat of every request for it.
+  rule "rec_start"
+    wr[n] = W_IDLE & n = REWRITTEN & !draining
+    & forall t: tag_t do req[t].phase = IDLE | req[t].tile != n endforall
+  ==>
+  begin
+    mem_data[n] := 1;
+    wr[n] := W_ENTRY;
+  end;
+
+  rule "entry_mem"
+    wr[n] = W_ENTRY
+  ==>
+  begin
+    mem_entry[n] := 1;
+    wr[n] := W_ENTRY_MEM;
+  end;
+
+  rule "entry_resp"
+    wr[n] = W_ENTRY_MEM
+  ==>
+  begin
+    inval_pending[n] := true;
+    wr[n] := W_INVAL;
+  end;
+
+  rule "invalidate"
+    inval_pending[n]
+  ==>
+  begin
+    for w: way_t do
+      if cache[w].valid & cache[w].line = line_of(n) then
+        clear_way(w);
+      endif;
+    endfor;
+    for m: miss_t do
+      if fills[m].valid & fills[m].line = line_of(n) then
+        fills[m].dropped := true;
+      endif;
+    endfor;
+    inval_pending[n] := false;
+    wr[n] := W_DONE;
+  end;
+end;
+
+-- CONFIGURATION COPY
+
+rule "cfg_write"
+  CFG_COPIES & !cfg_pending & !draining
+==>
+begin
+  cfg_pending := true;
+end;
+
+rule "cfg_apply"
+  cfg_pending & front_idle()
+==>
+begin
+  for w: way_t do
+    cache[w].stale := true;
+  endfor;
+  for m: miss_t do
+    fills[m].stale := true;
+  endfor;
+
+  for w: way_t do
+    clear_way(w);
+  endfor;
+  cfg_pending := false;
+end;
+
+-- DRAIN
+
+-- Once the traffic stops every request must finish. The model runs with deadlock
+-- detection on stuck states, and only a fully drained state has this rule enabled.
+rule "drain"
+  !draining
+==>
+begin
+  draining := true;
+end;
+
+rule "drained"
+  draining
+  & (forall t: tag_t do req[t].phase = IDLE endforall)
+  & (forall n: tile_t do wr[n] = W_IDLE | wr[n] = W_DONE endforall)
+  & !cfg_pending
+==>
+begin
+end;
+
+-- RESET
+
+startstate "reset"
+begin
+  for t: tag_t do
+    clear_request(t);
+  endfor;
+  undefine lq;
+  lq_n := 0;
+  rr := 0;
+  for w: way_t do
+    clear_way(w);
+  endfor;
+  for m: miss_t do
+    clear_fill(m);
+  endfor;
+  undefine fq;
+  fq_n := 0;
+  for s: slice_t do
+    undefine slices[s];
+    slices[s].avail := RING;
+    slices[s].descs := DESCS;
+    slices[s].wp := 0;
+    slices[s].desc_n := 0;
+    slices[s].rdq_n := 0;
+    for a: ring_t do
+      slices[s].slot[a].present := false;
+    endfor;
+    slices[s].ret_busy := false;
+  endfor;
+  for n: tile_t do
+    mem_entry[n] := 0;
+    mem_data[n] := 0;
+    wr[n] := W_IDLE;
+    inval_pending[n] := false;
+  endfor;
+  cfg_pending := false;
+  draining := false;
+end;
+
+-- PROPERTIES
+
+invariant "line held in two ways"
+  forall w: way_t do forall v: way_t do
+    w = v | !(cache[w].valid & cache[v].valid & cache[w].line = cache[v].line)
+  endforall endforall;
+
+invariant "ring credit lost"
+  forall s: slice_t do
+    slices[s].avail + MAXB * reserved(s) + allocated(s) = RING
+  endforall;
+
+invariant "descriptor credit lost"
+  forall s: slice_t do
+    slices[s].descs + reserved(s) + slices[s].desc_n = DESCS
+  endforall;
+
+invariant "ring ownership differs from descriptors"
+  forall s: slice_t do owned(s) = allocated(s) endforall;
+
