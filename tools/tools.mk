@@ -1,0 +1,24 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# PLACE AND ROUTE
+# The flow's stages and our own layout scripts run in the router, which takes OpenROAD's commands.
+PNR := /usr/local/bin/laypnr
+export OPENROAD_EXE := $(PNR)
+PNR_RUN = $(PNR) -no_splash -exit
+
+# Hooks in the router's own commands, added to the flow's variables
+TOOL_HOOKS := $(CURDIR)/tools/hooks
+
+# EQUIVALENCE AND SIMULATION
+EQCHECK := eqcheck
+SIMULATOR := poppy
+
+# VERSIONS
+tool-versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(EQCHECK) --version
+	@$(SIMULATOR) --version
+.PHONY: tool-versions
