@@ -1,0 +1,216 @@
+include tools/tools.mk
+-include model/model.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := flow-place
+.SECONDEXPANSION:
+.ONESHELL:
+
+export PROJECT_DIR := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+LEVELS := fbc_slice fbc_enc fbc_top
+
+# RTL
+# RTL.LEVEL, where given, replaces the list for one level.
+RTL ?= rtl/fbc_pkg.sv $(filter-out rtl/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+rtl_of = $(or $(RTL.$(1)),$(RTL))
+
+# KIT VIEWS
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+VT_FLAVOURS := RVT LVT SLVT
+cell_libs = $(KIT_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),SS))
+FAST_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),FF))
+TYPICAL_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),TT))
+REGFILE_LIBS := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_64x64.lib
+REGFILE_LEFS := $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+CACHE_LIBS := $(KIT_LIB)/fakeram7_256x256.lib
+CACHE_LEFS := $(KIT_LEF)/fakeram7_256x256.lef
+
+# SENSOR VIEWS
+SENSOR_VIEWS ?= views/tsense
+export SENSOR_LEF ?= $(PROJECT_DIR)/$(SENSOR_VIEWS)/fbc_tsense.lef
+export SENSOR_SLOW_LIB ?= $(PROJECT_DIR)/$(SENSOR_VIEWS)/fbc_tsense_ss.lib
+export SENSOR_FAST_LIB ?= $(PROJECT_DIR)/$(SENSOR_VIEWS)/fbc_tsense_ff.lib
+
+# SYNTHESIS SETTINGS
+synth_libs.fbc_slice := $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+synth_libs.fbc_enc := $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+synth_libs.fbc_top := $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB)
+blackboxes.fbc_top := fbc_slice fbc_enc fbc_tsense
+
+# PARTITIONS SEEN BY THE FLOORPLAN
+# The outline is computed from both partitions' synthesized areas, so every floorplan reads them.
+export SLICE_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_slice/synth/cells.txt
+export ENC_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_enc/synth/cells.txt
+OUTLINE_INPUTS := $(SLICE_CELLS) $(ENC_CELLS) flow/common/geometry.tcl flow/common/outline.tcl
+
+# Abstracts are written from this stage of each partition until the partitions route.
+ABSTRACT_FROM ?= place
+
+# FLOW
+# Stages run the flow's do- targets, which skip its date checks. Whether a stage runs is decided here by a
+# key over its inputs, since build/ can come back from another checkout with any dates. The floorplan's key
+# covers the netlist itself, so a new synthesis that gives the same netlist leaves the layout as it is.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_DIR)/$(BUILD)/$(1) \
+  RESULTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) \
+  LOG_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(PROJECT_DIR)/$(BUILD)/$(1)/objects \
+  SYNTH_NETLIST_FILES=$(PROJECT_DIR)/$(BUILD)/$(1)/synth/netlist.v \
+  NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(PROJECT_DIR)/$(BUILD)/$(1)/1_2_yosys.v -o $(PROJECT_DIR)/$(BUILD)/$(1)/1_2_yosys.sdc
+# $(1) level, $(2) flow target; the flow's output goes to a log of the stage
+run_orfs = mkdir -p $(BUILD)/$(1)/logs; $(call orfs,$(1)) $(2) > $(BUILD)/$(1)/logs/$(2).make.log 2>&1 \
+  || { grep -E 'ERROR|Error' $(BUILD)/$(1)/logs/$(2).make.log | tail -5; exit 1; }
+
+# $(1) level, $(2) stage, $(3) stage before, $(4) input files, $(5) settings, $(6) result, $(7) command
+define stage
+mkdir -p $(BUILD)/$(1)
+key=$$( { cat $(BUILD)/$(1)/$(3).key 2>/dev/null; sha256sum $(sort $(4)) | cut -c1-64; echo '$(1) $(5)'; } \
+  | sha256sum | cut -c1-16 )
+if [ -f $(BUILD)/$(1)/$(6) ] && [ "$$(cat $(BUILD)/$(1)/$(2).key 2>/dev/null)" = "$$key" ]; then
+  echo "$(2)-$(1): up to date ($$key)"
+else
+  rm -f $(BUILD)/$(1)/$(2).key
+  echo "$(2)-$(1): running ($$key)"
+  $(7)
+  echo $$key > $(BUILD)/$(1)/$(2).key
+fi
+endef
+
+constraints_of = $(wildcard constraints/$(1).*.sdc) constraints/derate.sdc constraints/drivers.sdc
+# Scripts by the stage that runs them, so that a change restarts the flow from that stage
+floorplan_files = flow/common/settings.mk flow/common/geometry.tcl flow/common/outline.tcl \
+  flow/common/macro_util.tcl flow/common/scan_swap.tcl flow/common/edge_blockages.tcl $(wildcard flow/$(1)/*) \
+  tools/tools.mk $(wildcard tools/hooks/*)
+PLACE_FILES := flow/common/port_registers.tcl flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
+CTS_FILES := flow/common/clock_wires.tcl flow/common/post_cts.tcl
+ROUTE_FILES := /dev/null
+FINAL_FILES := flow/common/upper_layers.tcl
+level_views.fbc_top = $(foreach p,fbc_slice fbc_enc,$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib) \
+  $(SENSOR_LEF) $(SENSOR_SLOW_LIB) $(SENSOR_FAST_LIB)
+
+# SYNTHESIS
+synth-%:
+	@$(call stage,$*,synth,none,$(call rtl_of,$*) $(call constraints_of,$*) tools/synth.tcl tools/tools.mk,$(call rtl_of,$*) $(synth_libs.$*) $(blackboxes.$*),synth/netlist.v,$(call synth_commands,$*))
+
+define synth_commands
+mkdir -p $(BUILD)/$(1)/synth
+SYNTH_TOP=$(1) SYNTH_RTL='$(call rtl_of,$(1))' SYNTH_LIBS='$(synth_libs.$(1))' SYNTH_BLACKBOXES='$(blackboxes.$(1))' \
+  SYNTH_SDC=constraints/$(1).func.sdc SYNTH_CACHE=$(BUILD)/$(1)/liberty-cache SYNTH_REPORTS=$(BUILD)/$(1)/synth \
+  SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v $(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth/results.txt
+endef
+
+# The flow reads the netlist at the floorplan, where the top also needs the partitions' views.
+define floorplan_commands
+cp $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/1_2_yosys.v
+cp constraints/$(1).func.sdc $(BUILD)/$(1)/1_2_yosys.sdc
+$(call run_orfs,$(1),do-1_synth)
+$(call run_orfs,$(1),do-floorplan)
+endef
+
+# LAYOUT STAGES
+floorplan-%: synth-% synth-fbc_slice synth-fbc_enc $$(if $$(filter fbc_top,$$*),views-partitions)
+	@$(call stage,$*,floorplan,none,$(BUILD)/$*/synth/netlist.v $(OUTLINE_INPUTS) $(call constraints_of,$*) $(call floorplan_files,$*) $(level_views.$*),,2_floorplan.odb,$(call floorplan_commands,$*))
+
+place-%: floorplan-%
+	@$(call stage,$*,place,floorplan,$(PLACE_FILES),,3_place.odb,$(call run_orfs,$*,do-place) && $(call write_def,$*,3_place))
+
+cts-%: place-%
+	@$(call stage,$*,cts,place,$(CTS_FILES),,4_cts.odb,$(call run_orfs,$*,do-cts) && $(call write_def,$*,4_cts))
+
+route-%: cts-%
+	@$(call stage,$*,route,cts,$(ROUTE_FILES),,5_route.odb,$(call run_orfs,$*,do-route) && $(call write_def,$*,5_route))
+
+final-%: route-%
+	@$(call stage,$*,final,route,$(FINAL_FILES),,6_final.odb,$(call run_orfs,$*,do-finish) && $(call run_orfs,$*,do-gds))
+
+# The router's databases are passed on as DEF, which OpenROAD and the sign-off read.
+write_def = DESIGN=$(1) STAGE=$(2) RESULTS=$(BUILD)/$(1) $(PNR_RUN) flow/common/write_def.tcl > $(BUILD)/$(1)/logs/$(2)_def.log
+
+# ABSTRACTS
+# One session a corner, from the SDC without drivers, so that each view has its own corner's arcs.
+abstract-%: $(ABSTRACT_FROM)-%
+	@$(call stage,$*,abstract,$(ABSTRACT_FROM),flow/common/abstract.tcl $(call constraints_of,$*),$(ABSTRACT_FROM),$*.lef,$(call abstract_commands,$*))
+
+abstract_libs.slow = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+abstract_libs.typical = $(TYPICAL_CELL_LIBS) $(REGFILE_LIBS)
+abstract_libs.fast = $(FAST_CELL_LIBS) $(REGFILE_LIBS)
+top_layer.fbc_slice = M5
+top_layer.fbc_enc = M6
+
+define abstract_commands
+for corner in slow typical fast; do
+  case $$corner in
+    slow) libs='$(abstract_libs.slow)' ;;
+    typical) libs='$(abstract_libs.typical)' ;;
+    fast) libs='$(abstract_libs.fast)' ;;
+  esac
+  DESIGN=$(1) CORNER=$$corner ABSTRACT_LIBS="$$libs" SOURCE=$(BUILD)/$(1)/$(stage_db.$(ABSTRACT_FROM)).odb \
+    CLOCK_TREE=$(if $(filter place,$(ABSTRACT_FROM)),0,1) TOP_LAYER=$(top_layer.$(1)) VIEWS=$(BUILD)/$(1) \
+    $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$corner.log 2>&1 \
+    || { tail -5 $(BUILD)/$(1)/logs/abstract_$$corner.log; exit 1; }
+done
+endef
+stage_db.place = 3_place
+stage_db.cts = 4_cts
+stage_db.route = 5_route
+stage_db.final = 6_final
+
+views-partitions: abstract-fbc_slice abstract-fbc_enc
+
+# PICTURES AND REPORTS
+REPORT_STAGE ?= 3_place
+report_libs.fbc_slice = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+report_libs.fbc_enc = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+report_libs.fbc_top = $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB) $(BUILD)/fbc_slice/fbc_slice_slow.lib $(BUILD)/fbc_enc/fbc_enc_slow.lib
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+image_width.fbc_slice = 640
+image_width.fbc_enc = 1400
+image_width.fbc_top = 1200
+image_lefs.fbc_slice = $(CELL_LEFS) $(REGFILE_LEFS)
+image_lefs.fbc_enc = $(CELL_LEFS) $(REGFILE_LEFS)
+image_lefs.fbc_top = $(CELL_LEFS) $(CACHE_LEFS) $(SENSOR_LEF) $(BUILD)/fbc_slice/fbc_slice.lef $(BUILD)/fbc_enc/fbc_enc.lef
+
+report-%:
+	@DESIGN=$* STAGE=$(REPORT_STAGE) RESULTS=$(BUILD)/$* SLOW_REPORT_LIBS='$(report_libs.$*)' \
+	  $(PNR_RUN) flow/common/report.tcl > $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt 2>&1
+	grep -E '^(Design area|Standard cells|Flavours|worst slack|tns)' $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt
+
+# OpenROAD draws the picture, from the DEF, since the router draws none.
+image-%:
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(image_lefs.$*)' IMAGE_WIDTH=$(image_width.$*) DEF=$(BUILD)/$*/$(REPORT_STAGE).def \
+	  IMAGE=$(PROJECT_DIR)/doc/images/$*.png openroad -no_splash -exit flow/common/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+# GROUPS
+flow-place: $(foreach level,$(LEVELS),place-$(level))
+flow: $(foreach level,$(LEVELS),final-$(level))
+
+HANDOFF := $(BUILD)/handoff
+handoff: flow $(foreach p,fbc_slice fbc_enc,abstract-$(p))
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v
+	  cp $(BUILD)/$$level/6_final.sdc $(HANDOFF)/$$level.sdc
+	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef
+	done
+	for partition in fbc_slice fbc_enc; do
+	  cp $(BUILD)/$$partition/$$partition.lef $(BUILD)/$$partition/$${partition}_*.lib $(HANDOFF)/
+	done
+
+.PHONY: flow-place flow handoff views-partitions

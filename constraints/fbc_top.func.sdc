@@ -1,0 +1,67 @@
+# CLOCKS
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# FUNCTIONAL MODE
+# The tester holds scan_en low in functional operation. Its own timing, and that of the chains, is
+# checked in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# LOADS, DRIVERS, DERATES
+set_load 5 [all_outputs]
+source constraints/drivers.sdc
+source constraints/derate.sdc
+
+# The cache SRAMs and the sensor have a typical view only (the sensor's figures are the same at every
+# corner), so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fbc_tsense}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fbc_tsense}]
+
+# PORT GROUPS
+source constraints/fbc_top.ports.sdc
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# MOTION COMPENSATION, RECONSTRUCTED SAMPLES AND RESET
+set_input_delay {*}$outside -max 330 [concat $mc_inputs $rec_inputs [get_ports rst_n]]
+set_input_delay {*}$outside -min 0 [concat $mc_inputs $rec_inputs [get_ports rst_n]]
+set_output_delay {*}$outside -max 330 [concat $mc_outputs $rec_outputs]
+set_output_delay {*}$outside -min 0 [concat $mc_outputs $rec_outputs]
+
+# AXI
+set_input_delay {*}$outside -max 420 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 420 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
+
+# RING
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# SCAN CHAIN PORTS
+# The tester holds these still in functional operation, so the whole period is left to the chip.
+set_input_delay {*}$outside -max 0 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+set_input_delay {*}$ring_outside -max 0 $ring_scan_input
+set_input_delay {*}$ring_outside -min 0 $ring_scan_input
+set_output_delay {*}$ring_outside -max 0 $ring_scan_output
+set_output_delay {*}$ring_outside -min 0 $ring_scan_output
+
+# CLOCK CROSSINGS
+# clk and ring_clk are asynchronous. Configuration and sensor data cross through two-flop synchronizers and a
+# handshake that holds the data still, so each crossing is bounded to one clk period and has no hold check.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The handshake back into the ring domain gets the same bound.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

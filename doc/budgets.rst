@@ -1,0 +1,81 @@
+Port budgets
+============
+
+Every port of the slice and of the encoder is registered next to its pin, and so is the top's end
+of each partition connection. A partition path therefore runs from one register in the top to one
+register in the partition, or back, and crosses exactly one spine or channel wire. The budget splits
+the 833 ps period between the two levels once, and the same split holds for all four slice
+placements, so the slice is built once for its worst placement.
+
+Port delays are counted from the mean clock arrival at the registers of the level that is timed. The
+top balances its own registers to the partitions' mean arrival, so both levels count from the same
+instant and the clock tree does not appear in the split.
+
+Functional mode
+---------------
+
+The top's share covers the clock-to-output of its register, the repeated wire across the spine or
+channel and the partition's port buffer. The partition's share covers the wire from its pin to the
+register beside it and that register's setup time.
+
+=========================================  ===========
+Segment                                    Share (ps)
+=========================================  ===========
+Top register, spine wire, port buffer      500
+Partition pin to its register              308
+Setup uncertainty of ``clk``               25
+Period                                     833
+=========================================  ===========
+
+The 500 ps are the ``-max`` input and output delays in the partitions' SDC. Their ``-min`` delays are
+0, so each partition holds its own hold margin at its pins.
+
+The longest partition wire is the read data from the spine registers beside the sensor to the lower
+window of an upper slice, about 100 um including the run across the spine. A repeated wire covers
+the die height of about 260 um in about 200 ps, so this wire takes about 80 ps. With about 60 ps of
+clock-to-output at the slow corner and about 40 ps for the fan-out to four slices and the port
+buffer, the top uses about 180 ps of its 500 ps. The register beside a partition pin is at most
+20 um away, so the partition uses about 60 ps of its 308 ps. These figures are estimates from the
+kit's slow Liberty, and the placed levels replace them.
+
+In functional mode the tester holds ``scan_en`` low, and the SDC says so. The chain ports
+(``scan_in``, ``scan_out``) have no register in the top, which wires them straight to its own pins
+and takes none of the period outside. The top's share is its wire from the west edge to the
+partition pins, about 300 um away at the far slices, and the partition keeps the rest for the path
+between its pin and the end of a chain.
+
+=========================================  ===========
+Chain port segment                         Share (ps)
+=========================================  ===========
+Top pin to partition pin                   400
+Partition pin to the end of a chain        408
+Setup uncertainty of ``clk``               25
+Period                                     833
+=========================================  ===========
+
+Scan shift
+----------
+
+Both clocks run at 10 ns from the tester, and ``scan_en`` is timed like any other input. The top's
+ports take 3.0 ns outside the chip, as the specification requires. The partitions take the first
+half of the period outside and leave 4,975 ps inside after the 25 ps of setup uncertainty, which
+covers any chain wire or ``scan_en`` tree across the top.
+
+Top ports
+---------
+
+The top's ports are registered next to their pins. The outside share is the specification's, and
+the chip keeps the rest of the period from the pin to that register.
+
+===========================  ======  ============  ===========
+Ports                        Clock   Outside (ps)  Inside (ps)
+===========================  ======  ============  ===========
+``mc_*``, ``rec_*``, reset   clk     330           478
+``axi_*``                    clk     420           388
+``ring_*``                   ring    2,000         2,850
+scan chains, functional      both    0             full period
+all ports, shift             both    3,000         6,850
+===========================  ======  ============  ===========
+
+The inside figures leave out the setup uncertainty of each clock (25 ps for ``clk``, 150 ps for
+``ring_clk`` and in shift).

@@ -1,0 +1,43 @@
+# PLATFORM
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).shift.sdc
+
+# FLOORPLAN
+# Later stages must still see FOOTPRINT_TCL, or pin placement runs again without the floorplan's pin
+# constraints.
+export KEEP_VARS = 1
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/$(DESIGN_NAME)/pdn.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/$(DESIGN_NAME)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/$(DESIGN_NAME)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/common/edge_blockages.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/upper_layers.tcl

@@ -1,0 +1,22 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The grid ends on M6, the encoder's top layer. The top reaches these straps with via stacks from M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.192 -pitch 4.32 -offset 1.008
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.008
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# REGISTER FILES
+# Their supply pins run east-west on M4, so the M5 straps cross them.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
+add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,0 +1,35 @@
+source $::env(PROJECT_DIR)/flow/common/macro_util.tcl
+set geometry [chip_geometry]
+lassign [block_size] width height
+lassign [dict get $geometry sensor_window] window_low window_high
+
+# CLOCK
+# Middle of the spine-facing edge, where the top's trunk comes down the spine.
+set clock_y [snap_near [expr {$height / 2}] 0.048]
+place_pin -pin_name clk -layer M4 -location [list $width $clock_y] -pin_size {0.096 0.024}
+
+# EDGE WINDOWS
+# Pins stay off the part of the spine-facing edge that faces the sensor and its keep-out. Each window
+# takes at most 90% of its M4 tracks.
+proc slots {low high} { expr {int(0.9 * ($high - $low) / 0.048)} }
+set lower_slots [slots 0 $window_low]
+set upper_slots [slots $window_high $height]
+
+# Return beats go above the window, next to the line buffer. Any that do not fit there join the read
+# side, lowest data bits first.
+set return_pins [concat [get_ports ret_valid] [get_ports ret_tag*] [get_ports ret_beat*] [get_ports ret_err] \
+  [get_ports free_valid] [get_ports ret_credit] [lsort -decreasing -dictionary [get_ports ret_data*]]]
+set spill [lrange $return_pins $upper_slots end]
+set return_pins [lrange $return_pins 0 [expr {$upper_slots - 1}]]
+
+# Read beats, descriptors, reset and scan go below the window, next to the bitstream buffer.
+set read_pins [concat [get_ports rd_*] [get_ports desc_*] [get_ports rst_n] [get_ports scan_*] $spill]
+if {[llength $read_pins] > $lower_slots} {
+  error "slice pins: [llength $read_pins] pins for $lower_slots places below the sensor window"
+}
+
+set_io_pin_constraint -pin_names $read_pins -region right:0-[format %.3f $window_low]
+set_io_pin_constraint -pin_names $return_pins -region right:[format %.3f $window_high]-[format %.3f $height]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
+  -exclude top:* -exclude bottom:* -exclude left:* \
+  -exclude right:[format %.3f $window_low]-[format %.3f $window_high]

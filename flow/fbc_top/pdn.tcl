@@ -1,0 +1,43 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 cover the whole die. The top's own rows get M5 straps, joined to M8 by via stacks.
+# Cuts between M8 and M9 need a wider pitch than the generator's default to meet the spacing rule.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.192 -pitch 4.32 -offset 1.008
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# CACHE SRAMS
+# Their supply pins run east-west on M4, so M5 straps cross them.
+define_pdn_grid -name cache -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {2 2 2 2}
+add_pdn_stripe -grid cache -layer M5 -width 0.216 -spacing 0.192 -pitch 4.32 -offset 1.008
+add_pdn_connect -grid cache -layers {M4 M5}
+add_pdn_connect -grid cache -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# SLICES
+# The slices' own grid ends in M5 straps, which cross the M8 straps.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells fbc_slice
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# ENCODER AND SENSOR
+# Both end on M6 running east-west like M8, so M7 straps over them carry the stacks.
+define_pdn_grid -name encoder -voltage_domains CORE -macro -cells fbc_enc
+add_pdn_stripe -grid encoder -layer M7 -width 0.544 -spacing 0.288 -pitch 12.96 -offset 6.48
+add_pdn_connect -grid encoder -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid encoder -layers {M7 M8}
+
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells fbc_tsense
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.288 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sensor -layers {M7 M8}
