@@ -27,7 +27,7 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize
+synthesize -stages $::env(SYNTH_REPORTS)/stages
 
 # REPORTS
 set reports $::env(SYNTH_REPORTS)
