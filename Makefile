@@ -214,3 +214,6 @@ handoff: flow $(foreach p,fbc_slice fbc_enc,abstract-$(p))
 	done
 
 .PHONY: flow-place flow handoff views-partitions
+
+# EQUIVALENCE
+include tools/equiv.mk
