@@ -38,7 +38,7 @@ Clocks
   block is synchronized or qualified, so the SoC needs no constraint between
   the two beyond declaring them asynchronous.
 - In ``shift``, ``scan_en`` is 1 and the tester drives both clocks at 100 MHz.
-  The block has 73 chains, each inside one clock domain.
+  The block has 89 chains, each inside one clock domain.
 
 Resets
 ------

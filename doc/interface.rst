@@ -262,11 +262,11 @@ scan ports sit below the ring and have 3.0 ns in ``shift``.
      - 1 in ``shift``
    * - ``scan_in``
      - in
-     - ``SCAN_CHAINS`` (73)
+     - ``SCAN_CHAINS`` (89)
      - chain inputs
    * - ``scan_out``
      - out
-     - ``SCAN_CHAINS`` (73)
+     - ``SCAN_CHAINS`` (89)
      - chain outputs
 
 The partition ports are specified in ``plan.rst`` (Partition ports).

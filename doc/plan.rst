@@ -702,7 +702,7 @@ Clocks and modes
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and the
 tester drives both clocks at 100 MHz. Each scan chain stays inside one clock
 domain, so no lockup latch is needed. The chains are 12 per slice, 16 in the
-encoder, 8 in the top's ``clk`` domain and 1 in the ring domain, 73 in all.
+encoder, 24 in the top's ``clk`` domain and 1 in the ring domain, 89 in all.
 The two clocks meet only at synchronizers and at the qualified configuration
 crossing.
 

@@ -7,7 +7,7 @@ package fbc_pkg;
   // SCAN CHAINS
   localparam int SLICE_CHAINS = 12;
   localparam int ENC_CHAINS = 16;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 24;
   localparam int RING_CHAINS = 1;
   localparam int SCAN_CHAINS = 4 * SLICE_CHAINS + ENC_CHAINS + TOP_CHAINS + RING_CHAINS;
 

@@ -1,0 +1,924 @@
+// Request front end: pin register, slice rotation with credits, lookup pipeline, miss table and descriptor issue.
+module fbc_front (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                port_en,         // synchronized main reset, low as soon as reset asserts
+  input  logic                scan_en,
+
+  // TILE REQUESTS
+  input  logic                mc_req_valid,
+  output logic                mc_req_ready,
+  input  logic [3:0]          mc_req_slot,
+  input  logic [16:0]         mc_req_tile,
+  input  logic [5:0]          mc_req_tag,
+
+  // CONFIGURATION
+  input  logic                cfg_ready,
+  input  logic                cfg_hold,
+  input  logic                cfg_dec_en,
+  input  logic                cfg_apply,
+  input  logic [33:0]         cfg_slot_base,
+  input  logic [33:0]         cfg_slot_stride,
+  input  logic [33:0]         cfg_lt_base,
+  input  logic [33:0]         cfg_lt_stride,
+  input  logic                tile_returned,   // last beat of a tile left on mc_ret
+  output logic                front_quiet,     // every accepted request has returned
+
+  // CACHE
+  output logic                lk_valid,
+  output logic [7:0]          lk_set,
+  output logic [7:0]          lk_tag,
+  output logic [4:0]          lk_index,
+  input  logic                res_hit,
+  input  logic [4:0]          res_entry,
+  output logic                ins_valid,
+  output logic [7:0]          ins_set,
+  output logic [7:0]          ins_tag,
+  output logic [159:0]        ins_entries,
+  input  logic                ins_ready,
+  input  logic                inv_valid,
+  input  logic [3:0]          inv_slot,
+  input  logic [16:0]         inv_tile,
+
+  // LENGTH-TABLE FILLS
+  output logic                fill_req_valid,
+  output logic [33:0]         fill_req_addr,
+  output logic [1:0]          fill_req_id,
+  output logic                fill_req_half,
+  input  logic                fill_req_ready,
+  input  logic                fill_valid,
+  input  logic [1:0]          fill_id,
+  input  logic                fill_err,
+  input  logic [159:0]        fill_data,
+
+  // TILE READS
+  output logic                hit_push,        // a hit's first read, straight from the lookup
+  output logic [1:0]          hit_slice,
+  output logic [33:0]         hit_addr,
+  output logic [4:0]          hit_ring,
+  input  logic                hit_room,
+  output logic [3:0]          fr_push,
+  output logic [3:0][33:0]    fr_addr,
+  output logic [3:0][4:0]     fr_ring,
+  input  logic [3:0]          fr_busy,
+  output logic [3:0]          cont_push,
+  output logic [3:0][33:0]    cont_addr,
+  output logic [3:0][4:0]     cont_ring,
+  output logic [3:0][3:0]     cont_beats,
+
+  // SLICE DESCRIPTORS
+  output logic [3:0]          desc_valid,
+  output logic [3:0][5:0]     desc_tag,
+  output logic [3:0][4:0]     desc_base,
+  output logic [3:0][3:0]     desc_beats,
+  output logic [3:0]          desc_raw,
+  output logic [3:0]          desc_err,
+  output logic [3:0][4:0]     desc_entry,
+  input  logic [3:0]          free_valid
+);
+
+  import fbc_pkg::*;
+
+  localparam logic [5:0] RESERVE = 6'd10;   // ring beats held by a request until its entry is known
+
+  // Entry decode
+  function automatic logic [5:0] tile_kind(input logic [4:0] entry, input logic fill_error);
+    logic       error_tile;
+    logic       raw;
+    logic [3:0] beats;
+    error_tile = fill_error | (entry == 5'd0) | ((entry > 5'd20) & (entry != 5'd31));
+    raw = !error_tile & (entry == 5'd31);
+    if (error_tile) begin
+      beats = 4'd0;
+    end else if (raw) begin
+      beats = 4'd10;
+    end else begin
+      beats = 4'((entry + 5'd1) >> 1);
+    end
+    return {error_tile, raw, beats};
+  endfunction
+
+  // REQUEST PIN REGISTER
+  logic        ready_q;
+  logic        accept;
+  logic [1:0]  rotation;
+  logic        req_v;
+  logic [3:0]  req_slot;
+  logic [16:0] req_tile;
+  logic [5:0]  req_tag;
+  logic [1:0]  req_slice;
+
+  // The handshake is taken from the ready register itself. While the reset asserts, the pin
+  // is already low and the front end is reset within two edges, so nothing taken then counts.
+  assign mc_req_ready = ready_q & port_en;
+  assign accept = mc_req_valid & ready_q;
+
+  // The handshake itself reaches only these flip-flops and the ready register. Credits and
+  // counters take the request from the pin register a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_v <= 1'b0;
+      rotation <= 2'd0;
+    end else begin
+      req_v <= accept;
+      if (accept) begin
+        rotation <= rotation + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_slot <= mc_req_slot;
+    req_tile <= mc_req_tile;
+    req_tag <= mc_req_tag;
+    req_slice <= rotation;
+  end
+
+  // LOOKUP AND ADDRESSES
+  logic [33:0] tile_addr;
+  logic [33:0] line_addr;
+
+  assign lk_valid = req_v;
+  assign lk_set = req_tile[12:5];
+  assign lk_tag = {req_slot, req_tile[16:13]};
+  assign lk_index = req_tile[4:0];
+
+  fbc_slot_addr u_tile_addr (
+    .clk      (clk),
+    .base     (cfg_slot_base),
+    .stride   (cfg_slot_stride),
+    .slot     (req_slot),
+    .offset_a ({14'd0, req_tile, 3'd0}),
+    .offset_b ({16'd0, req_tile, 1'd0}),
+    .sum      (tile_addr)
+  );
+
+  fbc_slot_addr u_line_addr (
+    .clk      (clk),
+    .base     (cfg_lt_base),
+    .stride   (cfg_lt_stride),
+    .slot     (req_slot),
+    .offset_a ({23'd0, req_tile[16:6]}),
+    .offset_b (34'd0),
+    .sum      (line_addr)
+  );
+
+  // LOOKUP PIPELINE
+  logic        look2_v;
+  logic        look3_v;
+  logic [3:0]  look2_slot;
+  logic [3:0]  look3_slot;
+  logic [16:0] look2_tile;
+  logic [16:0] look3_tile;
+  logic [5:0]  look2_tag;
+  logic [5:0]  look3_tag;
+  logic [1:0]  look2_slice;
+  logic [1:0]  look3_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look2_v <= 1'b0;
+      look3_v <= 1'b0;
+    end else begin
+      look2_v <= req_v;
+      look3_v <= look2_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look2_slot <= req_slot;
+    look2_tile <= req_tile;
+    look2_tag <= req_tag;
+    look2_slice <= req_slice;
+    look3_slot <= look2_slot;
+    look3_tile <= look2_tile;
+    look3_tag <= look2_tag;
+    look3_slice <= look2_slice;
+  end
+
+  // MISS TABLE ENTRIES
+  logic [3:0]         miss_v;
+  logic [3:0][15:0]   miss_line;      // {slot, tile[16:5]}: tag in [15:8], set in [7:0]
+  logic [3:0][33:0]   miss_addr;
+  logic [3:0]         miss_half;
+  logic [3:0]         miss_issued;
+  logic [3:0]         miss_done;
+  logic [3:0]         miss_err;
+  logic [3:0]         miss_stale;     // line invalidated while in flight: never installed
+  logic [3:0]         miss_inst;
+  logic [3:0][5:0]    miss_waiters;
+  logic [159:0]       miss_data [4];
+  logic [15:0]        inv_line;
+  logic [3:0]         inv_hit;        // the invalidation names this entry's line
+
+  // MISS TABLE LOOKUP
+  // Beside the SRAM read, the lookup is matched against the miss table and each entry's
+  // data is read at the request's index, so that a line whose fill has come back but is not
+  // installed yet counts as a hit. Data arriving in this cycle is taken from the fill port.
+  logic [15:0]     line2;
+  logic [3:0]      early_match;
+  logic [3:0]      early_ok;
+  logic [3:0][4:0] early_entry;
+  logic [3:0]      table_hit_way;
+  logic            table_hit;
+  logic [4:0]      table_entry;
+
+  assign line2 = {look2_slot, look2_tile[16:5]};
+
+  // The entry's state is taken as it will be in the next cycle. An entry allocated or freed at
+  // that edge needs no care: a new one has no data yet, and a freed one is installed, so the
+  // SRAM answers for it.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      early_match[m] <= miss_v[m] & (miss_line[m] == line2);
+      early_ok[m] <= (miss_done[m] | (fill_valid & (fill_id == 2'(m)))) & !miss_err[m]
+                   & !(fill_valid & (fill_id == 2'(m)) & fill_err) & !miss_stale[m] & !inv_hit[m];
+      if (fill_valid && fill_id == 2'(m)) begin
+        early_entry[m] <= fill_data[5 * look2_tile[4:0] +: 5];
+      end else begin
+        early_entry[m] <= miss_data[m][5 * look2_tile[4:0] +: 5];
+      end
+    end
+  end
+
+  always_comb begin
+    table_entry = 5'd0;
+    for (int m = 0; m < 4; m++) begin
+      table_hit_way[m] = early_match[m] & early_ok[m];
+      table_entry = table_entry | (table_hit_way[m] ? early_entry[m] : 5'd0);
+    end
+    table_hit = |table_hit_way;
+  end
+
+  // CLASSIFY
+  logic        hit3;
+  logic        miss3;
+  logic [4:0]  entry3;
+  logic [15:0] line3;
+  logic        hit_error;
+  logic        hit_raw;
+  logic [3:0]  hit_beats;
+
+  assign hit3 = look3_v & (res_hit | table_hit);
+  assign miss3 = look3_v & !res_hit & !table_hit;
+  assign entry3 = res_hit ? res_entry : table_entry;
+  assign line3 = {look3_slot, look3_tile[16:5]};
+  assign inv_line = {inv_slot, inv_tile[16:5]};
+  assign {hit_error, hit_raw, hit_beats} = tile_kind(entry3, 1'b0);
+
+  // MISS TABLE
+  logic [3:0]         match;
+  logic               any_match;
+  logic [1:0]         match_id;
+  logic [1:0]         free_id;
+  logic               alloc;
+  logic [1:0]         miss_id3;
+  logic [3:0]         attach;
+  logic [3:0][5:0]    release_count;    // waiters picked this cycle
+  logic [3:0]         can_free;
+  logic [2:0]         free_count;
+  logic               fill_any;
+  logic [1:0]         fill_pick;
+  logic               ins_any;
+  logic [1:0]         ins_pick;
+  logic [3:0]         ins_cand;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      match[m] = miss_v[m] & !miss_stale[m] & !miss_err[m] & (miss_line[m] == line3);
+      inv_hit[m] = inv_valid & (miss_line[m] == inv_line);
+    end
+  end
+
+  always_comb begin
+    any_match = |match;
+    match_id = 2'd0;
+    free_id = 2'd0;
+    for (int m = 3; m >= 0; m--) begin
+      if (match[m]) begin
+        match_id = 2'(m);
+      end
+      if (!miss_v[m]) begin
+        free_id = 2'(m);
+      end
+    end
+    alloc = miss3 & !any_match;
+    miss_id3 = any_match ? match_id : free_id;
+    attach = miss3 ? (4'b0001 << miss_id3) : 4'b0000;
+  end
+
+  always_comb begin
+    free_count = 3'd0;
+    for (int m = 0; m < 4; m++) begin
+      free_count = free_count + {2'd0, !miss_v[m]};
+    end
+  end
+
+  // fill request: lowest entry not yet sent
+  always_comb begin
+    fill_any = 1'b0;
+    fill_pick = 2'd0;
+    for (int m = 3; m >= 0; m--) begin
+      if (miss_v[m] && !miss_issued[m]) begin
+        fill_any = 1'b1;
+        fill_pick = 2'(m);
+      end
+    end
+  end
+
+  assign fill_req_valid = fill_any;
+  assign fill_req_addr = miss_addr[fill_pick];
+  assign fill_req_id = fill_pick;
+  assign fill_req_half = miss_half[fill_pick];
+
+  // install: lowest entry with clean data that no invalidation has touched, through a
+  // register that an invalidation of the same line empties
+  logic       ins_q_v;
+  logic [1:0] ins_q_id;
+  logic       ins_load;
+  logic       ins_drop;
+  logic [3:0] installed;
+
+  always_comb begin
+    ins_any = 1'b0;
+    ins_pick = 2'd0;
+    for (int m = 3; m >= 0; m--) begin
+      ins_cand[m] = miss_v[m] & miss_done[m] & !miss_err[m] & !miss_stale[m] & !miss_inst[m] & !inv_hit[m];
+      if (ins_cand[m]) begin
+        ins_any = 1'b1;
+        ins_pick = 2'(m);
+      end
+    end
+  end
+
+  assign ins_load = !ins_q_v & ins_any;
+  assign ins_drop = ins_q_v & inv_valid & ({ins_tag, ins_set} == inv_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cfg_apply) begin
+      ins_q_v <= 1'b0;
+    end else if (ins_load) begin
+      ins_q_v <= 1'b1;
+    end else if (ins_drop || ins_ready) begin
+      ins_q_v <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ins_load) begin
+      ins_q_id <= ins_pick;
+      ins_set <= miss_line[ins_pick][7:0];
+      ins_tag <= miss_line[ins_pick][15:8];
+    end
+  end
+
+  assign ins_valid = ins_q_v;
+  assign ins_entries = miss_data[ins_q_id];
+
+  // An installed entry stays matchable for one more cycle, so that a lookup which read the
+  // SRAM before the install still joins it instead of fetching the line twice.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      installed[m] = miss_inst[m] & !(ins_q_v & (ins_q_id == 2'(m)));
+      can_free[m] = miss_v[m] & miss_done[m] & (miss_waiters[m] == 6'd0) & !attach[m]
+                  & (miss_err[m] | miss_stale[m] | installed[m]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cfg_apply) begin
+      miss_v <= '0;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (alloc && free_id == 2'(m)) begin
+          miss_v[m] <= 1'b1;
+        end else if (can_free[m]) begin
+          miss_v[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (alloc && free_id == 2'(m)) begin
+        miss_line[m] <= line3;
+        miss_addr[m] <= line_addr;
+        miss_half[m] <= look3_tile[5];
+        miss_issued[m] <= 1'b0;
+        miss_done[m] <= 1'b0;
+        miss_err[m] <= 1'b0;
+        miss_stale[m] <= inv_valid & (line3 == inv_line);
+        miss_inst[m] <= 1'b0;
+        miss_waiters[m] <= 6'd1;
+      end else begin
+        if (fill_req_valid && fill_req_ready && fill_pick == 2'(m)) begin
+          miss_issued[m] <= 1'b1;
+        end
+        if (fill_valid && fill_id == 2'(m)) begin
+          miss_done[m] <= 1'b1;
+          miss_err[m] <= fill_err;
+        end
+        if (inv_hit[m]) begin
+          miss_stale[m] <= 1'b1;
+        end
+        if (ins_load && ins_pick == 2'(m)) begin
+          miss_inst[m] <= 1'b1;
+        end
+        miss_waiters[m] <= miss_waiters[m] + {5'd0, attach[m]} - release_count[m];
+      end
+    end
+  end
+
+  generate
+    for (genvar m = 0; m < 4; m++) begin : g_miss_data
+      logic data_clk;
+
+      fbc_clk_gate u_data_gate (
+        .clk     (clk),
+        .en      (fill_valid && fill_id == 2'(m)),
+        .test_en (scan_en),
+        .gclk    (data_clk)
+      );
+
+      logic [159:0] data;
+
+      always_ff @(posedge data_clk) begin
+        data <= fill_data;
+      end
+
+      assign miss_data[m] = data;
+    end
+  endgenerate
+
+  // WAITING REQUESTS
+  // Misses wait here, apart from the slices' queues, so that later hits of the same slice
+  // go ahead of them. A waiting request holds a full ring reservation, so no more than three
+  // per slice can wait at once. One waiting request a cycle whose fill has come back is
+  // picked, and the next cycle its entry is taken from the fill data into its slice's queue.
+  localparam int POOL = 12;
+
+  logic [POOL-1:0]       pool_v;
+  logic [1:0]            pool_slice [POOL];
+  logic [5:0]            pool_tag   [POOL];
+  logic [4:0]            pool_index [POOL];
+  logic [1:0]            pool_miss  [POOL];
+  logic [33:0]           pool_addr  [POOL];
+  logic [$clog2(POOL)-1:0] pool_free;
+  logic [$clog2(POOL)-1:0] pool_pick;
+  logic                  pool_any;
+  logic [POOL-1:0]       pool_ready;
+
+  logic [1:0]  pool_slice_pick;
+  logic [5:0]  pool_tag_pick;
+  logic [4:0]  pool_index_pick;
+  logic [1:0]  pool_miss_pick;
+  logic [33:0] pool_addr_pick;
+
+  logic        pick_v;
+  logic [1:0]  pick_slice;
+  logic [5:0]  pick_tag;
+  logic [4:0]  pick_index;
+  logic [1:0]  pick_miss;
+  logic [33:0] pick_addr;
+  logic        pick_err;
+  logic [4:0]  pick_entry;
+
+  always_comb begin
+    pool_free = '0;
+    pool_pick = '0;
+    pool_any = 1'b0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      pool_ready[i] = pool_v[i] & miss_done[pool_miss[i]];
+      if (!pool_v[i]) begin
+        pool_free = ($clog2(POOL))'(i);
+      end
+      if (pool_ready[i]) begin
+        pool_any = 1'b1;
+        pool_pick = ($clog2(POOL))'(i);
+      end
+    end
+  end
+
+  // The picked entry is read through a one-hot mux, since the pool is not a power of two.
+  always_comb begin
+    pool_slice_pick = '0;
+    pool_tag_pick = '0;
+    pool_index_pick = '0;
+    pool_miss_pick = '0;
+    pool_addr_pick = '0;
+    for (int i = 0; i < POOL; i++) begin
+      if (pool_pick == ($clog2(POOL))'(i)) begin
+        pool_slice_pick = pool_slice_pick | pool_slice[i];
+        pool_tag_pick = pool_tag_pick | pool_tag[i];
+        pool_index_pick = pool_index_pick | pool_index[i];
+        pool_miss_pick = pool_miss_pick | pool_miss[i];
+        pool_addr_pick = pool_addr_pick | pool_addr[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_v <= '0;
+      pick_v <= 1'b0;
+    end else begin
+      for (int i = 0; i < POOL; i++) begin
+        if (miss3 && pool_free == ($clog2(POOL))'(i)) begin
+          pool_v[i] <= 1'b1;
+        end else if (pool_any && pool_pick == ($clog2(POOL))'(i)) begin
+          pool_v[i] <= 1'b0;
+        end
+      end
+      pick_v <= pool_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL; i++) begin
+      if (miss3 && pool_free == ($clog2(POOL))'(i)) begin
+        pool_slice[i] <= look3_slice;
+        pool_tag[i] <= look3_tag;
+        pool_index[i] <= look3_tile[4:0];
+        pool_miss[i] <= miss_id3;
+        pool_addr[i] <= tile_addr;
+      end
+    end
+    pick_slice <= pool_slice_pick;
+    pick_tag <= pool_tag_pick;
+    pick_index <= pool_index_pick;
+    pick_miss <= pool_miss_pick;
+    pick_addr <= pool_addr_pick;
+    pick_err <= miss_err[pool_miss_pick];
+  end
+
+  assign pick_entry = miss_data[pick_miss][5 * pick_index +: 5];
+
+  // A waiter is released when its entry has been read, a cycle after it was picked.
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      release_count[m] = {5'd0, pick_v & (pick_miss == 2'(m))};
+    end
+  end
+
+  // SLICE QUEUES
+  // Requests with a known entry wait here for the slice's first-read slot: hits in order,
+  // and resolved misses as they come back. The oldest one sits in a hold register where its
+  // beats are decoded, so that issue starts from registers. A hit with no older hit queued
+  // in its slice skips both and goes ahead of any resolved miss, through the arbiter's
+  // register for hits, which is free whenever the AR channel moves.
+  logic [3:0][3:0]  queue_count;
+  logic [3:0][2:0]  queue_head;
+  logic [3:0][2:0]  queue_tail;
+  logic [5:0]       queue_tag   [4][8];
+  logic [4:0]       queue_entry [4][8];
+  logic             queue_ferr  [4][8];
+  logic             queue_res   [4][8];   // still holds the full ring reservation
+  logic [33:0]      queue_addr  [4][8];
+
+  logic [3:0]       hold_v;
+  logic [3:0][5:0]  hold_tag;
+  logic [3:0][4:0]  hold_entry;
+  logic [3:0]       hold_res;
+  logic [3:0][33:0] hold_addr;
+  logic [3:0]       hold_error;
+  logic [3:0]       hold_raw;
+  logic [3:0][3:0]  hold_beats;
+
+  logic [3:0]       queue_v;
+  logic [3:0][3:0]  hits_queued;            // hits in the queue and the hold register
+  logic [3:0]       issue_hold;
+  logic [3:0]       hold_load;
+  logic [3:0]       direct;
+  logic [3:0]       fresh;
+  logic [3:0]       enqueue;
+  logic [3:0]       resolved;
+  logic [3:0]       issue;
+  logic [3:0][5:0]  issue_tag;
+  logic [3:0][4:0]  issue_entry;
+  logic [3:0]       issue_error;
+  logic [3:0]       issue_raw;
+  logic [3:0][3:0]  issue_beats;
+  logic [3:0][33:0] issue_addr;
+  logic [3:0][4:0]  write_ptr;
+  logic [3:0]       queued_error;
+  logic [3:0]       queued_raw;
+  logic [3:0][3:0]  queued_beats;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      queue_v[k] = queue_count[k] != 4'd0;
+      fresh[k] = hit3 & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
+      issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k];
+      hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k]);
+      direct[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
+      enqueue[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !direct[k];
+      resolved[k] = pick_v & (pick_slice == 2'(k));
+      issue[k] = fresh[k] | issue_hold[k];
+      {queued_error[k], queued_raw[k], queued_beats[k]} =
+        tile_kind(queue_entry[k][queue_head[k]], queue_ferr[k][queue_head[k]]);
+      if (fresh[k]) begin
+        issue_tag[k] = look3_tag;
+        issue_entry[k] = entry3;
+        issue_error[k] = hit_error;
+        issue_raw[k] = hit_raw;
+        issue_beats[k] = hit_beats;
+        issue_addr[k] = tile_addr;
+      end else begin
+        issue_tag[k] = hold_tag[k];
+        issue_entry[k] = hold_entry[k];
+        issue_error[k] = hold_error[k];
+        issue_raw[k] = hold_raw[k];
+        issue_beats[k] = hold_beats[k];
+        issue_addr[k] = hold_addr[k];
+      end
+    end
+  end
+
+  // A hit and a resolved miss can enter one queue in the same cycle, the resolved miss first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      hold_v <= '0;
+      hits_queued <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        hits_queued[k] <= hits_queued[k] + {3'd0, enqueue[k] | direct[k]} - {3'd0, issue_hold[k] & !hold_res[k]};
+        queue_count[k] <= queue_count[k] + {3'd0, enqueue[k]} + {3'd0, resolved[k]} - {3'd0, hold_load[k]};
+        queue_tail[k] <= queue_tail[k] + {2'd0, enqueue[k]} + {2'd0, resolved[k]};
+        if (hold_load[k]) begin
+          queue_head[k] <= queue_head[k] + 3'd1;
+        end
+        if (hold_load[k] || direct[k]) begin
+          hold_v[k] <= 1'b1;
+        end else if (issue_hold[k]) begin
+          hold_v[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (hold_load[k]) begin
+        hold_tag[k] <= queue_tag[k][queue_head[k]];
+        hold_entry[k] <= queue_entry[k][queue_head[k]];
+        hold_res[k] <= queue_res[k][queue_head[k]];
+        hold_addr[k] <= queue_addr[k][queue_head[k]];
+        hold_error[k] <= queued_error[k];
+        hold_raw[k] <= queued_raw[k];
+        hold_beats[k] <= queued_beats[k];
+      end else if (direct[k]) begin
+        hold_tag[k] <= look3_tag;
+        hold_entry[k] <= entry3;
+        hold_res[k] <= 1'b0;
+        hold_addr[k] <= tile_addr;
+        hold_error[k] <= hit_error;
+        hold_raw[k] <= hit_raw;
+        hold_beats[k] <= hit_beats;
+      end
+    end
+  end
+
+  // Which entry takes which source is known from registers, so the late hit decision only
+  // opens the entry's clock gate.
+  generate
+    for (genvar k = 0; k < 4; k++) begin : g_queue
+      for (genvar i = 0; i < 8; i++) begin : g_entry
+        logic        from_pick;
+        logic        entry_clk;
+        logic [5:0]  tag;
+        logic [4:0]  entry;
+        logic        ferr;
+        logic        res;
+        logic [33:0] addr;
+
+        assign from_pick = resolved[k] & (queue_tail[k] == 3'(i));
+
+        fbc_clk_gate u_entry_gate (
+          .clk     (clk),
+          .en      (from_pick | (enqueue[k] & (queue_tail[k] + {2'd0, resolved[k]} == 3'(i)))),
+          .test_en (scan_en),
+          .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          tag <= from_pick ? pick_tag : look3_tag;
+          entry <= from_pick ? pick_entry : entry3;
+          ferr <= from_pick & pick_err;
+          res <= from_pick;
+          addr <= from_pick ? pick_addr : tile_addr;
+        end
+
+        assign queue_tag[k][i] = tag;
+        assign queue_entry[k][i] = entry;
+        assign queue_ferr[k][i] = ferr;
+        assign queue_res[k][i] = res;
+        assign queue_addr[k][i] = addr;
+      end
+    end
+  endgenerate
+
+  // DESCRIPTOR ISSUE
+  logic [3:0]       desc_v;
+  logic [3:0][5:0]  desc_tag_q;
+  logic [3:0][4:0]  desc_base_q;
+  logic [3:0][3:0]  desc_beats_q;
+  logic [3:0]       desc_raw_q;
+  logic [3:0]       desc_err_q;
+  logic [3:0][4:0]  desc_entry_q;
+
+  assign hit_push = |fresh & !hit_error;
+  assign hit_slice = look3_slice;
+  assign hit_addr = tile_addr;
+  assign hit_ring = write_ptr[look3_slice];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      fr_push[k] = issue_hold[k] & (hold_beats[k] != 4'd0);
+      fr_addr[k] = hold_addr[k];
+      fr_ring[k] = write_ptr[k];
+      cont_push[k] = issue[k] & (issue_beats[k] > 4'd1);
+      cont_addr[k] = issue_addr[k];
+      cont_ring[k] = write_ptr[k];
+      cont_beats[k] = issue_beats[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_v <= '0;
+      write_ptr <= '0;
+    end else begin
+      desc_v <= issue;
+      for (int k = 0; k < 4; k++) begin
+        if (issue[k]) begin
+          write_ptr[k] <= write_ptr[k] + {1'b0, issue_beats[k]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      desc_tag_q[k] <= issue_tag[k];
+      desc_base_q[k] <= write_ptr[k];
+      desc_beats_q[k] <= issue_beats[k];
+      desc_raw_q[k] <= issue_raw[k];
+      desc_err_q[k] <= issue_error[k];
+      desc_entry_q[k] <= issue_entry[k];
+    end
+  end
+
+  // SLICE PORT REGISTERS
+  logic [3:0] free_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= '0;
+      free_q <= '0;
+    end else begin
+      desc_valid <= desc_v;
+      free_q <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_tag <= desc_tag_q;
+    desc_base <= desc_base_q;
+    desc_beats <= desc_beats_q;
+    desc_raw <= desc_raw_q;
+    desc_err <= desc_err_q;
+    desc_entry <= desc_entry_q;
+  end
+
+  // CREDITS
+  // Beats of each issued tile, in descriptor order, go back to the ring pool when the slice
+  // frees it. The oldest tile's count is kept in a register of its own, so a free needs no
+  // queue read.
+  logic [3:0][5:0] ring_credit;
+  logic [3:0][3:0] desc_credit;
+  logic [3:0][2:0] beats_wp;
+  logic [3:0][2:0] beats_rp;
+  logic [3:0][3:0] beats_count;
+  logic [3:0]      beats_fifo [4][8];
+  logic [3:0][3:0] freed_beats;      // beats of the oldest issued tile
+  logic [3:0][5:0] ring_gain;
+  logic [3:0]      hit_gain_v;       // a hit's unused reservation, returned a cycle later
+  logic [5:0]      hit_gain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_gain_v <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        hit_gain_v[k] <= hit3 & (look3_slice == 2'(k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_gain <= RESERVE - {2'd0, hit_beats};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (free_q[k]) begin
+        freed_beats[k] <= beats_fifo[k][beats_rp[k] + 3'd1];
+      end
+      if (issue[k] && (beats_count[k] == 4'd0 || (beats_count[k] == 4'd1 && free_q[k]))) begin
+        freed_beats[k] <= issue_beats[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ring_gain[k] = 6'd0;
+      if (hit_gain_v[k]) begin
+        ring_gain[k] = ring_gain[k] + hit_gain;
+      end
+      if (issue_hold[k] && hold_res[k]) begin
+        ring_gain[k] = ring_gain[k] + RESERVE - {2'd0, hold_beats[k]};
+      end
+      if (free_q[k]) begin
+        ring_gain[k] = ring_gain[k] + {2'd0, freed_beats[k]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        ring_credit[k] <= 6'(RING_BEATS);
+        desc_credit[k] <= 4'(SLICE_DESCS);
+      end
+      beats_wp <= '0;
+      beats_rp <= '0;
+      beats_count <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        ring_credit[k] <= ring_credit[k] + ring_gain[k] - ((req_v && req_slice == 2'(k)) ? RESERVE : 6'd0);
+        desc_credit[k] <= desc_credit[k] + {3'd0, free_q[k]} - {3'd0, req_v && req_slice == 2'(k)};
+        beats_count[k] <= beats_count[k] + {3'd0, issue[k]} - {3'd0, free_q[k]};
+        if (issue[k]) begin
+          beats_wp[k] <= beats_wp[k] + 3'd1;
+        end
+        if (free_q[k]) begin
+          beats_rp[k] <= beats_rp[k] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (issue[k]) begin
+        beats_fifo[k][beats_wp[k]] <= issue_beats[k];
+      end
+    end
+  end
+
+  // REQUEST READY
+  // The next slice in rotation must hold a full reservation and a descriptor, and the miss
+  // table must have room for every lookup that could still allocate an entry. The requests
+  // of this cycle and the last went to other slices, so the next slice's credits are exact.
+  // Both outcomes of this cycle's handshake are prepared, and the handshake only picks one.
+  logic [2:0] lookups_open;
+  logic       ready_base;
+  logic       room_stay;
+  logic       room_next;
+
+  assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
+  assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & (free_count > lookups_open);
+  assign room_stay = (ring_credit[rotation] >= RESERVE) & (desc_credit[rotation] != 4'd0);
+  assign room_next = (ring_credit[rotation + 2'd1] >= RESERVE) & (desc_credit[rotation + 2'd1] != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_base & (accept ? room_next : room_stay);
+    end
+  end
+
+  // OUTSTANDING REQUESTS
+  logic [6:0] open_requests;
+  logic [6:0] open_next;
+
+  assign open_next = open_requests + {6'd0, req_v} - {6'd0, tile_returned};
+
+  // While ready is high a request may be on the pins, not yet counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_requests <= '0;
+      front_quiet <= 1'b0;
+    end else begin
+      open_requests <= open_next;
+      front_quiet <= (open_next == 7'd0) & !ready_q;
+    end
+  end
+
+endmodule

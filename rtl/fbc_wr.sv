@@ -1,0 +1,537 @@
+// AXI write path: tile bursts, length-entry write, cache invalidation and the done report.
+module fbc_wr (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         aw_en,         // synchronized resets that gate the valid and ready outputs
+  input  logic         w_en,
+  input  logic         b_en,
+  input  logic         done_en,
+  input  logic         scan_en,
+  input  logic [33:0]  cfg_slot_base,
+  input  logic [33:0]  cfg_slot_stride,
+  input  logic [33:0]  cfg_lt_base,
+  input  logic [33:0]  cfg_lt_stride,
+
+  // ENCODER WRITE BEATS
+  input  logic         wb_valid,
+  input  logic         wb_first,
+  input  logic [3:0]   wb_slot,
+  input  logic [16:0]  wb_tile,
+  input  logic [4:0]   wb_entry,
+  input  logic [3:0]   wb_beats,
+  input  logic [511:0] wb_data,
+  output logic         wb_credit,
+
+  // AXI WRITE
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [2:0]   axi_awid,
+  output logic [39:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  output logic [511:0] axi_wdata,
+  output logic [63:0]  axi_wstrb,
+  output logic         axi_wlast,
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+  input  logic [2:0]   axi_bid,
+  input  logic [1:0]   axi_bresp,
+
+  // INVALIDATION
+  output logic         inv_valid,
+  output logic [3:0]   inv_slot,
+  output logic [16:0]  inv_tile,
+  input  logic         inv_ready,
+
+  // ENCODE DONE
+  output logic         rec_done_valid,
+  output logic [3:0]   rec_done_slot,
+  output logic [16:0]  rec_done_tile
+);
+
+  import fbc_pkg::*;
+
+  localparam logic [2:0] DATA_ID = 3'd5;
+  localparam logic [2:0] ENTRY_ID = 3'd6;
+
+  // BEAT QUEUE
+  // The encoder sends a beat only against a credit, so WB_CREDITS entries never overflow.
+  logic [511:0] beat_mem [WB_CREDITS];
+  logic [1:0]   beat_wp;
+  logic [1:0]   beat_rp;
+  logic [2:0]   beat_count;
+  logic         beat_pop;
+
+  generate
+    for (genvar i = 0; i < WB_CREDITS; i++) begin : g_beat
+      logic beat_clk;
+
+      fbc_clk_gate u_beat_gate (
+        .clk     (clk),
+        .en      (wb_valid && beat_wp == 2'(i)),
+        .test_en (scan_en),
+        .gclk    (beat_clk)
+      );
+
+      logic [511:0] beat;
+
+      always_ff @(posedge beat_clk) begin
+        beat <= wb_data;
+      end
+
+      assign beat_mem[i] = beat;
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_wp <= '0;
+      beat_rp <= '0;
+      beat_count <= '0;
+      wb_credit <= 1'b0;
+    end else begin
+      beat_count <= beat_count + {2'd0, wb_valid} - {2'd0, beat_pop};
+      if (wb_valid) begin
+        beat_wp <= beat_wp + 2'd1;
+      end
+      if (beat_pop) begin
+        beat_rp <= beat_rp + 2'd1;
+      end
+      wb_credit <= beat_pop;
+    end
+  end
+
+  // TILE QUEUE
+  logic [29:0] tile_mem [4];    // slot, tile, entry, beats
+  logic [1:0]  tile_wp;
+  logic [1:0]  tile_rp;
+  logic [2:0]  tile_count;
+  logic        tile_push;
+  logic        tile_pop;
+
+  assign tile_push = wb_valid & wb_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_wp <= '0;
+      tile_rp <= '0;
+      tile_count <= '0;
+    end else begin
+      tile_count <= tile_count + {2'd0, tile_push} - {2'd0, tile_pop};
+      if (tile_push) begin
+        tile_wp <= tile_wp + 2'd1;
+      end
+      if (tile_pop) begin
+        tile_rp <= tile_rp + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_push) begin
+      tile_mem[tile_wp] <= {wb_slot, wb_tile, wb_entry, wb_beats};
+    end
+  end
+
+  // BURST SEQUENCER
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_CALC,
+    SEQ_SPLIT,
+    SEQ_PAGE,
+    SEQ_BURST1,
+    SEQ_BURST2
+  } seq_t;
+
+  seq_t        seq;
+  logic [1:0]  calc_wait;
+  logic [3:0]  cur_slot;
+  logic [16:0] cur_tile;
+  logic [4:0]  cur_entry;
+  logic [3:0]  cur_beats;
+  logic [33:0] tile_sum;
+  logic [33:0] line_sum;
+  logic [33:0] tile_addr;
+  logic [33:0] entry_line;
+  logic [33:0] second_addr;
+  logic [14:0] page_low;       // next 4 KB page, low bits and carry
+  logic [3:0]  first_len;
+  logic [3:0]  second_len;
+  logic [6:0]  page_room;
+  logic        data_aw_req;
+  logic        entry_aw_req;
+  logic        data_aw_take;
+  logic        entry_aw_take;
+
+  logic [2:0]  bw_count;
+  logic [2:0]  ew_count;
+
+  fbc_slot_addr u_tile_addr (
+    .clk      (clk),
+    .base     (cfg_slot_base),
+    .stride   (cfg_slot_stride),
+    .slot     (cur_slot),
+    .offset_a ({14'd0, cur_tile, 3'd0}),
+    .offset_b ({16'd0, cur_tile, 1'd0}),
+    .sum      (tile_sum)
+  );
+
+  fbc_slot_addr u_entry_addr (
+    .clk      (clk),
+    .base     (cfg_lt_base),
+    .stride   (cfg_lt_stride),
+    .slot     (cur_slot),
+    .offset_a ({23'd0, cur_tile[16:6]}),
+    .offset_b (34'd0),
+    .sum      (line_sum)
+  );
+
+  assign tile_pop = (seq == SEQ_IDLE) & (tile_count != 3'd0) & (bw_count != 3'd4);
+  assign page_room = 7'd64 - {1'b0, tile_addr[5:0]};
+  assign data_aw_req = (seq == SEQ_BURST1) | (seq == SEQ_BURST2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq <= SEQ_IDLE;
+      calc_wait <= 2'd0;
+    end else begin
+      case (seq)
+        SEQ_IDLE: begin
+          calc_wait <= 2'd0;
+          if (tile_pop) begin
+            seq <= SEQ_CALC;
+          end
+        end
+        SEQ_CALC: begin
+          calc_wait <= calc_wait + 2'd1;
+          if (calc_wait == 2'd2) begin
+            seq <= SEQ_SPLIT;
+          end
+        end
+        SEQ_SPLIT: begin
+          seq <= SEQ_PAGE;
+        end
+        SEQ_PAGE: begin
+          seq <= SEQ_BURST1;
+        end
+        SEQ_BURST1: begin
+          if (data_aw_take) begin
+            seq <= (second_len != 4'd0) ? SEQ_BURST2 : SEQ_IDLE;
+          end
+        end
+        SEQ_BURST2: begin
+          if (data_aw_take) begin
+            seq <= SEQ_IDLE;
+          end
+        end
+        default: begin
+          seq <= SEQ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_pop) begin
+      {cur_slot, cur_tile, cur_entry, cur_beats} <= tile_mem[tile_rp];
+    end
+    if (seq == SEQ_CALC) begin
+      tile_addr <= tile_sum;
+      entry_line <= line_sum;
+    end
+    if (seq == SEQ_SPLIT) begin
+      page_low <= {1'b0, tile_addr[19:6]} + 15'd1;
+      if (page_room < {3'd0, cur_beats}) begin
+        first_len <= page_room[3:0];
+        second_len <= cur_beats - page_room[3:0];
+      end else begin
+        first_len <= cur_beats;
+        second_len <= 4'd0;
+      end
+    end
+    if (seq == SEQ_PAGE) begin
+      second_addr <= {tile_addr[33:20] + {13'd0, page_low[14]}, page_low[13:0], 6'd0};
+    end
+  end
+
+  // WAITING FOR DATA RESPONSES
+  // Tiles whose data bursts are out, in AW order. bw_done counts the oldest ones whose every
+  // burst has its response; the oldest of those gets its entry write next.
+  logic [3:0]  bw_slot  [4];
+  logic [16:0] bw_tile  [4];
+  logic [4:0]  bw_entry [4];
+  logic [33:0] bw_line  [4];
+  logic [1:0]  bw_left  [4];
+  logic        bw_failed [4];
+  logic [1:0]  bw_head;
+  logic [1:0]  bw_tail;
+  logic [2:0]  bw_done;
+  logic [1:0]  bw_next;
+  logic        bw_push;
+  logic        data_resp;
+  logic        data_complete;
+
+  // WAITING FOR ENTRY RESPONSES
+  logic [3:0]  ew_slot [4];
+  logic [16:0] ew_tile [4];
+  logic [1:0]  ew_head;
+  logic [1:0]  ew_tail;
+  logic [2:0]  ew_done;
+  logic        entry_resp;
+  logic        inv_take;
+
+  // W PLAN
+  // One entry per AW in AW order, so that W beats follow the addresses.
+  logic [15:0] plan_mem [4];    // entry write, length or lane, entry value
+  logic [1:0]  plan_wp;
+  logic [1:0]  plan_rp;
+  logic [2:0]  plan_count;
+  logic        plan_push;
+  logic [15:0] plan_in;
+  logic        plan_pop;
+
+  // AW REGISTER
+  // Loaded only when empty, so axi_awready reaches only the valid bit. A tile needs at most
+  // three addresses in the 64 cycles that its samples take to arrive.
+  logic        aw_v;
+  logic        aw_fire;
+  logic        aw_load;
+
+  assign axi_awvalid = aw_v & aw_en;
+  assign aw_fire = aw_v & axi_awready;
+  assign aw_load = !aw_v;
+
+  assign entry_aw_req = (bw_done != 3'd0) & (ew_count != 3'd4);
+  assign entry_aw_take = aw_load & entry_aw_req & (plan_count != 3'd4);
+  assign data_aw_take = aw_load & data_aw_req & !entry_aw_req & (plan_count != 3'd4);
+  assign plan_push = entry_aw_take | data_aw_take;
+  assign bw_push = data_aw_take & (seq == SEQ_BURST1);
+
+  // A tile whose data write failed gets entry 0, so that a request for it returns an error tile.
+  always_comb begin
+    if (entry_aw_take) begin
+      plan_in = {1'b1, 4'd0, bw_tile[bw_head][5:0], bw_failed[bw_head] ? 5'd0 : bw_entry[bw_head]};
+    end else if (seq == SEQ_BURST1) begin
+      plan_in = {1'b0, first_len, 11'd0};
+    end else begin
+      plan_in = {1'b0, second_len, 11'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_v <= 1'b0;
+    end else if (aw_load) begin
+      aw_v <= entry_aw_take | data_aw_take;
+    end else if (aw_fire) begin
+      aw_v <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_aw_take) begin
+      axi_awid <= ENTRY_ID;
+      axi_awaddr <= {bw_line[bw_head], 6'd0};
+      axi_awlen <= 8'd0;
+    end else if (data_aw_take) begin
+      axi_awid <= DATA_ID;
+      axi_awaddr <= (seq == SEQ_BURST1) ? {tile_addr, 6'd0} : {second_addr, 6'd0};
+      axi_awlen <= (seq == SEQ_BURST1) ? {4'd0, first_len - 4'd1} : {4'd0, second_len - 4'd1};
+    end
+  end
+
+  // RESPONSES
+  logic       b_v;
+  logic [2:0] b_id;
+  logic       b_err;
+  logic       bready_q;
+
+  assign axi_bready = bready_q & b_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_v <= 1'b0;
+      bready_q <= 1'b0;
+    end else begin
+      b_v <= axi_bvalid & bready_q;
+      bready_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= axi_bid;
+    b_err <= axi_bresp != 2'b00;
+  end
+
+  assign bw_next = bw_head + bw_done[1:0];
+  assign data_resp = b_v & (b_id == DATA_ID) & (bw_count > bw_done);
+  assign data_complete = data_resp & (bw_left[bw_next] == 2'd1);
+  assign entry_resp = b_v & (b_id == ENTRY_ID) & (ew_count > ew_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bw_head <= '0;
+      bw_tail <= '0;
+      bw_count <= '0;
+      bw_done <= '0;
+      ew_head <= '0;
+      ew_tail <= '0;
+      ew_count <= '0;
+      ew_done <= '0;
+    end else begin
+      bw_count <= bw_count + {2'd0, bw_push} - {2'd0, entry_aw_take};
+      bw_done <= bw_done + {2'd0, data_complete} - {2'd0, entry_aw_take};
+      if (bw_push) begin
+        bw_tail <= bw_tail + 2'd1;
+      end
+      if (entry_aw_take) begin
+        bw_head <= bw_head + 2'd1;
+      end
+      ew_count <= ew_count + {2'd0, entry_aw_take} - {2'd0, inv_take};
+      ew_done <= ew_done + {2'd0, entry_resp} - {2'd0, inv_take};
+      if (entry_aw_take) begin
+        ew_tail <= ew_tail + 2'd1;
+      end
+      if (inv_take) begin
+        ew_head <= ew_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_resp) begin
+      bw_left[bw_next] <= bw_left[bw_next] - 2'd1;
+      bw_failed[bw_next] <= bw_failed[bw_next] | b_err;
+    end
+    if (bw_push) begin
+      bw_slot[bw_tail] <= cur_slot;
+      bw_tile[bw_tail] <= cur_tile;
+      bw_entry[bw_tail] <= cur_entry;
+      bw_line[bw_tail] <= entry_line;
+      bw_left[bw_tail] <= (second_len != 4'd0) ? 2'd2 : 2'd1;
+      bw_failed[bw_tail] <= 1'b0;
+    end
+    if (entry_aw_take) begin
+      ew_slot[ew_tail] <= bw_slot[bw_head];
+      ew_tile[ew_tail] <= bw_tile[bw_head];
+    end
+  end
+
+  // INVALIDATION AND DONE
+  // The tile is reported only after its cache line is invalid, so a request that follows
+  // rec_done cannot hit the old entry. The request is held in registers, since it reaches
+  // the cache and the miss table across the die.
+  logic done_v;
+  logic inv_done;
+
+  assign inv_take = !inv_valid & (ew_done != 3'd0);
+  assign inv_done = inv_valid & inv_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_valid <= 1'b0;
+      done_v <= 1'b0;
+    end else begin
+      if (inv_take) begin
+        inv_valid <= 1'b1;
+      end else if (inv_done) begin
+        inv_valid <= 1'b0;
+      end
+      done_v <= inv_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inv_take) begin
+      inv_slot <= ew_slot[ew_head];
+      inv_tile <= ew_tile[ew_head];
+    end
+    if (inv_done) begin
+      rec_done_slot <= inv_slot;
+      rec_done_tile <= inv_tile;
+    end
+  end
+
+  assign rec_done_valid = done_v & done_en;
+
+  // W SEQUENCER
+  // The W register is also loaded only when empty, one beat in two cycles, which carries a
+  // tile's eleven beats well inside its 64 input cycles.
+  logic        w_v;
+  logic        w_fire;
+  logic        w_load;
+  logic [15:0] plan_head;
+  logic        plan_entry;
+  logic [3:0]  plan_len;
+  logic [3:0]  w_beat;
+  logic        w_take;
+  logic        w_last_beat;
+
+  assign axi_wvalid = w_v & w_en;
+  assign w_fire = w_v & axi_wready;
+  assign w_load = !w_v;
+  assign plan_head = plan_mem[plan_rp];
+  assign plan_entry = plan_head[15];
+  assign plan_len = plan_head[14:11];
+  assign w_last_beat = w_beat == plan_len - 4'd1;
+  assign w_take = w_load & (plan_count != 3'd0) & (plan_entry | (beat_count != 3'd0));
+  assign beat_pop = w_take & !plan_entry;
+  assign plan_pop = w_take & (plan_entry | w_last_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_wp <= '0;
+      plan_rp <= '0;
+      plan_count <= '0;
+      w_beat <= '0;
+      w_v <= 1'b0;
+    end else begin
+      plan_count <= plan_count + {2'd0, plan_push} - {2'd0, plan_pop};
+      if (plan_push) begin
+        plan_wp <= plan_wp + 2'd1;
+      end
+      if (plan_pop) begin
+        plan_rp <= plan_rp + 2'd1;
+        w_beat <= 4'd0;
+      end else if (beat_pop) begin
+        w_beat <= w_beat + 4'd1;
+      end
+      if (w_load) begin
+        w_v <= w_take;
+      end else if (w_fire) begin
+        w_v <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_push) begin
+      plan_mem[plan_wp] <= plan_in;
+    end
+  end
+
+  logic w_clk;
+
+  fbc_clk_gate u_w_gate (
+    .clk     (clk),
+    .en      (w_take),
+    .test_en (scan_en),
+    .gclk    (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    if (plan_entry) begin
+      for (int lane = 0; lane < 64; lane++) begin
+        axi_wdata[8 * lane +: 8] <= (plan_head[10:5] == 6'(lane)) ? {3'd0, plan_head[4:0]} : 8'd0;
+        axi_wstrb[lane] <= plan_head[10:5] == 6'(lane);
+      end
+      axi_wlast <= 1'b1;
+    end else begin
+      axi_wdata <= beat_mem[beat_rp];
+      axi_wstrb <= '1;
+      axi_wlast <= w_last_beat;
+    end
+  end
+
+endmodule
