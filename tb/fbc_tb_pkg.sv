@@ -73,7 +73,7 @@ package fbc_tb_pkg;
           t = gradient(below(1024), range(-4, 4), range(-3, 3), 2);
         // about 5 bits a sample, so close to half the raw size
         CONTENT_HALF:
-          t = gradient(below(1024), range(-8, 8), range(-8, 8), 11);
+          t = gradient(below(1024), range(-8, 8), range(-8, 8), 4);
         CONTENT_NOISE:
           for (int n = 0; n < TILE_SAMPLES; n++)
             t[10*n +: 10] = 10'(below(1024));
@@ -160,6 +160,14 @@ package fbc_tb_pkg;
 
   endclass
 
+  // A request with a trigger is presented only in the cycle that follows its event.
+  typedef enum int {
+    AT_ONCE,
+    AFTER_FILL,       // a table fill returns
+    AFTER_ENTRY_AW,   // an entry write is issued
+    AFTER_DONE        // its own tile's rec_done
+  } trigger_t;
+
   // BENCH STATE
   // One copy of the world is shared by the agents: memory image, injected errors, the
   // configuration in effect and the expected contents of tiles.
@@ -167,11 +175,14 @@ package fbc_tb_pkg;
   longint cycle = 0;
   tile_maker maker = new(1);
 
-  // A run goes on after a failure, so that one run shows several faults; it stops at 30.
+  // A run goes on after a failure, so that one run shows several faults; it stops at
+  // error_limit (+error_limit=N).
+  int unsigned error_limit = 30;
+
   function automatic void fail(string message);
     error_count++;
     $display("BENCH FAIL at cycle %0d: %s", cycle, message);
-    if (error_count >= 30) begin
+    if (error_count >= error_limit) begin
       $display("BENCH FAIL stopped after %0d errors", error_count);
       $finish;
     end
@@ -221,25 +232,43 @@ package fbc_tb_pkg;
   bit           write_error [longint];
 
   // Expected tile by slot address, and the lines that it was derived from.
+  // any_data: the tile must come back without the error flag, whatever its samples.
   typedef struct {
     bit     error;
+    bit     any_data;
     longint entry_at;
     tile_t  samples;
   } truth_t;
 
   truth_t truth [longint];
-  longint line_owner [longint];
-  longint entry_owner [longint];
+
+  // Tiles whose expectation rests on a data line or an entry byte; several slot bases may
+  // share one table, so a byte can have several.
+  longint line_owner [longint][$];
+  longint entry_owner [longint][$];
 
   function automatic logic [511:0] read_line(longint line);
     return memory.exists(line) ? memory[line] : '0;
   endfunction
 
-  // A changed line or entry byte drops the expectation that was derived from it.
-  function automatic void forget(ref longint owner [longint], input longint at);
-    if (owner.exists(at)) begin
-      truth.delete(owner[at]);
-      owner.delete(at);
+  // A changed line or entry byte drops the expectations that were derived from it.
+  function automatic void forget_line(longint line);
+    longint owners [$];
+    if (line_owner.exists(line)) begin
+      owners = line_owner[line];
+      foreach (owners[n])
+        truth.delete(owners[n]);
+      line_owner.delete(line);
+    end
+  endfunction
+
+  function automatic void forget_entry(longint at);
+    longint owners [$];
+    if (entry_owner.exists(at)) begin
+      owners = entry_owner[at];
+      foreach (owners[n])
+        truth.delete(owners[n]);
+      entry_owner.delete(at);
     end
   endfunction
 
@@ -249,10 +278,10 @@ package fbc_tb_pkg;
     for (int b = 0; b < 64; b++)
       if (strobe[b]) begin
         old[8*b +: 8] = data[8*b +: 8];
-        forget(entry_owner, line * 64 + b);
+        forget_entry(line * 64 + b);
       end
     memory[line] = old;
-    forget(line_owner, line);
+    forget_line(line);
   endfunction
 
   function automatic void set_read_error(longint line, bit value);
@@ -260,9 +289,9 @@ package fbc_tb_pkg;
       read_error[line] = 1'b1;
     else if (read_error.exists(line))
       read_error.delete(line);
-    forget(line_owner, line);
+    forget_line(line);
     for (int b = 0; b < 64; b++)
-      forget(entry_owner, line * 64 + b);
+      forget_entry(line * 64 + b);
   endfunction
 
   function automatic void set_entry(config_t c, int slot, int tile, int entry);
@@ -278,11 +307,11 @@ package fbc_tb_pkg;
       write_line(line + b, bits[512*b +: 512], '1);
   endfunction
 
-  function automatic void note_truth(longint at, longint entry_at, bit error, tile_t samples);
-    truth[at] = '{error: error, entry_at: entry_at, samples: samples};
+  function automatic void note_truth(longint at, longint entry_at, bit error, tile_t samples, bit any_data = 1'b0);
+    truth[at] = '{error: error, any_data: any_data, entry_at: entry_at, samples: samples};
     for (int b = 0; b < 10; b++)
-      line_owner[(at >> 6) + b] = at;
-    entry_owner[entry_at] = at;
+      line_owner[(at >> 6) + b].push_back(at);
+    entry_owner[entry_at].push_back(at);
   endfunction
 
   // A tile coded once and placed in many slots.
@@ -320,7 +349,8 @@ package fbc_tb_pkg;
   endfunction
 
   // What a request must return, from the memory image by the rules of the format.
-  function automatic void expect_tile(config_t c, int slot, int tile, output bit error, output tile_t samples);
+  function automatic void expect_tile(config_t c, int slot, int tile, output bit error, output tile_t samples,
+                                     output bit any_data);
     longint at;
     longint entry_at;
     slot_t bits;
@@ -328,9 +358,11 @@ package fbc_tb_pkg;
     int entry;
     at = tile_address(c, slot, tile);
     entry_at = entry_address(c, slot, tile);
+    any_data = 1'b0;
     if (truth.exists(at) && truth[at].entry_at == entry_at) begin
       error = truth[at].error;
       samples = truth[at].samples;
+      any_data = truth[at].any_data;
       return;
     end
     entry = int'(read_line(entry_at >> 6) >> (8 * (entry_at & 63))) & 31;
