@@ -52,8 +52,8 @@ export SLICE_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_slice/synth/cells.txt
 export ENC_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_enc/synth/cells.txt
 OUTLINE_INPUTS := $(SLICE_CELLS) $(ENC_CELLS) flow/common/geometry.tcl flow/common/outline.tcl
 
-# Abstracts are written from this stage of each partition until the partitions route.
-ABSTRACT_FROM ?= place
+# Abstracts are written from this stage of each partition, the routed and finished layout.
+ABSTRACT_FROM ?= final
 
 # FLOW
 # Stages run the flow's do- targets, which skip its date checks. Whether a stage runs is decided here by a
@@ -95,7 +95,8 @@ floorplan_files = flow/common/settings.mk flow/common/geometry.tcl flow/common/o
   flow/common/macro_util.tcl flow/common/scan_swap.tcl flow/common/edge_blockages.tcl $(wildcard flow/$(1)/*) \
   tools/tools.mk $(wildcard tools/hooks/*)
 PLACE_FILES := flow/common/port_registers.tcl flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
-CTS_FILES := flow/common/clock_wires.tcl flow/common/post_cts.tcl
+CTS_FILES := flow/common/late_stages.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
+GRT_FILES := /dev/null
 ROUTE_FILES := /dev/null
 FINAL_FILES := flow/common/upper_layers.tcl
 level_views.fbc_top = $(foreach p,fbc_slice fbc_enc,$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib) \
@@ -120,6 +121,7 @@ cp $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/1_2_yosys.v
 cp constraints/$(1).func.sdc $(BUILD)/$(1)/1_2_yosys.sdc
 $(call run_orfs,$(1),do-1_synth)
 $(call run_orfs,$(1),do-floorplan)
+$(call write_def,$(1),2_floorplan)
 endef
 
 # LAYOUT STAGES
@@ -132,8 +134,19 @@ place-%: floorplan-%
 cts-%: place-%
 	@$(call stage,$*,cts,place,$(CTS_FILES),,4_cts.odb,$(call run_orfs,$*,do-cts) && $(call write_def,$*,4_cts))
 
-route-%: cts-%
-	@$(call stage,$*,route,cts,$(ROUTE_FILES),,5_route.odb,$(call run_orfs,$*,do-route) && $(call write_def,$*,5_route))
+grt-%: cts-%
+	@$(call stage,$*,grt,cts,$(GRT_FILES),,5_1_grt.odb,$(call run_orfs,$*,do-5_1_grt) && $(call write_def,$*,5_1_grt))
+
+route-%: grt-%
+	@$(call stage,$*,route,grt,$(ROUTE_FILES),,5_route.odb,$(call route_commands,$*))
+
+define route_commands
+$(call run_orfs,$(1),do-5_2_route)
+$(call run_orfs,$(1),do-5_3_fillcell)
+$(call run_orfs,$(1),do-5_route)
+$(call run_orfs,$(1),do-5_route.sdc)
+$(call write_def,$(1),5_route)
+endef
 
 final-%: route-%
 	@$(call stage,$*,final,route,$(FINAL_FILES),,6_final.odb,$(call run_orfs,$*,do-finish) && $(call run_orfs,$*,do-gds))
@@ -177,6 +190,9 @@ REPORT_STAGE ?= 3_place
 report_libs.fbc_slice = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 report_libs.fbc_enc = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 report_libs.fbc_top = $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB) $(BUILD)/fbc_slice/fbc_slice_slow.lib $(BUILD)/fbc_enc/fbc_enc_slow.lib
+fast_report_libs.fbc_slice = $(FAST_CELL_LIBS) $(REGFILE_LIBS)
+fast_report_libs.fbc_enc = $(FAST_CELL_LIBS) $(REGFILE_LIBS)
+fast_report_libs.fbc_top = $(FAST_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_FAST_LIB) $(BUILD)/fbc_slice/fbc_slice_fast.lib $(BUILD)/fbc_enc/fbc_enc_fast.lib
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 image_width.fbc_slice = 640
 image_width.fbc_enc = 1400
@@ -187,8 +203,9 @@ image_lefs.fbc_top = $(CELL_LEFS) $(CACHE_LEFS) $(SENSOR_LEF) $(BUILD)/fbc_slice
 
 report-%:
 	@DESIGN=$* STAGE=$(REPORT_STAGE) RESULTS=$(BUILD)/$* SLOW_REPORT_LIBS='$(report_libs.$*)' \
+	  FAST_REPORT_LIBS='$(fast_report_libs.$*)' \
 	  $(PNR_RUN) flow/common/report.tcl > $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt 2>&1
-	grep -E '^(Design area|Standard cells|Flavours|worst slack|tns)' $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt
+	grep -E '^(Parasitics|Design area|Standard cells|Flavours|setup|hold)' $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt
 
 # OpenROAD draws the picture, from the DEF, since the router draws none.
 image-%:
@@ -214,6 +231,55 @@ handoff: flow $(foreach p,fbc_slice fbc_enc,abstract-$(p))
 	done
 
 .PHONY: flow-place flow handoff views-partitions
+
+# PROJECT CHECKS
+include tests/checks.mk
+CHECK_LEFS := $(CELL_LEFS)
+REGFILE_LEF_ARGS := -lef $(KIT_LEF)/fakeregfile_64x64.lef -lef $(KIT_LEF)/fakeregfile_128x64.lef
+
+floorplan_rules.fbc_slice = -level slice -max_layer M5 -chain_count 12 \
+  -pins '*=east' -keepoff east:$(SENSOR_SPAN) -orient fakeregfile_64x64=MY,R180 -orient fakeregfile_128x64=MY,R180 \
+  $(REGFILE_LEF_ARGS)
+floorplan_rules.fbc_enc = -level enc -max_layer M6 -chain_count 16 \
+  -pins clk=north -pins 'in_*=west' -pins rst_n=west -pins 'scan_*=west' -pins 'wb_*=south' \
+  -orient fakeregfile_64x64=R0,MX -orient fakeregfile_128x64=MY,R180 $(REGFILE_LEF_ARGS)
+floorplan_rules.fbc_top = -level top -max_layer M7 -chain_count 25 -aspect 4:3 \
+  -pins 'mc_*=north' -pins 'rec_*=north' -pins clk=north -pins rst_n=north -pins 'axi_*=south' \
+  -pins 'ring_*=west' -pins 'scan_*=west' -below 'scan_*,ring_*' \
+  -orient fakeram7_256x256=MY,R180 -orient fbc_slice=R0,MY -orient fbc_enc=R0 -orient fbc_tsense=R0 \
+  -lef $(KIT_LEF)/fakeram7_256x256.lef -lef $(SENSOR_LEF) -lef $(BUILD)/fbc_slice/fbc_slice.lef -lef $(BUILD)/fbc_enc/fbc_enc.lef
+
+# The span of the slice's east edge that faces the sensor, as the top's floorplan placed them.
+SENSOR_SPAN = $$(awk '$$1 == "u_slice0" {slice = $$4} $$1 == "u_tsense" {sensor = $$4} \
+  END {if (slice == "" || sensor == "") exit 1; printf "%.3f,%.3f", sensor - 6 - slice, sensor + 30 - slice}' \
+  $(BUILD)/fbc_top/logs/2_1_floorplan.log)
+
+check-floorplan-%: place-% place-fbc_top
+	scripts/check_floorplan.tcl -def $(BUILD)/$*/3_place.def -floorplan_def $(BUILD)/$*/2_floorplan.def \
+	  -config flow/$*/config.mk -chains $(BUILD)/$*/scan_chains.tsv \
+	  $(foreach lef,$(CHECK_LEFS),-lef $(lef)) $(floorplan_rules.$*)
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Negative slack at placement stands only where signoff/pending lists it.
+check-slack-%: place-%
+	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=3_place
+	scripts/check_slack.py --report $(BUILD)/$*/reports/3_place_timing.txt --key slack_place_$*
+
+check-slack: $(foreach level,$(LEVELS),check-slack-$(level))
+
+# SIGN-OFF
+# Each run gets its own folder, since a run empties the one it writes.
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/function-$*
+
+signoff-early-%: place-%
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff/early-$*
+
+# CONTINUOUS INTEGRATION
+ci: signoff-function-fbc_top flow-place $(foreach level,$(LEVELS),signoff-early-$(level)) check-floorplan check-slack equiv
+
+.PHONY: check-floorplan check-slack ci
 
 # EQUIVALENCE
 include tools/equiv.mk

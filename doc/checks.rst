@@ -36,6 +36,13 @@ Checks
        ``tests/cases/floorplan/cases.tcl``, for example a flop 6 um from the sensor (``1 instances
        within 6 um of the sensor``), a 14 um channel, a chain with one flop on ``ring_clk`` and a
        broken chain (17 bad cases)
+   * - ``check_slack.py``
+     - Worst setup and hold slack of one level at placement, from the flow's timing report, against
+       the rows of ``signoff/pending``
+     - no negative slack unless the pending list has the row ``slack_place_LEVEL``, and no such row
+       once the slack is met
+     - A negative report without a row, a report cut short before its hold line, and a met report
+       whose row is still listed (``tests/cases/slack/``)
    * - ``flat_timing.tcl``
      - Setup at the slow corner and hold at the slow and fast corners of one mode, on the linked
        netlists of all levels with each partition's parasitics read under its instance

@@ -97,6 +97,17 @@ selftest-simulations:
 	@$(call expect,pass,x_after_reset,,$(call xprop_case,good_top))
 	@$(call expect,fail,x_after_reset_valid_x,FAIL mc_ret_valid is x,$(call xprop_case,valid_x_top))
 
-check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations
+# SLACK GATE
+slack_check = scripts/check_slack.py --report $(CASES)/slack/$(1).rpt --key $(2) --pending $(CASES)/slack/pending
+
+selftest-slack:
+	@mkdir -p $(SELFTEST)
+	@$(call expect,fail,slack_unlisted,not listed,$(call slack_check,negative,slack_place_unlisted))
+	@$(call expect,fail,slack_truncated,has 0 .worst slack min. lines,$(call slack_check,truncated,slack_place_listed))
+	@$(call expect,fail,slack_stale_row,still has the row,$(call slack_check,met,slack_place_listed))
+	@$(call expect,pass,slack_listed,,$(call slack_check,negative,slack_place_listed))
+	@$(call expect,pass,slack_met,,$(call slack_check,met,slack_place_unlisted))
+
+check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack
 
 .PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-netlists selftest-simulations

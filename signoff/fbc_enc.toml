@@ -1,0 +1,57 @@
+include = "signoff/fbc_enc.limits.toml"
+design = "designs/fbc_enc.json"
+patience = 2
+
+[files]
+synth = "build/fbc_enc/synth/netlist.v"
+def = "build/fbc_enc/6_final.def"
+gds = "build/fbc_enc/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_enc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_enc.shift.sdc"]
+
+# PARTITION PORT BUDGETS
+# The split of the period at the partition ports is derived in doc/budgets.rst; it holds for every
+# placement of the partition.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/sram/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/sram/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location in the layout; the RTL leaves scan_in unread and ties scan_out low"
