@@ -50,6 +50,17 @@ model = ["views/sram/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["views/sram/fakeregfile_64x64.v"]
 
+# The bench builds the whole top, so the top's other macros need their models here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["views/sram/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fbc_tsense"
+lef = "views/tsense/fbc_tsense.lef"
+lib = { slow = "views/tsense/fbc_tsense_ss.lib", typical = "views/tsense/fbc_tsense_tt.lib", fast = "views/tsense/fbc_tsense_ff.lib" }
+model = ["views/tsense/fbc_tsense_model.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
