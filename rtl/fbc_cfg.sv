@@ -41,8 +41,8 @@ module fbc_cfg (
   localparam logic [4:0] ADDR_LT_STRIDE_0 = 5'h10;
   localparam logic [4:0] ADDR_LT_STRIDE_1 = 5'h11;
   localparam logic [4:0] ADDR_LT_STRIDE_2 = 5'h12;
-  localparam logic       ADDR_TS_CTRL = 1'b0;   // 0x20
-  localparam logic       ADDR_TS_RESULT = 1'b1; // 0x21
+  localparam logic [4:0] ADDR_TS_CTRL = 5'h00;   // 0x20
+  localparam logic [4:0] ADDR_TS_RESULT = 5'h01; // 0x21
 
   logic        ring_reset_n;
   logic        sdi_q;
@@ -62,9 +62,10 @@ module fbc_cfg (
   logic [33:0] lt_stride;
 
   logic        ts_write;
-  logic        ts_index;
+  logic [4:0]  ts_index;
   logic [15:0] ts_wdata;
   logic [15:0] ts_rdata;
+  logic        ts_busy;
   logic        ts_valid;
   logic [11:0] ts_result;
 
@@ -91,8 +92,8 @@ module fbc_cfg (
   // frame first and the sensor node's contents leave ring_sdo first.
   fbc_ring_node #(
     .MATCH      (7'h20),
-    .MASK       (7'h7E),
-    .INDEX_BITS (1)
+    .MASK       (7'h60),
+    .INDEX_BITS (5)
   ) u_ts_node (
     .clk   (ring_clk),
     .rst_n (ring_reset_n),
@@ -215,12 +216,14 @@ module fbc_cfg (
     .start    (ts_write && ts_index == ADDR_TS_CTRL && ts_wdata[0]),
     .ts_dout  (ts_dout),
     .ts_cs_n  (ts_cs_n),
+    .busy     (ts_busy),
     .valid    (ts_valid),
     .result   (ts_result)
   );
 
   always_comb begin
     case (ts_index)
+      ADDR_TS_CTRL:   ts_rdata = {15'd0, ts_busy};
       ADDR_TS_RESULT: ts_rdata = {ts_valid, 3'd0, ts_result};
       default:        ts_rdata = '0;
     endcase

@@ -23,53 +23,52 @@ module fbc_cfg_xfer #(
 
   typedef enum logic [1:0] {
     IDLE,
-    HOLD,
+    ASK,
     CAPTURE,
-    ACK
+    RELEASE
   } state_t;
 
   // RING DOMAIN
-  logic                   request;   // level of the four-phase handshake
-  logic                   pending;   // a copy is owed
-  logic                   ack_ring;
-  logic                   ready_ring;
+  logic                   give;      // the held copy is ready, level of the four-phase handshake
+  logic                   pending;   // a write since the last copy was taken
+  logic                   ask_ring;
   logic                   start;
   logic                   held_clk;
-  logic [WIDTH-1:0]       held;      // stable from a start until the acknowledge falls
+  logic [WIDTH-1:0]       held;      // stable from a start until the next ask
 
   // MAIN DOMAIN
   state_t                 state;
   logic [2:0]             settle;
-  logic                   ack;
-  logic                   request_main;
+  logic                   ask;
+  logic                   give_main;
+  logic                   pending_main;
   logic                   ring_up_main;
   logic                   bank_clk;
   logic [WIDTH-1:CONTROL] bank;
   logic [CONTROL-1:0]     control;
 
   // RING SIDE HANDSHAKE
-  fbc_sync2 #(.WIDTH(2)) u_sync_ring (
+  fbc_sync2 u_sync_ring (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({ack, cfg_ready}),
-    .q     ({ack_ring, ready_ring})
+    .d     (ask),
+    .q     (ask_ring)
   );
 
-  // A copy starts only when the previous acknowledge has fallen, so the held word never
-  // changes while the main side may sample it. The main side asks for a copy by dropping
-  // cfg_ready. After a ring reset the synchronizer shows cfg_ready low, so the ring side
-  // starts a copy of its reset values on its own.
-  assign start = ring_rst_n && !request && !ack_ring && (pending || !ready_ring);
+  // The bank is copied when the main side asks, so the copy holds every write up to then.
+  // A write at the same edge as the copy stays pending and is sent again. The ring reset
+  // leaves a copy pending, so its reset values are sent.
+  assign start = ring_rst_n && ask_ring && !give;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      request <= 1'b0;
-      pending <= 1'b0;
+      give <= 1'b0;
+      pending <= 1'b1;
     end else begin
       if (start) begin
-        request <= 1'b1;
-      end else if (request && ack_ring) begin
-        request <= 1'b0;
+        give <= 1'b1;
+      end else if (!ask_ring) begin
+        give <= 1'b0;
       end
       if (ring_write) begin
         pending <= 1'b1;
@@ -92,66 +91,73 @@ module fbc_cfg_xfer #(
   end
 
   // MAIN SIDE HANDSHAKE
-  fbc_sync2 #(.WIDTH(2)) u_sync_main (
+  fbc_sync2 #(.WIDTH(3)) u_sync_main (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({request, ring_rst_n}),
-    .q     ({request_main, ring_up_main})
+    .d     ({give, pending, ring_rst_n}),
+    .q     ({give_main, pending_main, ring_up_main})
   );
 
-  // The apply waits eight cycles in HOLD so that a transfer accepted at a port just before
-  // cfg_hold took effect has reached main_idle. A ring reset drops the request, which returns
-  // the state to IDLE, and a main reset makes cfg_ready ask the ring side for a fresh copy.
+  // The main side asks after either reset and after every reported write. The apply waits
+  // eight cycles from the ask so that a transfer accepted at a port just before cfg_hold took
+  // effect has reached main_idle. A write reported after the copy was taken keeps cfg_hold
+  // high until the next copy lands, so no port accepts with a copy older than the ring's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       settle <= '0;
-      ack <= 1'b0;
+      ask <= 1'b0;
       cfg_ready <= 1'b0;
       cfg_hold <= 1'b0;
       cfg_apply <= 1'b0;
     end else begin
       cfg_apply <= state == CAPTURE;
       if (!ring_up_main) begin
+        state <= IDLE;
+        settle <= '0;
+        ask <= 1'b0;
         cfg_ready <= 1'b0;
-      end else if (state == CAPTURE) begin
-        cfg_ready <= 1'b1;
+        cfg_hold <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            settle <= '0;
+            if ((pending_main || !cfg_ready) && !give_main) begin
+              state <= ASK;
+              ask <= 1'b1;
+              cfg_hold <= 1'b1;
+            end else begin
+              cfg_hold <= 1'b0;
+            end
+          end
+          ASK: begin
+            if (settle != 3'd7) begin
+              settle <= settle + 3'd1;
+            end else if (give_main && main_idle) begin
+              state <= CAPTURE;
+            end
+          end
+          CAPTURE: begin
+            state <= RELEASE;
+            ask <= 1'b0;
+            cfg_ready <= 1'b1;
+            cfg_hold <= pending_main;
+          end
+          default: begin
+            if (pending_main) begin
+              cfg_hold <= 1'b1;
+            end
+            if (!give_main) begin
+              state <= IDLE;
+            end
+          end
+        endcase
       end
-      case (state)
-        IDLE: begin
-          settle <= '0;
-          if (request_main) begin
-            state <= HOLD;
-            cfg_hold <= 1'b1;
-          end
-        end
-        HOLD: begin
-          if (!request_main) begin
-            state <= IDLE;
-            cfg_hold <= 1'b0;
-          end else if (settle != 3'd7) begin
-            settle <= settle + 3'd1;
-          end else if (main_idle) begin
-            state <= CAPTURE;
-          end
-        end
-        CAPTURE: begin
-          state <= ACK;
-          ack <= 1'b1;
-          cfg_hold <= 1'b0;
-        end
-        default: begin
-          if (!request_main) begin
-            state <= IDLE;
-            ack <= 1'b0;
-          end
-        end
-      endcase
     end
   end
 
   // MAIN COPY
-  // The held word is a qualified crossing: it was stable for the whole of HOLD.
+  // The held word is a qualified crossing: it is stable from the give until the next ask.
   fbc_clk_gate u_bank_gate (
     .clk     (clk),
     .en      (state == CAPTURE),

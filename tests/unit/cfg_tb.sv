@@ -203,10 +203,49 @@ module cfg_tb;
     if (rst_n === 1'b0) reset_seen = 1'b1;
   end
 
+  // NO PORT OPEN WITH AN OLD COPY
+  // While cfg_ready is high and cfg_hold low, the copy must equal the ring registers. A
+  // write is allowed 2 ring_clk and 4 clk cycles from its ring_ld edge to raise cfg_hold.
+  realtime ld_time = -1000;
+  int      stale_opens = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_ld) ld_time = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen && rst_n === 1'b1 && cfg_ready === 1'b1 && cfg_hold === 1'b0
+        && $realtime - ld_time > 2 * 5.0 + 4 * 0.833 && main_word() !== ref_word()) begin
+      stale_opens++;
+      if (stale_opens <= 5) fail("ports open with a copy older than the ring registers");
+    end
+  end
+
+  // SENSOR SAMPLE TIME
+  // Chip select must stay high for 70 ring_clk cycles before it falls.
+  int cs_high = 0;
+  int conversions = 0;
+
+  always @(posedge ring_clk) begin
+    if (ts_cs_n === 1'b0) begin
+      if (cs_high > 0 && cs_high < 70) fail($sformatf("chip select fell after %0d cycles high", cs_high));
+      if (cs_high > 0) conversions++;
+      cs_high = 0;
+    end else begin
+      cs_high++;
+    end
+  end
+
   // RECOVERY TIME
+  // The limit for rst_n is 9 clk and 4 ring_clk cycles from the pin to mc_req_ready, less
+  // the top's ready register.
+  localparam realtime MAIN_RECOVERY = 8 * 0.833 + 4 * 5.0;
+
   realtime release_time = 0;
   bit      released = 1'b0;
+  bit      main_release = 1'b0;
   int      recovery_max = 0;
+  int      main_recovery_max = 0;
   int      recovery_cycles;
 
   // Releases during a busy datapath are not counted.
@@ -217,6 +256,9 @@ module cfg_tb;
     if (released && cfg_ready === 1'b1) begin
       recovery_cycles = int'(($realtime - release_time) / 0.833);
       if (recovery_cycles > recovery_max) recovery_max = recovery_cycles;
+      if (main_release && recovery_cycles > main_recovery_max) main_recovery_max = recovery_cycles;
+      if (main_release && $realtime - release_time > MAIN_RECOVERY)
+        fail($sformatf("cfg_ready %0.1f ns after the rst_n release", $realtime - release_time));
       released = 1'b0;
     end
   end
@@ -225,7 +267,7 @@ module cfg_tb;
     int cycles;
     cycles = 0;
     ring_idle(2);
-    while (cfg_ready !== 1'b1 || cfg_hold !== 1'b0 || dut.u_xfer.pending || dut.u_xfer.request) begin
+    while (cfg_ready !== 1'b1 || cfg_hold !== 1'b0 || dut.u_xfer.pending || dut.u_xfer.give || dut.u_xfer.ask) begin
       @(negedge clk);
       cycles++;
       if (cycles > 4000) begin
@@ -246,6 +288,7 @@ module cfg_tb;
     rst_pin_n = 1'b1;
     release_time = $realtime;
     released = 1'b1;
+    main_release = 1'b1;
   endtask
 
   // The first frame bit may be taken at the third rising edge after ring_rst_n rises.
@@ -256,6 +299,7 @@ module cfg_tb;
     ring_rst_n = 1'b1;
     release_time = $realtime;
     released = 1'b1;
+    main_release = 1'b0;
     ref_clear();
     ring_idle(1);
   endtask
@@ -306,15 +350,37 @@ module cfg_tb;
     ring_read(7'h20, data);
     if (data !== 16'h0000) fail("conversion started by the wrong node");
 
+    // UNUSED SENSOR ADDRESSES
+    // Writes there start nothing, and reads give 0 in place of the frame's data.
+    begin
+      int started;
+      started = conversions;
+      for (int a = 8'h21; a < 8'h40; a += (a < 8'h24) ? 1 : 9) begin
+        transact(NOP, {1'b0, 7'(a), 16'hFFFF}, out);
+        transact(NOP, {1'b1, 7'(a), 16'hA5A5}, out);
+        transact(NOP, NOP, out);
+        ring_idle(1);
+        if (out[23:0] !== {1'b1, 7'(a), 16'h0000})
+          fail($sformatf("read of unused sensor address 0x%02x gave %06x", a, out[23:0]));
+      end
+      ring_idle(100);
+      if (conversions != started) fail("a write to an unused sensor address started a conversion");
+    end
+
     // BACK TO BACK FRAMES
     transact({1'b1, 7'h00, 16'h0000}, {1'b1, 7'h21, 16'h0000}, out);
     transact({1'b0, 7'h01, 16'h0002}, NOP, out);
     if (out[47:24] !== {1'b1, 7'h00, 16'hFBC1}) fail("ID not read back in the next frame");
-    transact({1'b1, 7'h01, 16'h0000}, NOP, out);
+    fork
+      transact({1'b1, 7'h01, 16'h0000}, NOP, out);
+      begin
+        @(negedge ring_clk);
+        ref_write(7'h01, 16'h0002);
+      end
+    join
     if (out[47:24] !== {1'b0, 7'h01, 16'h0002}) fail("write frame not returned");
     transact(NOP, NOP, out);
     ring_idle(1);
-    ref_write(7'h01, 16'h0002);
     if (out[47:24] !== {1'b1, 7'h01, 16'h0002}) fail("CTRL not read back");
     wait_ready("back to back");
 
@@ -363,6 +429,26 @@ module cfg_tb;
     end
     main_reset(32);
     wait_ready("main reset while idle");
+
+    // WRITE WHOSE RING_LD EDGE FALLS IN A MAIN RESET
+    // The reset starts a number of ring_clk cycles ahead of the ring_ld edge and lasts 32 to
+    // 95 clk cycles, so the edge moves from the start of the reset to past its release.
+    for (int offset = 0; offset < 60; offset++) begin
+      int lead;
+      int length;
+      logic [6:0] addr;
+      lead = offset % 20;
+      length = 32 + (offset * 13) % 64;
+      addr = (offset % 3 == 0) ? 7'h01 : 7'(8'h04 + 4 * (offset % 4) + (offset / 4) % 3);
+      fork
+        ring_write(addr, (addr == 7'h01) ? 16'(offset % 4) : 16'($urandom));
+        begin
+          repeat (49 - lead) @(negedge ring_clk);
+          main_reset(length);
+        end
+      join
+      wait_ready($sformatf("write %0d ring_clk cycles into a main reset of %0d", lead, length));
+    end
 
     // RING RESET ALONE IN EVERY CYCLE OF A TRANSFER
     for (int offset = 0; offset < 100; offset++) begin
@@ -436,9 +522,46 @@ module cfg_tb;
     ring_idle(20);
     ring_read(7'h21, data);
     if (data !== 16'h8ABC) fail("sensor result after a ring reset");
+
+    // SENSOR BUSY
+    // After a ring reset the first start waits for the sample time and ends about 86 cycles
+    // after the release, so a second start one frame later waits again, until about 157.
+    // The frame after it is loaded near 149, in that wait.
+    for (int n = 0; n < 3; n++) begin
+      logic [11:0] first_code;
+      int          first_conversions;
+      ring_reset();
+      first_conversions = conversions;
+      first_code = 12'($urandom);
+      code = 12'($urandom);
+      fbc_tsense_pkg::temp_code = first_code;
+      transact(NOP, {1'b0, 7'h20, 16'h0001}, out);
+      transact(NOP, {1'b0, 7'h20, 16'h0001}, out);
+      fbc_tsense_pkg::temp_code = code;
+      case (n)
+        0: transact(NOP, {1'b1, 7'h20, 16'h0000}, out);
+        1: transact(NOP, {1'b1, 7'h21, 16'h0000}, out);
+        default: transact(NOP, {1'b0, 7'h20, 16'h0001}, out); // dropped while busy
+      endcase
+      transact(NOP, NOP, out);
+      ring_idle(100);
+      case (n)
+        0: if (out[23:0] !== {1'b1, 7'h20, 16'h0001}) fail($sformatf("TS_CTRL %04x while a start waits", out[15:0]));
+        1: if (out[23:0] !== {1'b1, 7'h21, 4'h0, first_code})
+             fail($sformatf("TS_RESULT %04x while a start waits, expected %03x without valid", out[15:0], first_code));
+        default: ;
+      endcase
+      ring_read(7'h21, data);
+      if (data !== {4'b1000, code}) fail($sformatf("sensor result %04x after two starts, expected %03x", data, code));
+      ring_read(7'h20, data);
+      if (data !== 16'h0000) fail("TS_CTRL busy after the conversion");
+      if (conversions - first_conversions != 2)
+        fail($sformatf("%0d conversions for two starts and a start while busy", conversions - first_conversions));
+    end
     wait_ready("end");
 
     $display("longest recovery from a reset release to cfg_ready: %0d clk cycles", recovery_max);
+    $display("longest recovery from an rst_n release to cfg_ready: %0d clk cycles", main_recovery_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
