@@ -571,11 +571,32 @@ module fbc_row_dec
   end
 
   // CHECKS
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start once this block's reset has been low for eight edges. Before that the
+  // state is random, and the reset tree can pass random levels for its first five edges. The
+  // mark passes down a chain at each reset edge, and only the checks read it, so synthesis
+  // removes the chain. A random or unknown power-up value does not match the mark.
+  localparam int RESET_EDGES = 8;
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_96E1;
+
+  logic [31:0] reset_mark [RESET_EDGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark[0] <= RESET_MARK;
+      for (int i = 1; i < RESET_EDGES; i++) begin
+        reset_mark[i] <= reset_mark[i - 1];
+      end
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
     (queue_count - {1'b0, pops} + {2'b0, word_valid}) <= 3'd4);
-  pop_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_underflow: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
     {1'b0, pops} <= queue_count);
-  residual_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  residual_underflow: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
     res_pop |-> res_ready);
 
 endmodule
