@@ -1061,7 +1061,7 @@ module fbc_tb;
         fork
           write_register(8'h04, next.slot_base[15:0]);
           begin
-            @(posedge ring_clk iff ring_ld);
+            do @(posedge ring_clk); while (!ring_ld);
             setting = next;
             repeat (delay) @(posedge clk);
             pulse_main_reset();
@@ -1130,7 +1130,7 @@ module fbc_tb;
         fork
           write_register(8'h01, shadow[1]);
           begin
-            @(posedge ring_clk iff ring_ld);
+            do @(posedge ring_clk); while (!ring_ld);
             repeat (delay) @(posedge ring_clk);
             repeat (delay % 6) @(posedge clk);
             ring_rst_n = 1'b0;

@@ -24,8 +24,7 @@ while read -r plusargs; do
   start=$(date +%s.%N)
   "$build/Vfbc_tb" $plusargs +period_ns=$period_ns > "$build/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$build/$name.log")
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$name.log"; then
+  if grep -qx "BENCH PASS" "$build/$name.log" && ! grep -q -e "BENCH FAIL" -e "Assertion failed" "$build/$name.log"; then
     printf '%-60s pass %6.2f s\n' "$name" "$seconds"
   else
     printf '%-60s FAIL %6.2f s\n' "$name" "$seconds"
