@@ -26,12 +26,19 @@ set_keep_registers
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Port budgets count from the registers' mean clock arrival, as at_mean_arrival gives them once the tree is
+# built. Without a latency, gatesyn counts a port delay on a real clock from the clock's source, and its own
+# tree estimate (about 150 ps in a partition) would come off every output and be added to every input. A
+# latency of 0 puts the port delays on the registers' edge.
+set_clock_latency 0 [all_clocks]
+
 # BUILD
 synthesize -stages $::env(SYNTH_REPORTS)/stages
 
 # REPORTS
 set reports $::env(SYNTH_REPORTS)
 report_results > $reports/results.txt
+report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage > $reports/cells.txt
 report_design_area > $reports/area.txt
 report_checks -path_count 20 > $reports/paths.txt
