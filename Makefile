@@ -52,8 +52,10 @@ export SLICE_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_slice/synth/cells.txt
 export ENC_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_enc/synth/cells.txt
 OUTLINE_INPUTS := $(SLICE_CELLS) $(ENC_CELLS) flow/common/geometry.tcl flow/common/outline.tcl
 
-# Abstracts are written from this stage of each partition, the routed and finished layout.
+# Abstracts are written from this stage of each partition, the routed and finished layout. The LEF of a
+# routed partition comes from the router's own command.
 ABSTRACT_FROM ?= final
+ROUTED_ABSTRACT := tools/abstract_lef.tcl
 
 # FLOW
 # Stages run the flow's do- targets, which skip its date checks. Whether a stage runs is decided here by a
@@ -157,7 +159,7 @@ write_def = DESIGN=$(1) STAGE=$(2) RESULTS=$(BUILD)/$(1) $(PNR_RUN) flow/common/
 # ABSTRACTS
 # One session a corner, from the SDC without drivers, so that each view has its own corner's arcs.
 abstract-%: $(ABSTRACT_FROM)-%
-	@$(call stage,$*,abstract,$(ABSTRACT_FROM),flow/common/abstract.tcl $(call constraints_of,$*),$(ABSTRACT_FROM),$*.lef,$(call abstract_commands,$*))
+	@$(call stage,$*,abstract,$(ABSTRACT_FROM),flow/common/abstract.tcl flow/common/open_pins.tcl $(ROUTED_ABSTRACT) $(call constraints_of,$*),$(ABSTRACT_FROM),$*.lef,$(call abstract_commands,$*))
 
 abstract_libs.slow = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 abstract_libs.typical = $(TYPICAL_CELL_LIBS) $(REGFILE_LIBS)
@@ -174,6 +176,7 @@ for corner in slow typical fast; do
   esac
   DESIGN=$(1) CORNER=$$corner ABSTRACT_LIBS="$$libs" SOURCE=$(BUILD)/$(1)/$(stage_db.$(ABSTRACT_FROM)).odb \
     CLOCK_TREE=$(if $(filter place,$(ABSTRACT_FROM)),0,1) TOP_LAYER=$(top_layer.$(1)) VIEWS=$(BUILD)/$(1) \
+    ROUTED_ABSTRACT=$(ROUTED_ABSTRACT) \
     $(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$corner.log 2>&1 \
     || { tail -5 $(BUILD)/$(1)/logs/abstract_$$corner.log; exit 1; }
 done
@@ -187,6 +190,7 @@ views-partitions: abstract-fbc_slice abstract-fbc_enc
 
 # PICTURES AND REPORTS
 REPORT_STAGE ?= 3_place
+REPORT_MODE ?= func
 report_libs.fbc_slice = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 report_libs.fbc_enc = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 report_libs.fbc_top = $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB) $(BUILD)/fbc_slice/fbc_slice_slow.lib $(BUILD)/fbc_enc/fbc_enc_slow.lib
@@ -203,9 +207,10 @@ image_lefs.fbc_top = $(CELL_LEFS) $(CACHE_LEFS) $(SENSOR_LEF) $(BUILD)/fbc_slice
 
 report-%:
 	@DESIGN=$* STAGE=$(REPORT_STAGE) RESULTS=$(BUILD)/$* SLOW_REPORT_LIBS='$(report_libs.$*)' \
-	  FAST_REPORT_LIBS='$(fast_report_libs.$*)' \
-	  $(PNR_RUN) flow/common/report.tcl > $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt 2>&1
-	grep -E '^(Parasitics|Design area|Standard cells|Flavours|setup|hold)' $(BUILD)/$*/reports/$(REPORT_STAGE)_timing.txt
+	  FAST_REPORT_LIBS='$(fast_report_libs.$*)' REPORT_MODE=$(REPORT_MODE) \
+	  $(PNR_RUN) flow/common/report.tcl > $(BUILD)/$*/reports/$(REPORT_STAGE)_$(REPORT_MODE)_timing.txt 2>&1
+	grep -E '^(Mode|Parasitics|Design area|Standard cells|Flavours|setup|hold|insertion)' \
+	  $(BUILD)/$*/reports/$(REPORT_STAGE)_$(REPORT_MODE)_timing.txt
 
 # OpenROAD draws the picture, from the DEF, since the router draws none.
 image-%:
@@ -277,9 +282,15 @@ signoff-early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff/early-$*
 
 # CONTINUOUS INTEGRATION
-ci: signoff-function-fbc_top flow-place $(foreach level,$(LEVELS),signoff-early-$(level)) check-floorplan check-slack equiv
+# CI places the top on the placed partitions' views, and keeps going past a failure so that one run
+# shows every check.
+ci:
+	$(MAKE) --no-print-directory -k -j3 ABSTRACT_FROM=place ci-checks
 
-.PHONY: check-floorplan check-slack ci
+ci-checks: signoff-function-fbc_top flow-place $(foreach level,$(LEVELS),signoff-early-$(level)) check-floorplan \
+  check-slack equiv
+
+.PHONY: check-floorplan check-slack ci ci-checks
 
 # EQUIVALENCE
 include tools/equiv.mk

@@ -28,9 +28,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# MOTION COMPENSATION, RECONSTRUCTED SAMPLES AND RESET
-set_input_delay {*}$outside -max 330 [concat $mc_inputs $rec_inputs [get_ports rst_n]]
-set_input_delay {*}$outside -min 0 [concat $mc_inputs $rec_inputs [get_ports rst_n]]
+# MOTION COMPENSATION AND RECONSTRUCTED SAMPLES
+set_input_delay {*}$outside -max 330 [concat $mc_inputs $rec_inputs]
+set_input_delay {*}$outside -min 0 [concat $mc_inputs $rec_inputs]
 set_output_delay {*}$outside -max 330 [concat $mc_outputs $rec_outputs]
 set_output_delay {*}$outside -min 0 [concat $mc_outputs $rec_outputs]
 
@@ -45,6 +45,17 @@ set_input_delay {*}$ring_outside -max 2000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# RESETS
+# rst_n and ring_rst_n are asserted asynchronously and released through two-flop synchronizers, so only the
+# assertion is timed. It must reach every synchronizer, and every valid and ready output that it forces low,
+# within one period of its clock. Release is synchronized, so removal and hold are not checked.
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # SCAN CHAIN PORTS
 # The tester holds these still in functional operation, so the whole period is left to the chip.

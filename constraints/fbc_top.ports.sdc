@@ -13,8 +13,8 @@ set ring_inputs [get_ports {ring_rst_n ring_sdi ring_ld}]
 set ring_outputs [get_ports ring_sdo]
 
 # SCAN CHAINS
-# Chain 72, the last, is the ring_clk chain. The other 72 run on clk.
-set ring_chain 72
+# The last chain is the ring_clk chain. The others run on clk.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set ring_scan_input [get_ports "scan_in\[$ring_chain\]"]
 set ring_scan_output [get_ports "scan_out\[$ring_chain\]"]
 set scan_inputs {}

@@ -39,6 +39,12 @@ set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring_outside -max 3000 [concat $ring_outputs $ring_scan_output]
 set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $ring_scan_output]
 
+# RESETS
+# Asserted asynchronously and released through synchronizers, as in functional operation, so the assertion
+# is bounded by one shift period and removal and hold are not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
 # CLOCK CROSSINGS
 # Both clocks come from the tester but stay asynchronous, and no chain crosses between them. The functional
 # crossings keep their synchronizer bound, at one shift period.

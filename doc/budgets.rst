@@ -14,9 +14,12 @@ instant and the clock tree does not appear in the split.
 Functional mode
 ---------------
 
-The top's share covers the clock-to-output of its register, the repeated wire across the spine or
-channel and the partition's port buffer. The partition's share covers the wire from its pin to the
-register beside it and that register's setup time.
+On a partition input, the top's share covers the clock-to-output of its register, the repeated wire
+across the spine or channel and the partition's port buffer, and the partition's share covers the wire
+from its pin to the register beside it and that register's setup time. On a partition output the
+roles turn round: the partition's share covers the clock-to-output of its register, its port buffer
+and the wire to its pin, and the top's share covers the wire across the spine and the setup time of
+the top's register.
 
 =========================================  ===========
 Segment                                    Share (ps)
@@ -37,6 +40,14 @@ clock-to-output at the slow corner and about 40 ps for the fan-out to four slice
 buffer, the top uses about 180 ps of its 500 ps. The register beside a partition pin is at most
 20 um away, so the partition uses about 60 ps of its 308 ps. These figures are estimates from the
 kit's slow Liberty, and the placed levels replace them.
+
+Synthesis must see the same reference. Its timer counts a port delay on a real clock from the
+clock's source and, before any tree exists, adds its own estimate of the tree (149 ps in the slice
+and 156 ps in the encoder) to every input and takes it off every output. An output then kept about
+106 ps of its 308 ps, and the partitions' outputs were built to that figure or missed it
+(``runs/01-partitions-synth.rst``). The synthesis script therefore gives the clocks a latency of 0,
+so that port delays count from the registers' edge as they do in the layout, where the mean arrival
+is the reference once the tree is built. The split itself stands.
 
 In functional mode the tester holds ``scan_en`` low, and the SDC says so. The chain ports
 (``scan_in``, ``scan_out``) have no register in the top, which wires them straight to its own pins
@@ -70,7 +81,7 @@ the chip keeps the rest of the period from the pin to that register.
 ===========================  ======  ============  ===========
 Ports                        Clock   Outside (ps)  Inside (ps)
 ===========================  ======  ============  ===========
-``mc_*``, ``rec_*``, reset   clk     330           478
+``mc_*``, ``rec_*``          clk     330           478
 ``axi_*``                    clk     420           388
 ``ring_*``                   ring    2,000         2,850
 scan chains, functional      both    0             full period
@@ -79,3 +90,9 @@ all ports, shift             both    3,000         6,850
 
 The inside figures leave out the setup uncertainty of each clock (25 ps for ``clk``, 150 ps for
 ``ring_clk`` and in shift).
+
+The resets ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through two-flop
+synchronizers, so they have no clocked budget. Their assertion must reach every synchronizer, and
+every valid or ready output that it forces low, within one period of its clock (833 ps for
+``rst_n``, 5,000 ps for ``ring_rst_n`` after its 2,000 ps outside, 10,000 ps in shift). Removal and
+hold are not checked, since the release is synchronized.

@@ -13,7 +13,15 @@ set block [ord::get_db_block]
 set ::clock_tree_built $::env(CLOCK_TREE)
 source $::env(PROJECT_DIR)/constraints/$::env(DESIGN).func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set routed [expr {[string match {*5_route.odb} $::env(SOURCE)] || [string match *6_final.odb $::env(SOURCE)]}]
+if {$routed} {
+  # The timer sees an extraction only once it is read back from SPEF.
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(VIEWS)/$::env(DESIGN)_$::env(CORNER).spef
+  read_spef $::env(VIEWS)/$::env(DESIGN)_$::env(CORNER).spef
+} else {
+  estimate_parasitics -placement
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -24,14 +32,25 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   $::env(VIEWS)/$::env(DESIGN)_$::env(CORNER).lib
 
 # PHYSICAL VIEW
-# Every layer up to the partition's top layer is closed to the top, also those that carry no wire yet.
+# Before routing, every layer up to the partition's top layer is closed to the top with an obstruction
+# over the die, also those that carry no wire yet. That obstruction also covers the pins, and so does one
+# over each occupied layer, so a routed partition is written by the router's own abstract command, which
+# keeps the shapes next to the pins.
 if {$::env(CORNER) eq "slow"} {
-  set die [$block getDieArea]
-  set tech [[ord::get_db] getTech]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-    if {[$layer getName] eq $::env(TOP_LAYER)} break
+  if {!$routed} {
+    set die [$block getDieArea]
+    set tech [[ord::get_db] getTech]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      if {[$layer getName] eq $::env(TOP_LAYER)} break
+    }
   }
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef
+  if {$routed} {
+    source $::env(ROUTED_ABSTRACT)
+    source $::env(PROJECT_DIR)/flow/common/open_pins.tcl
+    puts "Obstructions cut at pins: [open_pins $::env(VIEWS)/$::env(DESIGN).lef]"
+  } else {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef
+  }
 }

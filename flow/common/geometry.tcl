@@ -112,6 +112,33 @@ proc report_geometry {geometry} {
   }
 }
 
+# M5 SUPPLY STRAPS
+# One pair of straps (VDD, then VSS) every pitch, in um from the left edge of the first strap. A pair takes
+# about a sixth of the layer's tracks, and the partitions' vertical layers are the first to fill, so the
+# partitions carry half as many pairs as the top's own rows.
+proc m5_straps {} {
+  set pitch [expr {$::env(DESIGN_NAME) eq "fbc_top" ? 4.32 : 8.64}]
+  dict create offset 1.008 width 0.216 spacing 0.192 pitch $pitch
+}
+
+# Spans along a horizontal edge, from low to high, that a vertical pin must leave to the M5 straps. The
+# router found no access to M5 pins that stood 0.12 um from a strap, so each span keeps 0.2 um clear.
+proc strap_spans {low high} {
+  set straps [m5_straps]
+  set clearance 0.2
+  set pitch [dict get $straps pitch]
+  set pair [expr {2 * [dict get $straps width] + [dict get $straps spacing]}]
+  set spans {}
+  for {set x [dict get $straps offset]} {$x < $high} {set x [expr {$x + $pitch}]} {
+    set from [expr {max($low, $x - $clearance)}]
+    set to [expr {min($high, $x + $pair + $clearance)}]
+    if {$to > $from} {
+      lappend spans [list $from $to]
+    }
+  }
+  return $spans
+}
+
 # Cache SRAM rows in the west column, upper way first, with the front end between them.
 proc cache_rows {geometry macro_height} {
   lassign [dict get $geometry die] width height

@@ -1,6 +1,6 @@
 # MACRO CLOCK PINS
-# Each memory clock pin joins the nearest leaf of the tree that grew from its old net, so that the
-# memories are clocked with their registers.
+# Each memory's clock pins join the tree that grew from their old net, beside its nearest leaf, so that
+# the memories are clocked with their registers.
 set block [ord::get_db_block]
 proc leaf_nets {root} {
   set leaves {}
@@ -29,13 +29,24 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# A macro's two clock pins load a leaf about three times as much as its registers do, which made the
+# macro and the registers of its leaf 60 to 80 ps late. Each macro therefore gets a buffer of its own,
+# one size up from the leaf's and fed from the same net, so that it arrives with the leaves.
+set buffer_sizes [concat $::env(CTS_BUF_LIST)]
+set pins_of {}
 set record [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
 foreach line [split [string trim [read $record]] "\n"] {
   if {$line eq ""} continue
   lassign $line inst_name pin net_name
+  dict lappend pins_of [list $inst_name $net_name] $pin
+}
+close $record
+
+set macro_buffers 0
+dict for {key pins} $pins_of {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
-  set term [$inst findITerm $pin]
-  lassign [$term getAvgXY] found x y
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
   set best ""
   set best_distance 1e18
   foreach leaf [leaf_nets [$block findNet $net_name]] {
@@ -44,17 +55,43 @@ foreach line [split [string trim [read $record]] "\n"] {
       lassign [[$driver getInst] getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best $driver
         set best_distance $distance
       }
     }
   }
-  if {$best eq ""} {
-    set best [$block findNet $net_name]
+
+  # Without a buffer leaf, the pins join the old net as they were.
+  set target [$block findNet $net_name]
+  if {$best ne ""} {
+    set leaf_buffer [$best getInst]
+    set leaf_master [[$leaf_buffer getMaster] getName]
+    set size [lsearch -exact $buffer_sizes $leaf_master]
+    if {$size >= 0} {
+      set master_name [lindex $buffer_sizes [expr {max(0, $size - 1)}]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clkbuf_macro_$macro_buffers"]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      set target [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+      $target setSigType CLOCK
+      [$buffer findITerm Y] connect $target
+      incr macro_buffers
+    } else {
+      set target [$best getNet]
+    }
   }
-  $term connect $best
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $target
+  }
 }
-close $record
+puts "Macro clock buffers: $macro_buffers"
+global_connect
+
+# HOLD CELLS
+# The platform bars every xp67 cell, the delay cells among them. Hold repair gets these back, so that a
+# short chain link takes one delay cell where it took two or three buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # CHAIN HOLD
 # The functional SDC holds scan_en low, so the chains' shift paths get their hold repair under the shift

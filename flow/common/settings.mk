@@ -32,12 +32,5 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/post_global_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# CLOCK TREE
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_wires.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-
-# FINISH
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/upper_layers.tcl
+# Settings of the clock tree and later stages, kept apart so that a change there restarts the flow at the tree
+include $(PROJECT_DIR)/flow/common/late_stages.mk

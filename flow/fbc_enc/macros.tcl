@@ -14,8 +14,10 @@ foreach inst [instances_of fakeregfile_64x64] {
 }
 
 # CODE BUFFER
-# Along the south edge west of the middle, pins facing east toward the merger and the write-beat ports.
-set x [expr {$width / 2 - $register_column}]
+# At the east end on the south edge, pins facing east, with the merger beside them above the write-beat
+# ports. West of the middle, across from the input buffer, the macros left the west half one band of
+# 7 um to the east (1,922 nets for 1,522 tracks).
+set x [expr {$width - $register_column}]
 foreach inst [instances_of fakeregfile_128x64] {
   lassign [master_size $inst] macro_width macro_height
   set x [expr {$x - $macro_width}]

@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/geometry.tcl
+
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -9,8 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.192 -pitch 4.32 -offset 1.008
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.008
+set straps [m5_straps]
+add_pdn_stripe -grid core -layer M5 -width [dict get $straps width] -spacing [dict get $straps spacing] \
+  -pitch [dict get $straps pitch] -offset [dict get $straps offset]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [dict get $straps pitch] -offset 1.008
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

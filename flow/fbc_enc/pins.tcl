@@ -6,7 +6,7 @@ lassign [block_size] width height
 # On the north edge under the spine, where the top's trunk comes down.
 lassign [dict get $geometry spine] spine_left spine_right
 set encoder_x [lindex [dict get $geometry u_enc] 0]
-set clock_x [snap_near [expr {($spine_left + $spine_right) / 2 - $encoder_x}] 0.048]
+set clock_x [track_near M5 [clear_of_straps [expr {($spine_left + $spine_right) / 2 - $encoder_x}]]]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -pin_size {0.024 0.096}
 
 # SAMPLES IN, RESET AND SCAN
@@ -19,5 +19,6 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set south_pins [get_ports wb_*]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.3f [expr {$width / 2}]]-[format %.3f $width]
 
+# Vertical pins keep clear of the M5 straps, which would shut them in.
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
-  -exclude top:* -exclude right:*
+  -exclude top:* -exclude right:* {*}[strap_exclusions bottom $width]

@@ -11,3 +11,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 include $(PROJECT_DIR)/flow/common/settings.mk
+
+# HOLD MARGIN
+# Hold repair put in about 2,500 delay cells at 15 ps, mostly on chain links, and the slice's routing is
+# short of tracks. Flat timing has cost a block 4 to 6 ps of hold, so 8 ps covers it.
+export HOLD_SLACK_MARGIN = 8

@@ -2,12 +2,14 @@ source $::env(PROJECT_DIR)/flow/common/macro_util.tcl
 lassign [block_size] width height
 
 # The register files have their pins on the west side. MY turns them east, toward the spine-facing edge
-# that carries the ports, with a register column between the pins and the edge.
-set register_column 19.872
+# that carries the ports.
 set pin_channel 10.8
 
 # BITSTREAM BUFFER
-# Low on the east edge, beside the beat register and the read data pins below the sensor window.
+# Low on the east side, pins facing the beat registers beside the read-data pins below the sensor span. At
+# the west end the rows east of the macros could not carry the beat data up to the logic (3,770 nets for
+# 3,439 tracks), and level with the sensor span they cut the rows below from the rest.
+set register_column 19.872
 set x [expr {$width - $register_column}]
 foreach inst [instances_of fakeregfile_128x64] {
   lassign [master_size $inst] macro_width macro_height
@@ -17,12 +19,13 @@ foreach inst [instances_of fakeregfile_128x64] {
 }
 
 # LINE BUFFER
-# High on the east edge, beside the return pins above the sensor window.
-set x [expr {$width - $register_column}]
+# Along the north edge from the west end, pins east. A row of macros blocks M2 to M4 across its height, so
+# it starts at the die edge: from the middle of the edge it shut the logic west of it in, with 2,244 nets
+# for 1,423 tracks across the one side left open.
+set x 2.16
 foreach inst [instances_of fakeregfile_64x64] {
   lassign [master_size $inst] macro_width macro_height
-  set x [expr {$x - $macro_width}]
   set y [snap_down [expr {$height - 2.16 - $macro_height}] 0.54]
-  place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.432] $y] -orientation MY
-  set x [expr {$x - $pin_channel}]
+  place_macro -macro_name [$inst getName] -location [list [snap_up $x 0.432] $y] -orientation MY
+  set x [expr {$x + $macro_width + $pin_channel}]
 }

@@ -4,9 +4,23 @@ lassign [block_size] width height
 lassign [dict get $geometry sensor_window] window_low window_high
 
 # CLOCK
-# Middle of the spine-facing edge, where the top's trunk comes down the spine.
-set clock_y [snap_near [expr {$height / 2}] 0.048]
-place_pin -pin_name clk -layer M4 -location [list $width $clock_y] -pin_size {0.096 0.024}
+# The middle of the spine-facing edge faces the sensor, where no pin may stand, so the clock pin takes the
+# first M4 track whose pin clears the top of that span.
+set dbu [[ord::get_db] getDbuPerMicron]
+set pin_height 0.024
+set m4_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set clock_y ""
+foreach track [lsort -integer [$m4_grid getGridY]] {
+  set y [expr {double($track) / $dbu}]
+  if {$y - $pin_height / 2 >= $window_high - 1e-6} {
+    set clock_y $y
+    break
+  }
+}
+if {$clock_y eq ""} {
+  error "slice pins: no M4 track above the sensor span at $window_high um"
+}
+place_pin -pin_name clk -layer M4 -location [list $width $clock_y] -pin_size [list 0.096 $pin_height]
 
 # EDGE WINDOWS
 # Pins stay off the part of the spine-facing edge that faces the sensor and its keep-out. Each window

@@ -22,3 +22,40 @@ lassign [master_size [lindex $ways 0]] cache_width cache_height
 foreach inst $ways y [cache_rows $geometry $cache_height] {
   place_macro -macro_name [$inst getName] -location [list 1.08 $y] -orientation MY
 }
+
+# SENSOR KEEP-OUT
+# No cell may stand within 6 um of the sensor, so the rows are cut back to at least that distance around
+# it. Tap insertion later cuts them around the other macros with its smaller halo.
+set block [ord::get_db_block]
+set dbu [[ord::get_db] getDbuPerMicron]
+set keep_out [expr {round(6.0 * $dbu)}]
+set sensor_box [[lindex [instances_of fbc_tsense] 0] getBBox]
+set x_low [expr {[$sensor_box xMin] - $keep_out}]
+set x_high [expr {[$sensor_box xMax] + $keep_out}]
+set y_low [expr {[$sensor_box yMin] - $keep_out}]
+set y_high [expr {[$sensor_box yMax] + $keep_out}]
+set cut 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= $y_low || [$row_box yMin] >= $y_high} continue
+  if {[$row_box xMax] <= $x_low || [$row_box xMin] >= $x_high} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set row_x [$row_box xMin]
+  set row_end [$row_box xMax]
+  set row_y [$row_box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($x_low - $row_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orientation HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$row_x + (($x_high - $row_x + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orientation HORIZONTAL $east_sites $site_width
+  }
+  incr cut
+}
+puts "Rows cut around the sensor: $cut"

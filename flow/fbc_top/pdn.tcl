@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/common/geometry.tcl
+
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -10,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.192 -pitch 4.32 -offset 1.008
+set straps [m5_straps]
+add_pdn_stripe -grid core -layer M5 -width [dict get $straps width] -spacing [dict get $straps spacing] \
+  -pitch [dict get $straps pitch] -offset [dict get $straps offset]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}

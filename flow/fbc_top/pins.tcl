@@ -10,7 +10,7 @@ proc span {low high} { format "%.3f-%.3f" $low $high }
 
 # CLOCK
 # North edge above the spine, at the head of the trunk.
-set clock_x [snap_near [expr {($spine_left + $spine_right) / 2}] 0.048]
+set clock_x [track_near M5 [clear_of_straps [expr {($spine_left + $spine_right) / 2}]]]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -pin_size {0.024 0.096}
 
 # NORTH
@@ -39,4 +39,6 @@ lassign [cache_rows $geometry $cache_height] lower_cache upper_cache
 set_io_pin_constraint -pin_names [get_ports ring_*] -region left:[span [expr {$lower_cache - 24}] [expr {$lower_cache - 4}]]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region left:[span 2 [expr {$lower_cache - 26}]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -exclude right:*
+# Vertical pins keep clear of the M5 straps, which would shut them in.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -exclude right:* \
+  {*}[strap_exclusions top $width] {*}[strap_exclusions bottom $width]

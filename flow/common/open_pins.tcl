@@ -1,0 +1,100 @@
+# PINS OPEN IN THE ABSTRACT
+# The router's abstract merges the wires next to the pins into obstructions that cover the pins of the same
+# layer, which left the top's router no access to some of them. Each pin's rectangle, grown by the
+# layer's spacing, is cut out of every obstruction on its layer. The partition's own wires of other nets
+# keep at least that spacing from the pin, so the cut opens only what is empty.
+set pin_spacing 0.024
+proc cut_rect {rect hole} {
+  lassign $rect x1 y1 x2 y2
+  lassign $hole a1 b1 a2 b2
+  if {$a1 >= $x2 || $a2 <= $x1 || $b1 >= $y2 || $b2 <= $y1} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$a1 > $x1} { lappend pieces [list $x1 $y1 $a1 $y2] }
+  if {$a2 < $x2} { lappend pieces [list $a2 $y1 $x2 $y2] }
+  set low [expr {max($x1, $a1)}]
+  set high [expr {min($x2, $a2)}]
+  if {$b1 > $y1} { lappend pieces [list $low $y1 $high $b1] }
+  if {$b2 < $y2} { lappend pieces [list $low $b2 $high $y2] }
+  return $pieces
+}
+
+proc open_pins {lef_file} {
+  set handle [open $lef_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  # Pin rectangles by layer, and the obstruction section as layers with their rectangles
+  set holes {}
+  set section ""
+  set layer ""
+  set obstructions {}
+  set head {}
+  set tail {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set section pin
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section obs
+      lappend head $line
+      continue
+    } elseif {$section eq "obs" && [regexp {^\s*END\s*$} $line]} {
+      set section after
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+      set layer $layer_name
+    }
+    if {$section eq "obs"} {
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
+      } elseif {![dict exists $obstructions $layer]} {
+        dict set obstructions $layer {}
+      }
+      continue
+    }
+    if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict lappend holes $layer [list [expr {$x1 - $::pin_spacing}] [expr {$y1 - $::pin_spacing}] \
+        [expr {$x2 + $::pin_spacing}] [expr {$y2 + $::pin_spacing}]]
+    }
+    if {$section eq "after"} {
+      lappend tail $line
+    } else {
+      lappend head $line
+    }
+  }
+
+  # Cut, with the pins of a layer sorted by y so that each obstruction meets only the pins beside it
+  set cut 0
+  set body {}
+  dict for {layer rects} $obstructions {
+    lappend body "    LAYER $layer ;"
+    set pins [expr {[dict exists $holes $layer] ? [lsort -real -index 1 [dict get $holes $layer]] : {}}]
+    set pin_ys [lmap pin $pins {lindex $pin 1}]
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      set pieces [list $rect]
+      set first [expr {max(0, [lsearch -sorted -real -bisect $pin_ys [expr {$y1 - 1.0}]])}]
+      for {set i $first} {$i < [llength $pins]} {incr i} {
+        set pin [lindex $pins $i]
+        if {[lindex $pin 1] >= $y2} break
+        set next {}
+        foreach piece $pieces {
+          lappend next {*}[cut_rect $piece $pin]
+        }
+        if {[llength $next] != 1 || [lindex $next 0] ne [lindex $pieces 0]} {
+          incr cut
+        }
+        set pieces $next
+      }
+      foreach piece $pieces {
+        lappend body [format "     RECT  %s %s %s %s ;" {*}$piece]
+      }
+    }
+  }
+
+  set handle [open $lef_file w]
+  puts -nonewline $handle [join [concat $head $body $tail] "\n"]
+  close $handle
+  return $cut
+}

@@ -1,0 +1,234 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The state is the commit the working tree
+was based on and the synthesis key of the level (``build/LEVEL/synth.key``), since the RTL was
+still changing under the runs. Setup slack is at the slow corner, hold slack the worse of the
+slow and fast corners, both in ps on the functional SDC; placement and tree stages are timed on
+estimated wires, routed stages on extracted ones. Overflow is the global router's count of
+track crossings over capacity; "free" means that every such gcell edge still had free tracks and
+the router reported no overflow. Area is the standard-cell area without fill, taps and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - State
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - 3008316, before and after
+     - slice, encoder
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     - 6,494, 7,295
+   * - 02a
+     - 3008316+
+     - encoder
+     - global route, no pin access
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 02b
+     - 3008316+
+     - encoder
+     - global route, failed
+     -
+     -
+     -
+     - 27,545
+     -
+     -
+   * - 02c
+     - 3008316+
+     - encoder
+     - global route, failed
+     -
+     -
+     -
+     - 18,806
+     -
+     -
+   * - 02d
+     - 3008316+
+     - encoder
+     - GDS
+     - 32.8
+     - 0
+     - 12.0
+     - 171 (free)
+     - 0
+     - 7,268
+   * - 03a
+     - 3008316+
+     - slice
+     - global route, failed
+     -
+     -
+     -
+     - 54,245
+     -
+     -
+   * - 03b to 03e
+     - 3008316+
+     - slice
+     - global route, failed
+     -
+     -
+     -
+     - 17,627 to 29,374
+     -
+     -
+   * - 03f
+     - 3008316+
+     - slice
+     - detailed route
+     -
+     -
+     -
+     - 3,715 (free)
+     - 0
+     -
+   * - 05
+     - fe6718d+, 66870d5310dc5be4
+     - encoder
+     - placement
+     - -9.2
+     - -9.2
+     - -7.2 (ideal clock)
+     -
+     -
+     - 6,901
+   * - 05
+     - fe6718d+, 66870d5310dc5be4
+     - encoder
+     - clock tree
+     - 19.9
+     - 0
+     - 12.1
+     -
+     -
+     - 7,174
+   * - 05
+     - fe6718d+, 66870d5310dc5be4
+     - encoder
+     - global route
+     - 40.0
+     - 0
+     - 14.1
+     - 125 (free)
+     -
+     -
+   * - 05
+     - fe6718d+, 66870d5310dc5be4
+     - encoder
+     - GDS
+     - 44.2
+     - 0
+     - 11.8
+     -
+     - 0
+     - 7,268
+   * - 05
+     - fe6718d+, f9078dd03c5883f8
+     - slice
+     - placement
+     - -52.5
+     - -1,727.4
+     - -10.7 (ideal clock)
+     -
+     -
+     - 5,819
+   * - 05
+     - fe6718d+, f9078dd03c5883f8
+     - slice
+     - clock tree
+     - 19.9
+     - 0
+     - 8.8
+     -
+     -
+     - 6,027
+   * - 05
+     - fe6718d+, f9078dd03c5883f8
+     - slice
+     - global route
+     - -5.6
+     - -11.1
+     - 0 failing
+     - 5,378 (free)
+     -
+     -
+   * - 05
+     - fe6718d+, f9078dd03c5883f8
+     - slice
+     - GDS
+     - 6.4
+     - 0
+     - 7.8
+     -
+     - 0
+     - 6,121
+   * - 06
+     - fe6718d+, RTL of 13:30
+     - top
+     - placement
+     - -476.9
+     - -33,988.9
+     - -4.0
+     -
+     -
+     - 15,104
+   * - 07
+     - fe6718d+, RTL copy 3ab032d0707c
+     - top
+     - clock tree
+     - 37.6
+     - 0
+     - 15.0
+     -
+     -
+     - 16,698
+   * - 08a
+     - fe6718d+, RTL copy 3ab032d0707c
+     - top
+     - global route, no pin access (4,153 pins)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 08b
+     - fe6718d+, RTL copy 3ab032d0707c
+     - top
+     - global route, no pin access (64 pins)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 08c
+     - fe6718d+, RTL copy 3ab032d0707c
+     - top
+     - global route, stopped (overflow not converging)
+     -
+     -
+     -
+     - about 1.7 million
+     -
+     -
