@@ -304,7 +304,8 @@ data bits at 0, in place of its data, when:
   is made,
 - the table fill that was to give its entry had an error response, in which
   case no tile read is made,
-- any of its tile reads had an error response (``RRESP`` not OKAY),
+- any of its tile reads had an error response (``RRESP`` not OKAY, or
+  ``RLAST`` low),
 - it is coded and has a row length above 1,024 or ``T > 256 E``.
 
 A row whose codes do not end exactly at its stated length, or any other damage
@@ -388,10 +389,11 @@ address is 64-byte aligned.
 - The entry write is issued after the write responses of all the tile's data
   bursts. Its ``WSTRB`` has the single bit ``n mod 64`` set, and that byte lane
   carries the entry, bits [7:5] zero. The other lanes are zero.
-- ``axi_rready`` is low only when the skid buffer is full. ``axi_bready`` is
-  high whenever the main domain is out of reset.
-- ``RLAST`` is high on every beat, since every read is one beat. The block does
-  not check it.
+- ``axi_rready`` is low only while beats wait in the block's two-entry R
+  buffer. It falls when one entry is taken and a beat may still be on the
+  pins. ``axi_bready`` is high whenever the main domain is out of reset.
+- ``RLAST`` must be high on every beat, since every read is one beat. A beat
+  with ``RLAST`` low is handled as an error response.
 
 Responses other than OKAY are handled as follows:
 
@@ -576,10 +578,11 @@ Where requests meet
      - The second joins the fill of the first, and the line is read once. Both
        take their entries from the fill data.
    * - Fill and invalidation of one line
-     - A fill still outstanding when the invalidation is made is dropped and
-       not installed. Requests already waiting on it are served from its data.
-       A later request does not join it and starts a new table read. A fill
-       installed before the invalidation is cleared by it.
+     - A fill of the line that is not yet installed in the cycle of the entry
+       write's response, whether its data has come back or not, is dropped
+       and not installed. Requests already waiting on it are served from its
+       data. A later request does not join it and starts a new table read. A
+       fill installed before that cycle is cleared by the invalidation.
    * - Two lines in one set
      - A fill replaces the least recently used way. Requests waiting on a
        fill take their entries from its data, so an eviction never loses an

@@ -210,7 +210,10 @@ The front end takes ``mc_req`` (slot, tile, tag) at the north edge and assigns
 it to a slice in rotation. It accepts a request only when the next slice has a
 free descriptor and 10 free ring beats that no other request has reserved, and
 when the miss table can take a miss from every request already accepted and
-not yet looked up. An accepted request therefore never waits for space.
+not yet looked up. An accepted request therefore never waits for space. The
+request pins go straight into registers, and the handshake is known a cycle
+later, so ``mc_req_ready`` stays high for a second cycle only if the slice
+after the next one has room too.
 
 Each request looks its entry up in the length-table cache. A hit sends the
 tile's descriptor to its slice and its first AXI read within 6 cycles (see
@@ -240,15 +243,37 @@ held back by this pacing. An in-order memory then returns each slice's beats no
 faster than the slice can write them, and one slice's raw tile does not block
 the R channel for the others.
 
+The grant is registered beside the arbiter and moves in the next cycle to the
+AR pin register at the south edge, which has one skid entry behind it.
+``axi_arready`` reaches only these two registers. It also goes into a pin
+register, through which the arbiter sees each handshake a cycle later for its
+pacing counts. The ring addresses of granted reads are written into the
+per-slice queues a cycle after the grant.
+
 Read return
 ~~~~~~~~~~~
 
-The R channel enters a two-entry skid buffer at the south edge, so
-``axi_rready`` is a register output. Fill beats (ID 4) go to the cache. Tile
-beats are registered again in the spine and sent to their slice with the ring
-address that the top recorded when it issued the read, in a per-slice queue in
-issue order. A beat for a slice that took a beat in the last 3 cycles waits in
-the skid.
+Every R input goes into a pin register at the south edge, and the beat is
+taken a cycle later, from the valid and the ready that were on the pins.
+Behind the pin register is a two-entry skid buffer. ``axi_rready`` is a
+register output and stays high while both entries could still take the beats
+that the pins may deliver before it falls. A read is one beat, so a beat
+without ``RLAST`` counts as an error response. Fill beats (ID 4) go to the
+cache. A tile beat goes to its slice with the ring address that the top
+recorded when it issued the read, in a per-slice queue in issue order. The top
+keeps one port register per slice, placed at that slice's pins, so no single
+register drives the read data to all four slices.
+
+The top delivers beats to a slice by a model of the slice's two beat
+registers. A slice writes one beat at a time into its buffer in 4 cycles,
+starting 2 cycles after ``rd_valid`` at the earliest, so with two registers it
+can hold one beat while it writes another. For each slice the top counts the
+cycles of writing that the slice still holds (``busy``): a delivered beat adds
+4, and the count falls by one each cycle. A beat is delivered only while
+``busy`` is at most 4, that is while at most one beat is ahead of it. Otherwise
+it waits in the skid buffer, and so do the beats behind it. The AR arbiter
+keeps the same count per slice from the AR handshakes, so with a memory that
+keeps each ID's spacing no beat has to wait.
 
 Slice
 ~~~~~
@@ -841,8 +866,8 @@ acceptance until its row 7 ends:
 - 6 cycles from the request to the AR handshake,
 - ``L``,
 - ``4 (B - 1)`` cycles of pacing for the remaining beats,
-- 3 cycles from the R port to the slice's beat register (skid, spine register
-  and slice port register),
+- 3 cycles from the R port to the slice's beat register (pin register, the
+  top's port register for the slice and the slice's own port register),
 - 4 cycles to write the last beat into the buffer,
 - 64 + 2 x 7 = 78 cycles of wavefront until row 7 ends.
 
@@ -884,7 +909,8 @@ A request that hits issues its first AXI read within 6 cycles while
 ``axi_arready`` is high. The path runs the full height of the die, from
 ``mc_req`` at the north edge through the west column to ``axi_ar`` at the
 south edge, and has no transport stages. A buffered wire crosses the die
-height in about 200 ps, which fits in the address and arbitration cycles.
+height in about 200 ps. The wire from the north pins to the cache SRAMs has
+the first cycle to itself, and the wire to the south pins has the fifth.
 
 We count clock edges from the edge that takes the request (edge 0) to the edge
 of the AR handshake. Each edge loads one register:
@@ -896,21 +922,23 @@ of the AR handshake. Each edge loads one register:
      - Register loaded
      - Logic in the cycle before it
    * - 0
-     - ``mc_req`` pin register
-     - request handshake
+     - ``mc_req`` pin registers (valid, slot, tile, tag)
+     - none, the pins go straight into registers
    * - 1
-     - SRAM address
-     - slice choice, set index, wire to the west column, and the first
-       partial sums of the tile address
+     - SRAM address (the macro's input register), second lookup register,
+       request copy beside the tile address adders
+     - handshake from the registered valid and ready, slice choice, set
+       index, wire to the west column
    * - 2
-     - SRAM read data, both ways
-     - SRAM access
-   * - 3
      - hit, entry and tile address
-     - tag compare, way select, entry check, tile address sum
+     - SRAM access, tag compare against the valid bits read in this cycle,
+       entry select, tile address from the slot terms and ``n * 640``
+   * - 3
+     - first-read register of the arbiter
+     - hit classification, ring allocation, descriptor
    * - 4
-     - AR arbitration result
-     - arbitration, with the first read in its reserved slot
+     - arbitration register
+     - arbitration, with the first read of a hit in its reserved slot
    * - 5
      - ``axi_ar`` pin register
      - wire to the south edge
@@ -918,8 +946,13 @@ of the AR handshake. Each edge loads one register:
      - (AR handshake)
      - ``axi_arvalid`` and ``axi_arready`` high
 
-Lookups never wait for fills or invalidations, and a hit's first read has its
-own arbitration slot, so no other traffic adds a cycle.
+The tile address adders take their own copy of the request at edge 1, so
+their cycle has no wire from the pins. In it the base, the stride multiples
+selected by the slot bits and ``n * 640`` pass four rows of full adders and a
+parallel-prefix adder. Lookups never wait for fills
+or invalidations, and a hit's first read has its own arbitration slot, so no
+other traffic adds a cycle. The requirement of 6 cycles is met with no cycle
+to spare, as in the pipeline model (``model.rst``).
 
 Die size
 ~~~~~~~~

@@ -36,9 +36,11 @@ module fbc_front (
   output logic [7:0]          ins_tag,
   output logic [159:0]        ins_entries,
   input  logic                ins_ready,
-  input  logic                inv_valid,
-  input  logic [3:0]          inv_slot,
-  input  logic [16:0]         inv_tile,
+
+  // ENTRY WRITE RESPONSES
+  input  logic                drop_valid,      // an entry write of this line has its response
+  input  logic [3:0]          drop_slot,
+  input  logic [16:0]         drop_tile,
 
   // LENGTH-TABLE FILLS
   output logic                fill_req_valid,
@@ -63,6 +65,7 @@ module fbc_front (
   input  logic [3:0]          fr_busy,
   output logic [3:0]          cont_push,
   output logic [3:0][33:0]    cont_addr,
+  output logic [3:0]          cont_fresh,      // the tile's address is hit_addr, not cont_addr
   output logic [3:0][4:0]     cont_ring,
   output logic [3:0][3:0]     cont_beats,
 
@@ -100,28 +103,33 @@ module fbc_front (
 
   // REQUEST PIN REGISTER
   logic        ready_q;
-  logic        accept;
+  logic        offered;          // ready as the pins showed it at the last edge
+  logic        valid_q;
   logic [1:0]  rotation;
   logic        req_v;
   logic [3:0]  req_slot;
   logic [16:0] req_tile;
   logic [5:0]  req_tag;
   logic [1:0]  req_slice;
+  logic        taken_v;          // the request of req_v, a cycle later, for credits and counts
+  logic [1:0]  taken_slice;
 
-  // The handshake is taken from the ready register itself. While the reset asserts, the pin
-  // is already low and the front end is reset within two edges, so nothing taken then counts.
+  // The pins go straight into registers, and the handshake is known a cycle later from the
+  // valid and the ready that were on the pins. While the reset asserts, the pin is already
+  // low and the front end is reset within two edges, so nothing taken then counts.
   assign mc_req_ready = ready_q & port_en;
-  assign accept = mc_req_valid & ready_q;
+  assign req_v = valid_q & offered;
+  assign req_slice = rotation;
 
-  // The handshake itself reaches only these flip-flops and the ready register. Credits and
-  // counters take the request from the pin register a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_v <= 1'b0;
+      valid_q <= 1'b0;
+      offered <= 1'b0;
       rotation <= 2'd0;
     end else begin
-      req_v <= accept;
-      if (accept) begin
+      valid_q <= mc_req_valid;
+      offered <= ready_q;
+      if (req_v) begin
         rotation <= rotation + 2'd1;
       end
     end
@@ -131,10 +139,21 @@ module fbc_front (
     req_slot <= mc_req_slot;
     req_tile <= mc_req_tile;
     req_tag <= mc_req_tag;
-    req_slice <= rotation;
   end
 
-  // LOOKUP AND ADDRESSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_v <= 1'b0;
+    end else begin
+      taken_v <= req_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_slice <= req_slice;
+  end
+
+  // LOOKUP
   logic [33:0] tile_addr;
   logic [33:0] line_addr;
 
@@ -142,26 +161,6 @@ module fbc_front (
   assign lk_set = req_tile[12:5];
   assign lk_tag = {req_slot, req_tile[16:13]};
   assign lk_index = req_tile[4:0];
-
-  fbc_slot_addr u_tile_addr (
-    .clk      (clk),
-    .base     (cfg_slot_base),
-    .stride   (cfg_slot_stride),
-    .slot     (req_slot),
-    .offset_a ({14'd0, req_tile, 3'd0}),
-    .offset_b ({16'd0, req_tile, 1'd0}),
-    .sum      (tile_addr)
-  );
-
-  fbc_slot_addr u_line_addr (
-    .clk      (clk),
-    .base     (cfg_lt_base),
-    .stride   (cfg_lt_stride),
-    .slot     (req_slot),
-    .offset_a ({23'd0, req_tile[16:6]}),
-    .offset_b (34'd0),
-    .sum      (line_addr)
-  );
 
   // LOOKUP PIPELINE
   logic        look2_v;
@@ -196,6 +195,29 @@ module fbc_front (
     look3_slice <= look2_slice;
   end
 
+  // TILE AND LINE ADDRESSES
+  // The request is registered again beside the adders, so that its first cycle carries only
+  // the wire from the pins, as for the SRAM address.
+  fbc_slot_addr u_tile_addr (
+    .clk      (clk),
+    .base     (cfg_slot_base),
+    .stride   (cfg_slot_stride),
+    .slot     (req_slot),
+    .offset_a ({14'd0, req_tile, 3'd0}),
+    .offset_b ({16'd0, req_tile, 1'd0}),
+    .sum      (tile_addr)
+  );
+
+  fbc_slot_addr u_line_addr (
+    .clk      (clk),
+    .base     (cfg_lt_base),
+    .stride   (cfg_lt_stride),
+    .slot     (req_slot),
+    .offset_a ({23'd0, req_tile[16:6]}),
+    .offset_b (34'd0),
+    .sum      (line_addr)
+  );
+
   // MISS TABLE ENTRIES
   logic [3:0]         miss_v;
   logic [3:0][15:0]   miss_line;      // {slot, tile[16:5]}: tag in [15:8], set in [7:0]
@@ -204,12 +226,12 @@ module fbc_front (
   logic [3:0]         miss_issued;
   logic [3:0]         miss_done;
   logic [3:0]         miss_err;
-  logic [3:0]         miss_stale;     // line invalidated while in flight: never installed
+  logic [3:0]         miss_stale;     // dropped at an entry write response: never installed
   logic [3:0]         miss_inst;
   logic [3:0][5:0]    miss_waiters;
   logic [159:0]       miss_data [4];
-  logic [15:0]        inv_line;
-  logic [3:0]         inv_hit;        // the invalidation names this entry's line
+  logic [15:0]        drop_line;
+  logic [3:0]         drop_hit;       // an entry write of this entry's line has its response
 
   // MISS TABLE LOOKUP
   // Beside the SRAM read, the lookup is matched against the miss table and each entry's
@@ -232,7 +254,7 @@ module fbc_front (
     for (int m = 0; m < 4; m++) begin
       early_match[m] <= miss_v[m] & (miss_line[m] == line2);
       early_ok[m] <= (miss_done[m] | (fill_valid & (fill_id == 2'(m)))) & !miss_err[m]
-                   & !(fill_valid & (fill_id == 2'(m)) & fill_err) & !miss_stale[m] & !inv_hit[m];
+                   & !(fill_valid & (fill_id == 2'(m)) & fill_err) & !miss_stale[m] & !drop_hit[m];
       if (fill_valid && fill_id == 2'(m)) begin
         early_entry[m] <= fill_data[5 * look2_tile[4:0] +: 5];
       end else begin
@@ -263,7 +285,7 @@ module fbc_front (
   assign miss3 = look3_v & !res_hit & !table_hit;
   assign entry3 = res_hit ? res_entry : table_entry;
   assign line3 = {look3_slot, look3_tile[16:5]};
-  assign inv_line = {inv_slot, inv_tile[16:5]};
+  assign drop_line = {drop_slot, drop_tile[16:5]};
   assign {hit_error, hit_raw, hit_beats} = tile_kind(entry3, 1'b0);
 
   // MISS TABLE
@@ -286,7 +308,7 @@ module fbc_front (
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       match[m] = miss_v[m] & !miss_stale[m] & !miss_err[m] & (miss_line[m] == line3);
-      inv_hit[m] = inv_valid & (miss_line[m] == inv_line);
+      drop_hit[m] = drop_valid & (miss_line[m] == drop_line);
     end
   end
 
@@ -331,8 +353,8 @@ module fbc_front (
   assign fill_req_id = fill_pick;
   assign fill_req_half = miss_half[fill_pick];
 
-  // install: lowest entry with clean data that no invalidation has touched, through a
-  // register that an invalidation of the same line empties
+  // install: lowest entry with clean data that no entry write has dropped, through a
+  // register
   logic       ins_q_v;
   logic [1:0] ins_q_id;
   logic       ins_load;
@@ -343,7 +365,7 @@ module fbc_front (
     ins_any = 1'b0;
     ins_pick = 2'd0;
     for (int m = 3; m >= 0; m--) begin
-      ins_cand[m] = miss_v[m] & miss_done[m] & !miss_err[m] & !miss_stale[m] & !miss_inst[m] & !inv_hit[m];
+      ins_cand[m] = miss_v[m] & miss_done[m] & !miss_err[m] & !miss_stale[m] & !miss_inst[m];
       if (ins_cand[m]) begin
         ins_any = 1'b1;
         ins_pick = 2'(m);
@@ -352,7 +374,9 @@ module fbc_front (
   end
 
   assign ins_load = !ins_q_v & ins_any;
-  assign ins_drop = ins_q_v & inv_valid & ({ins_tag, ins_set} == inv_line);
+  // A fill picked for install and dropped at its line's entry write response leaves the
+  // register unwritten, from the cycle after the response on.
+  assign ins_drop = ins_q_v & miss_stale[ins_q_id];
 
   always_ff @(posedge clk) begin
     if (!rst_n || cfg_apply) begin
@@ -372,7 +396,7 @@ module fbc_front (
     end
   end
 
-  assign ins_valid = ins_q_v;
+  assign ins_valid = ins_q_v & !miss_stale[ins_q_id];
   assign ins_entries = miss_data[ins_q_id];
 
   // An installed entry stays matchable for one more cycle, so that a lookup which read the
@@ -403,12 +427,10 @@ module fbc_front (
     for (int m = 0; m < 4; m++) begin
       if (alloc && free_id == 2'(m)) begin
         miss_line[m] <= line3;
-        miss_addr[m] <= line_addr;
-        miss_half[m] <= look3_tile[5];
         miss_issued[m] <= 1'b0;
         miss_done[m] <= 1'b0;
         miss_err[m] <= 1'b0;
-        miss_stale[m] <= inv_valid & (line3 == inv_line);
+        miss_stale[m] <= drop_valid & (line3 == drop_line);
         miss_inst[m] <= 1'b0;
         miss_waiters[m] <= 6'd1;
       end else begin
@@ -419,13 +441,24 @@ module fbc_front (
           miss_done[m] <= 1'b1;
           miss_err[m] <= fill_err;
         end
-        if (inv_hit[m]) begin
+        if (drop_hit[m]) begin
           miss_stale[m] <= 1'b1;
         end
         if (ins_load && ins_pick == 2'(m)) begin
           miss_inst[m] <= 1'b1;
         end
         miss_waiters[m] <= miss_waiters[m] + {5'd0, attach[m]} - release_count[m];
+      end
+    end
+  end
+
+  // The line address is written into the lowest free entry in every cycle, allocated or
+  // not, so that the late miss decision does not reach these registers.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (!miss_v[m] && free_id == 2'(m)) begin
+        miss_addr[m] <= line_addr;
+        miss_half[m] <= look3_tile[5];
       end
     end
   end
@@ -599,7 +632,6 @@ module fbc_front (
   logic [3:0]       issue_error;
   logic [3:0]       issue_raw;
   logic [3:0][3:0]  issue_beats;
-  logic [3:0][33:0] issue_addr;
   logic [3:0][4:0]  write_ptr;
   logic [3:0]       queued_error;
   logic [3:0]       queued_raw;
@@ -623,14 +655,12 @@ module fbc_front (
         issue_error[k] = hit_error;
         issue_raw[k] = hit_raw;
         issue_beats[k] = hit_beats;
-        issue_addr[k] = tile_addr;
       end else begin
         issue_tag[k] = hold_tag[k];
         issue_entry[k] = hold_entry[k];
         issue_error[k] = hold_error[k];
         issue_raw[k] = hold_raw[k];
         issue_beats[k] = hold_beats[k];
-        issue_addr[k] = hold_addr[k];
       end
     end
   end
@@ -741,7 +771,8 @@ module fbc_front (
       fr_addr[k] = hold_addr[k];
       fr_ring[k] = write_ptr[k];
       cont_push[k] = issue[k] & (issue_beats[k] > 4'd1);
-      cont_addr[k] = issue_addr[k];
+      cont_addr[k] = hold_addr[k];
+      cont_fresh[k] = fresh[k];
       cont_ring[k] = write_ptr[k];
       cont_beats[k] = issue_beats[k];
     end
@@ -860,8 +891,8 @@ module fbc_front (
       beats_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        ring_credit[k] <= ring_credit[k] + ring_gain[k] - ((req_v && req_slice == 2'(k)) ? RESERVE : 6'd0);
-        desc_credit[k] <= desc_credit[k] + {3'd0, free_q[k]} - {3'd0, req_v && req_slice == 2'(k)};
+        ring_credit[k] <= ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? RESERVE : 6'd0);
+        desc_credit[k] <= desc_credit[k] + {3'd0, free_q[k]} - {3'd0, taken_v && taken_slice == 2'(k)};
         beats_count[k] <= beats_count[k] + {3'd0, issue[k]} - {3'd0, free_q[k]};
         if (issue[k]) begin
           beats_wp[k] <= beats_wp[k] + 3'd1;
@@ -883,24 +914,27 @@ module fbc_front (
 
   // REQUEST READY
   // The next slice in rotation must hold a full reservation and a descriptor, and the miss
-  // table must have room for every lookup that could still allocate an entry. The requests
-  // of this cycle and the last went to other slices, so the next slice's credits are exact.
-  // Both outcomes of this cycle's handshake are prepared, and the handshake only picks one.
+  // table must have room for every lookup that could still allocate an entry. Whether a
+  // request is taken at the coming edge is not known yet, so while ready is high both slices
+  // that the request after it could go to must have room. The credits of both are exact,
+  // since the requests of the last two edges went to other slices.
   logic [2:0] lookups_open;
   logic       ready_base;
-  logic       room_stay;
-  logic       room_next;
+  logic [1:0] slice_next;
+  logic       room_first;
+  logic       room_second;
 
   assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
   assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & (free_count > lookups_open);
-  assign room_stay = (ring_credit[rotation] >= RESERVE) & (desc_credit[rotation] != 4'd0);
-  assign room_next = (ring_credit[rotation + 2'd1] >= RESERVE) & (desc_credit[rotation + 2'd1] != 4'd0);
+  assign slice_next = rotation + {1'b0, req_v};
+  assign room_first = (ring_credit[slice_next] >= RESERVE) & (desc_credit[slice_next] != 4'd0);
+  assign room_second = (ring_credit[slice_next + 2'd1] >= RESERVE) & (desc_credit[slice_next + 2'd1] != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ready_base & (accept ? room_next : room_stay);
+      ready_q <= ready_base & room_first & (!ready_q | room_second);
     end
   end
 
@@ -908,16 +942,17 @@ module fbc_front (
   logic [6:0] open_requests;
   logic [6:0] open_next;
 
-  assign open_next = open_requests + {6'd0, req_v} - {6'd0, tile_returned};
+  assign open_next = open_requests + {6'd0, taken_v} - {6'd0, tile_returned};
 
-  // While ready is high a request may be on the pins, not yet counted.
+  // While ready is high a request may be on the pins, and a taken one is counted a cycle
+  // after req_v, so neither counts as quiet.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_requests <= '0;
       front_quiet <= 1'b0;
     end else begin
       open_requests <= open_next;
-      front_quiet <= (open_next == 7'd0) & !ready_q;
+      front_quiet <= (open_next == 7'd0) & !ready_q & !req_v;
     end
   end
 

@@ -42,8 +42,6 @@ module fbc_lt_cache (
   logic [7:0]   look_set;
   logic [7:0]   look_tag;
   logic [4:0]   look_index;
-  logic         look_valid0;
-  logic         look_valid1;
 
   logic         inv_cmp;      // invalidation read done, tags on the SRAM outputs
   logic [7:0]   inv_set_q;
@@ -62,40 +60,62 @@ module fbc_lt_cache (
   // SRAM PORT
   // Lookups go first, then the invalidation read, then installs. No install starts in the
   // invalidation's compare cycle, so the way that it clears still holds the tag it compared,
-  // nor in a lookup's compare cycle, so a hit's LRU update is never lost. The way to replace
-  // is chosen a cycle ahead from the held install request, and an install waits a cycle more
-  // whenever that set's valid or LRU bits have just changed.
-  logic victim_next;
-  logic victim_ok;
-  logic set_touched;
+  // nor in a lookup's compare cycle. The way to replace is read in two steps from the held
+  // install request, and an install waits whenever that set's valid or LRU bits have changed
+  // or are about to change within those two steps.
+  logic       victim_next;
+  logic       victim_ok;
+  logic       set_touched;
+  logic       touched_q;
+  logic       ins_seen;
+  logic       set_valid0;
+  logic       set_valid1;
+  logic       set_lru;
+  logic       lru_v;          // a hit's LRU update, written a cycle after the compare
+  logic [7:0] lru_set;
+  logic       lru_way;
+  logic       clear_v;        // an invalidation's valid update, written a cycle after the compare
+  logic [1:0] clear_way;
+  logic [7:0] clear_set;
 
   assign inv_read = inv_valid & !inv_cmp & !lk_valid;
   assign ins_ready = !lk_valid & !look_v & !inv_valid & !inv_cmp & victim_ok;
   assign install = ins_valid & ins_ready;
 
   always_comb begin
-    if (!valid0[ins_set]) begin
+    if (!set_valid0) begin
       victim_next = 1'b0;
-    end else if (!valid1[ins_set]) begin
+    end else if (!set_valid1) begin
       victim_next = 1'b1;
     end else begin
-      victim_next = lru[ins_set];
+      victim_next = set_lru;
     end
   end
 
+  // Any lookup or invalidation compare on the set counts as a change, hit or not, so that no
+  // SRAM output reaches these registers.
   assign set_touched = install
-                     | ((hit0 | hit1) & (look_set == ins_set))
-                     | ((clear0 | clear1) & (inv_set_q == ins_set));
+                     | (look_v & (look_set == ins_set))
+                     | (lru_v & (lru_set == ins_set))
+                     | (inv_cmp & (inv_set_q == ins_set))
+                     | (clear_v & (clear_set == ins_set));
 
   always_ff @(posedge clk) begin
     if (!rst_n || cfg_apply) begin
       victim_ok <= 1'b0;
+      touched_q <= 1'b0;
+      ins_seen <= 1'b0;
     end else begin
-      victim_ok <= ins_valid & !set_touched;
+      victim_ok <= ins_valid & ins_seen & !set_touched & !touched_q;
+      touched_q <= set_touched;
+      ins_seen <= ins_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    set_valid0 <= valid0[ins_set];
+    set_valid1 <= valid1[ins_set];
+    set_lru <= lru[ins_set];
     victim <= victim_next;
   end
 
@@ -130,13 +150,12 @@ module fbc_lt_cache (
     look_set <= lk_set;
     look_tag <= lk_tag;
     look_index <= lk_index;
-    look_valid0 <= valid0[lk_set];
-    look_valid1 <= valid1[lk_set];
   end
 
   // TAG COMPARE
-  assign hit0 = look_v & look_valid0 & (sram_rdata0[7:0] == look_tag);
-  assign hit1 = look_v & look_valid1 & (sram_rdata1[7:0] == look_tag);
+  // The valid bits are read here, in the compare cycle, beside the SRAM access.
+  assign hit0 = look_v & valid0[look_set] & (sram_rdata0[7:0] == look_tag);
+  assign hit1 = look_v & valid1[look_set] & (sram_rdata1[7:0] == look_tag);
   assign entry0 = sram_rdata0[8 + 5 * look_index +: 5];
   assign entry1 = sram_rdata1[8 + 5 * look_index +: 5];
 
@@ -173,6 +192,22 @@ module fbc_lt_cache (
   assign clear1 = inv_cmp & (sram_rdata1[7:0] == inv_tag_q);
 
   // VALID AND LRU BITS
+  // The invalidation's clear is registered first, like the LRU update, so that the SRAM
+  // output reaches only these few registers. rec_done follows a cycle later than the clear
+  // takes effect, so no request after it can see the line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_v <= 1'b0;
+    end else begin
+      clear_v <= clear0 | clear1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_way <= {clear1, clear0};
+    clear_set <= inv_set_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || cfg_apply) begin
       valid0 <= '0;
@@ -184,22 +219,37 @@ module fbc_lt_cache (
       if (install && victim) begin
         valid1[ins_set] <= 1'b1;
       end
-      if (clear0) begin
-        valid0[inv_set_q] <= 1'b0;
+      if (clear_v && clear_way[0]) begin
+        valid0[clear_set] <= 1'b0;
       end
-      if (clear1) begin
-        valid1[inv_set_q] <= 1'b0;
+      if (clear_v && clear_way[1]) begin
+        valid1[clear_set] <= 1'b0;
       end
     end
   end
 
-  // An install in the same cycle as a hit on the same set wins, since its line is the newer.
+  // A hit's LRU update is registered first, so that the SRAM output reaches only the hit
+  // register. An install and a pending update never meet on one set, since the install
+  // waits for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lru_v <= 1'b0;
+    end else begin
+      lru_v <= hit0 | hit1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lru_set <= look_set;
+    lru_way <= hit0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lru <= '0;
     end else begin
-      if (hit0 | hit1) begin
-        lru[look_set] <= hit0;
+      if (lru_v) begin
+        lru[lru_set] <= lru_way;
       end
       if (install) begin
         lru[ins_set] <= !victim;

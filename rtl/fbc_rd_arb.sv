@@ -18,7 +18,8 @@ module fbc_rd_arb (
 
   // CONTINUATION READS
   input  logic [3:0]       cont_push,
-  input  logic [3:0][33:0] cont_addr,
+  input  logic [3:0][33:0] cont_addr,      // held tile's address; a fresh hit's is hit_addr
+  input  logic [3:0]       cont_fresh,
   input  logic [3:0][4:0]  cont_ring,
   input  logic [3:0][3:0]  cont_beats,
 
@@ -72,7 +73,7 @@ module fbc_rd_arb (
   // busy mirrors the fan-out's model of each slice's beat registers, on AR handshakes: with
   // a memory that keeps each ID's spacing, a continuation read finds the slice's registers
   // empty and a first read finds at most one beat ahead, so the R channel never waits.
-  logic [3:0]       pending;      // a read of this slice waits in the AR or skid register
+  logic [3:0][2:0]  queued;       // reads of this slice past the arbitration register, not yet seen at the handshake
   logic [3:0][4:0]  busy;         // cycles of beat writing ahead, as seen at the AR port
 
   // FILL SLOT
@@ -81,9 +82,21 @@ module fbc_rd_arb (
   logic [1:0]       fill_id;
   logic             fill_half;
 
+  // ARBITRATION REGISTER
+  // The grant is registered beside the arbiter and crosses to the south edge in a cycle of
+  // its own. It moves on whenever the pins' skid register is free.
+  logic             arb_v;
+  logic             arb_new;      // loaded at the last edge: its ring address is queued now
+  logic [2:0]       arb_id;
+  logic [33:0]      arb_addr;
+  logic [4:0]       arb_ring;
+  logic [3:0]       rq_push;      // a read of this slice entered the arbitration register
+  logic             arb_room;
+  logic             arb_move;
+
   // AR REGISTER AND SKID
-  // The arbiter sees only whether the skid register is free, so axi_arready reaches no
-  // further than the enables of these two registers and the pacing counters.
+  // axi_arready reaches only the enables of these two registers. The handshake is seen by
+  // the rest of the arbiter a cycle later, through the pin registers below.
   logic             ar_v;
   logic [2:0]       ar_id;
   logic [33:0]      ar_addr;
@@ -92,14 +105,19 @@ module fbc_rd_arb (
   logic             skid_v;
   logic [2:0]       skid_id;
   logic [33:0]      skid_addr;
-  logic             arb_room;
+  logic             ready_q;
+  logic             shown_v;
+  logic [2:0]       shown_id;
+  logic             fired;
 
   assign axi_arvalid = ar_v & port_en;
   assign axi_arid = ar_id;
   assign axi_araddr = {ar_addr, 6'd0};
   assign ar_fire = ar_v & axi_arready;
   assign ar_free = !ar_v | ar_fire;
-  assign arb_room = !skid_v;
+  assign arb_move = arb_v & !skid_v;
+  assign arb_room = !arb_v | !skid_v;
+  assign fired = shown_v & ready_q;
 
   // ARBITRATION
   // A hit's first read goes first, so that it reaches the pins a fixed number of cycles after
@@ -123,7 +141,7 @@ module fbc_rd_arb (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cont_ok[k] = cont_v[k] & !pending[k] & (busy[k] <= 5'd1);
+      cont_ok[k] = cont_v[k] & (queued[k] == 3'd0) & !rq_push[k] & (busy[k] <= 5'd3);
     end
   end
 
@@ -179,16 +197,22 @@ module fbc_rd_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arb_v <= 1'b0;
+      arb_new <= 1'b0;
       ar_v <= 1'b0;
       skid_v <= 1'b0;
       first_rr <= 2'd0;
       cont_rr <= 2'd0;
     end else begin
+      if (arb_room) begin
+        arb_v <= grant_any;
+      end
+      arb_new <= push;
       if (ar_free) begin
-        ar_v <= skid_v | push;
-        skid_v <= skid_v & push;
+        ar_v <= skid_v | arb_move;
+        skid_v <= skid_v & arb_move;
       end else begin
-        skid_v <= skid_v | push;
+        skid_v <= skid_v | arb_move;
       end
       if (|grant_first) begin
         first_rr <= first_pick + 2'd1;
@@ -199,8 +223,16 @@ module fbc_rd_arb (
     end
   end
 
+  logic arb_clk;
   logic ar_clk;
   logic skid_clk;
+
+  fbc_clk_gate u_arb_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (arb_clk)
+  );
 
   fbc_clk_gate u_ar_gate (
     .clk     (clk),
@@ -211,19 +243,40 @@ module fbc_rd_arb (
 
   fbc_clk_gate u_skid_gate (
     .clk     (clk),
-    .en      (push && !ar_free),
+    .en      (arb_move && !ar_free),
     .test_en (scan_en),
     .gclk    (skid_clk)
   );
 
+  always_ff @(posedge arb_clk) begin
+    arb_id <= grant_id;
+    arb_addr <= grant_addr;
+    arb_ring <= grant_ring;
+  end
+
   always_ff @(posedge ar_clk) begin
-    ar_id <= skid_v ? skid_id : grant_id;
-    ar_addr <= skid_v ? skid_addr : grant_addr;
+    ar_id <= skid_v ? skid_id : arb_id;
+    ar_addr <= skid_v ? skid_addr : arb_addr;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_id <= grant_id;
-    skid_addr <= grant_addr;
+    skid_id <= arb_id;
+    skid_addr <= arb_addr;
+  end
+
+  // HANDSHAKE SEEN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      shown_v <= 1'b0;
+    end else begin
+      ready_q <= axi_arready;
+      shown_v <= ar_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shown_id <= ar_id;
   end
 
   // FIRST-READ SLOTS
@@ -266,9 +319,14 @@ module fbc_rd_arb (
 
   // CONTINUATION QUEUES
   // Tiles enter through a register, since their address comes straight from the final adder
-  // of a hit. The oldest queued tile moves to registers of its own, and the upper address bits
-  // are incremented there once, so that each read adds only the beat to the low four bits.
+  // of a hit. The hit's address and the held tile's address are both registered, and the
+  // choice between them is made from a register on the way into the queue, so that the late
+  // hit decision reaches only clock gates and flags. The oldest queued tile moves to registers
+  // of its own, and the upper address bits are incremented there once, so that each read adds
+  // only the beat to the low four bits.
   logic [3:0]       in_v;
+  logic [3:0]       in_fresh;
+  logic [33:0]      in_hit_addr;
   logic [3:0][33:0] in_addr;
   logic [3:0][4:0]  in_ring;
   logic [3:0][3:0]  in_beats;
@@ -286,7 +344,7 @@ module fbc_rd_arb (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       cq_pop[k] = (cq_count[k] != 4'd0) & !cur_v[k];
-      cont_load[k] = cur_v[k] & cur_ready[k] & (!cont_v[k] | grant_cont[k]);
+      cont_load[k] = cur_v[k] & cur_ready[k] & !cont_v[k];
       cur_last[k] = next_beat[k] == cur_beats[k] - 4'd1;
       low_sum[k] = {1'b0, cur_addr[k][3:0]} + {1'b0, next_beat[k]};
     end
@@ -330,15 +388,43 @@ module fbc_rd_arb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (cont_push[k]) begin
+  logic in_hit_clk;
+
+  fbc_clk_gate u_in_hit_gate (
+    .clk     (clk),
+    .en      (|(cont_push & cont_fresh)),
+    .test_en (scan_en),
+    .gclk    (in_hit_clk)
+  );
+
+  always_ff @(posedge in_hit_clk) begin
+    in_hit_addr <= hit_addr;
+  end
+
+  generate
+    for (genvar k = 0; k < 4; k++) begin : g_in
+      logic in_clk;
+
+      fbc_clk_gate u_in_gate (
+        .clk     (clk),
+        .en      (cont_push[k]),
+        .test_en (scan_en),
+        .gclk    (in_clk)
+      );
+
+      always_ff @(posedge in_clk) begin
+        in_fresh[k] <= cont_fresh[k];
         in_addr[k] <= cont_addr[k];
         in_ring[k] <= cont_ring[k];
         in_beats[k] <= cont_beats[k];
       end
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
       if (in_v[k]) begin
-        cq_addr[k][cq_tail[k]] <= in_addr[k];
+        cq_addr[k][cq_tail[k]] <= in_fresh[k] ? in_hit_addr : in_addr[k];
         cq_ring[k][cq_tail[k]] <= in_ring[k];
         cq_beats[k][cq_tail[k]] <= in_beats[k];
       end
@@ -356,7 +442,9 @@ module fbc_rd_arb (
   end
 
   // PACING
-  // Both next values are formed ahead, so that axi_arready only chooses between them.
+  // The handshake is seen a cycle late, so busy starts a cycle late too, and a continuation
+  // read may be granted at 3 instead of 1. The grant also reaches the pins a cycle later
+  // than the AR register alone would, so the spacing at the handshakes is unchanged.
   logic [3:0][4:0] busy_idle;
   logic [3:0][4:0] busy_taken;
 
@@ -369,17 +457,12 @@ module fbc_rd_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      queued <= '0;
       busy <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        busy[k] <= (ar_fire && ar_id == 3'(k)) ? busy_taken[k] : busy_idle[k];
-        if (ar_fire && ar_id == 3'(k)) begin
-          pending[k] <= skid_v && skid_id == 3'(k);
-        end
-        if (grant_first[k] || grant_cont[k] || (grant_hit && hit_slice_q == 2'(k))) begin
-          pending[k] <= 1'b1;
-        end
+        busy[k] <= (fired && shown_id == 3'(k)) ? busy_taken[k] : busy_idle[k];
+        queued[k] <= queued[k] + {2'd0, rq_push[k]} - {2'd0, fired && shown_id == 3'(k)};
       end
     end
   end
@@ -406,19 +489,23 @@ module fbc_rd_arb (
   end
 
   // RING ADDRESS QUEUES
-  // One entry per read, written when the read is granted, which is also its AR order. A slice
-  // has at most RING_BEATS reads outstanding, because every read fills a ring beat that stays
-  // allocated until the slice frees its tile.
-  logic [4:0] rq_mem [4][32];
+  // One entry per read, in grant order, which is also its AR order. The entry is written two
+  // cycles after the grant, from registers, so that the arbitration decision reaches none of
+  // the queues and the arbitration register can stay beside the arbiter. The beat comes back
+  // no earlier than a cycle after the AR handshake, which is later still. A slice has at most
+  // RING_BEATS reads outstanding, because every read fills a ring beat that stays allocated
+  // until the slice frees its tile.
+  logic [4:0]      rq_mem [4][32];
   logic [3:0][4:0] rq_wp;
   logic [3:0][4:0] rq_rp;
   logic [3:0][5:0] rq_count;
-  logic [3:0]      rq_push;
-  logic [3:0]      rq_pushed;      // counted a cycle after the write, well before any beat returns
+  logic [3:0]      rq_write;
+  logic [4:0]      rq_ring;
+  logic            fq_push;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rq_push[k] = push & (grant_id == 3'(k));
+      rq_push[k] = arb_new & (arb_id == 3'(k));
       ring_ready[k] = rq_count[k] != 6'd0;
       ring_head[k] = rq_mem[k][rq_rp[k]];
     end
@@ -426,15 +513,27 @@ module fbc_rd_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rq_write <= '0;
+      fq_push <= 1'b0;
+    end else begin
+      rq_write <= rq_push;
+      fq_push <= arb_new & (arb_id == FILL_ID);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rq_ring <= arb_ring;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rq_wp <= '0;
       rq_rp <= '0;
       rq_count <= '0;
-      rq_pushed <= '0;
     end else begin
-      rq_pushed <= rq_push;
       for (int k = 0; k < 4; k++) begin
-        rq_count[k] <= rq_count[k] + {5'd0, rq_pushed[k]} - {5'd0, ring_pop[k]};
-        if (rq_push[k]) begin
+        rq_count[k] <= rq_count[k] + {5'd0, rq_write[k]} - {5'd0, ring_pop[k]};
+        if (rq_write[k]) begin
           rq_wp[k] <= rq_wp[k] + 5'd1;
         end
         if (ring_pop[k]) begin
@@ -446,8 +545,8 @@ module fbc_rd_arb (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (rq_push[k]) begin
-        rq_mem[k][rq_wp[k]] <= grant_ring;
+      if (rq_write[k]) begin
+        rq_mem[k][rq_wp[k]] <= rq_ring;
       end
     end
   end
@@ -457,9 +556,7 @@ module fbc_rd_arb (
   logic [1:0] fq_wp;
   logic [1:0] fq_rp;
   logic [2:0] fq_count;
-  logic       fq_push;
 
-  assign fq_push = push & grant_fill;
   assign fillq_ready = fq_count != 3'd0;
   assign {fillq_id, fillq_half} = fq_mem[fq_rp];
 
@@ -481,7 +578,7 @@ module fbc_rd_arb (
 
   always_ff @(posedge clk) begin
     if (fq_push) begin
-      fq_mem[fq_wp] <= grant_ring[2:0];
+      fq_mem[fq_wp] <= rq_ring[2:0];
     end
   end
 

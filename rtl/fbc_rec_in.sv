@@ -29,7 +29,8 @@ module fbc_rec_in (
   import fbc_pkg::*;
 
   logic        ready_q;
-  logic        accept;
+  logic        offered;          // ready as the pins showed it at the last edge
+  logic        valid_q;
   logic        pin_v;
   logic [3:0]  pin_slot;
   logic [16:0] pin_tile;
@@ -38,20 +39,26 @@ module fbc_rec_in (
   logic        credit_q;
   logic [4:0]  credit;
   logic [4:0]  credit_next;
-  logic [5:0]  beat;
+  logic [5:0]  beat;            // index of the beat in the pin register, when it is taken
+  logic [5:0]  beat_next;
   logic        boundary_next;
   logic [5:0]  open_tiles;
   logic [5:0]  open_next;
 
   assign rec_ready = ready_q & port_en;
-  assign accept = rec_valid & ready_q;
 
   // PIN REGISTER
+  // The pins go straight into registers, and the handshake is known a cycle later.
+  assign pin_v = valid_q & offered;
+  assign pin_first = beat == 6'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pin_v <= 1'b0;
+      valid_q <= 1'b0;
+      offered <= 1'b0;
     end else begin
-      pin_v <= accept;
+      valid_q <= rec_valid;
+      offered <= ready_q;
     end
   end
 
@@ -59,7 +66,6 @@ module fbc_rec_in (
     pin_slot <= rec_slot;
     pin_tile <= rec_tile;
     pin_data <= rec_data;
-    pin_first <= beat == 6'd0;
   end
 
   // ENCODER PORT REGISTER
@@ -83,9 +89,13 @@ module fbc_rec_in (
   // Credits count the beat in the pin register, a cycle after its handshake, so the ready
   // register also keeps one credit back for a beat that may be on the pins now. A copy that
   // waits stops the input only between tiles, so the encoder never holds half a tile while
-  // the copy is applied.
+  // the copy is applied. Whether a beat is taken at the coming edge is not known yet, so
+  // while ready is high the input also stops before the last beat of a tile. A tile once
+  // begun is finished even while a ring reset has taken cfg_ready away, since the copy that
+  // follows waits for it.
   assign credit_next = credit - {4'd0, pin_v} + {4'd0, credit_q};
-  assign boundary_next = accept ? (beat == 6'd63) : (beat == 6'd0);
+  assign beat_next = beat + {5'd0, pin_v};
+  assign boundary_next = (beat_next == 6'd0) | (ready_q & (beat_next == 6'd63));
   assign open_next = open_tiles + {5'd0, pin_v & pin_first} - {5'd0, tile_done};
 
   always_ff @(posedge clk) begin
@@ -97,11 +107,9 @@ module fbc_rec_in (
       rec_quiet <= 1'b0;
     end else begin
       credit <= credit_next;
-      if (accept) begin
-        beat <= beat + 6'd1;
-      end
+      beat <= beat_next;
       open_tiles <= open_next;
-      ready_q <= cfg_ready & cfg_enc_en & (credit_next > {4'd0, ready_q}) & !(cfg_hold & boundary_next);
+      ready_q <= cfg_enc_en & (credit_next > {4'd0, ready_q}) & (!boundary_next | (cfg_ready & !cfg_hold));
       rec_quiet <= (open_next == 6'd0) & !ready_q;
     end
   end

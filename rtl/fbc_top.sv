@@ -183,6 +183,9 @@ module fbc_top
   logic [7:0]         ins_tag;
   logic [159:0]       ins_entries;
   logic               ins_ready;
+  logic               drop_valid;
+  logic [3:0]         drop_slot;
+  logic [16:0]        drop_tile;
   logic               inv_valid;
   logic [3:0]         inv_slot;
   logic [16:0]        inv_tile;
@@ -207,6 +210,7 @@ module fbc_top
   logic [3:0]         fr_busy;
   logic [3:0]         cont_push;
   logic [3:0][33:0]   cont_addr;
+  logic [3:0]         cont_fresh;
   logic [3:0][4:0]    cont_ring;
   logic [3:0][3:0]    cont_beats;
   logic [3:0]         desc_valid;
@@ -250,9 +254,9 @@ module fbc_top
     .ins_tag         (ins_tag),
     .ins_entries     (ins_entries),
     .ins_ready       (ins_ready),
-    .inv_valid       (inv_valid),
-    .inv_slot        (inv_slot),
-    .inv_tile        (inv_tile),
+    .drop_valid      (drop_valid),
+    .drop_slot       (drop_slot),
+    .drop_tile       (drop_tile),
     .fill_req_valid  (fill_req_valid),
     .fill_req_addr   (fill_req_addr),
     .fill_req_id     (fill_req_id),
@@ -273,6 +277,7 @@ module fbc_top
     .fr_busy         (fr_busy),
     .cont_push       (cont_push),
     .cont_addr       (cont_addr),
+    .cont_fresh      (cont_fresh),
     .cont_ring       (cont_ring),
     .cont_beats      (cont_beats),
     .desc_valid      (desc_valid),
@@ -367,6 +372,7 @@ module fbc_top
     .fr_busy        (fr_busy),
     .cont_push      (cont_push),
     .cont_addr      (cont_addr),
+    .cont_fresh     (cont_fresh),
     .cont_ring      (cont_ring),
     .cont_beats     (cont_beats),
     .fill_req_valid (fill_req_valid),
@@ -388,10 +394,10 @@ module fbc_top
   );
 
   // AXI READ DATA
-  logic [3:0]   rd_valid;
-  logic [4:0]   rd_addr;
-  logic         rd_err;
-  logic [511:0] rd_data;
+  logic [3:0]        rd_valid;
+  logic [3:0][4:0]   rd_addr;
+  logic [3:0]        rd_err;
+  logic [3:0][511:0] rd_data;
 
   fbc_rd_ret u_rd_ret (
     .clk         (clk),
@@ -403,6 +409,7 @@ module fbc_top
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
     .ring_ready  (ring_ready),
     .ring_head   (ring_head),
     .ring_pop    (ring_pop),
@@ -442,9 +449,9 @@ module fbc_top
     .desc_err   (desc_err[0]),
     .desc_entry (desc_entry[0]),
     .rd_valid   (rd_valid[0]),
-    .rd_addr    (rd_addr),
-    .rd_err     (rd_err),
-    .rd_data    (rd_data),
+    .rd_addr    (rd_addr[0]),
+    .rd_err     (rd_err[0]),
+    .rd_data    (rd_data[0]),
     .free_valid (free_valid[0]),
     .ret_valid  (ret_valid[0]),
     .ret_tag    (ret_tag[0]),
@@ -468,9 +475,9 @@ module fbc_top
     .desc_err   (desc_err[1]),
     .desc_entry (desc_entry[1]),
     .rd_valid   (rd_valid[1]),
-    .rd_addr    (rd_addr),
-    .rd_err     (rd_err),
-    .rd_data    (rd_data),
+    .rd_addr    (rd_addr[1]),
+    .rd_err     (rd_err[1]),
+    .rd_data    (rd_data[1]),
     .free_valid (free_valid[1]),
     .ret_valid  (ret_valid[1]),
     .ret_tag    (ret_tag[1]),
@@ -494,9 +501,9 @@ module fbc_top
     .desc_err   (desc_err[2]),
     .desc_entry (desc_entry[2]),
     .rd_valid   (rd_valid[2]),
-    .rd_addr    (rd_addr),
-    .rd_err     (rd_err),
-    .rd_data    (rd_data),
+    .rd_addr    (rd_addr[2]),
+    .rd_err     (rd_err[2]),
+    .rd_data    (rd_data[2]),
     .free_valid (free_valid[2]),
     .ret_valid  (ret_valid[2]),
     .ret_tag    (ret_tag[2]),
@@ -520,9 +527,9 @@ module fbc_top
     .desc_err   (desc_err[3]),
     .desc_entry (desc_entry[3]),
     .rd_valid   (rd_valid[3]),
-    .rd_addr    (rd_addr),
-    .rd_err     (rd_err),
-    .rd_data    (rd_data),
+    .rd_addr    (rd_addr[3]),
+    .rd_err     (rd_err[3]),
+    .rd_data    (rd_data[3]),
     .free_valid (free_valid[3]),
     .ret_valid  (ret_valid[3]),
     .ret_tag    (ret_tag[3]),
@@ -648,6 +655,9 @@ module fbc_top
     .axi_bready      (axi_bready),
     .axi_bid         (axi_bid),
     .axi_bresp       (axi_bresp),
+    .drop_valid      (drop_valid),
+    .drop_slot       (drop_slot),
+    .drop_tile       (drop_tile),
     .inv_valid       (inv_valid),
     .inv_slot        (inv_slot),
     .inv_tile        (inv_tile),

@@ -38,7 +38,10 @@ module fbc_wr (
   input  logic [2:0]   axi_bid,
   input  logic [1:0]   axi_bresp,
 
-  // INVALIDATION
+  // ENTRY WRITE RESPONSE AND INVALIDATION
+  output logic         drop_valid,    // the entry write of this line has its response now
+  output logic [3:0]   drop_slot,
+  output logic [16:0]  drop_tile,
   output logic         inv_valid,
   output logic [3:0]   inv_slot,
   output logic [16:0]  inv_tile,
@@ -279,6 +282,7 @@ module fbc_wr (
   logic [1:0]  ew_tail;
   logic [2:0]  ew_done;
   logic        entry_resp;
+  logic        entry_resp_q;   // counted into ew_done at the next edge
   logic        inv_take;
 
   // W PLAN
@@ -342,32 +346,59 @@ module fbc_wr (
   end
 
   // RESPONSES
+  // The B inputs go straight into registers, and the response is taken a cycle later.
   logic       b_v;
+  logic       bvalid_q;
   logic [2:0] b_id;
+  logic [1:0] b_resp;
   logic       b_err;
   logic       bready_q;
+  logic       b_offered;
 
   assign axi_bready = bready_q & b_en;
+  assign b_v = bvalid_q & b_offered;
+  assign b_err = b_resp != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_v <= 1'b0;
+      bvalid_q <= 1'b0;
+      b_offered <= 1'b0;
       bready_q <= 1'b0;
     end else begin
-      b_v <= axi_bvalid & bready_q;
+      bvalid_q <= axi_bvalid;
+      b_offered <= bready_q;
       bready_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     b_id <= axi_bid;
-    b_err <= axi_bresp != 2'b00;
+    b_resp <= axi_bresp;
+  end
+
+  // The line of the next entry write response is held ready, so that the response marks
+  // the miss table's fills of that line in its own cycle. The write at that index is older
+  // than a cycle when its response can come. The response itself only picks one of the two
+  // lines formed ahead.
+  logic [1:0] resp_base;
+
+  assign drop_valid = entry_resp;
+  assign resp_base = ew_head + ew_done[1:0] + {1'b0, entry_resp_q};
+
+  always_ff @(posedge clk) begin
+    if (entry_resp) begin
+      drop_slot <= ew_slot[resp_base + 2'd1];
+      drop_tile <= ew_tile[resp_base + 2'd1];
+    end else begin
+      drop_slot <= ew_slot[resp_base];
+      drop_tile <= ew_tile[resp_base];
+    end
   end
 
   assign bw_next = bw_head + bw_done[1:0];
   assign data_resp = b_v & (b_id == DATA_ID) & (bw_count > bw_done);
   assign data_complete = data_resp & (bw_left[bw_next] == 2'd1);
-  assign entry_resp = b_v & (b_id == ENTRY_ID) & (ew_count > ew_done);
+  assign entry_resp = b_v & (b_id == ENTRY_ID) & (ew_count > ew_done + {2'd0, entry_resp_q});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -379,7 +410,9 @@ module fbc_wr (
       ew_tail <= '0;
       ew_count <= '0;
       ew_done <= '0;
+      entry_resp_q <= 1'b0;
     end else begin
+      entry_resp_q <= entry_resp;
       bw_count <= bw_count + {2'd0, bw_push} - {2'd0, entry_aw_take};
       bw_done <= bw_done + {2'd0, data_complete} - {2'd0, entry_aw_take};
       if (bw_push) begin
@@ -389,7 +422,7 @@ module fbc_wr (
         bw_head <= bw_head + 2'd1;
       end
       ew_count <= ew_count + {2'd0, entry_aw_take} - {2'd0, inv_take};
-      ew_done <= ew_done + {2'd0, entry_resp} - {2'd0, inv_take};
+      ew_done <= ew_done + {2'd0, entry_resp_q} - {2'd0, inv_take};
       if (entry_aw_take) begin
         ew_tail <= ew_tail + 2'd1;
       end
@@ -412,18 +445,43 @@ module fbc_wr (
       bw_left[bw_tail] <= (second_len != 4'd0) ? 2'd2 : 2'd1;
       bw_failed[bw_tail] <= 1'b0;
     end
-    if (entry_aw_take) begin
-      ew_slot[ew_tail] <= bw_slot[bw_head];
-      ew_tile[ew_tail] <= bw_tile[bw_head];
+  end
+
+  // An entry write's slot and tile are written into its queue a cycle after its address is
+  // taken, from registers, so that the AW decision reaches only the pointers. Its response
+  // comes many cycles later.
+  logic        ew_push;
+  logic [1:0]  ew_push_at;
+  logic [3:0]  ew_push_slot;
+  logic [16:0] ew_push_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ew_push <= 1'b0;
+    end else begin
+      ew_push <= entry_aw_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ew_push_at <= ew_tail;
+    ew_push_slot <= bw_slot[bw_head];
+    ew_push_tile <= bw_tile[bw_head];
+    if (ew_push) begin
+      ew_slot[ew_push_at] <= ew_push_slot;
+      ew_tile[ew_push_at] <= ew_push_tile;
     end
   end
 
   // INVALIDATION AND DONE
   // The tile is reported only after its cache line is invalid, so a request that follows
   // rec_done cannot hit the old entry. The request is held in registers, since it reaches
-  // the cache and the miss table across the die.
-  logic done_v;
-  logic inv_done;
+  // the cache and the miss table across the die, and is taken from a copy of the queue's
+  // head, so that the queue itself stays beside the write responses.
+  logic        done_v;
+  logic        inv_done;
+  logic [3:0]  head_slot;
+  logic [16:0] head_tile;
 
   assign inv_take = !inv_valid & (ew_done != 3'd0);
   assign inv_done = inv_valid & inv_ready;
@@ -443,9 +501,11 @@ module fbc_wr (
   end
 
   always_ff @(posedge clk) begin
+    head_slot <= ew_slot[ew_head + {1'b0, inv_take}];
+    head_tile <= ew_tile[ew_head + {1'b0, inv_take}];
     if (inv_take) begin
-      inv_slot <= ew_slot[ew_head];
-      inv_tile <= ew_tile[ew_head];
+      inv_slot <= head_slot;
+      inv_tile <= head_tile;
     end
     if (inv_done) begin
       rec_done_slot <= inv_slot;
@@ -456,26 +516,35 @@ module fbc_wr (
   assign rec_done_valid = done_v & done_en;
 
   // W SEQUENCER
-  // The W register is also loaded only when empty, one beat in two cycles, which carries a
-  // tile's eleven beats well inside its 64 input cycles.
-  logic        w_v;
-  logic        w_fire;
-  logic        w_load;
-  logic [15:0] plan_head;
-  logic        plan_entry;
-  logic [3:0]  plan_len;
-  logic [3:0]  w_beat;
-  logic        w_take;
-  logic        w_last_beat;
+  // The next beat is formed beside the beat queue in a register of its own, and moves to the
+  // W pin register unchanged. The W register is loaded only when empty, one beat in two
+  // cycles, which carries a tile's eleven beats well inside its 64 input cycles.
+  logic         w_v;
+  logic         w_fire;
+  logic         next_v;
+  logic         next_move;
+  logic         next_free;
+  logic         next_entry;
+  logic [5:0]   next_lane;
+  logic [4:0]   next_value;
+  logic [511:0] next_data;
+  logic         next_last;
+  logic [15:0]  plan_head;
+  logic         plan_entry;
+  logic [3:0]   plan_len;
+  logic [3:0]   w_beat;
+  logic         w_take;
+  logic         w_last_beat;
 
   assign axi_wvalid = w_v & w_en;
   assign w_fire = w_v & axi_wready;
-  assign w_load = !w_v;
+  assign next_move = next_v & !w_v;
+  assign next_free = !next_v | next_move;
   assign plan_head = plan_mem[plan_rp];
   assign plan_entry = plan_head[15];
   assign plan_len = plan_head[14:11];
   assign w_last_beat = w_beat == plan_len - 4'd1;
-  assign w_take = w_load & (plan_count != 3'd0) & (plan_entry | (beat_count != 3'd0));
+  assign w_take = next_free & (plan_count != 3'd0) & (plan_entry | (beat_count != 3'd0));
   assign beat_pop = w_take & !plan_entry;
   assign plan_pop = w_take & (plan_entry | w_last_beat);
 
@@ -485,6 +554,7 @@ module fbc_wr (
       plan_rp <= '0;
       plan_count <= '0;
       w_beat <= '0;
+      next_v <= 1'b0;
       w_v <= 1'b0;
     end else begin
       plan_count <= plan_count + {2'd0, plan_push} - {2'd0, plan_pop};
@@ -497,8 +567,11 @@ module fbc_wr (
       end else if (beat_pop) begin
         w_beat <= w_beat + 4'd1;
       end
-      if (w_load) begin
-        w_v <= w_take;
+      if (next_free) begin
+        next_v <= w_take;
+      end
+      if (!w_v) begin
+        w_v <= next_v;
       end else if (w_fire) begin
         w_v <= 1'b0;
       end
@@ -511,26 +584,52 @@ module fbc_wr (
     end
   end
 
+  logic next_clk;
+
+  fbc_clk_gate u_next_gate (
+    .clk     (clk),
+    .en      (w_take),
+    .test_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  // The beat is taken from the queue whatever the plan says, so that the plan's head selects
+  // nothing wide. The entry write's lane is formed on the way to the pins.
+  always_ff @(posedge next_clk) begin
+    next_entry <= plan_entry;
+    next_lane <= plan_head[10:5];
+    next_value <= plan_head[4:0];
+    next_data <= beat_mem[beat_rp];
+    next_last <= plan_entry | w_last_beat;
+  end
+
+  // W PIN REGISTER
   logic w_clk;
 
   fbc_clk_gate u_w_gate (
     .clk     (clk),
-    .en      (w_take),
+    .en      (next_move),
     .test_en (scan_en),
     .gclk    (w_clk)
   );
 
   always_ff @(posedge w_clk) begin
-    if (plan_entry) begin
-      for (int lane = 0; lane < 64; lane++) begin
-        axi_wdata[8 * lane +: 8] <= (plan_head[10:5] == 6'(lane)) ? {3'd0, plan_head[4:0]} : 8'd0;
-        axi_wstrb[lane] <= plan_head[10:5] == 6'(lane);
+    for (int lane = 0; lane < 64; lane++) begin
+      if (next_entry) begin
+        axi_wdata[8 * lane +: 8] <= (next_lane == 6'(lane)) ? {3'd0, next_value} : 8'd0;
+        axi_wstrb[lane] <= next_lane == 6'(lane);
+      end else begin
+        axi_wdata[8 * lane +: 8] <= next_data[8 * lane +: 8];
+        axi_wstrb[lane] <= 1'b1;
       end
-      axi_wlast <= 1'b1;
-    end else begin
-      axi_wdata <= beat_mem[beat_rp];
-      axi_wstrb <= '1;
-      axi_wlast <= w_last_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (next_move) begin
+      axi_wlast <= next_last;
     end
   end
 

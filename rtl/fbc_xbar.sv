@@ -58,7 +58,8 @@ module fbc_xbar (
 
   // ROUND ROBIN
   // The queue to serve is chosen a cycle ahead from the counts that the cycle leaves, so the
-  // return register is loaded through the data mux alone.
+  // return register is loaded through the data mux alone. A beat counts from the cycle after
+  // it is written, so that the slices' outputs reach only the queue registers and counts.
   logic [1:0] last;
   logic       any;
   logic [1:0] pick;
@@ -73,7 +74,7 @@ module fbc_xbar (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      waiting[k] = (queue_count[k] + {2'd0, ret_valid[k]} - {2'd0, pop[k]}) != 3'd0;
+      waiting[k] = (queue_count[k] - {2'd0, pop[k]}) != 3'd0;
     end
     any_next = 1'b0;
     pick_next = 2'd0;
@@ -112,6 +113,8 @@ module fbc_xbar (
   end
 
   // RETURN PIN REGISTER
+  // The tag, beat index and error flag are reset with the valid bit, so that no control
+  // output is unknown after reset. The data is not.
   logic ret_v;
   logic out_clk;
 
@@ -125,13 +128,19 @@ module fbc_xbar (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_v <= 1'b0;
+      mc_ret_tag <= '0;
+      mc_ret_beat <= '0;
+      mc_ret_err <= 1'b0;
     end else begin
       ret_v <= any;
+      if (any) begin
+        {mc_ret_tag, mc_ret_beat, mc_ret_err} <= queue[pick][queue_rp[pick]][WIDTH-1 -: 11];
+      end
     end
   end
 
   always_ff @(posedge out_clk) begin
-    {mc_ret_tag, mc_ret_beat, mc_ret_err, mc_ret_data} <= queue[pick][queue_rp[pick]];
+    mc_ret_data <= queue[pick][queue_rp[pick]][319:0];
   end
 
   assign mc_ret_valid = ret_v & port_en;

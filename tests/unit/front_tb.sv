@@ -71,6 +71,7 @@ module front_tb;
   logic [2:0]         axi_rid = '0;
   logic [511:0]       axi_rdata = '0;
   logic [1:0]         axi_rresp = '0;
+  logic               axi_rlast = 1'b0;
 
   logic               front_quiet;
   logic               tile_returned;
@@ -85,6 +86,9 @@ module front_tb;
   logic [7:0]         ins_tag;
   logic [159:0]       ins_entries;
   logic               ins_ready;
+  logic               drop_valid = 1'b0;
+  logic [3:0]         drop_slot = '0;
+  logic [16:0]        drop_tile = '0;
   logic               inv_valid = 1'b0;
   logic [3:0]         inv_slot = '0;
   logic [16:0]        inv_tile = '0;
@@ -109,6 +113,7 @@ module front_tb;
   logic [3:0]         fr_busy;
   logic [3:0]         cont_push;
   logic [3:0][33:0]   cont_addr;
+  logic [3:0]         cont_fresh;
   logic [3:0][4:0]    cont_ring;
   logic [3:0][3:0]    cont_beats;
   logic [3:0]         desc_valid;
@@ -133,9 +138,9 @@ module front_tb;
   logic               fillq_half;
   logic               fillq_pop;
   logic [3:0]         rd_valid;
-  logic [4:0]         rd_addr;
-  logic               rd_err;
-  logic [511:0]       rd_data;
+  logic [3:0][4:0]    rd_addr;
+  logic [3:0]         rd_err;
+  logic [3:0][511:0]  rd_data;
   logic [3:0]         ret_valid;
   logic [3:0][5:0]    ret_tag;
   logic [3:0][3:0]    ret_beat;
@@ -175,9 +180,9 @@ module front_tb;
     .ins_tag         (ins_tag),
     .ins_entries     (ins_entries),
     .ins_ready       (ins_ready),
-    .inv_valid       (inv_valid),
-    .inv_slot        (inv_slot),
-    .inv_tile        (inv_tile),
+    .drop_valid      (drop_valid),
+    .drop_slot       (drop_slot),
+    .drop_tile       (drop_tile),
     .fill_req_valid  (fill_req_valid),
     .fill_req_addr   (fill_req_addr),
     .fill_req_id     (fill_req_id),
@@ -198,6 +203,7 @@ module front_tb;
     .fr_busy         (fr_busy),
     .cont_push       (cont_push),
     .cont_addr       (cont_addr),
+    .cont_fresh      (cont_fresh),
     .cont_ring       (cont_ring),
     .cont_beats      (cont_beats),
     .desc_valid      (desc_valid),
@@ -271,6 +277,7 @@ module front_tb;
     .fr_busy        (fr_busy),
     .cont_push      (cont_push),
     .cont_addr      (cont_addr),
+    .cont_fresh     (cont_fresh),
     .cont_ring      (cont_ring),
     .cont_beats     (cont_beats),
     .fill_req_valid (fill_req_valid),
@@ -301,6 +308,7 @@ module front_tb;
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
     .ring_ready  (ring_ready),
     .ring_head   (ring_head),
     .ring_pop    (ring_pop),
@@ -330,9 +338,9 @@ module front_tb;
       .desc_err   (desc_err[k]),
       .desc_entry (desc_entry[k]),
       .rd_valid   (rd_valid[k]),
-      .rd_addr    (rd_addr),
-      .rd_err     (rd_err),
-      .rd_data    (rd_data),
+      .rd_addr    (rd_addr[k]),
+      .rd_err     (rd_err[k]),
+      .rd_data    (rd_data[k]),
       .free_valid (free_valid[k]),
       .ret_valid  (ret_valid[k]),
       .ret_tag    (ret_tag[k]),
@@ -518,8 +526,10 @@ module front_tb;
         axi_rid <= b.id;
         axi_rdata <= b.data;
         axi_rresp <= b.err ? 2'b10 : 2'b00;
+        axi_rlast <= 1'b1;
       end else begin
         axi_rvalid <= 1'b0;
+        axi_rlast <= 1'b0;
       end
     end
   end
@@ -562,6 +572,9 @@ module front_tb;
   int     all_hits = 0;
   int     all_hit_worst = 0;
   int     ready_hit_worst = 0;
+
+  localparam int HIT_EDGES = 6;   // request handshake to AR handshake of a hit, AR always ready
+  int     response_gaps [2] = '{2, 9};
 
   function automatic bit entry_error(input byte unsigned e);
     return (e == 0) || (e > 20 && e != 31);
@@ -665,6 +678,20 @@ module front_tb;
     end
   end
 
+  // a line is never held in both ways
+  always @(posedge clk) begin
+    if (west_rst_n && u_cache.install) begin
+      logic [7:0] other_tag;
+      bit         other_valid;
+      other_valid = u_cache.victim ? u_cache.valid0[ins_set] : u_cache.valid1[ins_set];
+      other_tag = u_cache.victim ? u_lt_way0.u_mem.mem[ins_set][7:0] : u_lt_way1.u_mem.mem[ins_set][7:0];
+      if (other_valid && other_tag == ins_tag) begin
+        $display("ERROR %0d: line %h of set %0d installed while the other way holds it", now, ins_tag, ins_set);
+        errors++;
+      end
+    end
+  end
+
   // descriptors
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -746,8 +773,8 @@ module front_tb;
           if (delta > hit_worst) begin
             hit_worst = delta;
           end
-          if (delta != 5) begin
-            $display("ERROR %0d: hit of tag %0d took %0d cycles to its AR, not 5", now, oldest, delta);
+          if (delta != HIT_EDGES) begin
+            $display("ERROR %0d: hit of tag %0d took %0d cycles to its AR, not %0d", now, oldest, delta, HIT_EDGES);
             errors++;
           end
         end
@@ -757,8 +784,8 @@ module front_tb;
             $display("ERROR %0d: tag %0d expected to hit", now, oldest);
             errors++;
           end
-          if (delta != 5) begin
-            $display("ERROR %0d: hit of tag %0d took %0d cycles to its AR, not 5", now, oldest, delta);
+          if (delta != HIT_EDGES) begin
+            $display("ERROR %0d: hit of tag %0d took %0d cycles to its AR, not %0d", now, oldest, delta, HIT_EDGES);
             errors++;
           end
         end
@@ -900,9 +927,17 @@ module front_tb;
     repeat (4) @(posedge clk);
   endtask
 
-  task automatic invalidate(input int slot, input int tile, input byte unsigned value);
+  // The entry write's response drops the line's fills at once, and the invalidation follows
+  // gap cycles later, 2 when the write path is idle and more when invalidations queue.
+  task automatic invalidate(input int slot, input int tile, input byte unsigned value, input int gap = 2);
     lt_mem[entry_addr(slot, tile)] = value;
     @(negedge clk);
+    drop_valid <= 1'b1;
+    drop_slot <= 4'(slot);
+    drop_tile <= 17'(tile);
+    @(negedge clk);
+    drop_valid <= 1'b0;
+    repeat (gap - 1) @(negedge clk);
     inv_valid <= 1'b1;
     inv_slot <= 4'(slot);
     inv_tile <= 17'(tile);
@@ -1086,6 +1121,98 @@ module front_tb;
     check(1'b1, "invalidations swept across a fill's install");
   endtask
 
+  // A line found valid after its invalidation must hold the new entry.
+  function automatic bit line_stale(input int slot, input int tile, input byte unsigned value);
+    logic [7:0] set;
+    logic [7:0] tag;
+    logic [4:0] index;
+    set = 8'(tile >> 5);
+    tag = {4'(slot), 4'(tile >> 13)};
+    index = 5'(tile);
+    if (u_cache.valid0[set] && u_lt_way0.u_mem.mem[set][7:0] == tag
+        && u_lt_way0.u_mem.mem[set][8 + 5 * index +: 5] != value[4:0]) begin
+      return 1'b1;
+    end
+    if (u_cache.valid1[set] && u_lt_way1.u_mem.mem[set][7:0] == tag
+        && u_lt_way1.u_mem.mem[set][8 + 5 * index +: 5] != value[4:0]) begin
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_response_sweep();
+    // the entry write's response in every cycle from before a fill returns to after its
+    // install, with the invalidation right behind it or queued behind another one
+    int stale;
+    int cases;
+    stale = 0;
+    cases = 0;
+    foreach (response_gaps[g]) begin
+      for (int d = 20; d <= 42; d++) begin
+        int n;
+        int ar_at;
+        n = 32 * (300 + 32 * g + (d - 20));
+        lt_mem[entry_addr(12, n)] = 8'd5;
+        lt_mem[entry_addr(12, n + 1)] = 8'd9;
+        fill_lat_extra = 20;
+        send(12, n);
+        @(posedge clk);
+        while (!(axi_arvalid && axi_arready && axi_arid == 3'd4)) begin
+          @(posedge clk);
+        end
+        ar_at = now;
+        while (now < ar_at + d) begin
+          @(posedge clk);
+        end
+        invalidate(12, n + 1, 8'd17, response_gaps[g]);
+        repeat (3) @(posedge clk);
+        if (line_stale(12, n + 1, 8'd17)) begin
+          $display("ERROR %0d: old entry of tile %0d valid after its invalidation (response %0d cycles after the fill's AR)",
+                   now, n + 1, d);
+          stale++;
+          errors++;
+        end
+        send(12, n + 1);
+        drain();
+        fill_lat_extra = 0;
+        if (line_stale(12, n + 1, 8'd17)) begin
+          $display("ERROR %0d: old entry of tile %0d installed after its invalidation", now, n + 1);
+          stale++;
+          errors++;
+        end
+        cases++;
+      end
+    end
+    check(stale == 0, $sformatf("entry write responses swept across a fill's return and install, %0d cases", cases));
+  endtask
+
+  task automatic test_join_around_install();
+    // a second miss of the line in each cycle around the install joins the fill
+    int refetched;
+    refetched = 0;
+    for (int d = 0; d < 16; d++) begin
+      int n;
+      n = 64 * (1200 + d);
+      fill_lat_extra = 10;
+      send(13, n);
+      @(posedge clk);
+      while (!(axi_rvalid && axi_rready && axi_rid == 3'd4)) begin
+        @(posedge clk);
+      end
+      repeat (d) @(posedge clk);
+      send(13, n + 3);
+      drain();
+      fill_lat_extra = 0;
+      if (fills_for(13, n) != 1) begin
+        $display("ERROR %0d: line of tile %0d fetched %0d times, second miss %0d cycles after the fill", now, n,
+                 fills_for(13, n), d);
+        refetched++;
+        errors++;
+      end
+    end
+    check(refetched == 0, "misses around an install join its fill");
+  endtask
+
   task automatic test_pacing();
     // raw tiles on every slice, with hits measured while continuation reads stream
     for (int i = 0; i < 12; i++) begin
@@ -1242,6 +1369,8 @@ module front_tb;
     test_fill_error();
     test_invalidate_in_flight();
     test_invalidate_sweep();
+    test_response_sweep();
+    test_join_around_install();
     test_pacing();
     test_eviction();
     test_random(3000, 1, 70, 4, 2048);
