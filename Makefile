@@ -268,8 +268,8 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # Negative slack at placement stands only where signoff/pending lists it.
 check-slack-%: place-%
-	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=3_place
-	scripts/check_slack.py --report $(BUILD)/$*/reports/3_place_timing.txt --key slack_place_$*
+	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=3_place REPORT_MODE=func
+	scripts/check_slack.py --report $(BUILD)/$*/reports/3_place_func_timing.txt --key slack_place_$*
 
 check-slack: $(foreach level,$(LEVELS),check-slack-$(level))
 

@@ -539,9 +539,13 @@ reset.
   enable. The block does not guard against traffic between the parts of one
   value.
 
-With the main domain idle, a write is applied within 7 ``ring_clk`` cycles and
-14 ``clk`` cycles of its ``ring_ld`` edge (56 ``clk`` cycles at 200 MHz). That
-is the worst case, in which a transfer already in progress has to finish first.
+With the main domain idle and no transfer in progress, a write is applied
+within 7 ``ring_clk`` cycles and 14 ``clk`` cycles of its ``ring_ld`` edge (56
+``clk`` cycles at 200 MHz). A write that lands while a transfer is in progress
+waits for that transfer and then for one more, so its bound is about twice
+that. ``cfg_hold`` covers the whole wait, so no port accepts with the older
+configuration meanwhile. The unit bench of the configuration block checks the
+hold, not a cycle bound.
 
 Thermal sensor
 ~~~~~~~~~~~~~~

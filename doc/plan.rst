@@ -421,13 +421,18 @@ reads. The frame and register map are in ``interface.rst``.
 
 Two nodes sit in the top: the configuration node (enables, bases, strides) and
 the sensor node. The configuration reaches the main domain through a
-four-phase request and acknowledge handshake. The ring side copies its bank
-into a holding register, raises the request, and keeps the holding register
-still until the acknowledge comes back. The main side applies the copy only
-when it is idle, clears the cache, and acknowledges. A ring write during a
-transfer leads to another transfer after it. The main side asks the ring side
-for a transfer when it leaves reset, and the ring side starts one when it
-leaves reset.
+four-phase request and acknowledge handshake in which the main side asks for
+every copy. It asks when it leaves reset, when the ring domain leaves reset,
+and after every configuration write that the ring side reports. The ring side
+copies its bank into a holding register when it sees the request, and keeps
+the holding register still until the request falls. The main side raises
+``cfg_hold`` with the request, applies the copy only when it is idle, and
+clears the cache as it applies. A write that lands after the copy was taken
+keeps ``cfg_hold`` high until the next copy has landed, so no port accepts
+with an older configuration. Because the copy is taken after the main side's
+release, a write made during a main reset is in the copy applied after it.
+Either reset in the middle of a transfer abandons it, and a fresh transfer
+follows.
 
 The sensor controller is in the ring domain next to the sensor. The sensor's
 port works like the "ADS7818 sampling 12-bit A/D converter" model (behavior

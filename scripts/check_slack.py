@@ -23,16 +23,17 @@ def main():
         return 1
 
     # SLACKS
+    # One line per check and corner: "setup slow: worst slack -243.3, tns ..., 899 failing endpoints".
     slacks = {}
-    for check in ("max", "min"):
-        found = re.findall(rf"^worst slack {check} (\S+)$", text, re.M)
-        if len(found) != 1:
-            print(f"CHECK {args.key} FAIL the report has {len(found)} 'worst slack {check}' lines")
+    for check in ("setup", "hold"):
+        found = re.findall(rf"^{check} (\w+): worst slack (\S+), tns", text, re.M)
+        if not found:
+            print(f"CHECK {args.key} FAIL the report has no '{check}' slack line")
             return 1
         try:
-            slacks[check] = float(found[0])
+            slacks[check] = min(float(value) for corner, value in found)
         except ValueError:
-            print(f"CHECK {args.key} FAIL unparsed slack '{found[0]}'")
+            print(f"CHECK {args.key} FAIL unparsed {check} slack in {found}")
             return 1
 
     # PENDING ROWS
@@ -43,7 +44,7 @@ def main():
         return 1
     listed = {row[0] for row in rows}
 
-    figure = f"setup {slacks['max']:.1f} ps, hold {slacks['min']:.1f} ps"
+    figure = f"setup {slacks['setup']:.1f} ps, hold {slacks['hold']:.1f} ps"
     missed = [check for check, slack in slacks.items() if slack < 0]
     if not missed:
         if args.key in listed:

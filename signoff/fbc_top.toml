@@ -15,6 +15,16 @@ sdc = ["constraints/fbc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/fbc_top.shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains are idle with scan_en at 0; doc/budgets.rst gives them the smallest pin budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["views/sram/fakeram7_256x256.v"]

@@ -103,7 +103,7 @@ slack_check = scripts/check_slack.py --report $(CASES)/slack/$(1).rpt --key $(2)
 selftest-slack:
 	@mkdir -p $(SELFTEST)
 	@$(call expect,fail,slack_unlisted,not listed,$(call slack_check,negative,slack_place_unlisted))
-	@$(call expect,fail,slack_truncated,has 0 .worst slack min. lines,$(call slack_check,truncated,slack_place_listed))
+	@$(call expect,fail,slack_truncated,has no .hold. slack line,$(call slack_check,truncated,slack_place_listed))
 	@$(call expect,fail,slack_stale_row,still has the row,$(call slack_check,met,slack_place_listed))
 	@$(call expect,pass,slack_listed,,$(call slack_check,negative,slack_place_listed))
 	@$(call expect,pass,slack_met,,$(call slack_check,met,slack_place_unlisted))
