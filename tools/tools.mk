@@ -22,3 +22,6 @@ tool-versions:
 	@$(EQCHECK) --version
 	@$(SIMULATOR) --version
 .PHONY: tool-versions
+
+# SIMULATION OF THE PROJECT'S OWN CHECKS
+export SIMULATE := $(CURDIR)/tools/simulate
