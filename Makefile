@@ -273,10 +273,52 @@ check-slack-%: place-%
 
 check-slack: $(foreach level,$(LEVELS),check-slack-$(level))
 
+# CHECKS ACROSS THE LEVELS
+FAST_CELL_LIBS ?= $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),FF))
+SENSOR_MODEL := views/tsense/fbc_tsense_pkg.sv views/tsense/fbc_tsense_model.sv
+flat_inputs = -top fbc_top $(foreach level,fbc_slice fbc_enc fbc_top,-netlist $(BUILD)/$(level)/6_final.v) \
+  -spef $(BUILD)/fbc_top/6_final.spef $(foreach index,0 1 2 3,-instance_spef u_slice$(index)=$(BUILD)/fbc_slice/6_final.spef) \
+  -instance_spef u_enc=$(BUILD)/fbc_enc/6_final.spef \
+  $(foreach lib,$(SLOW_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB),-slow_lib $(lib)) \
+  $(foreach lib,$(FAST_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS) $(SENSOR_FAST_LIB),-fast_lib $(lib))
+
+check-flat-timing: $(foreach level,$(LEVELS),final-$(level))
+	scripts/flat_timing.tcl $(flat_inputs) -mode func -sdc constraints/fbc_top.func.sdc
+	scripts/flat_timing.tcl $(flat_inputs) -mode shift -sdc constraints/fbc_top.shift.sdc
+
+check-clock-tree: $(foreach level,$(LEVELS),final-$(level))
+	scripts/clock_tree.tcl $(flat_inputs) -sdc constraints/fbc_top.func.sdc
+
+check-vt-share: $(foreach level,$(LEVELS),final-$(level))
+	scripts/vt_share.py $(foreach level,fbc_top fbc_slice fbc_enc,$(BUILD)/$(level)/6_final.v)
+
+check-sensor-ir: signoff-full-fbc_top
+	scripts/sensor_ir.py --power $(BUILD)/signoff/fbc_top/ir/VDD.voltage.csv --ground $(BUILD)/signoff/fbc_top/ir/VSS.voltage.csv
+
+check-scan-shift: $(foreach level,$(LEVELS),final-$(level))
+	scripts/scan_shift.sh --top fbc_top $(foreach level,fbc_slice fbc_enc fbc_top,--netlist $(BUILD)/$(level)/6_final.v) \
+	  $(foreach file,$(wildcard views/sram/*.v) $(SENSOR_MODEL),--model $(file)) --cells $(CHECK_CELL_MODELS) \
+	  $(foreach offset,0 12 24 36,--chains $(offset):$(BUILD)/fbc_slice/scan_chains.tsv) \
+	  --chains 48:$(BUILD)/fbc_enc/scan_chains.tsv --chains $(BUILD)/fbc_top/scan_chains.tsv \
+	  --work $(BUILD)/checks/scan_shift --simulate '$(SIMULATE)'
+
+check-x-after-reset:
+	scripts/x_after_reset.sh $(foreach file,$(filter-out rtl/fbc_tsense.sv,$(RTL)) $(wildcard views/sram/*.v) $(SENSOR_MODEL),--file $(file)) \
+	  --cells $(CHECK_CELL_MODELS) --work $(BUILD)/checks/x_after_reset --simulate '$(SIMULATE)'
+
+.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset
+
 # SIGN-OFF
 # Each run gets its own folder, since a run empties the one it writes.
 signoff-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/function-$*
+
+signoff-full-%: final-% $$(if $$(filter fbc_top,$$*),signoff-full-fbc_slice signoff-full-fbc_enc)
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# Every level from a clean checkout to GDS, the sign-off of each, then the checks across the levels.
+signoff: $(foreach level,$(LEVELS),signoff-full-$(level)) check-flat-timing check-clock-tree check-vt-share \
+  check-sensor-ir check-scan-shift check-x-after-reset
 
 signoff-early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff/early-$*
@@ -290,7 +332,7 @@ ci:
 ci-checks: signoff-function-fbc_top flow-place $(foreach level,$(LEVELS),signoff-early-$(level)) check-floorplan \
   check-slack equiv
 
-.PHONY: check-floorplan check-slack ci ci-checks
+.PHONY: check-floorplan check-slack ci ci-checks signoff
 
 # EQUIVALENCE
 include tools/equiv.mk

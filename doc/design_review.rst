@@ -6,7 +6,8 @@ concrete cases through it: ordinary operation, limits, errors and mode
 changes, and budgets. Rows R1 to R11 are the faults found that way. Rows A to E
 were found by a second reading of the fixed plan against the interface, and
 rows F and G while this specification was written. Every fix is in
-``plan.rst`` and ``interface.rst``.
+``plan.rst`` and ``interface.rst``, and the request-path model of
+``model.rst`` settled the races of rows R6 and A.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ rows F and G while this specification was written. Every fix is in
      - serious
      - The AR arbiter issues at most one read every 4 cycles for each slice,
        and a tile's first read goes ahead of continuation reads.
-     - ``test=raw_workload``: ``decode_gsps`` at least 36 on raw tiles, and an
-       assertion that counts R-channel stall cycles
+     - ``test=raw_workload``: ``decode_gsps`` at least 36 on raw tiles with no
+       R-channel stall cycle
    * - R2
      - Three fixed tile slots per slice cover only about 105 cycles of read
        latency. At 120 cycles the model gave 34.2 Gsample/s.
@@ -56,8 +57,8 @@ rows F and G while this specification was written. Every fix is in
        ``mc_req_ready`` and ``rec_ready`` stay low until the copy is applied.
        The recovery time includes the copy.
      - ``test=reset_main``, ``test=reset_ring``, ``test=reset_both`` with
-       traffic in the first cycle the ports accept, and ``test=xprop_reset``
-       in four states
+       traffic in the first cycle the ports accept, and the four-state check
+       ``scripts/x_after_reset.sh``
    * - R5
      - An error beat gives a row length past the fetched data and the rows
        stall for good, or a late error beat follows a return beat already sent
@@ -66,8 +67,8 @@ rows F and G while this specification was written. Every fix is in
      - A slice starts a tile only when all its beats are in. On an error
        response, a row length above 1,024 or a header and rows longer than
        the fetched length, it returns 16 zero beats with ``mc_ret_err``.
-     - ``test=rresp_error`` with SLVERR on the first, a middle and the last
-       beat, and ``test=bad_header`` with a header that points past the data
+     - ``test=errors``: SLVERR on the first, a middle and the last beat,
+       headers that point past the data, row lengths above 1,024
    * - R6
      - The motion compensation requests a slot right after its last ``rec``
        beat, and a fill issued before the entry write's response installs the
@@ -77,9 +78,9 @@ rows F and G while this specification was written. Every fix is in
        response, the line is invalidated after the entry's response, and a
        fill in flight is dropped. The interface rule is stated against
        ``rec_done``.
-     - the request-path model (``make model``), and ``test=rec_done_race``,
-       which requests a tile in the cycle after its ``rec_done`` and in the
-       cycle after a fill returns for its line
+     - the request-path model (``make model``), and ``test=cache``, which
+       requests a tile in the cycle after its ``rec_done`` and in the cycle
+       after a fill returns for its line
    * - R7
      - With 97,200 tiles a picture, an entry stride gives 97,200 mod 64 = 48,
        so half the cache lines of odd slots are filled from the wrong 64-byte
@@ -118,8 +119,8 @@ rows F and G while this specification was written. Every fix is in
        200 ps, inside the address and arbitration cycles). Lookups go ahead
        of fills and invalidations, and a hit's first read has a reserved
        arbitration slot. The 6 cycles hold while ``axi_arready`` is high.
-     - ``test=hit_latency``: ``hit_ar_cycles`` over the workload and over a
-       run with fills and invalidations interleaved
+     - ``hit_ar_cycles`` over ``test=workload``, and ``cache_hit_ar_cycles``
+       over ``test=cache`` with fills and invalidations interleaved
    * - R11
      - At the sensor's rows the spine has about 860 usable vertical tracks,
        and the read data to the upper slices plus the pins of the lower slices
@@ -138,7 +139,8 @@ rows F and G while this specification was written. Every fix is in
        fill outstanding for the line is not installed. Requests already
        waiting on it are served from its data, and a later request starts a
        new table read.
-     - ``test=inval_race``
+     - ``test=cache``, the unit bench of the front end (the entry write's
+       response swept over every cycle around a fill), and ``make model``
    * - B
      - A tile's first read, sent in its reserved slot, overtakes the previous
        tile's continuation reads on the same ID. Beats matched to tiles in
@@ -147,7 +149,7 @@ rows F and G while this specification was written. Every fix is in
      - The top records each read's ring address in a per-slice queue in issue
        order and gives every returning beat its address. Slices allocate and
        decode tiles in descriptor order.
-     - ``test=first_read_overtake``
+     - ``test=cache``, with raw and 2-beat tiles alternating on one slice
    * - C
      - A ring write lands in the main domain while requests are in flight. A
        tile is addressed with the old base and read after the change, or a
@@ -156,7 +158,8 @@ rows F and G while this specification was written. Every fix is in
      - A copy is applied only when the main domain is idle. While it waits,
        ``mc_req_ready`` is low and ``rec_ready`` falls at the next tile
        boundary. Applying it clears every valid bit of the cache.
-     - ``test=cfg_copy_busy``
+     - ``test=cache`` (base writes under traffic) and the unit bench of the
+       configuration block
    * - D
      - The motion compensation requests a tile while it is being encoded, or
        starts encoding it while an earlier request's reads are outstanding.
@@ -165,8 +168,8 @@ rows F and G while this specification was written. Every fix is in
      - None in the block, because it cannot see which requests belong to
        which picture. Interface rules 1 and 2 forbid both, and the testbench
        checks them with assertions.
-     - ``test=mc_rules``, which also shows each assertion failing once on a
-       stimulus that breaks the rule
+     - the bench's interface-rule assertions in every run; the hand run
+       ``+test=violation`` shows each failing once
    * - E
      - A table fill gets an error response, and the requests waiting on it
        either hang or use a garbage entry. Entries 0 and 21 to 30 have no
@@ -175,7 +178,8 @@ rows F and G while this specification was written. Every fix is in
      - An errored fill installs nothing, and each request waiting on it
        returns 16 zero beats with ``mc_ret_err``. Invalid entries give the
        same error tile without a tile read.
-     - ``test=lt_error``
+     - ``test=errors`` (failed table fill with joined requests, entries 0 and
+       21 to 30)
    * - F
      - A corrupt row whose codes run past its stated length is parsed up to
        1,024 bits from its start, past the tile's own beats. The read can meet
@@ -184,7 +188,7 @@ rows F and G while this specification was written. Every fix is in
      - serious
      - A row decoder never reads outside its tile's beats. Such a read gives
        zero bits and does not touch the SRAM.
-     - ``test=bad_row_codes``
+     - ``test=errors`` (rows that overrun their length)
    * - G
      - A slice accepts a tile only while 10 ring beats are free, so at 2:1
        five tiles are resident, not six. The ring then covers about 230
@@ -198,12 +202,12 @@ rows F and G while this specification was written. Every fix is in
        is listed as a miss.
      - ``test=latency_raw``, ``test=latency_coded``
 
-Coverage by a test is planned until the testbench runs it, and none of the
-tests above has run yet. The planned tests are ``raw_workload``,
-``latency_coded``, ``latency_raw``, ``reset_main``, ``reset_ring``,
-``reset_both``, ``xprop_reset``, ``rresp_error``, ``bad_header``,
-``rec_done_race``, ``slot_stride``, ``hit_latency``, ``inval_race``,
-``first_read_overtake``, ``cfg_copy_busy``, ``mc_rules``, ``lt_error`` and
-``bad_row_codes``. The request-path model has not been run at this revision.
-The runs for R8, R9 and R11 come with the first floorplan and the first routed
-top.
+Results at commit bbcba24 (``runs/10``): every bench run above passes but
+``latency_coded`` (35.84 Gsample/s) and ``latency_raw`` (34.04 Gsample/s), which
+stay as listed misses of R2 and G. The workload gives 37.69 Gsample/s decode,
+9.60 encode and 6 edges from a hit to its read (R10). ``make model`` passes at
+the sizes that ``model.rst`` gives (R6, A). The four-state check finds no
+unknown control output after reset (R4). The floorplan check holds the slice
+at 62.7% and the encoder at 61.6% starting utilization (R9). R8 and R11 are
+still open: the top's global route overflowed and was stopped
+(``runs/08``), so the top has neither a routed layout nor an IR-drop figure.

@@ -232,3 +232,23 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      - about 1.7 million
      -
      -
+   * - 09
+     - a63c457
+     - slice
+     - sign-off
+     - 12.0
+     - 0
+     - 7.5
+     -
+     - 0
+     - 6,121
+   * - 10
+     - bbcba24
+     - all, RTL
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
