@@ -252,3 +252,23 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      -
      -
+   * - 11
+     - 3d810aa
+     - encoder
+     - sign-off
+     - 50.0
+     - 0
+     - 11.1
+     -
+     - 0
+     - 7,268
+   * - 12
+     - ee6de08
+     - all
+     - placement (CI)
+     - -352.8 (top)
+     -
+     - -10.7 (slice)
+     -
+     -
+     -

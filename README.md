@@ -15,7 +15,7 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/`), and the bench figures from
-commit bbcba24. Nothing is signed off yet: no level has had a SIGNOFF PASS.
+commit bbcba24. CI passed from a clean checkout of ee6de08 (runs/12). Nothing is signed off yet: no level has had a SIGNOFF PASS.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,8 +24,8 @@ commit bbcba24. Nothing is signed off yet: no level has had a SIGNOFF PASS.
 | Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 34.04, **missed** | bench `latency_raw` (runs/10) |
 | Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/10) |
 | Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/10) |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | slice +12.0 ps (sign-off), encoder +44.2 ps (flow, extracted), top not routed | runs/09, runs/05, runs/07 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | slice +7.5 ps (sign-off), encoder +11.8 ps (flow) | runs/09, runs/05 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | slice +12.0 ps, encoder +50.0 ps (sign-off), top -352.8 ps at placement, not routed | runs/09, runs/11, runs/12 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | slice +7.5 ps, encoder +11.1 ps (sign-off) | runs/09, runs/11 |
 | Clock insertion through both levels | at most 650 ps, skew 120 ps | about 365 to 408 ps, estimated as the sum of the levels' own trees (no flat run yet) | runs/07 |
 | SLVT share | at most 35% | slice 8.9%, encoder 2.7% (routed), top 2.9% (placed) | runs/05, runs/06 |
 | Starting utilization of the partitions | 63% | slice 62.7%, encoder 61.6% | floorplan check in CI |
@@ -33,7 +33,7 @@ commit bbcba24. Nothing is signed off yet: no level has had a SIGNOFF PASS.
 | Die outline | 4:3 | 354.24 x 265.68 um (not yet frozen) | runs/06 |
 | Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/07 |
 | Routing layers | slice M5, encoder M6, top M7 | slice and encoder routed within their layers, top not routed | runs/05 |
-| Static IR drop, 1% at the sensor's supply pins | 2% per rail (0.5% partition, 1.5% top) | not measured | |
+| Static IR drop, 1% at the sensor's supply pins | 2% per rail (0.5% partition, 1.5% top) | encoder 2.9% on VDD, **missed**, slice and top not measured | runs/11 |
 | Cells (estimate) | 48,000 / 65,000 / 35,000 | slice 34,091, encoder 36,397, top 62,441 (synthesized) | runs/05, runs/10 |
 
 ## Status
@@ -60,9 +60,10 @@ Open (each listed in `signoff/pending` where a check sees it):
   the entry write's drop broadcast. An earlier RTL met timing after the tree. The top's global
   route overflowed and was stopped, so the top has no routed layout, flat timing, IR drop or
   GDS, and R8 and R11 of the review are unchecked.
-- The slice's sign-off shows a slew failure on one net and three scan outputs without a port
-  buffer, and its power and drop checks have not run. The encoder and the top have not been
-  through sign-off.
+- The sign-off of the routed partitions (logic, timing, layout and decks) passes slack, DRC,
+  LVS, equivalence and crossings, and fails on slew and on scan outputs without a port buffer.
+  The encoder's static drop is 2.9% against its 0.5% share, and the slice's power and drop
+  checks have not run. The top has not been through sign-off.
 - The locked planned cell counts are twice the specification's estimates (`signoff/pending`).
   The synthesized slice and encoder come out at 71% and 56% of the estimates at `ROWS = 8`,
   the largest size that the specification allows, and the top at 178% of its estimate.
