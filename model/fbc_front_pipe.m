@@ -128,7 +128,7 @@ var
   wr: array [tile_t] of write_t;
   draining: boolean;                    -- no new requests or rewrites
 
--- HELPERS
+-- FUNCTIONS
 
 function line_of(n: tile_t): line_t;
 begin

@@ -114,7 +114,7 @@ var
   cfg_pending: boolean;
   draining: boolean;              -- no new requests, copies or rewrites
 
--- HELPERS
+-- FUNCTIONS
 
 function line_of(n: tile_t): line_t;
 begin
