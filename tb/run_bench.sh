@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+build=${BENCH_BUILD:-build/tb/verilator}
 period_ns=${PERIOD_NS:-0.833}
 rtl=$(ls rtl/*.sv | grep -v -e '/fbc_pkg.sv$' -e '/fbc_tsense.sv$')
 
