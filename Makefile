@@ -282,31 +282,42 @@ flat_inputs = -top fbc_top $(foreach level,fbc_slice fbc_enc fbc_top,-netlist $(
   $(foreach lib,$(SLOW_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB),-slow_lib $(lib)) \
   $(foreach lib,$(FAST_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS) $(SENSOR_FAST_LIB),-fast_lib $(lib))
 
+# Each check's failure stands only where signoff/pending lists its row (scripts/listed.sh).
 check-flat-timing: $(foreach level,$(LEVELS),final-$(level))
-	scripts/flat_timing.tcl $(flat_inputs) -mode func -sdc constraints/fbc_top.func.sdc
-	scripts/flat_timing.tcl $(flat_inputs) -mode shift -sdc constraints/fbc_top.shift.sdc
+	scripts/listed.sh flat_timing_func scripts/flat_timing.tcl $(flat_inputs) -mode func -sdc constraints/fbc_top.func.sdc
+	scripts/listed.sh flat_timing_shift scripts/flat_timing.tcl $(flat_inputs) -mode shift -sdc constraints/fbc_top.shift.sdc
 
 check-clock-tree: $(foreach level,$(LEVELS),final-$(level))
-	scripts/clock_tree.tcl $(flat_inputs) -sdc constraints/fbc_top.func.sdc
+	scripts/listed.sh clock_tree scripts/clock_tree.tcl $(flat_inputs) -sdc constraints/fbc_top.func.sdc
 
 check-vt-share: $(foreach level,$(LEVELS),final-$(level))
-	scripts/vt_share.py $(foreach level,fbc_top fbc_slice fbc_enc,$(BUILD)/$(level)/6_final.v)
+	scripts/listed.sh vt_share scripts/vt_share.py $(foreach level,fbc_top fbc_slice fbc_enc,$(BUILD)/$(level)/6_final.v)
 
 check-sensor-ir: signoff-full-fbc_top
-	scripts/sensor_ir.py --power $(BUILD)/signoff/fbc_top/ir/VDD.voltage.csv --ground $(BUILD)/signoff/fbc_top/ir/VSS.voltage.csv
+	scripts/listed.sh sensor_ir scripts/sensor_ir.py --power $(BUILD)/signoff/fbc_top/ir/VDD.voltage.csv \
+	  --ground $(BUILD)/signoff/fbc_top/ir/VSS.voltage.csv
 
 check-scan-shift: $(foreach level,$(LEVELS),final-$(level))
-	scripts/scan_shift.sh --top fbc_top $(foreach level,fbc_slice fbc_enc fbc_top,--netlist $(BUILD)/$(level)/6_final.v) \
+	scripts/listed.sh scan_shift scripts/scan_shift.sh --top fbc_top \
+	  $(foreach level,fbc_slice fbc_enc fbc_top,--netlist $(BUILD)/$(level)/6_final.v) \
 	  $(foreach file,$(wildcard views/sram/*.v) $(SENSOR_MODEL),--model $(file)) --cells $(CHECK_CELL_MODELS) \
 	  $(foreach offset,0 12 24 36,--chains $(offset):$(BUILD)/fbc_slice/scan_chains.tsv) \
 	  --chains 48:$(BUILD)/fbc_enc/scan_chains.tsv --chains $(BUILD)/fbc_top/scan_chains.tsv \
 	  --work $(BUILD)/checks/scan_shift --simulate '$(SIMULATE)'
 
 check-x-after-reset:
-	scripts/x_after_reset.sh $(foreach file,$(filter-out rtl/fbc_tsense.sv,$(RTL)) $(wildcard views/sram/*.v) $(SENSOR_MODEL),--file $(file)) \
+	scripts/listed.sh x_after_reset scripts/x_after_reset.sh \
+	  $(foreach file,$(filter-out rtl/fbc_tsense.sv,$(RTL)) $(wildcard views/sram/*.v) $(SENSOR_MODEL),--file $(file)) \
 	  --cells $(CHECK_CELL_MODELS) --work $(BUILD)/checks/x_after_reset --simulate '$(SIMULATE)'
 
-.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset
+# Negative routed slack stands only where signoff/pending lists it.
+check-routed-slack-%: final-%
+	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=6_final REPORT_MODE=func
+	scripts/check_slack.py --report $(BUILD)/$*/reports/6_final_func_timing.txt --key slack_route_$*
+
+check-routed-slack: $(foreach level,$(LEVELS),check-routed-slack-$(level))
+
+.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset check-routed-slack
 
 # SIGN-OFF
 # Each run gets its own folder, since a run empties the one it writes.
@@ -324,15 +335,21 @@ signoff-early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff/early-$*
 
 # CONTINUOUS INTEGRATION
-# CI places the top on the placed partitions' views, and keeps going past a failure so that one run
-# shows every check.
+# CI takes every level through detailed routing to GDS, the top on the routed partitions' views, and
+# keeps going past a failure so that one run shows every check.
+CI_FUNCTION := lock,design,bench,coverage
+
+signoff-ci-function:
+	signoff run signoff/fbc_top.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
+
 ci:
-	$(MAKE) --no-print-directory -k -j3 ABSTRACT_FROM=place ci-checks
+	$(MAKE) --no-print-directory -k -j4 ci-checks
 
-ci-checks: signoff-function-fbc_top flow-place $(foreach level,$(LEVELS),signoff-early-$(level)) check-floorplan \
-  check-slack equiv
+ci-checks: signoff-ci-function check-scripts-selftest flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
+  check-floorplan check-slack check-routed-slack equiv check-flat-timing check-clock-tree check-vt-share \
+  check-scan-shift check-x-after-reset
 
-.PHONY: check-floorplan check-slack ci ci-checks signoff
+.PHONY: check-floorplan check-slack ci ci-checks signoff signoff-ci-function
 
 # EQUIVALENCE
 include tools/equiv.mk

@@ -108,6 +108,19 @@ selftest-slack:
 	@$(call expect,pass,slack_listed,,$(call slack_check,negative,slack_place_listed))
 	@$(call expect,pass,slack_met,,$(call slack_check,met,slack_place_unlisted))
 
-check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack
+# PENDING ROWS OF THE OWN CHECKS
+listed_check = PENDING=$(CASES)/listed/pending scripts/listed.sh $(1) sh -c 'echo "CHECK demo $(2)"; exit $(3)'
 
-.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-netlists selftest-simulations
+selftest-listed:
+	@mkdir -p $(SELFTEST)
+	@$(call expect,fail,listed_unlisted,not listed in,$(call listed_check,demo_other,FAIL wns -3.0 ps,1))
+	@$(call expect,fail,listed_stale_row,still has the row,$(call listed_check,demo_listed,PASS,0))
+	@$(call expect,fail,listed_not_run,could not run,$(call listed_check,demo_listed,FAIL could not run,1))
+	@$(call expect,fail,listed_no_verdict,printed no verdict,PENDING=$(CASES)/listed/pending scripts/listed.sh demo_listed false)
+	@$(call expect,fail,listed_disagrees,disagrees with the verdict,$(call listed_check,demo_listed,PASS,1))
+	@$(call expect,pass,listed_open,,$(call listed_check,demo_listed,FAIL wns -3.0 ps,1))
+	@$(call expect,pass,listed_met,,$(call listed_check,demo_other,PASS,0))
+
+check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack selftest-listed
+
+.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack selftest-listed
