@@ -96,8 +96,11 @@ Message model
 - ``read_resp``: the memory answers tile reads in order per slice ID, and the
   beat is written at the ring address that the top's read FIFO gives.
 - ``decode``: the slice starts the oldest tile once its beats are in, checks
-  the versions, and frees the ring space and descriptor (``free_valid``).
-- ``ret_beat``: return beats in order to the motion compensation.
+  the versions, and frees the ring space and descriptor (``free_valid``). A
+  tile of the longest size stands for a raw tile and frees all but its last
+  beat here.
+- ``ret_beat``: return beats in order to the motion compensation. The last
+  return beat of a longest tile frees its last beat and its descriptor slot.
 - ``rec_start``, ``entry_mem``, ``entry_resp``, ``invalidate``: tile write,
   entry write landing in memory, entry write response, cache invalidation and
   ``rec_done``.
@@ -166,7 +169,9 @@ arbiter, the memory's fill FIFO, the invalidation queue, and per slice the ring
 credit, descriptor credit, write pointer, ownership of each ring beat,
 descriptor FIFO and pacing counter. It stops at the AR handshake of each tile
 read, and a slice frees its oldest tile at any time after all of its reads have
-been issued.
+been issued. A tile of the longest size is freed in two such steps, all but its
+last beat first and then the last beat with its descriptor slot, as the slice
+frees a raw tile.
 
 Properties
 ----------
@@ -235,18 +240,21 @@ other work on the machine:
    * - ``fbc_messages_errors``
      - 11,279,186
      - 28,378,936
-     - 115 s
+     - 120 s
    * - ``fbc_messages_copy``
      - 22,885,608
      - 63,401,820
-     - 216 s
+     - 255 s
    * - ``fbc_front_pipe``
-     - 517,966
-     - 9,782,143
-     - 64 s
+     - 527,374
+     - 9,877,715
+     - 53 s
 
-No run reported an error or a deadlock. The copy run uses about 70% of the
-5-minute limit, so a larger size for it needs a cut elsewhere.
+No run reported an error or a deadlock. The copy run uses about 85% of the
+5-minute limit, so a larger size for it needs a cut elsewhere. The message
+model has as many states as before the raw tile's split release: at its size
+the last beat that a returning tile still holds never keeps a request out, so
+the split changes no transition, and its ownership checks still apply.
 
 Counterexamples
 ---------------
@@ -311,6 +319,8 @@ models, which are not kept in the repository:
 - a miss entry retired while it has waiters gives a deadlock in the pipeline
 - a miss entry retired at its install gives "line held in two ways"
 - a write pointer that does not advance gives "ring beat allocated twice"
+- a longest tile that frees its last beat first instead of its leading ones
+  gives "ring beat allocated twice" in the pipeline model
 - a hit limit of 5 cycles gives "hit misses its AR cycle", so no hit at this
   size has a cycle to spare.
 
@@ -346,6 +356,10 @@ rule below is the decision, and the specification and the RTL must follow it.
   has 10 free ring beats and a free descriptor slot, counting earlier accepted
   requests of that slice at 10 beats each. At allocation the unused beats go
   back. A miss therefore never waits for a miss table entry.
+- A raw tile gives its ring space back in two steps, its first 8 beats once its
+  return has read them and the last 2 with its descriptor slot at its end.
+  Because the ring is allocated in order, a later tile can then take only the
+  freed leading beats.
 - Ring space and descriptors are allocated in allocation order, which is the
   slice's descriptor order. A hit can therefore be allocated ahead of an
   earlier miss of the same slice, and the slice decodes in descriptor order.
@@ -374,6 +388,8 @@ Not checked
 - Eviction and LRU, since the one line never needs a second way.
 - Round robin among the slices' continuation reads. The model takes the lowest
   slice that may issue, and no starvation between slices is checked.
+- The raw tile's split of 8 and 2 beats, which the models check as 1 and 1 on
+  their tiles of 2 beats.
 - Four slices, 64 tags, tiles of 3 to 10 beats and 16 return beats. With tiles
   of at most 2 beats, no first read comes within 4 cycles of another read of
   its slice, so the rule that first reads skip the pacing is not exercised. A

@@ -91,6 +91,7 @@ type
     tag: tag_t;
     base: ring_t;
     beats: beats_t;
+    freed: beats_t;         -- leading beats already returned
   end;
 
   slice_rec_t: record
@@ -164,7 +165,7 @@ begin
   sum := 0;
   for i := 0 to DESCS-1 do
     if i < slices[s].desc_n then
-      sum := sum + slices[s].desc[i].beats;
+      sum := sum + slices[s].desc[i].beats - slices[s].desc[i].freed;
     endif;
   endfor;
   return sum;
@@ -315,6 +316,7 @@ begin
   slices[s].desc[slices[s].desc_n].tag := t;
   slices[s].desc[slices[s].desc_n].base := req[t].base;
   slices[s].desc[slices[s].desc_n].beats := b;
+  slices[s].desc[slices[s].desc_n].freed := 0;
   slices[s].desc_n := slices[s].desc_n + 1;
   req[t].phase := ISSUED;
 end;
@@ -629,17 +631,26 @@ begin
       endif;
     endif;
   case E_FREE:
+    -- A longest tile (raw in the design) is freed in two steps, all but its last beat
+    -- first, and the last beat with its descriptor slot.
     s := env_sel;
     if slices[s].desc_n > 0 then
       t := slices[s].desc[0].tag;
-      if req[t].issued = req[t].beats then
+      if req[t].issued = req[t].beats & slices[s].desc[0].beats = MAXB & slices[s].desc[0].freed = 0 then
+        for k := 0 to MAXB-2 do
+          assert slices[s].owner[(slices[s].desc[0].base + k) % RING] = t "freed ring beat not owned by the tile";
+          undefine slices[s].owner[(slices[s].desc[0].base + k) % RING];
+        endfor;
+        slices[s].avail := slices[s].avail + MAXB - 1;
+        slices[s].desc[0].freed := MAXB - 1;
+      elsif req[t].issued = req[t].beats then
         for k := 0 to MAXB-1 do
-          if k < slices[s].desc[0].beats then
+          if slices[s].desc[0].freed <= k & k < slices[s].desc[0].beats then
             assert slices[s].owner[(slices[s].desc[0].base + k) % RING] = t "freed ring beat not owned by the tile";
             undefine slices[s].owner[(slices[s].desc[0].base + k) % RING];
           endif;
         endfor;
-        slices[s].avail := slices[s].avail + slices[s].desc[0].beats;
+        slices[s].avail := slices[s].avail + slices[s].desc[0].beats - slices[s].desc[0].freed;
         slices[s].descs := slices[s].descs + 1;
         for i := 0 to DESCS-2 do
           if i + 1 < slices[s].desc_n then slices[s].desc[i] := slices[s].desc[i+1]; endif;

@@ -93,6 +93,8 @@ type
     ret_tag: tag_t;
     ret_beat: 0..RETB-1;
     ret_err: boolean;
+    tail: boolean;                   -- a returning longest tile still holds its last beat
+    tail_addr: ring_t;
   end;
 
 -- STATE
@@ -153,6 +155,9 @@ begin
       sum := sum + slices[s].desc[i].beats;
     endif;
   endfor;
+  if slices[s].tail then
+    sum := sum + 1;
+  endif;
   return sum;
 end;
 
@@ -473,15 +478,23 @@ ruleset s: slice_t do
     slices[s].ret_beat := 0;
     slices[s].ret_err := bad;
 
-    -- free_valid after row 7 returns the ring beats and the descriptor slot
+    -- free_valid after row 7 returns the ring beats and the descriptor slot. A longest
+    -- tile (raw in the design) frees all but its last beat here, and the last beat with
+    -- the descriptor slot after its last return beat.
     for k := 0 to MAXB-1 do
-      if k < d.beats then
+      if k < d.beats & !(d.beats = MAXB & k = MAXB-1) then
         assert slices[s].owner[(d.base + k) % RING] = t "freed ring beat not owned by the tile";
         undefine slices[s].owner[(d.base + k) % RING];
       endif;
     endfor;
-    slices[s].avail := slices[s].avail + d.beats;
-    slices[s].descs := slices[s].descs + 1;
+    if d.beats = MAXB then
+      slices[s].tail := true;
+      slices[s].tail_addr := (d.base + MAXB - 1) % RING;
+      slices[s].avail := slices[s].avail + MAXB - 1;
+    else
+      slices[s].avail := slices[s].avail + d.beats;
+      slices[s].descs := slices[s].descs + 1;
+    endif;
     for i := 0 to DESCS-2 do
       if i + 1 < slices[s].desc_n then slices[s].desc[i] := slices[s].desc[i+1]; endif;
     endfor;
@@ -489,7 +502,7 @@ ruleset s: slice_t do
     slices[s].desc_n := slices[s].desc_n - 1;
 
     -- An empty ring is the same from any start, so the model restarts it at beat 0.
-    if slices[s].desc_n = 0 then
+    if slices[s].desc_n = 0 & !slices[s].tail then
       slices[s].wp := 0;
     endif;
   end;
@@ -506,6 +519,17 @@ ruleset s: slice_t do
     assert slices[s].ret_beat = req[t].next_ret "return beats out of order";
     assert slices[s].ret_err = req[t].poisoned "error flag differs from the responses";
     if req[t].next_ret = RETB-1 then
+      if slices[s].tail then
+        assert slices[s].owner[slices[s].tail_addr] = t "freed ring beat not owned by the tile";
+        undefine slices[s].owner[slices[s].tail_addr];
+        slices[s].tail := false;
+        undefine slices[s].tail_addr;
+        slices[s].avail := slices[s].avail + 1;
+        slices[s].descs := slices[s].descs + 1;
+        if slices[s].desc_n = 0 then
+          slices[s].wp := 0;
+        endif;
+      endif;
       clear_request(t);
       slices[s].ret_busy := false;
       undefine slices[s].ret_tag;
@@ -641,6 +665,7 @@ begin
       slices[s].slot[a].present := false;
     endfor;
     slices[s].ret_busy := false;
+    slices[s].tail := false;
   endfor;
   for n: tile_t do
     mem_entry[n] := 0;
@@ -666,7 +691,7 @@ invariant "ring credit lost"
 
 invariant "descriptor credit lost"
   forall s: slice_t do
-    slices[s].descs + reserved(s) + slices[s].desc_n = DESCS
+    slices[s].descs + reserved(s) + slices[s].desc_n + (slices[s].tail ? 1 : 0) = DESCS
   endforall;
 
 invariant "ring ownership differs from descriptors"

@@ -12,9 +12,11 @@ module fbc_bs_ring
   input  logic [4:0]           rd_addr,
   input  logic                 rd_err,
   input  logic [511:0]         rd_data,
+  output logic                 arr_valid,
+  output logic [4:0]           arr_addr,
+  output logic                 arr_err,
   output logic                 beat_done,
   output logic [4:0]           beat_addr,
-  output logic                 beat_err,
 
   // HEADER READS
   input  logic                 hdr_req,
@@ -44,7 +46,6 @@ module fbc_bs_ring
   // The capture side runs on the port reset, and the beat counts as full one cycle after capture.
   logic [511:0] beat_q [2];
   logic [4:0]   beat_addr_q [2];
-  logic         beat_err_q [2];
   logic [1:0]   beat_full;
   logic         in_sel;
   logic         rd_valid_q;
@@ -94,10 +95,14 @@ module fbc_bs_ring
     end
   end
 
+  // A beat counts as arrived, with its response, one cycle after the port.
+  assign arr_valid = rd_valid_q;
+  assign arr_addr = rd_addr_q;
+  assign arr_err = rd_err_q;
+
   always_ff @(posedge clk) begin
     if (rd_valid_q) begin
       beat_addr_q[rd_sel_q] <= rd_addr_q;
-      beat_err_q[rd_sel_q] <= rd_err_q;
     end
   end
 
@@ -132,7 +137,6 @@ module fbc_bs_ring
   logic [6:0]  ring_waddr;
   logic [63:0] ring_wdata [2];
   logic        ring_last;
-  logic        ring_err;
   logic        wdata_gclk;
 
   fbc_clk_gate u_wdata_gate (
@@ -146,7 +150,6 @@ module fbc_bs_ring
     ring_wdata[0] <= beat_q[wr_sel][128 * wr_phase +: 64];
     ring_wdata[1] <= beat_q[wr_sel][128 * wr_phase + 64 +: 64];
     ring_waddr <= {beat_addr_q[wr_sel], wr_phase};
-    ring_err <= beat_err_q[wr_sel];
   end
 
   always_ff @(posedge clk) begin
@@ -165,7 +168,6 @@ module fbc_bs_ring
   always_ff @(posedge clk) begin
     if (ring_wen && ring_last) begin
       beat_addr <= ring_waddr[6:2];
-      beat_err <= ring_err;
     end
   end
 
@@ -380,5 +382,15 @@ module fbc_bs_ring
     disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
     rd_valid |-> !(rd_valid_q && rd_sel_q == in_sel)
                  && (!beat_full[in_sel] || (wr_busy && wr_last && (wr_sel == in_sel))));
+
+  // A raw tile starts once its beats have arrived, before the last ones are written. Its
+  // return reaches the last two beats at least 36 cycles later, long after they are in.
+  for (genvar k = 0; k < 2; k++) begin : g_raw_check
+    raw_read_written: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      raw_req[k] |-> !(rd_valid_q && rd_addr_q == raw_addr[k][6:2])
+                     && !(beat_full[0] && beat_addr_q[0] == raw_addr[k][6:2])
+                     && !(beat_full[1] && beat_addr_q[1] == raw_addr[k][6:2]));
+  end
 
 endmodule

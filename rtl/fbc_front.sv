@@ -828,14 +828,22 @@ module fbc_front (
   // CREDITS
   // Beats of each issued tile, in descriptor order, go back to the ring pool when the slice
   // frees it. The oldest tile's count is kept in a register of its own, so a free needs no
-  // queue read.
+  // queue read. A raw tile is freed twice, first its leading 8 beats and then the other 2 with
+  // its descriptor.
+  localparam logic [3:0] RAW_FIRST = 4'd8;
+
   logic [3:0][5:0] ring_credit;
   logic [3:0][3:0] desc_credit;
   logic [3:0][2:0] beats_wp;
   logic [3:0][2:0] beats_rp;
   logic [3:0][3:0] beats_count;
-  logic [3:0]      beats_fifo [4][8];
+  logic [4:0]      beats_fifo [4][8];
   logic [3:0][3:0] freed_beats;      // beats of the oldest issued tile
+  logic [3:0]      freed_raw;
+  logic [3:0]      part_taken;       // the oldest raw tile's first free has come
+  logic [3:0]      free_first;
+  logic [3:0]      free_pop;
+  logic [3:0][3:0] free_gain;
   logic [3:0][5:0] ring_gain;
   logic [3:0]      hit_gain_v;       // a hit's unused reservation, returned a cycle later
   logic [5:0]      hit_gain;
@@ -854,29 +862,55 @@ module fbc_front (
     hit_gain <= RESERVE - {2'd0, hit_beats};
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (free_q[k]) begin
-        freed_beats[k] <= beats_fifo[k][beats_rp[k] + 3'd1];
-      end
-      if (issue[k] && (beats_count[k] == 4'd0 || (beats_count[k] == 4'd1 && free_q[k]))) begin
-        freed_beats[k] <= issue_beats[k];
+      free_first[k] = free_q[k] & freed_raw[k] & !part_taken[k];
+      free_pop[k] = free_q[k] & !free_first[k];
+      if (!free_q[k]) begin
+        free_gain[k] = 4'd0;
+      end else if (free_first[k]) begin
+        free_gain[k] = RAW_FIRST;
+      end else if (part_taken[k]) begin
+        free_gain[k] = freed_beats[k] - RAW_FIRST;
+      end else begin
+        free_gain[k] = freed_beats[k];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_taken <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (free_q[k]) begin
+          part_taken[k] <= free_first[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (free_pop[k]) begin
+        {freed_raw[k], freed_beats[k]} <= beats_fifo[k][beats_rp[k] + 3'd1];
+      end
+      if (issue[k] && (beats_count[k] == 4'd0 || (beats_count[k] == 4'd1 && free_pop[k]))) begin
+        {freed_raw[k], freed_beats[k]} <= {issue_raw[k], issue_beats[k]};
+      end
+    end
+  end
+
+  // The issue of a held tile comes late from the lookup, so both sums are formed beside it and
+  // it only picks one.
+  logic [3:0][5:0] credit_base;
+  logic [3:0][5:0] credit_held;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      ring_gain[k] = 6'd0;
-      if (hit_gain_v[k]) begin
-        ring_gain[k] = ring_gain[k] + hit_gain;
-      end
-      if (issue_hold[k] && hold_res[k]) begin
-        ring_gain[k] = ring_gain[k] + RESERVE - {2'd0, hold_beats[k]};
-      end
-      if (free_q[k]) begin
-        ring_gain[k] = ring_gain[k] + {2'd0, freed_beats[k]};
-      end
+      ring_gain[k] = (hit_gain_v[k] ? hit_gain : 6'd0) + {2'd0, free_gain[k]};
+      credit_base[k] = ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? RESERVE : 6'd0);
+      credit_held[k] = credit_base[k] + RESERVE - {2'd0, hold_beats[k]};
     end
   end
 
@@ -891,13 +925,13 @@ module fbc_front (
       beats_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        ring_credit[k] <= ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? RESERVE : 6'd0);
-        desc_credit[k] <= desc_credit[k] + {3'd0, free_q[k]} - {3'd0, taken_v && taken_slice == 2'(k)};
-        beats_count[k] <= beats_count[k] + {3'd0, issue[k]} - {3'd0, free_q[k]};
+        ring_credit[k] <= (issue_hold[k] && hold_res[k]) ? credit_held[k] : credit_base[k];
+        desc_credit[k] <= desc_credit[k] + {3'd0, free_pop[k]} - {3'd0, taken_v && taken_slice == 2'(k)};
+        beats_count[k] <= beats_count[k] + {3'd0, issue[k]} - {3'd0, free_pop[k]};
         if (issue[k]) begin
           beats_wp[k] <= beats_wp[k] + 3'd1;
         end
-        if (free_q[k]) begin
+        if (free_pop[k]) begin
           beats_rp[k] <= beats_rp[k] + 3'd1;
         end
       end
@@ -907,7 +941,7 @@ module fbc_front (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (issue[k]) begin
-        beats_fifo[k][beats_wp[k]] <= issue_beats[k];
+        beats_fifo[k][beats_wp[k]] <= {issue_raw[k], issue_beats[k]};
       end
     end
   end
@@ -917,18 +951,26 @@ module fbc_front (
   // table must have room for every lookup that could still allocate an entry. Whether a
   // request is taken at the coming edge is not known yet, so while ready is high both slices
   // that the request after it could go to must have room. The credits of both are exact,
-  // since the requests of the last two edges went to other slices.
+  // since the requests of the last two edges went to other slices. A tile freed at this edge
+  // counts at once, which is exact too, and other gains wait for the credit register.
   logic [2:0] lookups_open;
   logic       ready_base;
   logic [1:0] slice_next;
   logic       room_first;
   logic       room_second;
+  logic [3:0] room;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room[k] = ((ring_credit[k] + {2'd0, free_gain[k]}) >= RESERVE) & ((desc_credit[k] != 4'd0) | free_pop[k]);
+    end
+  end
 
   assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
   assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & (free_count > lookups_open);
   assign slice_next = rotation + {1'b0, req_v};
-  assign room_first = (ring_credit[slice_next] >= RESERVE) & (desc_credit[slice_next] != 4'd0);
-  assign room_second = (ring_credit[slice_next + 2'd1] >= RESERVE) & (desc_credit[slice_next + 2'd1] != 4'd0);
+  assign room_first = room[slice_next];
+  assign room_second = room[slice_next + 2'd1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

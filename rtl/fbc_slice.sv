@@ -73,9 +73,11 @@ module fbc_slice
   end
 
   // BITSTREAM BUFFER
+  logic            arr_valid;
+  logic [4:0]      arr_addr;
+  logic            arr_err;
   logic            beat_done;
   logic [4:0]      beat_addr;
-  logic            beat_err;
   logic            hdr_req;
   logic [4:0]      hdr_base;
   logic            hdr_grant;
@@ -101,9 +103,11 @@ module fbc_slice
     .rd_addr    (rd_addr),
     .rd_err     (rd_err),
     .rd_data    (rd_data),
+    .arr_valid  (arr_valid),
+    .arr_addr   (arr_addr),
+    .arr_err    (arr_err),
     .beat_done  (beat_done),
     .beat_addr  (beat_addr),
-    .beat_err   (beat_err),
     .hdr_req    (hdr_req),
     .hdr_base   (hdr_base),
     .hdr_grant  (hdr_grant),
@@ -136,6 +140,7 @@ module fbc_slice
   logic            coded_pending;
   logic            coded_start;
   logic            coded_done;
+  logic            raw_part;
   logic            raw_done;
   logic [2:0]      raw_desc;
 
@@ -149,9 +154,11 @@ module fbc_slice
     .desc_raw      (desc_raw_q),
     .desc_err      (desc_err_q),
     .desc_entry    (desc_entry_q),
+    .arr_valid     (arr_valid),
+    .arr_addr      (arr_addr),
+    .arr_err       (arr_err),
     .beat_done     (beat_done),
     .beat_addr     (beat_addr),
-    .beat_err      (beat_err),
     .hdr_req       (hdr_req),
     .hdr_base      (hdr_base),
     .hdr_grant     (hdr_grant),
@@ -173,6 +180,7 @@ module fbc_slice
     .coded_pending (coded_pending),
     .coded_start   (coded_start),
     .coded_done    (coded_done),
+    .raw_part      (raw_part),
     .raw_done      (raw_done),
     .raw_desc      (raw_desc),
     .free_valid    (free_valid)
@@ -332,6 +340,7 @@ module fbc_slice
     .raw_req       (raw_req),
     .raw_addr      (raw_addr),
     .ring_word     (data_word),
+    .raw_part      (raw_part),
     .raw_done      (raw_done),
     .raw_desc      (raw_desc),
     .ret_credit    (ret_credit),

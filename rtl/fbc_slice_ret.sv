@@ -26,6 +26,7 @@ module fbc_slice_ret
   output logic [1:0]     raw_req,
   output logic [6:0]     raw_addr [2],
   input  logic [63:0]    ring_word [2],
+  output logic           raw_part,
   output logic           raw_done,
   output logic [2:0]     raw_desc,
 
@@ -79,6 +80,8 @@ module fbc_slice_ret
   logic        tile_end;
   logic        raw_pair;
   logic        pop_head;
+  logic        take_queue;
+  logic        take_push;
 
   assign credit_ok = outstanding < 3'(RET_CREDITS);
   assign raw_pair = part != 3'd4;
@@ -106,6 +109,10 @@ module fbc_slice_ret
 
   assign tile_end = issue && beat_final && (beat == 4'd15);
   assign pop_head = tile_end;
+
+  // A tile pushed into an empty queue becomes the head at once.
+  assign take_queue = !head && (q_wr != q_rd);
+  assign take_push = !head && (q_wr == q_rd) && push;
 
   always_comb begin
     raw_req = '0;
@@ -137,7 +144,7 @@ module fbc_slice_ret
       if (push) begin
         q_wr <= q_wr + 3'd1;
       end
-      if (!head && (q_wr != q_rd)) begin
+      if (take_queue || take_push) begin
         head <= 1'b1;
         q_rd <= q_rd + 3'd1;
         beat <= '0;
@@ -160,31 +167,40 @@ module fbc_slice_ret
   end
 
   always_ff @(posedge clk) begin
-    if (!head && (q_wr != q_rd)) begin
+    if (take_queue) begin
       kind <= q_kind[q_rd[1:0]];
       tag <= q_tag[q_rd[1:0]];
       desc <= q_desc[q_rd[1:0]];
       raw_word <= {q_base[q_rd[1:0]], 3'b000};
+    end else if (take_push) begin
+      kind <= push_kind;
+      tag <= push_tag;
+      desc <= push_desc;
+      raw_word <= {push_base, 3'b000};
     end else if (issue && kind == KIND_RAW) begin
       raw_word <= raw_word + (raw_pair ? 8'd2 : 8'd1);
     end
   end
 
   // COMPLETIONS
+  // A raw tile is done with the ring once its last words are requested, so its completion goes
+  // out in that cycle. Every later write into its beats comes after the top has reused them.
+  // Return beat 12 takes words 60 to 64, after which the tile's first 8 ring beats are read.
+  assign raw_part = issue && beat_final && (beat == 4'd12) && (kind == KIND_RAW);
+  assign raw_done = tile_end && (kind == KIND_RAW);
+  assign raw_desc = desc;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_clear <= 1'b0;
-      raw_done <= 1'b0;
     end else begin
       slot_clear <= tile_end && (kind == KIND_CODED);
-      raw_done <= tile_end && (kind == KIND_RAW);
     end
   end
 
   always_ff @(posedge clk) begin
     if (tile_end) begin
       slot_clear_id <= coded_slot;
-      raw_desc <= desc;
     end
   end
 

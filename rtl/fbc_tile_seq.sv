@@ -15,9 +15,11 @@ module fbc_tile_seq
   input  logic [4:0]      desc_entry,
 
   // BEATS IN THE RING
+  input  logic            arr_valid,
+  input  logic [4:0]      arr_addr,
+  input  logic            arr_err,
   input  logic            beat_done,
   input  logic [4:0]      beat_addr,
-  input  logic            beat_err,
 
   // HEADER READ
   output logic            hdr_req,
@@ -47,6 +49,7 @@ module fbc_tile_seq
   output logic            coded_pending,
   input  logic            coded_start,
   input  logic            coded_done,
+  input  logic            raw_part,
   input  logic            raw_done,
   input  logic [2:0]      raw_desc,
   output logic            free_valid
@@ -91,24 +94,42 @@ module fbc_tile_seq
   end
 
   // BEAT PRESENCE
-  // A tile's bits are cleared at dispatch, which comes before the tile frees its beats.
+  // A beat is marked on arrival with its response, and again once it is written. A tile's marks
+  // are cleared at dispatch, which comes before the tile frees its beats. A raw or error tile
+  // can be dispatched in the cycle its last beat arrives, before its last beats are written,
+  // and those writes then mark nothing.
+  logic [31:0] arrived;
+  logic [31:0] arrived_err;
   logic [31:0] present;
-  logic [31:0] present_err;
+  logic [31:0] arriving;
   logic [31:0] tile_mask;
+  logic [4:0]  first_beat;
+  logic        mask_load;
   logic        mask_clear;
+
+  always_comb begin
+    arriving = '0;
+    arriving[arr_addr] = arr_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      arrived <= '0;
+      arrived_err <= '0;
       present <= '0;
-      present_err <= '0;
     end else begin
       for (int b = 0; b < 32; b++) begin
-        if (beat_done && (beat_addr == 5'(b))) begin
-          present[b] <= 1'b1;
-          present_err[b] <= beat_err;
-        end else if (mask_clear && tile_mask[b]) begin
+        if (mask_clear && tile_mask[b]) begin
+          arrived[b] <= 1'b0;
+          arrived_err[b] <= 1'b0;
+        end else if (arriving[b]) begin
+          arrived[b] <= 1'b1;
+          arrived_err[b] <= arr_err;
+        end
+        if (mask_clear && tile_mask[b]) begin
           present[b] <= 1'b0;
-          present_err[b] <= 1'b0;
+        end else if (beat_done && (beat_addr == 5'(b)) && arrived[b]) begin
+          present[b] <= 1'b1;
         end
       end
     end
@@ -126,7 +147,9 @@ module fbc_tile_seq
 
   state_t      state;
   logic [31:0] mask_run;
+  logic        all_arrived;
   logic        all_in;
+  logic        first_in;
   logic        any_err;
   logic [87:0] hdr_shift;
   logic [2:0]  sum_row;
@@ -152,8 +175,10 @@ module fbc_tile_seq
     end
   end
 
+  assign all_arrived = ((arrived | arriving) & tile_mask) == tile_mask;
   assign all_in = (present & tile_mask) == tile_mask;
-  assign any_err = (present_err & tile_mask) != '0;
+  assign first_in = present[first_beat];
+  assign any_err = ((arrived_err | (arr_err ? arriving : 32'd0)) & tile_mask) != '0;
   assign coded_room = (coded_wr - coded_rd) != 2'd3;
 
   for (genvar j = 0; j < 11; j++) begin : g_len
@@ -162,6 +187,8 @@ module fbc_tile_seq
 
   assign hdr_err = len_err || (starts[8] > {1'b0, store_entry[disp_idx], 8'd0});
 
+  // A coded tile reads its header as soon as its first beat is written, and starts once every
+  // beat is written. Error and raw tiles go once every beat has arrived.
   always_comb begin
     dispatch = 1'b0;
     dispatch_kind = KIND_ERR;
@@ -169,19 +196,19 @@ module fbc_tile_seq
     if (state == S_CHECK && ret_room) begin
       if (store_err[disp_idx]) begin
         dispatch = 1'b1;
-      end else if (all_in && any_err) begin
+      end else if (all_arrived && any_err) begin
         dispatch = 1'b1;
         mask_clear = 1'b1;
-      end else if (all_in && store_raw[disp_idx]) begin
+      end else if (all_arrived && store_raw[disp_idx]) begin
         dispatch = 1'b1;
         dispatch_kind = KIND_RAW;
         mask_clear = 1'b1;
       end
-    end else if (state == S_PUSH && ret_room) begin
-      if (hdr_err) begin
+    end else if (state == S_PUSH && ret_room && all_arrived) begin
+      if (any_err || hdr_err) begin
         dispatch = 1'b1;
         mask_clear = 1'b1;
-      end else if ((job_room == '1) && coded_room && !job_push) begin
+      end else if (all_in && (job_room == '1) && coded_room && !job_push) begin
         dispatch = 1'b1;
         dispatch_kind = KIND_CODED;
         mask_clear = 1'b1;
@@ -205,7 +232,7 @@ module fbc_tile_seq
           if (dispatch) begin
             state <= S_IDLE;
             disp_ptr <= disp_ptr + 4'd1;
-          end else if (all_in && !any_err && !store_err[disp_idx] && !store_raw[disp_idx]) begin
+          end else if (first_in && !store_err[disp_idx] && !store_raw[disp_idx]) begin
             state <= S_HREQ;
             hdr_req <= 1'b1;
           end
@@ -239,9 +266,22 @@ module fbc_tile_seq
     end
   end
 
+  // The masks load in S_IDLE, through a flag of their own so that the state decode keeps a
+  // small fan-out.
   always_ff @(posedge clk) begin
-    if (state == S_IDLE) begin
+    if (!rst_n) begin
+      mask_load <= 1'b1;
+    end else if (dispatch) begin
+      mask_load <= 1'b1;
+    end else if (wr_ptr != disp_ptr) begin
+      mask_load <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mask_load) begin
       tile_mask <= mask_run;
+      first_beat <= store_base[disp_idx];
     end
   end
 
@@ -397,27 +437,49 @@ module fbc_tile_seq
     end
   end
 
+  // A tile that finishes while it is the oldest is freed at the next edge. A raw tile is freed
+  // in two pulses, the first once its first 8 beats have been read, or with the second if it
+  // ends without the return reading them (error tile).
+  logic [DESC_DEPTH-1:0] done_now;
+  logic [DESC_DEPTH-1:0] part_done;
+  logic [DESC_DEPTH-1:0] part_now;
+  logic                  part_sent;     // the oldest raw tile's first pulse has gone
+  logic                  first_due;
+  logic                  free_fire;
+  logic [2:0]            oldest;
+
+  assign oldest = free_ptr[2:0];
+  assign first_due = store_raw[oldest] && !store_err[oldest] && !part_sent;
+
+  always_comb begin
+    for (int d = 0; d < DESC_DEPTH; d++) begin
+      done_now[d] = ring_done[d]
+                  || (raw_done && raw_desc == 3'(d))
+                  || (coded_release && coded_idx[coded_rd] == 3'(d));
+      part_now[d] = part_done[d] || (raw_part && raw_desc == 3'(d));
+    end
+    free_fire = done_now[oldest] || (first_due && part_now[oldest]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_done <= '0;
+      part_done <= '0;
+      part_sent <= 1'b0;
       free_ptr <= '0;
       free_valid <= 1'b0;
     end else begin
-      free_valid <= 1'b0;
       for (int d = 0; d < DESC_DEPTH; d++) begin
-        if (dispatch && dispatch_kind == KIND_ERR && disp_idx == 3'(d)) begin
-          ring_done[d] <= 1'b1;
-        end else if (raw_done && raw_desc == 3'(d)) begin
-          ring_done[d] <= 1'b1;
-        end else if (coded_release && coded_idx[coded_rd] == 3'(d)) begin
-          ring_done[d] <= 1'b1;
-        end else if (ring_done[d] && free_ptr[2:0] == 3'(d)) begin
-          ring_done[d] <= 1'b0;
-        end
+        ring_done[d] <= (done_now[d] && !(oldest == 3'(d) && !first_due))
+                      || (dispatch && dispatch_kind == KIND_ERR && disp_idx == 3'(d));
+        part_done[d] <= part_now[d] && !(oldest == 3'(d) && free_fire);
       end
-      if (ring_done[free_ptr[2:0]]) begin
-        free_valid <= 1'b1;
-        free_ptr <= free_ptr + 4'd1;
+      free_valid <= free_fire;
+      if (free_fire) begin
+        part_sent <= first_due;
+        if (!first_due) begin
+          free_ptr <= free_ptr + 4'd1;
+        end
       end
     end
   end

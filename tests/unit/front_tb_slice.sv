@@ -53,6 +53,7 @@ module front_tb_slice #(
   logic [319:0] cur_data;
   logic         cur_err;
   int           gap;
+  logic         second_free = 1'b0;
 
   // Return data carries what the bench checks: first beat address, beat consistency and the descriptor.
   function automatic logic [319:0] summary(input desc_t d);
@@ -107,6 +108,10 @@ module front_tb_slice #(
     end else begin
       free_valid <= 1'b0;
       ret_valid <= 1'b0;
+      if (second_free) begin
+        free_valid <= 1'b1;
+        second_free = 1'b0;
+      end
 
       // DESCRIPTORS
       if (desc_valid) begin
@@ -179,6 +184,7 @@ module front_tb_slice #(
           busy_until = now + 6 + $urandom_range(0, 20);
           gap = 0;
           free_valid <= 1'b1;
+          second_free = cur.raw && !cur.err;
         end
       end
 

@@ -3,6 +3,14 @@ module slice_tb;
   import fbc_pkg::*;
 
   localparam int MAX_TILES = 200;
+
+  // Cycles from a lone tile's last beat at the port to its first return beat and to the release
+  // of its ring space, as the design gives them. A coded tile spends 78 of them in the wavefront,
+  // a raw tile 45 in its 16 return beats of 3 cycles.
+  localparam int CODED_FIRST_LIMIT = 63;
+  localparam int CODED_FREE_LIMIT = 103;
+  localparam int RAW_FIRST_LIMIT = 10;
+  localparam int RAW_FREE_LIMIT = 52;
   localparam int SLOT_BITS = 5120;
 
   // TILE KINDS
@@ -78,6 +86,7 @@ module slice_tb;
   bit                   tile_raw [MAX_TILES];
   bit                   tile_escape [MAX_TILES];
   int                   tile_err_beat [MAX_TILES];
+  int                   tile_first_cycle [MAX_TILES];
   int                   tile_done_cycle [MAX_TILES];
   int                   errors = 0;
   int                   cycle = 0;
@@ -319,10 +328,24 @@ module slice_tb;
   bit          beat_err_q [$];
   int          sent_tiles = 0;
 
+  int          free_cycle = 0;
+
+  // A raw tile comes back in two frees, 8 beats and then the other 2 with its descriptor.
+  bit          alloc_raw [$];
+  bit          raw_half = 1'b0;
+
   always @(posedge clk) begin
     if (free_valid) begin
-      freed_total <= freed_total + alloc_beats.pop_front();
-      descs_freed <= descs_freed + 1;
+      if (alloc_raw[0] && !raw_half) begin
+        freed_total <= freed_total + 8;
+        raw_half <= 1'b1;
+      end else begin
+        freed_total <= freed_total + alloc_beats.pop_front() - (raw_half ? 8 : 0);
+        void'(alloc_raw.pop_front());
+        descs_freed <= descs_freed + 1;
+        raw_half <= 1'b0;
+        free_cycle <= cycle;
+      end
     end
   end
 
@@ -346,6 +369,7 @@ module slice_tb;
       alloc_total = alloc_total + tile_beats[t];
       descs_sent = descs_sent + 1;
       alloc_beats.push_back(tile_beats[t]);
+      alloc_raw.push_back(tile_raw[t] && tile_kind[t] != K_DESC_ERR);
       ring_next = (ring_next + tile_beats[t]) % RING_BEATS;
       sent_tiles++;
       @(posedge clk);
@@ -357,6 +381,7 @@ module slice_tb;
   // One beat every beat_gap cycles; in burst mode two beats come on consecutive cycles.
   int beat_wait = 0;
   int beat_count = 0;
+  int beat_cycle = 0;
 
   always @(posedge clk) begin
     rd_valid <= 1'b0;
@@ -368,6 +393,7 @@ module slice_tb;
       rd_data <= beat_data_q.pop_front();
       rd_err <= beat_err_q.pop_front();
       beat_count <= beat_count + 1;
+      beat_cycle <= cycle;
       if (burst && beat_count % 2 == 0) begin
         beat_wait <= 0;
       end else begin
@@ -445,6 +471,9 @@ module slice_tb;
         errors++;
       end
     end
+    if (ret_next_beat == 0) begin
+      tile_first_cycle[t] = cycle;
+    end
     if (ret_next_beat == 15) begin
       tile_done_cycle[t] = cycle;
       ret_tile++;
@@ -472,6 +501,26 @@ module slice_tb;
     real per_tile;
     per_tile = real'(tile_done_cycle[last] - tile_done_cycle[first]) / real'(last - first);
     $display("%s: tiles %0d..%0d, %0.1f cycles per tile", name, first, last, per_tile);
+  endtask
+
+  // LATENCY
+  // A tile sent alone into an idle slice: cycles from its last beat at the port to its first
+  // return beat and to the release of its ring space, against the limits of the buffer's
+  // latency budget.
+  task automatic measure_alone(int t, int first_limit, int free_limit);
+    int to_first;
+    int to_free;
+    send_tiles(t, t);
+    wait_done(t, 2000);
+    repeat (20) @(posedge clk);
+    to_first = tile_first_cycle[t] - beat_cycle;
+    to_free = free_cycle - beat_cycle;
+    $display("alone, %s tile of %0d beats: first return beat %0d cycles and ring release %0d cycles after its last beat",
+             tile_raw[t] ? "raw" : "coded", tile_beats[t], to_first, to_free);
+    if (to_first > first_limit || to_free > free_limit) begin
+      $error("tile %0d alone: %0d and %0d cycles, limits %0d and %0d", t, to_first, to_free, first_limit, free_limit);
+      errors++;
+    end
   endtask
 
   int    first;
@@ -535,6 +584,9 @@ module slice_tb;
       add_tile((t % 2 == 0) ? 3 : 400, 0, K_NORMAL);
     end
     phase_end[6] = n_tiles - 1;
+    // Phase 8: single tiles, coded at 2:1 and raw.
+    add_tile(4, 0, K_NORMAL);
+    add_tile(400, 0, K_NORMAL);
     build_tiles();
 
     repeat (10) @(posedge clk);
@@ -555,6 +607,11 @@ module slice_tb;
         report_rate(phase_name[phase], first + 8, last);
       end
     end
+
+    beat_gap = 4;
+    credit_gap = 0;
+    measure_alone(n_tiles - 2, CODED_FIRST_LIMIT, CODED_FREE_LIMIT);
+    measure_alone(n_tiles - 1, RAW_FIRST_LIMIT, RAW_FREE_LIMIT);
 
     coded_count = 0;
     raw_count = 0;
