@@ -49,7 +49,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through two-flop synchronizers, so only the
 # assertion is timed. It must reach every synchronizer, and every valid and ready output that it forces low,
-# within one period of its clock. Release is synchronized, so removal and hold are not checked.
+# within one period of its clock. Release is synchronized, so removal and hold are not checked. The timer
+# stops at the synchronizers' reset pins and does not follow the asynchronous clear on to the outputs. The
+# wire from each edge's synchronizer to its valid and ready pins is timed by the clocked path from the same
+# flip-flop, with the output budget of its edge.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]

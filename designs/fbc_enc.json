@@ -49,7 +49,6 @@
       "rtl/fbc_ts_ctrl.sv",
       "rtl/fbc_cfg.sv",
       "rtl/fbc_tsense.sv",
-      "rtl/fbc_slot_addr.sv",
       "rtl/fbc_lt_cache.sv",
       "rtl/fbc_front.sv",
       "rtl/fbc_rd_arb.sv",

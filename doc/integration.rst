@@ -82,9 +82,9 @@ We assume the following of the NoC:
 
 - Read data of one ID returns in issue order, and so do write responses, as
   AXI4 requires. Order between IDs is free.
-- The read latency is within the decode rate's cover: at most about 230
+- The read latency is within the decode rate's cover: at most about 210
   cycles of ``clk`` from the AR handshake to the R beat on content coded at
-  2:1, and about 80 cycles on raw content. A longer latency lowers the decode
+  2:1, and about 100 cycles on raw content. A longer latency lowers the decode
   rate and loses nothing.
 - The NoC accepts up to 132 reads outstanding: 32 on each of IDs 0 to 3 and 4
   on ID 4.

@@ -411,8 +411,8 @@ Read latency
 ~~~~~~~~~~~~
 
 The decode rate of 36 Gsample/s holds while the AXI read latency (AR handshake
-to R beat at the port) is at most about 230 cycles on content coded at 2:1 and
-about 80 cycles on raw content. ``plan.rst`` derives both. A longer latency
+to R beat at the port) is at most about 210 cycles on content coded at 2:1 and
+about 100 cycles on raw content. ``plan.rst`` derives both. A longer latency
 lowers the decode rate without loss of data.
 
 A memory that returns each ID's beats no closer together than they were issued
@@ -596,7 +596,8 @@ Where requests meet
        without a lookup.
    * - Entry write and ``rec_done``
      - ``rec_done`` follows both the entry write's response and the
-       invalidation of its line.
+       invalidation of its line. Fills of the line not yet installed two
+       cycles after the response are dropped.
    * - Reads on one AXI ID (0 to 3)
      - Issued in order, except that a tile's first read is sent outside the
        4-cycle pacing and can overtake the previous tile's continuation reads.
@@ -674,9 +675,11 @@ and ``ts_cs_n`` is forced high.
 
 The minimum lengths cover the following:
 
-- ``rst_n``: the assertion reaches the top's logic at once through the
-  synchronizer's asynchronous path, and every partition flip-flop within 4
-  cycles (3 tree stages and the synchronous reset edge). The main side's
+- ``rst_n``: the assertion forces the valid and ready outputs low at once
+  through the asynchronous path of their synchronizers. It reaches every
+  flip-flop of the top within 3 cycles (2 tree stages and the synchronous
+  reset edge) and every partition flip-flop within 4 cycles (3 tree stages and
+  the synchronous reset edge). The main side's
   acknowledge of the configuration handshake falls at the first edge, and the
   ring side sees it within 3 ``ring_clk`` cycles, 18 ``clk`` cycles at 200 MHz,
   so a copy asked for after release starts at once. The longest of these is 19

@@ -338,6 +338,10 @@ rule below is the decision, and the specification and the RTL must follow it.
   invalidation of the line has been done in the SRAM.
 - At the entry write's response every miss table entry of the line that has
   not been installed is marked dropped, whether its data has returned or not.
+  In the RTL the response reaches the miss table two cycles after the pins,
+  still ahead of the invalidation's set read, and the model's response is that
+  arrival. A fill installed in those two cycles is cleared by the
+  invalidation.
   Marking it only when the invalidation reads the set leaves the race of
   ``model_invalidate_install_race``.
   A dropped fill installs nothing. Requests already waiting on it take their

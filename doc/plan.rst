@@ -357,15 +357,18 @@ waits. A fill or an invalidation waits for a cycle without a lookup. Requests
 that wait on a fill take their entries from the fill data, not from the SRAM,
 so a line that is evicted before they are served does them no harm.
 
-An invalidation follows each entry write. In the cycle of the entry write's
-response, every miss-table entry of that line that is not yet installed is
-marked dropped, including a fill whose data has already returned. The
-invalidation then reads the set when no lookup needs the SRAM and clears the
-valid bit of the way that holds the line. Marking the drop at the response,
-not at the set read, matters: a fill installed between the response and the
-set read would otherwise carry the old entries past the invalidation. A
-dropped fill is not installed. Requests already waiting on it take their
-entries from its data, and later misses of that line start a new fill.
+An invalidation follows each entry write. The entry write's response reaches
+the miss table two cycles after it is taken at the pins, through a register
+beside the write queues and a register on the way across the die. In that
+cycle every miss-table entry of the line that is not yet installed is marked
+dropped, including a fill whose data has already returned. The invalidation
+reaches the cache two cycles later, reads the set when no lookup needs the
+SRAM and clears the valid bit of the way that holds the line. Marking the drop
+ahead of the set read, not at it, matters: a fill installed after the set read
+would otherwise carry the old entries past the invalidation, while a fill
+installed before the drop is cleared by it. A dropped fill is not installed.
+Requests already waiting on it take their entries from its data, and later
+misses of that line start a new fill.
 
 A miss-table entry stays one cycle after its fill is installed, and a miss of
 its line in that cycle joins it. Without that cycle a lookup that read the SRAM
@@ -589,7 +592,8 @@ port is budgeted once for all four slice placements.
      - out
      - 1
      - pulse: the oldest tile is done with its ring space (row 7 decoded, or
-       raw or error tile done)
+       raw or error tile done). A raw tile gives two pulses, the first for its
+       leading 8 beats.
    * - ``ret_valid``
      - out
      - 1
@@ -619,14 +623,19 @@ The top holds the slice's credits: 32 ring beats, 8 descriptors and 4 return
 beats after reset.
 
 - A descriptor takes one descriptor credit and ``desc_beats`` ring credits.
-  ``free_valid`` returns both for the oldest tile.
+  ``free_valid`` returns both for the oldest tile. For a raw descriptor
+  (``desc_raw`` with ``desc_err`` low) it comes twice: the first pulse returns
+  8 ring credits once the tile's first 8 beats have been read, and the second
+  the other 2 with the descriptor credit. A raw tile that ends as an error tile
+  sends both at its end, one cycle apart.
 - The top allocates ring space in descriptor order, contiguous and wrapping at
   32, and sends a descriptor no later than its tile's first ``rd`` beat.
 - The top sends a slice at most one ``rd`` beat every 4 cycles. Beats can
   arrive in any order across tiles, because a tile's first read can overtake
   the previous tile's continuation reads. Each beat carries its ring address.
-- The slice decodes its tiles in descriptor order. It starts a tile when all
-  its beats are in, and an error tile at once.
+- The slice decodes its tiles in descriptor order. It starts a coded tile when
+  all its beats are written, a raw tile or a tile with an error response when
+  all its beats have arrived, and an error descriptor at once.
 - The slice never has more than 4 return beats without a ``ret_credit``.
 
 ``fbc_enc``
@@ -766,17 +775,30 @@ Resets
 ``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-flop synchronizer
 (``fbc_rst_sync``) in its own domain. The top's flip-flops and the partitions
-use synchronous reset, because ASAP7 scan flip-flops have no reset pin. The
-partitions get the main reset through a registered tree of 3 stages, so every
-partition flip-flop is reset at most 4 cycles after the synchronizer output
-falls. Only control state is reset, not wide data registers. Synchronizers use
-flip-flops with asynchronous reset.
+use synchronous reset, because ASAP7 scan flip-flops have no reset pin. Only
+control state is reset, not wide data registers. Synchronizers use flip-flops
+with asynchronous reset.
+
+The main reset is spread by a tree of registers, so that no register drives
+resets across the die:
+
+- The partitions get it through 3 stages, so every partition flip-flop is
+  reset at most 4 cycles after the synchronizer output falls.
+- The top's units get it through 2 stages, one register for each region (west
+  column, spine, south edge) and one beside each unit (front end, cache,
+  sample input, crossbar, read arbiter). Every top flip-flop is reset at most
+  3 cycles after the synchronizer output falls.
+- The read return and the write path take it through a register of their own
+  beside them, straight from the synchronizer, so that ``axi_rready`` and
+  ``axi_bready`` keep their recovery time of 4 cycles.
+- The configuration block takes the synchronizer output itself.
 
 ``rst_n`` is also the reset of the AXI port, and the NoC bridge resets its side
-with it. Every valid and ready output is forced low by the synchronized reset
-as soon as the reset is asserted, ahead of its pin register's next edge. What
-each reset does, its minimum length and its recovery time are in
-``interface.rst``.
+with it. Every valid and ready output is forced low as soon as the reset is
+asserted, ahead of its pin register's next edge. The outputs of each edge have
+a synchronizer of their own for this, one at the north edge and one at the
+south edge, so ``rst_n`` reaches three synchronizers in all. What each reset
+does, its minimum length and its recovery time are in ``interface.rst``.
 
 Floorplan
 ---------
@@ -865,20 +887,35 @@ Bitstream buffer and read latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring of 32 beats covers a certain AXI read latency ``L`` (cycles from the
-AR handshake to the R beat at the port). A tile holds its ring space from its
-acceptance until its row 7 ends:
+AR handshake to the R beat at the port). A slice accepts a request only while
+10 beats are free, because the entry is not known yet, so at most three raw
+tiles or five 5-beat tiles at 2:1 are resident. The request after them waits
+for the oldest tile to give back enough beats. From the acceptance of a tile to
+the acceptance that its release allows, the tile takes:
 
 - 6 cycles from the request to the AR handshake,
 - ``L``,
 - ``4 (B - 1)`` cycles of pacing for the remaining beats,
-- 3 cycles from the R port to the slice's beat register (pin register, the
-  top's port register for the slice and the slice's own port register),
-- 4 cycles to write the last beat into the buffer,
-- 64 + 2 x 7 = 78 cycles of wavefront until row 7 ends.
+- 3 cycles from the R port to the slice's port register (pin register and the
+  top's port register for the slice),
+- the slice's own part, from its last beat at the port to the release,
+- 3 cycles for the release to reach the front end's port register and the
+  ready register, and for the next request to be taken.
 
-A slice accepts a tile only while 10 beats are free, so at most three raw tiles
-(30 beats) or five 5-beat tiles at 2:1 (25 beats) are resident. At the needed
-68.3 cycles a tile:
+A coded tile is released when row 7 ends. Its header is read as soon as its
+first beat is written, so the rows start 8 cycles after the last beat reaches
+the port, and the release comes about 100 cycles after it, 78 of them for the
+wavefront. A raw tile starts its return as soon as every beat has arrived with
+its response, which is 3 cycles after the last beat, since the return needs
+its last two beats no earlier than 36 cycles later. It gives back its first 8
+beats once its return beat 12 has read them, and the last 2 with its
+descriptor at its end. Because the ring is allocated in order, only those
+leading beats can be taken again. With 2 beats spare, the first release is
+enough for the next raw tile. The figures of the slice's part are those of the
+slice's unit bench, with a return beat every 4 cycles as when the four slices
+share ``mc_ret``.
+
+At the needed 68.3 cycles a tile:
 
 .. list-table::
    :header-rows: 1
@@ -886,26 +923,27 @@ A slice accepts a tile only while 10 beats are free, so at most three raw tiles
    * - Content
      - ``B``
      - Resident tiles
-     - Hold allowed
+     - Time allowed
      - Fixed part
      - ``L`` covered
    * - Raw
      - 10
      - 3
      - 3 x 68.3 = 205
-     - 6 + 36 + 3 + 4 + 78 = 127
-     - about 78 cycles
+     - 6 + 36 + 3 + (3 + 13 x 4) + 3 = 103
+     - about 100 cycles
    * - 2:1
      - 5
      - 5
      - 5 x 68.3 = 341
-     - 6 + 16 + 3 + 4 + 78 = 107
-     - about 234 cycles
+     - 6 + 16 + 3 + 100 + 3 = 128
+     - about 210 cycles
 
-The ring could hold six 2:1 tiles (30 beats), which would cover
-6 x 68.3 - 107 = 303 cycles, but the room kept for a possible raw tile leaves
-five. We state about
-230 cycles at 2:1 and about 80 cycles raw as the assumption on the SoC.
+The ring could hold six 2:1 tiles (30 beats), but the room kept for a possible
+raw tile leaves five. We state about 210 cycles at 2:1 and about 100 cycles raw
+as the assumption on the SoC. The testbench's runs ``latency_coded`` (200
+cycles, 2:1) and ``latency_raw`` (90 cycles, raw) decode 37.17 and 38.01
+Gsample/s.
 
 Hit path
 ~~~~~~~~
@@ -931,13 +969,14 @@ of the AR handshake. Each edge loads one register:
      - none, the pins go straight into registers
    * - 1
      - SRAM address (the macro's input register), second lookup register,
-       request copy beside the tile address adders
+       tile and line address terms as four words each
      - handshake from the registered valid and ready, slice choice, set
-       index, wire to the west column
+       index, wire to the west column, two rows of full adders
    * - 2
      - hit, entry and tile address
      - SRAM access, tag compare against the valid bits read in this cycle,
-       entry select, tile address from the slot terms and ``n * 640``
+       entry select, two rows of full adders and the parallel-prefix add of
+       the address
    * - 3
      - first-read register of the arbiter
      - hit classification, ring allocation, descriptor
@@ -951,10 +990,14 @@ of the AR handshake. Each edge loads one register:
      - (AR handshake)
      - ``axi_arvalid`` and ``axi_arready`` high
 
-The tile address adders take their own copy of the request at edge 1, so
-their cycle has no wire from the pins. In it the base, the stride multiples
-selected by the slot bits and ``n * 640`` pass four rows of full adders and a
-parallel-prefix adder. Lookups never wait for fills
+The tile address is split over the first two cycles. The base, the stride
+multiples selected by the slot bits and ``n * 640`` are seven terms. In the
+first cycle, beside the wire from the pins, two rows of full adders take them
+to four words. In the second, two more rows take them to two, and a
+parallel-prefix adder sums those. The line address of a fill is formed the
+same way. Both take the configuration from copies a cycle behind, which is
+safe because a copy is applied only while no request is open. Lookups never
+wait for fills
 or invalidations, and a hit's first read has its own arbitration slot, so no
 other traffic adds a cycle. The requirement of 6 cycles is met with no cycle
 to spare, as in the pipeline model (``model.rst``).

@@ -196,27 +196,93 @@ module fbc_front (
   end
 
   // TILE AND LINE ADDRESSES
-  // The request is registered again beside the adders, so that its first cycle carries only
-  // the wire from the pins, as for the SRAM address.
-  fbc_slot_addr u_tile_addr (
-    .clk      (clk),
-    .base     (cfg_slot_base),
-    .stride   (cfg_slot_stride),
-    .slot     (req_slot),
-    .offset_a ({14'd0, req_tile, 3'd0}),
-    .offset_b ({16'd0, req_tile, 1'd0}),
-    .sum      (tile_addr)
-  );
+  // Each address is base + slot * stride plus offsets of the tile index. The request's first
+  // cycle carries the wire from the pins and two rows of full adders, which leave four words.
+  // The second cycle has two more rows and the final add. A configuration copy is applied only
+  // while no request is open, and the first request after it reaches the adders two cycles
+  // later, so the adders work from copies of the configuration a cycle behind, placed beside
+  // them.
+  function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    logic [33:0] bit_sum;
+    logic [33:0] carry;
+    bit_sum = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return {bit_sum, carry[32:0], 1'b0};
+  endfunction
 
-  fbc_slot_addr u_line_addr (
-    .clk      (clk),
-    .base     (cfg_lt_base),
-    .stride   (cfg_lt_stride),
-    .slot     (req_slot),
-    .offset_a ({23'd0, req_tile[16:6]}),
-    .offset_b (34'd0),
-    .sum      (line_addr)
-  );
+  // seven terms to four words
+  function automatic logic [135:0] slot_terms(input logic [33:0] base, input logic [33:0] stride,
+                                              input logic [3:0] slot, input logic [33:0] offset_a,
+                                              input logic [33:0] offset_b);
+    logic [33:0] level1 [4];
+    {level1[0], level1[1]} = compress(base, slot[0] ? stride : 34'd0, slot[1] ? {stride[32:0], 1'b0} : 34'd0);
+    {level1[2], level1[3]} = compress(slot[2] ? {stride[31:0], 2'b0} : 34'd0, slot[3] ? {stride[30:0], 3'b0} : 34'd0,
+                                      offset_a);
+    return {compress(level1[0], level1[1], level1[2]), level1[3], offset_b};
+  endfunction
+
+  // four words to two
+  function automatic logic [67:0] four_to_two(input logic [135:0] words);
+    logic [33:0] level [2];
+    {level[0], level[1]} = compress(words[135:102], words[101:68], words[67:34]);
+    return compress(level[0], level[1], words[33:0]);
+  endfunction
+
+  // parallel prefix carry, six levels of generate and propagate
+  function automatic logic [33:0] prefix_add(input logic [33:0] x, input logic [33:0] y);
+    logic [33:0] group_generate;
+    logic [33:0] group_propagate;
+    logic [33:0] next_generate;
+    logic [33:0] next_propagate;
+    group_generate = x & y;
+    group_propagate = x ^ y;
+    for (int span = 1; span < 34; span = span * 2) begin
+      for (int i = 0; i < 34; i++) begin
+        if (i >= span) begin
+          next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+          next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end else begin
+          next_generate[i] = group_generate[i];
+          next_propagate[i] = group_propagate[i];
+        end
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return (x ^ y) ^ {group_generate[32:0], 1'b0};
+  endfunction
+
+  logic [33:0] slot_base;
+  logic [33:0] slot_stride;
+  logic [33:0] lt_base;
+  logic [33:0] lt_stride;
+  logic [135:0] tile_part;
+  logic [135:0] line_part;
+  logic [33:0]  tile_save_a;
+  logic [33:0]  tile_save_b;
+  logic [33:0]  line_save_a;
+  logic [33:0]  line_save_b;
+
+  always_ff @(posedge clk) begin
+    slot_base <= cfg_slot_base;
+    slot_stride <= cfg_slot_stride;
+    lt_base <= cfg_lt_base;
+    lt_stride <= cfg_lt_stride;
+  end
+
+  always_ff @(posedge clk) begin
+    tile_part <= slot_terms(slot_base, slot_stride, req_slot, {14'd0, req_tile, 3'd0}, {16'd0, req_tile, 1'd0});
+    line_part <= slot_terms(lt_base, lt_stride, req_slot, {23'd0, req_tile[16:6]}, 34'd0);
+  end
+
+  // The line address has no second offset, so its fourth word is zero and is left out.
+  assign {tile_save_a, tile_save_b} = four_to_two(tile_part);
+  assign {line_save_a, line_save_b} = compress(line_part[135:102], line_part[101:68], line_part[67:34]);
+
+  always_ff @(posedge clk) begin
+    tile_addr <= prefix_add(tile_save_a, tile_save_b);
+    line_addr <= prefix_add(line_save_a, line_save_b);
+  end
 
   // MISS TABLE ENTRIES
   logic [3:0]         miss_v;

@@ -40,6 +40,8 @@ module fbc_lt_cache (
 
   logic         look_v;
   logic [7:0]   look_set;
+  logic [15:0]  look_row;     // look_set[7:4], one-hot
+  logic [15:0]  look_col;     // look_set[3:0], one-hot
   logic [7:0]   look_tag;
   logic [4:0]   look_index;
 
@@ -60,14 +62,17 @@ module fbc_lt_cache (
   // SRAM PORT
   // Lookups go first, then the invalidation read, then installs. No install starts in the
   // invalidation's compare cycle, so the way that it clears still holds the tag it compared,
-  // nor in a lookup's compare cycle. The way to replace is read in two steps from the held
-  // install request, and an install waits whenever that set's valid or LRU bits have changed
-  // or are about to change within those two steps.
+  // nor in a lookup's compare cycle. The way to replace is read in three steps from the held
+  // install request (set decode, bit read, victim), and an install waits whenever that set's
+  // valid or LRU bits have changed or are about to change after the bit read.
   logic       victim_next;
   logic       victim_ok;
   logic       set_touched;
   logic       touched_q;
   logic       ins_seen;
+  logic       ins_seen2;
+  logic [15:0] ins_row;       // ins_set[7:4], one-hot
+  logic [15:0] ins_col;       // ins_set[3:0], one-hot
   logic       set_valid0;
   logic       set_valid1;
   logic       set_lru;
@@ -105,17 +110,36 @@ module fbc_lt_cache (
       victim_ok <= 1'b0;
       touched_q <= 1'b0;
       ins_seen <= 1'b0;
+      ins_seen2 <= 1'b0;
     end else begin
-      victim_ok <= ins_valid & ins_seen & !set_touched & !touched_q;
+      victim_ok <= ins_valid & ins_seen & ins_seen2 & !set_touched & !touched_q;
       touched_q <= set_touched;
       ins_seen <= ins_valid;
+      ins_seen2 <= ins_seen;
+    end
+  end
+
+  // The set is decoded into a row and a column first, so that the bit read is an AND-OR of
+  // registers beside the valid and LRU bits.
+  function automatic logic read_set(input logic [255:0] bits, input logic [15:0] row, input logic [15:0] col);
+    logic [15:0] row_bits;
+    for (int r = 0; r < 16; r++) begin
+      row_bits[r] = |(bits[16 * r +: 16] & col);
+    end
+    return |(row_bits & row);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      ins_row[i] <= ins_set[7:4] == 4'(i);
+      ins_col[i] <= ins_set[3:0] == 4'(i);
     end
   end
 
   always_ff @(posedge clk) begin
-    set_valid0 <= valid0[ins_set];
-    set_valid1 <= valid1[ins_set];
-    set_lru <= lru[ins_set];
+    set_valid0 <= read_set(valid0, ins_row, ins_col);
+    set_valid1 <= read_set(valid1, ins_row, ins_col);
+    set_lru <= read_set(lru, ins_row, ins_col);
     victim <= victim_next;
   end
 
@@ -150,12 +174,17 @@ module fbc_lt_cache (
     look_set <= lk_set;
     look_tag <= lk_tag;
     look_index <= lk_index;
+    for (int i = 0; i < 16; i++) begin
+      look_row[i] <= lk_set[7:4] == 4'(i);
+      look_col[i] <= lk_set[3:0] == 4'(i);
+    end
   end
 
   // TAG COMPARE
-  // The valid bits are read here, in the compare cycle, beside the SRAM access.
-  assign hit0 = look_v & valid0[look_set] & (sram_rdata0[7:0] == look_tag);
-  assign hit1 = look_v & valid1[look_set] & (sram_rdata1[7:0] == look_tag);
+  // The valid bits are read here, in the compare cycle, beside the SRAM access, through the
+  // set decoded on the way in.
+  assign hit0 = look_v & read_set(valid0, look_row, look_col) & (sram_rdata0[7:0] == look_tag);
+  assign hit1 = look_v & read_set(valid1, look_row, look_col) & (sram_rdata1[7:0] == look_tag);
   assign entry0 = sram_rdata0[8 + 5 * look_index +: 5];
   assign entry1 = sram_rdata1[8 + 5 * look_index +: 5];
 

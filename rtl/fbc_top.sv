@@ -76,22 +76,14 @@ module fbc_top
 );
 
   // RESETS
-  // Each valid and ready output is gated with a synchronized reset of its own, placed at its
-  // pin, which asserts at once, so no port accepts a transfer from the first moment of a
-  // reset. They are kept apart from the synchronizer that feeds the trees and the
-  // configuration block, so that each drives one gate.
-  localparam int EN_REQ = 0;    // mc_req_ready
-  localparam int EN_RET = 1;    // mc_ret_valid
-  localparam int EN_REC = 2;    // rec_ready
-  localparam int EN_DONE = 3;   // rec_done_valid
-  localparam int EN_AR = 4;     // axi_arvalid
-  localparam int EN_R = 5;      // axi_rready
-  localparam int EN_AW = 6;     // axi_awvalid
-  localparam int EN_W = 7;      // axi_wvalid
-  localparam int EN_B = 8;      // axi_bready
-
+  // The valid and ready outputs of each edge are gated with a synchronized reset of their
+  // own, which asserts at once, so no port accepts a transfer from the first moment of a
+  // reset. One synchronizer serves each edge, so that rst_n has few loads and reaches the
+  // south edge down the spine. Both are kept apart from the synchronizer that feeds the trees
+  // and the configuration block.
   logic       rst_sync_n;
-  logic [8:0] port_en;
+  logic       north_en;     // mc_req_ready, mc_ret_valid, rec_ready, rec_done_valid
+  logic       south_en;     // axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready
   logic [3:0] slice_rst_n;
   logic       enc_rst_n;
   logic       west_rst_n;
@@ -104,13 +96,17 @@ module fbc_top
     .rst_out_n (rst_sync_n)
   );
 
-  for (genvar p = 0; p < 9; p++) begin : g_port_rst
-    fbc_rst_sync u_port_rst_sync (
-      .clk       (clk),
-      .rst_in_n  (rst_n),
-      .rst_out_n (port_en[p])
-    );
-  end
+  fbc_rst_sync u_north_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (north_en)
+  );
+
+  fbc_rst_sync u_south_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (south_en)
+  );
 
   fbc_rst_tree u_rst_tree (
     .clk         (clk),
@@ -121,6 +117,29 @@ module fbc_top
     .spine_rst_n (spine_rst_n),
     .south_rst_n (south_rst_n)
   );
+
+  // UNIT RESETS
+  // Each unit takes its region's reset through a register of its own, placed beside it, so
+  // that no register drives the resets of units that lie apart. The read return and the write
+  // path take theirs straight from the synchronizer, which keeps axi_rready and axi_bready
+  // within their recovery time.
+  logic front_rst_n;
+  logic cache_rst_n;
+  logic rec_rst_n;
+  logic ret_rst_n;
+  logic xbar_rst_n;
+  logic arb_rst_n;
+  logic wr_rst_n;
+
+  always_ff @(posedge clk) begin
+    front_rst_n <= west_rst_n;
+    cache_rst_n <= west_rst_n;
+    rec_rst_n <= west_rst_n;
+    ret_rst_n <= rst_sync_n;
+    xbar_rst_n <= spine_rst_n;
+    arb_rst_n <= south_rst_n;
+    wr_rst_n <= rst_sync_n;
+  end
 
   // CONFIGURATION
   logic        main_idle;
@@ -225,8 +244,8 @@ module fbc_top
 
   fbc_front u_front (
     .clk             (clk),
-    .rst_n           (west_rst_n),
-    .port_en         (port_en[EN_REQ]),
+    .rst_n           (front_rst_n),
+    .port_en         (north_en),
     .scan_en         (scan_en),
     .mc_req_valid    (mc_req_valid),
     .mc_req_ready    (mc_req_ready),
@@ -300,7 +319,7 @@ module fbc_top
 
   fbc_lt_cache u_cache (
     .clk         (clk),
-    .rst_n       (west_rst_n),
+    .rst_n       (cache_rst_n),
     .cfg_apply   (cfg_apply),
     .lk_valid    (lk_valid),
     .lk_set      (lk_set),
@@ -358,8 +377,8 @@ module fbc_top
 
   fbc_rd_arb u_rd_arb (
     .clk            (clk),
-    .rst_n          (south_rst_n),
-    .port_en        (port_en[EN_AR]),
+    .rst_n          (arb_rst_n),
+    .port_en        (south_en),
     .scan_en        (scan_en),
     .fr_push        (fr_push),
     .hit_push       (hit_push),
@@ -401,8 +420,8 @@ module fbc_top
 
   fbc_rd_ret u_rd_ret (
     .clk         (clk),
-    .rst_n       (spine_rst_n),
-    .port_en     (port_en[EN_R]),
+    .rst_n       (ret_rst_n),
+    .port_en     (south_en),
     .scan_en     (scan_en),
     .axi_rvalid  (axi_rvalid),
     .axi_rready  (axi_rready),
@@ -542,8 +561,8 @@ module fbc_top
   // RETURN CROSSBAR
   fbc_xbar u_xbar (
     .clk           (clk),
-    .rst_n         (spine_rst_n),
-    .port_en       (port_en[EN_RET]),
+    .rst_n         (xbar_rst_n),
+    .port_en       (north_en),
     .scan_en       (scan_en),
     .ret_valid     (ret_valid),
     .ret_tag       (ret_tag),
@@ -577,8 +596,8 @@ module fbc_top
 
   fbc_rec_in u_rec_in (
     .clk        (clk),
-    .rst_n      (west_rst_n),
-    .port_en    (port_en[EN_REC]),
+    .rst_n      (rec_rst_n),
+    .port_en    (north_en),
     .rec_valid  (rec_valid),
     .rec_ready  (rec_ready),
     .rec_slot   (rec_slot),
@@ -623,11 +642,11 @@ module fbc_top
 
   fbc_wr u_wr (
     .clk             (clk),
-    .rst_n           (south_rst_n),
-    .aw_en           (port_en[EN_AW]),
-    .w_en            (port_en[EN_W]),
-    .b_en            (port_en[EN_B]),
-    .done_en         (port_en[EN_DONE]),
+    .rst_n           (wr_rst_n),
+    .aw_en           (south_en),
+    .w_en            (south_en),
+    .b_en            (south_en),
+    .done_en         (north_en),
     .scan_en         (scan_en),
     .cfg_slot_base   (cfg_slot_base),
     .cfg_slot_stride (cfg_slot_stride),

@@ -163,32 +163,88 @@ module fbc_wr (
   logic [3:0]  second_len;
   logic [6:0]  page_room;
   logic        data_aw_req;
-  logic        entry_aw_req;
   logic        data_aw_take;
   logic        entry_aw_take;
 
   logic [2:0]  bw_count;
-  logic [2:0]  ew_count;
 
-  fbc_slot_addr u_tile_addr (
-    .clk      (clk),
-    .base     (cfg_slot_base),
-    .stride   (cfg_slot_stride),
-    .slot     (cur_slot),
-    .offset_a ({14'd0, cur_tile, 3'd0}),
-    .offset_b ({16'd0, cur_tile, 1'd0}),
-    .sum      (tile_sum)
-  );
+  // TILE AND ENTRY ADDRESSES
+  // Each address is base + slot * stride plus offsets of the tile index. The first cycle of
+  // SEQ_CALC compresses the terms to two words, the second adds them and the third takes the
+  // sums. A configuration copy is applied only while no encode tile is open, long before a
+  // tile's addresses are formed, so the adders work from copies of their own a cycle behind.
+  function automatic logic [67:0] compress(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    logic [33:0] bit_sum;
+    logic [33:0] carry;
+    bit_sum = x ^ y ^ z;
+    carry = (x & y) | (x & z) | (y & z);
+    return {bit_sum, carry[32:0], 1'b0};
+  endfunction
 
-  fbc_slot_addr u_entry_addr (
-    .clk      (clk),
-    .base     (cfg_lt_base),
-    .stride   (cfg_lt_stride),
-    .slot     (cur_slot),
-    .offset_a ({23'd0, cur_tile[16:6]}),
-    .offset_b (34'd0),
-    .sum      (line_sum)
-  );
+  function automatic logic [67:0] slot_terms(input logic [33:0] base, input logic [33:0] stride,
+                                             input logic [3:0] slot, input logic [33:0] offset_a,
+                                             input logic [33:0] offset_b);
+    logic [33:0] level1 [4];
+    logic [33:0] level2 [2];
+    logic [33:0] level3 [2];
+    {level1[0], level1[1]} = compress(base, slot[0] ? stride : 34'd0, slot[1] ? {stride[32:0], 1'b0} : 34'd0);
+    {level1[2], level1[3]} = compress(slot[2] ? {stride[31:0], 2'b0} : 34'd0, slot[3] ? {stride[30:0], 3'b0} : 34'd0,
+                                      offset_a);
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level1[3]);
+    return compress(level3[0], level3[1], offset_b);
+  endfunction
+
+  // parallel prefix carry, six levels of generate and propagate
+  function automatic logic [33:0] prefix_add(input logic [33:0] x, input logic [33:0] y);
+    logic [33:0] group_generate;
+    logic [33:0] group_propagate;
+    logic [33:0] next_generate;
+    logic [33:0] next_propagate;
+    group_generate = x & y;
+    group_propagate = x ^ y;
+    for (int span = 1; span < 34; span = span * 2) begin
+      for (int i = 0; i < 34; i++) begin
+        if (i >= span) begin
+          next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+          next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end else begin
+          next_generate[i] = group_generate[i];
+          next_propagate[i] = group_propagate[i];
+        end
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return (x ^ y) ^ {group_generate[32:0], 1'b0};
+  endfunction
+
+  logic [33:0] slot_base;
+  logic [33:0] slot_stride;
+  logic [33:0] lt_base;
+  logic [33:0] lt_stride;
+  logic [33:0] tile_save_a;
+  logic [33:0] tile_save_b;
+  logic [33:0] line_save_a;
+  logic [33:0] line_save_b;
+
+  always_ff @(posedge clk) begin
+    slot_base <= cfg_slot_base;
+    slot_stride <= cfg_slot_stride;
+    lt_base <= cfg_lt_base;
+    lt_stride <= cfg_lt_stride;
+  end
+
+  always_ff @(posedge clk) begin
+    {tile_save_a, tile_save_b} <= slot_terms(slot_base, slot_stride, cur_slot, {14'd0, cur_tile, 3'd0},
+                                             {16'd0, cur_tile, 1'd0});
+    {line_save_a, line_save_b} <= slot_terms(lt_base, lt_stride, cur_slot, {23'd0, cur_tile[16:6]}, 34'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    tile_sum <= prefix_add(tile_save_a, tile_save_b);
+    line_sum <= prefix_add(line_save_a, line_save_b);
+  end
 
   assign tile_pop = (seq == SEQ_IDLE) & (tile_count != 3'd0) & (bw_count != 3'd4);
   assign page_room = 7'd64 - {1'b0, tile_addr[5:0]};
@@ -276,14 +332,21 @@ module fbc_wr (
   logic        data_complete;
 
   // WAITING FOR ENTRY RESPONSES
+  // Entry writes in AW order, until their invalidation starts. The AW side, the response side
+  // and the invalidation side each keep counts of their own, which meet only through
+  // registers, since the three lie at the south edge, near the B pins and beside the cache.
   logic [3:0]  ew_slot [4];
   logic [16:0] ew_tile [4];
-  logic [1:0]  ew_head;
   logic [1:0]  ew_tail;
-  logic [2:0]  ew_done;
+  logic [2:0]  ew_used;        // entries taken, freed a cycle after their invalidation starts
+  logic [2:0]  ew_wait;        // entry writes without a response
+  logic [1:0]  resp_ptr;       // entry of the next response
+  logic [1:0]  ew_head;
+  logic [2:0]  ew_done;        // entries with a response, not yet invalidated
   logic        entry_resp;
   logic        entry_resp_q;   // counted into ew_done at the next edge
   logic        inv_take;
+  logic        inv_pop;        // inv_take, a cycle later, on the AW side
 
   // W PLAN
   // One entry per AW in AW order, so that W beats follow the addresses.
@@ -301,22 +364,25 @@ module fbc_wr (
   logic        aw_v;
   logic        aw_fire;
   logic        aw_load;
+  logic        entry_ready;    // an entry write may go next
+  logic        plan_room;      // the W plan has a free entry
+  logic        in_burst1;
 
   assign axi_awvalid = aw_v & aw_en;
   assign aw_fire = aw_v & axi_awready;
   assign aw_load = !aw_v;
+  assign in_burst1 = seq == SEQ_BURST1;
 
-  assign entry_aw_req = (bw_done != 3'd0) & (ew_count != 3'd4);
-  assign entry_aw_take = aw_load & entry_aw_req & (plan_count != 3'd4);
-  assign data_aw_take = aw_load & data_aw_req & !entry_aw_req & (plan_count != 3'd4);
+  assign entry_aw_take = aw_load & entry_ready & plan_room;
+  assign data_aw_take = aw_load & data_aw_req & !entry_ready & plan_room;
   assign plan_push = entry_aw_take | data_aw_take;
-  assign bw_push = data_aw_take & (seq == SEQ_BURST1);
+  assign bw_push = data_aw_take & in_burst1;
 
   // A tile whose data write failed gets entry 0, so that a request for it returns an error tile.
   always_comb begin
-    if (entry_aw_take) begin
+    if (entry_ready) begin
       plan_in = {1'b1, 4'd0, bw_tile[bw_head][5:0], bw_failed[bw_head] ? 5'd0 : bw_entry[bw_head]};
-    end else if (seq == SEQ_BURST1) begin
+    end else if (in_burst1) begin
       plan_in = {1'b0, first_len, 11'd0};
     end else begin
       plan_in = {1'b0, second_len, 11'd0};
@@ -333,72 +399,123 @@ module fbc_wr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_aw_take) begin
+  // The empty AW register takes the candidate of every cycle, chosen by registers alone, so
+  // the AW decision reaches only the valid bit and the queue pointers.
+  logic aw_clk;
+
+  fbc_clk_gate u_aw_gate (
+    .clk     (clk),
+    .en      (aw_load),
+    .test_en (scan_en),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    if (entry_ready) begin
       axi_awid <= ENTRY_ID;
       axi_awaddr <= {bw_line[bw_head], 6'd0};
       axi_awlen <= 8'd0;
-    end else if (data_aw_take) begin
+    end else begin
       axi_awid <= DATA_ID;
-      axi_awaddr <= (seq == SEQ_BURST1) ? {tile_addr, 6'd0} : {second_addr, 6'd0};
-      axi_awlen <= (seq == SEQ_BURST1) ? {4'd0, first_len - 4'd1} : {4'd0, second_len - 4'd1};
+      axi_awaddr <= in_burst1 ? {tile_addr, 6'd0} : {second_addr, 6'd0};
+      axi_awlen <= in_burst1 ? {4'd0, first_len - 4'd1} : {4'd0, second_len - 4'd1};
     end
   end
 
   // RESPONSES
-  // The B inputs go straight into registers, and the response is taken a cycle later.
-  logic       b_v;
+  // The B inputs go straight into registers, and the handshake is known a cycle later. The
+  // response is taken a cycle after that, from a register of its own beside the queues, since
+  // the pin registers sit at the south edge, away from the rest of the write path.
   logic       bvalid_q;
-  logic [2:0] b_id;
-  logic [1:0] b_resp;
-  logic       b_err;
   logic       bready_q;
   logic       b_offered;
+  logic [2:0] pin_bid;
+  logic [1:0] pin_bresp;
+  logic       b_v;
+  logic [2:0] b_id;
+  logic       b_err;
 
   assign axi_bready = bready_q & b_en;
-  assign b_v = bvalid_q & b_offered;
-  assign b_err = b_resp != 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bvalid_q <= 1'b0;
       b_offered <= 1'b0;
       bready_q <= 1'b0;
+      b_v <= 1'b0;
     end else begin
       bvalid_q <= axi_bvalid;
       b_offered <= bready_q;
       bready_q <= 1'b1;
+      b_v <= bvalid_q & b_offered;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_id <= axi_bid;
-    b_resp <= axi_bresp;
+    pin_bid <= axi_bid;
+    pin_bresp <= axi_bresp;
+    b_id <= pin_bid;
+    b_err <= pin_bresp != 2'b00;
   end
 
-  // The line of the next entry write response is held ready, so that the response marks
-  // the miss table's fills of that line in its own cycle. The write at that index is older
-  // than a cycle when its response can come. The response itself only picks one of the two
-  // lines formed ahead.
-  logic [1:0] resp_base;
-
-  assign drop_valid = entry_resp;
-  assign resp_base = ew_head + ew_done[1:0] + {1'b0, entry_resp_q};
+  // The line of the next entry write response is held ready. The write at that index is
+  // older than a cycle when its response can come, and the response itself only picks one of
+  // the two lines formed ahead.
+  logic [3:0]  next_slot;
+  logic [16:0] next_tile;
 
   always_ff @(posedge clk) begin
     if (entry_resp) begin
-      drop_slot <= ew_slot[resp_base + 2'd1];
-      drop_tile <= ew_tile[resp_base + 2'd1];
+      next_slot <= ew_slot[resp_ptr + 2'd1];
+      next_tile <= ew_tile[resp_ptr + 2'd1];
     end else begin
-      drop_slot <= ew_slot[resp_base];
-      drop_tile <= ew_tile[resp_base];
+      next_slot <= ew_slot[resp_ptr];
+      next_tile <= ew_tile[resp_ptr];
     end
+  end
+
+  // DROP BROADCAST
+  // The response reaches the miss table across the die a cycle after it is taken, with its
+  // line, from registers. The invalidation of the line starts a cycle later still, so every
+  // fill that is installed before the drop arrives is cleared again before rec_done.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= entry_resp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_slot <= next_slot;
+    drop_tile <= next_tile;
   end
 
   assign bw_next = bw_head + bw_done[1:0];
   assign data_resp = b_v & (b_id == DATA_ID) & (bw_count > bw_done);
   assign data_complete = data_resp & (bw_left[bw_next] == 2'd1);
-  assign entry_resp = b_v & (b_id == ENTRY_ID) & (ew_count > ew_done + {2'd0, entry_resp_q});
+  assign entry_resp = b_v & (b_id == ENTRY_ID) & (ew_wait != 3'd0);
+
+  // QUEUE COUNTS
+  // The AW choice reads flags formed from the next counts, so that no count comparison lies
+  // between the queues and the wide registers.
+  logic [2:0] bw_done_next;
+  logic [2:0] ew_used_next;
+  logic [2:0] plan_count_next;
+
+  assign bw_done_next = bw_done + {2'd0, data_complete} - {2'd0, entry_aw_take};
+  assign ew_used_next = ew_used + {2'd0, entry_aw_take} - {2'd0, inv_pop};
+  assign plan_count_next = plan_count + {2'd0, plan_push} - {2'd0, plan_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_ready <= 1'b0;
+      plan_room <= 1'b1;
+    end else begin
+      entry_ready <= (bw_done_next != 3'd0) & (ew_used_next != 3'd4);
+      plan_room <= plan_count_next != 3'd4;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,46 +523,82 @@ module fbc_wr (
       bw_tail <= '0;
       bw_count <= '0;
       bw_done <= '0;
-      ew_head <= '0;
       ew_tail <= '0;
-      ew_count <= '0;
+      ew_used <= '0;
+      ew_wait <= '0;
+      resp_ptr <= '0;
+      ew_head <= '0;
       ew_done <= '0;
       entry_resp_q <= 1'b0;
+      inv_pop <= 1'b0;
     end else begin
       entry_resp_q <= entry_resp;
+      inv_pop <= inv_take;
       bw_count <= bw_count + {2'd0, bw_push} - {2'd0, entry_aw_take};
-      bw_done <= bw_done + {2'd0, data_complete} - {2'd0, entry_aw_take};
+      bw_done <= bw_done_next;
       if (bw_push) begin
         bw_tail <= bw_tail + 2'd1;
       end
       if (entry_aw_take) begin
         bw_head <= bw_head + 2'd1;
       end
-      ew_count <= ew_count + {2'd0, entry_aw_take} - {2'd0, inv_take};
-      ew_done <= ew_done + {2'd0, entry_resp_q} - {2'd0, inv_take};
+      ew_used <= ew_used_next;
       if (entry_aw_take) begin
         ew_tail <= ew_tail + 2'd1;
       end
+      ew_wait <= ew_wait + {2'd0, entry_aw_take} - {2'd0, entry_resp};
+      if (entry_resp) begin
+        resp_ptr <= resp_ptr + 2'd1;
+      end
+      ew_done <= ew_done + {2'd0, entry_resp_q} - {2'd0, inv_take};
       if (inv_take) begin
         ew_head <= ew_head + 2'd1;
       end
     end
   end
 
+  // The tail entry is free while a tile waits for its first AW, since only that tile can
+  // push, so it is written in every cycle of SEQ_BURST1 and the push moves only the pointer.
   always_ff @(posedge clk) begin
     if (data_resp) begin
       bw_left[bw_next] <= bw_left[bw_next] - 2'd1;
       bw_failed[bw_next] <= bw_failed[bw_next] | b_err;
     end
-    if (bw_push) begin
-      bw_slot[bw_tail] <= cur_slot;
-      bw_tile[bw_tail] <= cur_tile;
-      bw_entry[bw_tail] <= cur_entry;
-      bw_line[bw_tail] <= entry_line;
+    if (in_burst1) begin
       bw_left[bw_tail] <= (second_len != 4'd0) ? 2'd2 : 2'd1;
       bw_failed[bw_tail] <= 1'b0;
     end
   end
+
+  generate
+    for (genvar i = 0; i < 4; i++) begin : g_bw
+      logic bw_clk;
+
+      fbc_clk_gate u_bw_gate (
+        .clk     (clk),
+        .en      (in_burst1 && bw_tail == 2'(i)),
+        .test_en (scan_en),
+        .gclk    (bw_clk)
+      );
+
+      logic [3:0]  slot;
+      logic [16:0] tile;
+      logic [4:0]  entry;
+      logic [33:0] line;
+
+      always_ff @(posedge bw_clk) begin
+        slot <= cur_slot;
+        tile <= cur_tile;
+        entry <= cur_entry;
+        line <= entry_line;
+      end
+
+      assign bw_slot[i] = slot;
+      assign bw_tile[i] = tile;
+      assign bw_entry[i] = entry;
+      assign bw_line[i] = line;
+    end
+  endgenerate
 
   // An entry write's slot and tile are written into its queue a cycle after its address is
   // taken, from registers, so that the AW decision reaches only the pointers. Its response
@@ -557,7 +710,7 @@ module fbc_wr (
       next_v <= 1'b0;
       w_v <= 1'b0;
     end else begin
-      plan_count <= plan_count + {2'd0, plan_push} - {2'd0, plan_pop};
+      plan_count <= plan_count_next;
       if (plan_push) begin
         plan_wp <= plan_wp + 2'd1;
       end
@@ -579,7 +732,7 @@ module fbc_wr (
   end
 
   always_ff @(posedge clk) begin
-    if (plan_push) begin
+    if (aw_load && plan_room) begin
       plan_mem[plan_wp] <= plan_in;
     end
   end

@@ -68,6 +68,7 @@ module fbc_xbar (
   logic [1:0] last_next;
   logic       any_next;
   logic [1:0] pick_next;
+  logic [3:0][RET_CREDITS-1:0] serve;    // the entry that the return register takes, one-hot
 
   assign pop = any ? (4'b0001 << pick) : 4'b0000;
   assign last_next = any ? pick : last;
@@ -95,10 +96,16 @@ module fbc_xbar (
       queue_rp <= '0;
       queue_count <= '0;
       ret_credit <= '0;
+      serve <= '0;
     end else begin
       last <= last_next;
       any <= any_next;
       pick <= pick_next;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < RET_CREDITS; i++) begin
+          serve[k][i] <= any_next & (pick_next == 2'(k)) & (queue_rp[k] + {1'b0, pop[k]} == 2'(i));
+        end
+      end
       for (int k = 0; k < 4; k++) begin
         queue_count[k] <= queue_count[k] + {2'd0, ret_valid[k]} - {2'd0, pop[k]};
         if (ret_valid[k]) begin
@@ -114,9 +121,21 @@ module fbc_xbar (
 
   // RETURN PIN REGISTER
   // The tag, beat index and error flag are reset with the valid bit, so that no control
-  // output is unknown after reset. The data is not.
-  logic ret_v;
-  logic out_clk;
+  // output is unknown after reset. The data is not. The entry to serve is decoded a cycle
+  // ahead as well, so the register is loaded through an AND-OR of the entries, whose select
+  // bits stand beside the queues.
+  logic             ret_v;
+  logic             out_clk;
+  logic [WIDTH-1:0] served;
+
+  always_comb begin
+    served = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < RET_CREDITS; i++) begin
+        served = served | (serve[k][i] ? queue[k][i] : '0);
+      end
+    end
+  end
 
   fbc_clk_gate u_out_gate (
     .clk     (clk),
@@ -134,13 +153,13 @@ module fbc_xbar (
     end else begin
       ret_v <= any;
       if (any) begin
-        {mc_ret_tag, mc_ret_beat, mc_ret_err} <= queue[pick][queue_rp[pick]][WIDTH-1 -: 11];
+        {mc_ret_tag, mc_ret_beat, mc_ret_err} <= served[WIDTH-1 -: 11];
       end
     end
   end
 
   always_ff @(posedge out_clk) begin
-    mc_ret_data <= queue[pick][queue_rp[pick]][319:0];
+    mc_ret_data <= served[319:0];
   end
 
   assign mc_ret_valid = ret_v & port_en;

@@ -3,7 +3,6 @@ rtl/fbc_clk_gate.sv
 rtl/fbc_rst_sync.sv
 rtl/fbc_sram_sp256x256.sv
 views/sram/fakeram7_256x256.v
-rtl/fbc_slot_addr.sv
 rtl/fbc_lt_cache.sv
 rtl/fbc_front.sv
 rtl/fbc_rd_arb.sv
