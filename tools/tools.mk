@@ -10,6 +10,8 @@ PNR_RUN = $(PNR) -no_splash -exit
 
 # Hooks in the router's own commands, added to the flow's variables
 TOOL_HOOKS := $(CURDIR)/tools/hooks
+export TOP_ROUTER_SETTINGS := $(TOOL_HOOKS)/fbc_top_settings.tcl
+export PDN_RAIL_ENDS := $(TOOL_HOOKS)/pdn_rail_ends.tcl
 
 # EQUIVALENCE AND SIMULATION
 EQCHECK := eqcheck
