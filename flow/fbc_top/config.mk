@@ -2,13 +2,18 @@ export DESIGN_NAME = fbc_top
 export DESIGN_NICKNAME = fbc_top
 
 # MACROS AND PARTITIONS
-# The partitions come in as the abstracts written from their own layouts, one Liberty view a corner.
+# The partitions come in as the abstracts written from their own layouts, one Liberty view a corner, from
+# the build folder that the top is built in.
+PARTITIONS = $(RESULTS_DIR)/..
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SENSOR_LEF) \
-  $(PROJECT_DIR)/build/fbc_slice/fbc_slice.lef $(PROJECT_DIR)/build/fbc_enc/fbc_enc.lef
+  $(PARTITIONS)/fbc_slice/fbc_slice.lef $(PARTITIONS)/fbc_enc/fbc_enc.lef
 export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SENSOR_SLOW_LIB) \
-  $(PROJECT_DIR)/build/fbc_slice/fbc_slice_slow.lib $(PROJECT_DIR)/build/fbc_enc/fbc_enc_slow.lib
+  $(PARTITIONS)/fbc_slice/fbc_slice_slow.lib $(PARTITIONS)/fbc_enc/fbc_enc_slow.lib
 export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SENSOR_FAST_LIB) \
-  $(PROJECT_DIR)/build/fbc_slice/fbc_slice_fast.lib $(PROJECT_DIR)/build/fbc_enc/fbc_enc_fast.lib
+  $(PARTITIONS)/fbc_slice/fbc_slice_fast.lib $(PARTITIONS)/fbc_enc/fbc_enc_fast.lib
+
+# The partitions' own layouts go into the GDS. The sensor is a black box without one.
+export ADDITIONAL_GDS = $(PARTITIONS)/fbc_slice/6_final.gds $(PARTITIONS)/fbc_enc/6_final.gds
 
 # ROUTING LAYERS
 # M8 and M9 carry only power.
@@ -16,3 +21,24 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 include $(PROJECT_DIR)/flow/common/settings.mk
+
+# GDS
+export GDS_ALLOW_EMPTY = (fake.*|fbc_tsense)
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fbc_top/post_floorplan.tcl
+
+# PLACEMENT
+# The top's flops stand in separate regions, so its chains are stitched region by region.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fbc_top/post_global_place.tcl
+
+# SLEW MARGIN
+# Long nets in the channels and the strip below the encoder came out of detailed routing up to 40% over
+# their slew limit at the slow corner, so repair keeps a fifth of each limit in hand.
+export SLEW_MARGIN = 20
+
+# HOLD MARGIN
+# Chain links between neighbouring flops and the registers of input ports took over 11,000 hold cells at
+# 15 ps, and those at the AXI read-data pins cost their setup. Flat timing has cost a block 4 to 6 ps of
+# hold, so 8 ps covers it.
+export HOLD_SLACK_MARGIN = 8

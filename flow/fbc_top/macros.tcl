@@ -59,3 +59,29 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "Rows cut around the sensor: $cut"
+
+# PIN ACCESS AT THE SLICES
+# A slice has a pin on almost every M4 track of its spine edge, and an M5 track runs through those pins.
+# The router then dropped a via into each pin, and the cuts of neighbouring pins broke the spacing rules
+# by the thousand. M5 is therefore blocked over a thin strip along that edge, so every pin is left on M4
+# and its via stands clear of the edge.
+set reach [expr {round(0.15 * $dbu)}]
+foreach inst [instances_of fbc_slice] {
+  set box [$inst getBBox]
+  set pins_x {}
+  foreach term [$inst getITerms] {
+    if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    lappend pins_x [[$term getBBox] xMin] [[$term getBBox] xMax]
+  }
+  set pins_x [lsort -integer $pins_x]
+  if {[lindex $pins_x 0] - [$box xMin] < [$box xMax] - [lindex $pins_x end]} {
+    set x_low [expr {[$box xMin] - $reach}]
+    set x_high [expr {[lindex $pins_x end] + $reach}]
+  } else {
+    set x_low [expr {[lindex $pins_x 0] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+  }
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M5] $x_low [$box yMin] $x_high [$box yMax]
+  puts [format "M5 blocked along the pins of %s from %.3f to %.3f um" [$inst getName] \
+    [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}]]
+}

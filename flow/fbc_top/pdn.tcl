@@ -8,15 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M8 and M9 cover the whole die. The top's own rows get M5 straps, joined to M8 by via stacks.
-# Cuts between M8 and M9 need a wider pitch than the generator's default to meet the spacing rule.
+# Cuts between M8 and M9 need a wider pitch than the generator's default to meet the spacing rule, and
+# straps wider than 1 um need 1 um between them, so a pair is spaced 1.2 um apart.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set straps [m5_straps]
 add_pdn_stripe -grid core -layer M5 -width [dict get $straps width] -spacing [dict get $straps spacing] \
   -pitch [dict get $straps pitch] -offset [dict get $straps offset]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 12.96 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 12.96 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 12.96 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -10,8 +10,9 @@ proc span {low high} { format "%.3f-%.3f" $low $high }
 
 # CLOCK
 # North edge above the spine, at the head of the trunk.
+# The location is the pin's centre, so the pin stands half its length inside the edge.
 set clock_x [track_near M5 [clear_of_straps [expr {($spine_left + $spine_right) / 2}]]]
-place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -pin_size {0.024 0.096}
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$height - 0.048}]] -pin_size {0.024 0.096}
 
 # NORTH
 # Requests over the west column and the cache, samples over slice 1 toward the west channel, returns from
@@ -22,13 +23,15 @@ set_io_pin_constraint -pin_names [get_ports rst_n] -region top:[span $spine_left
 set_io_pin_constraint -pin_names [get_ports mc_ret_*] -region top:[span $spine_left [expr {$right_x + $slice_width / 2}]]
 
 # SOUTH
-# Read address under the west column, read data from there to the spine, writes under the encoder's
-# write-beat pins. The read data takes the longest stretch, since each of its bits has two registers
-# (the skid buffer) in the strip below the encoder.
+# Read address under the west column, read data from there toward the spine, writes from the encoder's
+# write-beat pins to the east corner. The pin registers of the read data and the write beats fill the
+# strip below the encoder, and with both ranges meeting under the spine that stretch of the strip ran
+# out of horizontal tracks, so the ranges leave 12% of the width between them there.
 set read_data_start [expr {0.12 * $width}]
-set write_start [expr {0.6 * $width}]
+set read_data_end [expr {0.5 * $width}]
+set write_start [expr {0.62 * $width}]
 set_io_pin_constraint -pin_names [get_ports axi_ar*] -region bottom:[span 0 $read_data_start]
-set_io_pin_constraint -pin_names [get_ports axi_r*] -region bottom:[span $read_data_start $write_start]
+set_io_pin_constraint -pin_names [get_ports axi_r*] -region bottom:[span $read_data_start $read_data_end]
 set_io_pin_constraint -pin_names [concat [get_ports axi_aw*] [get_ports axi_w*] [get_ports axi_b*]] \
   -region bottom:[span $write_start $width]
 
