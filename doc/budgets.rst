@@ -84,7 +84,7 @@ Ports                        Clock   Outside (ps)  Inside (ps)
 ``mc_*``, ``rec_*``          clk     330           478
 ``axi_*``                    clk     420           388
 ``ring_*``                   ring    2,000         2,850
-scan chains, functional      both    330           478
+scan chains, functional      both    0             833, 5,000
 all ports, shift             both    3,000         6,850
 ===========================  ======  ============  ===========
 

@@ -16,12 +16,12 @@ name = "shift"
 sdc = ["constraints/fbc_top.shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The chains are idle with scan_en at 0; doc/budgets.rst gives them the smallest pin budget.
+# The chains are idle with scan_en at 0; doc/budgets.rst gives the wire across the top the whole period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.33]
-output_ns = [0.0, 0.33]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -60,3 +60,576 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location in the layout; the RTL leaves scan_in unread and ties scan_out low"
+
+# COVERAGE EXCLUSIONS
+# Code that no input reaches at the planned size, each with the argument.
+[[coverage.exclude]]
+module = "fbc_cfg"
+text = ["default: ;"]
+reason = "the bank's clock gate opens only for a write to a bank register or in the ring reset, so the write case never meets another index"
+
+[[coverage.exclude]]
+module = "fbc_enc_merge"
+text = ["default: state <= IDLE;"]
+reason = "nine of the sixteen codes of the 4-bit state are used and every transition names one of them, so no input reaches an unused code"
+
+[[coverage.exclude]]
+module = "fbc_rd_arb"
+text = ["busy_taken[k] = (busy[k] > 5'd27)"]
+reason = "busy gains 4 at each read handshake of a slice and loses 1 a cycle. A slice's first reads come once in four requests by the rotation, or at most three in a row from one fill because 10 ring beats are held for each request until its entry is known, and a continuation read waits for busy at 3 or less. busy stays below 28, and the arm only keeps the 5-bit count from wrapping"
+
+[[coverage.exclude]]
+module = "fbc_wr"
+text = ["default: begin"]
+reason = "six of the eight codes of the 3-bit write sequence are used and every transition names one of them, so no input reaches an unused code"
+
+[[coverage.exclude]]
+module = "fbc_wavefront"
+text = ["step_pass[0] <= leader_run && (step_col[0] == 6'd63)"]
+reason = "with ROWS at 8 a tile takes one pass (PASSES is 1), so the leader stops at column 63 and never runs past it. The arm serves ROWS 4, where a tile takes two passes"
+
+# BUMPS
+# The chip's bumps feed the top: 16 um pads on a 40 um pitch for each rail, and one pad of each rail over
+# the sensor, each feeding every M9 strap of its rail under it. flow/fbc_top/bump_sources.tcl writes these
+# points from the layout's straps.
+[power]
+sources.VDD = [
+  ["M9", 199.360, 112.272],
+  ["M9", 199.360, 116.272],
+  ["M9", 199.360, 120.272],
+  ["M9", 199.360, 124.272],
+  ["M9", 17.920, 14.000],
+  ["M9", 17.920, 18.000],
+  ["M9", 17.920, 22.000],
+  ["M9", 17.920, 26.000],
+  ["M9", 17.920, 54.000],
+  ["M9", 17.920, 58.000],
+  ["M9", 17.920, 62.000],
+  ["M9", 17.920, 66.000],
+  ["M9", 17.920, 94.000],
+  ["M9", 17.920, 98.000],
+  ["M9", 17.920, 102.000],
+  ["M9", 17.920, 106.000],
+  ["M9", 17.920, 134.000],
+  ["M9", 17.920, 138.000],
+  ["M9", 17.920, 142.000],
+  ["M9", 17.920, 146.000],
+  ["M9", 17.920, 174.000],
+  ["M9", 17.920, 178.000],
+  ["M9", 17.920, 182.000],
+  ["M9", 17.920, 186.000],
+  ["M9", 17.920, 214.000],
+  ["M9", 17.920, 218.000],
+  ["M9", 17.920, 222.000],
+  ["M9", 17.920, 226.000],
+  ["M9", 56.800, 14.000],
+  ["M9", 56.800, 18.000],
+  ["M9", 56.800, 22.000],
+  ["M9", 56.800, 26.000],
+  ["M9", 56.800, 54.000],
+  ["M9", 56.800, 58.000],
+  ["M9", 56.800, 62.000],
+  ["M9", 56.800, 66.000],
+  ["M9", 56.800, 94.000],
+  ["M9", 56.800, 98.000],
+  ["M9", 56.800, 102.000],
+  ["M9", 56.800, 106.000],
+  ["M9", 56.800, 134.000],
+  ["M9", 56.800, 138.000],
+  ["M9", 56.800, 142.000],
+  ["M9", 56.800, 146.000],
+  ["M9", 56.800, 174.000],
+  ["M9", 56.800, 178.000],
+  ["M9", 56.800, 182.000],
+  ["M9", 56.800, 186.000],
+  ["M9", 56.800, 214.000],
+  ["M9", 56.800, 218.000],
+  ["M9", 56.800, 222.000],
+  ["M9", 56.800, 226.000],
+  ["M9", 95.680, 14.000],
+  ["M9", 95.680, 18.000],
+  ["M9", 95.680, 22.000],
+  ["M9", 95.680, 26.000],
+  ["M9", 95.680, 54.000],
+  ["M9", 95.680, 58.000],
+  ["M9", 95.680, 62.000],
+  ["M9", 95.680, 66.000],
+  ["M9", 95.680, 94.000],
+  ["M9", 95.680, 98.000],
+  ["M9", 95.680, 102.000],
+  ["M9", 95.680, 106.000],
+  ["M9", 95.680, 134.000],
+  ["M9", 95.680, 138.000],
+  ["M9", 95.680, 142.000],
+  ["M9", 95.680, 146.000],
+  ["M9", 95.680, 174.000],
+  ["M9", 95.680, 178.000],
+  ["M9", 95.680, 182.000],
+  ["M9", 95.680, 186.000],
+  ["M9", 95.680, 214.000],
+  ["M9", 95.680, 218.000],
+  ["M9", 95.680, 222.000],
+  ["M9", 95.680, 226.000],
+  ["M9", 147.520, 14.000],
+  ["M9", 147.520, 18.000],
+  ["M9", 147.520, 22.000],
+  ["M9", 147.520, 26.000],
+  ["M9", 134.560, 14.000],
+  ["M9", 134.560, 18.000],
+  ["M9", 134.560, 22.000],
+  ["M9", 134.560, 26.000],
+  ["M9", 147.520, 54.000],
+  ["M9", 147.520, 58.000],
+  ["M9", 147.520, 62.000],
+  ["M9", 147.520, 66.000],
+  ["M9", 134.560, 54.000],
+  ["M9", 134.560, 58.000],
+  ["M9", 134.560, 62.000],
+  ["M9", 134.560, 66.000],
+  ["M9", 147.520, 94.000],
+  ["M9", 147.520, 98.000],
+  ["M9", 147.520, 102.000],
+  ["M9", 147.520, 106.000],
+  ["M9", 134.560, 94.000],
+  ["M9", 134.560, 98.000],
+  ["M9", 134.560, 102.000],
+  ["M9", 134.560, 106.000],
+  ["M9", 147.520, 134.000],
+  ["M9", 147.520, 138.000],
+  ["M9", 147.520, 142.000],
+  ["M9", 147.520, 146.000],
+  ["M9", 134.560, 134.000],
+  ["M9", 134.560, 138.000],
+  ["M9", 134.560, 142.000],
+  ["M9", 134.560, 146.000],
+  ["M9", 147.520, 174.000],
+  ["M9", 147.520, 178.000],
+  ["M9", 147.520, 182.000],
+  ["M9", 147.520, 186.000],
+  ["M9", 134.560, 174.000],
+  ["M9", 134.560, 178.000],
+  ["M9", 134.560, 182.000],
+  ["M9", 134.560, 186.000],
+  ["M9", 147.520, 214.000],
+  ["M9", 147.520, 218.000],
+  ["M9", 147.520, 222.000],
+  ["M9", 147.520, 226.000],
+  ["M9", 134.560, 214.000],
+  ["M9", 134.560, 218.000],
+  ["M9", 134.560, 222.000],
+  ["M9", 134.560, 226.000],
+  ["M9", 186.400, 14.000],
+  ["M9", 186.400, 18.000],
+  ["M9", 186.400, 22.000],
+  ["M9", 186.400, 26.000],
+  ["M9", 173.440, 14.000],
+  ["M9", 173.440, 18.000],
+  ["M9", 173.440, 22.000],
+  ["M9", 173.440, 26.000],
+  ["M9", 186.400, 54.000],
+  ["M9", 186.400, 58.000],
+  ["M9", 186.400, 62.000],
+  ["M9", 186.400, 66.000],
+  ["M9", 173.440, 54.000],
+  ["M9", 173.440, 58.000],
+  ["M9", 173.440, 62.000],
+  ["M9", 173.440, 66.000],
+  ["M9", 186.400, 94.000],
+  ["M9", 186.400, 98.000],
+  ["M9", 186.400, 102.000],
+  ["M9", 186.400, 106.000],
+  ["M9", 173.440, 94.000],
+  ["M9", 173.440, 98.000],
+  ["M9", 173.440, 102.000],
+  ["M9", 173.440, 106.000],
+  ["M9", 186.400, 134.000],
+  ["M9", 186.400, 138.000],
+  ["M9", 186.400, 142.000],
+  ["M9", 186.400, 146.000],
+  ["M9", 173.440, 134.000],
+  ["M9", 173.440, 138.000],
+  ["M9", 173.440, 142.000],
+  ["M9", 173.440, 146.000],
+  ["M9", 186.400, 174.000],
+  ["M9", 186.400, 178.000],
+  ["M9", 186.400, 182.000],
+  ["M9", 186.400, 186.000],
+  ["M9", 173.440, 174.000],
+  ["M9", 173.440, 178.000],
+  ["M9", 173.440, 182.000],
+  ["M9", 173.440, 186.000],
+  ["M9", 186.400, 214.000],
+  ["M9", 186.400, 218.000],
+  ["M9", 186.400, 222.000],
+  ["M9", 186.400, 226.000],
+  ["M9", 173.440, 214.000],
+  ["M9", 173.440, 218.000],
+  ["M9", 173.440, 222.000],
+  ["M9", 173.440, 226.000],
+  ["M9", 225.280, 14.000],
+  ["M9", 225.280, 18.000],
+  ["M9", 225.280, 22.000],
+  ["M9", 225.280, 26.000],
+  ["M9", 212.320, 14.000],
+  ["M9", 212.320, 18.000],
+  ["M9", 212.320, 22.000],
+  ["M9", 212.320, 26.000],
+  ["M9", 225.280, 54.000],
+  ["M9", 225.280, 58.000],
+  ["M9", 225.280, 62.000],
+  ["M9", 225.280, 66.000],
+  ["M9", 212.320, 54.000],
+  ["M9", 212.320, 58.000],
+  ["M9", 212.320, 62.000],
+  ["M9", 212.320, 66.000],
+  ["M9", 225.280, 94.000],
+  ["M9", 225.280, 98.000],
+  ["M9", 225.280, 102.000],
+  ["M9", 225.280, 106.000],
+  ["M9", 212.320, 94.000],
+  ["M9", 212.320, 98.000],
+  ["M9", 212.320, 102.000],
+  ["M9", 212.320, 106.000],
+  ["M9", 225.280, 134.000],
+  ["M9", 225.280, 138.000],
+  ["M9", 225.280, 142.000],
+  ["M9", 225.280, 146.000],
+  ["M9", 212.320, 134.000],
+  ["M9", 212.320, 138.000],
+  ["M9", 212.320, 142.000],
+  ["M9", 212.320, 146.000],
+  ["M9", 225.280, 174.000],
+  ["M9", 225.280, 178.000],
+  ["M9", 225.280, 182.000],
+  ["M9", 225.280, 186.000],
+  ["M9", 212.320, 174.000],
+  ["M9", 212.320, 178.000],
+  ["M9", 212.320, 182.000],
+  ["M9", 212.320, 186.000],
+  ["M9", 225.280, 214.000],
+  ["M9", 225.280, 218.000],
+  ["M9", 225.280, 222.000],
+  ["M9", 225.280, 226.000],
+  ["M9", 212.320, 214.000],
+  ["M9", 212.320, 218.000],
+  ["M9", 212.320, 222.000],
+  ["M9", 212.320, 226.000],
+  ["M9", 264.160, 14.000],
+  ["M9", 264.160, 18.000],
+  ["M9", 264.160, 22.000],
+  ["M9", 264.160, 26.000],
+  ["M9", 264.160, 54.000],
+  ["M9", 264.160, 58.000],
+  ["M9", 264.160, 62.000],
+  ["M9", 264.160, 66.000],
+  ["M9", 264.160, 94.000],
+  ["M9", 264.160, 98.000],
+  ["M9", 264.160, 102.000],
+  ["M9", 264.160, 106.000],
+  ["M9", 264.160, 134.000],
+  ["M9", 264.160, 138.000],
+  ["M9", 264.160, 142.000],
+  ["M9", 264.160, 146.000],
+  ["M9", 264.160, 174.000],
+  ["M9", 264.160, 178.000],
+  ["M9", 264.160, 182.000],
+  ["M9", 264.160, 186.000],
+  ["M9", 264.160, 214.000],
+  ["M9", 264.160, 218.000],
+  ["M9", 264.160, 222.000],
+  ["M9", 264.160, 226.000],
+  ["M9", 303.040, 14.000],
+  ["M9", 303.040, 18.000],
+  ["M9", 303.040, 22.000],
+  ["M9", 303.040, 26.000],
+  ["M9", 303.040, 54.000],
+  ["M9", 303.040, 58.000],
+  ["M9", 303.040, 62.000],
+  ["M9", 303.040, 66.000],
+  ["M9", 303.040, 94.000],
+  ["M9", 303.040, 98.000],
+  ["M9", 303.040, 102.000],
+  ["M9", 303.040, 106.000],
+  ["M9", 303.040, 134.000],
+  ["M9", 303.040, 138.000],
+  ["M9", 303.040, 142.000],
+  ["M9", 303.040, 146.000],
+  ["M9", 303.040, 174.000],
+  ["M9", 303.040, 178.000],
+  ["M9", 303.040, 182.000],
+  ["M9", 303.040, 186.000],
+  ["M9", 303.040, 214.000],
+  ["M9", 303.040, 218.000],
+  ["M9", 303.040, 222.000],
+  ["M9", 303.040, 226.000],
+  ["M9", 341.920, 14.000],
+  ["M9", 341.920, 18.000],
+  ["M9", 341.920, 22.000],
+  ["M9", 341.920, 26.000],
+  ["M9", 341.920, 54.000],
+  ["M9", 341.920, 58.000],
+  ["M9", 341.920, 62.000],
+  ["M9", 341.920, 66.000],
+  ["M9", 341.920, 94.000],
+  ["M9", 341.920, 98.000],
+  ["M9", 341.920, 102.000],
+  ["M9", 341.920, 106.000],
+  ["M9", 341.920, 134.000],
+  ["M9", 341.920, 138.000],
+  ["M9", 341.920, 142.000],
+  ["M9", 341.920, 146.000],
+  ["M9", 341.920, 174.000],
+  ["M9", 341.920, 178.000],
+  ["M9", 341.920, 182.000],
+  ["M9", 341.920, 186.000],
+  ["M9", 341.920, 214.000],
+  ["M9", 341.920, 218.000],
+  ["M9", 341.920, 222.000],
+  ["M9", 341.920, 226.000],
+]
+sources.VSS = [
+  ["M9", 222.480, 112.272],
+  ["M9", 222.480, 116.272],
+  ["M9", 222.480, 120.272],
+  ["M9", 222.480, 124.272],
+  ["M9", 209.520, 112.272],
+  ["M9", 209.520, 116.272],
+  ["M9", 209.520, 120.272],
+  ["M9", 209.520, 124.272],
+  ["M9", 41.040, 34.000],
+  ["M9", 41.040, 38.000],
+  ["M9", 41.040, 42.000],
+  ["M9", 41.040, 46.000],
+  ["M9", 41.040, 74.000],
+  ["M9", 41.040, 78.000],
+  ["M9", 41.040, 82.000],
+  ["M9", 41.040, 86.000],
+  ["M9", 41.040, 114.000],
+  ["M9", 41.040, 118.000],
+  ["M9", 41.040, 122.000],
+  ["M9", 41.040, 126.000],
+  ["M9", 41.040, 154.000],
+  ["M9", 41.040, 158.000],
+  ["M9", 41.040, 162.000],
+  ["M9", 41.040, 166.000],
+  ["M9", 41.040, 194.000],
+  ["M9", 41.040, 198.000],
+  ["M9", 41.040, 202.000],
+  ["M9", 41.040, 206.000],
+  ["M9", 41.040, 234.000],
+  ["M9", 41.040, 238.000],
+  ["M9", 41.040, 242.000],
+  ["M9", 41.040, 246.000],
+  ["M9", 79.920, 34.000],
+  ["M9", 79.920, 38.000],
+  ["M9", 79.920, 42.000],
+  ["M9", 79.920, 46.000],
+  ["M9", 79.920, 74.000],
+  ["M9", 79.920, 78.000],
+  ["M9", 79.920, 82.000],
+  ["M9", 79.920, 86.000],
+  ["M9", 79.920, 114.000],
+  ["M9", 79.920, 118.000],
+  ["M9", 79.920, 122.000],
+  ["M9", 79.920, 126.000],
+  ["M9", 79.920, 154.000],
+  ["M9", 79.920, 158.000],
+  ["M9", 79.920, 162.000],
+  ["M9", 79.920, 166.000],
+  ["M9", 79.920, 194.000],
+  ["M9", 79.920, 198.000],
+  ["M9", 79.920, 202.000],
+  ["M9", 79.920, 206.000],
+  ["M9", 79.920, 234.000],
+  ["M9", 79.920, 238.000],
+  ["M9", 79.920, 242.000],
+  ["M9", 79.920, 246.000],
+  ["M9", 118.800, 34.000],
+  ["M9", 118.800, 38.000],
+  ["M9", 118.800, 42.000],
+  ["M9", 118.800, 46.000],
+  ["M9", 118.800, 74.000],
+  ["M9", 118.800, 78.000],
+  ["M9", 118.800, 82.000],
+  ["M9", 118.800, 86.000],
+  ["M9", 118.800, 114.000],
+  ["M9", 118.800, 118.000],
+  ["M9", 118.800, 122.000],
+  ["M9", 118.800, 126.000],
+  ["M9", 118.800, 154.000],
+  ["M9", 118.800, 158.000],
+  ["M9", 118.800, 162.000],
+  ["M9", 118.800, 166.000],
+  ["M9", 118.800, 194.000],
+  ["M9", 118.800, 198.000],
+  ["M9", 118.800, 202.000],
+  ["M9", 118.800, 206.000],
+  ["M9", 118.800, 234.000],
+  ["M9", 118.800, 238.000],
+  ["M9", 118.800, 242.000],
+  ["M9", 118.800, 246.000],
+  ["M9", 157.680, 34.000],
+  ["M9", 157.680, 38.000],
+  ["M9", 157.680, 42.000],
+  ["M9", 157.680, 46.000],
+  ["M9", 157.680, 74.000],
+  ["M9", 157.680, 78.000],
+  ["M9", 157.680, 82.000],
+  ["M9", 157.680, 86.000],
+  ["M9", 157.680, 114.000],
+  ["M9", 157.680, 118.000],
+  ["M9", 157.680, 122.000],
+  ["M9", 157.680, 126.000],
+  ["M9", 157.680, 154.000],
+  ["M9", 157.680, 158.000],
+  ["M9", 157.680, 162.000],
+  ["M9", 157.680, 166.000],
+  ["M9", 157.680, 194.000],
+  ["M9", 157.680, 198.000],
+  ["M9", 157.680, 202.000],
+  ["M9", 157.680, 206.000],
+  ["M9", 157.680, 234.000],
+  ["M9", 157.680, 238.000],
+  ["M9", 157.680, 242.000],
+  ["M9", 157.680, 246.000],
+  ["M9", 196.560, 34.000],
+  ["M9", 196.560, 38.000],
+  ["M9", 196.560, 42.000],
+  ["M9", 196.560, 46.000],
+  ["M9", 196.560, 74.000],
+  ["M9", 196.560, 78.000],
+  ["M9", 196.560, 82.000],
+  ["M9", 196.560, 86.000],
+  ["M9", 196.560, 154.000],
+  ["M9", 196.560, 158.000],
+  ["M9", 196.560, 162.000],
+  ["M9", 196.560, 166.000],
+  ["M9", 196.560, 194.000],
+  ["M9", 196.560, 198.000],
+  ["M9", 196.560, 202.000],
+  ["M9", 196.560, 206.000],
+  ["M9", 196.560, 234.000],
+  ["M9", 196.560, 238.000],
+  ["M9", 196.560, 242.000],
+  ["M9", 196.560, 246.000],
+  ["M9", 235.440, 34.000],
+  ["M9", 235.440, 38.000],
+  ["M9", 235.440, 42.000],
+  ["M9", 235.440, 46.000],
+  ["M9", 235.440, 74.000],
+  ["M9", 235.440, 78.000],
+  ["M9", 235.440, 82.000],
+  ["M9", 235.440, 86.000],
+  ["M9", 235.440, 114.000],
+  ["M9", 235.440, 118.000],
+  ["M9", 235.440, 122.000],
+  ["M9", 235.440, 126.000],
+  ["M9", 235.440, 154.000],
+  ["M9", 235.440, 158.000],
+  ["M9", 235.440, 162.000],
+  ["M9", 235.440, 166.000],
+  ["M9", 235.440, 194.000],
+  ["M9", 235.440, 198.000],
+  ["M9", 235.440, 202.000],
+  ["M9", 235.440, 206.000],
+  ["M9", 235.440, 234.000],
+  ["M9", 235.440, 238.000],
+  ["M9", 235.440, 242.000],
+  ["M9", 235.440, 246.000],
+  ["M9", 287.280, 34.000],
+  ["M9", 287.280, 38.000],
+  ["M9", 287.280, 42.000],
+  ["M9", 287.280, 46.000],
+  ["M9", 274.320, 34.000],
+  ["M9", 274.320, 38.000],
+  ["M9", 274.320, 42.000],
+  ["M9", 274.320, 46.000],
+  ["M9", 287.280, 74.000],
+  ["M9", 287.280, 78.000],
+  ["M9", 287.280, 82.000],
+  ["M9", 287.280, 86.000],
+  ["M9", 274.320, 74.000],
+  ["M9", 274.320, 78.000],
+  ["M9", 274.320, 82.000],
+  ["M9", 274.320, 86.000],
+  ["M9", 287.280, 114.000],
+  ["M9", 287.280, 118.000],
+  ["M9", 287.280, 122.000],
+  ["M9", 287.280, 126.000],
+  ["M9", 274.320, 114.000],
+  ["M9", 274.320, 118.000],
+  ["M9", 274.320, 122.000],
+  ["M9", 274.320, 126.000],
+  ["M9", 287.280, 154.000],
+  ["M9", 287.280, 158.000],
+  ["M9", 287.280, 162.000],
+  ["M9", 287.280, 166.000],
+  ["M9", 274.320, 154.000],
+  ["M9", 274.320, 158.000],
+  ["M9", 274.320, 162.000],
+  ["M9", 274.320, 166.000],
+  ["M9", 287.280, 194.000],
+  ["M9", 287.280, 198.000],
+  ["M9", 287.280, 202.000],
+  ["M9", 287.280, 206.000],
+  ["M9", 274.320, 194.000],
+  ["M9", 274.320, 198.000],
+  ["M9", 274.320, 202.000],
+  ["M9", 274.320, 206.000],
+  ["M9", 287.280, 234.000],
+  ["M9", 287.280, 238.000],
+  ["M9", 287.280, 242.000],
+  ["M9", 287.280, 246.000],
+  ["M9", 274.320, 234.000],
+  ["M9", 274.320, 238.000],
+  ["M9", 274.320, 242.000],
+  ["M9", 274.320, 246.000],
+  ["M9", 326.160, 34.000],
+  ["M9", 326.160, 38.000],
+  ["M9", 326.160, 42.000],
+  ["M9", 326.160, 46.000],
+  ["M9", 313.200, 34.000],
+  ["M9", 313.200, 38.000],
+  ["M9", 313.200, 42.000],
+  ["M9", 313.200, 46.000],
+  ["M9", 326.160, 74.000],
+  ["M9", 326.160, 78.000],
+  ["M9", 326.160, 82.000],
+  ["M9", 326.160, 86.000],
+  ["M9", 313.200, 74.000],
+  ["M9", 313.200, 78.000],
+  ["M9", 313.200, 82.000],
+  ["M9", 313.200, 86.000],
+  ["M9", 326.160, 114.000],
+  ["M9", 326.160, 118.000],
+  ["M9", 326.160, 122.000],
+  ["M9", 326.160, 126.000],
+  ["M9", 313.200, 114.000],
+  ["M9", 313.200, 118.000],
+  ["M9", 313.200, 122.000],
+  ["M9", 313.200, 126.000],
+  ["M9", 326.160, 154.000],
+  ["M9", 326.160, 158.000],
+  ["M9", 326.160, 162.000],
+  ["M9", 326.160, 166.000],
+  ["M9", 313.200, 154.000],
+  ["M9", 313.200, 158.000],
+  ["M9", 313.200, 162.000],
+  ["M9", 313.200, 166.000],
+  ["M9", 326.160, 194.000],
+  ["M9", 326.160, 198.000],
+  ["M9", 326.160, 202.000],
+  ["M9", 326.160, 206.000],
+  ["M9", 313.200, 194.000],
+  ["M9", 313.200, 198.000],
+  ["M9", 313.200, 202.000],
+  ["M9", 313.200, 206.000],
+  ["M9", 326.160, 234.000],
+  ["M9", 326.160, 238.000],
+  ["M9", 326.160, 242.000],
+  ["M9", 326.160, 246.000],
+  ["M9", 313.200, 234.000],
+  ["M9", 313.200, 238.000],
+  ["M9", 313.200, 242.000],
+  ["M9", 313.200, 246.000],
+]
