@@ -57,8 +57,9 @@ rows F and G while this specification was written. Every fix is in
        ``mc_req_ready`` and ``rec_ready`` stay low until the copy is applied.
        The recovery time includes the copy.
      - ``test=reset_main``, ``test=reset_ring``, ``test=reset_both`` with
-       traffic in the first cycle the ports accept, and the four-state check
-       ``scripts/x_after_reset.sh``
+       traffic in the first cycle the ports accept, ``test=ring`` with a
+       ``CTRL`` write loaded in each ``ring_clk`` cycle of the copy after an
+       ``rst_n`` release, and the four-state check ``scripts/x_after_reset.sh``
    * - R5
      - An error beat gives a row length past the fetched data and the rows
        stall for good, or a late error beat follows a return beat already sent
@@ -68,7 +69,8 @@ rows F and G while this specification was written. Every fix is in
        response, a row length above 1,024 or a header and rows longer than
        the fetched length, it returns 16 zero beats with ``mc_ret_err``.
      - ``test=errors``: SLVERR on the first, a middle and the last beat,
-       headers that point past the data, row lengths above 1,024
+       OKAY beats without ``RLAST``, headers that point past the data, row
+       lengths above 1,024
    * - R6
      - The motion compensation requests a slot right after its last ``rec``
        beat, and a fill issued before the entry write's response installs the
@@ -178,8 +180,8 @@ rows F and G while this specification was written. Every fix is in
      - An errored fill installs nothing, and each request waiting on it
        returns 16 zero beats with ``mc_ret_err``. Invalid entries give the
        same error tile without a tile read.
-     - ``test=errors`` (failed table fill with joined requests, entries 0 and
-       21 to 30)
+     - ``test=errors`` (failed table fills with joined requests, one with an
+       error response and one without ``RLAST``, entries 0 and 21 to 30)
    * - F
      - A corrupt row whose codes run past its stated length is parsed up to
        1,024 bits from its start, past the tile's own beats. The read can meet
@@ -196,16 +198,20 @@ rows F and G while this specification was written. Every fix is in
        90 cycles on raw content a slice finishes a tile every
        (90 + 127) / 3 = 72.3 cycles, which gives about 34.0 Gsample/s.
      - moderate
-     - None yet. The assumption on the SoC states the derived figures
-       (``plan.rst``, Bitstream buffer and read latency).
-       ``test=latency_raw`` keeps the 90 cycles of R2, and a result below 36
-       is listed as a miss.
-     - ``test=latency_raw``, ``test=latency_coded``
+     - A raw tile, or a tile with an error response, starts once its beats
+       have arrived, and a coded tile reads its header as soon as its first
+       beat is written. A raw tile gives back its first 8 beats once its
+       return has read them, so the next raw tile needs no full release, and
+       the front end counts a release in the cycle it arrives. The ring then
+       covers about 210 cycles at 2:1 and about 100 cycles raw (``plan.rst``,
+       Bitstream buffer and read latency).
+     - ``test=latency_raw``, ``test=latency_coded``, and the single-tile
+       latencies of the slice's unit bench
 
-Results at commit bbcba24 (``runs/10``): every bench run above passes but
-``latency_coded`` (35.84 Gsample/s) and ``latency_raw`` (34.04 Gsample/s), which
-stay as listed misses of R2 and G. The workload gives 37.69 Gsample/s decode,
-9.60 encode and 6 edges from a hit to its read (R10). ``make model`` passes at
+Results of the twelve bench runs after the fix of row G: every run passes,
+``latency_coded`` with 37.17 Gsample/s (35.84 before) and ``latency_raw`` with
+38.01 Gsample/s (34.04 before). The workload gives 38.09 Gsample/s decode, 9.60
+encode and 6 edges from a hit to its read (R10). ``make model`` passes at
 the sizes that ``model.rst`` gives (R6, A). The four-state check finds no
 unknown control output after reset (R4). The floorplan check holds the slice
 at 62.7% and the encoder at 61.6% starting utilization (R9). R8 and R11 are

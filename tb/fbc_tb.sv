@@ -633,9 +633,9 @@ module fbc_tb;
 
 
     // ERROR RESPONSES AND DAMAGED TILES
-    // Read errors on the first, a middle and the last fetched beat, headers that break the
-    // limits, invalid entries, a failed table fill, rows whose codes overrun their lengths,
-    // and failed writes, all under back-pressure on every channel.
+    // Read errors on the first, a middle and the last fetched beat, beats without RLAST,
+    // headers that break the limits, invalid entries, failed table fills, rows whose codes
+    // overrun their lengths, and failed writes, all under back-pressure on every channel.
     function automatic void place_damaged(int slot, int tile, slot_t bits, int entry);
       write_slot(setting, slot, tile, bits, 10);
       set_entry(setting, slot, tile, entry);
@@ -701,8 +701,18 @@ module fbc_tb;
       place_damaged(0, 23, set_header_length(bits, 7, header_length(coded.bits, 7) - 40), coded.entry);
       note_truth(tile_address(plain, 0, 23), entry_address(plain, 0, 23), 1'b0, '0, 1'b1);
 
-      // a failed table fill: slot 1 tiles 0 to 63 share one table line
+      // OKAY beats without RLAST, on the first beat of a coded tile and the last of a raw one
+      coded = pick(CONTENT_HALF);
+      place_coded(plain, 0, 24, coded);
+      set_read_error(tile_address(plain, 0, 24) >> 6, 1'b1, READ_NO_LAST);
+      coded = pick(CONTENT_NOISE);
+      place_coded(plain, 0, 25, coded);
+      set_read_error((tile_address(plain, 0, 25) >> 6) + coded.beats - 1, 1'b1, READ_NO_LAST);
+
+      // failed table fills: slot 1 tiles 0 to 63 share one table line, with an error
+      // response, and tiles 64 to 127 another, without RLAST
       set_read_error(entry_address(plain, 1, 0) >> 6, 1'b1);
+      set_read_error(entry_address(plain, 1, 64) >> 6, 1'b1, READ_NO_LAST);
 
       // failed writes: tile data of slot 2 tile 100, and the entry of slot 2 tile 70
       write_error[tile_address(plain, 2, 100) >> 6] = 1'b1;
@@ -715,11 +725,11 @@ module fbc_tb;
       power_up();
       configure(plain);
       for (int pass = 0; pass < 2; pass++) begin
-        for (int t = 0; t < 24; t++)
+        for (int t = 0; t < 26; t++)
           mc.push(0, t);
         for (int t = 0; t < 6; t++)
-          mc.push(1, maker.below(64));
-        motion_requests(40, 3, 24, 127, 20);
+          mc.push(1, maker.below(128));
+        motion_requests(40, 3, 26, 127, 20);
       end
       drain(8000);
       request_encoded();
@@ -738,6 +748,12 @@ module fbc_tb;
       watchdog = 16000;
       mem.read_latency = 30;
       mem.ar_ready_percent = 90;
+
+      // slow write channels, so that a tile's burst waits behind the one before it, and the
+      // encoder's input buffer fills while raw and coded tiles alternate
+      mem.aw_ready_percent = 25;
+      mem.w_ready_percent = 10;
+      mem.b_valid_percent = 70;
       fill_pool(4);
       setting = plain;
       foreach (lengths[n])
@@ -1196,6 +1212,41 @@ module fbc_tb;
       end
     endtask
 
+    // A CTRL write is loaded the given number of ring_clk edges after rst_n rises, so that it
+    // meets each step of the copy that follows the release. The write must take effect
+    // within its limit (control 0 clears the decode enable); a control that keeps the enable
+    // shows the check failing.
+    task automatic write_in_reset_copy(int delay, logic [15:0] control);
+      logic [47:0] seen;
+      int unsigned taken;
+      logic [15:0] previous;
+      previous = shadow[1];
+      @(negedge ring_clk);
+      rst_n = 1'b0;
+      fork
+        ring.transfer(ring.frame(8'h7F, 16'h0), ring.frame(8'h01, control), seen);
+        begin
+          repeat (50 - delay) @(posedge ring_clk);
+          #(ring_period_ns * 0.3ns);
+          rst_n = 1'b1;
+        end
+      join
+      shadow[1] = control;
+      setting.dec_en = 1'b0;
+      #(write_recovery());
+      taken = mc.accepted;
+      mc.push(0, 3);
+      cycles(300);
+      if (mc.accepted != taken)
+        fail($sformatf("request taken after a CTRL write of %04h, loaded %0d ring_clk edges after the rst_n release",
+                       control, delay));
+      setting.dec_en = 1'b1;
+      mc.first_accept_after_reset = -1;
+      write_register(8'h01, previous | 16'h0001);
+      check_first_access(ring.ld_time, write_recovery(), "CTRL write after a reset");
+      drain(1000);
+    endtask
+
     // RING FRAMES AND THE SENSOR
     task automatic run_ring();
       logic [15:0] value;
@@ -1207,7 +1258,7 @@ module fbc_tb;
       logic [15:0] config_expected [18];
       logic [7:0]  sensor_address [18];
       logic [15:0] sensor_expected [18];
-      watchdog = 30000;
+      watchdog = 42000;
       power_up();
       ring.read(7'h00, value);
       if (value != 16'hFBC1)
@@ -1279,13 +1330,20 @@ module fbc_tb;
       write_register(8'h01, 16'h0001);
       check_first_access(ring.ld_time, write_recovery(), "CTRL write");
       drain(1000);
+
+      // a write loaded in each ring_clk cycle of the copy after a main reset
+      for (int delay = 1; delay <= 10; delay++)
+        write_in_reset_copy(delay, 16'h0000);
     endtask
 
   endclass
 
   // CHECKS SEEN TO FAIL
   // Each of these runs must end in BENCH FAIL: +violate=1 and +violate=2 break interface
-  // rules 1 and 2, +violate=3 damages one line of the image behind the expectations.
+  // rules 1 and 2, +violate=3 damages one line of the image behind the expectations,
+  // +violate=4 gives RLAST on a beat that the expectations take as one without it, and
+  // +violate=5 loads a CTRL write after a main reset that keeps the decode enable the check
+  // expects cleared, and +violate=6 takes axi_rready and axi_bready as low in one cycle.
   class breaker;
 
     task automatic run_violation(int rule);
@@ -1311,6 +1369,21 @@ module fbc_tb;
           mc.push(0, 6);
           steps.cycles(30);
           rec.push(0, 6, maker.content(CONTENT_SMOOTH));
+        end
+        4: begin
+          mem.keep_last = 1'b1;
+          set_read_error(tile_address(plain_setting, 0, 8) >> 6, 1'b1, READ_NO_LAST);
+          mc.push(0, 8);
+        end
+        5: begin
+          watchdog = 12000;
+          steps.write_in_reset_copy(6, 16'h0003);
+        end
+        6: begin
+          checks.break_ready = 1'b1;
+          steps.hold_main_reset(32);
+          mc.push(0, 9);
+          rec.push(0, 40, maker.content(CONTENT_SMOOTH));
         end
         default: begin
           memory[(tile_address(plain_setting, 0, 7) >> 6) + 1] ^= 512'h1;

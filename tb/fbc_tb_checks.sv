@@ -83,6 +83,23 @@ module fbc_tb_checks
       fail($sformatf("valid or ready %b not forced low when the reset is asserted", main_handshakes));
   end
 
+  // axi_rready and axi_bready rise within 4 clk cycles of the rst_n release, and axi_bready
+  // then stays high.
+  int released_edges = 0;
+  bit break_ready = 1'b0;    // takes both as low once, to see the checks fail
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_edges <= 0;
+    end else begin
+      released_edges <= released_edges + 1;
+      if (released_edges >= 4 && (!axi_bready || (break_ready && released_edges == 100)))
+        fail($sformatf("axi_bready low %0d cycles after the rst_n release", released_edges));
+      if (released_edges == 4 && (!axi_rready || break_ready))
+        fail("axi_rready not high 4 cycles after the rst_n release");
+    end
+  end
+
   // ring_sdo is low once the ring reset has passed its synchronizer.
   int ring_reset_edges = 0;
 

@@ -49,6 +49,7 @@ module fbc_tb_mem
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int b_valid_percent = 100;
+  bit keep_last = 1'b0;       // RLAST high on every beat, to see the check of a missing RLAST fail
   bit trace = $test$plusargs("trace");
 
   // COUNTS
@@ -64,6 +65,7 @@ module fbc_tb_mem
     longint       due;
     logic [511:0] data;
     logic [1:0]   resp;
+    logic         last;
   } read_t;
 
   read_t  pending [8][$];
@@ -147,7 +149,12 @@ module fbc_tb_mem
         last_due[arid] = due;
         beat.due = due;
         beat.data = read_line(longint'(araddr) >> 6);
-        beat.resp = read_error.exists(longint'(araddr) >> 6) ? 2'b10 : 2'b00;
+        beat.resp = 2'b00;
+        beat.last = 1'b1;
+        if (read_error.exists(longint'(araddr) >> 6)) begin
+          beat.resp = (read_error[longint'(araddr) >> 6] == READ_NO_LAST) ? 2'b00 : 2'b10;
+          beat.last = read_error[longint'(araddr) >> 6] != READ_NO_LAST || keep_last;
+        end
         pending[arid].push_back(beat);
         if (arid == 3'd4)
           fills++;
@@ -169,7 +176,7 @@ module fbc_tb_mem
           rid <= 3'(best);
           rdata <= beat.data;
           rresp <= beat.resp;
-          rlast <= 1'b1;
+          rlast <= beat.last;
         end else begin
           rvalid <= 1'b0;
         end

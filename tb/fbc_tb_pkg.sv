@@ -228,7 +228,9 @@ package fbc_tb_pkg;
   // MEMORY IMAGE
   // Lines are 64 bytes and indexed by address / 64; an unwritten line reads as zero.
   logic [511:0] memory [longint];
-  bit           read_error [longint];
+  int           read_error [longint];   // READ_SLVERR or READ_NO_LAST
+  localparam int READ_SLVERR  = 1;
+  localparam int READ_NO_LAST = 2;   // OKAY with RLAST low, which counts as an error
   bit           write_error [longint];
 
   // Expected tile by slot address, and the lines that it was derived from.
@@ -284,9 +286,9 @@ package fbc_tb_pkg;
     forget_line(line);
   endfunction
 
-  function automatic void set_read_error(longint line, bit value);
+  function automatic void set_read_error(longint line, bit value, int kind = READ_SLVERR);
     if (value)
-      read_error[line] = 1'b1;
+      read_error[line] = kind;
     else if (read_error.exists(line))
       read_error.delete(line);
     forget_line(line);

@@ -22,7 +22,9 @@ module fbc_tb_ring (
         $display("trace ring: ring_ld edge at %0t", $realtime);
     end
 
-  task automatic transfer(logic [23:0] sensor_frame, logic [23:0] config_frame, output logic [47:0] seen);
+  // A transfer is a shift of both frames and a load; the two halves are also used apart, to
+  // place a load edge at a chosen time.
+  task automatic shift(logic [23:0] sensor_frame, logic [23:0] config_frame, output logic [47:0] seen);
     logic [47:0] bits;
     bits = {sensor_frame, config_frame};
     for (int b = 47; b >= 0; b--) begin
@@ -31,12 +33,20 @@ module fbc_tb_ring (
       ring_sdi <= bits[b];
       ring_ld <= 1'b0;
     end
+  endtask
+
+  task automatic load();
     @(negedge ring_clk);
     ring_ld <= 1'b1;
     ring_sdi <= 1'b0;
     @(negedge ring_clk);
     ring_ld <= 1'b0;
     transfers++;
+  endtask
+
+  task automatic transfer(logic [23:0] sensor_frame, logic [23:0] config_frame, output logic [47:0] seen);
+    shift(sensor_frame, config_frame, seen);
+    load();
     if (trace)
       $display("trace ring: sent %06h %06h, out %012h", sensor_frame, config_frame, seen);
   endtask
