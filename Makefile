@@ -98,7 +98,7 @@ floorplan_files = flow/common/settings.mk flow/common/geometry.tcl flow/common/o
   tools/tools.mk $(wildcard tools/hooks/*)
 PLACE_FILES := flow/common/port_registers.tcl flow/common/post_global_place.tcl flow/common/scan_stitch.tcl
 CTS_FILES := flow/common/late_stages.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
-GRT_FILES := /dev/null
+GRT_FILES := flow/common/post_global_route.tcl
 ROUTE_FILES := /dev/null
 FINAL_FILES := flow/common/upper_layers.tcl
 level_views.fbc_top = $(foreach p,fbc_slice fbc_enc,$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib) \
@@ -337,7 +337,7 @@ signoff-early-%: place-%
 # CONTINUOUS INTEGRATION
 # CI takes every level through detailed routing to GDS, the top on the routed partitions' views, and
 # keeps going past a failure so that one run shows every check.
-CI_FUNCTION := lock,design,bench,coverage
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-ci-function:
 	signoff run signoff/fbc_top.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function

@@ -66,3 +66,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location in the layout; the RTL leaves scan_in unread and ties scan_out low"
+
+# COVERAGE EXCLUSIONS
+# Code that no input reaches at the planned size, each with the argument.
+[[coverage.exclude]]
+module = "fbc_enc_merge"
+text = ["default: state <= IDLE;"]
+reason = "nine of the sixteen codes of the 4-bit state are used and every transition names one of them, so no input reaches an unused code"

@@ -66,3 +66,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location in the layout; the RTL leaves scan_in unread and ties scan_out low"
+
+# COVERAGE EXCLUSIONS
+# Code that no input reaches at the planned size, each with the argument.
+[[coverage.exclude]]
+module = "fbc_wavefront"
+text = ["step_pass[0] <= leader_run && (step_col[0] == 6'd63)"]
+reason = "with ROWS at 8 a tile takes one pass (PASSES is 1), so the leader stops at column 63 and never runs past it. The arm serves ROWS 4, where a tile takes two passes"

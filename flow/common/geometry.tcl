@@ -113,12 +113,16 @@ proc report_geometry {geometry} {
 }
 
 # M5 SUPPLY STRAPS
-# One pair of straps (VDD, then VSS) every pitch, in um from the left edge of the first strap. A pair takes
-# about a sixth of the layer's tracks, and the partitions' vertical layers are the first to fill, so the
-# partitions carry half as many pairs as the top's own rows.
+# One pair of straps (VDD, then VSS) every pitch, in um from the left edge of the first strap. In the
+# partitions most of the static drop lies in the 18 nm M1 and M2 rails between the strap stacks, and it
+# grows with the square of the pitch, so they carry narrow pairs at a short pitch. The slice, whose
+# vertical layers fill first, keeps 2.88 um: at 2.16 um its detailed routing did not close.
 proc m5_straps {} {
-  set pitch [expr {$::env(DESIGN_NAME) eq "fbc_top" ? 4.32 : 8.64}]
-  dict create offset 1.008 width 0.216 spacing 0.192 pitch $pitch
+  switch $::env(DESIGN_NAME) {
+    fbc_top { dict create offset 1.008 width 0.216 spacing 0.192 pitch 4.32 }
+    fbc_slice { dict create offset 1.008 width 0.12 spacing 0.072 pitch 2.88 }
+    default { dict create offset 1.008 width 0.12 spacing 0.072 pitch 2.16 }
+  }
 }
 
 # Spans along a horizontal edge, from low to high, that a vertical pin must leave to the M5 straps. The

@@ -70,6 +70,18 @@ dict for {key pins} $pins_of {
     if {$size >= 0} {
       set master_name [lindex $buffer_sizes [expr {max(0, $size - 1)}]]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "clkbuf_macro_$macro_buffers"]
+      # The buffer stands 4 um out from the macro's edge. Beside the halo it sat at the end of rails fed
+      # from one side, and was the grid's worst point for static drop.
+      set box [$inst getBBox]
+      set step [expr {4 * [[ord::get_db] getDbuPerMicron]}]
+      set gaps [list left [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}] \
+        bottom [expr {$y - [$box yMin]}] top [expr {[$box yMax] - $y}]]
+      switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+        left { set x [expr {$x - $step}] }
+        right { set x [expr {$x + $step}] }
+        bottom { set y [expr {$y - $step}] }
+        top { set y [expr {$y + $step}] }
+      }
       $buffer setLocation [expr {round($x)}] [expr {round($y)}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]

@@ -11,3 +11,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 include $(PROJECT_DIR)/flow/common/settings.mk
+
+# POWER GRID
+export POST_PDN_TCL = $(PDN_RAIL_ENDS)
+
+# REPAIR
+# Slew is held 15% under its limits at placement and global routing, as room for the detailed routes,
+# and the limits are repaired again after the timing repair on the global routes.
+export SLEW_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl

@@ -14,13 +14,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set straps [m5_straps]
 add_pdn_stripe -grid core -layer M5 -width [dict get $straps width] -spacing [dict get $straps spacing] \
   -pitch [dict get $straps pitch] -offset [dict get $straps offset]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch [dict get $straps pitch] -offset 1.008
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.008
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
-# Their supply pins run east-west on M4, so the M5 straps cross them.
+# Their supply pins run east-west on M4, so M5 straps cross them. Each draws about 10 mW through 8.4 um of
+# width, so it gets pairs of its own at 1.728 um, joined to the M6 straps above. With no halo the core
+# straps run on to the macros' edges, and the rows beside the macros keep their stacks.
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {0 0 0 0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.216 -spacing 0.192 -pitch 1.728 -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -12,6 +12,15 @@ export MAX_ROUTING_LAYER = M5
 
 include $(PROJECT_DIR)/flow/common/settings.mk
 
+# POWER GRID
+export POST_PDN_TCL = $(PDN_RAIL_ENDS)
+
+# REPAIR
+# Slew is held 15% under its limits at placement and global routing, as room for the detailed routes,
+# and the limits are repaired again after the timing repair on the global routes.
+export SLEW_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+
 # HOLD MARGIN
 # Hold repair put in about 2,500 delay cells at 15 ps, mostly on chain links, and the slice's routing is
 # short of tracks. Flat timing has cost a block 4 to 6 ps of hold, so 8 ps covers it.
