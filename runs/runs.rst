@@ -272,3 +272,63 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      -
      -
+   * - 13
+     - 7741b58
+     - top
+     - placement
+     - +9.6 functional, -239.6 scan
+     - -3,350
+     - -12.3
+     -
+     -
+     - 13,076
+   * - 14
+     - a3397cf
+     - all, RTL
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - 7741b58, dd7b5b5
+     - top
+     - GDS
+     - -45.3
+     -
+     - -4.0
+     - 2,971 (none short)
+     - 0
+     -
+   * - 16
+     - 7741b58, flow before 0670927
+     - slice
+     - sign-off
+     - 20.9
+     - 0
+     - 9.8
+     -
+     - 0
+     - 6,203
+   * - 16
+     - 7741b58, flow before 0670927
+     - encoder
+     - sign-off
+     - 60.8
+     - 0
+     - 5.8
+     -
+     - 0
+     - 7,285
+   * - 17
+     - 7741b58+
+     - all, RTL
+     - coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
