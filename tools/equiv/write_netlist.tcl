@@ -18,6 +18,11 @@ write_verilog -remove_cells $physical_only $::env(NETLIST)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
+    # The flow keeps the scan port nets from repair, and a kept net refuses to lose its port.
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     odb::dbBTerm_destroy $bterm
   }
 }
