@@ -62,15 +62,16 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # SCAN CHAIN PORTS
 # The tester holds these still in functional operation, and the top wires them straight to partition
-# pins or to chain ends up to 300 um from the west edge. They take none of the period outside, so that
-# the wire across the top keeps the share that doc/budgets.rst gives it.
-set_input_delay {*}$outside -max 0 $scan_inputs
+# pins or to chain ends up to 300 um from the west edge. They take only 20 ps of the period outside,
+# since every port must leave some share outside, and the wire across the top keeps the rest, as
+# doc/budgets.rst derives.
+set_input_delay {*}$outside -max 20 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 20 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-set_input_delay {*}$ring_outside -max 0 $ring_scan_input
+set_input_delay {*}$ring_outside -max 20 $ring_scan_input
 set_input_delay {*}$ring_outside -min 0 $ring_scan_input
-set_output_delay {*}$ring_outside -max 0 $ring_scan_output
+set_output_delay {*}$ring_outside -max 20 $ring_scan_output
 set_output_delay {*}$ring_outside -min 0 $ring_scan_output
 
 # CLOCK CROSSINGS

@@ -51,14 +51,15 @@ is the reference once the tree is built. The split itself stands.
 
 In functional mode the tester holds ``scan_en`` low, and the SDC says so. The chain ports
 (``scan_in``, ``scan_out``) have no register in the top, which wires them straight to its own pins
-and takes none of the period outside. The top's share is its wire from the west edge to the
-partition pins, about 300 um away at the far slices, and the partition keeps the rest for the path
-between its pin and the end of a chain.
+and leaves only 20 ps of the period outside, since every port must leave some share there. The
+top's share is its wire from the west edge to the partition pins, about 300 um away at the far
+slices, and the partition keeps the rest for the path between its pin and the end of a chain.
 
 =========================================  ===========
 Chain port segment                         Share (ps)
 =========================================  ===========
-Top pin to partition pin                   400
+Outside the top                            20
+Top pin to partition pin                   380
 Partition pin to the end of a chain        408
 Setup uncertainty of ``clk``               25
 Period                                     833
@@ -84,7 +85,7 @@ Ports                        Clock   Outside (ps)  Inside (ps)
 ``mc_*``, ``rec_*``          clk     330           478
 ``axi_*``                    clk     420           388
 ``ring_*``                   ring    2,000         2,850
-scan chains, functional      both    0             833, 5,000
+scan chains, functional      both    20            813, 4,980
 all ports, shift             both    3,000         6,850
 ===========================  ======  ============  ===========
 

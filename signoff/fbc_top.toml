@@ -16,12 +16,12 @@ name = "shift"
 sdc = ["constraints/fbc_top.shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The chains are idle with scan_en at 0; doc/budgets.rst gives the wire across the top the whole period.
+# The chains are idle with scan_en at 0; doc/budgets.rst gives the wire across the top all but 20 ps.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.02]
+output_ns = [0.0, 0.02]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

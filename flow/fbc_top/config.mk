@@ -39,6 +39,6 @@ export SLEW_MARGIN = 20
 
 # HOLD MARGIN
 # Chain links between neighbouring flops and the registers of input ports took over 11,000 hold cells at
-# 15 ps, and those at the AXI read-data pins cost their setup. Flat timing has cost a block 4 to 6 ps of
-# hold, so 8 ps covers it.
-export HOLD_SLACK_MARGIN = 8
+# 15 ps, and those at the AXI read-data pins cost their setup. At 8 ps, chain links in the write path
+# still missed by up to 1.8 ps after extraction and by 3.3 ps in flat timing, so 14 ps.
+export HOLD_SLACK_MARGIN = 14
