@@ -633,3 +633,35 @@ sources.VSS = [
   ["M9", 313.200, 242.000],
   ["M9", 313.200, 246.000],
 ]
+
+# FIXED AXI FIELDS
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst"]
+reason = "every read is one 64-byte INCR beat and every write burst has 64-byte INCR beats (doc/interface.rst, AXI4 master)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
+reason = "tile reads and table fills read whole 64-byte lines, so the low six address bits are zero"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously and released through the main domain's two-flop synchronizers (doc/interface.rst, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "asserted asynchronously and released through the ring domain's two-flop synchronizer (doc/interface.rst, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_xfer.ask", "u_cfg.u_xfer.give", "u_cfg.u_xfer.pending", "u_cfg.u_ring_rst.rst_out_n"]
+reason = "levels of the configuration copy's four-phase handshake and the ring domain's reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_xfer.held"]
+reason = "the copied bank is held still from the copy's start until the next ask, and the main side loads it only on the synchronized give"

@@ -32,6 +32,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fbc_top/post_floorplan.tcl
 # The top's flops stand in separate regions, so its chains are stitched region by region.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fbc_top/post_global_place.tcl
 
+# GLOBAL ROUTE
+# The functional SDC holds scan_en constant, so its tree and the chain links are repaired under the shift
+# SDC too once the global routes are known, as in the partitions.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+
 # SLEW MARGIN
 # Long nets in the channels and the strip below the encoder came out of detailed routing up to 40% over
 # their slew limit at the slow corner, so repair keeps a fifth of each limit in hand.
