@@ -1016,6 +1016,12 @@ estimated cell counts this gives about 365 x 274 um, where the slice is
 would start the slices at about 73%. The outline is fixed at RTL freeze from
 the synthesized slice and encoder areas.
 
+At the RTL freeze (commit 7741b58) the floorplan script gives a die of 354.24 x
+265.68 um (94,114 um2), slices of 129.168 x 88.560 um and an encoder of 294.624
+x 45.360 um. From the synthesized cells with their scan flops, the slice starts
+at 62.2% and the encoder at 60.8%. Counting the tap and end-cap cells as well,
+the floorplan check reads 63.05% and 61.6%.
+
 IR drop
 ~~~~~~~
 

@@ -10,31 +10,38 @@ top `fbc_top` holds the request front end, the length-table cache, the AXI maste
 configuration ring and a thermal sensor black box. The decode slice `fbc_slice` is a hardened
 partition placed four times, and the encoder `fbc_enc` is placed once.
 
-<img src="doc/images/fbc_top.png" width="560" alt="Top level after its clock tree: the cache SRAMs in the west column, four slices around the spine and the sensor, the encoder along the south edge">
+<img src="doc/images/fbc_top.png" width="560" alt="Routed top level: the cache SRAMs in the west column, four slices around the spine and the sensor, the encoder along the south edge">
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/`), and the bench figures from
-commit bbcba24. CI passed from a clean checkout of ee6de08 (runs/12). Nothing is signed off yet: no level has had a SIGNOFF PASS.
+Figures come from the runs named in the last column (`runs/`). The layout and check figures are
+from the CI trial of commit 9195988 (`runs/19`), the top's full sign-off from the trial of commit
+0670927 (`runs/18`). The RTL is frozen at commit 7741b58. Nothing is signed off yet: no level has
+had a SIGNOFF PASS (the encoder's full run passed every check on a layout one script revision
+older, `runs/16`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 37.69 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/10) |
-| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 35.84, **missed** | bench `latency_coded` (runs/10) |
-| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 34.04, **missed** | bench `latency_raw` (runs/10) |
-| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/10) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/10) |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | slice +12.0 ps, encoder +50.0 ps (sign-off), top -352.8 ps at placement, not routed | runs/09, runs/11, runs/12 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | slice +7.5 ps, encoder +11.1 ps (sign-off) | runs/09, runs/11 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | about 365 to 408 ps, estimated as the sum of the levels' own trees (no flat run yet) | runs/07 |
-| SLVT share | at most 35% | slice 8.9%, encoder 2.7% (routed), top 2.9% (placed) | runs/05, runs/06 |
-| Starting utilization of the partitions | 63% | slice 62.7%, encoder 61.6% | floorplan check in CI |
-| Channels between partitions | at most 12 um | 10.8 um | floorplan check in CI |
-| Die outline | 4:3 | 354.24 x 265.68 um (not yet frozen) | runs/06 |
-| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/07 |
-| Routing layers | slice M5, encoder M6, top M7 | slice and encoder routed within their layers, top not routed | runs/05 |
-| Static IR drop, 1% at the sensor's supply pins | 2% per rail (0.5% partition, 1.5% top) | encoder 2.9% on VDD, **missed**, slice and top not measured | runs/11 |
-| Cells (estimate) | 48,000 / 65,000 / 35,000 | slice 34,091, encoder 36,397, top 62,441 (synthesized) | runs/05, runs/10 |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/19) |
+| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/19) |
+| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/19) |
+| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/19) |
+| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/19) |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | runs/19 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | runs/19 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | routed: slice +22.9 ps, encoder +40.9 ps, top +7.9 ps; flat across both levels +12.4 ps | runs/19 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | routed: slice +9.1 ps, encoder +13.4 ps, top +10.0 ps; flat +6.8 ps at FF | runs/19 |
+| Placed setup within about 5% of the period | -42 ps | slice -1.2 ps, encoder -92.7 ps (two scan outputs before the repair after global route), top -31.1 ps | runs/19 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 404.3 ps, skew 61.5 ps (flat, slow corner, 66,985 sinks) | runs/19 |
+| SLVT share | at most 35% | 3.15% over 297,372 cells | runs/19 |
+| Starting utilization of the partitions | 63% | slice 63.05% (listed), encoder 61.6%, counting taps | runs/19 |
+| Channels between partitions | at most 12 um | 10.8 um | runs/19 |
+| Die outline | 4:3 | 354.24 x 265.68 um, 94,114 um2 | runs/19 |
+| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/19 |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/19 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/19 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | encoder 0.25%, slice 0.72% (**missed**), top and sensor: see runs/18 | runs/16, runs/18 |
+| Cells (estimate) | 48,000 / 65,000 / 35,000, about 290,000 in all | slice 40,069, encoder 45,417, top 91,679 routed; 297,372 flat | runs/19 |
 
 ## Status
 
@@ -43,34 +50,33 @@ commit:
 
 Closed:
 
-- Specification, interface, integration notes and the design review table (`doc/`).
+- Specification, interface, integration notes, budgets and the design review table (`doc/`).
 - Murphi models of the request path (`make model`, `doc/model.rst`).
-- The full RTL at `ROWS = 8`, with the bit-exact reference model and a self-checking bench of
-  twelve runs (`tb/`), unit benches for each partition and block (`tests/unit/`).
-- Constraints for both modes at every level, and a flow that takes the slice and the encoder to
-  GDS with no router violation, and places the top with its clock tree (`runs/`).
+- The full RTL at `ROWS = 8`, frozen at commit 7741b58, with the bit-exact reference model and a
+  self-checking bench of twelve runs that passes as a whole (`tb/`), and unit benches.
+- Coverage and mutants in CI through the sign-off command.
+- Every level through scan, clock tree, routing, fill and GDS in CI (`make ci`), with the routed
+  slack of each level, flat timing across both levels in both modes, the clock-tree check, the
+  SLVT share, the scan shift simulation through all 89 chains and the four-state check after
+  reset, each held to `signoff/pending`.
 - Equivalence of the placed netlists with the RTL at every level (`make equiv`), and the
   project's own checks with their self-test (`doc/checks.rst`).
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- Two bench runs miss 36 Gsample/s at the assumed read latency (design review row G). The
-  mutant and coverage checks wait for a bench that passes as a whole.
-- The top's placed setup slack is -360 ps before repair, led by its reset distribution and
-  the entry write's drop broadcast. An earlier RTL met timing after the tree. The top's global
-  route overflowed and was stopped, so the top has no routed layout, flat timing, IR drop or
-  GDS, and R8 and R11 of the review are unchecked.
-- The sign-off of the routed partitions (logic, timing, layout and decks) passes slack, DRC,
-  LVS, equivalence and crossings, and fails on slew and on scan outputs without a port buffer.
-  The encoder's static drop is 2.9% against its 0.5% share, and the slice's power and drop
-  checks have not run. The top has not been through sign-off.
+- The slice's static drop is 0.72% on VDD and 0.67% on VSS against its 0.5% share, at its
+  line-buffer register files (`runs/16`).
+- The top's full sign-off (`runs/18`) ran on the layout before the last two commits of the flow.
+  Its routing check finds 124 end-of-line keep-out markers where the top's wires end beside the
+  partitions' pins, against the abstracts' obstructions. Its slew and hold misses of that layout
+  are addressed in commit 9195988, whose layout has had only CI's checks.
+- No level has a SIGNOFF PASS on the layout that CI builds now, and the top's sign-off needs the
+  partitions' runs on the same GDS.
+- The placed slack of the encoder (two scan outputs) and the placed hold of every level (ideal
+  clocks) are negative before the repairs that follow; the slice starts at 63.05%.
+- Two mutants survive (a valid-select bit of the cache, an encoder clock gate's clock), and a
+  TS_CTRL write during a conversion is not tested.
 - The locked planned cell counts are twice the specification's estimates (`signoff/pending`).
-  The synthesized slice and encoder come out at 71% and 56% of the estimates at `ROWS = 8`,
-  the largest size that the specification allows, and the top at 178% of its estimate.
-- The RTL is not frozen, and the outline follows the synthesized areas until it is.
-- The scan shift simulation, flat timing and the clock-tree check through both levels wait for
-  a routed top. `doc/model.rst` still counts the hit path with the stages before the
-  arbitration register was added.
 
 ## Layout of the repository
 
@@ -91,9 +97,9 @@ Open (each listed in `signoff/pending` where a check sees it):
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It needs the tools named in
-`tools/README.rst`, OpenROAD, Verilator and the sign-off command `signoff`, which judges the
-design (`signoff help`). `make flow-place` takes every level to placement, `make equiv`
-proves the placed netlists equal to the RTL, `make check-scripts-selftest` shows each own
-check failing on its bad case, and `make model` runs the Murphi models (Debian package
-`rumur`, outside CI).
+The test command is `make ci` (run by `.ci/run`, about 30 minutes on 15 cores). It needs the tools
+named in `tools/README.rst`, OpenROAD, Verilator and the sign-off command `signoff`, which judges
+the design (`signoff help`). `make flow` takes every level to GDS, `make signoff` runs the full
+sign-off of every level and the checks across the levels, `make equiv` proves the placed netlists
+equal to the RTL, `make check-scripts-selftest` shows each own check failing on its bad case, and
+`make model` runs the Murphi models (Debian package `rumur`, outside CI).
