@@ -39,8 +39,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
 
 # SLEW MARGIN
 # Long nets in the channels and the strip below the encoder came out of detailed routing up to 40% over
-# their slew limit at the slow corner, so repair keeps a fifth of each limit in hand.
-export SLEW_MARGIN = 20
+# their slew limit at the slow corner, so repair keeps a quarter of each limit in hand. At a fifth, two
+# routed nets still ended 1 ps over.
+export SLEW_MARGIN = 25
 
 # HOLD MARGIN
 # Chain links between neighbouring flops and the registers of input ports took over 11,000 hold cells at
