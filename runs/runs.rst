@@ -332,3 +332,33 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      -
      -
+   * - 18
+     - 0670927
+     - all; top sign-off
+     - GDS (CI), sign-off of the top
+     - top +34.1 routed
+     -
+     - top -1.8 routed, -3.0 sign-off
+     -
+     - 5 rules (deck), 124 (routing)
+     -
+   * - 19
+     - 9195988
+     - all
+     - GDS (CI)
+     - top +7.9, flat +12.4
+     -
+     - top +10.0, flat +6.8
+     -
+     -
+     -
+   * - 20
+     - 8875da3
+     - all
+     - GDS (CI)
+     - top +32.5, flat +22.9
+     -
+     - top +11.3, flat +6.8
+     -
+     -
+     - 15,133 (top)
