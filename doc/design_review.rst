@@ -213,7 +213,10 @@ Results of the twelve bench runs after the fix of row G: every run passes,
 38.01 Gsample/s (34.04 before). The workload gives 38.09 Gsample/s decode, 9.60
 encode and 6 edges from a hit to its read (R10). ``make model`` passes at
 the sizes that ``model.rst`` gives (R6, A). The four-state check finds no
-unknown control output after reset (R4). The floorplan check holds the slice
-at 62.7% and the encoder at 61.6% starting utilization (R9). R8 and R11 are
-still open: the top's global route overflowed and was stopped
-(``runs/08``), so the top has neither a routed layout nor an IR-drop figure.
+unknown control output after reset (R4). The floorplan check reads the slice
+at 63.05%, over 63% by its tap cells (listed), and the encoder at 61.6% (R9).
+The top's static drop passed its 1.5% share with the grid fed at the bump pads,
+and the sensor's supply pins read 0.581% against 1% (R8, ``runs/18``). The top
+routed with no gcell edge short of tracks and no router violation once its scan
+chains ran along bands (R11, ``runs/15``); the overflow of ``runs/08`` came from
+the chain order, not from the read data round the sensor.
