@@ -12,6 +12,11 @@ missing or unreadable file, an unparsed line, a missing report section or no obj
 ``make check-scripts-selftest`` (``tests/checks.mk``) runs every script on the cases in
 ``tests/cases/``. Each bad case must fail with its named message, and each good case must pass.
 
+The make targets run each check through ``scripts/listed.sh KEY``, so that a measured failure
+stands only where ``signoff/pending`` has the row ``KEY``, as for the sign-off's own items. A check
+that printed no verdict, or one that could not run, fails whatever the list says, and a row whose
+check passes must be removed. Its self-test cases are ``tests/cases/listed/``.
+
 Checks
 ------
 
@@ -104,5 +109,5 @@ Limits of the checks
   spread over all sinks, which is stricter than the skew between launching and capturing registers.
 - Channels are judged only between partitions stacked in y. The gap between the slice columns is the
   spine, the top's own placement region, and is reported.
-- ``sensor_ir.py`` was tried only on voltage files that we wrote in the column layout of OpenROAD's
-  drop analysis (instance, terminal, layer, x, y, voltage), not yet on a file of the sign-off run.
+- ``sensor_ir.py`` read the voltage files of the top's sign-off run of ``runs/18``, where it found
+  one node of each rail at the sensor (0.472% on VDD, 0.581% on VSS of 700 mV).
