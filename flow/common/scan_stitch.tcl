@@ -74,8 +74,12 @@ foreach root [dict keys $domains] {
 }
 
 # ORDER BY LOCATION
-# A serpentine over bands of 16 rows keeps neighbours close. Falling-edge flops go first, so no flop
-# captures ahead of the one that feeds it.
+# A serpentine over bands of 16 rows keeps neighbours close. A long block with its scan ports on a short
+# edge takes strips instead (SCAN_ORDER = strips), since a serpentine leaves chain ends all along it, far
+# from their pins: each chain then runs out along one half of a strip that leaves the ports' edge and back
+# along the other, so that both of its ends lie near the ports. Falling-edge flops go first in a chain, so
+# no flop captures ahead of the one that feeds it.
+set order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "serpentine"}]
 set dbu [[ord::get_db] getDbuPerMicron]
 set band [expr {16 * 0.27 * $dbu}]
 proc serpentine_key {inst band} {
@@ -84,13 +88,7 @@ proc serpentine_key {inst band} {
   list $row [expr {$row % 2 ? -$x : $x}]
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
-puts $report "chain\tclock\tflops\tfirst\tlast"
-dict for {root members} $domains {
-  set chains [dict get $chains_of $root]
-  if {[llength $chains] == 0} {
-    error "no free scan ports for the $root domain"
-  }
+proc serpentine {members band} {
   set ordered {}
   foreach edge {L H} {
     set keyed {}
@@ -105,16 +103,96 @@ dict for {root members} $domains {
       lappend ordered [lindex $entry 2]
     }
   }
+  return $ordered
+}
 
-  set length [expr {int(ceil(double([llength $ordered]) / [llength $chains]))}]
+# The edge nearest the middle of the scan output pins
+set die [$block getDieArea]
+set pin_x 0
+set pin_y 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr pins
+  }
+}
+set pin_x [expr {$pin_x / max($pins, 1)}]
+set pin_y [expr {$pin_y / max($pins, 1)}]
+set ::port_edge [lindex [lsort -integer -index 1 [list \
+  [list left [expr {$pin_x - [$die xMin]}]] [list right [expr {[$die xMax] - $pin_x}]] \
+  [list bottom [expr {$pin_y - [$die yMin]}]] [list top [expr {[$die yMax] - $pin_y}]]]] 0 0]
+
+# Position of a point as its offset along the ports' edge and its depth away from it
+proc edge_position {x y} {
+  switch $::port_edge {
+    left { list $y $x }
+    right { list $y [expr {-$x}] }
+    bottom { list $x $y }
+    top { list $x [expr {-$y}] }
+  }
+}
+
+proc out_and_back {keyed} {
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set out [lsort -integer -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 1 [lrange $keyed $half end]]
+  lmap entry [concat $out $back] {lindex $entry 2}
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $report "chain\tclock\tflops\tfirst\tlast"
+dict for {root members} $domains {
+  set chains [dict get $chains_of $root]
+  if {[llength $chains] == 0} {
+    error "no free scan ports for the $root domain"
+  }
+  set length [expr {int(ceil(double([llength $members]) / [llength $chains]))}]
   if {$length > 1000} {
     puts "Warning: $root chains hold $length flops each"
   }
 
-  set start 0
-  foreach chain $chains {
-    set flops [lrange $ordered $start [expr {$start + $length - 1}]]
-    incr start $length
+  set chain_flops {}
+  if {$order eq "strips"} {
+    # Strips in the order of their chains' output pins along the edge
+    set chains [lmap entry [lsort -integer -index 1 [lmap chain $chains {
+      set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      list $chain [lindex [edge_position [$box xMin] [$box yMin]] 0]
+    }]] {lindex $entry 0}]
+    set keyed {}
+    foreach member $members {
+      lassign $member edge inst
+      set box [$inst getBBox]
+      lassign [edge_position [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        along depth
+      lappend keyed [list $along $depth $inst $edge]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set start 0
+    foreach chain $chains {
+      set strip [lrange $keyed $start [expr {$start + $length - 1}]]
+      incr start $length
+      set flops {}
+      foreach edge {L H} {
+        lappend flops {*}[out_and_back [lsearch -all -inline -index 3 $strip $edge]]
+      }
+      dict set chain_flops $chain $flops
+    }
+  } elseif {$order eq "serpentine"} {
+    set ordered [serpentine $members $band]
+    set start 0
+    foreach chain $chains {
+      dict set chain_flops $chain [lrange $ordered $start [expr {$start + $length - 1}]]
+      incr start $length
+    }
+  } else {
+    error "SCAN_ORDER: no order called $order"
+  }
+
+  dict for {chain flops} $chain_flops {
     if {[llength $flops] == 0} continue
 
     # scan_in to the first flop, each QN to the next SI

@@ -12,6 +12,10 @@ export MAX_ROUTING_LAYER = M6
 
 include $(PROJECT_DIR)/flow/common/settings.mk
 
+# SCAN CHAINS
+# The scan ports lie on the short west edge, so each chain runs out along a strip of rows and back.
+export SCAN_ORDER = strips
+
 # POWER GRID
 export POST_PDN_TCL = $(PDN_RAIL_ENDS)
 
