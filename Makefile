@@ -100,6 +100,7 @@ PLACE_FILES := flow/common/port_registers.tcl flow/common/post_global_place.tcl 
 CTS_FILES := flow/common/late_stages.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
 GRT_FILES := flow/common/post_global_route.tcl
 ROUTE_FILES := /dev/null
+ECO_FILES := flow/common/eco.tcl
 FINAL_FILES := flow/common/upper_layers.tcl
 level_views.fbc_top = $(foreach p,fbc_slice fbc_enc,$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib) \
   $(SENSOR_LEF) $(SENSOR_SLOW_LIB) $(SENSOR_FAST_LIB)
@@ -150,8 +151,21 @@ $(call run_orfs,$(1),do-5_route.sdc)
 $(call write_def,$(1),5_route)
 endef
 
-final-%: route-%
-	@$(call stage,$*,final,route,$(FINAL_FILES),,6_final.odb,$(call run_orfs,$*,do-finish) && $(call run_orfs,$*,do-gds))
+# Slew that detailed routing leaves over a limit is repaired on the routed database, whose result the
+# flow's last stage then reads in place of the detailed route's.
+eco-%: route-%
+	@$(call stage,$*,eco,route,$(ECO_FILES),,5_4_eco.odb,$(call eco_commands,$*))
+
+define eco_commands
+rm -f $(BUILD)/$(1)/5_4_eco.odb
+$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+  > $(BUILD)/$(1)/logs/5_4_eco.make.log 2>&1
+cp $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_route.odb
+$(call write_def,$(1),5_route)
+endef
+
+final-%: eco-%
+	@$(call stage,$*,final,eco,$(FINAL_FILES),,6_final.odb,$(call run_orfs,$*,do-finish) && $(call run_orfs,$*,do-gds))
 
 # The router's databases are passed on as DEF, which OpenROAD and the sign-off read.
 write_def = DESIGN=$(1) STAGE=$(2) RESULTS=$(BUILD)/$(1) $(PNR_RUN) flow/common/write_def.tcl > $(BUILD)/$(1)/logs/$(2)_def.log
