@@ -1,9 +1,12 @@
 # PINS OPEN IN THE ABSTRACT
 # The router's abstract merges the wires next to the pins into obstructions that cover the pins of the same
-# layer, which left the top's router no access to some of them. Each pin's rectangle, grown by the
-# layer's spacing, is cut out of every obstruction on its layer. The partition's own wires of other nets
-# keep at least that spacing from the pin, so the cut opens only what is empty.
-set pin_spacing 0.024
+# layer, which left the top's router no access to some of them. Each pin's rectangle is cut out of every
+# obstruction on its layer, grown past the end-of-line keep-out of a wire that ends on it: 0.05 um beyond
+# both ends and just over the keep-out's side extension (0.02425 um on M4 and M5, 0.03225 um above). The
+# partition's own wires keep that keep-out from its pins too, so the cut opens only the pin's own wire or
+# empty space.
+set pin_end_clearance 0.05
+set pin_side_clearance {M4 0.026 M5 0.026 M6 0.034 M7 0.034}
 proc cut_rect {rect hole} {
   lassign $rect x1 y1 x2 y2
   lassign $hole a1 b1 a2 b2
@@ -54,8 +57,16 @@ proc open_pins {lef_file} {
       continue
     }
     if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
-      dict lappend holes $layer [list [expr {$x1 - $::pin_spacing}] [expr {$y1 - $::pin_spacing}] \
-        [expr {$x2 + $::pin_spacing}] [expr {$y2 + $::pin_spacing}]]
+      set side [expr {[dict exists $::pin_side_clearance $layer] ? [dict get $::pin_side_clearance $layer] : 0.024}]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set grow_x $::pin_end_clearance
+        set grow_y $side
+      } else {
+        set grow_x $side
+        set grow_y $::pin_end_clearance
+      }
+      dict lappend holes $layer [list [expr {$x1 - $grow_x}] [expr {$y1 - $grow_y}] \
+        [expr {$x2 + $grow_x}] [expr {$y2 + $grow_y}]]
     }
     if {$section eq "after"} {
       lappend tail $line
