@@ -588,9 +588,10 @@ Where requests meet
        data. A later request does not join it and starts a new table read. A
        fill installed before that cycle is cleared by the invalidation.
    * - Two lines in one set
-     - A fill replaces the least recently used way. Requests waiting on a
-       fill take their entries from its data, so an eviction never loses an
-       entry that they need.
+     - A fill takes an invalid way if the set has one, and otherwise
+       replaces the least recently used way. Requests waiting on a fill take
+       their entries from its data, so an eviction never loses an entry that
+       they need.
    * - Lookup and fill or invalidation on one SRAM
      - The lookup goes first. The fill or invalidation waits for a cycle
        without a lookup.

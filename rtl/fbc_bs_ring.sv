@@ -41,6 +41,8 @@ module fbc_bs_ring
   output logic [63:0]          data_word [2]
 );
 
+  logic checks_armed;  // the register files' checks follow this block's own
+
   // BEAT REGISTERS
   // Two registers take beats in turn, so a second beat can arrive while the first is written.
   // The capture side runs on the port reset, and the beat counts as full one cycle after capture.
@@ -304,6 +306,7 @@ module fbc_bs_ring
 
   fbc_sram_2c128x64 u_ring0 (
     .clk   (clk),
+    .check_enable (checks_armed),
     .wen   (ring_wen),
     .waddr (ring_waddr),
     .wdata (ring_wdata[0]),
@@ -314,6 +317,7 @@ module fbc_bs_ring
 
   fbc_sram_2c128x64 u_ring1 (
     .clk   (clk),
+    .check_enable (checks_armed),
     .wen   (ring_wen),
     .waddr (ring_waddr),
     .wdata (ring_wdata[1]),
@@ -376,6 +380,8 @@ module fbc_bs_ring
       end
     end
   end
+
+  assign checks_armed = rst_n == 1'b1 && reset_mark[RESET_EDGES - 1] == RESET_MARK;
 
   // A beat may land in a register whose last word is read out in the same cycle.
   beat_overflow: assert property (@(posedge clk)

@@ -27,6 +27,8 @@ module fbc_enc_code_buf
   output logic [1:0][7:0][10:0]       lengths
 );
 
+  logic checks_armed;  // the register files' checks follow this block's own
+
   // Even words of a row go to memory 0 and odd words to memory 1, at {half, row, word / 2},
   // so the merger reads 128 bits of a row in one cycle.
 
@@ -135,6 +137,7 @@ module fbc_enc_code_buf
 
     fbc_sram_2c128x64 u_memory (
       .clk   (clk),
+      .check_enable (checks_armed),
       .wen   (write_enable[q]),
       .waddr (write_address[q]),
       .wdata (write_data[q]),
@@ -143,5 +146,26 @@ module fbc_enc_code_buf
       .rdata (code_data[64 * q +: 64])
     );
   end
+
+  // CHECKS
+  // The checks start once this block's reset has been low for eight edges. Before that the
+  // state is random, and the reset tree can pass random levels for its first five edges. The
+  // mark passes down a chain at each reset edge, and only the checks read it, so synthesis
+  // removes the chain. A random or unknown power-up value does not match the mark.
+  localparam int RESET_EDGES = 8;
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_96E1;
+
+  logic [31:0] reset_mark [RESET_EDGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark[0] <= RESET_MARK;
+      for (int i = 1; i < RESET_EDGES; i++) begin
+        reset_mark[i] <= reset_mark[i - 1];
+      end
+    end
+  end
+
+  assign checks_armed = rst_n == 1'b1 && reset_mark[RESET_EDGES - 1] == RESET_MARK;
 
 endmodule

@@ -30,6 +30,8 @@ module fbc_enc_in_buf
   output logic [16:0]          info_tile
 );
 
+  logic checks_armed;  // the register files' checks follow this block's own
+
   // Word w of the tile in slot s is word 80s + w of the buffer, in memory w mod 4 at row 20s + w / 4.
 
   // PACKING
@@ -215,6 +217,7 @@ module fbc_enc_in_buf
 
     fbc_sram_2c64x64 u_memory (
       .clk   (clk),
+      .check_enable (checks_armed),
       .wen   (write_enable[s]),
       .waddr (write_address[s]),
       .wdata (write_data[s]),
@@ -334,5 +337,26 @@ module fbc_enc_in_buf
   always_ff @(posedge beat_clk) begin
     beat_data <= held_shifted[79:0];
   end
+
+  // CHECKS
+  // The checks start once this block's reset has been low for eight edges. Before that the
+  // state is random, and the reset tree can pass random levels for its first five edges. The
+  // mark passes down a chain at each reset edge, and only the checks read it, so synthesis
+  // removes the chain. A random or unknown power-up value does not match the mark.
+  localparam int RESET_EDGES = 8;
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_96E1;
+
+  logic [31:0] reset_mark [RESET_EDGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark[0] <= RESET_MARK;
+      for (int i = 1; i < RESET_EDGES; i++) begin
+        reset_mark[i] <= reset_mark[i - 1];
+      end
+    end
+  end
+
+  assign checks_armed = rst_n == 1'b1 && reset_mark[RESET_EDGES - 1] == RESET_MARK;
 
 endmodule

@@ -22,6 +22,8 @@ module fbc_line_buf
   input  logic            slot_clear_id
 );
 
+  logic checks_armed;  // the register files' checks follow this block's own
+
   // WRITE ROUTING
   // Word w of a row goes to SRAM w mod 4. Units that finish a word in the same step always
   // target different SRAMs, because their columns differ by 4 to 28 and no bubble can close that gap.
@@ -90,6 +92,7 @@ module fbc_line_buf
 
     fbc_sram_2c64x64 u_lb (
       .clk   (clk),
+      .check_enable (checks_armed),
       .wen   (wen[j]),
       .waddr (waddr[j]),
       .wdata (wdata[j]),
@@ -142,6 +145,8 @@ module fbc_line_buf
       end
     end
   end
+
+  assign checks_armed = rst_n == 1'b1 && reset_mark[RESET_EDGES - 1] == RESET_MARK;
 
   for (genvar j = 0; j < 4; j++) begin : g_check
     bank_conflict: assert property (@(posedge clk)

@@ -1,6 +1,7 @@
 // Two-clock 128x64 register file used as one read and one write port on clk.
 module fbc_sram_2c128x64 (
   input  logic        clk,
+  input  logic        check_enable,  // the user's checks are armed
   input  logic        wen,
   input  logic [6:0]  waddr,
   input  logic [63:0] wdata,
@@ -22,7 +23,10 @@ module fbc_sram_2c128x64 (
   );
 
   // NO READ OF THE WORD BEING WRITTEN
-  // The macro gives no defined data for this case, so the users must avoid it.
-  read_write_collision: assert property (@(posedge clk) (ren && wen) |-> (raddr != waddr));
+  // The macro gives no defined data for this case, so the users must avoid it. The users arm the
+  // check once their reset has cleared the power-up state.
+  read_write_collision: assert property (@(posedge clk)
+    disable iff (check_enable !== 1'b1)
+    (ren && wen) |-> (raddr != waddr));
 
 endmodule
