@@ -842,16 +842,30 @@ module fbc_tb;
 
 
     // CACHE RACES
+    // Requests on an idle cache, and the table fills that they must cause.
+    task automatic requests_with_fills(int slot, int tiles [$], int expected);
+      int unsigned fills_before;
+      fills_before = mem.fills;
+      foreach (tiles[n])
+        mc.push(slot, tiles[n]);
+      drain(2000);
+      if (mem.fills - fills_before != expected)
+        fail($sformatf("requests for slot %0d tiles %0d to %0d made %0d table fills, expected %0d", slot, tiles[0],
+                       tiles[$], mem.fills - fills_before, expected));
+    endtask
+
     // Joined misses, a request in the cycle after a fill returns, a request in the cycle after
     // rec_done, a fill dropped or cleared by an invalidation, an invalidation among full-rate
-    // lookups, first reads overtaking continuation reads, and a configuration write that lands
-    // while requests are in flight.
+    // lookups, first reads overtaking continuation reads, a configuration write that lands
+    // while requests are in flight, and the next fill of a set taking the way that an
+    // invalidation freed.
     task automatic run_cache();
       config_t moved;
       coded_t  coded;
       coded_t  other;
       longint  from;
       longint  to;
+      int      spread [4][$];
       watchdog = 24000;
       mem.read_latency = 30;
       fill_pool(12);
@@ -957,6 +971,28 @@ module fbc_tb;
       mc.end_change();
       if (mc.old_setting_seen == 0 || mc.new_setting_seen == 0)
         fail($sformatf("table change seen by %0d requests before and %0d after", mc.old_setting_seen, mc.new_setting_seen));
+
+      // a line invalidated by an encode leaves its way free: in one set of each group of 16
+      // (sets 5, 22, 39 and so on), the lines of slots 2 and 3 fill both ways, the encode clears
+      // the newer one, and the line of slot 4 must take that way, so that the line of slot 2
+      // still hits
+      for (int t = 0; t < 4; t++)
+        for (int group = 0; group < 16; group++)
+          spread[t].push_back(32 * (16 * group + (group + 5) % 16) + t);
+      for (int s = 2; s <= 4; s++)
+        foreach (spread[t])
+          foreach (spread[t][n])
+            place_coded(setting, s, spread[t][n], pick(CONTENT_HALF));
+      requests_with_fills(2, spread[0], 16);
+      requests_with_fills(3, spread[0], 16);
+      requests_with_fills(3, spread[1], 0);
+      foreach (spread[3][n])
+        rec.push(3, spread[3][n], maker.content(CONTENT_SMOOTH));
+      drain(4000);
+      requests_with_fills(4, spread[0], 16);
+      requests_with_fills(2, spread[1], 0);
+      requests_with_fills(4, spread[1], 0);
+      requests_with_fills(3, spread[2], 16);
       $display("FIGURE cache_hit_ar_cycles %0d", mc.hit_cycles_max);
       if (mc.hit_cycles_max > 6)
         fail($sformatf("a hit took %0d cycles to its first read", mc.hit_cycles_max));
