@@ -7,6 +7,12 @@
 # empty space.
 set pin_end_clearance 0.05
 set pin_side_clearance {M4 0.026 M5 0.026 M6 0.034 M7 0.034}
+
+# A cut can leave a stub of the pin's own wire beside the hole, narrower than a wire and shorter than
+# 0.2 um, whose end the top's check takes for a line end facing the top's wire. Such stubs are dropped.
+set sliver_width 0.025
+set sliver_length 0.2
+
 proc cut_rect {rect hole} {
   lassign $rect x1 y1 x2 y2
   lassign $hole a1 b1 a2 b2
@@ -77,6 +83,7 @@ proc open_pins {lef_file} {
 
   # Cut, with the pins of a layer sorted by y so that each obstruction meets only the pins beside it
   set cut 0
+  set slivers 0
   set body {}
   dict for {layer rects} $obstructions {
     lappend body "    LAYER $layer ;"
@@ -99,6 +106,11 @@ proc open_pins {lef_file} {
         set pieces $next
       }
       foreach piece $pieces {
+        lassign $piece a1 b1 a2 b2
+        if {$piece ne $rect && min($a2 - $a1, $b2 - $b1) < $::sliver_width && max($a2 - $a1, $b2 - $b1) < $::sliver_length} {
+          incr slivers
+          continue
+        }
         lappend body [format "     RECT  %s %s %s %s ;" {*}$piece]
       }
     }
@@ -107,5 +119,5 @@ proc open_pins {lef_file} {
   set handle [open $lef_file w]
   puts -nonewline $handle [join [concat $head $body $tail] "\n"]
   close $handle
-  return $cut
+  return "$cut, $slivers stubs dropped"
 }
