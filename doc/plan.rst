@@ -743,7 +743,11 @@ tester drives both clocks at 100 MHz. Each scan chain stays inside one clock
 domain, so no lockup latch is needed. The chains are 12 per slice, 16 in the
 encoder, 24 in the top's ``clk`` domain and 1 in the ring domain, 89 in all.
 The two clocks meet only at synchronizers and at the qualified configuration
-crossing.
+crossing. Chains are stitched by location after global placement. The slice's
+and the top's follow a serpentine over bands of 16 rows. The encoder's scan
+ports lie on its short west edge, so each of its chains takes a strip of rows,
+runs out along one half of it and back along the other, and ends near its
+``scan_out`` pin.
 
 ``clk`` enters at the north edge above the spine. A trunk down the spine drives
 the partitions' clock pins and the top's own groups. A partition's clock pin
