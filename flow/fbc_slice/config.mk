@@ -13,7 +13,7 @@ export MAX_ROUTING_LAYER = M5
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # POWER GRID
-export POST_PDN_TCL = $(PDN_RAIL_ENDS)
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/fbc_slice/register_file_straps.tcl
 
 # REPAIR
 # Slew is held 15% under its limits at placement and global routing, as room for the detailed routes,

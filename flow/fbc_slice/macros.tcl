@@ -9,7 +9,9 @@ set pin_channel 10.8
 # Low on the east side, pins facing the beat registers beside the read-data pins below the sensor span. At
 # the west end the rows east of the macros could not carry the beat data up to the logic (3,770 nets for
 # 3,439 tracks), and level with the sensor span they cut the rows below from the rest.
-set register_column 19.872
+# The column east of the macros also takes most of the slice's hold cells, which come after placement. At
+# 19.872 um it was 95% full once they were in, and the detailed routes shorted there under the M5 straps.
+set register_column 22.896
 set x [expr {$width - $register_column}]
 foreach inst [instances_of fakeregfile_128x64] {
   lassign [master_size $inst] macro_width macro_height

@@ -18,7 +18,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # REGISTER FILES
-# Their supply pins run east-west on M4, so the M5 straps cross them.
+# Their supply pins run east-west on M4, so the M5 straps cross them. More straps are added over them
+# once the grid is built (register_file_straps.tcl).
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2}
 add_pdn_connect -grid register_files -layers {M4 M5}
