@@ -1053,6 +1053,13 @@ out. At 0.63 V:
 
 The sensor draws 2 mW, or 3.2 mA at 0.63 V.
 
+A partition's register files take their supply on M4 bars that run across the
+whole macro, about 8 um. Core strap pairs every 2.88 um left up to 2.7 um of bar
+beyond the outer pair and took the slice to 0.72%, so each register file gets
+two more pairs between every two core pairs, which are pins of the partition
+like the core straps. The encoder's get pairs of their own at 1.728 um, joined
+to its M6 straps.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -362,3 +362,23 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      -
      - 15,133 (top)
+   * - 21
+     - c7e8115
+     - all
+     - GDS (CI)
+     - top +29.7, flat +22.9
+     -
+     - top +7.4, flat +6.8
+     -
+     - see record
+     - 14,936 (top)
+   * - 22
+     - ae5175d
+     - all
+     - GDS (CI)
+     - slice +4.4, top +61.0, flat +21.3
+     -
+     - slice +8.5, top +4.4, flat +3.8
+     -
+     - see record
+     - 14,748 (top)
