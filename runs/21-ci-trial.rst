@@ -88,7 +88,6 @@ Sign-off on this record's layout
 
    fbc_top  FAIL  electrical   13 of 14 items passed (the pending row is no longer needed)
             PASS  slack        48 of 48 items passed
-            PASS  clocks       10 of 10 items passed
             OPEN  routing      5 of 8 items passed
                     fail rules/Lef58EolKeepOut/M5: 3 ... inst:u_enc and net4295 at 59.664 31.615 um
                     fail rules/Lef58SpacingEndOfLine/M5: 1 ... at 59.676 31.615 um
@@ -99,6 +98,7 @@ Sign-off on this record's layout
                     fail rule/M4.S.2: 6 at (188.60, 149.00), (188.63, 149.00), (188.72, 84.68) ...
                     fail rule/M4.W.3: 117 at (118.30, 51.36) ...
                     fail rule/V4.S.1-2-3: 4 at (228.11, 10.84), (226.72, 10.84) ...
+   (the top's clocks check was still running when this record was written)
    fbc_enc  PARTIAL: 21 checks pass (logic, timing, layout, decks; frozen and antenna not
             applicable); setup +9.8 ps, hold +12.6 ps, power 71.6 mW, IR drop 0.254%,
             drc on 36 of 150 windows
