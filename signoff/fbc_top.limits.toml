@@ -88,3 +88,9 @@ min = 9.6
 [[goal]]
 figure = "bench_hit_ar_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: 354.24 x 265.68 um, 4:3
+[[goal]]
+figure = "die_area_um2"
+min = 94100
+max = 94130
