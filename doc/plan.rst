@@ -31,34 +31,51 @@ once.
    * - Level
      - Module (instances)
      - Cells, estimate
+     - Cells, synthesized
+     - Cells, routed
      - Memories
      - Routing layers
    * - Top
      - ``fbc_top``
      - 35,000
+     - 62,662
+     - 91,820
      - 2 x ``fakeram7_256x256`` (length-table cache)
      - M1 to M7, power on M8 and M9
    * - Decode slice
      - ``fbc_slice`` (``u_slice0`` to ``u_slice3``)
      - 48,000 each
+     - 34,254
+     - 39,874
      - 2 x ``fakeregfile_128x64`` (bitstream buffer),
        4 x ``fakeregfile_64x64`` (line buffer)
      - M1 to M5
    * - Encoder
      - ``fbc_enc`` (``u_enc``)
      - 65,000
+     - 36,397
+     - 44,494
      - 4 x ``fakeregfile_64x64`` (input buffer),
        2 x ``fakeregfile_128x64`` (code buffer)
      - M1 to M6
    * - Thermal sensor
      - ``fbc_tsense`` (``u_tsense``)
      - black box, 24 x 24 um
+     -
+     -
      - none
      - signal pins on M4 (north side), supply pins on M6
 
 This makes 32 SRAMs and about 4 x 48,000 + 65,000 + 35,000 = 292,000 cells. The
 partitions stay well under the 110,000 cells that sign-off handles in one
 level.
+
+The synthesized and routed counts are those of ``ROWS`` = 8, the largest size
+accepted, from the CI build of runs/22. The slices and the encoder synthesize
+to less than their estimates and the top to almost twice its estimate; in all,
+295,810 cells are routed against the 290,000 planned. The locked ``cells``
+figure of each level is a ceiling at twice its estimate, since synthesis
+settings alone move a count by half.
 
 The sizing parameter is ``ROWS`` in ``fbc_pkg``, the number of rows coded in
 parallel in a slice and in the encoder. It is 8. The specification accepts 4

@@ -42,7 +42,7 @@ off yet: no level has had a SIGNOFF PASS on the layout that CI builds now.
 | Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/22 |
 | Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/22 |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | encoder 0.254%, slice 0.320% VDD and 0.305% VSS; top within its share and 0.581% at the sensor's pins on the layout of runs/18 | runs/21, runs/22, runs/18 |
-| Cells (estimate) | 48,000 / 65,000 / 35,000, about 290,000 in all | slice 39,874, encoder 44,494, top 91,820 routed; 295,810 flat | runs/22 |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,874 / 44,494 / 91,820, 295,810 flat | runs/22 |
 
 ## Status
 
@@ -89,7 +89,6 @@ Open (each listed in `signoff/pending` where a check sees it):
 - Two mutants survive: the encoder's clock gate with its clock inverted, which loads a value half a
   cycle early where nothing reads it, and the write path's plan memory written while an address
   waits (`fbc_wr.sv:735`), not yet answered. A TS_CTRL write during a conversion is not tested.
-- The locked planned cell counts are twice the specification's estimates (`signoff/pending`).
 
 ## Building and testing
 
