@@ -46,12 +46,6 @@ synth_libs.fbc_enc := $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
 synth_libs.fbc_top := $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB)
 blackboxes.fbc_top := fbc_slice fbc_enc fbc_tsense
 
-# PARTITIONS SEEN BY THE FLOORPLAN
-# The outline is computed from both partitions' synthesized areas, so every floorplan reads them.
-export SLICE_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_slice/synth/cells.txt
-export ENC_CELLS := $(PROJECT_DIR)/$(BUILD)/fbc_enc/synth/cells.txt
-OUTLINE_INPUTS := $(SLICE_CELLS) $(ENC_CELLS) flow/common/geometry.tcl flow/common/outline.tcl
-
 # Abstracts are written from this stage of each partition, the routed and finished layout. The LEF of a
 # routed partition comes from the router's own command.
 ABSTRACT_FROM ?= final
@@ -128,8 +122,8 @@ $(call write_def,$(1),2_floorplan)
 endef
 
 # LAYOUT STAGES
-floorplan-%: synth-% synth-fbc_slice synth-fbc_enc $$(if $$(filter fbc_top,$$*),views-partitions)
-	@$(call stage,$*,floorplan,none,$(BUILD)/$*/synth/netlist.v $(OUTLINE_INPUTS) $(call constraints_of,$*) $(call floorplan_files,$*) $(level_views.$*),,2_floorplan.odb,$(call floorplan_commands,$*))
+floorplan-%: synth-% $$(if $$(filter fbc_top,$$*),views-partitions)
+	@$(call stage,$*,floorplan,none,$(BUILD)/$*/synth/netlist.v $(call constraints_of,$*) $(call floorplan_files,$*) $(level_views.$*),,2_floorplan.odb,$(call floorplan_commands,$*))
 
 place-%: floorplan-%
 	@$(call stage,$*,place,floorplan,$(PLACE_FILES),,3_place.odb,$(call run_orfs,$*,do-place) && $(call write_def,$*,3_place))

@@ -34,13 +34,13 @@ Checks
        slice's pins kept off the span facing the sensor, macro orientations, die aspect, the highest
        routing layer in ``config.mk`` and in any routed signal wire, and every scan chain traced
        through the netlist from ``scan_in`` to ``scan_out``
-     - 63% utilization, 12 um channels, sensor corner at 0.55 W and 0.40 H within one site, no cell
+     - 63% utilization within one row of the core, 12 um channels, sensor corner at 0.55 W and 0.40 H within one site, no cell
        within 6 um, 4:3 within 1%, M5, M6 and M7, chains of at most 1,000 flops in one clock
        domain
      - One fault each in copies of a small slice and top written by
        ``tests/cases/floorplan/cases.tcl``, for example a flop 6 um from the sensor (``1 instances
        within 6 um of the sensor``), a 14 um channel, a chain with one flop on ``ring_clk`` and a
-       broken chain (17 bad cases)
+       broken chain, and a slice under 63% by more than one row (18 bad cases)
    * - ``check_slack.py``
      - Worst setup and hold slack of one level at placement, from the flow's timing report, against
        the rows of ``signoff/pending``

@@ -865,12 +865,180 @@ The die is a 4:3 rectangle, fixed at RTL freeze.
   straight to ``axi_w``.
 - Channels between partitions are at most 12 um wide. The top routes over the
   slices on M6 and M7 and over the encoder on M7.
-- Partitions start at 63% utilization. The floorplan script reports each
-  partition's starting utilization.
+- Partitions start at 63% utilization (see below).
 
 The sensor controller sits in the spine next to the sensor, not in the west
 column. The ring logic in the west column reaches it with a few ring-domain
 signals, which have the whole 5 ns period.
+
+Outline
+~~~~~~~
+
+The outline is fixed, and every level's floorplan reads the same figures, so no
+floorplan depends on the synthesis of another level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Item
+     - Lower-left corner (um)
+     - Size (um)
+     - Orientation
+   * - Die
+     - 0, 0
+     - 354.24 x 265.68
+     -
+   * - ``u_slice0``
+     - 59.616, 66.96
+     - 129.168 x 88.56
+     - R0
+   * - ``u_slice1``
+     - 59.616, 166.32
+     - 129.168 x 88.56
+     - R0
+   * - ``u_slice2``
+     - 225.072, 66.96
+     - 129.168 x 88.56
+     - MY
+   * - ``u_slice3``
+     - 225.072, 166.32
+     - 129.168 x 88.56
+     - MY
+   * - ``u_enc``
+     - 59.616, 12.96
+     - 294.624 x 44.28
+     - R0
+   * - ``u_tsense``
+     - 194.832, 106.272
+     - 24 x 24
+     - R0
+
+This leaves a 10.8 um strip along the north edge and a 12.96 um strip along the
+south edge. The west channel, from the west column to the slices and the
+encoder, and the channel between the slice rows are 10.8 um wide, and the
+channel between the encoder and the lower slices is 9.72 um. The spine runs from
+x = 188.784 to 225.072 um, so the sensor's keep-out ends 0.048 um clear of the
+left slices and the right slices end on the east edge.
+
+The die was sized at the RTL freeze (commit 7741b58) from the synthesized areas
+of both partitions: cells and macros, with every flop grown to its scan twin,
+7,110 um2 for the slice and 8,128 um2 for the encoder. A slice is
+``0.45 W - 30`` um wide and the encoder ``0.9 W - 24`` um. A bisection over the
+die width ``W`` looked for the width at which both slice rows and the encoder,
+each at 63%, together with two 10.8 um edge strips and two 10.8 um channels,
+are ``0.75 W`` tall. It gave W = 351.38 um, with slices of 128.12 x 88.09 um and
+an encoder of 292.24 x 44.15 um.
+
+The die was then rounded up to whole steps of 8.64 x 6.48 um, which keeps it
+4:3. Heights are multiples of 2.16 um, the least common multiple of the row
+height (0.27 um) and the M4 pitch (0.048 um), so the rows and M4 tracks of all
+levels are in step. Widths are multiples of 0.432 um (8 sites, 9 M5 tracks).
+41 steps give 354.24 x 265.68 um (94,114 um2). From there:
+
+- The slice width snaps down from 129.408 um to 129.168 um.
+- The sensor's corner falls on 55% and 40% of the die exactly, 194.832 and
+  106.272 um, which lie on its 0.054 um and 0.048 um grids.
+- The left slices stand 6 um west of the sensor, their west edge snapped down
+  to x = 59.616 um, and the right slices end on the east edge.
+- The encoder spans the rest of the width, 294.624 um. At the freeze its height
+  was rounded up to 45.36 um at 63% of its synthesized area, and the slices took
+  the height that was left, 88.56 um each. The die would have grown a step if
+  the slices had come out above 63%, but they took 62.2% of their outline.
+
+That height left the encoder at 61.37% under the definition below, more than
+one row short of 63%. It now has 164 rows (44.28 um), which gives 63.22%. Its
+origin stays on the 2.16 um grid, at y = 12.96 um, so the south strip gained
+2.16 um and the channel above the encoder gave up 1.08 um. An even number of
+rows puts the same rail on both edges of the encoder.
+
+The south strip holds the pin registers of the read data and the write beats,
+and it is where the top's global route is tightest. We also took a narrower
+encoder of the old height (288.576 x 45.36 um, 62.96%, the east end 6 um short
+of the die edge) through the top's routing. The table compares the top in the
+CI build of the frozen outline and in both trial builds, of which the last is
+this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Top level
+     - Frozen outline
+     - Narrower encoder
+     - Fewer encoder rows
+   * - Global-route overflow (sum over layers)
+     - 524
+     - 4,260
+     - 137
+   * - Tightest area, share of what detailed routing can fill
+     - 106%
+     - 117%
+     - 106%
+   * - Placed setup (ideal clocks)
+     - -26.2 ps
+     - -109.8 ps
+     - +35.6 ps
+   * - Routed setup / hold
+     - +61.0 / +4.4 ps
+     - +31.7 / +10.0 ps
+     - +44.9 / +10.8 ps
+   * - Detailed-route markers
+     - 5
+     - 0
+     - 0
+
+The encoder itself routes at +14.1 ps setup and +11.6 ps hold in this build
+(+35.3 and +11.3 ps with the narrower shape). Its placed setup is -27.8 ps, on
+the stall path from ``u_pack.hold`` to ``u_supply.count`` in ``g_row[2]``, which
+placement spread over 160 um of the encoder's length. A trial with the same rows
+and 0.432 um less width placed at +34.3 ps, so this is placement variation on
+that path rather than a cost of the height.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is the area of the standard cells on the floorplan, without
+the physical-only cells (taps, end caps and fillers), over the core area less
+the macros and their halos. The cells are the synthesized netlist with its
+flops swapped to scan flops, before placement adds buffers, and the halo is the
+2 um band in which the flow cuts the rows around a macro. A partition meets the
+63% target when its figure lies within one row of it, where one row is the
+change in utilization that one more row across the core would give. The
+floorplan check computes the figure. The encoder as frozen was measured on the
+CI build of that outline, the other rows on this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 14 12 12
+
+   * - Partition
+     - Core (um)
+     - Free core (um2)
+     - Cells (um2)
+     - Start
+     - One row
+   * - Slice
+     - 129.168 x 88.56
+     - 8,927.6
+     - 5,642.7
+     - 63.21%
+     - 0.25%
+   * - Encoder, as frozen
+     - 294.624 x 45.36
+     - 10,852.6
+     - 6,660.3
+     - 61.37%
+     - 0.45%
+   * - Encoder
+     - 294.624 x 44.28
+     - 10,534.4
+     - 6,660.3
+     - 63.22%
+     - 0.47%
+
+Counting the taps and the macros over the whole core, as the check did before,
+the slice read 63.05% and the encoder 61.6% (runs/22).
 
 Power
 -----
@@ -1034,14 +1202,8 @@ channels. We size the die so that the slice starts at 63% utilization. With the
 estimated cell counts this gives about 365 x 274 um, where the slice is
 0.45 x 365 - 30 = 134 um wide and the sensor's keep-out spans x = 194.75 to
 230.75 um and y = 103.5 to 139.5 um. A die sized from the total area at 63%
-would start the slices at about 73%. The outline is fixed at RTL freeze from
-the synthesized slice and encoder areas.
-
-At the RTL freeze (commit 7741b58) the floorplan script gives a die of 354.24 x
-265.68 um (94,114 um2), slices of 129.168 x 88.560 um and an encoder of 294.624
-x 45.360 um. From the synthesized cells with their scan flops, the slice starts
-at 62.2% and the encoder at 60.8%. Counting the tap and end-cap cells as well,
-the floorplan check reads 63.05% and 61.6%.
+would start the slices at about 73%. The outline fixed at the RTL freeze is
+derived under Floorplan.
 
 IR drop
 ~~~~~~~

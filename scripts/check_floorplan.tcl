@@ -5,7 +5,7 @@ CHECK_ARGV="$*" exec openroad -no_splash -exit "$0"
 # ARGUMENTS
 set options {
   level {} def {} floorplan_def {} lef {} config {} max_layer {} chains {} chain_count {} max_chain 1000
-  pins {} keepoff {} below {} orient {} aspect {} max_utilization 63 max_channel 12
+  pins {} keepoff {} below {} orient {} aspect {} utilization 63 max_channel 12
   partitions fbc_slice,fbc_enc sensor fbc_tsense sensor_x 0.55 sensor_y 0.40 sensor_keepout 6
 }
 set repeated {lef pins orient}
@@ -71,7 +71,63 @@ proc um {value} {
 }
 
 # STARTING UTILIZATION
-# Cells and macros over the core, as the floorplan stage leaves them, before placement adds buffers.
+# Standard cells without the physical-only ones (taps, end caps, fillers) over the core less the macros and
+# their halos, on the floorplan before placement adds buffers. The halo is the one in which the flow cuts
+# the rows. A figure meets the target when it lies within one row of it, where one row is the change in
+# utilization that one more row across the core would make.
+proc config_value {path name} {
+  set value {}
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd]}]
+  foreach line $lines {
+    if {[regexp {^\s*-?include\s+(\S+)} $line -> included]} {
+      set included [string map [list {$(PROJECT_DIR)} $project] $included]
+      if {[file readable $included]} {
+        set found [config_value $included $name]
+        if {$found ne {}} {
+          set value $found
+        }
+      }
+    } elseif {[regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(.*\\S)" $line -> found]} {
+      set value $found
+    }
+  }
+  return $value
+}
+
+# Area of the union of boxes, clipped to a box, in square dbu
+proc union_area {boxes clip} {
+  lassign $clip left bottom right top
+  set xs [list $left $right]
+  set ys [list $bottom $top]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs [expr {max($left, min($right, $x0))}] [expr {max($left, min($right, $x1))}]
+    lappend ys [expr {max($bottom, min($top, $y0))}] [expr {max($bottom, min($top, $y1))}]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set y0 [lindex $ys $j]
+      set y1 [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box u0 v0 u1 v1
+        if {$u0 <= $x0 && $u1 >= $x1 && $v0 <= $y0 && $v1 >= $y1} {
+          set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
 if {$level ne "top"} {
   if {$floorplan_def eq {}} {
     give_up "-floorplan_def is required for a partition"
@@ -79,29 +135,58 @@ if {$level ne "top"} {
   if {[catch {read_def $floorplan_def} message]} {
     give_up "cannot read $floorplan_def: $message"
   }
+  set halo {}
+  foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+    set value [config_value $config $name]
+    if {![string is double -strict $value]} {
+      give_up "$config and its includes set no $name"
+    }
+    lappend halo [expr {round($value * $dbu)}]
+  }
+  lassign $halo halo_x halo_y
+
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set core_area [expr {double([$core dx]) * [$core dy]}]
-  set used 0.0
+  set rows [$block getRows]
+  if {[llength $rows] == 0} {
+    give_up "$floorplan_def has no rows"
+  }
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set cells 0.0
   set counted 0
+  set physical 0
+  set blocked {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    incr counted
+    set type [$master getType]
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    } elseif {$type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+      incr physical
+    } else {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+      incr counted
+    }
   }
-  if {$counted == 0 || $core_area <= 0} {
-    give_up "$floorplan_def has no cells or no core"
+  set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set free [expr {double([$core dx]) * [$core dy] - [union_area $blocked $core_box]}]
+  if {$counted == 0 || $free <= 0} {
+    give_up "$floorplan_def has no standard cells or no free core"
   }
-  set utilization [expr {100.0 * $used / $core_area}]
-  set message [format "starting utilization %.2f%% (%d instances, core %s x %s um), limit %g%%" \
-    $utilization $counted [um [$core dx]] [um [$core dy]] $max_utilization]
-  if {$utilization > $max_utilization} {
+  set row [expr {double([$core dx]) * $row_height}]
+  set start [expr {100.0 * $cells / $free}]
+  set one_row [expr {$start - 100.0 * $cells / ($free + $row)}]
+  set message [format "starting utilization %.2f%% (%d cells, %d physical-only left out, %.1f um2 free beside\
+    %d macros), target %g%%, one row %.2f%%" $start $counted $physical [expr {$free / $dbu / $dbu}] \
+    [llength $blocked] $utilization $one_row]
+  if {abs($start - $utilization) > $one_row} {
     fail $message
   } else {
     pass $message
   }
-  lappend summary [format "utilization %.1f%%" $utilization]
+  lappend summary [format "utilization %.2f%%" $start]
   odb::dbChip_destroy [$db getChip]
 }
 

@@ -36,7 +36,8 @@ selftest-floorplan:
 	@$(CASES)/floorplan/cases.tcl $(SELFTEST)/floorplan top > $(SELFTEST)/floorplan_top_cases.log 2>&1
 	@$(call expect,pass,floorplan_slice,,$(call slice_check,slice,slice_floorplan,$(slice_config),slice_chains))
 	@$(call expect,pass,floorplan_slice_routed,,$(call slice_check,slice_routed,slice_floorplan,$(slice_config),slice_chains))
-	@$(call expect,fail,floorplan_slice_full,starting utilization 68,$(call slice_check,slice,slice_floorplan_full,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_full,FAIL starting utilization 64.17,$(call slice_check,slice,slice_floorplan_full,$(slice_config),slice_chains))
+	@$(call expect,fail,floorplan_slice_sparse,FAIL starting utilization 61.99,$(call slice_check,slice,slice_floorplan_sparse,$(slice_config),slice_chains))
 	@$(call expect,fail,floorplan_slice_pin_west,rd_valid on west,$(call slice_check,slice_pin_west,slice_floorplan,$(slice_config),slice_chains))
 	@$(call expect,fail,floorplan_slice_pin_keepoff,1 pins on the east edge between,$(call slice_check,slice_pin_keepoff,slice_floorplan,$(slice_config),slice_chains))
 	@$(call expect,fail,floorplan_slice_macro_rotated,in R180,$(call slice_check,slice_macro_rotated,slice_floorplan,$(slice_config),slice_chains))

@@ -21,6 +21,18 @@ proc pin {name layer x y} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.072 0.072} -force_to_die_boundary
 }
 proc inst {name} { [ord::get_db_block] findInst $name }
+proc add_cells {master prefix first last} {
+  for {set index $first} {$index <= $last} {incr index} {
+    odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $prefix$index
+  }
+}
+proc remove_cells {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 proc net {name} { [ord::get_db_block] findNet $name }
 proc chain_list {path lines} {
   set handle [open $path w]
@@ -50,7 +62,22 @@ proc slice_cases {} {
   initialize_floorplan -die_area {0 0 60 40} -core_area {0 0 60 40} -site asap7sc7p5t
   put u_mem 2.0 4.05
   source $platform/openRoad/make_tracks.tcl
+
+  # Unplaced flops bring the cells to 63.1% of the 2,001.9 um2 that the macro and its 2 um halo leave,
+  # where one row is worth 0.5%. The taps would add 0.58% if they were counted.
+  add_cells DFFHQNx1_ASAP7_75t_R u_pad 1 4325
+  add_cells TAPCELL_ASAP7_75t_R u_tap 1 400
   write_def $out/slice_floorplan.def
+
+  # Two rows over and two rows under
+  add_cells DFFHQNx1_ASAP7_75t_R u_pad 4326 4400
+  write_def $out/slice_floorplan_full.def
+  remove_cells u_pad
+  add_cells DFFHQNx1_ASAP7_75t_R u_pad 1 4250
+  write_def $out/slice_floorplan_sparse.def
+  remove_cells u_pad
+  remove_cells u_tap
+
   put u_clk_buffer 30 10.8
   put u_flop0 20 10.8
   put u_flop1 24 10.8
@@ -86,14 +113,6 @@ proc slice_cases {} {
   [[inst u_flop1] findITerm SI] disconnect
   write_def $out/slice_chain_broken.def
   [[inst u_flop1] findITerm SI] connect [net q0]
-
-  # Six more fakeregfiles fill the partition past 63%.
-  put u_mem 0.54 4.05
-  foreach index {1 2 3 4 5 6} {
-    odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster fakeregfile_64x64] u_extra$index
-    put u_extra$index [expr {0.54 + 8.424 * $index}] 4.05
-  }
-  write_def $out/slice_floorplan_full.def
 }
 
 # TOP

@@ -35,9 +35,9 @@ off yet: no level has had a SIGNOFF PASS on the layout that CI builds now.
 | Placed setup within about 5% of the period | -42 ps | slice +0.9 ps, encoder +49.0 ps, top -26.2 ps | runs/22 |
 | Clock insertion through both levels | at most 650 ps, skew 120 ps | 402.2 ps, skew 42.1 ps (flat, slow corner, 66,985 sinks) | runs/22 |
 | SLVT share | at most 35% | 3.30% over 295,810 cells | runs/22 |
-| Starting utilization of the partitions | 63% | slice 63.05% (listed), encoder 61.6%, counting taps | runs/22 |
+| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | this build |
 | Channels between partitions | at most 12 um | 10.8 um | runs/22 |
-| Die outline | 4:3 | 354.24 x 265.68 um, 94,114 um2 | runs/22 |
+| Die outline | 4:3 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | this build |
 | Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/22 |
 | Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/22 |
 | Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/22 |
@@ -85,7 +85,7 @@ Open (each listed in `signoff/pending` where a check sees it):
   check and SIGNOFF PASS are open. Gate-level simulation from an all-ones start failed on the
   register-file wrappers' collision check before commit 974453e and has not been run since.
 - The placed hold of every level (ideal clocks) and the top's placed setup are negative before
-  the repairs that follow; the slice starts at 63.05%.
+  the repairs that follow.
 - Two mutants survive: the encoder's clock gate with its clock inverted, which loads a value half a
   cycle early where nothing reads it, and the write path's plan memory written while an address
   waits (`fbc_wr.sv:735`), not yet answered. A TS_CTRL write during a conversion is not tested.
