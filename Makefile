@@ -275,12 +275,17 @@ check-floorplan-%: place-% place-fbc_top
 
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-# Negative slack at placement stands only where signoff/pending lists it.
+# Negative slack stands only where signoff/pending lists it. Placement has ideal clocks and no hold repair
+# yet, so it is judged on setup alone, and hold from the clock tree on.
 check-slack-%: place-%
 	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=3_place REPORT_MODE=func
-	scripts/check_slack.py --report $(BUILD)/$*/reports/3_place_func_timing.txt --key slack_place_$*
+	scripts/check_slack.py --report $(BUILD)/$*/reports/3_place_func_timing.txt --key slack_place_$* --checks setup
 
-check-slack: $(foreach level,$(LEVELS),check-slack-$(level))
+check-cts-slack-%: cts-%
+	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=4_cts REPORT_MODE=func
+	scripts/check_slack.py --report $(BUILD)/$*/reports/4_cts_func_timing.txt --key slack_cts_$* --checks hold
+
+check-slack: $(foreach level,$(LEVELS),check-slack-$(level) check-cts-slack-$(level))
 
 # CHECKS ACROSS THE LEVELS
 FAST_CELL_LIBS ?= $(foreach vt,$(VT_FLAVOURS),$(call cell_libs,$(vt),FF))

@@ -20,10 +20,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 # PARTITION PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set encoder_inputs [get_ports -filter "direction == input" {rst_n in_* wb_credit}]
+set encoder_inputs [get_ports -filter "direction == input" {rst_n wb_credit}]
+set sample_inputs [get_ports -filter "direction == input" in_*]
 set encoder_outputs [get_ports -filter "direction == output" {in_credit wb_*}]
+
+# The top launches every functional input from a register beside its end of the wire. At the fast corner
+# the samples arrive at least 80.6 ps and the others 27.1 ps after the mean clock, so the encoder counts
+# on 60 ps and 20 ps (doc/budgets.rst), since a zero minimum had its hold repair delay the port paths.
 set_input_delay {*}$outside -max 500 $encoder_inputs
-set_input_delay {*}$outside -min 0 $encoder_inputs
+set_input_delay {*}$outside -min 20 $encoder_inputs
+set_input_delay {*}$outside -max 500 $sample_inputs
+set_input_delay {*}$outside -min 60 $sample_inputs
 set_output_delay {*}$outside -max 500 $encoder_outputs
 set_output_delay {*}$outside -min 0 $encoder_outputs
 

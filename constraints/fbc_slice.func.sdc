@@ -23,9 +23,17 @@ set outside [at_mean_arrival clk]
 set slice_inputs [get_ports -filter "direction == input" {rst_n desc_* rd_* ret_credit}]
 set slice_outputs [get_ports -filter "direction == output" {free_valid ret_*}]
 set_input_delay {*}$outside -max 500 $slice_inputs
-set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 500 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
+
+# MINIMUM INPUT DELAYS
+# The top launches every functional input from a register beside its end of the wire. Each group counts
+# on about three quarters of its earliest arrival at the fast corner over the four placements
+# (doc/budgets.rst), since a zero minimum had its hold repair delay the port paths that setup needs.
+set_input_delay {*}$outside -min 15 [get_ports rd_data*]
+set_input_delay {*}$outside -min 20 [get_ports {rd_valid rd_err rst_n ret_credit}]
+set_input_delay {*}$outside -min 30 [get_ports rd_addr*]
+set_input_delay {*}$outside -min 40 [get_ports desc_*]
 
 # SCAN CHAIN PORTS
 # No register stands between these pins and the top's own scan pins, so the top's share is only its wire.

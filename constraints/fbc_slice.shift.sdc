@@ -15,9 +15,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 # PARTITION PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set slice_inputs [get_ports -filter "direction == input" {rst_n scan_en scan_in* desc_* rd_* ret_credit}]
+set test_inputs [get_ports -filter "direction == input" {scan_en scan_in*}]
+set slice_inputs [get_ports -filter "direction == input" {rst_n desc_* rd_* ret_credit}]
 set slice_outputs [all_outputs]
+set_input_delay {*}$outside -max 5000 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 set_input_delay {*}$outside -max 5000 $slice_inputs
-set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 5000 $slice_outputs
 set_output_delay {*}$outside -min 0 $slice_outputs
+
+# The functional inputs keep their minimum, since the same registers in the top launch them in shift.
+set_input_delay {*}$outside -min 15 [get_ports rd_data*]
+set_input_delay {*}$outside -min 20 [get_ports {rd_valid rd_err rst_n ret_credit}]
+set_input_delay {*}$outside -min 30 [get_ports rd_addr*]
+set_input_delay {*}$outside -min 40 [get_ports desc_*]

@@ -30,8 +30,9 @@ Setup uncertainty of ``clk``               25
 Period                                     833
 =========================================  ===========
 
-The 500 ps are the ``-max`` input and output delays in the partitions' SDC. Their ``-min`` delays are
-0, so each partition holds its own hold margin at its pins.
+The 500 ps are the ``-max`` input and output delays in the partitions' SDC. The ``-min`` delays of
+the outputs are 0, so each partition holds its own hold margin at its output pins. The inputs get
+the minimum that the top guarantees, derived below.
 
 The longest partition wire is the read data from the spine registers beside the sensor to the lower
 window of an upper slice, about 100 um including the run across the spine. A repeated wire covers
@@ -64,6 +65,50 @@ Partition pin to the end of a chain        408
 Setup uncertainty of ``clk``               25
 Period                                     833
 =========================================  ===========
+
+Minimum input delays
+--------------------
+
+Every functional input of a partition is launched by a register in the top beside its end of the
+wire: a read-return register of the spine for the slices' ``rd_*``, a sample register on the north
+edge for the encoder's ``in_*``, and other registers of the top for the rest. Its earliest arrival
+at the pin is that register's clock-to-output and the wire, less the time by which the top clocks
+the register ahead of the partition's mean arrival. A partition that counted on 0 ps instead padded
+its port paths for hold, and those paths are the ones that the 500 ps of the top's share leave short
+of setup (``runs/23-partition-hold.rst``).
+
+We measured the earliest arrival at the fast corner at each input of every placement, against the
+mean clock arrival at that partition's own registers, with ``scripts/port_arrivals.tcl`` on two
+routed tops: the CI build of commit 80979d0, and the top rebuilt on the partitions of
+``runs/23-partition-hold.rst``. The functional and the shift mode gave the same figures. Each figure
+below is the smallest over the four slice placements.
+
+====================================  ===========  ============  ==========
+Inputs                                CI top (ps)  Rebuilt (ps)  ``-min``
+====================================  ===========  ============  ==========
+slice ``rd_data``                     27.5         20.2          15
+slice ``rd_valid``, ``rd_err``        33.2         30.3          20
+slice ``rd_addr``                     53.7         42.3          30
+slice ``desc_*``                      74.3         53.9          40
+slice ``rst_n``                       28.7         43.2          20
+slice ``ret_credit``                  52.3         31.9          20
+encoder ``in_*``                      80.6         107.3         60
+encoder ``rst_n``, ``wb_credit``      27.1         88.8          20
+====================================  ===========  ============  ==========
+
+The earliest slice input on the CI top is ``u_slice3/rd_data[271]``. Its register in the top is
+clocked at 202.4 ps against the slice's mean of 222.3 ps, and its 36.6 ps of clock-to-output and
+10.3 ps of inverter bring the data to the pin 27.5 ps after the mean. On the rebuilt top the read
+return registers were clocked 27.4 ps ahead of the slices' mean instead of 19.9 ps, and
+``u_slice1/rd_data[204]`` arrived 20.2 ps after it. The cell delays follow from the netlist, while the
+clock offset moves with the top's tree and placement, so each group's budget keeps about a quarter
+of its smallest figure in hand, rounded down to 5 ps. The encoder's samples come through a repeated
+wire from the top's north edge and keep 60 ps. The scan inputs keep 0 ps, since the top wires them from its own pins
+without a register.
+
+The top checks these figures itself. The partitions' fast timing views carry, at every input, the
+hold requirement that follows from the budget, which the top's timing and hold repair see at the
+pins, and flat hold timing at the fast corner times the real paths across both levels.
 
 Scan shift
 ----------

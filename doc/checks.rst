@@ -17,6 +17,12 @@ stands only where ``signoff/pending`` has the row ``KEY``, as for the sign-off's
 that printed no verdict, or one that could not run, fails whatever the list says, and a row whose
 check passes must be removed. Its self-test cases are ``tests/cases/listed/``.
 
+Hold is judged from the clock tree on. At placement the clocks are ideal and hold repair has not
+run, so a placed hold figure says nothing about the layout: ``make check-slack-LEVEL`` judges setup on
+the placed database and hold on the database after the tree and its hold repair (``4_cts``, wires
+estimated from the placement), and ``make check-routed-slack-LEVEL`` judges both on the extracted
+routed layout.
+
 Checks
 ------
 
@@ -42,12 +48,14 @@ Checks
        within 6 um of the sensor``), a 14 um channel, a chain with one flop on ``ring_clk`` and a
        broken chain, and a slice under 63% by more than one row (18 bad cases)
    * - ``check_slack.py``
-     - Worst setup and hold slack of one level at placement, from the flow's timing report, against
-       the rows of ``signoff/pending``
-     - no negative slack unless the pending list has the row ``slack_place_LEVEL``, and no such row
-       once the slack is met
-     - A negative report without a row, a report cut short before its hold line, and a met report
-       whose row is still listed (``tests/cases/slack/``)
+     - Worst slack of one level from the flow's timing report, against the rows of
+       ``signoff/pending``: setup at placement, hold on the built clock tree, both on the routed
+       layout (``--checks``)
+     - No negative slack unless the pending list has the row ``slack_place_LEVEL``,
+       ``slack_cts_LEVEL`` or ``slack_route_LEVEL``, and no such row once the slack is met
+     - A negative report without a row, a report cut short before its hold line, a met report
+       whose row is still listed, a placed report with negative hold judged on the tree, a tree
+       report without a hold line and an unknown check (``tests/cases/slack/``)
    * - ``flat_timing.tcl``
      - Setup at the slow corner and hold at the slow and fast corners of one mode, on the linked
        netlists of all levels with each partition's parasitics read under its instance

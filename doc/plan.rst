@@ -764,7 +764,11 @@ crossing. Chains are stitched by location after global placement. The slice's
 and the top's follow a serpentine over bands of 16 rows. The encoder's scan
 ports lie on its short west edge, so each of its chains takes a strip of rows,
 runs out along one half of it and back along the other, and ends near its
-``scan_out`` pin.
+``scan_out`` pin. Once the clock tree is built, each chain takes its flops again
+leaf by leaf of the tree, in the order in which it first reached each leaf, with
+its ends, its length and its falling-edge flops first kept. A link between
+leaves sees the tree's early and late spread at hold, so most links then join
+flops of one leaf.
 
 ``clk`` enters at the north edge above the spine. A trunk down the spine drives
 the partitions' clock pins and the top's own groups. A partition's clock pin

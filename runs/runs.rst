@@ -382,3 +382,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - see record
      - 14,748 (top)
+   * - 23
+     - 80979d0+
+     - all
+     - GDS (own builds); the top on the final partition views to global route
+     - slice +19.1, encoder +92.7, top +20.4, flat +19.6
+     -
+     - slice +10.6, encoder +13.7, top +12.2, flat +9.6
+     -
+     - see record
+     - 13,639 (top)

@@ -14,7 +14,13 @@ def main():
     parser.add_argument("--report", required=True, help="timing report of flow/common/report.tcl")
     parser.add_argument("--key", required=True, help="row key in the pending list, such as slack_place_fbc_top")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--checks", default="setup,hold", help="checks to judge, such as setup at placement")
     args = parser.parse_args()
+    checks = args.checks.split(",")
+    unknown = [check for check in checks if check not in ("setup", "hold")]
+    if unknown or not checks:
+        print(f"CHECK {args.key} FAIL unknown checks {unknown or args.checks}")
+        return 1
 
     try:
         text = open(args.report).read()
@@ -25,7 +31,7 @@ def main():
     # SLACKS
     # One line per check and corner: "setup slow: worst slack -243.3, tns ..., 899 failing endpoints".
     slacks = {}
-    for check in ("setup", "hold"):
+    for check in checks:
         found = re.findall(rf"^{check} (\w+): worst slack (\S+), tns", text, re.M)
         if not found:
             print(f"CHECK {args.key} FAIL the report has no '{check}' slack line")
@@ -44,7 +50,7 @@ def main():
         return 1
     listed = {row[0] for row in rows}
 
-    figure = f"setup {slacks['setup']:.1f} ps, hold {slacks['hold']:.1f} ps"
+    figure = ", ".join(f"{check} {slack:.1f} ps" for check, slack in slacks.items())
     missed = [check for check, slack in slacks.items() if slack < 0]
     if not missed:
         if args.key in listed:

@@ -99,7 +99,7 @@ selftest-simulations:
 	@$(call expect,fail,x_after_reset_valid_x,FAIL mc_ret_valid is x,$(call xprop_case,valid_x_top))
 
 # SLACK GATE
-slack_check = scripts/check_slack.py --report $(CASES)/slack/$(1).rpt --key $(2) --pending $(CASES)/slack/pending
+slack_check = scripts/check_slack.py --report $(CASES)/slack/$(1).rpt --key $(2) --pending $(CASES)/slack/pending $(3)
 
 selftest-slack:
 	@mkdir -p $(SELFTEST)
@@ -108,6 +108,11 @@ selftest-slack:
 	@$(call expect,fail,slack_stale_row,still has the row,$(call slack_check,met,slack_place_listed))
 	@$(call expect,pass,slack_listed,,$(call slack_check,negative,slack_place_listed))
 	@$(call expect,pass,slack_met,,$(call slack_check,met,slack_place_unlisted))
+	@$(call expect,pass,slack_placed_hold,,$(call slack_check,placed_hold,slack_place_unlisted,--checks setup))
+	@$(call expect,pass,slack_placed_setup_only,,$(call slack_check,setup_only,slack_place_unlisted,--checks setup))
+	@$(call expect,fail,slack_cts_hold,hold -11.5 ps. not listed,$(call slack_check,placed_hold,slack_cts_unlisted,--checks hold))
+	@$(call expect,fail,slack_cts_no_hold,has no .hold. slack line,$(call slack_check,setup_only,slack_cts_unlisted,--checks hold))
+	@$(call expect,fail,slack_unknown_check,unknown checks,$(call slack_check,met,slack_place_unlisted,--checks skew))
 
 # PENDING ROWS OF THE OWN CHECKS
 listed_check = PENDING=$(CASES)/listed/pending scripts/listed.sh $(1) sh -c 'echo "CHECK demo $(2)"; exit $(3)'

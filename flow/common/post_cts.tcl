@@ -100,6 +100,129 @@ dict for {key pins} $pins_of {
 puts "Macro clock buffers: $macro_buffers"
 global_connect
 
+# CHAIN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, and most links joined flops of two
+# leaves, whose clocks part high in the tree: such a link sees the tree's early and late spread at hold,
+# and those links took nearly all the hold cells on chains (runs/23). Each chain now takes its flops leaf
+# by leaf, in the order in which it first reached each leaf, and keeps its ends, its length and its
+# falling-edge flops first, so the chain lists stay as they are.
+proc chain_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc leaf_order {flops} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  concat {*}[dict values $leaves]
+}
+
+set next_flop {}
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  set source [chain_source [$inst findITerm SI]]
+  if {$source ne ""} {
+    dict set next_flop [$source getName] $inst
+  }
+}
+
+set links 0
+set leaf_links_before 0
+set leaf_links_after 0
+set loose_nets {}
+set record [open $::env(RESULTS_DIR)/scan_chains.tsv]
+gets $record
+while {[gets $record line] >= 0} {
+  lassign [split $line "\t"] chain clock count first_name last_name
+  set chain_flops [list [$block findInst $first_name]]
+  while {[llength $chain_flops] < $count && [dict exists $next_flop [[lindex $chain_flops end] getName]]} {
+    lappend chain_flops [dict get $next_flop [[lindex $chain_flops end] getName]]
+  }
+  if {[llength $chain_flops] != $count || [[lindex $chain_flops end] getName] ne $last_name} {
+    error "chain $chain: traced [llength $chain_flops] flops to [[lindex $chain_flops end] getName], listed $count to $last_name"
+  }
+
+  # Falling-edge flops stay ahead of the rising-edge ones, and the last flop stays last.
+  set last [lindex $chain_flops end]
+  set falling {}
+  set rising {}
+  foreach inst [lrange $chain_flops 0 end-1] {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set ordered [concat [leaf_order $falling] [leaf_order $rising] [list $last]]
+  if {[lindex $ordered 0] ne [lindex $chain_flops 0]} {
+    error "chain $chain: its first flop does not lead its own leaf"
+  }
+
+  for {set index 1} {$index < $count} {incr index} {
+    set before [lindex $chain_flops $index-1]
+    set after [lindex $chain_flops $index]
+    incr leaf_links_before [expr {[[$before findITerm CLK] getNet] eq [[$after findITerm CLK] getNet]}]
+    set source [lindex $ordered $index-1]
+    set inst [lindex $ordered $index]
+    incr leaf_links_after [expr {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
+    incr links
+    set scan_input [$inst findITerm SI]
+    set target [[$source findITerm QN] getNet]
+    if {[$scan_input getNet] ne $target} {
+      lappend loose_nets [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $target
+    }
+  }
+}
+close $record
+
+# Buffers that fed only scan inputs are left without loads, and go.
+while {[llength $loose_nets]} {
+  set net [lindex $loose_nets 0]
+  set loose_nets [lrange $loose_nets 1 end]
+  if {[$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  set driver "NULL"
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [llength [$inst getITerms]] > 4} continue
+  lappend loose_nets [$input getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "Chain links within one clock leaf: $leaf_links_before of $links as stitched, $leaf_links_after reordered"
+
 # HOLD CELLS
 # The platform bars every xp67 cell, the delay cells among them. Hold repair gets these back, so that a
 # short chain link takes one delay cell where it took two or three buffers.
@@ -114,6 +237,11 @@ unset_case_analysis [get_ports scan_en]
 source $::env(SHIFT_SDC)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The delay cells are barred again before the functional repair. Its sizing took them for small buffers
+# and made delay cells of 281 of the slice's 544 input buffers, on the paths that the hold repair had
+# just padded, which cost those paths setup and left their hold cells far over the margin (runs/23).
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # FUNCTIONAL REPAIR
 source $::env(FLOW_SDC)

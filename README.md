@@ -79,13 +79,11 @@ Open (each listed in `signoff/pending` where a check sees it):
   markers where one top wire on M5 ends beside the encoder's west edge. The top's
   DRC, routing and electrical checks have not run on the layout of `runs/22`, whose slice views
   changed.
-- The slice's routed setup is +4.4 ps, down from +22.9 ps, on the port path from `rd_valid`; the
-  cause is not yet found (`runs/22`).
 - No level has had a whole sign-off run on the layout that CI builds now, so the top's `levels`
   check and SIGNOFF PASS are open. Gate-level simulation from an all-ones start failed on the
   register-file wrappers' collision check before commit 974453e and has not been run since.
-- The placed hold of every level (ideal clocks) and the top's placed setup are negative before
-  the repairs that follow.
+- The top's placed setup is negative before the repairs that follow (hold is judged from the clock
+  tree on).
 - Two mutants survive: the encoder's clock gate with its clock inverted, which loads a value half a
   cycle early where nothing reads it, and the write path's plan memory written while an address
   waits (`fbc_wr.sv:735`), not yet answered. A TS_CTRL write during a conversion is not tested.
