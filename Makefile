@@ -230,20 +230,106 @@ image-%:
 flow-place: $(foreach level,$(LEVELS),place-$(level))
 flow: $(foreach level,$(LEVELS),final-$(level))
 
+.PHONY: flow-place flow views-partitions
+
+# HANDOFF
+# Views for chip integration, from the finished layouts, into one folder with a manifest. The partitions'
+# abstracts, timing views and parasitics are the ones that the top was built with. The top's SDC of each
+# mode comes from the flat timing session, where the budgets' reference pin is the register nearest the
+# mean arrival through both levels. Its SPEF is the flow's one extraction, under each corner's name, since
+# the kit has one RC set.
 HANDOFF := $(BUILD)/handoff
-handoff: flow $(foreach p,fbc_slice fbc_enc,abstract-$(p))
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do
-	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v
-	  cp $(BUILD)/$$level/6_final.sdc $(HANDOFF)/$$level.sdc
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_CORNERS := slow:ss typical:tt fast:ff
+handoff_libs.slow = $(SLOW_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_SLOW_LIB)
+handoff_libs.typical = $(TYPICAL_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_VIEWS)/fbc_tsense_tt.lib
+handoff_libs.fast = $(FAST_CELL_LIBS) $(CACHE_LIBS) $(SENSOR_FAST_LIB)
+partition_libs.slow = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+partition_libs.fast = $(FAST_CELL_LIBS) $(REGFILE_LIBS)
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory check-handoff
+
+handoff-views: check-flat-timing views-partitions
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fbc_top $(HANDOFF)/fbc_slice $(HANDOFF)/fbc_enc $(HANDOFF)/fbc_tsense $(BUILD)/fbc_top/logs
+	rows=$(HANDOFF)/.rows
+	: > $$rows
+	# ship FILE LEVEL ROLE VIEW CORNER SOURCE BUILD copies a file in and adds its row
+	ship() { cp $$6 $(HANDOFF)/$$1; printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$$1" "$$2" "$$3" "$$4" "$$5" "$$6" "$$7" >> $$rows; }
+	key() { echo "$$1 $$(cat $(BUILD)/$$2/$$1.key)"; }
+
+	# TOP
+	for pair in $(HANDOFF_CORNERS); do
+	  corner=$${pair%%:*}; short=$${pair##*:}
+	  case $$corner in
+	    slow) libs='$(handoff_libs.slow)' ;;
+	    typical) libs='$(handoff_libs.typical)' ;;
+	    fast) libs='$(handoff_libs.fast)' ;;
+	  esac
+	  lef=$$([ $$corner = slow ] && echo LEF=$(HANDOFF)/fbc_top/fbc_top.lef || true)
+	  env DESIGN=fbc_top CORNER=$$corner SOURCE=$(BUILD)/fbc_top/6_final.odb SPEF=$(BUILD)/fbc_top/6_final.spef \
+	    HANDOFF_LIBS="$$libs $(foreach p,fbc_slice fbc_enc,$(BUILD)/$(p)/$(p)_$$corner.lib)" \
+	    LIBERTY=$(HANDOFF)/fbc_top/fbc_top_$$short.lib $$lef \
+	    $(PNR_RUN) flow/common/handoff_top.tcl > $(BUILD)/fbc_top/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD)/fbc_top/logs/handoff_$$corner.log; exit 1; }
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' fbc_top/fbc_top_$$short.lib fbc_top top Liberty $$corner \
+	    $(BUILD)/fbc_top/6_final.odb "$$(key final fbc_top)" >> $$rows
+	  ship fbc_top/fbc_top_$$short.spef fbc_top top SPEF $$corner $(BUILD)/fbc_top/6_final.spef "$$(key final fbc_top)"
 	done
-	for partition in fbc_slice fbc_enc; do
-	  cp $(BUILD)/$$partition/$$partition.lef $(BUILD)/$$partition/$${partition}_*.lib $(HANDOFF)/
+	printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' fbc_top/fbc_top.lef fbc_top top LEF - \
+	  $(BUILD)/fbc_top/6_final.odb "$$(key final fbc_top)" >> $$rows
+	ship fbc_top/fbc_top.gds fbc_top top GDS - $(BUILD)/fbc_top/6_final.gds "$$(key final fbc_top)"
+	ship fbc_top/fbc_top.v fbc_top top netlist - $(BUILD)/fbc_top/6_final.v "$$(key final fbc_top)"
+	for mode in func shift; do
+	  ship fbc_top/fbc_top.$$mode.sdc fbc_top top SDC $$mode $(FLAT)/fbc_top.$$mode.sdc "flat timing of constraints/fbc_top.$$mode.sdc"
 	done
 
-.PHONY: flow-place flow handoff views-partitions
+	# PARTITIONS
+	for partition in fbc_slice fbc_enc; do
+	  ship $$partition/$$partition.lef $$partition partition LEF - $(BUILD)/$$partition/$$partition.lef "$$(key abstract $$partition)"
+	  ship $$partition/$$partition.v $$partition partition netlist - $(BUILD)/$$partition/6_final.v "$$(key final $$partition)"
+	  for pair in $(HANDOFF_CORNERS); do
+	    corner=$${pair%%:*}; short=$${pair##*:}
+	    ship $$partition/$${partition}_$$short.lib $$partition partition Liberty $$corner \
+	      $(BUILD)/$$partition/$${partition}_$$corner.lib "$$(key abstract $$partition)"
+	    ship $$partition/$${partition}_$$short.spef $$partition partition SPEF $$corner \
+	      $(BUILD)/$$partition/$${partition}_$$corner.spef "$$(key abstract $$partition)"
+	  done
+	  for mode in func shift; do
+	    scripts/handoff_sdc.tcl -top $$partition -netlist $(BUILD)/$$partition/6_final.v -spef $(BUILD)/$$partition/6_final.spef \
+	      $(foreach lib,$(partition_libs.slow),-slow_lib $(lib)) $(foreach lib,$(partition_libs.fast),-fast_lib $(lib)) \
+	      -sdc constraints/$$partition.$$mode.sdc -mode $$mode -out $(HANDOFF)/$$partition/$$partition.$$mode.sdc \
+	      > $(BUILD)/$$partition/logs/handoff_$$mode.log 2>&1 || { tail -5 $(BUILD)/$$partition/logs/handoff_$$mode.log; exit 1; }
+	    printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$partition/$$partition.$$mode.sdc $$partition partition SDC $$mode \
+	      constraints/$$partition.$$mode.sdc "$$(key final $$partition)" >> $$rows
+	  done
+	done
+
+	# SENSOR
+	ship fbc_tsense/fbc_tsense.lef fbc_tsense sensor LEF - $(SENSOR_VIEWS)/fbc_tsense.lef "$(SENSOR_VIEWS), as committed"
+	for pair in $(HANDOFF_CORNERS); do
+	  corner=$${pair%%:*}; short=$${pair##*:}
+	  ship fbc_tsense/fbc_tsense_$$short.lib fbc_tsense sensor Liberty $$corner $(SENSOR_VIEWS)/fbc_tsense_$$short.lib "$(SENSOR_VIEWS), as committed"
+	done
+	for part in model pkg; do
+	  ship fbc_tsense/fbc_tsense_$$part.sv fbc_tsense sensor "behavioral model" - $(SENSOR_VIEWS)/fbc_tsense_$$part.sv "$(SENSOR_VIEWS), as committed"
+	done
+
+	scripts/handoff_manifest.py --folder $(HANDOFF) --rows $$rows --top fbc_top --def $(BUILD)/fbc_top/6_final.def \
+	  --sensor u_tsense --partitions fbc_slice,fbc_enc
+	rm $$rows
+
+# The hand-off as delivered, in a session of its own, against flat timing of the same build
+check-handoff:
+	for mode in func shift; do
+	  scripts/listed.sh handoff_$$mode scripts/check_handoff.tcl -handoff $(HANDOFF) -mode $$mode \
+	    -figures $(FLAT)/$$mode.txt -tolerance $(HANDOFF_TOLERANCE) -sensor u_tsense \
+	    $(foreach lib,$(SLOW_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS),-slow_lib $(lib)) \
+	    $(foreach lib,$(FAST_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS),-fast_lib $(lib))
+	done
+
+.PHONY: handoff handoff-views check-handoff
 
 # PROJECT CHECKS
 include tests/checks.mk
@@ -297,9 +383,15 @@ flat_inputs = -top fbc_top $(foreach level,fbc_slice fbc_enc fbc_top,-netlist $(
   $(foreach lib,$(FAST_CELL_LIBS) $(REGFILE_LIBS) $(CACHE_LIBS) $(SENSOR_FAST_LIB),-fast_lib $(lib))
 
 # Each check's failure stands only where signoff/pending lists its row (scripts/listed.sh).
+# Each mode also leaves its figures, which the hand-off's check compares with, and its constraints with
+# every budget a number, which the hand-off takes.
+FLAT := $(BUILD)/checks/flat_timing
 check-flat-timing: $(foreach level,$(LEVELS),final-$(level))
-	scripts/listed.sh flat_timing_func scripts/flat_timing.tcl $(flat_inputs) -mode func -sdc constraints/fbc_top.func.sdc
-	scripts/listed.sh flat_timing_shift scripts/flat_timing.tcl $(flat_inputs) -mode shift -sdc constraints/fbc_top.shift.sdc
+	mkdir -p $(FLAT)
+	for mode in func shift; do
+	  scripts/listed.sh flat_timing_$$mode scripts/flat_timing.tcl $(flat_inputs) -mode $$mode \
+	    -sdc constraints/fbc_top.$$mode.sdc -sensor u_tsense -figures $(FLAT)/$$mode.txt -write_sdc $(FLAT)/fbc_top.$$mode.sdc
+	done
 
 check-clock-tree: $(foreach level,$(LEVELS),final-$(level))
 	scripts/listed.sh clock_tree scripts/clock_tree.tcl $(flat_inputs) -sdc constraints/fbc_top.func.sdc

@@ -1,12 +1,90 @@
 Integration notes
 =================
 
-Sundarbans-FBC is placed once in each codec core, beside the motion
-compensation and the core's NoC bridge. It is a 4:3 hard block in ASAP7, with
-the tile and sample ports on its north edge, the AXI4 master on its south edge
-and the configuration ring and scan on its west edge. These notes list what the
-SoC must provide and what it can rely on. The ports themselves are specified in
-``interface.rst``.
+Sundarbans-FBC is placed once in each codec core, beside the motion compensation and the core's NoC
+bridge. It is a hard block of 354.24 x 265.68 um in ASAP7 (``plan.rst``, Die size), a 4:3 rectangle
+with the tile and sample ports on its north edge, the AXI4 master on its south edge, and the
+configuration ring and scan ports on its west edge. Inside it, four decode slices (``fbc_slice``) and the encoder
+(``fbc_enc``) are hardened partitions of the top (``fbc_top``), and the thermal sensor
+(``fbc_tsense``) is an analog black box. These notes are written for the SoC team. The ports are
+specified in ``interface.rst`` and the design in ``plan.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level from a clean checkout to GDS, writes the partitions' abstracts,
+runs flat timing through both levels in both modes, and then writes the views below into
+``build/handoff/``, one folder a level. It ends by checking the folder (``make check-handoff``,
+below). ``make handoff-views`` writes the folder without the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Files
+     - Content
+   * - ``fbc_top``
+     - ``fbc_top.gds``
+     - the top's layout merged with the layouts of both partitions
+   * - 
+     - ``fbc_top.lef``
+     - abstract of the whole block: its signal pins, ``VDD`` and ``VSS``, and every layer that it
+       uses closed over the die, with each pin cut open
+   * - 
+     - ``fbc_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the block at SS, TT and FF
+   * - 
+     - ``fbc_top.v``
+     - final netlist of the top, with the partitions and the sensor as instances
+   * - 
+     - ``fbc_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the top's own nets
+   * - 
+     - ``fbc_top.func.sdc``, ``fbc_top.shift.sdc``
+     - constraints of each mode
+   * - ``fbc_slice``, ``fbc_enc``
+     - ``NAME.lef``, ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - abstract and timing models, as the top was built with them
+   * - 
+     - ``NAME.v``, ``NAME_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - final netlist and parasitics
+   * - 
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - port budgets of the partition, one budget for all four slice placements
+   * - ``fbc_tsense``
+     - ``fbc_tsense.lef``, ``fbc_tsense_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the sensor's abstract and timing models (``sensor.rst``)
+   * - 
+     - ``fbc_tsense_model.sv``, ``fbc_tsense_pkg.sv``
+     - behavioral model for simulation
+
+``manifest.txt`` lists every file with its level, kind, corner or mode, size, SHA-256, the build file
+that it was copied or written from, and the key of the flow stage that made that file. Its header
+gives the commit, and whether the working tree had changes.
+
+Notes on the views:
+
+- The GDS holds the layouts of the four slices and the encoder. The sensor's cell ``fbc_tsense`` is
+  empty and must be filled with the analog team's GDS. It is placed as ``u_tsense`` in R0, with its
+  origin at (194.832, 106.272) um in ``fbc_top`` (``runs/19``). The kit's memories
+  (``fakeram7_256x256``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are abstracts without layout,
+  so their cells are empty too.
+- Each Liberty file is written in a session with only its corner loaded, and from constraints without
+  the driving cell of the ports. Otherwise the driver's delay would be counted into every arc. TT is
+  written from the kit's typical cells with the partitions' typical views.
+- ASAP7 has one set of RC rules, so the sign-off's slow corner (maximum RC) and fast corner (minimum
+  RC) read the same extraction. The top's SPEF of each corner is the flow's extraction under the
+  corner's name, and each partition's is the one written with its abstract for that corner.
+- Every SDC stands alone. It sources no file, and every budget is a number. A port budget counts from
+  the mean clock arrival at the block's registers, so each delay names a reference pin, the register
+  clock pin nearest that mean at both corners. Each exception carries its reason.
+
+``make check-handoff`` reads the folder into a fresh timing session with only its files and the
+kit's cell and memory views. It links the top's netlist with the partitions' netlists and their SPEF,
+times each mode at SS and FF, and compares the worst setup and hold slack at each corner, and the
+slack at every sensor pin, with flat timing of the same build (``make check-flat-timing``). It fails
+on a difference over 1.0 ps, on a file that the manifest lists but the folder lacks or holds at
+another size, and on a level without its full set of views.
 
 Clocks
 ------
@@ -15,13 +93,13 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Entry point
+     - Port
      - ``func``
      - ``shift``
      - Uncertainty setup, hold
    * - ``clk``
      - north edge, above the spine
-     - 1.2 GHz (0.833 ns)
+     - 1.2 GHz (833 ps)
      - 100 MHz
      - 25 ps, 10 ps
    * - ``ring_clk``
@@ -30,169 +108,257 @@ Clocks
      - 100 MHz
      - 150 ps, 10 ps
 
-- The insertion delay of ``clk`` from its port to every flip-flop and SRAM clock
-  pin of the block is at most 650 ps, with skew within 120 ps. The codec core
-  and the NoC bridge balance their clock trees to the block's mean insertion
-  delay.
-- ``ring_clk`` has no phase relation to ``clk``. Every crossing inside the
-  block is synchronized or qualified, so the SoC needs no constraint between
-  the two beyond declaring them asynchronous.
-- In ``shift``, ``scan_en`` is 1 and the tester drives both clocks at 100 MHz.
-  The block has 89 chains, each inside one clock domain.
+The insertion delay of ``clk`` from its port to every flip-flop and SRAM clock pin, through both
+levels, is at most 650 ps with a skew of at most 120 ps. The last measured figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest sink
+     - Skew
+     - Run
+   * - SS
+     - 402.2 ps
+     - 42.1 ps
+     - ``runs/22``
+   * - FF
+     - 224.6 ps
+     - 42.4 ps
+     - ``runs/19`` (the last record with the fast figure)
+
+The codec core and the NoC bridge balance their trees to the block's mean arrival, which is the
+reference of every port budget below. ``make check-flat-timing`` prints the mean arrival of each
+clock at each corner for the build that it times, and the hand-off SDC names the register whose clock
+pin stands at that mean.
+
+``ring_clk`` has a small tree of its own from the west edge to the ring logic and the sensor
+controller, and it drives the sensor's ``ts_clk`` without a gate. It has no insertion target, because
+the ring ports have 2.0 ns of the period outside and every crossing to ``clk`` is synchronized. The
+SoC declares the two clocks asynchronous and needs no constraint between them.
+
+In ``shift``, ``scan_en`` is 1 and the tester drives both clocks at 100 MHz. The block has 89 scan
+chains, each in one clock domain: 88 on ``clk`` and the last one, ``scan_in[88]`` to
+``scan_out[88]``, on ``ring_clk``.
+
+Pins and budgets
+----------------
+
+Every port except the chain ports and the resets is registered next to its pin. A budget is the
+share of the period outside the block, counted from the mean clock arrival. The minimum input and
+output delay is 0 everywhere, so the block keeps its own hold margin at its pins. The block is timed
+with a ``BUFx4_ASAP7_75t_R`` driving each input and a 5 fF load on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - In, out
+     - Clock
+     - Outside, ``func``
+   * - north
+     - ``mc_req_*`` (valid, slot, tile, tag), ``rec_valid``, ``rec_slot``, ``rec_tile``, ``rec_data``
+     - 130, 0
+     - ``clk``
+     - 330 ps
+   * - north
+     - ``mc_req_ready``, ``mc_ret_*`` (valid, tag, beat, err, data), ``rec_ready``, ``rec_done_*``
+     - 0, 356
+     - ``clk``
+     - 330 ps
+   * - south
+     - ``axi_*`` inputs (ready and valid signals, ``rdata``, ``rid``, ``rresp``, ``rlast``, ``bid``,
+       ``bresp``)
+     - 528, 0
+     - ``clk``
+     - 420 ps
+   * - south
+     - ``axi_*`` outputs (AR, AW and W channels, ``rready``, ``bready``)
+     - 0, 694
+     - ``clk``
+     - 420 ps
+   * - west
+     - ``ring_sdi``, ``ring_ld``, ``ring_sdo``
+     - 2, 1
+     - ``ring_clk``
+     - 2.0 ns
+   * - west, below the ring
+     - ``scan_en``, ``scan_in[88:0]``, ``scan_out[88:0]``
+     - 90, 89
+     - ``clk``, ``ring_clk`` for chain 88
+     - 20 ps (held still)
+   * - north, west
+     - ``rst_n``, ``ring_rst_n``
+     - 2, 0
+     - asynchronous
+     - see Resets
+
+In ``shift`` every port has 3.0 ns of the 10 ns period outside, against ``clk`` and, for the ring
+ports, the last chain and ``scan_en``, against ``ring_clk``. In ``func`` the tester holds
+``scan_en`` low, and the chain ports take only 20 ps outside because the top wires them straight to
+the partitions' chain ends, up to 300 um from the west edge (``budgets.rst``). The partitions'
+budgets (500 ps outside of 833 ps on every partition port, in ``fbc_slice.func.sdc`` and
+``fbc_enc.func.sdc``) concern only a re-implementation of a partition.
 
 Resets
 ------
 
-Both resets are active low, may be asserted asynchronously, and are released
-through synchronizers inside the block.
+Both resets are active low, asserted asynchronously and released through two-flop synchronizers in
+their own domain. The assertion must reach every synchronizer within one period of its clock (833 ps
+for ``rst_n`` and 5.0 ns for ``ring_rst_n``, 10 ns in ``shift``), and the SDC bounds it so. While a
+domain is in reset, no port that it serves accepts a transfer, and its valid and ready outputs are
+forced low at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Resets
-     - Minimum assertion
+     - Clears
+     - Minimum length
      - Ports accept again
    * - ``rst_n``
-     - main domain, partitions, AXI port
+     - the main domain, the partitions and the AXI port; every request and tile in flight is dropped
      - 32 ``clk`` cycles
-     - within 9 ``clk`` and 4 ``ring_clk`` cycles after release (33 ``clk``
-       cycles at 200 MHz), enables set
+     - ``mc_req_ready`` and ``rec_ready`` within 9 ``clk`` and 4 ``ring_clk`` cycles after release
+       (33 ``clk`` cycles at 200 MHz), ``axi_rready`` and ``axi_bready`` within 4 ``clk`` cycles
    * - ``ring_rst_n``
-     - configuration ring, sensor controller
+     - the ring registers and the sensor controller; a conversion in progress is abandoned, and the
+       reset values (both enables at 0) are copied to the main domain once its traffic ends
      - 8 ``ring_clk`` cycles and at least 64 ``clk`` cycles
-     - ring frames from the 4th rising edge of ``ring_clk`` after release.
-       ``CTRL`` and the bases must then be written again.
+     - ring frames from the 4th rising edge of ``ring_clk`` after release; the first conversion no
+       earlier than 70 ``ring_clk`` cycles after it
 
-- ``rst_n`` is also the reset of the NoC bridge's side of the AXI port. The
-  bridge must reset with it and finish its own reset within the 32 cycles, so
-  that no transaction outlives the reset on either side.
-- A main reset drops every request in flight. The motion compensation must
-  treat its outstanding requests as lost, and a tile whose ``rec_done`` had not
-  come must be encoded again before it is requested.
-- A ring reset alone returns ``CTRL`` to 0, so decoding and encoding stop once
-  the traffic in flight has finished, until the ring writes the configuration
-  again.
+``rst_n`` is also the reset of the NoC bridge's side of the AXI port. The bridge must reset with it
+and finish its own reset within the 32 cycles, so that no transaction outlives the reset on either
+side. The motion compensation must treat its outstanding requests as lost, and a tile whose
+``rec_done`` had not come must be encoded again before it is requested. After ``ring_rst_n``, the
+ring must write ``CTRL``, the bases and the strides again before traffic resumes. The derivation of
+both lengths is in ``interface.rst`` (Resets).
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS. M8 and M9 carry the grid over the
+whole die, and the block's signals use M1 to M7. The drop analysis assumes the chip's bumps as
+16 um pads on a 40 um pitch for each rail, each pad feeding every M9 strap under it, with one
+``VDD`` and one ``VSS`` pad over the sensor. A package with fewer or smaller pads over the block
+needs the analysis repeated. In it, each SRAM (the two cache SRAMs and the 30 register files) draws
+3 mW and the sensor 2 mW.
+
+The static drop limit is 2% per rail, and the drops of the levels add, so it is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - Measured
+     - Run
+   * - Inside a partition
+     - 0.5%
+     - slice 0.320% on ``VDD``, 0.305% on ``VSS``; encoder 0.254%
+     - ``runs/22``, ``runs/21``
+   * - Top grid, bumps to a partition's grid or a top cell
+     - 1.5%
+     - within the share
+     - ``runs/18``
+   * - At the sensor's supply pins, in all
+     - 1%
+     - 0.472% on ``VDD``, 0.581% on ``VSS`` (of 700 mV)
+     - ``runs/18``
+
+The sensor figures are from the top's sign-off run of ``runs/18``, the last record with the top's
+drop analysis. That analysis runs at the typical corner (0.7 V). It has not been repeated on the
+layout of ``runs/22``.
+
+Thermal sensor
+--------------
+
+The sensor is a 24 x 24 um analog block, placed by the thermal team with its lower-left corner at
+55% of the block's width and 40% of its height, at (194.832, 106.272) um (``runs/19``), in the spine
+between slices 0 and 2. No standard cell stands within 6 um of it, and no signal crosses it on M1 to
+M6, which its abstract obstructs. Only the top's M7 wires and the M8 and M9 grid pass over it. Its
+signal pins are on M4 on its north edge, and its supply pins are M6 stripes fed by their own via
+stacks from above.
+
+Its port follows ``sensor.rst``. ``ts_clk`` is ``ring_clk``. Each of the twelve result bits is valid
+1.5 ns after a falling edge of ``ts_clk``, and ``ts_cs_n`` must be set up 200 ps before a falling edge
+and held 100 ps after it. The sensor's Liberty carries these figures at every corner, and the top's
+SDC derates them by 10%, since the views are typical only. ``make check-flat-timing`` prints every
+path to and from the ``u_tsense`` pins at SS and FF with the worst path and slack of each pin.
 
 AXI4 master
 -----------
 
-The block is an AXI4 master with 512-bit data, 40-bit addresses and 3-bit IDs.
-We assume the following of the NoC:
+The block is an AXI4 master with 512-bit data, 40-bit addresses and 3-bit IDs. It has no lock,
+cache, protection, QoS, region or user signals, and the bridge supplies its defaults for normal,
+non-secure data accesses. Every transfer is 64 bytes a beat, INCR and aligned.
 
-- Read data of one ID returns in issue order, and so do write responses, as
-  AXI4 requires. Order between IDs is free.
-- The read latency is within the decode rate's cover: at most about 210
-  cycles of ``clk`` from the AR handshake to the R beat on content coded at
-  2:1, and about 100 cycles on raw content. A longer latency lowers the decode
-  rate and loses nothing.
-- The NoC accepts up to 132 reads outstanding: 32 on each of IDs 0 to 3 and 4
-  on ID 4.
-- The bridge supplies its defaults for the signals that the port does not
-  have (lock, cache, protection, QoS, region and user), for normal, non-secure
-  data accesses.
+.. list-table::
+   :header-rows: 1
 
-The block uses IDs 0 to 3 for tile reads (one per slice), 4 for length-table
-fills, 5 for tile writes and 6 for entry writes. All transfers are 64-byte,
-INCR and aligned. Reads are single beats. Write bursts have up to 10 beats and
-never cross a 4 KB boundary, and an entry write is one beat with a one-byte
-strobe. ``axi_rready`` and ``axi_bready`` are register outputs. Error responses
-are reported to the motion compensation as error tiles and are not signaled
-otherwise.
+   * - ID
+     - Use
+     - Transfers
+     - Outstanding
+   * - 0 to 3
+     - tile reads of slices 0 to 3
+     - one beat
+     - 32 per ID
+   * - 4
+     - length-table fills
+     - one beat
+     - 4
+   * - 5
+     - tile writes
+     - bursts of up to 10 beats, split at a 4 KB boundary
+     - 
+   * - 6
+     - entry writes
+     - one beat, a one-byte strobe
+     - 
+   * - 7
+     - not used
+     - 
+     - 
+
+Ordering:
+
+- Read data and write responses of one ID must return in issue order, as AXI4 requires. The order
+  between IDs is free.
+- Tile reads on one ID are issued in order, except that a tile's first read can overtake the
+  previous tile's later reads. The block gives every returning beat its own ring address, so that
+  order does not matter.
+- A tile's entry write is issued only after the write responses of all its data bursts.
+- ``RLAST`` must be high on every beat, since every read is one beat. A beat with ``RLAST`` low is
+  handled as an error response.
+
+Error responses are reported only to the motion compensation, as error tiles (16 beats with
+``mc_ret_err`` set and zero data). An error on a tile read makes that tile an error tile. An error on
+a table fill installs nothing, and every request waiting on it returns an error tile. An error on a
+tile data write makes the block write the tile's entry as 0, so that a later request for it returns
+an error tile. An error on an entry write is ignored, and ``rec_done`` still follows.
+
+The decode rate of 36 Gsample/s assumes a read latency, from the AR handshake to the R beat at the
+block's pins, of at most 200 ``clk`` cycles on content coded at 2:1 and 90 cycles on raw content.
+At those latencies the testbench decodes 37.17 and 38.01 Gsample/s (``latency_coded`` and
+``latency_raw``, ``runs/19``). The bitstream buffer covers about 210 and 100 cycles by the
+derivation in ``plan.rst`` (Bitstream buffer and read latency). A longer latency lowers the decode
+rate and loses nothing. ``axi_rready`` is low only while beats wait in the block's two-entry R
+buffer, which a memory that returns each ID's beats no closer together than they were issued never
+causes, and ``axi_bready`` is high whenever the main domain is out of reset.
 
 Motion compensation
 -------------------
 
-The motion compensation must keep these rules. The block does not check them.
+The motion compensation must keep these rules, which the block does not check:
 
-1. No request for a tile between that tile's first ``rec`` beat and its
-   ``rec_done``.
-2. A tile's first ``rec`` beat only after the last ``mc_ret`` beat of every
-   earlier request for that tile.
+1. No request for a tile between that tile's first ``rec`` beat and its ``rec_done``.
+2. A tile's first ``rec`` beat only after the last ``mc_ret`` beat of every earlier request for that
+   tile.
 3. A tag is not used again before the 16th beat of its earlier request.
-4. Every ``mc_ret`` beat is taken in the cycle it comes. ``mc_ret`` and
-   ``rec_done`` have no ready, so space is reserved at request time.
+4. Every ``mc_ret`` beat is taken in the cycle that it comes. ``mc_ret`` and ``rec_done`` have no
+   ready, so space is reserved at request time.
 
-A tile begun on ``rec`` should be completed, because a configuration change
-waits for it.
-
-Port budgets
-------------
-
-Every port is registered next to its pin inside the block. The budget is the
-share of the period that lies outside the block, counted from the mean clock
-arrival.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Outside share
-     - Mode
-   * - ``mc_*``, ``rec_*``
-     - north
-     - 330 ps
-     - ``func``
-   * - ``axi_*``
-     - south
-     - 420 ps
-     - ``func``
-   * - ``ring_*``
-     - west
-     - 2.0 ns
-     - ``func``
-   * - ``scan_*``
-     - west, below the ring
-     - 3.0 ns
-     - ``shift``
-
-The block's timing assumes a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load at
-every port.
-
-Power and the thermal sensor
-----------------------------
-
-M8 and M9 carry power over the whole block, and the block uses M1 to M9. We
-assume the chip's bumps as 16 um pads on a 40 um pitch for each rail, each pad
-feeding every M9 strap under it, with one VDD and one VSS pad over the thermal
-sensor. A package with fewer or smaller pads over the block needs the IR-drop
-analysis repeated.
-
-The thermal sensor is a 24 x 24 um analog block with its lower-left corner at
-55% of the block's width and 40% of its height. It draws 2 mW from its supply
-pins on M6, which are fed by their own via stacks from M8. The static drop at
-those pins must stay within 1% of the supply (6.3 mV at 0.63 V), against 2%
-for the rest of the block. No cells are placed within 6 um of it, and no
-signal crosses it on M1 to M6.
-
-Hand-off views
---------------
-
-``make handoff`` builds every view below from the routed database of its
-level. These notes claim no results for them. The state of the last build is
-recorded in ``runs/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - merged layout of the top with the partitions and the sensor
-   * - LEF
-     - abstract of the top, and of ``fbc_slice`` and ``fbc_enc`` for their
-       placements
-   * - Liberty
-     - timing views of the top and the partitions at the slow and fast
-       corners
-   * - Netlist
-     - Verilog netlist of each level
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints by mode (``func``, ``shift``) with the port budgets
-
-The sensor's own LEF, Liberty and behavioral model come with the hand-off.
-Its Liberty carries the 1.5 ns clock-to-output and the 200 ps setup and 100 ps
-hold of its inputs at every corner.
+A tile begun on ``rec`` should be completed, because a configuration change waits for it.

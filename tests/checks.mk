@@ -64,13 +64,35 @@ flat_case = -top fbc_top -netlist $(CASES)/timing/slice.v -netlist $(CASES)/timi
   -instance_spef u_slice0=$(CASES)/timing/$(1).spef -instance_spef u_slice1=$(CASES)/timing/slice.spef \
   $(call check_libs,slow,SS) $(call check_libs,fast,FF) -sdc $(CASES)/timing/top.sdc
 
+sensor_case = -top sensor_top -netlist $(CASES)/timing/sensor.v -spef $(CASES)/timing/$(1).spef \
+  $(call check_libs,slow,SS) $(call check_libs,fast,FF) -slow_lib views/tsense/fbc_tsense_ss.lib \
+  -fast_lib views/tsense/fbc_tsense_ff.lib -sdc $(CASES)/timing/sensor.sdc -mode func
+
 selftest-timing:
 	@mkdir -p $(SELFTEST)
 	@$(call expect,pass,flat_timing,,scripts/flat_timing.tcl $(call flat_case,slice) -mode func)
 	@$(call expect,fail,flat_timing_slow_path,FAIL setup at slow,scripts/flat_timing.tcl $(call flat_case,slice_slow_path) -mode func)
 	@$(call expect,fail,flat_timing_no_partition_spef,no -instance_spef for partition u_slice1,scripts/flat_timing.tcl $(subst -instance_spef u_slice1=$(CASES)/timing/slice.spef,,$(call flat_case,slice)) -mode func)
+	@$(call expect,pass,flat_timing_sensor,,scripts/flat_timing.tcl $(call sensor_case,sensor) -sensor u_tsense)
+	@$(call expect,fail,flat_timing_sensor_slow_select,FAIL setup at slow on u_tsense/ts_cs_n,scripts/flat_timing.tcl $(call sensor_case,sensor_slow_select) -sensor u_tsense)
+	@$(call expect,fail,flat_timing_no_sensor,no sensor instance u_sensor,scripts/flat_timing.tcl $(call sensor_case,sensor) -sensor u_sensor)
 	@$(call expect,pass,clock_tree,,scripts/clock_tree.tcl $(call flat_case,slice))
 	@$(call expect,fail,clock_tree_slow_clock,FAIL insertion delay .* at slow,scripts/clock_tree.tcl $(call flat_case,slice_slow_clock))
+
+# HAND-OFF
+# A small hand-off folder is written from the flat timing case and compared with that case's flat figures.
+handoff_case = scripts/check_handoff.tcl -handoff $(SELFTEST)/handoff_$(1) -mode func -figures $(SELFTEST)/handoff_$(2).txt \
+  -tolerance 1.0 $(call check_libs,slow,SS) $(call check_libs,fast,FF)
+
+selftest-handoff:
+	@mkdir -p $(SELFTEST)
+	@$(CASES)/handoff/build_case.sh $(SELFTEST)/handoff_good
+	@$(CASES)/handoff/build_case.sh $(SELFTEST)/handoff_missing fbc_slice/fbc_slice_ff.spef
+	@scripts/flat_timing.tcl $(call flat_case,slice) -mode func -figures $(SELFTEST)/handoff_flat.txt > $(SELFTEST)/handoff_flat.log 2>&1
+	@sed 's/^func slack hold fast \([0-9.-]*\)/func slack hold fast 99.00/' $(SELFTEST)/handoff_flat.txt > $(SELFTEST)/handoff_flat_moved.txt
+	@$(call expect,pass,handoff,,$(call handoff_case,good,flat))
+	@$(call expect,fail,handoff_missing_spef,FAIL fbc_slice/fbc_slice_ff.spef is missing,$(call handoff_case,missing,flat))
+	@$(call expect,fail,handoff_moved_figure,FAIL func slack hold fast differs by,$(call handoff_case,good,flat_moved))
 
 # SLVT SHARE AND SENSOR DROP
 selftest-netlists:
@@ -127,6 +149,7 @@ selftest-listed:
 	@$(call expect,pass,listed_open,,$(call listed_check,demo_listed,FAIL wns -3.0 ps,1))
 	@$(call expect,pass,listed_met,,$(call listed_check,demo_other,PASS,0))
 
-check-scripts-selftest: selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack selftest-listed
+check-scripts-selftest: selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
+  selftest-listed
 
-.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-netlists selftest-simulations selftest-slack selftest-listed
+.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed
