@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cuts between M8 and M9 need a wider pitch than the generator's default to meet the spacing rule, and
 # straps wider than 1 um need 1 um between them, so a pair is spaced 1.2 um apart. A stack from M5 to M8
 # spans the M8 strap's width on M6 and M7, where M6 may be at most 0.64 um wide across its direction, so
-# it takes at most four rows of cuts.
-define_pdn_grid -name core -voltage_domains CORE
+# it takes at most four rows of cuts. The M9 straps, where the bumps land, are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set straps [m5_straps]
