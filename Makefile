@@ -451,7 +451,7 @@ signoff-ci-function:
 ci:
 	$(MAKE) --no-print-directory -k -j4 ci-checks
 
-ci-checks: signoff-ci-function check-scripts-selftest flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
+ci-checks: signoff-ci-function check-scripts-selftest proofs flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
   check-floorplan check-slack check-routed-slack equiv check-flat-timing check-clock-tree check-vt-share \
   check-scan-shift check-x-after-reset
 
@@ -459,3 +459,12 @@ ci-checks: signoff-ci-function check-scripts-selftest flow $(foreach level,$(LEV
 
 # EQUIVALENCE
 include tools/equiv.mk
+
+# PROOFS
+# The two mutants that no bench run can kill are proved to change no value that a rising clock samples.
+# Each proof has a broken twin that must fail.
+proofs:
+	rm -rf $(BUILD)/proofs && mkdir -p $(BUILD)/proofs
+	sby -f tests/unit/mutant_proofs.sby --prefix $(BUILD)/proofs/mutant
+
+.PHONY: proofs

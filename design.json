@@ -92,7 +92,7 @@
       "+test=slot_stride +seed=7",
       "+test=cache +seed=8",
       "+test=reset_main +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_ring +seed=10",
+      "+test=reset_ring +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_both +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ring +seed=12"
     ],

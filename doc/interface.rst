@@ -557,6 +557,11 @@ and set when it completes, and ``TS_RESULT[11:0]`` holds the last completed
 code. A read that meets an update in the same edge returns the value before
 it.
 
+A write while busy is ignored in the wait for ``ts_cs_n`` and in the serial
+transfer alike. The running conversion keeps its code and its timing, and the
+write is not kept for later, so no further conversion runs until ``TS_CTRL``
+is written again after the result is in.
+
 A conversion waits until ``ts_cs_n`` has been high for 70 ``ring_clk`` cycles,
 then takes 13 cycles, so the result is in at most 85 ``ring_clk`` cycles after
 the ``ring_ld`` edge of the start.

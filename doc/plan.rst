@@ -825,6 +825,97 @@ a synchronizer of their own for this, one at the north edge and one at the
 south edge, so ``rst_n`` reaches three synchronizers in all. What each reset
 does, its minimum length and its recovery time are in ``interface.rst``.
 
+Reset tests
+~~~~~~~~~~~
+
+The testbench covers each reset requirement in the runs below, which are listed
+in ``tests/cases/bench_runs.txt`` with their seeds. A run that starts from a
+random state carries ``+verilator+rand+reset+2`` and its seed
+(``+verilator+seed+N``) in its name. Unless the table says otherwise, every
+reset in these runs is held for its minimum length, and throughout every run
+the bench checks that no valid or ready output is high while
+``rst_n`` is low and that each one falls within 10 ps of the assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run
+     - Check
+   * - ``rst_n`` alone, at 32 ``clk`` cycles
+     - ``reset_main``
+     - Requests and tiles in flight are dropped, and the traffic that follows
+       returns and writes what the reference model gives. One reset of 80
+       cycles spans a ring write.
+   * - ``ring_rst_n`` alone, at 8 ``ring_clk`` and 64 ``clk`` cycles
+     - ``reset_ring``
+     - Traffic in flight finishes, ``CTRL`` reads 0 afterwards,
+       ``mc_req_ready`` is low, at most the open tile and one more are taken
+       on ``rec``, and ``ring_sdo`` is low from the 4th edge in reset.
+   * - Both together, each at its minimum length
+     - the power-up of every run but ``reset_ring``, ``reset_both``
+     - ``reset_both`` resets both in mid-traffic four times: together at
+       their minimum lengths, with ``rst_n`` held 200 cycles, released
+       together after 64 cycles, and with ``ring_rst_n`` held up to 4
+       ``ring_clk`` cycles past its minimum.
+   * - Each reset alone from a random start state
+     - ``reset_ring``, seed 10
+     - ``rst_n`` alone while the ring domain keeps its random state, then
+       ``ring_rst_n`` alone. ``CTRL`` and ``TS_CTRL`` then read 0, and the
+       run's traffic follows.
+   * - Both together from a random start state
+     - ``reset_main``, seed 9, and ``reset_both``, seed 11
+     - The power-up of each run.
+   * - ``rst_n`` in mid-traffic
+     - ``reset_main``
+     - At a random time, in a write burst before its last beat, and with at
+       least 20 reads outstanding.
+   * - ``ring_rst_n`` in mid-traffic
+     - ``reset_ring``
+     - Two rounds with requests and tiles in flight.
+   * - Access in the first cycle after ``rst_n``
+     - ``reset_main``
+     - A request, and in mid-traffic a ``rec`` tile, are presented from
+       inside the reset and must be taken in the first cycle that the port
+       accepts, within 9 ``clk`` and 4 ``ring_clk`` cycles of the release
+       and one more of each for the phase and the ready register.
+       ``axi_rready`` and ``axi_bready`` must be high 4 cycles after it.
+   * - Access in the first cycle after ``ring_rst_n``
+     - ``reset_ring``, ``reset_both``, ``ring``
+     - The first frame shifts its first bit at the 4th ``ring_clk`` edge
+       after the release and must read back ``CTRL`` as 0. The request and
+       tile presented meanwhile must be taken within 7 ``ring_clk`` and 14
+       ``clk`` cycles of the ``CTRL`` write's ``ring_ld`` edge, with one
+       more of each as above. In ``ring``, a conversion started by the first
+       frame must take the code set 68 edges after the release, since it
+       waits 70 cycles.
+   * - ``rst_n`` in each cycle of a transfer between clocks
+     - ``reset_main``, ``ring``
+     - ``rst_n`` in each ``clk`` cycle 0 to 39 after a reset's release (the
+       copy that follows it) and 0 to 59 after the ``ring_ld`` edge of a
+       ``SLOT_BASE`` write (the copy that follows it, at most 56 cycles). In
+       ``ring``, a ``CTRL`` write loaded in each ``ring_clk`` cycle 1 to 10
+       after the release must still clear the decode enable, and ``rst_n`` 0,
+       6 and 12 ``ring_clk`` edges into a conversion leaves its result intact.
+   * - ``ring_rst_n`` in each cycle of a transfer between clocks
+     - ``reset_ring``, ``ring``
+     - ``ring_rst_n`` in each ``ring_clk`` cycle 0 to 9 after a ``CTRL``
+       write's ``ring_ld`` edge, with the ``clk`` phase moved by 0 to 5
+       cycles. In ``ring``, ``ring_rst_n`` after each edge 0 to 16 of a
+       conversion, which spans 15 edges. After an even edge ``TS_RESULT``
+       must read 0, and after an odd one the next conversion must return the
+       code that it samples.
+
+Two limits apply to these runs:
+
+- The ring clock's phase against ``clk`` is set once per run by the seed, and
+  5 ns is within 2 ps of six ``clk`` periods, so a crossing is seen at one
+  phase in each run, and ``reset_ring`` moves it only by whole ``clk``
+  cycles. Synchronizer metastability is not simulated.
+- The runs start from random states in Verilator's two-state simulation. The
+  sign-off's gate-level simulation repeats every run from three random
+  starts and from all ones on the netlists, outside CI.
+
 Floorplan
 ---------
 

@@ -298,6 +298,7 @@ module fbc_tb;
 
   // RUNS
   localparam int PROBE_TILE = 127;   // kept out of encoding, requested across resets
+  localparam int REC_PROBE_TILE = 126; // encoded across resets, never requested
 
   config_t plain_setting = '{slot_base: 34'h100, slot_stride: 34'h1000, lt_base: 34'h2_0000, lt_stride: 34'h10,
                              dec_en: 1'b1, enc_en: 1'b1};
@@ -348,6 +349,25 @@ module fbc_tb;
       join
       shadow_clear();
       ring_recover();
+    endtask
+
+    // Each reset alone from the start state, at its minimum length: rst_n while the ring
+    // domain keeps its start state, then ring_rst_n. The ring registers must then read their
+    // reset values.
+    task automatic power_up_apart();
+      logic [15:0] value;
+      rst_n = 1'b0;
+      hold_main_reset(32);
+      cycles(20 + maker.below(40));
+      hold_ring_reset();
+      shadow_clear();
+      ring_recover();
+      ring.read(7'h01, value);
+      if (value != 16'h0)
+        fail($sformatf("CTRL reads %04h after the ring reset from the start state", value));
+      ring.read(7'h20, value);
+      if (value != 16'h0)
+        fail($sformatf("TS_CTRL reads %04h after the ring reset from the start state", value));
     endtask
 
     // RING REGISTERS
@@ -1011,15 +1031,24 @@ module fbc_tb;
     endfunction
 
     // A request and a tile kept presented through the reset, taken in the first cycle the
-    // ports accept.
+    // ports accept. A rec beat is judged when one is presented at the release.
     task automatic check_first_access(realtime released, realtime limit, string which);
       realtime start;
+      bit      beat_waiting;
       start = $realtime;
+      beat_waiting = rec_valid;
       if (mc.queue.size() == 0 && !mc_req_valid)
         fail($sformatf("no request waiting for the %s", which));
       mc.first_accept_after_reset = -1;
-      while (mc.first_accept_after_reset < 0 && $realtime - start < 4 * limit)
+      rec.first_take_after_reset = -1;
+      while ((mc.first_accept_after_reset < 0 || (beat_waiting && rec.first_take_after_reset < 0))
+             && $realtime - start < 4 * limit)
         @(posedge clk);
+      if (beat_waiting && rec.first_take_after_reset < 0)
+        fail($sformatf("no rec beat taken after the %s: rec_ready %0b", which, rec_ready));
+      else if (beat_waiting && rec.first_take_time - released > limit)
+        fail($sformatf("first rec beat taken %0.1f ns after the %s, limit %0.1f ns", (rec.first_take_time - released) / 1ns,
+                       which, limit / 1ns));
       if (mc.first_accept_after_reset < 0)
         fail($sformatf("no request taken after the %s: %0d queued, %0d open, %0d blocked, valid %0b ready %0b",
                        which, mc.queue.size(), mc.open_count, mc.blocked.size(), mc_req_valid, mc_req_ready));
@@ -1033,10 +1062,9 @@ module fbc_tb;
       encode_jobs(tiles, slots, 0, 127, content_t'(maker.below(CONTENT_KINDS)));
     endtask
 
-    // rst_n at a random phase, at its minimum length, with the memory reset with it.
     // rst_n at a random phase for the edges given, with the memory reset with it. A probe
-    // request is presented from inside the reset on.
-    task automatic pulse_main_reset(int edges = 32, realtime limit = main_recovery());
+    // request is presented from inside the reset on, and with rec_probe a tile to encode.
+    task automatic pulse_main_reset(int edges = 32, realtime limit = main_recovery(), bit rec_probe = 1'b0);
       realtime released;
       #(maker.below(100) * period_ns * 0.01ns);
       fork
@@ -1044,6 +1072,8 @@ module fbc_tb;
         begin
           #(period_ns * 0.1ns);
           mc.push(maker.below(2), PROBE_TILE);
+          if (rec_probe)
+            rec.push(maker.below(2), REC_PROBE_TILE, maker.content(CONTENT_SMOOTH));
         end
       join
       released = $realtime;
@@ -1053,7 +1083,7 @@ module fbc_tb;
     task automatic run_reset_main();
       config_t moved;
       longint  outstanding;
-      watchdog = 45000;
+      watchdog = 70000;
       mem.read_latency = 40;
       mem.latency_spread = 8;
       mem.ar_ready_percent = 80;
@@ -1066,17 +1096,19 @@ module fbc_tb;
       populate_mirror(plain, moved, 0, 1, 0, 127);
       excluded[tile_key(0, PROBE_TILE)] = 1'b1;
       excluded[tile_key(1, PROBE_TILE)] = 1'b1;
+      excluded[tile_key(0, REC_PROBE_TILE)] = 1'b1;
+      excluded[tile_key(1, REC_PROBE_TILE)] = 1'b1;
       power_up();
       configure(plain);
 
       // at a random time, in a write burst, and with many reads outstanding
       traffic(80, 4, 2);
       cycles(200 + maker.below(300));
-      pulse_main_reset();
+      pulse_main_reset(.rec_probe(1'b1));
       traffic(60, 4, 2);
       while (!(axi_wvalid && axi_wready && !axi_wlast))
         @(posedge clk);
-      pulse_main_reset();
+      pulse_main_reset(.rec_probe(1'b1));
       traffic(80, 2, 2);
       do begin
         @(posedge clk);
@@ -1084,7 +1116,7 @@ module fbc_tb;
         for (int id = 0; id < 5; id++)
           outstanding += mem.pending[id].size();
       end while (outstanding < 20);
-      pulse_main_reset();
+      pulse_main_reset(.rec_probe(1'b1));
       drain(5000);
 
       // a ring write whose ring_ld edge comes while rst_n is low is applied after the release
@@ -1107,7 +1139,7 @@ module fbc_tb;
       end
 
       // rst_n in each cycle of the copy that follows a ring write
-      for (int delay = 0; delay < 60; delay += 3) begin
+      for (int delay = 0; delay < 60; delay++) begin
         config_t next;
         next = (delay % 2) ? plain : moved;
         fork
@@ -1147,6 +1179,7 @@ module fbc_tb;
         fail("mc_req_ready high with the enables reset");
       setting = '{default: 0};
       mc.push(maker.below(2), PROBE_TILE);
+      rec.push(maker.below(2), REC_PROBE_TILE, maker.content(CONTENT_SMOOTH));
       configure(next);
       check_first_access(ring.ld_time, write_recovery(), "CTRL write");
     endtask
@@ -1164,7 +1197,9 @@ module fbc_tb;
       populate_mirror(plain, moved, 0, 1, 0, 127);
       excluded[tile_key(0, PROBE_TILE)] = 1'b1;
       excluded[tile_key(1, PROBE_TILE)] = 1'b1;
-      power_up();
+      excluded[tile_key(0, REC_PROBE_TILE)] = 1'b1;
+      excluded[tile_key(1, REC_PROBE_TILE)] = 1'b1;
+      power_up_apart();
       configure(plain);
 
       // in mid-traffic
@@ -1208,6 +1243,8 @@ module fbc_tb;
       populate_mirror(plain, moved, 0, 1, 0, 127);
       excluded[tile_key(0, PROBE_TILE)] = 1'b1;
       excluded[tile_key(1, PROBE_TILE)] = 1'b1;
+      excluded[tile_key(0, REC_PROBE_TILE)] = 1'b1;
+      excluded[tile_key(1, REC_PROBE_TILE)] = 1'b1;
       power_up();
       configure(plain);
       for (int round = 0; round < 4; round++) begin
@@ -1242,6 +1279,7 @@ module fbc_tb;
         shadow_clear();
         setting = '{default: 0};
         mc.push(maker.below(2), PROBE_TILE);
+        rec.push(maker.below(2), REC_PROBE_TILE, maker.content(CONTENT_SMOOTH));
         configure(round % 2 ? plain : moved);
         check_first_access(ring.ld_time, write_recovery(), "CTRL write after both resets");
         drain(6000);
@@ -1283,6 +1321,136 @@ module fbc_tb;
       drain(1000);
     endtask
 
+    // SENSOR CONVERSIONS
+    // The bench sees a conversion only through the ring, so it places writes and code changes
+    // by the interface's bounds: with chip select high for 70 cycles a conversion begins at once,
+    // takes 13 cycles and is in 15 cycles after its ring_ld edge at the latest. The sensor
+    // takes its code when chip select falls.
+    task automatic ring_edges(int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
+
+    // TS_CTRL stays loaded for the edges given, from the start of a conversion on; the code
+    // changes to next_code after 20 edges.
+    task automatic start_held(int edges, logic [11:0] code, logic [11:0] next_code);
+      logic [47:0] seen;
+      ring_edges(80);
+      fbc_tsense_pkg::temp_code = code;
+      ring.shift(ring.frame(8'h20, 16'h0001), ring.frame(8'h7F, 16'h0), seen);
+      fork
+        ring.load_held(edges);
+        begin
+          @(negedge ring_clk);
+          ring_edges(20);
+          fbc_tsense_pkg::temp_code = next_code;
+        end
+      join
+    endtask
+
+    task automatic expect_sensor(logic busy, logic [15:0] result, string when);
+      logic [15:0] value;
+      ring.read(7'h20, value);
+      if (value != {15'd0, busy})
+        fail($sformatf("TS_CTRL reads %04h %s, expected busy %0b", value, when, busy));
+      ring.read(7'h21, value);
+      if (value != result)
+        fail($sformatf("TS_RESULT reads %04h %s, expected %04h", value, when, result));
+    endtask
+
+    // A conversion with TS_CTRL written again in each of the 12 edges after its start, and one
+    // whose writes go on for 40 edges: the first write after the result starts the next
+    // conversion, which waits 70 cycles for chip select, and the writes in that wait are
+    // ignored as well. An ignored write is not kept for later, so each code changes once every
+    // start that the bounds allow has taken it, and a late conversion would return a new code.
+    task automatic sensor_writes_while_busy();
+      logic [11:0] code [4];
+      logic [15:0] value;
+      for (int n = 0; n < 4; n++)
+        code[n] = 12'(maker.next()) ^ 12'(n * 12'h111);
+      start_held(13, code[0], code[1]);
+      expect_sensor(1'b0, {4'h8, code[0]}, "after TS_CTRL writes in a conversion");
+
+      start_held(40, code[1], code[2]);
+      fork
+        ring.read(7'h20, value);
+        begin
+          ring_edges(70);
+          fbc_tsense_pkg::temp_code = code[3];
+        end
+      join
+      if (!value[0])
+        fail("no conversion after TS_CTRL writes that went on past the result");
+      expect_sensor(1'b0, {4'h8, code[2]}, "after TS_CTRL writes in the wait for chip select");
+    endtask
+
+    // A start whose ring_ld edge comes at the next rising edge; returns after the edges given.
+    // The caller sees that chip select has been high for 70 cycles.
+    task automatic start_at(int edges);
+      logic [47:0] seen;
+      ring.shift(ring.frame(8'h20, 16'h0001), ring.frame(8'h7F, 16'h0), seen);
+      fork
+        ring.load_held(1);
+        begin
+          @(negedge ring_clk);
+          ring_edges(edges);
+        end
+      join
+    endtask
+
+    // ring_rst_n after the given edge of a conversion abandons it and clears TS_RESULT. The
+    // first conversion after the release waits 70 cycles for chip select, so it takes the code
+    // set 68 edges after the release and not the one of its ring_ld edge, and its result is in
+    // 137 edges after the release at the latest. Each case ends at least 70 edges after the
+    // release or the last result.
+    task automatic ring_reset_in_conversion(int delay);
+      logic [11:0] code;
+      logic [11:0] late_code;
+      logic [15:0] value;
+      code = 12'(maker.next());
+      late_code = ~code;
+      fbc_tsense_pkg::temp_code = code;
+      start_at(1 + delay);
+      hold_ring_reset();
+      shadow_clear();
+      setting.dec_en = 1'b0;
+      setting.enc_en = 1'b0;
+      ring_recover();
+      if (delay % 2 == 0) begin
+        ring.read(7'h21, value);
+        if (value != 16'h0)
+          fail($sformatf("TS_RESULT %04h after ring_rst_n %0d edges into a conversion", value, delay));
+      end else begin
+        fork
+          ring.write_placed(7'h20, 16'h0001);
+          begin
+            ring_edges(65);
+            fbc_tsense_pkg::temp_code = late_code;
+          end
+        join
+        ring_edges(40);
+        ring.read(7'h21, value);
+        if (value != {4'h8, late_code})
+          fail($sformatf("TS_RESULT %04h after the first conversion that follows ring_rst_n, expected %04h", value,
+                         {4'h8, late_code}));
+      end
+    endtask
+
+    // rst_n in a conversion leaves it to finish.
+    task automatic main_reset_in_conversion(int delay);
+      logic [11:0] code;
+      logic [15:0] value;
+      code = 12'(maker.next());
+      fbc_tsense_pkg::temp_code = code;
+      ring_edges(80);
+      start_at(1 + delay);
+      hold_main_reset(32);
+      ring_edges(12);
+      fbc_tsense_pkg::temp_code = ~code;
+      ring.read(7'h21, value);
+      if (value != {4'h8, code})
+        fail($sformatf("TS_RESULT %04h after rst_n %0d edges into a conversion, expected %04h", value, delay, {4'h8, code}));
+    endtask
+
     // RING FRAMES AND THE SENSOR
     task automatic run_ring();
       logic [15:0] value;
@@ -1294,7 +1462,7 @@ module fbc_tb;
       logic [15:0] config_expected [18];
       logic [7:0]  sensor_address [18];
       logic [15:0] sensor_expected [18];
-      watchdog = 42000;
+      watchdog = 80000;
       power_up();
       ring.read(7'h00, value);
       if (value != 16'hFBC1)
@@ -1349,6 +1517,13 @@ module fbc_tb;
         if (value != {4'h8, fbc_tsense_pkg::temp_code})
           fail($sformatf("TS_RESULT %04h after converting %03h", value, fbc_tsense_pkg::temp_code));
       end
+
+      // TS_CTRL written while a conversion is busy, and either reset in each cycle of one
+      sensor_writes_while_busy();
+      for (int delay = 0; delay <= 16; delay++)
+        ring_reset_in_conversion(delay);
+      for (int delay = 0; delay <= 12; delay += 6)
+        main_reset_in_conversion(delay);
 
       // a write is applied within its limit: a request waits for the decode enable
       setting = plain;

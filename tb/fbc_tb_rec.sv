@@ -56,6 +56,8 @@ module fbc_tb_rec
   longint      done_cycles [$];
   longint      last_done = -1;
   realtime     last_beat_time = 0;
+  longint      first_take_after_reset = -1;
+  realtime     first_take_time = 0;
   int          beat = 0;
   bit          sending = 1'b0;
   job_t        current;
@@ -121,6 +123,10 @@ module fbc_tb_rec
       if (rec_valid && rec_ready) begin
         beats_taken++;
         last_beat_time = $realtime;
+        if (first_take_after_reset < 0) begin
+          first_take_after_reset = cycle;
+          first_take_time = $realtime;
+        end
         beat_cycles.push_back(cycle);
         if (beat == 0) begin
           record.job = current;

@@ -44,6 +44,16 @@ module fbc_tb_ring (
     transfers++;
   endtask
 
+  // ring_ld held for the edges given, so that every one of them loads the frames held.
+  task automatic load_held(int edges);
+    @(negedge ring_clk);
+    ring_ld <= 1'b1;
+    ring_sdi <= 1'b0;
+    repeat (edges) @(negedge ring_clk);
+    ring_ld <= 1'b0;
+    transfers++;
+  endtask
+
   task automatic transfer(logic [23:0] sensor_frame, logic [23:0] config_frame, output logic [47:0] seen);
     shift(sensor_frame, config_frame, seen);
     load();

@@ -84,9 +84,10 @@ Open (each listed in `signoff/pending` where a check sees it):
   register-file wrappers' collision check before commit 974453e and has not been run since.
 - The top's placed setup is negative before the repairs that follow (hold is judged from the clock
   tree on).
-- Two mutants survive: the encoder's clock gate with its clock inverted, which loads a value half a
-  cycle early where nothing reads it, and the write path's plan memory written while an address
-  waits (`fbc_wr.sv:735`), not yet answered. A TS_CTRL write during a conversion is not tested.
+- Two mutants of the draw survive, and each is proved to change no value that a rising clock samples
+  (`make proofs`, also in CI): the encoder's clock gate with its clock inverted (`fbc_clk_gate.sv:9`),
+  and the write path's plan memory written in every cycle (`fbc_wr.sv:735`). They stay counted as
+  misses in the mutant figure.
 
 ## Building and testing
 
