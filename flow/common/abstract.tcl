@@ -49,7 +49,7 @@ if {$::env(CORNER) eq "slow"} {
   if {$routed} {
     source $::env(ROUTED_ABSTRACT)
     source $::env(PROJECT_DIR)/flow/common/open_pins.tcl
-    puts "Obstructions cut at pins: [open_pins $::env(VIEWS)/$::env(DESIGN).lef]"
+    puts "Obstructions cut at pins: [open_pins $::env(VIEWS)/$::env(DESIGN).lef $block]"
   } else {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef
   }

@@ -24,5 +24,5 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(LIBERTY)
 if {[info exists ::env(LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
   source $::env(PROJECT_DIR)/flow/common/open_pins.tcl
-  puts "Obstructions cut at pins: [open_pins $::env(LEF)]"
+  puts "Obstructions cut at pins: [open_pins $::env(LEF) [ord::get_db_block]]"
 }

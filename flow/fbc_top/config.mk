@@ -28,6 +28,9 @@ export GDS_ALLOW_EMPTY = (fake.*|fbc_tsense)
 # FLOORPLAN
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fbc_top/post_floorplan.tcl
 
+# POWER GRID
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/fbc_top/pin_vias.tcl
+
 # PLACEMENT
 # The top's flops stand in separate regions, so its chains are stitched region by region.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fbc_top/post_global_place.tcl
