@@ -62,6 +62,20 @@ Checks
      - No negative slack
      - ``slice_slow_path.spef`` with 3 pF on one data net inside a slice (setup WNS -22,791 ps), and
        a missing partition SPEF
+   * - ``flat_timing.tcl -sensor``
+     - Every path to and from the pins of ``u_tsense`` in the same session: the worst path of each
+       pin and check with its slack, and the ring clock's falling edge at ``ts_clk``
+     - No negative slack, and no sensor pin without a timed path
+     - ``sensor_slow_select.spef`` with a slow chip-select net, and a sensor instance name that
+       does not exist
+   * - ``check_handoff.tcl``
+     - The hand-off folder read alone into a fresh timing session with the kit's cell views: the
+       top's netlist linked with the partitions' netlists and SPEF, under the hand-off SDC of one
+       mode, timed at the slow and fast corners and compared figure by figure with flat timing of
+       the same build
+     - Every file of the manifest present, and each slack and sensor figure within 1 ps of flat timing
+     - A hand-off folder without a partition's fast SPEF, and flat figures with one hold slack
+       moved to 99 ps
    * - ``clock_tree.tcl``
      - Insertion delay from ``clk`` to every flip-flop and SRAM clock pin through both levels, and
        the spread between the earliest and the latest, without the derates
@@ -91,6 +105,22 @@ Checks
        and the copy that follows. The readys must rise, so the copy is seen
      - No unknown ``*_valid``, ``*_ready``, ``mc_ret_err``, ``axi_wlast`` or ``ring_sdo``
      - ``valid_x_top.sv``, a stand-in of the top whose ``mc_ret_valid`` has no reset
+
+Proofs
+------
+
+Two mutants of the sign-off's draw change no value that a rising clock samples, so no bench run can
+kill them. ``make proofs`` (``tests/unit/mutant_proofs.sby``, run in CI) proves the invariants that
+this rests on, each with a broken twin that must fail:
+
+- ``supply``: in the encoder's input buffer feeding row 7, the queue is never pushed while full and
+  the write pointer always points just past the last sample held, so the row's supply entry that a
+  falling-edge clock gate would load early is never one that is read.
+- ``plan``: in ``fbc_wr``, the plan memory's room flag means exactly fewer than four entries and the
+  write pointer always points past the last entry, so a write in every cycle lands only on a free
+  slot.
+
+The broken twins fail at steps 5 and 22. The proofs hold with ``scan_en`` at 0, as the sign-off holds it.
 
 Inputs
 ------
