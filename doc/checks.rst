@@ -120,7 +120,7 @@ this rests on, each with a broken twin that must fail:
   write pointer always points past the last entry, so a write in every cycle lands only on a free
   slot.
 
-The broken twins fail at steps 5 and 22. The proofs hold with ``scan_en`` at 0, as the sign-off holds it.
+The broken twins fail with a counterexample. The proofs hold with ``scan_en`` at 0, as the sign-off holds it.
 
 Inputs
 ------
