@@ -423,7 +423,14 @@ check-routed-slack-%: final-%
 
 check-routed-slack: $(foreach level,$(LEVELS),check-routed-slack-$(level))
 
-.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset check-routed-slack
+# The router's violations after its last pass: the ECO's where it rerouted nets, else detailed routing's.
+check-route-drc-%: final-%
+	scripts/listed.sh route_drc_$* scripts/route_drc.py --key route_drc_$* \
+	  --report $$(ls $(BUILD)/$*/reports/5_4_eco_drc.rpt 2>/dev/null || echo $(BUILD)/$*/reports/5_route_drc.rpt)
+
+check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
+
+.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset check-routed-slack check-route-drc
 
 # SIGN-OFF
 # Each run gets its own folder, since a run empties the one it writes.
@@ -452,7 +459,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j4 ci-checks
 
 ci-checks: signoff-ci-function check-scripts-selftest proofs flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
-  check-floorplan check-slack check-routed-slack equiv check-flat-timing check-clock-tree check-vt-share \
+  check-floorplan check-slack check-routed-slack check-route-drc equiv check-flat-timing check-clock-tree check-vt-share \
   check-scan-shift check-x-after-reset
 
 .PHONY: check-floorplan check-slack ci ci-checks signoff signoff-ci-function

@@ -56,6 +56,12 @@ Checks
      - A negative report without a row, a report cut short before its hold line, a met report
        whose row is still listed, a placed report with negative hold judged on the tree, a tree
        report without a hold line and an unknown check (``tests/cases/slack/``)
+   * - ``route_drc.py``
+     - The router's violation report after its last pass on one level: the ECO's where it rerouted
+       nets, else detailed routing's
+     - No violation unless the pending list has the row ``route_drc_LEVEL``
+     - A report with a cut spacing and a short, a report with an unparsed line, and a missing report
+       (``tests/cases/route_drc/``)
    * - ``flat_timing.tcl``
      - Setup at the slow corner and hold at the slow and fast corners of one mode, on the linked
        netlists of all levels with each partition's parasitics read under its instance

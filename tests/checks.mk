@@ -149,7 +149,14 @@ selftest-listed:
 	@$(call expect,pass,listed_open,,$(call listed_check,demo_listed,FAIL wns -3.0 ps,1))
 	@$(call expect,pass,listed_met,,$(call listed_check,demo_other,PASS,0))
 
-check-scripts-selftest: selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
+# ROUTER VIOLATIONS
+selftest-route-drc:
+	@$(call expect,pass,route_drc,,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/clean.rpt)
+	@$(call expect,fail,route_drc_violations,FAIL 2 violations,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/cut_spacing.rpt)
+	@$(call expect,fail,route_drc_unparsed,FAIL unparsed line 4,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/unparsed.rpt)
+	@$(call expect,fail,route_drc_missing,FAIL cannot read the report,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/missing.rpt)
+
+check-scripts-selftest: selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
   selftest-listed
 
-.PHONY: check-scripts-selftest selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed
+.PHONY: check-scripts-selftest selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed
