@@ -151,6 +151,7 @@ selftest-listed:
 
 # ROUTER VIOLATIONS
 selftest-route-drc:
+	@mkdir -p $(SELFTEST)
 	@$(call expect,pass,route_drc,,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/clean.rpt)
 	@$(call expect,fail,route_drc_violations,FAIL 2 violations,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/cut_spacing.rpt)
 	@$(call expect,fail,route_drc_unparsed,FAIL unparsed line 4,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/unparsed.rpt)
