@@ -117,15 +117,21 @@ levels, is at most 650 ps with a skew of at most 120 ps. The last measured figur
    * - Corner
      - Latest sink
      - Skew
+     - Mean arrival of ``clk``
+     - Mean arrival of ``ring_clk``
      - Run
    * - SS
-     - 402.2 ps
-     - 42.1 ps
-     - ``runs/22``
+     - 419.3 ps
+     - 48.2 ps
+     - 371.7 ps
+     - 223.1 ps
+     - ``runs/24``
    * - FF
-     - 224.6 ps
-     - 42.4 ps
-     - ``runs/19`` (the last record with the fast figure)
+     - 232.7 ps
+     - 32.0 ps
+     - 219.8 ps
+     - 123.6 ps
+     - ``runs/24``
 
 The codec core and the NoC bridge balance their trees to the block's mean arrival, which is the
 reference of every port budget below. ``make check-flat-timing`` prints the mean arrival of each
@@ -257,20 +263,19 @@ The static drop limit is 2% per rail, and the drops of the levels add, so it is 
      - Run
    * - Inside a partition
      - 0.5%
-     - slice 0.320% on ``VDD``, 0.305% on ``VSS``; encoder 0.254%
-     - ``runs/22``, ``runs/21``
+     - slice 0.32% on ``VDD``, 0.30% on ``VSS``; encoder 0.376%, 0.385%
+     - ``runs/24``
    * - Top grid, bumps to a partition's grid or a top cell
      - 1.5%
-     - within the share
-     - ``runs/18``
+     - 0.79% on ``VDD``, 1.29% on ``VSS``
+     - ``runs/24``
    * - At the sensor's supply pins, in all
      - 1%
-     - 0.472% on ``VDD``, 0.581% on ``VSS`` (of 700 mV)
-     - ``runs/18``
+     - 0.454% on ``VDD``, 0.494% on ``VSS`` (of 700 mV)
+     - ``runs/24``
 
-The sensor figures are from the top's sign-off run of ``runs/18``, the last record with the top's
-drop analysis. That analysis runs at the typical corner (0.7 V). It has not been repeated on the
-layout of ``runs/22``.
+The figures are from the sign-off's drop analysis of each level on the layouts of ``runs/24``, at the
+typical corner (0.7 V), with the sensor's pins read by ``scripts/sensor_ir.py``.
 
 Thermal sensor
 --------------

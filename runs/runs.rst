@@ -392,3 +392,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - see record
      - 13,639 (top)
+   * - 24
+     - 0ccd8bd
+     - all
+     - GDS (CI); whole sign-off of both partitions
+     - slice +19.1, encoder +55.8, top +63.6, flat +19.7
+     -
+     - slice +10.6, encoder +14.1, top +10.6, flat +8.6
+     -
+     - router: top 12
+     - 13,705 (top)

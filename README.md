@@ -14,35 +14,36 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/`). The layout and check figures are
-from the CI trial of commit ae5175d (`runs/22`; later commits change only documents, records,
-pictures and pending-row texts). The top's sign-off checks named below ran on the layout of the
-trial before it (`runs/21`), the top's full sign-off on the trial of commit 0670927 (`runs/18`).
-The RTL's logic is frozen at commit 7741b58; commit 974453e changed only checks. Nothing is signed
-off yet: no level has had a SIGNOFF PASS on the layout that CI builds now.
+Figures come from the runs named in the last column (`runs/`). Those of `runs/24` are from the CI
+trial of commit 0ccd8bd (later commits change only documents, records, pictures and pending-row
+texts) and the sign-off runs on the same layouts, which equal the trial's line for line. The RTL's
+logic is frozen at commit 7741b58. Nothing is signed off yet: the slice and the encoder each passed a
+whole sign-off run on the layouts of `runs/22` (SIGNOFF PASS), but the top has had no whole run, and
+the partitions' whole runs on the layouts that CI builds now are recorded in `runs/24`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/22) |
-| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/22) |
-| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/22) |
-| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/22) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/22) |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | runs/22 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/22 |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | routed: slice +4.4 ps, encoder +7.0 ps, top +61.0 ps; flat across both levels +21.3 ps | runs/22 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | routed: slice +8.5 ps, encoder +13.0 ps, top +4.4 ps; flat +3.8 ps at FF | runs/22 |
-| Placed setup within about 5% of the period | -42 ps | slice +0.9 ps, encoder +49.0 ps, top -26.2 ps | runs/22 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 402.2 ps, skew 42.1 ps (flat, slow corner, 66,985 sinks) | runs/22 |
-| SLVT share | at most 35% | 3.30% over 295,810 cells | runs/22 |
-| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | this build |
-| Channels between partitions | at most 12 um | 10.8 um | runs/22 |
-| Die outline | 4:3 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | this build |
-| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/22 |
-| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/22 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/22 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | encoder 0.254%, slice 0.320% VDD and 0.305% VSS; top within its share and 0.581% at the sensor's pins on the layout of runs/18 | runs/21, runs/22, runs/18 |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,874 / 44,494 / 91,820, 295,810 flat | runs/22 |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/24) |
+| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/24) |
+| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/24) |
+| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/24) |
+| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/24) |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | runs/24 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`) | runs/24 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | routed: slice +19.1 ps, encoder +55.8 ps, top +63.6 ps; flat across both levels +19.7 ps | runs/24 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | routed: slice +10.6 ps, encoder +14.1 ps, top +10.6 ps; flat +22.0 ps at SS, +8.6 ps at FF | runs/24 |
+| Placed setup within about 5% of the period | -42 ps | slice +0.9 ps, encoder -8.6 ps (listed), top +13.6 ps | runs/24 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 419.3 ps, skew 48.2 ps (flat, slow corner, 66,985 sinks) | runs/24 |
+| SLVT share | at most 35% | 3.62% over 280,215 cells | runs/24 |
+| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/24 |
+| Channels between partitions | at most 12 um | 10.8 um | runs/24 |
+| Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | runs/24 |
+| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/24 |
+| Sensor interface at SS and FF | no negative slack | worst 572.3 ps (`ts_dout` setup at SS) | flat timing (runs/24) |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/24 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/24 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.32% VDD, 0.30% VSS; encoder 0.376%, 0.385%; top 0.79%, 1.29%; at the sensor's pins 0.454%, 0.494% | sign-off `ir` and `sensor_ir.py` (runs/24) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,822 / 42,872 / 78,055, 280,215 flat | runs/24 |
 
 ## Status
 
@@ -51,49 +52,50 @@ commit:
 
 Closed:
 
-- Specification, interface, integration notes, budgets and the design review table (`doc/`).
+- Specification, interface, integration notes, budgets, reset test plan and the design review
+  table (`doc/`).
 - Murphi models of the request path (`make model`, `doc/model.rst`).
 - The full RTL at `ROWS = 8`, its logic frozen at commit 7741b58, with the bit-exact reference
   model and a self-checking bench of twelve runs that passes as a whole (`tb/`), and unit benches.
-- Coverage and mutants in CI through the sign-off command.
-- Every level through scan, clock tree, routing, fill and GDS in CI (`make ci`), with the routed
-  slack of each level, flat timing across both levels in both modes, the clock-tree check, the
-  SLVT share, the scan shift simulation through all 89 chains and the four-state check after
-  reset, each held to `signoff/pending`.
+- Coverage and mutants in CI through the sign-off command; the mutant that survives each draw is
+  proved to change no sampled value (`make proofs`, in CI).
+- Every level through scan, clock tree, routing, ECO, fill and GDS in CI (`make ci`), with the routed
+  slack and the router's own report of each level, flat timing across both levels in both modes with
+  the sensor's interface, the clock-tree check, the SLVT share, the scan shift simulation through all
+  89 chains and the four-state check after reset, each held to `signoff/pending`.
 - Equivalence of the placed netlists with the RTL at every level (`make equiv`), and the
   project's own checks with their self-test (`doc/checks.rst`).
-- Placed setup within 42 ps at every level: the encoder's chains now end near their scan ports
-  (`runs/21`).
-- The slice's static drop within its share, with straps of its own over each register file
-  (`runs/22`).
-- A slew ECO on the routed database of every level, as a stage of the flow (`eco`), and partition
-  abstracts whose pins are open past the end-of-line keep-out: the top's electrical and slack
-  checks pass on the layout of `runs/21`, and its routing check went from 121 markers to 5.
+- The outline, frozen at 354.24 x 265.68 um as fixed figures, with both partitions starting at 63%
+  within one row.
+- Real minimum input delays at the partitions' inputs and chains ordered by clock leaf: the top's
+  hold cells fell from 17,251 to 4,984 and the flat design from 295,810 to 280,215 cells
+  (`runs/23`, `runs/24`).
+- The hand-off folder (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone
+  SDC of every level and the sensor's views, with a manifest and a check that times the folder alone
+  against flat timing (`doc/integration.rst`).
+- Whole sign-off runs of the slice and the encoder on the layouts of `runs/22`: SIGNOFF PASS at both
+  (`runs/24`).
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- The top's DRC deck finds 117 M4.W.3 markers on the encoder's vias onto its register files'
-  supply pins, four V4 spacing markers where the top's vias land beside the encoder's own inside
-  its pins, and 22 M2, M3 and M4 spacing markers along the slices' pin edge, where the top's wires
-  came near slice metal that the abstracts' cuts opened (`runs/21`). Its routing check finds five
-  markers where one top wire on M5 ends beside the encoder's west edge. The top's
-  DRC, routing and electrical checks have not run on the layout of `runs/22`, whose slice views
-  changed.
-- No level has had a whole sign-off run on the layout that CI builds now, so the top's `levels`
-  check and SIGNOFF PASS are open. Gate-level simulation from an all-ones start failed on the
-  register-file wrappers' collision check before commit 974453e and has not been run since.
-- The top's placed setup is negative before the repairs that follow (hold is judged from the clock
-  tree on).
-- Two mutants of the draw survive, and each is proved to change no value that a rising clock samples
-  (`make proofs`, also in CI): the encoder's clock gate with its clock inverted (`fbc_clk_gate.sv:9`),
-  and the write path's plan memory written in every cycle (`fbc_wr.sv:735`). They stay counted as
-  misses in the mutant figure.
+- The top has had no whole sign-off run, so no level is signed off together: the top's `levels`
+  check needs the partitions' whole runs on the GDS that it takes, and the top's gate-level
+  simulation, DRC and the rest in one run (`runs/24`).
+- The top's router leaves 12 cut markers where its vias land on partition pins beside the
+  partitions' own cuts, which the abstracts now carry; the sign-off's routing check sees the same
+  pairs (`route_drc_fbc_top`, `fbc_top:routing`).
+- The encoder's placed setup is -8.6 ps, within the 42 ps allowed at placement (listed).
+- The slices' read data still carries about 1,000 hold cells in each slice, since the beat registers
+  need their data later than the top's 15 ps budget gives (`runs/23`).
+- Release 1.0 (`make signoff` from a clean checkout, `signoff run --release` at every level and
+  `make handoff` on that commit) is not yet run.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 40 minutes on 15 cores). It needs the tools
+The test command is `make ci` (run by `.ci/run`, about 45 minutes on 15 cores). It needs the tools
 named in `tools/README.rst`, OpenROAD, Verilator and the sign-off command `signoff`, which judges
 the design (`signoff help`). `make flow` takes every level to GDS, `make signoff` runs the full
 sign-off of every level and the checks across the levels, `make equiv` proves the placed netlists
-equal to the RTL, `make check-scripts-selftest` shows each own check failing on its bad case, and
+equal to the RTL, `make check-scripts-selftest` shows each own check failing on its bad case, `make proofs` runs
+the mutant proofs, `make handoff` builds and checks the hand-off folder (`doc/integration.rst`), and
 `make model` runs the Murphi models (Debian package `rumur`, outside CI).
