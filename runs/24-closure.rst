@@ -148,20 +148,37 @@ and the CI trial:
 
 .. code-block:: text
 
+   fbc_slice
+   pass drop/VDD: 0.31986 % (at most 0.5), 2.24 mV at u_lb.g_bank[2].u_lb.u_mem (44.788, 72.24)
+   PASS  gatesim      24 of 24 items passed, 6781 s
+   SIGNOFF PASS fbc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   fbc_enc
    pass drop/VDD: 0.37643 % (at most 0.5), 2.63 mV at u_in_buf.g_read[0].u_memory.u_mem (24.052, 27.984)
    pass drop/VSS: 0.38543 % (at most 0.5), 2.7 mV at u_in_buf.g_read[0].u_memory.u_mem (24.052, 27.984)
    SIGNOFF PASS fbc_enc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The encoder's drop rose from 0.254% to 0.38% with the narrower register-file straps, within its
-0.5% share.
+=====================  ==================  ==================
+Sign-off figure        Slice               Encoder
+=====================  ==================  ==================
+Setup, hold            +29.1, +10.5 ps     +59.5, +13.4 ps
+Power (workload, TT)   73.3 mW             71.8 mW
+IR drop VDD, VSS       0.320%, 0.305%      0.376%, 0.385%
+Gate-level simulation  24 of 24            24 of 24
+Run time               2 h 14 min          1 h 42 min
+=====================  ==================  ==================
+
+Both partitions are signed off on the GDS and RTL that the top of this record takes. The encoder's
+drop rose from 0.254% to 0.38% with the narrower register-file straps, within its 0.5% share. Each
+run wrote its 27 main figures to ``runs/signoff.csv`` (``--record``), which the ``record`` check of
+later runs compares with.
 
 What is left
 ------------
 
-- The top has had no whole sign-off run. Its ``levels`` check needs the partitions' PASS on the GDS
-  that it takes, which the encoder has and the slice's run below is to give; its own gate-level
-  simulation, the rest of its function and logic groups and the DRC deck then run in one whole run of
-  several hours.
+- The top has had no whole sign-off run. The partitions' PASS on the GDS that it takes is now there
+  for its ``levels`` check; its own gate-level simulation, the rest of its function and logic groups
+  and the DRC deck have to run in one whole run of several hours.
 - The 10 cut-spacing markers of the routing check and the router's 12: the partitions' own cuts stand
   at the outer end of their pins, where the top's vias land. Keeping them back from the pins' outer
   ends in the partition flows is the next step.

@@ -17,9 +17,10 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 Figures come from the runs named in the last column (`runs/`). Those of `runs/24` are from the CI
 trial of commit 0ccd8bd (later commits change only documents, records, pictures and pending-row
 texts) and the sign-off runs on the same layouts, which equal the trial's line for line. The RTL's
-logic is frozen at commit 7741b58. Nothing is signed off yet: the slice and the encoder each passed a
-whole sign-off run on the layouts of `runs/22` (SIGNOFF PASS), but the top has had no whole run, and
-the partitions' whole runs on the layouts that CI builds now are recorded in `runs/24`.
+logic is frozen at commit 7741b58. The slice and the encoder are signed off: each passed a whole
+sign-off run (SIGNOFF PASS) on the layout that CI builds now (`runs/24`). The top is not signed off:
+it has had no whole run, and its routing check has ten open markers, so the design as a whole is not
+signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,14 +74,14 @@ Closed:
 - The hand-off folder (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone
   SDC of every level and the sensor's views, with a manifest and a check that times the folder alone
   against flat timing (`doc/integration.rst`).
-- Whole sign-off runs of the slice and the encoder on the layouts of `runs/22`: SIGNOFF PASS at both
-  (`runs/24`).
+- Whole sign-off runs of the slice and the encoder: SIGNOFF PASS at both, on the layouts of `runs/22`
+  and again on those that CI builds now (`runs/24`).
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- The top has had no whole sign-off run, so no level is signed off together: the top's `levels`
-  check needs the partitions' whole runs on the GDS that it takes, and the top's gate-level
-  simulation, DRC and the rest in one run (`runs/24`).
+- The top has had no whole sign-off run, so it is not signed off: its gate-level simulation, the
+  rest of its function and logic groups and the DRC deck have to run in one whole run. The
+  partitions' PASS that its `levels` check needs is in place (`runs/24`).
 - The top's router leaves 12 cut markers where its vias land on partition pins beside the
   partitions' own cuts, which the abstracts now carry; the sign-off's routing check sees the same
   pairs (`route_drc_fbc_top`, `fbc_top:routing`).
