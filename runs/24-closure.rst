@@ -173,6 +173,22 @@ drop rose from 0.254% to 0.38% with the narrower register-file straps, within it
 run wrote its 27 main figures to ``runs/signoff.csv`` (``--record``), which the ``record`` check of
 later runs compares with.
 
+Hand-off
+--------
+
+``make handoff`` on the same build wrote 38 files with their manifest, and its check timed the folder
+alone against flat timing in both modes:
+
+.. code-block:: text
+
+   func slack setup slow                               19.71        19.71      -0.00
+   func slack hold fast                                 8.55         8.55       0.00
+   CHECK handoff_func PASS 12 figures, largest difference 0.00 ps (tolerance 1.0 ps)
+   CHECK handoff_shift PASS 12 figures, largest difference 0.00 ps (tolerance 1.0 ps)
+
+The top's LEF now has its supply pins on M9, where the bumps land, besides M1, M2 and M8. The manifest
+names ``fbc_tsense`` as the cell that the analog GDS must fill, at (194.832, 106.272) um in R0.
+
 What is left
 ------------
 
