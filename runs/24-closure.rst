@@ -137,8 +137,18 @@ partitions' whole runs:
          fail rules/Lef58CutSpacingTable/V3: 9 ... _023545_ at 188.739 154.668 um, _023878_ at 188.739 254.028 um ...
          fail rules/Lef58CutSpacingTable/V4: 1 ... _025267_ and _025505_ at 236.484 12.996 um
 
-The top's drop is 0.79% on VDD and 1.29% on VSS against its 1.5% share, and at the sensor's pins
-0.454% and 0.494% (``scripts/sensor_ir.py`` on that run's voltage files).
+   PASS  clocks       16 of 16 items passed, 8097 s
+   PASS  sdc          21 of 21 items passed, 8099 s
+   ERROR goals        2 of 5 items passed, 0 s
+         error bench_decode_gsps: this run measured no figure bench_decode_gsps; ...
+   figures: die_area_um2=94114 ... power_mw=40.736 period_ns=0.833 setup_slack_ns=0.077369 hold_slack_ns=0.013389
+
+Every check of the layout and timing groups passed but routing: setup +77.4 ps and hold +13.4 ps at
+the top's own level, the clock checks that had not finished in record 21, and the die area of
+94,114 um2 within its locked goal. The goals that failed are the bench's figures, which a run
+without the bench cannot measure. The top's drop is 0.79% on VDD and 1.29% on VSS against its 1.5%
+share, and at the sensor's pins 0.454% and 0.494% (``scripts/sensor_ir.py`` on that run's voltage
+files).
 
 Partition whole runs on this layout
 -----------------------------------
