@@ -1,5 +1,5 @@
 24: first whole sign-off runs, the frozen outline and the top's rule classes
-===========================================================================
+============================================================================
 
 Whole runs on the layout of record 22
 -------------------------------------
@@ -150,6 +150,29 @@ without the bench cannot measure. The top's drop is 0.79% on VDD and 1.29% on VS
 share, and at the sensor's pins 0.454% and 0.494% (``scripts/sensor_ir.py`` on that run's voltage
 files).
 
+The DRC deck on the top's GDS of this layout (``--only drc -j11``, 54 minutes, 195 of 972 windows)
+leaves 3 markers at one place, on the encoder's south pin edge, against 143 in record 21:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 3265 s
+         fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (267.18, 13.24) in fbc_top, (267.18, 13.23) in fbc_top
+         fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (267.18, 13.24) in fbc_top
+         note: the deck ran on 195 of the die's 972 windows; --seed draws others
+
+==================================  ===========  ===========
+DRC class (top, 195 windows)        Record 21    Record 24
+==================================  ===========  ===========
+M4.W.3                              117          0
+V4.S.1-2-3                          4            1
+M2.S.6, M3.S.6, M4.S.2              15, 1, 6     0, 0, 0
+M5.S.2                              0            2
+==================================  ===========  ===========
+
+The windows are the same draw in both runs. The one place left is a top via onto an encoder pin
+0.28 um inside the encoder's south edge, beside the encoder's own cut and M5, of the same kind as the
+routing check's markers.
+
 Partition whole runs on this layout
 -----------------------------------
 
@@ -205,9 +228,9 @@ What is left
 - The top has had no whole sign-off run. The partitions' PASS on the GDS that it takes is now there
   for its ``levels`` check; its own gate-level simulation, the rest of its function and logic groups
   and the DRC deck have to run in one whole run of several hours.
-- The 10 cut-spacing markers of the routing check and the router's 12: the partitions' own cuts stand
-  at the outer end of their pins, where the top's vias land. Keeping them back from the pins' outer
-  ends in the partition flows is the next step.
+- The 10 cut-spacing markers of the routing check, the router's 12 and the deck's 3: the partitions'
+  own cuts stand at the outer end of their pins, where the top's vias land. Keeping them back from the
+  pins' outer ends in the partition flows is the next step.
 - The encoder's placed setup, -8.6 ps, is listed; the slices' read data still carries about 1,000
   hold cells each (record 23).
 - Not run on this layout: ``make signoff`` from a clean checkout and the release runs.

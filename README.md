@@ -19,8 +19,8 @@ trial of commit 0ccd8bd (later commits change only documents, records, pictures 
 texts) and the sign-off runs on the same layouts, which equal the trial's line for line. The RTL's
 logic is frozen at commit 7741b58. The slice and the encoder are signed off: each passed a whole
 sign-off run (SIGNOFF PASS) on the layout that CI builds now (`runs/24`). The top is not signed off:
-it has had no whole run, and its routing check has ten open markers, so the design as a whole is not
-signed off.
+it has had no whole run, and its routing check and DRC deck have open markers at the partitions'
+pins, so the design as a whole is not signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -83,8 +83,9 @@ Open (each listed in `signoff/pending` where a check sees it):
   rest of its function and logic groups and the DRC deck have to run in one whole run. The
   partitions' PASS that its `levels` check needs is in place (`runs/24`).
 - The top's router leaves 12 cut markers where its vias land on partition pins beside the
-  partitions' own cuts, which the abstracts now carry; the sign-off's routing check sees the same
-  pairs (`route_drc_fbc_top`, `fbc_top:routing`).
+  partitions' own cuts, which the abstracts now carry; the sign-off's routing check sees 10 of the
+  same pairs, and the DRC deck 3 markers at one such place on 195 of 972 windows, down from 143 in
+  `runs/21` (`route_drc_fbc_top`, `fbc_top:routing`, `fbc_top:drc`).
 - The encoder's placed setup is -8.6 ps, within the 42 ps allowed at placement (listed).
 - The slices' read data still carries about 1,000 hold cells in each slice, since the beat registers
   need their data later than the top's 15 ps budget gives (`runs/23`).
