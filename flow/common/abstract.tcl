@@ -37,6 +37,13 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
 # over each occupied layer, so a routed partition is written by the router's own abstract command, which
 # keeps the shapes next to the pins.
 if {$::env(CORNER) eq "slow"} {
+  # The cut keep-out at the pins' outer ends (pin_cut_keepout.tcl) is the partition router's alone: the top
+  # lands its vias there.
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getType] eq "CUT"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   if {!$routed} {
     set die [$block getDieArea]
     set tech [[ord::get_db] getTech]

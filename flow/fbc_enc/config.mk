@@ -24,3 +24,4 @@ export POST_PDN_TCL = $(PDN_RAIL_ENDS)
 # and the limits are repaired again after the timing repair on the global routes.
 export SLEW_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pin_cut_keepout.tcl

@@ -20,6 +20,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/fbc_slice/register_file_straps.tcl
 # and the limits are repaired again after the timing repair on the global routes.
 export SLEW_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/pin_cut_keepout.tcl
 
 # HOLD MARGIN
 # Hold repair put in about 2,500 delay cells at 15 ps, mostly on chain links, and the slice's routing is

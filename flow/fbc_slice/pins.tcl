@@ -20,7 +20,11 @@ foreach track [lsort -integer [$m4_grid getGridY]] {
 if {$clock_y eq ""} {
   error "slice pins: no M4 track above the sensor span at $window_high um"
 }
-place_pin -pin_name clk -layer M4 -location [list $width $clock_y] -pin_size [list 0.096 $pin_height]
+# Every pin is 0.27 um long and lies inside the die: the top lands its vias on the outer 0.15 um, where
+# pin_cut_keepout.tcl keeps the partition's own cuts away.
+set pin_length 0.27
+place_pin -pin_name clk -layer M4 -location [list [expr {$width - $pin_length / 2}] $clock_y] \
+  -pin_size [list $pin_length $pin_height]
 
 # EDGE WINDOWS
 # Pins stay off the part of the spine-facing edge that faces the sensor and its keep-out. Each window
@@ -44,6 +48,7 @@ if {[llength $read_pins] > $lower_slots} {
 
 set_io_pin_constraint -pin_names $read_pins -region right:0-[format %.3f $window_low]
 set_io_pin_constraint -pin_names $return_pins -region right:[format %.3f $window_high]-[format %.3f $height]
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks \
   -exclude top:* -exclude bottom:* -exclude left:* \
   -exclude right:[format %.3f $window_low]-[format %.3f $window_high]
