@@ -951,6 +951,11 @@ The die is a 4:3 rectangle, fixed at RTL freeze.
 - A slice keeps its pins off the 36 um of its edge that faces the sensor and
   its keep-out, and the read data for the upper slices runs on M7 over the
   lower ones.
+- Partition pins are 0.27 um long. The top lands its vias on a pin's outer
+  0.15 um, where the partition's router may place no cut on the layers next
+  to the pin's layer; the partition's own vias stay on the inner part. With
+  V3 and V4 cuts 18 nm wide and 34 nm apart at least, that leaves the top two
+  M3 tracks or one M5 track on each pin (``flow/common/pin_cut_keepout.tcl``).
 - The west column holds both cache SRAMs with their pins toward the front end,
   the front end itself and the ring logic. The request path runs from
   ``mc_req`` at the north edge through the cache to ``axi_ar`` at the south
