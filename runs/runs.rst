@@ -402,3 +402,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: top 12
      - 13,705 (top)
+   * - 25
+     - fe6cb27
+     - all
+     - GDS (CI); whole sign-off of both partitions and the top
+     - slice +12.2, encoder +68.9, top +17.1, flat +12.3
+     -
+     - slice +9.2, encoder +13.7, top +8.9, flat +6.5
+     -
+     - router: 0 at every level; deck: top 1
+     - 14,037 (top)

@@ -14,37 +14,38 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/`). Those of `runs/24` are from the CI
-trial of commit 0ccd8bd (later commits change only documents, records, pictures and pending-row
-texts) and the sign-off runs on the same layouts, which equal the trial's line for line. The RTL's
+Figures come from the runs named in the last column (`runs/`). Those of `runs/25` are from the CI
+trial of commit fe6cb27 (later commits change only documents, records, pictures and pending-row texts)
+and the sign-off runs on the same build, whose final DEFs equal the trial's byte for byte. The RTL's
 logic is frozen at commit 7741b58. The slice and the encoder are signed off: each passed a whole
-sign-off run (SIGNOFF PASS) on the layout that CI builds now (`runs/24`). The top is not signed off:
-it has had no whole run, and its routing check and DRC deck have open markers at the partitions'
-pins, so the design as a whole is not signed off.
+sign-off run (SIGNOFF PASS) on the layout that CI builds now. The top is not signed off: its first
+whole run (`runs/25`) failed three checks, listed in `signoff/pending` (gate-level simulation of the
+ring runs on the final netlist, the static drop with the partitions' own power, and one DRC marker),
+so the design as a whole is not signed off.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/24) |
-| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/24) |
-| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/24) |
-| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/24) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/24) |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | runs/24 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`) | runs/24 |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | routed: slice +19.1 ps, encoder +55.8 ps, top +63.6 ps; flat across both levels +19.7 ps | runs/24 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | routed: slice +10.6 ps, encoder +14.1 ps, top +10.6 ps; flat +22.0 ps at SS, +8.6 ps at FF | runs/24 |
-| Placed setup within about 5% of the period | -42 ps | slice +0.9 ps, encoder -8.6 ps (listed), top +13.6 ps | runs/24 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 419.3 ps, skew 48.2 ps (flat, slow corner, 66,985 sinks) | runs/24 |
-| SLVT share | at most 35% | 3.62% over 280,215 cells | runs/24 |
-| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/24 |
-| Channels between partitions | at most 12 um | 10.8 um | runs/24 |
-| Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | runs/24 |
-| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/24 |
-| Sensor interface at SS and FF | no negative slack | worst 572.3 ps (`ts_dout` setup at SS) | flat timing (runs/24) |
-| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level | runs/24 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/24 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.32% VDD, 0.30% VSS; encoder 0.376%, 0.385%; top 0.79%, 1.29%; at the sensor's pins 0.454%, 0.494% | sign-off `ir` and `sensor_ir.py` (runs/24) |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,822 / 42,872 / 78,055, 280,215 flat | runs/24 |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/25) |
+| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/25) |
+| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/25) |
+| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/25) |
+| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/25) |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top whole run (runs/25) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 26 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20, their survivors not yet given better tests | runs/25 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps, top +26.8 ps; flat across both levels +12.3 ps | runs/25 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps, top +10.2 ps; flat +30.0 ps at SS, +6.5 ps at FF | runs/25 |
+| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +34.2 ps | runs/25 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 419.9 ps, skew 75.6 ps (flat, slow corner, 66,985 sinks) | runs/25 |
+| SLVT share | at most 35% | 2.96% over 284,876 cells | runs/25 |
+| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/25 |
+| Channels between partitions | at most 12 um | 10.8 um | runs/25 |
+| Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top whole run (runs/25) |
+| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/25 |
+| Sensor interface at SS and FF | no negative slack | worst 602.5 ps (`ts_dout` setup at SS) | flat timing (runs/25) |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report and the sign-off's routing check clean at every level | runs/25 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/25 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; **top 4.30% VDD, 5.44% VSS at the encoder with the partitions' own power (fails, listed)**; at the sensor's pins 0.634% | sign-off `ir` and `sensor_ir.py` (runs/25) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,925 / 43,202 / 81,974, 284,876 flat | runs/25 |
 
 ## Status
 
@@ -75,22 +76,36 @@ Closed:
   SDC of every level and the sensor's views, with a manifest and a check that times the folder alone
   against flat timing (`doc/integration.rst`).
 - Whole sign-off runs of the slice and the encoder: SIGNOFF PASS at both, on the layouts of `runs/22`
-  and again on those that CI builds now (`runs/24`).
+  and `runs/24`, and again on those that CI builds now (`runs/25`).
+- Partition pins are 0.27 um long, and the partitions' own cuts are kept back from their outer
+  0.15 um, where the top's vias land: the router reports no violation at any level, and the top's
+  sign-off routing check finds no marker, against 12 and 10 in `runs/24` (`runs/25`).
+- The top's first whole sign-off run (`runs/25`): 26 checks pass, among them LVS, equivalence with
+  the synthesized netlist and the RTL, crossings, slack in every mode and corner, clocks, bench,
+  coverage, mutants and the `levels` check on the partitions' PASS.
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- The top has had no whole sign-off run, so it is not signed off: its gate-level simulation, the
-  rest of its function and logic groups and the DRC deck have to run in one whole run. The
-  partitions' PASS that its `levels` check needs is in place (`runs/24`).
-- The top's router leaves 12 cut markers where its vias land on partition pins beside the
-  partitions' own cuts, which the abstracts now carry; the sign-off's routing check sees 10 of the
-  same pairs, and the DRC deck 3 markers at one such place on 195 of 972 windows, down from 143 in
-  `runs/21` (`route_drc_fbc_top`, `fbc_top:routing`, `fbc_top:drc`).
-- The encoder's placed setup is -8.6 ps, within the 42 ps allowed at placement (listed).
-- The slices' read data still carries about 1,000 hold cells in each slice, since the beat registers
-  need their data later than the top's 15 ps budget gives (`runs/23`).
-- Release 1.0 (`make signoff` from a clean checkout, `signoff run --release` at every level and
-  `make handoff` on that commit) is not yet run.
+- The top is not signed off. Its whole run failed three checks:
+  - Gate-level simulation of the final netlist fails the two ring runs from every start, each ring
+    frame coming back one bit late; the synthesized netlist passes all twelve runs. A probe shows the
+    gate in front of the ring's input register still holding its old value at the clock edge 2.5 ns
+    after the bench changed its input at the falling edge, so the simulation's schedule is
+    suspected; not yet shown (`fbc_top:gatesim`).
+  - Static drop: 4.30% on VDD and 5.44% on VSS at the encoder and 3.1 to 3.3% at the slices, against
+    the top's 1.5% share, now that the partitions' own 366 mW flow through the top's grid. The drop
+    of `runs/24` (0.79%, 1.29%) counted only the top's own power and was too low. The M8 and M9 straps
+    and the encoder's M7 straps need strengthening (`fbc_top:ir`).
+  - DRC deck: one M2 corner-to-corner marker at the encoder's south edge on 195 of 972 windows, down
+    from 3 in `runs/24` (`fbc_top:drc`).
+- The partitions' own mutant draws leave survivors without a better test: 4 and 3 in the slice's
+  draws, 2 and 1 in the encoder's (`runs/25`).
+- The top's hold cells rose from 4,984 to 8,919 with the new partition layouts, on the partitions'
+  outputs (slice `ret_data`, encoder `wb_data`); the cause is not traced (`runs/25`). The slices' read
+  data still carries about 1,000 hold cells in each slice (`runs/23`).
+- `make signoff` from a clean checkout has not been run in one go; the runs of `runs/25` are on a
+  working build whose DEFs equal the clean CI build's. Release 1.0 (`signoff run --release` at every
+  level and `make handoff` on that commit) is not yet run.
 
 ## Building and testing
 
