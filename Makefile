@@ -468,8 +468,8 @@ ci-checks: signoff-ci-function check-scripts-selftest proofs flow $(foreach leve
 include tools/equiv.mk
 
 # PROOFS
-# The two mutants that no bench run can kill are proved to change no value that a rising clock samples.
-# Each proof has a broken twin that must fail.
+# The invariants under the mutants that change no value a rising clock samples, which no bench run
+# can kill. Each proof has a broken twin that must fail.
 proofs:
 	rm -rf $(BUILD)/proofs && mkdir -p $(BUILD)/proofs
 	sby -f tests/unit/mutant_proofs.sby --prefix $(BUILD)/proofs/mutant

@@ -115,9 +115,9 @@ Checks
 Proofs
 ------
 
-Two mutants of the sign-off's draw change no value that a rising clock samples, so no bench run can
+Some mutants of the sign-off's draws change no value that a rising clock samples, so no bench run can
 kill them. ``make proofs`` (``tests/unit/mutant_proofs.sby``, run in CI) proves the invariants that
-this rests on, each with a broken twin that must fail:
+they rest on, each with a broken twin that must fail:
 
 - ``supply``: in the encoder's input buffer feeding row 7, the queue is never pushed while full and
   the write pointer always points just past the last sample held, so the row's supply entry that a
@@ -125,8 +125,93 @@ this rests on, each with a broken twin that must fail:
 - ``plan``: in ``fbc_wr``, the plan memory's room flag means exactly fewer than four entries and the
   write pointer always points past the last entry, so a write in every cycle lands only on a free
   slot.
+- ``window``: in a row decoder, a code parsed while word 0 leaves the window (``pending``) never
+  carries past word 1, because it starts at most 15 bits into it. ``base_last`` is read only under
+  that carry, so the flag it picks while ``pending`` is never used.
+- ``ring``: after a reset of at least four cycles, the last stage of the ring's read pipeline names
+  no row in either bank, so the first cycle after reset delivers no word whatever ``tag_valid[2]``
+  holds. The harness takes the row and header requests as low in each cycle after a reset edge,
+  which they are, being flops of the row decoders and the sequencer that clear at that edge.
+- ``mask``: the tile sequencer loads its beat mask only in ``S_IDLE``, and the load that ends
+  ``S_IDLE`` reads a descriptor written since reset. A written descriptor has at most 10 beats, so
+  the mask's terms for beats 10 to 15 are never set in a mask that is used.
 
-The broken twins fail with a counterexample. The proofs hold with ``scan_en`` at 0, as the sign-off holds it.
+The broken twins fail with a counterexample, those of ``ring`` and ``mask`` in a bounded check of 8 steps.
+The proofs hold with ``scan_en`` at 0, as the sign-off holds it. The row decoder, the ring and the sequencer carry assertions that the proof reader does not take, so
+``window``, ``ring`` and ``mask`` read them on their own, with their assertions left out, and reach their
+nets through probe wires that the script ties after flattening.
+
+Surviving mutants of the partitions
+-----------------------------------
+
+The sign-off runs of the slice and the encoder on commit 412b7c5 left ten survivors in their draws
+(``mutants/mutants.csv`` of each run). The partitions are tested where they stand, in the top's bench,
+which may not reach inside the design. Where a mutant shows only at a partition's ports or inside it,
+the new check is in the partition's unit bench (``tests/unit/slice_tb.sv``, ``tests/unit/enc_tb.sv``),
+which the sign-off's mutant count does not run, so 12, 20, 25 and 90 still survive in its draws. Each
+mutant was applied by hand to a copy of the RTL (29 in the term for beat 14 alone, as the sign-off
+draws it) and run against the changed benches, and the same runs pass on the RTL as it is. The unit
+benches have no make target and CI does not run them: the kills below in the slice's and the
+encoder's unit benches were seen in runs made by hand with the simulator, with a behavioural model of
+the kit's clock gate in place of its cell file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw, number
+     - Mutant
+     - Outcome
+   * - slice, all, 3
+     - ``arrived[9]`` is set in every cycle that does not clear it
+     - Killed in the top's ``errors``: after a reset, raw tile 5 takes ring beats 0 to 9 of slice 0
+       and its last beat fails. The mutant starts it as a raw tile before beat 9 arrives, and the
+       bench finds data beats where an error tile is due
+   * - slice, all, 22
+     - ``base_last`` takes word 0's flag while ``pending``
+     - Proved by ``window``
+   * - slice, all, 25
+     - ``free_fire`` reads ``part_now`` of the even neighbour of an odd ``oldest``
+     - Killed in the slice's unit bench, which now requires a raw tile without a failed beat to
+       give its two free pulses at least two cycles apart. The mutant gives the first only at the
+       tile's end when the tile sits in an odd descriptor
+   * - slice, all, 29
+     - Bit 3 of the base inverted in the mask term for beat 14 alone
+     - Proved by ``mask``: no used mask comes from a descriptor of more than 10 beats
+   * - slice, control, 90
+     - The round-robin pointers of the ring banks never leave 0, so rows are served in fixed
+       priority
+     - Killed in the slice's unit bench, which now checks that no row asking for a bank is passed
+       over twice by another row. The order of grants shows at the slice's ports only as timing
+   * - slice, control, 103
+     - ``mask_load`` stays high out of reset, so the mask reloads in every cycle
+     - Argued: ``mask`` proves that the mask is loaded only in ``S_IDLE``. A reload outside it reads
+       the same descriptor entry, which is rewritten only when eight descriptors are held and a
+       ninth comes, and the top's descriptor credits never send it
+   * - slice, control, 108
+     - ``tag_valid[2]`` keeps its value through reset
+     - Proved by ``ring`` for the first cycle after reset. In the first three reset cycles the
+       held value can also hand the rows words, which land only in queue entries at or past
+       ``queue_count`` (held at 0 in reset). Argued: such an entry is read only by a code that runs
+       past its row's last word, which only a damaged tile has, and the samples of a damaged row
+       are not specified
+   * - encoder, all, 12
+     - Input-buffer memory 1 reads in every cycle
+     - Killed in the encoder's unit bench by the register-file wrapper's assertion
+       (``read_write_collision``): the extra reads meet writes to the same address. The assertion
+       also fires in the top's bench on the RTL, but the sign-off's mutated netlist has none
+   * - encoder, all, 20
+     - ``wb_beats[1]`` is cleared in cycles without a write beat
+     - Killed in the encoder's unit bench, which now checks that the write-beat fields hold
+       between beats. The top reads them only with ``wb_valid``
+   * - encoder, control, 94
+     - The code buffer's write enables are high in reset and in the first cycle after it
+     - Argued: the extra writes come while the encoder is in reset and in the first cycle after
+       it, before any row has a word. Every word that the merge reads (a row's words up to its
+       length, with the odd word of a last single read dropped) is written by its own tile after
+       that
+
+The arguments are not proofs. A proof of 103 needs the return path's order of frees, one of 94 the
+merge's reads of the code buffer, and the rest of 108 the row decoder's use of its queue.
 
 Inputs
 ------

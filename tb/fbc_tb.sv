@@ -754,6 +754,13 @@ module fbc_tb;
       drain(8000);
       request_encoded();
       drain(2000);
+
+      // After a reset the rotation starts at slice 0 and its ring at beat 0, so raw tile 5 takes
+      // ring beats 0 to 9 there. Its failed last beat lands in beat 9 and arrives after the tile
+      // waits at its check, and the tile must still come back as an error tile.
+      hold_main_reset(32);
+      mc.push(0, 5);
+      drain(1000);
       if (mc.error_tiles < 40)
         fail($sformatf("only %0d error tiles", mc.error_tiles));
     endtask

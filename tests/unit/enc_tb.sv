@@ -197,6 +197,23 @@ module enc_tb;
     end
   end
 
+  // The write-beat fields load with a beat and hold between beats.
+  logic [543:0] wb_fields_last;
+  int           high_cycles = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      high_cycles = 0;
+    end else if (high_cycles < 8) begin
+      high_cycles++;
+    end else if (wb_valid === 1'b0
+                 && {wb_first, wb_last, wb_slot, wb_tile, wb_entry, wb_beats, wb_data} !== wb_fields_last) begin
+      errors++;
+      $display("ERROR write-beat fields changed between beats at cycle %0d", cycle);
+    end
+    wb_fields_last = {wb_first, wb_last, wb_slot, wb_tile, wb_entry, wb_beats, wb_data};
+  end
+
   // Tiles in flight are lost in a reset, and both credit pools start again.
   task automatic flush_traffic();
     tiles_checked = sent.size();

@@ -330,16 +330,26 @@ module slice_tb;
 
   int          free_cycle = 0;
 
-  // A raw tile comes back in two frees, 8 beats and then the other 2 with its descriptor.
+  // A raw tile comes back in two frees, 8 beats and then the other 2 with its descriptor. A raw
+  // tile without a failed beat gives the first once its return has read those 8 beats, which is
+  // at least two cycles before its end.
   bit          alloc_raw [$];
+  bit          alloc_good [$];
   bit          raw_half = 1'b0;
+  int          half_cycle = 0;
 
   always @(posedge clk) begin
     if (free_valid) begin
       if (alloc_raw[0] && !raw_half) begin
         freed_total <= freed_total + 8;
         raw_half <= 1'b1;
+        half_cycle <= cycle;
       end else begin
+        if (raw_half && alloc_good[0] && cycle - half_cycle < 2) begin
+          $error("raw tile freed its leading beats only as it ended, at cycle %0d", half_cycle);
+          errors++;
+        end
+        void'(alloc_good.pop_front());
         freed_total <= freed_total + alloc_beats.pop_front() - (raw_half ? 8 : 0);
         void'(alloc_raw.pop_front());
         descs_freed <= descs_freed + 1;
@@ -370,6 +380,7 @@ module slice_tb;
       descs_sent = descs_sent + 1;
       alloc_beats.push_back(tile_beats[t]);
       alloc_raw.push_back(tile_raw[t] && tile_kind[t] != K_DESC_ERR);
+      alloc_good.push_back(tile_raw[t] && tile_kind[t] == K_NORMAL);
       ring_next = (ring_next + tile_beats[t]) % RING_BEATS;
       sent_tiles++;
       @(posedge clk);
@@ -407,6 +418,40 @@ module slice_tb;
     if (rst_n && ($isunknown({free_valid, ret_valid}) || (ret_valid && $isunknown({ret_tag, ret_beat, ret_err})))) begin
       $error("unknown control output after reset");
       errors++;
+    end
+  end
+
+  // ROW READ ARBITRATION
+  // Rows share each ring bank in round-robin order: a row that asks for a bank is passed over
+  // at most once by each other row before it is granted. The arbiter's own nets are read here.
+  bit [ROWS-1:0] passed [2][ROWS];   // bank, waiting row, rows granted over it
+  int            passed_count = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int r = 0; r < ROWS; r++) begin
+          passed[k][r] = '0;
+        end
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        for (int q = 0; q < ROWS; q++) begin
+          if (u_dut.u_ring.bank_row[k] && u_dut.u_ring.row_pick[k][q]) begin
+            for (int r = 0; r < ROWS; r++) begin
+              if (r != q && u_dut.u_ring.row_bank_req[k][r]) begin
+                if (passed[k][r][q]) begin
+                  $error("bank %0d granted row %0d twice while row %0d waited", k, q, r);
+                  errors++;
+                end
+                passed[k][r][q] = 1'b1;
+                passed_count++;
+              end
+              passed[k][q][r] = 1'b0;
+            end
+          end
+        end
+      end
     end
   end
 
@@ -623,6 +668,7 @@ module slice_tb;
     end
     $display("tiles %0d (coded %0d, raw %0d, with escapes %0d), beats %0d, longest coded %0d bits",
              n_tiles, coded_count, raw_count, escape_count, beats_seen, tile_bits[4]);
+    $display("rows passed over at a ring bank %0d times", passed_count);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

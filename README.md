@@ -31,7 +31,7 @@ so the design as a whole is not signed off.
 | Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/25) |
 | Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/25) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top whole run (runs/25) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 26 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20, their survivors not yet given better tests | runs/25 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 26 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20; their survivors are killed, proved or argued in `doc/checks.rst` | runs/25 |
 | Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps, top +26.8 ps; flat across both levels +12.3 ps | runs/25 |
 | Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps, top +10.2 ps; flat +30.0 ps at SS, +6.5 ps at FF | runs/25 |
 | Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +34.2 ps | runs/25 |
@@ -98,8 +98,10 @@ Open (each listed in `signoff/pending` where a check sees it):
     and the encoder's M7 straps need strengthening (`fbc_top:ir`).
   - DRC deck: one M2 corner-to-corner marker at the encoder's south edge on 195 of 972 windows, down
     from 3 in `runs/24` (`fbc_top:drc`).
-- The partitions' own mutant draws leave survivors without a better test: 4 and 3 in the slice's
-  draws, 2 and 1 in the encoder's (`runs/25`).
+- The partitions' own mutant draws left 4 and 3 survivors in the slice's draws and 2 and 1 in the
+  encoder's (`runs/25`). Four are now killed (one in the top's bench, three in the unit benches, which
+  have no make target and are not in CI), four proved (`make proofs`) and two argued
+  (`doc/checks.rst`); the sign-off's count, which runs only the top's bench, will still show four.
 - The top's hold cells rose from 4,984 to 8,919 with the new partition layouts, on the partitions'
   outputs (slice `ret_data`, encoder `wb_data`); the cause is not traced (`runs/25`). The slices' read
   data still carries about 1,000 hold cells in each slice (`runs/23`).
