@@ -192,6 +192,35 @@ way. A gate whose output disagrees with its inputs at a sampled instant points a
 schedule rather than at the netlist, whose equivalence with the synthesized one passes; this is not
 yet shown, and the row stays open without a 'tool:' reason.
 
+A first try at the top's grid
+-----------------------------
+
+Three top builds with a stronger grid were made on the same partitions, outside the committed flow
+(``flow/fbc_top/pdn.tcl`` changed by hand; the bump feed points written again by
+``flow/fbc_top/bump_sources.tcl``):
+
+- M8 and M9 at 2.0 um on a 6.48 um pitch, the encoder's M7 straps on 6.48 um: the router left 19
+  violations, shorts and end-of-line markers among the top's wires at the encoder's south pins
+  (x = 208.7) and V7 spacing at the encoder's north edge, and the ECO stopped on two shorts.
+- The same with the encoder's M7 straps at 12.96 um: 9 router violations at the same pins.
+- M8 at 2.0 um on 12.96 um and M9 at 2.0 um on 6.48 um (M8's widest strap is 2.0 um): routed to
+  GDS with 3 M8 spacing markers between VDD and VSS straps at y = 62 um. Its ``--only power,ir``
+  run (516 VDD and 508 VSS feed points, 407.1 mW) read:
+
+  ==============================  ====================  ====================
+  Node                            This record           Wider M8, denser M9
+  ==============================  ====================  ====================
+  Encoder VDD, VSS                4.30%, 5.44%          3.67%, 4.23%
+  Slices VDD (worst, best)        3.3%, 3.0%            2.7%, 2.1%
+  Worst top cell VDD, VSS         2.33%, 3.05%          1.33%, 2.05%
+  ==============================  ====================  ====================
+
+The mesh itself answers to wider and denser straps, but most of the drop at the partitions lies
+between the top's M8 and the partitions' top layers, where the current enters through the via stacks
+at the crossings of M8 with the slices' M5 straps and through the encoder's M7 straps. None of these
+changes is committed: each needs the routing at the encoder's south pins and the M8 spacing settled
+first, and the next step is more connections into the partitions rather than a wider mesh alone.
+
 Since the runs
 --------------
 
