@@ -15,8 +15,9 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/`). Those of `runs/25` are from the CI
-trial of commit fe6cb27 (later commits change only documents, records, pictures and pending-row texts)
-and the sign-off runs on the same build, whose final DEFs equal the trial's byte for byte. The RTL's
+trial of commit fe6cb27 and the sign-off runs on the same build, whose final DEFs equal the trial's
+byte for byte. Later commits add tests for the partitions' surviving mutants and change documents,
+records, pictures and pending-row texts; CI passed on commit 6749ade from a clean clone (47 minutes). The RTL's
 logic is frozen at commit 7741b58. The slice and the encoder are signed off: each passed a whole
 sign-off run (SIGNOFF PASS) on the layout that CI builds now. The top is not signed off: its first
 whole run (`runs/25`) failed three checks, listed in `signoff/pending` (gate-level simulation of the
