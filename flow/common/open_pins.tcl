@@ -203,6 +203,25 @@ proc open_pins {lef_file block} {
     }
   }
 
+  # Layers below the lowest signal pin are closed over the whole die. The router's abstract leaves gaps
+  # between the partition's wires and via pads near the edge, and the top's vias in them stood closer
+  # to the partition's pads than the corner spacing allows.
+  set signal_low 99
+  foreach pin $pin_rects {
+    lassign $pin layer use
+    if {$use in {POWER GROUND}} continue
+    set signal_low [expr {min($signal_low, [[$tech findLayer $layer] getRoutingLevel])}]
+  }
+  set dbu [[ord::get_db] getDbuPerMicron]
+  set die [$block getDieArea]
+  set die_rect [list 0 0 [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  foreach layer [dict keys $obstructions] {
+    set tech_layer [$tech findLayer $layer]
+    if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] < $signal_low} {
+      dict set obstructions $layer [list $die_rect]
+    }
+  }
+
   # Cut, with the pins of a layer sorted by y so that each obstruction meets only the pins beside it
   set cut 0
   set slivers 0
