@@ -403,6 +403,18 @@ check-sensor-ir: signoff-full-fbc_top
 	scripts/listed.sh sensor_ir scripts/sensor_ir.py --power $(BUILD)/signoff/fbc_top/ir/VDD.voltage.csv \
 	  --ground $(BUILD)/signoff/fbc_top/ir/VSS.voltage.csv
 
+# The sign-off's ir check takes each partition's current at the centres of its supply pin shapes. This one
+# solves the same layout with the partitions' pins in pieces, so that their current enters along them.
+check-top-ir: signoff-full-fbc_top
+	scripts/listed.sh top_ir scripts/top_ir.py --config signoff/fbc_top.toml --config signoff/fbc_top.limits.toml \
+	  --power $(BUILD)/signoff/fbc_top/power/instances.tsv \
+	  $(foreach level,fbc_slice fbc_enc,--block $(level)=$(BUILD)/signoff/$(level)/report.json) \
+	  --def $(BUILD)/fbc_top/6_final.def \
+	  $(foreach lef,$(CELL_LEFS) $(CACHE_LEFS) $(REGFILE_LEFS) $(SENSOR_LEF) $(BUILD)/fbc_slice/fbc_slice.lef \
+	    $(BUILD)/fbc_enc/fbc_enc.lef,--lef $(lef)) \
+	  --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --volts 0.7 \
+	  --work $(BUILD)/checks/top_ir
+
 check-scan-shift: $(foreach level,$(LEVELS),final-$(level))
 	scripts/listed.sh scan_shift scripts/scan_shift.sh --top fbc_top \
 	  $(foreach level,fbc_slice fbc_enc fbc_top,--netlist $(BUILD)/$(level)/6_final.v) \
@@ -430,7 +442,7 @@ check-route-drc-%: final-%
 
 check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
 
-.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-scan-shift check-x-after-reset check-routed-slack check-route-drc
+.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-top-ir check-scan-shift check-x-after-reset check-routed-slack check-route-drc
 
 # SIGN-OFF
 # Each run gets its own folder, since a run empties the one it writes.
@@ -442,7 +454,7 @@ signoff-full-%: final-% $$(if $$(filter fbc_top,$$*),signoff-full-fbc_slice sign
 
 # Every level from a clean checkout to GDS, the sign-off of each, then the checks across the levels.
 signoff: $(foreach level,$(LEVELS),signoff-full-$(level)) check-flat-timing check-clock-tree check-vt-share \
-  check-sensor-ir check-scan-shift check-x-after-reset
+  check-sensor-ir check-top-ir check-scan-shift check-x-after-reset
 
 signoff-early-%: place-%
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(BUILD)/signoff/early-$*

@@ -15,6 +15,10 @@ expect = $(4) > $(SELFTEST)/$(2).log 2>&1 && status=0 || status=$$?; \
     echo "WRONG  $(2): expected $(1) with '$(3)', exit $$status"; tail -8 $(SELFTEST)/$(2).log; exit 1; \
   fi
 
+top_ir_case = scripts/top_ir.py --config $(CASES)/top_ir/config.toml --power $(CASES)/top_ir/instances.tsv \
+  --block fbc_slice=$(CASES)/top_ir/slice_report.json --block fbc_enc=$(CASES)/top_ir/enc_report.json --volts 0.7 \
+  --work $(SELFTEST)/top_ir --voltages $(CASES)/top_ir/$(1)
+
 # FLOORPLAN
 slice_layout = -lef $(CHECK_LEF)/asap7_tech_1x_201209.lef -lef $(CHECK_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   -lef $(CHECK_LEF)/fakeregfile_64x64.lef -max_layer M5 -chain_count 2 -pins '*=east' -keepoff east:15,30 \
@@ -103,6 +107,10 @@ selftest-netlists:
 	@$(call expect,pass,sensor_ir,,scripts/sensor_ir.py --power $(CASES)/sensor_ir/good_VDD.voltage.csv --ground $(CASES)/sensor_ir/good_VSS.voltage.csv)
 	@$(call expect,fail,sensor_ir_high_drop,FAIL power pin VDD of u_tsense drops 9.90 mV,scripts/sensor_ir.py --power $(CASES)/sensor_ir/high_drop_VDD.voltage.csv --ground $(CASES)/sensor_ir/good_VSS.voltage.csv)
 	@$(call expect,fail,sensor_ir_no_sensor,no node of instance u_tsense,scripts/sensor_ir.py --power $(CASES)/sensor_ir/good_VDD.voltage.csv --ground $(CASES)/sensor_ir/no_sensor_VSS.voltage.csv)
+	@$(call expect,pass,top_ir,,$(call top_ir_case,good))
+	@$(call expect,fail,top_ir_high_drop,FAIL VDD u_slice0: 12.00 mV,$(call top_ir_case,high))
+	@$(call expect,fail,top_ir_no_voltages,cannot read $(CASES)/top_ir/VDD.voltage.csv,$(call top_ir_case,))
+	@$(call expect,fail,top_ir_no_block,no instance of fbc_rx,$(call top_ir_case,good) --block fbc_rx=$(CASES)/top_ir/enc_report.json)
 
 # SIMULATIONS
 # SIMULATE names the four-state simulator's run command, which takes the testbench's top and a file list.
