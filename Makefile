@@ -470,7 +470,7 @@ signoff-ci-function:
 ci:
 	$(MAKE) --no-print-directory -k -j4 ci-checks
 
-ci-checks: signoff-ci-function check-scripts-selftest proofs flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
+ci-checks: signoff-ci-function check-scripts-selftest proofs unit flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
   check-floorplan check-slack check-routed-slack check-route-drc equiv check-flat-timing check-clock-tree check-vt-share \
   check-scan-shift check-x-after-reset
 
@@ -487,3 +487,24 @@ proofs:
 	sby -f tests/unit/mutant_proofs.sby --prefix $(BUILD)/proofs/mutant
 
 .PHONY: proofs
+
+# UNIT BENCHES
+# Each bench runs from its own file list with one fixed seed, which the simulator and the benches' +seed
+# plusarg both take, on four threads. A failure stands only where signoff/pending lists the row
+# unit_BENCH. The benches run one after another, and every one runs whatever the others gave.
+UNIT_BENCHES := cfg enc enc_row front slice wrappers
+UNIT_SEED := 1
+unit_bench = SIMULATE_THREADS=4 scripts/listed.sh unit_$(1) scripts/unit_bench.sh --top $(1)_tb \
+  --list tests/unit/$(1).f --seed $(UNIT_SEED) --time-limit 300 --work $(BUILD)/unit/$(1) --simulate '$(SIMULATE)'
+
+unit:
+	failed=0
+	for bench in $(UNIT_BENCHES); do
+	  $(call unit_bench,$${bench}) || failed=1
+	done
+	exit $$failed
+
+unit-%:
+	$(call unit_bench,$*)
+
+.PHONY: unit

@@ -4,8 +4,8 @@ Project checks
 The sign-off command judges each level on its own. A few targets of the specification lie across the
 levels or outside what it measures, so we check them with short scripts of our own in ``scripts/``:
 timing and the clock tree through both levels, the floorplan rules that CI holds the placed layout to,
-the SLVT share, the drop at the sensor's supply pins, and two simulations. Each script takes its inputs
-as arguments, prints a ``FAIL`` line for every violation, and ends with one line
+the SLVT share, the drop at the sensor's supply pins, two simulations and the unit benches. Each script
+takes its inputs as arguments, prints a ``FAIL`` line for every violation, and ends with one line
 ``CHECK name PASS|FAIL figure``. It exits non-zero on a violation and also when it cannot judge: a
 missing or unreadable file, an unparsed line, a missing report section or no objects found.
 
@@ -111,6 +111,66 @@ Checks
        and the copy that follows. The readys must rise, so the copy is seen
      - No unknown ``*_valid``, ``*_ready``, ``mc_ret_err``, ``axi_wlast`` or ``ring_sdo``
      - ``valid_x_top.sv``, a stand-in of the top whose ``mc_ret_valid`` has no reset
+   * - ``unit_bench.sh``
+     - One unit bench from its file list: the simulation's exit status and the bench's last summary
+       line
+     - Status 0 within the time limit, and ``BENCH PASS`` or a count of at least one part passed and
+       none failed
+     - The slice's bench on mutants 25 and 90 and the encoder's on 12 and 20, each in a copy of the
+       RTL written by ``tests/cases/unit/mutants.sh``, a bench without a pass line, a bench that does
+       not compile and one that never ends (5 s limit)
+
+Unit benches
+------------
+
+The unit benches in ``tests/unit/`` test one block or partition each, from their own file lists
+(``NAME.f``, paths from the repository's root), with the kit's cell file for the clock gate, whose
+model runs in the simulator as it is. ``make unit`` runs all six one after another through
+``scripts/unit_bench.sh``, and CI runs it. ``make unit-NAME`` runs one. Every bench gets seed 1
+(``UNIT_SEED``), which the simulator takes and ``enc_tb`` and ``enc_row_tb`` also read as ``+seed``,
+four threads and a limit of 300 s. An error, a failed assertion, a compile error, a time-out or a
+missing pass line fails the bench, whatever else it printed, and a failure stands only where
+``signoff/pending`` lists the row ``unit_NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Tests
+     - Pass line
+     - Wall time
+   * - ``cfg_tb``
+     - Configuration ring, copy to the main side and sensor controller, with the sensor's model
+     - ``BENCH PASS``
+     - 1.1 s
+   * - ``enc_tb``
+     - Encoder partition: 288 tiles in 14 phases and a reset, write beats decoded, input rate
+     - ``15 passed, 0 failed``
+     - 1.3 s
+   * - ``enc_row_tb``
+     - Row encoders against the reference coder
+     - ``1 passed, 0 failed``
+     - 0.4 s
+   * - ``front_tb``
+     - Front end, length-table cache, read arbiter, read fan-out and return crossbar
+     - ``front_tb: 1 passed, 0 failed``
+     - 5.3 s
+   * - ``slice_tb``
+     - One decode slice: 180 tiles, latencies, ring frees and bank arbitration
+     - ``1 passed, 0 failed``
+     - 1.3 s
+   * - ``wrappers_tb``
+     - Memory, clock gate and synchronizer wrappers
+     - ``BENCH PASS``
+     - 0.1 s
+
+The times are the longest of three runs of each bench through ``scripts/unit_bench.sh``, compile
+included, on the commit that added the target. ``make unit`` took 7 to 9 s for all six.
+
+The benches and the RTL set no time unit, so they take the kit cell file's 1 ns / 10 ps, which
+every list reads ahead of the bench. The cell file must therefore not be given as a library file,
+whose time unit does not carry to the files after it. ``cfg_tb`` would then run on 1 ns steps, and
+its clock's half period of 0.4165 ns would round to zero.
 
 Proofs
 ------
@@ -150,10 +210,11 @@ which may not reach inside the design. Where a mutant shows only at a partition'
 the new check is in the partition's unit bench (``tests/unit/slice_tb.sv``, ``tests/unit/enc_tb.sv``),
 which the sign-off's mutant count does not run, so 12, 20, 25 and 90 still survive in its draws. Each
 mutant was applied by hand to a copy of the RTL (29 in the term for beat 14 alone, as the sign-off
-draws it) and run against the changed benches, and the same runs pass on the RTL as it is. The unit
-benches have no make target and CI does not run them: the kills below in the slice's and the
-encoder's unit benches were seen in runs made by hand with the simulator, with a behavioural model of
-the kit's clock gate in place of its cell file.
+draws it) and run against the changed benches, and the same runs pass on the RTL as it is. The kills
+in the slice's and the encoder's unit benches were first seen in such runs, with a behavioural model
+of the kit's clock gate. They are now self-test cases of ``scripts/unit_bench.sh`` with the kit's cell
+file, so CI sees each of the two benches fail on its mutants, and ``make unit`` runs the benches on the
+RTL as it is.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +289,9 @@ Inputs
   column order does not matter. The supply is the highest node of the power file, the feed, unless
   ``--supply`` gives it. The sign-off's drop analysis runs at the typical corner by default, so the
   percentage is of that corner's supply, not of the 0.63 V of the slow corner.
-- The simulations call the command in ``SIMULATE`` with the testbench's top and a file list. Both
-  clocks of the top run from the tester's clock in the scan shift, as in ``shift`` mode.
+- The simulations call the command in ``SIMULATE`` with the testbench's top and a file list, and the
+  unit benches also with a seed. Both clocks of the top run from the tester's clock in the scan shift,
+  as in ``shift`` mode.
 
 Limits of the checks
 --------------------

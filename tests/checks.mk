@@ -128,6 +128,26 @@ selftest-simulations:
 	@$(call expect,pass,x_after_reset,,$(call xprop_case,good_top))
 	@$(call expect,fail,x_after_reset_valid_x,FAIL mc_ret_valid is x,$(call xprop_case,valid_x_top))
 
+# UNIT BENCHES
+# The mutants are the partitions' survivors of the sign-off's draws that only the unit benches kill.
+# $(1) case, $(2) bench, $(3) file list, $(4) time limit in seconds
+unit_case = SIMULATE_THREADS=4 scripts/unit_bench.sh --top $(2)_tb --list $(3) --seed 1 --time-limit $(or $(4),300) \
+  --work $(SELFTEST)/$(1) --simulate '$(SIMULATE)'
+UNIT_MUTANTS := $(SELFTEST)/unit_mutants
+
+selftest-unit:
+	@mkdir -p $(SELFTEST)
+	@test -n '$(SIMULATE)' || { echo "SIMULATE is not set"; exit 1; }
+	@$(CASES)/unit/mutants.sh $(UNIT_MUTANTS) > $(SELFTEST)/unit_mutants.log 2>&1 || { cat $(SELFTEST)/unit_mutants.log; exit 1; }
+	@$(call expect,pass,unit_wrappers,,$(call unit_case,unit_wrappers,wrappers,tests/unit/wrappers.f))
+	@$(call expect,fail,unit_slice_25,raw tile freed its leading beats only as it ended,$(call unit_case,unit_slice_25,slice,$(UNIT_MUTANTS)/slice_25.f))
+	@$(call expect,fail,unit_slice_90,bank . granted row . twice while row . waited,$(call unit_case,unit_slice_90,slice,$(UNIT_MUTANTS)/slice_90.f))
+	@$(call expect,fail,unit_enc_12,CHECK unit_enc FAIL 15 passed. 0 failed. exit 1,$(call unit_case,unit_enc_12,enc,$(UNIT_MUTANTS)/enc_12.f))
+	@$(call expect,fail,unit_enc_20,write-beat fields changed between beats,$(call unit_case,unit_enc_20,enc,$(UNIT_MUTANTS)/enc_20.f))
+	@$(call expect,fail,unit_silent,CHECK unit_silent FAIL no pass line,$(call unit_case,unit_silent,silent,$(CASES)/unit/silent.f))
+	@$(call expect,fail,unit_broken,CHECK unit_broken FAIL simulation stopped with status 1,$(call unit_case,unit_broken,broken,$(CASES)/unit/broken.f))
+	@$(call expect,fail,unit_hung,CHECK unit_hung FAIL no end within 5 s,$(call unit_case,unit_hung,hung,$(CASES)/unit/hung.f,5))
+
 # SLACK GATE
 slack_check = scripts/check_slack.py --report $(CASES)/slack/$(1).rpt --key $(2) --pending $(CASES)/slack/pending $(3)
 
@@ -166,6 +186,6 @@ selftest-route-drc:
 	@$(call expect,fail,route_drc_missing,FAIL cannot read the report,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/missing.rpt)
 
 check-scripts-selftest: selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
-  selftest-listed
+  selftest-listed selftest-unit
 
-.PHONY: check-scripts-selftest selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed
+.PHONY: check-scripts-selftest selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed selftest-unit

@@ -7,5 +7,5 @@ rtl/fbc_ring_node.sv
 rtl/fbc_ts_ctrl.sv
 rtl/fbc_cfg_xfer.sv
 rtl/fbc_cfg.sv
--v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 tests/unit/cfg_tb.sv

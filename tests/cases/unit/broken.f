@@ -1,0 +1,1 @@
+tests/cases/unit/broken_tb.sv

@@ -1,0 +1,1 @@
+tests/cases/unit/hung_tb.sv

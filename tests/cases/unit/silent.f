@@ -1,0 +1,1 @@
+tests/cases/unit/silent_tb.sv
