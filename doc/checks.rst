@@ -4,10 +4,11 @@ Project checks
 The sign-off command judges each level on its own. A few targets of the specification lie across the
 levels or outside what it measures, so we check them with short scripts of our own in ``scripts/``:
 timing and the clock tree through both levels, the floorplan rules that CI holds the placed layout to,
-the SLVT share, the drop at the sensor's supply pins, two simulations and the unit benches. Each script
-takes its inputs as arguments, prints a ``FAIL`` line for every violation, and ends with one line
-``CHECK name PASS|FAIL figure``. It exits non-zero on a violation and also when it cannot judge: a
-missing or unreadable file, an unparsed line, a missing report section or no objects found.
+the SLVT share, the drop at the sensor's supply pins, the top's drop with the partitions' current
+along their pins, two simulations and the unit benches. Each script takes its inputs as arguments,
+prints a ``FAIL`` line for every violation, and ends with one line ``CHECK name PASS|FAIL figure``.
+It exits non-zero on a violation and also when it cannot judge: a missing or unreadable file, an
+unparsed line, a missing report section or no objects found.
 
 ``make check-scripts-selftest`` (``tests/checks.mk``) runs every script on the cases in
 ``tests/cases/``. Each bad case must fail with its named message, and each good case must pass.
@@ -98,6 +99,15 @@ Checks
      - 1% of the supply
      - ``high_drop_VDD.voltage.csv`` (9.90 mV, 1.414% of 700 mV), and a ground file without sensor
        nodes
+   * - ``top_ir.py``
+     - Static drop over the top's routed layout at the sign-off run's instance power, each partition
+       at its own run's power and the SRAMs and sensor with their added shares, fed at the sign-off
+       configuration's bump points, with each partition's supply pins written as pieces of at most
+       2.16 um. It stands in for the sign-off's ``ir`` check at the top, which takes a partition's
+       current at the centres of its pin shapes (``signoff/pending``)
+     - 1.5% of the supply (``ir_drop_pct``)
+     - ``high`` (12.00 mV, 1.71% at ``u_slice0``), a missing voltage file, and a partition with no
+       instance in the power file
    * - ``scan_shift.sh``
      - Simulation of a stitched netlist with the cell models: 64 random bits per chain shifted in
        with ``scan_en`` high, all chains at once, must come out on ``scan_out`` after exactly the
@@ -302,3 +312,9 @@ Limits of the checks
   spine, the top's own placement region, and is reported.
 - ``sensor_ir.py`` read the voltage files of the top's sign-off run of ``runs/18``, where it found
   one node of each rail at the sensor (0.472% on VDD, 0.581% on VSS of 700 mV).
+- ``top_ir.py`` solves with OpenROAD's drop analysis, as the sign-off does, and differs from it only in
+  the partitions' pins. Each partition is still one node inside, joined to the centre of every piece of
+  its pins, so the figure is the drop at the partition's pins as a whole, which its own run takes as
+  ideal. Layer resistances are the platform's ohms per um at each layer's width (M8 and M9 take M7's
+  sheet resistance, V9 takes V8's). With the pins as drawn, it gave the sign-off's own figures at the
+  partitions on the layout of ``runs/25`` (4.30% VDD, 5.43% VSS at the encoder, against 5.44%).

@@ -1152,7 +1152,14 @@ as 2 mW. The grid is sized for about 2.5 W/mm2 (3.5 W/mm2 over the slices).
 The top is fed at the chip's bumps, which we model as 16 um pads on a 40 um
 pitch for each rail, each pad feeding every M9 strap under it, with one VDD and
 one VSS pad over the sensor. If the drop misses, the M8 and M9 straps are
-widened first.
+widened first. With the partitions' own 366 mW counted, the top's straps are
+2 um wide (M8's widest), M8 on a 12.96 um pitch and M9 on 6.48 um.
+
+The sign-off's drop analysis takes each partition's current at the centres of
+its supply pin shapes, which are straps up to 295 um long, so most of the drop
+it reports at a partition lies in the pins themselves. We judge the top's share
+with our own analysis of the same layout, in which the partitions' current
+enters along their pins (``scripts/top_ir.py``, ``doc/checks.rst``).
 
 Main sizes and margins
 ----------------------
