@@ -428,6 +428,10 @@ check-x-after-reset:
 	  $(foreach file,$(filter-out rtl/fbc_tsense.sv,$(RTL)) $(wildcard views/sram/*.v) $(SENSOR_MODEL),--file $(file)) \
 	  --cells $(CHECK_CELL_MODELS) --work $(BUILD)/checks/x_after_reset --simulate '$(SIMULATE)'
 
+# The bench's ring driver against ring registers behind a gate, in the sign-off's simulator
+check-ring-drive:
+	scripts/listed.sh ring_drive scripts/ring_drive.sh --driver tb/fbc_tb_ring.sv --work $(BUILD)/checks/ring_drive
+
 # Negative routed slack stands only where signoff/pending lists it.
 check-routed-slack-%: final-%
 	@$(MAKE) --no-print-directory report-$* REPORT_STAGE=6_final REPORT_MODE=func
@@ -442,7 +446,8 @@ check-route-drc-%: final-%
 
 check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
 
-.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-top-ir check-scan-shift check-x-after-reset check-routed-slack check-route-drc
+.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-top-ir check-scan-shift check-x-after-reset check-ring-drive \
+  check-routed-slack check-route-drc
 
 # SIGN-OFF
 # Each run gets its own folder, since a run empties the one it writes.
@@ -472,7 +477,7 @@ ci:
 
 ci-checks: signoff-ci-function check-scripts-selftest proofs unit flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
   check-floorplan check-slack check-routed-slack check-route-drc equiv check-flat-timing check-clock-tree check-vt-share \
-  check-scan-shift check-x-after-reset
+  check-scan-shift check-x-after-reset check-ring-drive
 
 .PHONY: check-floorplan check-slack ci ci-checks signoff signoff-ci-function
 

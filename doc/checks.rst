@@ -5,7 +5,7 @@ The sign-off command judges each level on its own. A few targets of the specific
 levels or outside what it measures, so we check them with short scripts of our own in ``scripts/``:
 timing and the clock tree through both levels, the floorplan rules that CI holds the placed layout to,
 the SLVT share, the drop at the sensor's supply pins, the top's drop with the partitions' current
-along their pins, two simulations and the unit benches. Each script takes its inputs as arguments,
+along their pins, three simulations and the unit benches. Each script takes its inputs as arguments,
 prints a ``FAIL`` line for every violation, and ends with one line ``CHECK name PASS|FAIL figure``.
 It exits non-zero on a violation and also when it cannot judge: a missing or unreadable file, an
 unparsed line, a missing report section or no objects found.
@@ -121,6 +121,15 @@ Checks
        and the copy that follows. The readys must rise, so the copy is seen
      - No unknown ``*_valid``, ``*_ready``, ``mc_ret_err``, ``axi_wlast`` or ``ring_sdo``
      - ``valid_x_top.sv``, a stand-in of the top whose ``mc_ret_valid`` has no reset
+   * - ``ring_drive.sh``
+     - The bench's ring driver (``tb/fbc_tb_ring.sv``) in the sign-off's simulator with its
+       options, called from a class method as the runs call it, against a copy of the routed top's
+       ring inputs: ``u_cfg.sdi_q`` and ``u_cfg.ld_q`` behind their AND with the ring reset and
+       their scan multiplexers. Three transfers must reach the registers at the rising edge after
+       each bit is driven
+     - Every frame bit and the load at their own edge
+     - ``pins_from_tasks.sv``, the driver that wrote the pins from its tasks (no ``ld_q`` at the
+       load's edge, and the next two frames read as the ones before them)
    * - ``unit_bench.sh``
      - One unit bench from its file list: the simulation's exit status and the bench's last summary
        line
@@ -302,6 +311,8 @@ Inputs
 - The simulations call the command in ``SIMULATE`` with the testbench's top and a file list, and the
   unit benches also with a seed. Both clocks of the top run from the tester's clock in the scan shift,
   as in ``shift`` mode.
+  ``ring_drive.sh`` runs in Verilator instead, since the hazard it guards against lies in that
+  simulator's scheduling.
 
 Limits of the checks
 --------------------
@@ -318,3 +329,9 @@ Limits of the checks
   ideal. Layer resistances are the platform's ohms per um at each layer's width (M8 and M9 take M7's
   sheet resistance, V9 takes V8's). With the pins as drawn, it gave the sign-off's own figures at the
   partitions on the layout of ``runs/25`` (4.30% VDD, 5.43% VSS at the encoder, against 5.44%).
+- Verilator does not re-evaluate a gate when one of its inputs is written from a class method, and
+  the bench's runs are methods of a class. ``ring_sdi`` and ``ring_ld`` therefore go through a
+  static process in the ring driver, which ``ring_drive.sh`` holds it to. ``rst_n`` and
+  ``ring_rst_n`` are still written from the class. In the current netlists they reach only the
+  asynchronous reset pins of the synchronizers, whose edges the simulator samples directly, and no
+  check holds them to that.

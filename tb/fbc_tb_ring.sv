@@ -15,6 +15,18 @@ module fbc_tb_ring (
   bit          trace = $test$plusargs("trace");
   realtime     ld_time = 0;    // the last ring_ld edge
 
+  // PIN DRIVER
+  // The tasks set sdi_value and ld_value, and only this static process writes the pins. The tasks run
+  // inside the bench's scenario class, and Verilator re-evaluates no gate behind a pin on a write made
+  // there, so a routed netlist took every frame one ring_clk cycle late.
+  logic sdi_value = 1'b0;
+  logic ld_value = 1'b0;
+
+  always @(sdi_value or ld_value) begin
+    ring_sdi <= sdi_value;
+    ring_ld <= ld_value;
+  end
+
   always @(posedge ring_clk)
     if (ring_ld) begin
       ld_time <= $realtime;
@@ -30,27 +42,27 @@ module fbc_tb_ring (
     for (int b = 47; b >= 0; b--) begin
       @(negedge ring_clk);
       seen[b] = ring_sdo;
-      ring_sdi <= bits[b];
-      ring_ld <= 1'b0;
+      sdi_value = bits[b];
+      ld_value = 1'b0;
     end
   endtask
 
   task automatic load();
     @(negedge ring_clk);
-    ring_ld <= 1'b1;
-    ring_sdi <= 1'b0;
+    ld_value = 1'b1;
+    sdi_value = 1'b0;
     @(negedge ring_clk);
-    ring_ld <= 1'b0;
+    ld_value = 1'b0;
     transfers++;
   endtask
 
   // ring_ld held for the edges given, so that every one of them loads the frames held.
   task automatic load_held(int edges);
     @(negedge ring_clk);
-    ring_ld <= 1'b1;
-    ring_sdi <= 1'b0;
+    ld_value = 1'b1;
+    sdi_value = 1'b0;
     repeat (edges) @(negedge ring_clk);
-    ring_ld <= 1'b0;
+    ld_value = 1'b0;
     transfers++;
   endtask
 

@@ -185,7 +185,16 @@ selftest-route-drc:
 	@$(call expect,fail,route_drc_unparsed,FAIL unparsed line 4,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/unparsed.rpt)
 	@$(call expect,fail,route_drc_missing,FAIL cannot read the report,scripts/route_drc.py --key route_drc --report $(CASES)/route_drc/missing.rpt)
 
-check-scripts-selftest: selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
-  selftest-listed selftest-unit
+# RING PIN DRIVER
+# The old driver wrote the pins from its tasks, which the bench's runs call from a class method.
+selftest-ring-drive:
+	@mkdir -p $(SELFTEST)
+	@$(call expect,pass,ring_drive,,scripts/ring_drive.sh --driver tb/fbc_tb_ring.sv --work $(SELFTEST)/ring_drive)
+	@$(call expect,fail,ring_drive_pins_from_tasks,FAIL ld_q was high at 0 falling edges,scripts/ring_drive.sh --driver $(CASES)/ring_drive/pins_from_tasks.sv --work $(SELFTEST)/ring_drive_pins_from_tasks)
+	@$(call expect,fail,ring_drive_no_driver,cannot read,scripts/ring_drive.sh --driver $(CASES)/ring_drive/missing.sv --work $(SELFTEST)/ring_drive_missing)
 
-.PHONY: check-scripts-selftest selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed selftest-unit
+check-scripts-selftest: selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack \
+  selftest-listed selftest-unit selftest-ring-drive
+
+.PHONY: check-scripts-selftest selftest-route-drc selftest-floorplan selftest-timing selftest-handoff selftest-netlists selftest-simulations selftest-slack selftest-listed selftest-unit \
+  selftest-ring-drive
