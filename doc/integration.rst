@@ -263,19 +263,24 @@ The static drop limit is 2% per rail, and the drops of the levels add, so it is 
      - Run
    * - Inside a partition
      - 0.5%
-     - slice 0.32% on ``VDD``, 0.30% on ``VSS``; encoder 0.376%, 0.385%
-     - ``runs/24``
-   * - Top grid, bumps to a partition's grid or a top cell
+     - slice 0.320% on ``VDD``, 0.305% on ``VSS``; encoder 0.376%, 0.385%
+     - ``runs/25``
+   * - Top grid, bumps to a partition's pins or a top cell
      - 1.5%
-     - 0.79% on ``VDD``, 1.29% on ``VSS``
-     - ``runs/24``
+     - 1.01% on ``VDD``, 0.90% on ``VSS``
+     - ``runs/26``
    * - At the sensor's supply pins, in all
      - 1%
-     - 0.454% on ``VDD``, 0.494% on ``VSS`` (of 700 mV)
-     - ``runs/24``
+     - 0.28% on ``VDD``, 0.44% on ``VSS`` (of 700 mV)
+     - ``runs/26``
 
-The figures are from the sign-off's drop analysis of each level on the layouts of ``runs/24``, at the
-typical corner (0.7 V), with the sensor's pins read by ``scripts/sensor_ir.py``.
+The figures are from the drop analysis of each level at the typical corner (0.7 V): the sign-off's
+own for the partitions and at the sensor's pins (read by ``scripts/sensor_ir.py``), and for the top's
+grid ``scripts/top_ir.py``, which solves the top's layout with the partitions' current entering along
+their supply pins. The sign-off's check at the top takes each partition's current at the centres of
+its pin shapes and reads 4.17% and 4.66% at the encoder; that row is open in the sign-off
+(``doc/checks.rst``). The top's M8 and M9 straps are 2 um wide, M8 on a 12.96 um pitch and M9 on
+6.48 um, and M9 carries the block's supply pins.
 
 Thermal sensor
 --------------

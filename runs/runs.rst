@@ -412,3 +412,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0 at every level; deck: top 1
      - 14,037 (top)
+   * - 26
+     - 50747e6
+     - top
+     - GDS; whole sign-off of the top
+     - top +25.9, flat +12.3
+     -
+     - top +11.8, flat +9.6
+     -
+     - router: 0 at every level; deck: top 0
+     - 14,137 (top)
