@@ -51,8 +51,24 @@ Cells flat, SLVT share             284,876, 2.96%          286,497, 2.93%
 Sensor interface, worst            602.5 ps                582.6 ps (``ts_dout`` setup, SS)
 =================================  ======================  ======================
 
-The top's hold cells rose again (8,919 to 10,587), still on the partitions' outputs as far as
-record 25 traced them; this is not traced further here.
+The top's hold cells rose again (8,919 to 10,587). Counted by the source at the head of each chain
+(a script over the routed netlist, not kept): 2,264 on the slices' ``ret_data``, 2,090 on the
+encoder's ``wb_data``, 1,192 on ``axi_rdata`` and 302 on ``rec_data``, the rest on the top's own
+registers. Two of them, timed on the tree-stage and the final databases with the flow's report
+setup:
+
+================================================  ==========================  ==========================
+Path, hold slack at SS and FF                     Tree stage (no hold cells)  Final (four hold cells)
+================================================  ==========================  ==========================
+``u_slice0/ret_data[16]`` to ``u_xbar`` beat reg  +77.7, +25.2 ps             +191.9, +72.8 ps
+``u_enc/wb_data[168]`` to ``u_wr`` beat register  +60.8, +16.8 ps             +192.5, +75.0 ps
+================================================  ==========================  ==========================
+
+The four cells on each path were added at global routing, although the paths met hold with margin at
+the tree stage, and on the extracted layout they hold about 60 ps more than the margin asks for. So
+the global-routing estimate saw these paths short of hold by some 40 ps more than the extraction
+does; which part of the estimate (the capture registers sit behind clock gates with a subtree of
+their own) was not traced.
 
 The top's second whole run
 --------------------------
@@ -98,6 +114,12 @@ CI trial
 (record 25's trial: 44 minutes 7 seconds). Its three final DEFs equal those of the build above byte
 for byte. It now also runs the unit benches (``make unit``, about 8 s), their self-test with four
 mutants, and the ring driver's check.
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote 37 files and the manifest, and its check timed the folder
+alone against flat timing in both modes: 12 figures each, largest difference 0.00 ps.
 
 Static drop
 -----------

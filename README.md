@@ -76,7 +76,8 @@ Closed:
   within one row.
 - The hand-off folder (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone
   SDC of every level and the sensor's views, with a manifest and a check that times the folder alone
-  against flat timing (`doc/integration.rst`; last built on the layouts of `runs/25`).
+  against flat timing (`doc/integration.rst`; built on the layouts of `runs/26`, 37 files, 0.00 ps
+  against flat timing in both modes).
 - Whole sign-off runs of the slice and the encoder: SIGNOFF PASS at both, on the layouts that CI
   builds now (`runs/25`).
 - The top's second whole sign-off run (`runs/26`): 27 checks pass, among them DRC (the M2 marker of
@@ -99,14 +100,17 @@ Open (each listed in `signoff/pending` where a check sees it):
     encoder, 1.8 to 3.3% at the slices and 2.56% at the top cells beside the encoder's east end. Our
     own analysis of the same layout with the partitions' current along their pins stands in
     (`scripts/top_ir.py`, `runs/26`).
-- The top's hold cells rose from 4,984 (`runs/24`) to 8,919 (`runs/25`) and 10,587 (`runs/26`), on the
-  partitions' outputs (slice `ret_data`, encoder `wb_data`); the cause is not traced. The slices'
-  read data still carries about 1,000 hold cells in each slice (`runs/23`).
+- The top's hold cells rose from 4,984 (`runs/24`) to 8,919 (`runs/25`) and 10,587 (`runs/26`), most of
+  them on the partitions' outputs (slice `ret_data`, encoder `wb_data`) and on `axi_rdata`. The ones
+  timed were added at global routing on paths that met hold at the tree stage, and hold some 60 ps
+  more than the margin on the extracted layout; which part of the global-routing estimate misjudges
+  them is not traced. The slices' read data still carries about 1,000 hold cells in each slice
+  (`runs/23`).
 - In the bench, `rst_n` and `ring_rst_n` are still written from the class. They reach only
   asynchronous reset pins in the current netlists, and no check holds them to that.
-- `make signoff` from a clean checkout has not been run in one go, nor `make handoff` on the layout of
-  `runs/26`. Release 1.0 (`signoff run --release` at every level and `make handoff` on that commit) is
-  not yet run; with the `tool:` row it cannot pass the release bars.
+- `make signoff` from a clean checkout has not been run in one go. Release 1.0 (`signoff run
+  --release` at every level and `make handoff` on that commit) is not yet run; with the `tool:` row
+  it cannot pass the release bars.
 
 ## Building and testing
 
