@@ -107,6 +107,26 @@ same from all four start states (``codes``: 6,927 on RTL and synthesized, 6,779 
 final netlists of records 25 and 26; ``reset_main`` and ``errors`` within 0.1%). All pass; why the
 counts move with the netlist is not traced.
 
+The top's third whole run
+-------------------------
+
+``signoff run signoff/fbc_top.toml -j14 --record`` on commit eaea469 (the mended bench, the same
+layout and partitions; 1 hour 25 minutes). ``runs/signoff.csv`` holds its figures.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 3940 s
+   OPEN  ir           0 of 2 items passed, 4429 s
+   PASS  mutants      2 of 2 items passed, 4808 s
+   PASS  drc          3 of 3 items passed, 5090 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN fbc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the second run repeats: setup +42.2 ps, hold +12.1 ps, 407.6 mW, coverage 100% of
+lines and branches, mutants 29 of 30 and 19 of 20, and the drop figures in the table below.
+``make check-top-ir`` and ``make check-sensor-ir`` on this run give 1.01% VDD and 0.90% VSS, and
+0.430% at the sensor's pins.
+
 CI trial
 --------
 

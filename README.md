@@ -16,16 +16,14 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 Figures come from the runs named in the last column (`runs/`). Those of `runs/26` are from the
 working build of commit 50747e6, whose later commits change no flow input, and from the top's whole
-sign-off runs on that build. CI passed on commit eaea469 from a clean clone in 38 minutes, and its
-three final DEFs equal those of that build byte for byte. The partitions' figures are those of
-`runs/25`, whose layouts are unchanged. The RTL's logic is frozen
-at commit 7741b58. The slice and the encoder are signed off: each passed a whole sign-off run (SIGNOFF
-PASS) on the layout that CI builds now. The top is not signed off, so neither is the design as a
-whole: its whole run ended SIGNOFF OPEN, with 27 checks passed and two open in `signoff/pending`. One
-is the static drop, where the sign-off's check takes each partition's current at the centres of its
-supply pins (a `tool:` row, with our own analysis standing in). The other, gate-level simulation of
-the ring runs, failed there on the old bench and passed 24 of 24 in a rerun with the mended bench, so
-its row is gone; a whole run with both has not been made.
+sign-off runs on that build, the last on commit eaea469. CI passed on commit eaea469 from a clean
+clone in 38 minutes, and its three final DEFs equal those of that build byte for byte. The
+partitions' figures are those of `runs/25`, whose layouts are unchanged. The RTL's logic is frozen
+at commit 7741b58. The slice and the encoder are signed off: each passed a whole sign-off run
+(SIGNOFF PASS) on the layout that CI builds now. The top is not signed off, so neither is the design
+as a whole: its last whole run ended SIGNOFF OPEN, with 28 checks passed and one open in
+`signoff/pending`, the static drop, where the sign-off's check takes each partition's current at the
+centres of its supply pins (a `tool:` row, with our own analysis standing in).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,10 +78,10 @@ Closed:
   against flat timing in both modes).
 - Whole sign-off runs of the slice and the encoder: SIGNOFF PASS at both, on the layouts that CI
   builds now (`runs/25`).
-- The top's second whole sign-off run (`runs/26`): 27 checks pass, among them DRC (the M2 marker of
+- The top's whole sign-off run on commit eaea469 (`runs/26`): 28 checks pass, among them DRC (the M2 marker of
   `runs/25` is gone with the partitions' layers below their signal pins closed in the abstracts), LVS,
-  routing, equivalence, crossings, slack in every mode and corner, clocks, bench, coverage, mutants
-  and the `levels` check on the partitions' PASS.
+  routing, equivalence, crossings, slack in every mode and corner, clocks, bench, gate-level
+  simulation, coverage, mutants and the `levels` check on the partitions' PASS.
 - The top's grid: M8 and M9 at 2 um, M9 on half the pitch. With the partitions' current entering
   along their pins, the worst drop is 1.01% VDD and 0.90% VSS against the top's 1.5%
   (`make check-top-ir`, in `make signoff`).
