@@ -64,11 +64,14 @@ Path, hold slack at SS and FF                     Tree stage (no hold cells)  Fi
 ``u_enc/wb_data[168]`` to ``u_wr`` beat register  +60.8, +16.8 ps             +192.5, +75.0 ps
 ================================================  ==========================  ==========================
 
-The four cells on each path were added at global routing, although the paths met hold with margin at
-the tree stage, and on the extracted layout they hold about 60 ps more than the margin asks for. So
-the global-routing estimate saw these paths short of hold by some 40 ps more than the extraction
-does; which part of the estimate (the capture registers sit behind clock gates with a subtree of
-their own) was not traced.
+The four cells on each path were added at global routing, although the paths met hold at the tree
+stage, and on the extracted layout they hold about 60 ps more than the margin asks for. Timed again
+on the global-routing database with its own estimate (routes rebuilt with the platform's layer
+settings), the slice path holds +57.6 ps at FF with its four cells: the capture clock arrives 26.9
+ps later than on the extracted layout (279.7 against 252.8 ps, behind a clock gate and its own
+three-level subtree) and the slice's clock pin 9.4 ps later, about 17 ps of pessimism. Without the
+cells (about 63 ps at FF) the path would have stood near -5 ps there, so about 20 ps would have met
+the top's 14 ps hold margin. Why the repair put in three times that much was not traced.
 
 The top's second whole run
 --------------------------
