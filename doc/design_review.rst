@@ -101,7 +101,9 @@ rows F and G while this specification was written. Every fix is in
        with one VDD and one VSS pad over the sensor. The M8 and M9 straps are
        widened first if the drop misses.
      - sign-off IR drop at the top and the sensor-pin drop script, on the
-       first routed top
+       first routed top; the top's own drop analysis with the partitions'
+       current along their pins (``make check-top-ir``, ``runs/26``), where
+       the M8 and M9 straps were widened
    * - R9
      - A 345 x 259 um outline, sized from the total area at 63%, starts the
        slices at about 73%, because the sensor's position fixes the slice
