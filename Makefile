@@ -450,12 +450,19 @@ check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
   check-routed-slack check-route-drc
 
 # SIGN-OFF
-# Each run gets its own folder, since a run empties the one it writes.
+# Each run gets its own folder, since a run empties the one it writes. SIGNOFF_FLAGS passes options to
+# every level's whole run (a release: SIGNOFF_FLAGS='--release --record'); SIGNOFF_JOBS, or
+# SIGNOFF_JOBS.LEVEL for one level, pins its cores, so that the two partitions' runs can share the machine.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?=
+signoff_jobs = $(or $(SIGNOFF_JOBS.$(1)),$(SIGNOFF_JOBS))
+
 signoff-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/function-$*
 
 signoff-full-%: final-% $$(if $$(filter fbc_top,$$*),signoff-full-fbc_slice signoff-full-fbc_enc)
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml $(if $(call signoff_jobs,$*),-j $(call signoff_jobs,$*)) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/$*
 
 # Every level from a clean checkout to GDS, the sign-off of each, then the checks across the levels.
 signoff: $(foreach level,$(LEVELS),signoff-full-$(level)) check-flat-timing check-clock-tree check-vt-share \
