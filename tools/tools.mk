@@ -13,6 +13,11 @@ TOOL_HOOKS := $(CURDIR)/tools/hooks
 export TOP_ROUTER_SETTINGS := $(TOOL_HOOKS)/fbc_top_settings.tcl
 export PDN_RAIL_ENDS := $(TOOL_HOOKS)/pdn_rail_ends.tcl
 
+# Hold repair options of the router, for the levels that name them in their flow settings. By default
+# its hold repair also pads ends that meet the margin narrowly. With -hold_missed_only it pads only the
+# ends that miss the margin.
+export HOLD_MISSED_ONLY := -hold_missed_only
+
 # EQUIVALENCE AND SIMULATION
 EQCHECK := eqcheck
 SIMULATOR := poppy
