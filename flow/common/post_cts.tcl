@@ -236,7 +236,8 @@ set ::clock_tree_built 1
 unset_case_analysis [get_ports scan_en]
 source $::env(SHIFT_SDC)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_options [expr {[env_var_exists_and_non_empty HOLD_REPAIR_OPTIONS] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options
 
 # The delay cells are barred again before the functional repair. Its sizing took them for small buffers
 # and made delay cells of 281 of the slice's 544 input buffers, on the paths that the hold repair had
@@ -246,6 +247,6 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # FUNCTIONAL REPAIR
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$hold_options
 detailed_placement
 check_placement -verbose

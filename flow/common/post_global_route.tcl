@@ -18,7 +18,7 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+repair_timing_helper {*}[expr {[env_var_exists_and_non_empty HOLD_REPAIR_OPTIONS] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 # Hold buffers from that repair can stand on nets with little slew in hand, so the limits come last.
 repair_design_helper

@@ -51,3 +51,11 @@ export SLEW_MARGIN = 25
 # 15 ps, and those at the AXI read-data pins cost their setup. At 8 ps, chain links in the write path
 # still missed by up to 1.8 ps after extraction and by 3.3 ps in flat timing, so 14 ps.
 export HOLD_SLACK_MARGIN = 14
+
+# HOLD REPAIR
+# Only ends that miss the margin are padded. Padding the ones that met it narrowly as well took the top
+# from 2,305 hold cells after the tree to 10,587 routed, on paths that then held some 60 ps over the
+# margin. The global routing stage's own repair is left out, since the hook after it repairs both modes on
+# the same routes.
+export HOLD_REPAIR_OPTIONS = $(HOLD_MISSED_ONLY)
+export SKIP_INCREMENTAL_REPAIR = 1
