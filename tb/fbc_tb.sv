@@ -13,6 +13,17 @@ module fbc_tb;
   logic rst_n = 1'b1;         // falls at time 0, so that the reset acts at once
   logic ring_rst_n = 1'b1;
 
+  // The scenario tasks set the reset values, and only this static process writes the pins, since on a
+  // write made inside a class method Verilator re-evaluates no gate behind the pin. The copy is
+  // nonblocking, since a blocking one was taken for logic and left the ring reset low.
+  logic rst_n_value = 1'b1;
+  logic ring_rst_n_value = 1'b1;
+
+  always @(rst_n_value or ring_rst_n_value) begin
+    rst_n <= rst_n_value;
+    ring_rst_n <= ring_rst_n_value;
+  end
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -313,24 +324,24 @@ module fbc_tb;
 
     // Asserted between edges; count clock edges seen while asserted.
     task automatic hold_main_reset(int edges);
-      rst_n = 1'b0;
+      rst_n_value = 1'b0;
       if (mc.trace)
         $display("trace %0d: rst_n asserted at %0t", cycle, $realtime);
       repeat (edges) @(posedge clk);
       #(period_ns * 0.3ns);
-      rst_n = 1'b1;
+      rst_n_value = 1'b1;
       if (mc.trace)
         $display("trace %0d: rst_n released at %0t", cycle, $realtime);
     endtask
 
     task automatic hold_ring_reset();
-      ring_rst_n = 1'b0;
+      ring_rst_n_value = 1'b0;
       fork
         repeat (8) @(posedge ring_clk);
         repeat (64) @(posedge clk);
       join
       #(ring_period_ns * 0.2ns);
-      ring_rst_n = 1'b1;
+      ring_rst_n_value = 1'b1;
     endtask
 
     // Frames count from the 4th rising edge after the release; a transfer shifts its first
@@ -341,8 +352,8 @@ module fbc_tb;
 
     // Both resets from the start state, each at its minimum length.
     task automatic power_up();
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      rst_n_value = 1'b0;
+      ring_rst_n_value = 1'b0;
       fork
         hold_main_reset(32);
         hold_ring_reset();
@@ -356,7 +367,7 @@ module fbc_tb;
     // reset values.
     task automatic power_up_apart();
       logic [15:0] value;
-      rst_n = 1'b0;
+      rst_n_value = 1'b0;
       hold_main_reset(32);
       cycles(20 + maker.below(40));
       hold_ring_reset();
@@ -1227,7 +1238,7 @@ module fbc_tb;
             do @(posedge ring_clk); while (!ring_ld);
             repeat (delay) @(posedge ring_clk);
             repeat (delay % 6) @(posedge clk);
-            ring_rst_n = 1'b0;
+            ring_rst_n_value = 1'b0;
           end
         join
         pulse_ring_reset(next);
@@ -1268,11 +1279,11 @@ module fbc_tb;
                hold_ring_reset();
              join
           2: begin
-               rst_n = 1'b0;
-               ring_rst_n = 1'b0;
+               rst_n_value = 1'b0;
+               ring_rst_n_value = 1'b0;
                repeat (64) @(posedge clk);
-               rst_n = 1'b1;
-               ring_rst_n = 1'b1;
+               rst_n_value = 1'b1;
+               ring_rst_n_value = 1'b1;
              end
           default: fork
                hold_main_reset(32);
@@ -1303,13 +1314,13 @@ module fbc_tb;
       logic [15:0] previous;
       previous = shadow[1];
       @(negedge ring_clk);
-      rst_n = 1'b0;
+      rst_n_value = 1'b0;
       fork
         ring.transfer(ring.frame(8'h7F, 16'h0), ring.frame(8'h01, control), seen);
         begin
           repeat (50 - delay) @(posedge ring_clk);
           #(ring_period_ns * 0.3ns);
-          rst_n = 1'b1;
+          rst_n_value = 1'b1;
         end
       join
       shadow[1] = control;
