@@ -332,6 +332,6 @@ Limits of the checks
 - Verilator does not re-evaluate a gate when one of its inputs is written from a class method, and
   the bench's runs are methods of a class. ``ring_sdi`` and ``ring_ld`` therefore go through a
   static process in the ring driver, which ``ring_drive.sh`` holds it to. ``rst_n`` and
-  ``ring_rst_n`` are still written from the class. In the current netlists they reach only the
-  asynchronous reset pins of the synchronizers, whose edges the simulator samples directly, and no
-  check holds them to that.
+  ``ring_rst_n`` are copied to the pins by a static process in ``fbc_tb`` too, with nonblocking
+  assignments, since a blocking copy held the ring reset low and failed the ring runs. No own check
+  holds the reset copy to that form.

@@ -39,14 +39,14 @@ once.
      - ``fbc_top``
      - 35,000
      - 62,662
-     - 91,820
+     - 76,683
      - 2 x ``fakeram7_256x256`` (length-table cache)
      - M1 to M7, power on M8 and M9
    * - Decode slice
      - ``fbc_slice`` (``u_slice0`` to ``u_slice3``)
      - 48,000 each
      - 34,254
-     - 39,874
+     - 39,925
      - 2 x ``fakeregfile_128x64`` (bitstream buffer),
        4 x ``fakeregfile_64x64`` (line buffer)
      - M1 to M5
@@ -54,7 +54,7 @@ once.
      - ``fbc_enc`` (``u_enc``)
      - 65,000
      - 36,397
-     - 44,494
+     - 43,202
      - 4 x ``fakeregfile_64x64`` (input buffer),
        2 x ``fakeregfile_128x64`` (code buffer)
      - M1 to M6
@@ -71,9 +71,11 @@ partitions stay well under the 110,000 cells that sign-off handles in one
 level.
 
 The synthesized and routed counts are those of ``ROWS`` = 8, the largest size
-accepted, from the CI build of runs/22. The slices and the encoder synthesize
-to less than their estimates and the top to almost twice its estimate; in all,
-295,810 cells are routed against the 290,000 planned. The locked ``cells``
+accepted, from the release build of runs/27. The slices and the encoder
+synthesize to less than their estimates and the top to almost twice its
+estimate, and in all 279,585 cells are routed against the 292,000 planned.
+Routing adds 17 to 19% to a partition and 22% to the top, most of it in
+repeaters, hold cells and the clock tree (runs/27). The locked ``cells``
 figure of each level is a ceiling at twice its estimate, since synthesis
 settings alone move a count by half.
 
