@@ -121,17 +121,17 @@ levels, is at most 650 ps with a skew of at most 120 ps. The last measured figur
      - Mean arrival of ``ring_clk``
      - Run
    * - SS
-     - 419.3 ps
-     - 48.2 ps
-     - 371.7 ps
-     - 223.1 ps
-     - ``runs/24``
+     - 430.9 ps
+     - 65.7 ps
+     - 378.7 ps
+     - 235.9 ps
+     - ``runs/27``
    * - FF
-     - 232.7 ps
-     - 32.0 ps
+     - 238.7 ps
+     - 41.8 ps
      - 219.8 ps
-     - 123.6 ps
-     - ``runs/24``
+     - 137.7 ps
+     - ``runs/27``
 
 The codec core and the NoC bridge balance their trees to the block's mean arrival, which is the
 reference of every port budget below. ``make check-flat-timing`` prints the mean arrival of each
@@ -267,8 +267,8 @@ The static drop limit is 2% per rail, and the drops of the levels add, so it is 
      - ``runs/25``
    * - Top grid, bumps to a partition's pins or a top cell
      - 1.5%
-     - 1.01% on ``VDD``, 0.90% on ``VSS``
-     - ``runs/26``
+     - 0.98% on ``VDD``, 0.91% on ``VSS``
+     - ``runs/27``
    * - At the sensor's supply pins, in all
      - 1%
      - 0.28% on ``VDD``, 0.44% on ``VSS`` (of 700 mV)

@@ -422,3 +422,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0 at every level; deck: top 0
      - 14,137 (top)
+   * - 27
+     - 5eda2af
+     - all
+     - GDS from a clean checkout; release runs of every level
+     - slice +12.2, encoder +68.9, top +19.8, flat +12.3
+     -
+     - slice +9.2, encoder +13.7, top +5.1, flat +6.5
+     -
+     - router: 0 at every level; deck: top 1 (M3.S.6)
+     - 13,591 (top)

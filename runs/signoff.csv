@@ -68,7 +68,7 @@ fbc_top,bench_r_stall_cycles,0
 fbc_top,bench_raw_gsps,38.4
 fbc_top,bench_raw_mean_beats,10
 fbc_top,bench_raw_r_stall_cycles,0
-fbc_top,cell_area_um2,14137.3
+fbc_top,cell_area_um2,13590.7
 fbc_top,core_area_um2,94114.5
 fbc_top,die_area_um2,94114.5
 fbc_top,excepted_endpoints,47158

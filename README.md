@@ -14,40 +14,43 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/`). Those of `runs/26` are from the
-working build of commit 50747e6, whose later commits change no flow input, and from the top's whole
-sign-off runs on that build, the last on commit eaea469. CI passed on commit eaea469 from a clean
-clone in 38 minutes, and its three final DEFs equal those of that build byte for byte. The
-partitions' figures are those of `runs/25`, whose layouts are unchanged. The RTL's logic is frozen
-at commit 7741b58. The slice and the encoder are signed off: each passed a whole sign-off run
-(SIGNOFF PASS) on the layout that CI builds now. The top is not signed off, so neither is the design
-as a whole: its last whole run ended SIGNOFF OPEN, with 28 checks passed and one open in
-`signoff/pending`, the static drop, where the sign-off's check takes each partition's current at the
-centres of its supply pins (a `tool:` row, with our own analysis standing in).
+Release 1.0 is commit 5eda2af. Its figures come from one `make signoff` on a clean checkout of that
+commit, in which every level's whole sign-off ran under the release bars (`SIGNOFF_FLAGS=--release`),
+followed by `make handoff` (`runs/27`). The partitions' figures equal those of `runs/25`, since their
+layouts are unchanged. The RTL's logic is frozen at commit 7741b58. The slice and the encoder are
+signed off: each passed its release run (SIGNOFF PASS). The top is not signed off, and so neither is
+the design as a whole. Its release run passed 27 checks and failed three: the static drop, where the
+sign-off's check takes each partition's current at the centres of its supply pins (a `tool:` row,
+with our own analysis standing in), one DRC marker that the new top layout brought (M3 corner
+spacing at the encoder's south edge), and `record`, since the top's cell area had moved by more than
+2% from `runs/signoff.csv` and a release run may not record. After the release, commit be4c369
+changes how the bench drives its resets (the top's bench, 16 of 16, and gate-level simulation, 24 of
+24, pass with it on the release layout), `signoff/pending` lists the DRC marker, and
+`runs/signoff.csv` holds the top's new cell area. No other sign-off input changed.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/26) |
-| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/26) |
-| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/26) |
-| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/26) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/26) |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top whole run (runs/26) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 26 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20; their survivors are killed (unit benches, `make unit`), proved or argued in `doc/checks.rst` | runs/26, runs/25 |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps, top +42.2 ps; flat across both levels +12.3 ps | runs/25, runs/26 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps, top +12.1 ps; flat +15.6 ps at SS, +9.6 ps at FF | runs/25, runs/26 |
-| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +16.4 ps | runs/25, runs/26 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 431.6 ps, skew 64.9 ps (flat, slow corner, 66,985 sinks) | runs/26 |
-| SLVT share | at most 35% | 2.93% over 286,497 cells | runs/26 |
-| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/25 |
-| Channels between partitions | at most 12 um | 10.8 um | runs/25 |
-| Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top whole run (runs/26) |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/27) |
+| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/27) |
+| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/27) |
+| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/27) |
+| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/27) |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top release run (runs/27) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 27 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20; their survivors are killed (unit benches, `make unit`), proved or argued in `doc/checks.rst` | runs/27 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps, top +37.8 ps; flat across both levels +12.3 ps | runs/27 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps, top +6.9 ps; flat +23.5 ps at SS, +6.5 ps at FF | runs/27 |
+| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +16.4 ps | runs/27 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 430.9 ps, skew 65.7 ps (flat, slow corner, 66,985 sinks) | runs/27 |
+| SLVT share | at most 35% | 3.25% over 279,585 cells | runs/27 |
+| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/27 |
+| Channels between partitions | at most 12 um | 10.8 um | runs/27 |
+| Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top release run (runs/27) |
 | Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/25 |
-| Sensor interface at SS and FF | no negative slack | worst 582.6 ps (`ts_dout` setup at SS) | flat timing (runs/26) |
-| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report, the sign-off's routing check and its DRC deck (195 of 972 windows at the top) clean at every level | runs/25, runs/26 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/25 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; top 1.01% VDD, 0.90% VSS at the worst node with the partitions' current along their pins (`make check-top-ir`); **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder, with each partition's current at the centres of its pins (open, `tool:`)**; at the sensor's pins 0.430% | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/25, runs/26) |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,654; routed 39,925 / 43,202 / 83,595, 286,497 flat | runs/25, runs/26 |
+| Sensor interface at SS and FF | no negative slack | worst 581.9 ps (`ts_dout` setup at SS) | flat timing (runs/27) |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report and the sign-off's routing check clean at every level; the DRC deck clean at the partitions and **one M3 corner-spacing marker at the top** (195 of 972 windows, open) | runs/27 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/27 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; top 0.98% VDD, 0.91% VSS at the worst node with the partitions' current along their pins (`make check-top-ir`); **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder, with each partition's current at the centres of its pins (open, `tool:`)**; at the sensor's pins 0.430% | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/27) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,925 / 43,202 / 76,683, 279,585 flat | runs/27 |
 
 ## Status
 
@@ -74,41 +77,48 @@ Closed:
   within one row.
 - The hand-off folder (`make handoff`): GDS, LEF, Liberty per corner, netlists, SPEF and stand-alone
   SDC of every level and the sensor's views, with a manifest and a check that times the folder alone
-  against flat timing (`doc/integration.rst`; built on the layouts of `runs/26`, 37 files, 0.00 ps
+  against flat timing (`doc/integration.rst`; built in the release run of `runs/27`, 37 files, 0.00 ps
   against flat timing in both modes).
-- Whole sign-off runs of the slice and the encoder: SIGNOFF PASS at both, on the layouts that CI
-  builds now (`runs/25`).
-- The top's whole sign-off run on commit eaea469 (`runs/26`): 28 checks pass, among them DRC (the M2 marker of
-  `runs/25` is gone with the partitions' layers below their signal pins closed in the abstracts), LVS,
-  routing, equivalence, crossings, slack in every mode and corner, clocks, bench, gate-level
-  simulation, coverage, mutants and the `levels` check on the partitions' PASS.
+- Release 1.0 (`runs/27`): one `make signoff` on a clean checkout of commit 5eda2af with every
+  level's whole sign-off run under the release bars, then `make handoff`. The slice and the encoder:
+  SIGNOFF PASS, 28 checks each. The top: SIGNOFF FAIL, 27 passed, failed `ir`
+  (the `tool:` row), `drc` and `record` (see Open). The project's own checks on the same build
+  pass: flat timing in both modes, the clock tree, the SLVT share, the scan shift through all 89
+  chains, the four-state check after reset, the top's drop analysis and the drop at the sensor's
+  pins, and the hand-off folder (37 files, timed alone against flat timing).
+- Hold padding at the top. The router's hold repair by default also pads ends that meet the margin
+  narrowly, and at the top's global routing it put 8,282 cells on about 2,070 ends that missed. The
+  top now pads only ends that miss its margin: 3,507 hold cells in place of 10,587, 76,683 top cells
+  in place of 83,595, with routed hold +5.1 ps and flat hold +6.5 ps at FF (`runs/27`).
 - The top's grid: M8 and M9 at 2 um, M9 on half the pitch. With the partitions' current entering
-  along their pins, the worst drop is 1.01% VDD and 0.90% VSS against the top's 1.5%
-  (`make check-top-ir`, in `make signoff`).
-- The ring runs of gate-level simulation: the bench's ring driver wrote the pins from a class
-  method, on which the sign-off's simulator re-evaluates no gate, so the final netlist took every
-  frame one cycle late. The pins are now written by a static process (`make check-ring-drive`, in CI),
-  and the top's gate-level simulation passes 24 of 24 (`runs/26`).
+  along their pins, the worst drop is 0.98% VDD and 0.91% VSS against the top's 1.5% (`make check-top-ir`, in
+  `make signoff`).
+- The bench drives `ring_sdi`, `ring_ld`, `rst_n` and `ring_rst_n` from static processes, since the
+  sign-off's simulator re-evaluates no gate on a write from a class method (`make check-ring-drive`
+  holds the ring driver to that, in CI).
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- The top is not signed off (SIGNOFF OPEN):
+- The top is not signed off:
   - `fbc_top:ir` (`tool:`): the sign-off's drop check takes each partition's current at the centres
     of its supply pin shapes, straps up to 295 um long, and reads 4.17% VDD and 4.66% VSS at the
-    encoder, 1.8 to 3.3% at the slices and 2.56% at the top cells beside the encoder's east end. Our
-    own analysis of the same layout with the partitions' current along their pins stands in
-    (`scripts/top_ir.py`, `runs/26`).
-- The top's hold cells rose from 4,984 (`runs/24`) to 8,919 (`runs/25`) and 10,587 (`runs/26`), most of
-  them on the partitions' outputs (slice `ret_data`, encoder `wb_data`) and on `axi_rdata`. The ones
-  timed were added at global routing on paths that met hold at the tree stage, and hold some 60 ps
-  more than the margin on the extracted layout; which part of the global-routing estimate misjudges
-  them is not traced. The slices' read data still carries about 1,000 hold cells in each slice
-  (`runs/23`).
-- In the bench, `rst_n` and `ring_rst_n` are still written from the class. They reach only
-  asynchronous reset pins in the current netlists, and no check holds them to that.
-- `make signoff` from a clean checkout has not been run in one go. Release 1.0 (`signoff run
-  --release` at every level and `make handoff` on that commit) is not yet run; with the `tool:` row
-  it cannot pass the release bars.
+    encoder in the release run, as before the top's hold change. Our own analysis of the same layout
+    with the partitions' current along their pins stands in (`scripts/top_ir.py`, `runs/27`). With
+    this row the top cannot pass the release bars, nor reach SIGNOFF PASS.
+  - `fbc_top:drc:rule/M3.S.6`: one M3.S.6 marker (20 nm corner to corner) at (239.85, 12.94) um, a top M3 shape
+    ending 13 to 35 nm below the encoder's south edge beside the encoder's own M3. The abstracts
+    close M1 to M3 over the partitions' dies but keep no room round them for corner spacing, which
+    the router's rules do not hold. New with this layout (195 of 972 windows checked); not yet fixed.
+  - `record` failed in the release run: the cell area fell from 14,137 to 13,591 um2 with the hold
+    change. The figure was renewed afterwards by the placement check alone (`--only placement
+    --record`); the other recorded figures moved by less than the check allows.
+- The partitions pad narrowly met hold ends too (slice 1,907 hold cells, encoder 2,008). A trial of the
+  top's setting gave the encoder 1,483 hold cells with clean routes, and left the slice with 83
+  router violations in one spot at its south edge, not traced, so the partitions keep their settings
+  in release 1.0.
+- The top's routed hold is +5.1 ps at FF on a chain link whose capture clock comes 41.5 ps late.
+  It meets the limit with less in hand than before (+11.8 ps).
+- Some gate-level runs' cycle counts differ between the RTL and the netlists (all pass), not traced.
 
 ## Building and testing
 
@@ -119,4 +129,6 @@ sign-off of every level and the checks across the levels, `make equiv` proves th
 equal to the RTL, `make check-scripts-selftest` shows each own check failing on its bad case, `make unit` runs
 the unit benches, `make check-top-ir` the top's drop analysis after its sign-off, `make proofs` runs
 the mutant proofs, `make handoff` builds and checks the hand-off folder (`doc/integration.rst`), and
-`make model` runs the Murphi models (Debian package `rumur`, outside CI).
+`make model` runs the Murphi models (Debian package `rumur`, outside CI). The release run was
+`make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6 SIGNOFF_JOBS.fbc_top=13`, about 4 hours on
+15 cores, then `make handoff`.
