@@ -14,7 +14,7 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 ## Targets and results
 
-Release 1.0 is commit 5eda2af. Its figures come from one `make signoff` on a clean checkout of that
+Release 1.0 is commit 5eda2af (tag `release-1.0`). Its figures come from one `make signoff` on a clean checkout of that
 commit, in which every level's whole sign-off ran under the release bars (`SIGNOFF_FLAGS=--release`),
 followed by `make handoff` (`runs/27`). The partitions' figures equal those of `runs/25`, since their
 layouts are unchanged. The RTL's logic is frozen at commit 7741b58. The slice and the encoder are
