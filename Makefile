@@ -159,7 +159,25 @@ $(call write_def,$(1),5_route)
 endef
 
 final-%: eco-%
-	@$(call stage,$*,final,eco,$(FINAL_FILES),,6_final.odb,$(call run_orfs,$*,do-finish) && $(call run_orfs,$*,do-gds))
+	@$(call stage,$*,final,eco,$(FINAL_FILES),,6_final.odb,$(call final_commands,$*))
+
+final_commands = $(call run_orfs,$(1),do-finish) && $(call run_orfs,$(1),do-gds)
+
+# At the top, hold ends that detailed routing leaves under a small margin are padded on the routed
+# database too (flow/common/eco_hold.tcl), and the flow's last stage reads that result.
+eco_hold-fbc_top: eco-fbc_top
+	@$(call stage,fbc_top,eco_hold,eco,flow/common/eco_hold.tcl,,5_5_eco_hold.odb,$(call eco_hold_commands,fbc_top))
+
+final-fbc_top: eco_hold-fbc_top
+	@$(call stage,fbc_top,final,eco_hold,$(FINAL_FILES),,6_final.odb,$(call final_commands,fbc_top))
+
+define eco_hold_commands
+rm -f $(BUILD)/$(1)/5_5_eco_hold.odb
+$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+  > $(BUILD)/$(1)/logs/5_5_eco_hold.make.log 2>&1
+cp $(BUILD)/$(1)/5_5_eco_hold.odb $(BUILD)/$(1)/5_route.odb
+$(call write_def,$(1),5_route)
+endef
 
 # The router's databases are passed on as DEF, which OpenROAD and the sign-off read.
 write_def = DESIGN=$(1) STAGE=$(2) RESULTS=$(BUILD)/$(1) $(PNR_RUN) flow/common/write_def.tcl > $(BUILD)/$(1)/logs/$(2)_def.log
@@ -439,10 +457,12 @@ check-routed-slack-%: final-%
 
 check-routed-slack: $(foreach level,$(LEVELS),check-routed-slack-$(level))
 
-# The router's violations after its last pass: the ECO's where it rerouted nets, else detailed routing's.
+# The router's violations after its last pass: the last ECO's where one rerouted nets, else detailed
+# routing's.
 check-route-drc-%: final-%
 	scripts/listed.sh route_drc_$* scripts/route_drc.py --key route_drc_$* \
-	  --report $$(ls $(BUILD)/$*/reports/5_4_eco_drc.rpt 2>/dev/null || echo $(BUILD)/$*/reports/5_route_drc.rpt)
+	  --report $$(ls $(BUILD)/$*/reports/5_5_eco_hold_drc.rpt 2>/dev/null \
+	    || ls $(BUILD)/$*/reports/5_4_eco_drc.rpt 2>/dev/null || echo $(BUILD)/$*/reports/5_route_drc.rpt)
 
 check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
 

@@ -28,8 +28,10 @@ export GDS_ALLOW_EMPTY = (fake.*|fbc_tsense)
 # FLOORPLAN
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/fbc_top/post_floorplan.tcl
 
-# POWER GRID
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/fbc_top/pin_vias.tcl
+# POWER GRID AND PARTITION EDGES
+# After the grid: the grid's vias onto the caches' pins, and a routing keep-out along the partitions' row
+# edges, past which their rails' via stacks reach.
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/fbc_top/post_pdn.tcl
 
 # PLACEMENT
 # The top's flops stand in separate regions, so its chains are stitched region by region.
@@ -59,3 +61,9 @@ export HOLD_SLACK_MARGIN = 14
 # the same routes.
 export HOLD_REPAIR_OPTIONS = $(HOLD_MISSED_ONLY)
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ROUTED HOLD ECO
+# Ends that miss this margin on the routed extraction are padded once more (flow/common/eco_hold.tcl).
+# Sign-off read the top's worst hold 1.8 ps better than the routed extraction in the release run, and
+# flat timing 1.4 ps better, so 5 ps keeps every reading above zero with room to spare.
+export ECO_HOLD_MARGIN = 5
