@@ -58,8 +58,8 @@ Checks
        whose row is still listed, a placed report with negative hold judged on the tree, a tree
        report without a hold line and an unknown check (``tests/cases/slack/``)
    * - ``route_drc.py``
-     - The router's violation report after its last pass on one level: the ECO's where it rerouted
-       nets, else detailed routing's
+     - The router's violation report after its last pass on one level: the last ECO's where one
+       rerouted nets (the top's hold ECO, then the slew ECO), else detailed routing's
      - No violation unless the pending list has the row ``route_drc_LEVEL``
      - A report with a cut spacing and a short, a report with an unparsed line, and a missing report
        (``tests/cases/route_drc/``)

@@ -958,6 +958,10 @@ The die is a 4:3 rectangle, fixed at RTL freeze.
   to the pin's layer; the partition's own vias stay on the inner part. With
   V3 and V4 cuts 18 nm wide and 34 nm apart at least, that leaves the top two
   M3 tracks or one M5 track on each pin (``flow/common/pin_cut_keepout.tcl``).
+- A partition's outer rows put their rails on its south and north edges, and
+  the rails' via stacks reach up to 23 nm past them (M1 to M5), which the
+  abstracts do not show. The top keeps M1 to M5 clear over 60 nm outside those
+  edges, except round each signal pin (``flow/fbc_top/edge_keepout.tcl``).
 - The west column holds both cache SRAMs with their pins toward the front end,
   the front end itself and the ring logic. The request path runs from
   ``mc_req`` at the north edge through the cache to ``axi_ar`` at the south

@@ -432,3 +432,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0 at every level; deck: top 1 (M3.S.6)
      - 13,591 (top)
+   * - 28
+     - 55635d9
+     - top
+     - GDS; whole top sign-off with ``--record``
+     - top +46.2, flat +12.3
+     -
+     - top +8.7, flat +8.4
+     -
+     - router: 0; deck: top 0
+     - 13,644 (top)

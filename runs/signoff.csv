@@ -68,16 +68,16 @@ fbc_top,bench_r_stall_cycles,0
 fbc_top,bench_raw_gsps,38.4
 fbc_top,bench_raw_mean_beats,10
 fbc_top,bench_raw_r_stall_cycles,0
-fbc_top,cell_area_um2,13590.7
+fbc_top,cell_area_um2,13644.4
 fbc_top,core_area_um2,94114.5
 fbc_top,die_area_um2,94114.5
 fbc_top,excepted_endpoints,47158
 fbc_top,exceptions,15
-fbc_top,hold_slack_ns,0.01209
+fbc_top,hold_slack_ns,0.007372
 fbc_top,max_delays_ns,15.833
 fbc_top,period_ns,0.833
-fbc_top,power_mw,407.553
-fbc_top,setup_slack_ns,0.042163
+fbc_top,power_mw,407.169
+fbc_top,setup_slack_ns,0.049131
 fbc_top,synth_cells,62654
 fbc_top,timed_endpoints,123829
-fbc_top,wire_length_um,967773
+fbc_top,wire_length_um,955758

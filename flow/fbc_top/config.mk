@@ -64,6 +64,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTED HOLD ECO
 # Ends that miss this margin on the routed extraction are padded once more (flow/common/eco_hold.tcl).
-# Sign-off read the top's worst hold 1.8 ps better than the routed extraction in the release run, and
-# flat timing 1.4 ps better, so 5 ps keeps every reading above zero with room to spare.
+# Sign-off and flat timing read the top's worst hold within 2 ps of the routed extraction (runs/27 and
+# runs/28), so 5 ps keeps every reading above zero.
 export ECO_HOLD_MARGIN = 5

@@ -25,8 +25,17 @@ with our own analysis standing in), one DRC marker that the new top layout broug
 spacing at the encoder's south edge), and `record`, since the top's cell area had moved by more than
 2% from `runs/signoff.csv` and a release run may not record. After the release, commit be4c369
 changes how the bench drives its resets (the top's bench, 16 of 16, and gate-level simulation, 24 of
-24, pass with it on the release layout), `signoff/pending` lists the DRC marker, and
-`runs/signoff.csv` holds the top's new cell area. No other sign-off input changed.
+24, pass with it on the release layout).
+
+The top's layout has changed since the release. Commit 55635d9 keeps the top's wires clear of the
+shapes that the partitions' edge rails reach past their outlines, which caused the DRC marker, and
+pads hold ends that detailed routing leaves short by an ECO on the routed top (`runs/28`). The
+partitions are unchanged. The top's whole sign-off on that layout, with `--record`, passed 27 checks.
+The deck found no marker, and `drc` failed only because `signoff/pending` still listed the old
+marker ("nothing fails under the pending row"), so that row is gone. The drop check's `tool:` row
+is the one open item, and the top is still not signed off. The table gives the figures of
+`runs/28` for the top and across the levels, and those of the release (`runs/27`) for the
+partitions.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,20 +46,20 @@ changes how the bench drives its resets (the top's bench, 16 of 16, and gate-lev
 | Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/27) |
 | Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top release run (runs/27) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 27 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20; their survivors are killed (unit benches, `make unit`), proved or argued in `doc/checks.rst` | runs/27 |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps, top +37.8 ps; flat across both levels +12.3 ps | runs/27 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps, top +6.9 ps; flat +23.5 ps at SS, +6.5 ps at FF | runs/27 |
-| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +16.4 ps | runs/27 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 430.9 ps, skew 65.7 ps (flat, slow corner, 66,985 sinks) | runs/27 |
-| SLVT share | at most 35% | 3.25% over 279,585 cells | runs/27 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps (runs/27), top +49.1 ps; flat across both levels +12.3 ps | runs/28 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps (runs/27), top +7.4 ps; flat +25.1 ps at SS, +8.4 ps at FF | runs/28 |
+| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +14.6 ps | runs/28 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 443.9 ps, skew 64.3 ps (flat, slow corner, 66,985 sinks) | runs/28 |
+| SLVT share | at most 35% | 2.93% over 280,335 cells | runs/28 |
 | Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/27 |
 | Channels between partitions | at most 12 um | 10.8 um | runs/27 |
 | Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top release run (runs/27) |
 | Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/25 |
-| Sensor interface at SS and FF | no negative slack | worst 581.9 ps (`ts_dout` setup at SS) | flat timing (runs/27) |
-| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report and the sign-off's routing check clean at every level; the DRC deck clean at the partitions and **one M3 corner-spacing marker at the top** (195 of 972 windows, open) | runs/27 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/27 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; top 0.98% VDD, 0.91% VSS at the worst node with the partitions' current along their pins (`make check-top-ir`); **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder, with each partition's current at the centres of its pins (open, `tool:`)**; at the sensor's pins 0.430% | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/27) |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,925 / 43,202 / 76,683, 279,585 flat | runs/27 |
+| Sensor interface at SS and FF | no negative slack | worst 597.8 ps (`ts_dout` setup at SS) | flat timing (runs/28) |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report and the sign-off's routing check clean at every level; the DRC deck clean at every level (the top's 195 of 972 windows in runs/28) | runs/27, runs/28 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/28 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385% (runs/27); top 0.96% VDD, 0.93% VSS at the worst node with the partitions' current along their pins (`make check-top-ir`); **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder, with each partition's current at the centres of its pins (open, `tool:`)**; at the sensor's pins 0.429% | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/28) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,925 / 43,202 / 77,433, 280,335 flat | runs/28 |
 
 ## Status
 
@@ -90,9 +99,16 @@ Closed:
   narrowly, and at the top's global routing it put 8,282 cells on about 2,070 ends that missed. The
   top now pads only ends that miss its margin: 3,507 hold cells in place of 10,587, 76,683 top cells
   in place of 83,595, with routed hold +5.1 ps and flat hold +6.5 ps at FF (`runs/27`).
+- The DRC class at the partitions' edges. A partition's edge rails carry via stacks that reach 9 to
+  23 nm past its south and north edges on M1 to M5, which the abstracts do not show. The top keeps
+  M1 to M5 clear over 60 nm outside those edges, open round each signal pin. The release's M3.S.6
+  marker is gone, and the deck finds none in the top's windows (`runs/28`).
+- A routed hold ECO at the top. Ends that detailed routing leaves under 5 ps are padded on the
+  routed top in both modes, with only their nets rerouted. On the layout of `runs/28` it mended one
+  chain link (-7.5 ps) with one cell: routed hold +8.7 ps, sign-off +7.4 ps.
 - The top's grid: M8 and M9 at 2 um, M9 on half the pitch. With the partitions' current entering
-  along their pins, the worst drop is 0.98% VDD and 0.91% VSS against the top's 1.5% (`make check-top-ir`, in
-  `make signoff`).
+  along their pins, the worst drop is 0.96% VDD and 0.93% VSS against the top's 1.5% (`make
+  check-top-ir`, in `make signoff`; `runs/28`).
 - The bench drives `ring_sdi`, `ring_ld`, `rst_n` and `ring_rst_n` from static processes, since the
   sign-off's simulator re-evaluates no gate on a write from a class method (`make check-ring-drive`
   holds the ring driver to that, in CI).
@@ -102,22 +118,21 @@ Open (each listed in `signoff/pending` where a check sees it):
 - The top is not signed off:
   - `fbc_top:ir` (`tool:`): the sign-off's drop check takes each partition's current at the centres
     of its supply pin shapes, straps up to 295 um long, and reads 4.17% VDD and 4.66% VSS at the
-    encoder in the release run, as before the top's hold change. Our own analysis of the same layout
-    with the partitions' current along their pins stands in (`scripts/top_ir.py`, `runs/27`). With
+    encoder in `runs/26`, `27` and `28`. Our own analysis of the same layout with the partitions'
+    current along their pins stands in (`scripts/top_ir.py`, 0.96% and 0.93% in `runs/28`). With
     this row the top cannot pass the release bars, nor reach SIGNOFF PASS.
-  - `fbc_top:drc:rule/M3.S.6`: one M3.S.6 marker (20 nm corner to corner) at (239.85, 12.94) um, a top M3 shape
-    ending 13 to 35 nm below the encoder's south edge beside the encoder's own M3. The abstracts
-    close M1 to M3 over the partitions' dies but keep no room round them for corner spacing, which
-    the router's rules do not hold. New with this layout (195 of 972 windows checked); not yet fixed.
-  - `record` failed in the release run: the cell area fell from 14,137 to 13,591 um2 with the hold
-    change. The figure was renewed afterwards by the placement check alone (`--only placement
-    --record`); the other recorded figures moved by less than the check allows.
+- Release 1.0 holds the release's layout and its M3.S.6 marker; no release has been made of the
+  layout of `runs/28`, nor its hand-off built. Its run started from the release build's partitions,
+  not from a clean checkout.
+- The deck checks a fifth of the top's windows a run, and other draws (`--seed`) have not been run
+  on the new top.
 - The partitions pad narrowly met hold ends too (slice 1,907 hold cells, encoder 2,008). A trial of the
   top's setting gave the encoder 1,483 hold cells with clean routes, and left the slice with 83
-  router violations in one spot at its south edge, not traced, so the partitions keep their settings
-  in release 1.0.
-- The top's routed hold is +5.1 ps at FF on a chain link whose capture clock comes 41.5 ps late.
-  It meets the limit with less in hand than before (+11.8 ps).
+  router violations in one spot at its south edge (x 115 to 120 um), after global routes with 1,612
+  overflowing gcell edges against the current layout's 917. The cause is not traced, so the
+  partitions keep their settings.
+- The keep-out changed the top's placement too, and the top has 4,402 hold cells where the release
+  has 3,507. The extra cells were not traced end by end.
 - Some gate-level runs' cycle counts differ between the RTL and the netlists (all pass), not traced.
 
 ## Building and testing
