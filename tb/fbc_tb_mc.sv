@@ -39,6 +39,8 @@ module fbc_tb_mc
   bit ignore_blocks = 1'b0;  // break interface rule 1, to see its check fail
   int tag_limit = 64;        // tags in use at once
 
+  tile_maker draws;
+
   // REQUEST QUEUE
   typedef struct {
     int       slot;
@@ -260,7 +262,7 @@ module fbc_tb_mc
         if (queue[q].trigger != AT_ONCE && fired(queue[q]))
           queue[q].seen = 1'b1;
       if (!mc_req_valid || mc_req_ready) begin
-        if (queue.size() > 0 && (gap_percent == 0 || maker.below(100) >= gap_percent) && open_count < tag_limit) begin
+        if (queue.size() > 0 && (gap_percent == 0 || draws.below(100) >= gap_percent) && open_count < tag_limit) begin
           pick = -1;
           for (int q = 0; q < queue.size() && q < 8 && pick < 0; q++)
             if (fired(queue[q]))
@@ -286,6 +288,7 @@ module fbc_tb_mc
   end
 
   initial begin
+    draws = agent_maker(4);
     trace = $test$plusargs("trace");
     mc_req_valid = 1'b0;
     mc_req_slot = '0;

@@ -98,8 +98,16 @@ module fbc_tb_mem
   response_t responses [8][$];
 
 
-  function automatic bit chance(int percent);
-    return percent >= 100 || maker.below(100) < percent;
+  tile_maker read_draws;
+  tile_maker write_draws;
+
+  initial begin
+    read_draws = agent_maker(1);
+    write_draws = agent_maker(2);
+  end
+
+  function automatic bit chance(tile_maker draws, int percent);
+    return percent >= 100 || draws.below(100) < percent;
   endfunction
 
   function automatic void clear();
@@ -143,7 +151,7 @@ module fbc_tb_mem
       if (arvalid && arready) begin
         due = cycle + ((arid == 3'd4 && fill_latency >= 0) ? fill_latency : read_latency);
         if (latency_spread > 0)
-          due += maker.below(latency_spread + 1);
+          due += read_draws.below(latency_spread + 1);
         if (due <= last_due[arid])
           due = last_due[arid] + 1;
         last_due[arid] = due;
@@ -161,7 +169,7 @@ module fbc_tb_mem
         else
           reads++;
       end
-      arready <= chance(ar_ready_percent);
+      arready <= chance(read_draws, ar_ready_percent);
 
       // data, oldest due first among the IDs
       if (!rvalid || rready) begin
@@ -170,7 +178,7 @@ module fbc_tb_mem
           if (pending[id].size() > 0 && pending[id][0].due <= cycle + 1
               && (best < 0 || pending[id][0].due < pending[best][0].due))
             best = id;
-        if (best >= 0 && chance(r_valid_percent)) begin
+        if (best >= 0 && chance(read_draws, r_valid_percent)) begin
           beat = pending[best].pop_front();
           rvalid <= 1'b1;
           rid <= 3'(best);
@@ -216,8 +224,8 @@ module fbc_tb_mem
         beat.last = wlast;
         beats_open.push_back(beat);
       end
-      awready <= chance(aw_ready_percent);
-      wready <= chance(w_ready_percent) && beats_open.size() < 24;
+      awready <= chance(write_draws, aw_ready_percent);
+      wready <= chance(write_draws, w_ready_percent) && beats_open.size() < 24;
 
       // a burst whose beats are all in gets its response scheduled
       if (bursts_open.size() > 0 && bursts_open[0].beats <= 10 && beats_open.size() >= bursts_open[0].beats) begin
@@ -247,7 +255,7 @@ module fbc_tb_mem
           if (responses[id].size() > 0 && responses[id][0].due <= cycle + 1
               && (best < 0 || responses[id][0].due < responses[best][0].due))
             best = id;
-        if (best >= 0 && chance(b_valid_percent)) begin
+        if (best >= 0 && chance(write_draws, b_valid_percent)) begin
           response = responses[best].pop_front();
           if (response.resp == 2'b00)
             for (int b = 0; b < response.burst.beats; b++)

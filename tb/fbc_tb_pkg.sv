@@ -175,6 +175,17 @@ package fbc_tb_pkg;
   longint cycle = 0;
   tile_maker maker = new(1);
 
+  // Each agent draws from a generator of its own, seeded from +seed. The simulator orders the
+  // processes of one clock edge differently for the RTL and for each netlist, and with one shared
+  // generator the draws then reached other pins, so the netlists ran other stimulus.
+  function automatic tile_maker agent_maker(int unsigned stream);
+    tile_maker made;
+    int unsigned seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    made = new(seed ^ (stream * 32'h9E37_79B9));
+    return made;
+  endfunction
+
   // A run goes on after a failure, so that one run shows several faults; it stops at
   // error_limit (+error_limit=N).
   int unsigned error_limit = 30;

@@ -21,6 +21,8 @@ module fbc_tb_rec
   bit scramble_header = 1'b1; // drive rec_slot and rec_tile with noise after beat 0
   bit ignore_open = 1'b0;     // break interface rule 2, to see its check fail
 
+  tile_maker draws;
+
   // TILE QUEUE
   typedef struct {
     int    slot;
@@ -170,7 +172,7 @@ module fbc_tb_rec
   end
 
   task automatic present(int number);
-    if (gap_percent > 0 && maker.below(100) < gap_percent) begin
+    if (gap_percent > 0 && draws.below(100) < gap_percent) begin
       rec_valid <= 1'b0;
       return;
     end
@@ -180,12 +182,13 @@ module fbc_tb_rec
       rec_slot <= 4'(current.slot);
       rec_tile <= 17'(current.tile);
     end else begin
-      rec_slot <= 4'(maker.next());
-      rec_tile <= 17'(maker.next());
+      rec_slot <= 4'(draws.next());
+      rec_tile <= 17'(draws.next());
     end
   endtask
 
   initial begin
+    draws = agent_maker(3);
     rec_valid = 1'b0;
     rec_slot = '0;
     rec_tile = '0;

@@ -112,6 +112,11 @@ Closed:
 - The bench drives `ring_sdi`, `ring_ld`, `rst_n` and `ring_rst_n` from static processes, since the
   sign-off's simulator re-evaluates no gate on a write from a class method (`make check-ring-drive`
   holds the ring driver to that, in CI).
+- Each bench agent draws from a random generator of its own. With one shared generator, the order in
+  which the simulator ran the agents on a clock edge decided which pin got which number, and that
+  order differs between the RTL and each netlist, so the netlists ran other stimulus and other cycle
+  counts. Now every run takes the same number of cycles on the RTL, the synthesized and the final
+  netlist, from every start state (the top's sign-off bench and gate-level runs, `runs/29`).
 
 Open (each listed in `signoff/pending` where a check sees it):
 
@@ -133,7 +138,9 @@ Open (each listed in `signoff/pending` where a check sees it):
   partitions keep their settings.
 - The keep-out changed the top's placement too, and the top has 4,402 hold cells where the release
   has 3,507. The extra cells were not traced end by end.
-- Some gate-level runs' cycle counts differ between the RTL and the netlists (all pass), not traced.
+- The partitions' gate-level and mutant checks, and the slice's bench and coverage, have not yet
+  finished with the bench's new generators (the encoder's bench and coverage pass, `runs/29`).
+  Their release runs used the old ones.
 
 ## Building and testing
 
