@@ -100,6 +100,10 @@ cycle counts that the run's logs print (``FIGURE cycles``) are the same for each
 in all nine of its simulations: the RTL bench, and the synthesized and the final netlist from each
 of the four start states. They equal the table above.
 
+The bench's own script, ``tb/run_bench.sh``, passes all twelve runs with the new bench when
+``CELL_MODELS`` names the kit's model of the clock-gate cell. Without it the build stops on the
+missing ``ICGx1_ASAP7_75t_R``, which the script's usage line does not say.
+
 Not run
 -------
 
@@ -107,4 +111,3 @@ Not run
   each). When this was recorded the encoder's had passed bench (15 of 15) and coverage (4 of 4)
   after 7,656 s, and its gate-level and mutant checks and all of the slice's were still running.
   The partitions' release runs used the old bench.
-- ``tb/run_bench.sh``, the bench's own script, with the new bench.
