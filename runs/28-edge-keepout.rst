@@ -146,12 +146,25 @@ The project's own checks on the same build:
 
 The drop check was tried again, as every ``tool:`` row is, and reads as in records 26 and 27.
 
+Clean checkout and hand-off
+---------------------------
+
+A local CI trial (``.ci/run``, empty HOME and build folder) on commit 647304b passed in 3,900 s,
+slowed by the sign-off runs beside it; its routed top equals this one (the hold ECO again put one
+cell on the same link, hold +8.7 ps). ``make handoff`` on that build then wrote 37 files and timed
+the folder alone against flat timing:
+
+.. code-block:: text
+
+   manifest: 37 files, commit 647304b (clean); fbc_tsense to be filled at (194.832, 106.272) um
+   CHECK handoff_func PASS 12 figures, largest difference 0.00 ps (tolerance 1.0 ps)
+   CHECK handoff_shift PASS 12 figures, largest difference 0.00 ps (tolerance 1.0 ps)
+
 Not run
 -------
 
 - The deck on other windows of the new top (``--seed``).
-- ``make handoff`` on the new top; the hand-off of record 27 is that of release 1.0.
-- A run from a clean checkout of this commit; the partitions came from the release build, and
-  their stage keys showed them up to date.
+- A sign-off run from a clean checkout; the partitions came from the release build, and their stage
+  keys showed them up to date.
 - The 895 further hold cells came with the new placement; their ends were not compared one by one
   with record 27's.

@@ -126,9 +126,10 @@ Open (each listed in `signoff/pending` where a check sees it):
     encoder in `runs/26`, `27` and `28`. Our own analysis of the same layout with the partitions'
     current along their pins stands in (`scripts/top_ir.py`, 0.96% and 0.93% in `runs/28`). With
     this row the top cannot pass the release bars, nor reach SIGNOFF PASS.
-- Release 1.0 holds the release's layout and its M3.S.6 marker; no release has been made of the
-  layout of `runs/28`, nor its hand-off built. Its run started from the release build's partitions,
-  not from a clean checkout.
+- Release 1.0 holds the release's layout and its M3.S.6 marker, and no release has been made of the
+  layout of `runs/28`. Its sign-off run started from the release build's partitions, not from a
+  clean checkout; a clean checkout of the same commit passed CI and built the hand-off (37 files,
+  0.00 ps against flat timing in both modes).
 - The deck checks a fifth of the top's windows a run, and other draws (`--seed`) have not been run
   on the new top.
 - The partitions pad narrowly met hold ends too (slice 1,907 hold cells, encoder 2,008). A trial of the
