@@ -107,7 +107,8 @@ missing ``ICGx1_ASAP7_75t_R``, which the script's usage line does not say.
 Not run
 -------
 
-- The partitions' runs of the same four checks with the new bench were started alongside (``-j 3``
-  each). When this was recorded the encoder's had passed bench (15 of 15) and coverage (4 of 4)
-  after 7,656 s, and its gate-level and mutant checks and all of the slice's were still running.
-  The partitions' release runs used the old bench.
+- The slice's mutant check with the new bench, which was still running when this was recorded.
+  The partitions' runs of the same four checks were started alongside (``-j 3`` each). The
+  encoder's passed all four: bench 15 of 15, coverage 4 of 4, gate-level 24 of 24, mutants 28 of 30
+  and 19 of 20 (9,838 s). The slice's passed bench 15 of 15, coverage 4 of 4 and gate-level 24 of 24
+  (9,900 s).

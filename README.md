@@ -139,9 +139,8 @@ Open (each listed in `signoff/pending` where a check sees it):
   partitions keep their settings.
 - The keep-out changed the top's placement too, and the top has 4,402 hold cells where the release
   has 3,507. The extra cells were not traced end by end.
-- The partitions' gate-level and mutant checks, and the slice's bench and coverage, have not yet
-  finished with the bench's new generators (the encoder's bench and coverage pass, `runs/29`).
-  Their release runs used the old ones.
+- The slice's mutant check has not yet finished with the bench's new generators. Its bench,
+  coverage and gate-level checks pass with them, as do all four of the encoder's (`runs/29`).
 
 ## Building and testing
 
