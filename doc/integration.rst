@@ -232,7 +232,7 @@ forced low at once.
      - the ring registers and the sensor controller; a conversion in progress is abandoned, and the
        reset values (both enables at 0) are copied to the main domain once its traffic ends
      - 8 ``ring_clk`` cycles and at least 64 ``clk`` cycles
-     - ring frames from the 4th rising edge of ``ring_clk`` after release; the first conversion no
+     - ring frames from the 4th rising edge of ``ring_clk`` after release; ``ts_cs_n`` falls no
        earlier than 70 ``ring_clk`` cycles after it
 
 ``rst_n`` is also the reset of the NoC bridge's side of the AXI port. The bridge must reset with it

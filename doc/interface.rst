@@ -9,9 +9,10 @@ scan ports (west edge). Everything here is specified at the pins of
 of the figures are in ``plan.rst``.
 
 All main-domain ports are sampled and driven on the rising edge of ``clk``, and
-a valid/ready transfer takes place at an edge where both are high. Every output
-comes from a register next to its pin, except for the reset forcing described
-under Resets.
+a valid/ready transfer takes place at an edge where both are high.
+``mc_req_valid`` and ``rec_valid`` may fall before their transfer, and nothing
+is then taken. Every output comes from a register next to its pin, except for
+the reset forcing described under Resets.
 
 Ports
 -----
@@ -419,6 +420,14 @@ A memory that returns each ID's beats no closer together than they were issued
 never stalls the R channel. If it returns a slice's beats closer than 4 cycles
 apart, ``axi_rready`` falls for the cycles needed, and no beat is lost.
 
+Write latency
+~~~~~~~~~~~~~
+
+The encode rate of 9.6 Gsample/s holds while every write response comes at
+most 200 cycles after the last W beat of its burst (W handshake to B handshake
+at the port). ``plan.rst`` derives the figure. A longer latency lowers the
+encode rate through ``rec_ready`` without loss of data.
+
 Configuration ring
 ------------------
 
@@ -447,20 +456,23 @@ sensor node to ``ring_sdo``, 48 bits in all. At each rising edge of
 ``ring_clk``:
 
 - with ``ring_ld`` at 0, every node shifts by one bit: it takes ``ring_sdi`` or
-  the previous node's most significant bit, and ``ring_sdo`` shows the most
-  significant bit of the sensor node,
+  the previous node's most significant bit,
 - with ``ring_ld`` at 1, nothing shifts, and each node acts on the frame that it
   holds if the address lies in its range. A write frame updates the register.
-  A read frame is replaced by the read address and the register's value.
+  A read frame keeps its address field as sent, read bit included, and its
+  data becomes the register's value.
 
-A frame whose address lies in no node's range is left as it is, and address
-0x7F is used as a no-operation frame. After shifting 48 bits, the sensor node
-holds the first frame sent and the configuration node the second. During the
-next 48 shifts, ``ring_sdo`` gives the sensor node's frame and then the
-configuration node's, in the same order. A read is therefore seen one frame
-sequence later. ``ring_ld`` is high for one cycle after a complete sequence of
-48 shifts, and the block does not count bits. A write to a read-only register
-or to an unused address is ignored, and a read of an unused address gives 0.
+``ring_sdi`` and ``ring_ld`` are registered at the pins, so a shift or a load
+takes effect one edge after the edge that samples it. A frame whose address
+lies in no node's range is left as it is, and address 0x7F is used as a
+no-operation frame. After shifting 48 bits, the sensor node holds the first
+frame sent and the configuration node the second. After the k-th shift edge of
+the next sequence (k = 1 to 48), ``ring_sdo`` shows bit k of the two frames as
+the load left them, counted from the sensor node's most significant bit, as
+SDO does in the model. A read is therefore seen one frame sequence later.
+``ring_ld`` is high for one cycle after a complete sequence of 48 shifts, and
+the block does not count bits. A write to a read-only register or to an unused
+address is ignored, and a read of an unused address gives 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -552,10 +564,10 @@ Thermal sensor
 
 Writing ``TS_CTRL`` with bit 0 at 1 starts a conversion, unless one is busy, in
 which case the write is ignored. ``TS_CTRL[0]`` reads as 1 from that write
-until the result is in. ``TS_RESULT[15]`` is cleared when a conversion starts
-and set when it completes, and ``TS_RESULT[11:0]`` holds the last completed
-code. A read that meets an update in the same edge returns the value before
-it.
+until the result is in. ``TS_RESULT[15]`` is cleared by the write that starts
+a conversion and set when the conversion completes, and ``TS_RESULT[11:0]``
+holds the last completed code. A read that meets an update in the same edge
+returns the value before it.
 
 A write while busy is ignored in the wait for ``ts_cs_n`` and in the serial
 transfer alike. The running conversion keeps its code and its timing, and the
@@ -670,8 +682,8 @@ and ``ts_cs_n`` is forced high.
        then the reset values are copied, which leaves both enables at 0.
      - 8 ``ring_clk`` cycles and at least 64 ``clk`` cycles
      - Ring frames count from the 4th rising edge of ``ring_clk`` after
-       ``ring_rst_n`` rises. The first conversion starts no earlier than 70
-       ``ring_clk`` cycles after release.
+       ``ring_rst_n`` rises. ``ts_cs_n`` falls no earlier than 70 ``ring_clk``
+       cycles after release.
    * - Both
      - As both rows above. The reset values are copied after the later
        release.
@@ -708,7 +720,8 @@ low until the last stage of the partition reset tree has released.
 Measured figures
 ----------------
 
-The testbench measures these figures over its sustained workload.
+The testbench measures these figures over its sustained workload, at
+``ROWS`` = 8.
 
 .. list-table::
    :header-rows: 1
@@ -719,11 +732,11 @@ The testbench measures these figures over its sustained workload.
    * - ``decode_gsps``
      - samples returned on ``mc_ret`` per second at 1.2 GHz, over the
        sustained part of the run
-     - at least 36
+     - at least 36, or 18 at ``ROWS`` = 4
    * - ``encode_gsps``
      - samples taken on ``rec`` per second at 1.2 GHz, over the sustained
        part of the run
-     - at least 9.6
+     - at least 9.6, or 4.8 at ``ROWS`` = 4
    * - ``hit_ar_cycles``
      - the largest number of clock edges from the request handshake to the
        handshake of the tile's first read, over the requests that hit while

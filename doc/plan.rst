@@ -81,7 +81,8 @@ settings alone move a count by half.
 
 The sizing parameter is ``ROWS`` in ``fbc_pkg``, the number of rows coded in
 parallel in a slice and in the encoder. It is 8. The specification accepts 4
-to 8, and at 4 the part drops to 8K60.
+to 8, and at 4 the part drops to 8K60, with 16 samples a cycle decoded (19.2
+Gsample/s against the 18 needed) and 4 encoded (4.8 Gsample/s).
 
 Coded format
 ------------
@@ -1303,6 +1304,44 @@ wait for fills
 or invalidations, and a hit's first read has its own arbitration slot, so no
 other traffic adds a cycle. The requirement of 6 cycles is met with no cycle
 to spare, as in the pipeline model (``model.rst``).
+
+Write latency
+~~~~~~~~~~~~~
+
+The top holds at most 4 tiles whose data bursts are issued and whose entry
+write is not. At 9.6 Gsample/s a tile comes every 64 cycles, so each tile can
+keep its place for 4 x 64 = 256 cycles. With ``axi_awready`` and
+``axi_wready`` high, it keeps it for:
+
+- 7 cycles from the release of the place to its first AW in the AW register,
+  1 to take the tile and 6 to form its addresses and load the register,
+- 3 cycles to its first W beat and 2 for each further beat, since the W pin
+  register takes a beat every 2 cycles,
+- the write latency ``L_W`` (last W handshake to B handshake at the port),
+- 3 cycles from the B pins to the entry write's AW, which frees the place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - ``B``
+     - Fixed part
+     - ``L_W`` covered
+   * - Raw
+     - 10
+     - 7 + 3 + 18 + 3 = 31
+     - about 225 cycles
+   * - 2:1
+     - 5
+     - 7 + 3 + 8 + 3 = 21
+     - about 235 cycles
+
+The entry writes have 4 places of their own and hold each for about
+``L_W`` + 8 cycles, so they allow more. The count leaves out waits for the
+encoder's beats. The top holds 4 of them, and each further beat is sent only
+against the credit of an earlier one. We therefore state 200 cycles as the
+assumption on the SoC. No run has measured it, since the testbench's memory
+gives every write response of the workload 6 cycles after the last W beat.
 
 Die size
 ~~~~~~~~
