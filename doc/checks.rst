@@ -271,9 +271,9 @@ RTL as it is.
      - ``tag_valid[2]`` keeps its value through reset
      - Proved by ``ring`` for the first cycle after reset. In the first three reset cycles the
        held value can also hand the rows words, which land only in queue entries at or past
-       ``queue_count`` (held at 0 in reset). Argued: such an entry is read only by a code that runs
-       past its row's last word, which only a damaged tile has, and the samples of a damaged row
-       are not specified
+       ``queue_count`` (held at 0 in reset). Argued: such an entry can reach the parse window only
+       as the entry behind its row's last word, and the window reads zero there, so it never
+       reaches a sample
    * - encoder, all, 12
      - Input-buffer memory 1 reads in every cycle
      - Killed in the encoder's unit bench by the register-file wrapper's assertion

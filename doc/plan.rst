@@ -308,8 +308,11 @@ beats are in. Before the rows start it checks the header (``L_r <= 1024`` and
 error response or the header fails, the slice returns the error tile instead
 (16 beats of zero with ``mc_ret_err``), so a bad tile can neither hang the rows
 nor follow a clean beat. A row decoder never reads past its tile's own beats.
-A read beyond them gives zero bits and does not touch the SRAM, so a corrupt
-row can neither collide with a beat being written nor read another tile.
+It fetches only the 64-bit words that hold its row by the header's lengths,
+from the word of the row's first bit to the word of its last, and a code that
+runs past that last word reads zero bits without touching the SRAM. A corrupt
+row can therefore neither collide with a beat being written nor read another
+tile, and its samples depend only on its own tile.
 
 Eight row decoders work as a wavefront, row ``r`` two samples behind row
 ``r-1``, and advance together. A row that is starved of bits stalls all eight

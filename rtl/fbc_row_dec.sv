@@ -50,16 +50,18 @@ module fbc_row_dec
   localparam logic [11:0] STATE_INIT = 12'd16;
 
   // JOB QUEUE
-  // Room for the jobs of two tiles: the one being parsed and the next, which the fetcher may
-  // already be on. With ROWS = 4 a unit has two rows, so two jobs, in every tile.
+  // Room for the jobs of two tiles: the oldest one that the parser or the fetcher is still on,
+  // and the next. With ROWS = 4 a unit has two rows, so two jobs, in every tile.
   localparam int PASSES = 8 / ROWS;
   localparam int JOBS = 2 * PASSES;
   localparam int JW = $clog2(JOBS);
+  localparam logic [JW:0] USED_LIMIT = (JW + 1)'(JOBS - PASSES);
 
   logic [JW:0]   job_wr;
   logic [JW:0]   job_fetch;
   logic [JW:0]   job_parse;
-  logic [JW:0]   job_used;
+  logic [JW:0]   parse_used;
+  logic [JW:0]   fetch_used;
   logic [6:0]    job_first_q [JOBS];
   logic [6:0]    job_last_q [JOBS];
   logic [5:0]    job_pos_q [JOBS];
@@ -68,8 +70,11 @@ module fbc_row_dec
   logic [JW-1:0] parse_idx;
   logic [JW-1:0] parse_next_idx;
 
-  assign job_used = job_wr - job_parse;
-  assign job_room = job_used <= (JW + 1)'(JOBS - PASSES);
+  // A row whose codes end before its stated length lets the parser leave a job that the fetcher
+  // is still on, so the room counts from whichever pointer is behind.
+  assign parse_used = job_wr - job_parse;
+  assign fetch_used = job_wr - job_fetch;
+  assign job_room = (parse_used <= USED_LIMIT) && (fetch_used <= USED_LIMIT);
   assign fetch_idx = job_fetch[JW-1:0];
   assign parse_idx = job_parse[JW-1:0];
   assign parse_next_idx = parse_idx + 1'b1;
@@ -230,6 +235,7 @@ module fbc_row_dec
   logic         pos_ready;  // pos holds the start of the parser's job
   logic         over;       // codes ran past the job's last word
   logic [5:0]   count;
+  logic [63:0]  window_tail;
   logic [127:0] window_src;
   logic [22:0]  window_coarse;
   logic [15:0]  window;
@@ -255,7 +261,10 @@ module fbc_row_dec
   logic [3:0]   res_count;
   logic         u_valid;
 
-  assign window_src = {queue_data[1], queue_data[0]};
+  // A code that starts in the job's last word and runs past it must see zeros. Entry 1 then holds
+  // the next job's first word or a stale one, so it is masked.
+  assign window_tail = queue_flags[0][0] ? 64'd0 : queue_data[1];
+  assign window_src = {window_tail, queue_data[0]};
   assign pending = pos[6] && !over;
 
   // Coarse shift by whole bytes, then a fine shift by the bit within the byte.
