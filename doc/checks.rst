@@ -37,7 +37,7 @@ Checks
      - Seen to fail on
    * - ``check_floorplan.tcl``
      - Placed DEF of one level with the flow's settings: starting utilization from the floorplan
-       stage, channels between stacked partitions, sensor position and keep-out, pin edges, the
+       stage, channels between stacked and side-by-side partitions, sensor position and keep-out, pin edges, the
        slice's pins kept off the span facing the sensor, macro orientations, die aspect, the highest
        routing layer in ``config.mk`` and in any routed signal wire, and every scan chain traced
        through the netlist from ``scan_in`` to ``scan_out``
@@ -46,8 +46,8 @@ Checks
        domain
      - One fault each in copies of a small slice and top written by
        ``tests/cases/floorplan/cases.tcl``, for example a flop 6 um from the sensor (``1 instances
-       within 6 um of the sensor``), a 14 um channel, a chain with one flop on ``ring_clk`` and a
-       broken chain, and a slice under 63% by more than one row (18 bad cases)
+       within 6 um of the sensor``), a 14 um channel, a 38 um spine, a chain with one flop on ``ring_clk`` and a
+       broken chain, and a slice under 63% by more than one row (19 bad cases)
    * - ``check_slack.py``
      - Worst slack of one level from the flow's timing report, against the rows of
        ``signoff/pending``: setup at placement, hold on the built clock tree, both on the routed

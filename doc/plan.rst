@@ -973,8 +973,9 @@ The die is a 4:3 rectangle, fixed at RTL freeze.
 - The encoder is a flat partition along the south, under the slices. ``rec``
   reaches it down the west channel, and its write data leaves its south edge
   straight to ``axi_w``.
-- Channels between partitions are at most 12 um wide. The top routes over the
-  slices on M6 and M7 and over the encoder on M7.
+- Channels between partitions are at most 12 um wide, except the spine, which
+  is 36.288 um wide over the full height of both slice rows (see Outline). The
+  top routes over the slices on M6 and M7 and over the encoder on M7.
 - Partitions start at 63% utilization (see below).
 
 The sensor controller sits in the spine next to the sensor, not in the west
@@ -1029,7 +1030,10 @@ south edge. The west channel, from the west column to the slices and the
 encoder, and the channel between the slice rows are 10.8 um wide, and the
 channel between the encoder and the lower slices is 9.72 um. The spine runs from
 x = 188.784 to 225.072 um, so the sensor's keep-out ends 0.048 um clear of the
-left slices and the right slices end on the east edge.
+left slices and the right slices end on the east edge. The spine is the one
+channel over the 12 um limit. Between slices 0 and 2 the sensor and its keep-out
+need its width, and between slices 1 and 3 the floorplan keeps the same width,
+since both slices of a column stand at one x.
 
 The die was sized at the RTL freeze (commit 7741b58) from the synthesized areas
 of both partitions: cells and macros, with every flop grown to its scan twin,

@@ -229,8 +229,28 @@ if {$aspect ne {}} {
 }
 
 # CHANNELS BETWEEN PARTITIONS
-# Partitions stacked in y face each other across a channel. Side by side they face the spine, which is
-# the top's own placement region and is reported only.
+# Each partition faces its nearest neighbour above it and its nearest neighbour to its east across a
+# channel, and every such channel is judged.
+proc nearest_partition {inst placed axis} {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set nearest {}
+  foreach other $placed {
+    if {$other eq $inst} continue
+    lassign [box_of $other] u0 v0 u1 v1
+    if {$axis eq "y"} {
+      if {min($x1, $u1) - max($x0, $u0) <= 0 || $v0 < $y0} continue
+      set gap [expr {$v0 - $y1}]
+    } else {
+      if {min($y1, $v1) - max($y0, $v0) <= 0 || $u0 < $x0} continue
+      set gap [expr {$u0 - $x1}]
+    }
+    if {$nearest eq {} || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $other]
+    }
+  }
+  return $nearest
+}
+
 if {$level eq "top"} {
   set placed {}
   foreach inst [$block getInsts] {
@@ -242,35 +262,19 @@ if {$level eq "top"} {
     give_up "fewer than two partitions ($partitions) in $def"
   }
   set widest 0.0
-  foreach lower $placed {
-    lassign [box_of $lower] x0 y0 x1 y1
-    set nearest {}
-    foreach upper $placed {
-      if {$upper eq $lower} continue
-      lassign [box_of $upper] u0 v0 u1 v1
-      if {min($x1, $u1) - max($x0, $u0) <= 0} continue
-      if {$v0 < $y0} continue
-      set gap [expr {($v0 - $y1) / $dbu}]
-      if {$nearest eq {} || $gap < [lindex $nearest 0]} {
-        set nearest [list $gap $upper]
+  foreach axis {y x} {
+    foreach inst $placed {
+      set nearest [nearest_partition $inst $placed $axis]
+      if {$nearest eq {}} continue
+      lassign $nearest gap other
+      set gap [expr {$gap / double($dbu)}]
+      set widest [expr {max($widest, $gap)}]
+      set message [format "channel %s to %s %.3f um, limit %g um" [$inst getName] [$other getName] $gap $max_channel]
+      if {$gap > $max_channel || $gap < 0} {
+        fail $message
+      } else {
+        pass $message
       }
-    }
-    if {$nearest eq {}} continue
-    lassign $nearest gap upper
-    set widest [expr {max($widest, $gap)}]
-    set message [format "channel %s to %s %.3f um, limit %g um" [$lower getName] [$upper getName] $gap $max_channel]
-    if {$gap > $max_channel || $gap < 0} {
-      fail $message
-    } else {
-      pass $message
-    }
-  }
-  foreach left $placed {
-    lassign [box_of $left] x0 y0 x1 y1
-    foreach right $placed {
-      lassign [box_of $right] u0 v0 u1 v1
-      if {$right eq $left || min($y1, $v1) - max($y0, $v0) <= 0 || $u0 < $x1} continue
-      puts [format "note spine between %s and %s %.3f um" [$left getName] [$right getName] [expr {($u0 - $x1) / $dbu}]]
     }
   }
   lappend summary [format "widest channel %.1f um" $widest]

@@ -55,6 +55,7 @@ selftest-floorplan:
 	@$(call expect,fail,floorplan_top_keepout,1 instances within 6 um of the sensor,$(call top_check,top_keepout))
 	@$(call expect,fail,floorplan_top_sensor_moved,FAIL sensor lower left,$(call top_check,top_sensor_moved))
 	@$(call expect,fail,floorplan_top_channel,channel u_slice0 to u_slice1 14,$(call top_check,top_channel))
+	@$(call expect,fail,floorplan_top_spine,channel u_slice1 to u_slice3 37.976,$(call top_check,top_spine))
 	@$(call expect,fail,floorplan_top_pin_north,axi_arvalid on north,$(call top_check,top_pin_north))
 	@$(call expect,fail,floorplan_top_scan_above_ring,scan_\* pins reach,$(call top_check,top_scan_above_ring))
 	@$(call expect,fail,floorplan_top_chain_two_clocks,clocks clk ring_clk,$(call top_check,top_chain_two_clocks))

@@ -123,18 +123,19 @@ proc top_cases {} {
   initialize_floorplan -die_area {0 0 160 120} -core_area {0 0 160 120} -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
 
-  # Partitions, sensor, cache and a few cells
+  # Partitions, sensor, cache and a few cells. One slice stands beside the sensor, since two would face
+  # each other across more than 12 um.
   put u_slice0 42 44
   put u_slice1 42 84
-  put u_slice2 120 44 MY
-  put u_slice3 120 84 MY
+  odb::dbInst_destroy [inst u_slice2]
+  put u_slice3 92 84 MY
   put u_enc 42 10
   put u_tsense 88 48
   put u_cache 2 20
-  put u_flop0 100 100
-  put u_flop1 104 100
-  put u_out0 100 102.06
-  put u_ready 104 102.06
+  put u_flop0 140 100
+  put u_flop1 144 100
+  put u_out0 140 102.06
+  put u_ready 144 102.06
   put u_arvalid 100 5.13
   put u_rready 104 5.13
   put u_ring0 36 110.16
@@ -162,15 +163,17 @@ proc top_cases {} {
   # Bad copies of the top
   put u_flop1 110 76
   write_def $out/top_keepout.def
-  put u_flop1 104 100
+  put u_flop1 144 100
   put u_tsense 89 48
   write_def $out/top_sensor_moved.def
   put u_tsense 88 48
   put u_slice1 42 88
-  put u_slice3 120 88 MY
+  put u_slice3 92 88 MY
   write_def $out/top_channel.def
   put u_slice1 42 84
   put u_slice3 120 84 MY
+  write_def $out/top_spine.def
+  put u_slice3 92 84 MY
   pin axi_arvalid M5 22 120
   write_def $out/top_pin_north.def
   pin axi_arvalid M5 20 0
