@@ -8,7 +8,9 @@ set_load 5 [all_outputs]
 source constraints/drivers.sdc
 source constraints/derate.sdc
 
-# The register files have a typical view only, so they carry 10% instead of 5%.
+# The register files have a typical view only. The derate below scales their clock-to-output by 10% in
+# place of 5%, while their setup and hold checks keep the view's figures, so slack at their pins is an
+# estimate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 

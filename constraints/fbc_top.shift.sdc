@@ -13,7 +13,8 @@ source constraints/drivers.sdc
 source constraints/derate.sdc
 
 # The cache SRAMs and the sensor have a typical view only (the sensor's figures are the same at every
-# corner), so they carry 10% instead of 5%.
+# corner). The derate below scales their clock-to-output by 10% in place of 5%, while their setup and
+# hold checks keep the view's figures, so slack at the SRAMs' pins is an estimate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fbc_tsense}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fbc_tsense}]
 

@@ -102,6 +102,36 @@ if {$sensor_instance ne {}} {
   }
 }
 
+# MEMORY PATHS
+# The SRAM and register-file views are typical ones, so slack on paths that start or end at a memory pin
+# is an estimate. The worst of each is reported apart, by kind of memory.
+puts "\nmemory paths, $mode mode (typical memory views: estimates)"
+puts [format "%-20s %5s %-6s %-5s %10s  %s" memory count check corner "slack ps" "worst path"]
+foreach {kind masters} {cache {fakeram7_256x256} register_file {fakeregfile_128x64 fakeregfile_64x64}} {
+  set instances {}
+  foreach master $masters {
+    set instances [concat $instances [get_cells -quiet -hierarchical -filter "ref_name == $master"]]
+  }
+  if {[llength $instances] == 0} {
+    give_up "no instance of $masters"
+  }
+  foreach {check min_max} {setup max hold min} {
+    foreach corner {slow fast} {
+      foreach {side direction} {from -from to -to} {
+        set paths [find_timing_paths $direction $instances -path_delay $min_max -corner $corner -group_path_count 1]
+        if {[llength $paths] == 0} {
+          incr failures
+          puts "FAIL $check at $corner: no path $side a $kind"
+          continue
+        }
+        set path [lindex $paths 0]
+        puts [format "%-20s %5d %-6s %-5s %10.1f  %s -> %s" "$kind ($side)" [llength $instances] $check $corner \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+}
+
 if {$figure_file ne {}} {
   write_figures $figure_file $mode $slack_rows $clock_rows $sensor_rows
 }
