@@ -41,8 +41,10 @@ cells at the tree stage and 1,986 at global routing (2,279 and 1,228 before).
 Routed hold ECO
 ---------------
 
-On the new routes one chain link missed hold after detailed routing, although global routing had
-left every end at least 13.4 ps above zero:
+On the new routes one chain link missed hold after detailed routing. This is a scan input, timed
+only in shift mode. The 13.4 ps that the hook after global routing printed as its worst hold are the
+functional mode's figure, where ``scan_en`` is held at 0 and the scan inputs are not checked, so the
+hook never repaired or reported this path, and the miss need not have come from detailed routing:
 
 .. code-block:: text
 

@@ -57,8 +57,9 @@ export HOLD_SLACK_MARGIN = 14
 # HOLD REPAIR
 # Only ends that miss the margin are padded. Padding the ones that met it narrowly as well took the top
 # from 2,305 hold cells after the tree to 10,587 routed, on paths that then held some 60 ps over the
-# margin. The global routing stage's own repair is left out, since the hook after it repairs both modes on
-# the same routes.
+# margin. The global routing stage's own repair is left out. The hook after it repairs slew, load and
+# fanout in both modes, but setup and hold under the functional SDC alone, where scan_en is held at 0 and
+# the scan inputs are unchecked, so hold in shift mode is next repaired by the routed hold ECO below.
 export HOLD_REPAIR_OPTIONS = $(HOLD_MISSED_ONLY)
 export SKIP_INCREMENTAL_REPAIR = 1
 
