@@ -408,7 +408,7 @@ check-flat-timing: $(foreach level,$(LEVELS),final-$(level))
 	mkdir -p $(FLAT)
 	for mode in func shift; do
 	  scripts/listed.sh flat_timing_$$mode scripts/flat_timing.tcl $(flat_inputs) -mode $$mode \
-	    -sdc constraints/fbc_top.$$mode.sdc -sensor u_tsense -figures $(FLAT)/$$mode.txt -write_sdc $(FLAT)/fbc_top.$$mode.sdc
+	    -sdc constraints/fbc_top.$$mode.sdc -sensor u_tsense $(foreach memory,fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64,-memory $(memory)) -figures $(FLAT)/$$mode.txt -write_sdc $(FLAT)/fbc_top.$$mode.sdc
 	done
 
 check-clock-tree: $(foreach level,$(LEVELS),final-$(level))

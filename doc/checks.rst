@@ -75,6 +75,13 @@ Checks
      - No negative slack, and no sensor pin without a timed path
      - ``sensor_slow_select.spef`` with a slow chip-select net, and a sensor instance name that
        does not exist
+   * - ``flat_timing.tcl -memory``
+     - In the same session, the worst setup and hold slack at both corners of the paths that start
+       and that end at the instances of each memory named, printed as estimates, since the memory
+       views are typical ones
+     - No memory named without an instance, and none without a timed path each way
+     - The case's register file, whose data pins are unconnected, and a memory that the case does
+       not hold
    * - ``check_handoff.tcl``
      - The hand-off folder read alone into a fresh timing session with the kit's cell views: the
        top's netlist linked with the partitions' netlists and SPEF, under the hand-off SDC of one

@@ -7,6 +7,7 @@ CHECK_ARGV="$*" exec sta -no_splash -threads 4 -exit "$0"
 set sensor_instance {}
 set figure_file {}
 set sdc_copy {}
+set memories {}
 set words [lsearch -all -inline -not -exact [split [string trim $::env(CHECK_ARGV)]] {}]
 set rest {}
 for {set index 0} {$index < [llength $words]} {incr index} {
@@ -14,6 +15,7 @@ for {set index 0} {$index < [llength $words]} {incr index} {
     -sensor { set sensor_instance [lindex $words [incr index]] }
     -figures { set figure_file [lindex $words [incr index]] }
     -write_sdc { set sdc_copy [lindex $words [incr index]] }
+    -memory { lappend memories [lindex $words [incr index]] }
     default { lappend rest [lindex $words $index] }
   }
 }
@@ -104,16 +106,15 @@ if {$sensor_instance ne {}} {
 
 # MEMORY PATHS
 # The SRAM and register-file views are typical ones, so slack on paths that start or end at a memory pin
-# is an estimate. The worst of each is reported apart, by kind of memory.
-puts "\nmemory paths, $mode mode (typical memory views: estimates)"
-puts [format "%-20s %5s %-6s %-5s %10s  %s" memory count check corner "slack ps" "worst path"]
-foreach {kind masters} {cache {fakeram7_256x256} register_file {fakeregfile_128x64 fakeregfile_64x64}} {
-  set instances {}
-  foreach master $masters {
-    set instances [concat $instances [get_cells -quiet -hierarchical -filter "ref_name == $master"]]
-  }
+# is an estimate. The worst of each is reported apart, for each memory named.
+if {[llength $memories]} {
+  puts "\nmemory paths, $mode mode (typical memory views: estimates)"
+  puts [format "%-28s %5s %-6s %-5s %10s  %s" memory count check corner "slack ps" "worst path"]
+}
+foreach master $memories {
+  set instances [get_cells -quiet -hierarchical -filter "ref_name == $master"]
   if {[llength $instances] == 0} {
-    give_up "no instance of $masters"
+    give_up "no instance of $master"
   }
   foreach {check min_max} {setup max hold min} {
     foreach corner {slow fast} {
@@ -121,11 +122,11 @@ foreach {kind masters} {cache {fakeram7_256x256} register_file {fakeregfile_128x
         set paths [find_timing_paths $direction $instances -path_delay $min_max -corner $corner -group_path_count 1]
         if {[llength $paths] == 0} {
           incr failures
-          puts "FAIL $check at $corner: no path $side a $kind"
+          puts "FAIL $check at $corner: no path $side $master"
           continue
         }
         set path [lindex $paths 0]
-        puts [format "%-20s %5d %-6s %-5s %10.1f  %s -> %s" "$kind ($side)" [llength $instances] $check $corner \
+        puts [format "%-28s %5d %-6s %-5s %10.1f  %s -> %s" "$master ($side)" [llength $instances] $check $corner \
           [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       }
     }

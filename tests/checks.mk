@@ -76,6 +76,8 @@ sensor_case = -top sensor_top -netlist $(CASES)/timing/sensor.v -spef $(CASES)/t
 selftest-timing:
 	@mkdir -p $(SELFTEST)
 	@$(call expect,pass,flat_timing,,scripts/flat_timing.tcl $(call flat_case,slice) -mode func)
+	@$(call expect,fail,flat_timing_memory_unconnected,no path from fakeregfile_64x64,scripts/flat_timing.tcl $(call flat_case,slice) -mode func -memory fakeregfile_64x64)
+	@$(call expect,fail,flat_timing_no_memory,no instance of fakeram7_256x256,scripts/flat_timing.tcl $(call flat_case,slice) -mode func -memory fakeram7_256x256)
 	@$(call expect,fail,flat_timing_slow_path,FAIL setup at slow,scripts/flat_timing.tcl $(call flat_case,slice_slow_path) -mode func)
 	@$(call expect,fail,flat_timing_no_partition_spef,no -instance_spef for partition u_slice1,scripts/flat_timing.tcl $(subst -instance_spef u_slice1=$(CASES)/timing/slice.spef,,$(call flat_case,slice)) -mode func)
 	@$(call expect,pass,flat_timing_sensor,,scripts/flat_timing.tcl $(call sensor_case,sensor) -sensor u_tsense)
