@@ -198,6 +198,22 @@ every list reads ahead of the bench. The cell file must therefore not be given a
 whose time unit does not carry to the files after it. ``cfg_tb`` would then run on 1 ns steps, and
 its clock's half period of 0.4165 ns would round to zero.
 
+Row-read monitor
+----------------
+
+``tb/run_bench.sh`` builds the top's bench with one file more than ``design.json`` names,
+``tb/fbc_tb_rows.sv``. It is bound into every ``fbc_slice`` and follows each row decoder's ring
+reads, from the slice's descriptors and row jobs, against the beats of the tile that the row
+decodes. A read outside them fails the run, in every run of the bench.
+
+The sign-off's bench may not reach inside the design, so there a row that reads outside its tile is
+seen on the RTL only where the read meets a write of the same ring word, through the register-file
+wrapper's assertion ``read_write_collision``. The ``errors`` run sweeps the read latency over rows
+that end before their stated length for this reason, since such reads meet the ring's writes at
+about 20 to 36 cycles. The netlists have no assertions, and neither has the RTL that the sign-off's
+mutant check reads, so there a row read outside its tile is caught only if it changes a valid
+tile's samples.
+
 Proofs
 ------
 

@@ -662,11 +662,132 @@ module fbc_tb;
         fail($sformatf("%s stalled the R channel for %0d cycles", name, mem.r_stall_cycles));
     endtask
 
+    // RATE ON MIXED SIZES AND MISSES
+    // Tiles 0 to 599 of one slot are requested once each in index order, with a request waiting
+    // in every cycle and every read, fills too, answered at the phase's latency. The rate is taken
+    // over the middle 80% of their beats. The tiles reach into the next slot's space, so a phase
+    // keeps that slot free as well.
+    localparam int RATE_TILES = 600;
+
+    function automatic real stored_beats(int slot);
+      longint at;
+      int     sum;
+      sum = 0;
+      for (int t = 0; t < RATE_TILES; t++) begin
+        at = entry_address(plain, slot, t);
+        sum += entry_beats(int'(read_line(at >> 6) >> (8 * (at & 63))) & 31);
+      end
+      return real'(sum) / RATE_TILES;
+    endfunction
+
+    task automatic index_rate(string name, int slot, int latency, bit cached);
+      int          start;
+      int          first_beat;
+      int          last_beat;
+      int          half;
+      int          fills_expected;
+      int unsigned fills;
+      int unsigned stalls;
+      real         gsps;
+      watchdog = cycle + 20000 + 20 * latency;
+      mem.read_latency = latency;
+      if (cached) begin
+        for (int t = 0; t < RATE_TILES; t += 32)
+          mc.push(slot, t);
+        drain(2000);
+      end
+      start = int'(mc.beats_returned);
+      fills = mem.fills;
+      stalls = mem.r_stall_cycles;
+      for (int t = 0; t < RATE_TILES; t++)
+        mc.push(slot, t);
+      drain(20000);
+      first_beat = start + 16 * RATE_TILES / 10;
+      last_beat = start + 16 * RATE_TILES * 9 / 10;
+      gsps = decode_rate(first_beat, last_beat);
+      half = (first_beat + last_beat) / 2;
+      $display("%s: %0.2f Gsample/s in the first half of the window, %0.2f in the second", name,
+               decode_rate(first_beat, half), decode_rate(half, last_beat));
+      $display("FIGURE %s_gsps %0.2f", name, gsps);
+      $display("FIGURE %s_mean_beats %0.2f", name, stored_beats(slot));
+      $display("FIGURE %s_r_stall_cycles %0d", name, mem.r_stall_cycles - stalls);
+      fills_expected = cached ? 0 : (RATE_TILES + 31) / 32;
+      if (mem.fills - fills != fills_expected)
+        fail($sformatf("%s made %0d table fills, expected %0d", name, mem.fills - fills, fills_expected));
+      if (gsps < 36.0)
+        fail($sformatf("%s decodes %0.2f Gsample/s, below 36", name, gsps));
+      if (mem.r_stall_cycles != stalls)
+        fail($sformatf("%s stalled the R channel for %0d cycles", name, mem.r_stall_cycles - stalls));
+    endtask
+
+    // Fisher-Yates on the maker's draws.
+    function automatic void shuffle(ref int items [$]);
+      int other;
+      int held;
+      for (int n = items.size() - 1; n > 0; n--) begin
+        other = maker.below(n + 1);
+        held = items[n];
+        items[n] = items[other];
+        items[other] = held;
+      end
+    endfunction
+
+    // A tile that is stored in exactly the beats given (2 to 10), from flat rows to noisy ones.
+    function automatic coded_t of_beats(int beats);
+      coded_t coded;
+      tile_t  samples;
+      int     total;
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        total = maker.range((beats == 2) ? 720 : 512 * beats - 511, 512 * beats);
+        if (maker.of_length(total, (attempt < 40) ? attempt % 4 : attempt - 36, samples)) begin
+          coded = code(samples);
+          if (coded.beats != beats)
+            fail($sformatf("a tile of %0d bits is stored in %0d beats", total, coded.beats));
+          return coded;
+        end
+      end
+      fail($sformatf("no tile of %0d beats", beats));
+      return code(samples);
+    endfunction
+
+    // Tiles of 3 to 7 beats, as many of each, in random order, all hits.
+    task automatic rate_sizes(string name, int slot, int latency);
+      coded_t sized [8][$];
+      int     beats [$];
+      for (int b = 3; b <= 7; b++)
+        for (int n = 0; n < 6; n++)
+          sized[b].push_back(of_beats(b));
+      for (int t = 0; t < RATE_TILES; t++)
+        beats.push_back(3 + t % 5);
+      shuffle(beats);
+      foreach (beats[t])
+        place_coded(plain, slot, t, sized[beats[t]][maker.below(6)]);
+      index_rate(name, slot, latency, 1'b1);
+    endtask
+
+    // Half raw and half 5-beat tiles in random order, all hits, from the pool.
+    task automatic rate_mixed(string name, int slot, int latency);
+      int kinds [$];
+      for (int t = 0; t < RATE_TILES; t++)
+        kinds.push_back((t % 2) ? CONTENT_NOISE : CONTENT_HALF);
+      shuffle(kinds);
+      foreach (kinds[t])
+        place_coded(plain, slot, t, pick(content_t'(kinds[t])));
+      index_rate(name, slot, latency, 1'b1);
+    endtask
+
+    // Raw tiles from the pool on table lines that are not cached, so one fill every 32 tiles.
+    task automatic rate_misses(string name, int slot, int latency);
+      for (int t = 0; t < RATE_TILES; t++)
+        place_coded(plain, slot, t, pick(CONTENT_NOISE));
+      index_rate(name, slot, latency, 1'b0);
+    endtask
 
     // ERROR RESPONSES AND DAMAGED TILES
     // Read errors on the first, a middle and the last fetched beat, beats without RLAST,
     // headers that break the limits, invalid entries, failed table fills, rows whose codes
-    // overrun their lengths, and failed writes, all under back-pressure on every channel.
+    // overrun their lengths, and failed writes, all under back-pressure on every channel. Then
+    // rows that end before their stated lengths, and a row stated past its codes.
     function automatic void place_damaged(int slot, int tile, slot_t bits, int entry);
       write_slot(setting, slot, tile, bits, 10);
       set_entry(setting, slot, tile, entry);
@@ -774,6 +895,144 @@ module fbc_tb;
       drain(1000);
       if (mc.error_tiles < 40)
         fail($sformatf("only %0d error tiles", mc.error_tiles));
+
+      // rows that end before their stated length and a row stated past its codes, on a memory
+      // that never stalls
+      mem.latency_spread = 0;
+      mem.ar_ready_percent = 100;
+      mem.r_valid_percent = 100;
+      mem.aw_ready_percent = 100;
+      mem.w_ready_percent = 100;
+      mem.b_valid_percent = 100;
+      row_overrun(3);
+      row_tail(4);
+    endtask
+
+    // ROWS THAT END BEFORE THEIR STATED LENGTH
+    // Each kind comes in a group of four requests, so every slice takes in turn a 9-beat tile, a
+    // 10-beat tile whose row 7 is stated as 1,024 bits while its codes take about 200, an 8-beat
+    // tile, a 2-beat tile and a raw tile. Only the damaged tile's samples are left open. The
+    // latencies of 20 to 32 cycles are those at which a row that reads outside its tile also meets
+    // the ring's writes, which the register file's assertion reports without a probe in the design.
+    task automatic row_overrun(int slot);
+      coded_t kinds [5][$];
+      coded_t coded;
+      tile_t  samples;
+      int     total;
+      int     latencies [9] = '{1, 8, 16, 20, 24, 28, 32, 64, 160};
+      for (int lane = 0; lane < 4; lane++) begin
+        kinds[0].push_back(of_beats(9));
+        kinds[2].push_back(of_beats(8));
+        kinds[3].push_back(of_beats(2));
+        kinds[4].push_back(code(maker.content(CONTENT_NOISE)));
+        for (int attempt = 0; attempt < 1000; attempt++) begin
+          samples = maker.gradient(maker.below(1024), maker.range(-3, 3), maker.range(-3, 3), 2);
+          if (row_length(samples, 7) >= 170 && row_length(samples, 7) <= 230)
+            break;
+        end
+        coded = code(samples);
+        coded.bits = set_header_length(coded.bits, 7, 1024);
+        total = HEADER_BITS;
+        for (int r = 0; r < 8; r++)
+          total += header_length(coded.bits, r);
+        if (total > TILE_BITS || row_length(samples, 7) < 170 || row_length(samples, 7) > 230 || kinds[4][lane].beats != 10)
+          fail($sformatf("damaged tile of %0d bits with row 7 in %0d, raw tile of %0d beats", total,
+                         row_length(samples, 7), kinds[4][lane].beats));
+        kinds[1].push_back(coded);
+      end
+
+      // tile 20 n + 4 k + lane holds kind k, for 12 rounds n
+      for (int n = 0; n < 12; n++)
+        for (int k = 0; k < 5; k++)
+          for (int lane = 0; lane < 4; lane++) begin
+            coded = kinds[k][maker.below(4)];
+            if (k == 1) begin
+              place_damaged(slot, 20 * n + 4 * k + lane, coded.bits, 20);
+              note_truth(tile_address(plain, slot, 20 * n + 4 * k + lane), entry_address(plain, slot, 20 * n + 4 * k + lane),
+                         1'b0, '0, 1'b1);
+            end else begin
+              place_coded(plain, slot, 20 * n + 4 * k + lane, coded);
+            end
+          end
+      watchdog = cycle + 20000;
+      hold_main_reset(32);
+      for (int t = 0; t < 240; t += 32)
+        mc.push(slot, t);
+      drain(2000);
+
+      // Two rounds at each latency. Each latency starts on empty rings, so that the tiles after
+      // the damaged one are in before its rows are done.
+      foreach (latencies[i]) begin
+        mem.read_latency = latencies[i];
+        for (int n = 2 * i; n < 2 * i + 2; n++)
+          for (int t = 0; t < 20; t++)
+            mc.push(slot, 20 * (n % 12) + t);
+        drain(4000);
+      end
+    endtask
+
+    // A ROW STATED PAST ITS CODES
+    // A tile of entry 8 stored with entry 20 and row 4 stated as 1,024 bits, so rows 5 to 7 start
+    // in the zero padding and the codes of each run past its stated end. After a reset it is
+    // requested six times, one at a time, on slices 0, 1, 2, 3, 0 and 1. Every bit that a row can
+    // read past its stated end is zero, whether taken from the padding or given for a read past the
+    // beats, so the six returns must agree and equal the reference model's samples.
+    task automatic row_tail(int slot);
+      coded_t coded;
+      slot_t  bits;
+      int     rest;
+      int     start;
+      int     total;
+      int     differ;
+      int     first;
+      int     returned;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        coded = code(maker.gradient(maker.below(1024), maker.range(-3, 3), maker.range(-3, 3), maker.range(2, 4)));
+        rest = 0;
+        for (int r = 4; r < 8; r++)
+          rest += header_length(coded.bits, r);
+        if (coded.entry == 8 && rest < 1024)
+          break;
+      end
+      bits = set_header_length(coded.bits, 4, 1024);
+      start = HEADER_BITS;
+      total = HEADER_BITS;
+      for (int r = 0; r < 8; r++) begin
+        if (r < 5)
+          start += header_length(bits, r);
+        total += header_length(bits, r);
+      end
+      if (coded.entry != 8 || total > TILE_BITS || (bits >> start) != '0)
+        fail($sformatf("damaged tile of entry %0d, %0d stated bits and row 5 at bit %0d, with %0d bits set from there",
+                       coded.entry, total, start, $countones(bits >> start)));
+      place_damaged(slot, 0, bits, 20);
+      watchdog = cycle + 8000;
+      mem.read_latency = 40;
+      hold_main_reset(32);
+      mc.keep_returns = 1'b1;
+      returned = int'(mc.returned);
+      for (int n = 0; n < 6; n++) begin
+        mc.push(slot, 0);
+        while (int'(mc.returned) < returned + n + 1 && cycle < watchdog)
+          @(posedge clk);
+      end
+      drain(1000);
+      mc.keep_returns = 1'b0;
+      for (int n = 1; n < mc.kept.size(); n++) begin
+        differ = 0;
+        first = -1;
+        for (int s = 0; s < TILE_SAMPLES; s++)
+          if (mc.kept[n][10*s +: 10] != mc.kept[0][10*s +: 10]) begin
+            differ++;
+            if (first < 0)
+              first = s;
+          end
+        if (differ > 0)
+          fail($sformatf("request %0d returned %0d samples other than request 1, first at row %0d column %0d: %0d against %0d",
+                         n + 1, differ, first / 64, first % 64, mc.kept[n][10*first +: 10], mc.kept[0][10*first +: 10]));
+      end
+      if (mc.kept.size() != 6)
+        fail($sformatf("%0d of 6 requests returned", mc.kept.size()));
     endtask
 
     // CODES AT THEIR LIMITS
@@ -1628,6 +1887,7 @@ module fbc_tb;
   string test = "workload";
   int unsigned seed = 1;
   int requests = 240;   // measured requests of the rate runs (+requests=N)
+  int mixed_latency = 0;   // read latency of the mixed-size and fill phases, if not their own (+mixed_latency=N)
   scenario run;
 
   initial begin
@@ -1635,6 +1895,7 @@ module fbc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("requests=%d", requests));
+    void'($value$plusargs("mixed_latency=%d", mixed_latency));
     maker = new(seed);
     run = new();
     run.shadow_clear();
@@ -1642,8 +1903,15 @@ module fbc_tb;
     case (test)
       "workload":      run.run_workload();
       "raw_workload":  run.run_rate("raw", CONTENT_NOISE, 40, requests);
-      "latency_coded": run.run_rate("latency_coded", CONTENT_HALF, 200, requests);
-      "latency_raw":   run.run_rate("latency_raw", CONTENT_NOISE, 90, requests);
+      "latency_coded": begin
+        run.run_rate("latency_coded", CONTENT_HALF, 200, requests);
+        run.rate_sizes("latency_coded_sizes", 2, mixed_latency > 0 ? mixed_latency : 200);
+      end
+      "latency_raw": begin
+        run.run_rate("latency_raw", CONTENT_NOISE, 90, requests);
+        run.rate_mixed("latency_raw_mixed", 2, mixed_latency > 0 ? mixed_latency : 90);
+        run.rate_misses("latency_raw_misses", 4, mixed_latency > 0 ? mixed_latency : 90);
+      end
       "errors":        run.run_errors();
       "codes":         run.run_codes();
       "slot_stride":   run.run_slot_stride();

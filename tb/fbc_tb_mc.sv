@@ -38,6 +38,7 @@ module fbc_tb_mc
   bit trace = 1'b0;          // print every request and first read (+trace)
   bit ignore_blocks = 1'b0;  // break interface rule 1, to see its check fail
   int tag_limit = 64;        // tags in use at once
+  bit keep_returns = 1'b0;   // keep the samples of every returned tile in kept
 
   tile_maker draws;
 
@@ -70,6 +71,7 @@ module fbc_tb_mc
     int     chosen;
     bit      two_settings;
     config_t settings [2];
+    tile_t   got;
   } open_t;
 
   open_t  open_tags [64];
@@ -94,6 +96,7 @@ module fbc_tb_mc
   longint      beat_cycles [$];  // cycle of every returned beat
   longint      accept_cycles [$];
   longint      first_accept_after_reset = -1;
+  tile_t       kept [$];         // in return order
 
   function automatic void push(int slot, int tile, trigger_t trigger = AT_ONCE);
     queue.push_back('{slot: slot, tile: tile, trigger: trigger, seen: 1'b0});
@@ -137,6 +140,7 @@ module fbc_tb_mc
 
   function automatic void end_change();
     setting_changing = 1'b0;
+    first_reads.delete();
   endfunction
 
   // Drop everything open, as the block does in its reset.
@@ -193,6 +197,8 @@ module fbc_tb_mc
               && newest_seen >= 0 && open_tags[tag].beats == 15)
             fail($sformatf("tag %0d accepted at %0d used the old setting after one accepted at %0d used the new one",
                            tag, open_tags[tag].accepted, newest_seen));
+          if (keep_returns)
+            open_tags[tag].got[320*int'(mc_ret_beat) +: 320] = mc_ret_data;
           open_tags[tag].beats++;
           if (open_tags[tag].beats == 16 && open_tags[tag].choices == 2 && open_tags[tag].chosen >= 0) begin
             if (open_tags[tag].chosen == 1)
@@ -208,6 +214,8 @@ module fbc_tb_mc
             open_count--;
             open_for_key[tile_key(open_tags[tag].slot, open_tags[tag].tile)]--;
             returned++;
+            if (keep_returns)
+              kept.push_back(open_tags[tag].got);
             if (mc_ret_err)
               error_tiles++;
             if (trace)

@@ -11,7 +11,7 @@ rtl=$(ls rtl/*.sv | grep -v -e '/fbc_pkg.sv$' -e '/fbc_tsense.sv$')
 mkdir -p "$build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module fbc_tb -Mdir "$build" -j 4 \
-  rtl/fbc_pkg.sv $rtl views/sram/*.v ${CELL_MODELS:-} -f tb/fbc_tb.f > "$build/build.log" 2>&1 \
+  rtl/fbc_pkg.sv $rtl views/sram/*.v ${CELL_MODELS:-} -f tb/fbc_tb.f tb/fbc_tb_rows.sv > "$build/build.log" 2>&1 \
   || { grep -E '%Error' "$build/build.log" | head -20; exit 1; }
 
 failed=0
