@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and budgets. Rows R1 to R11 are the faults found that way. Rows A to E
 were found by a second reading of the fixed plan against the interface, and
-rows F and G while this specification was written. Every fix is in
+rows F and G while this specification was written. Rows H to M come from a
+review of the change from strict rotation to the first slice with room, made
+on the requirements and the changed plan alone, with a cycle model of the
+plan's timings. Every fix is in
 ``plan.rst`` and ``interface.rst``, and the request-path model of
 ``model.rst`` settled the races of rows R6 and A.
 
@@ -192,7 +195,10 @@ rows F and G while this specification was written. Every fix is in
      - serious
      - A row decoder never reads outside its tile's beats. Such a read gives
        zero bits and does not touch the SRAM.
-     - ``test=errors`` (rows that overrun their length)
+     - ``test=errors``: rows whose codes end before their stated length, at
+       read latencies of 1 to 160 cycles, and a row stated past its codes
+       requested six times on four slices, each return against the reference
+       model; the bench's row-read monitor (``tb/run_bench.sh``)
    * - G
      - A slice accepts a tile only while 10 ring beats are free, so at 2:1
        five tiles are resident, not six. The ring then covers about 230
@@ -209,6 +215,65 @@ rows F and G while this specification was written. Every fix is in
        Bitstream buffer and read latency).
      - ``test=latency_raw``, ``test=latency_coded``, and the single-tile
        latencies of the slice's unit bench
+
+   * - H
+     - Tiles of mixed sizes. Under strict rotation one slice that holds large
+       tiles turns every request away, while others have room: half raw, half
+       5-beat tiles at 90 cycles gave 33.4 Gsample/s, and tiles of 3 to 7
+       beats at 200 cycles 31.6. With the first slice with room, a cycle model
+       still gives 0.977 and 0.937 of the goal, since a slice turns requests
+       away with up to 9 beats free and tiles wait for their own slice's
+       decoder.
+     - serious
+     - A request goes to the first slice with room after the last one chosen.
+       The rates rose to 34.7 and 34.6 Gsample/s, still below 36. The read
+       latency stated for the rate is the one measured on mixed content
+       (``interface.rst``, Read latency). Not fixed at 90 and 200 cycles.
+     - ``test=latency_raw`` (``latency_raw_mixed``) and ``test=latency_coded``
+       (``latency_coded_sizes``), both failing and listed in
+       ``signoff/pending``
+   * - I
+     - Tiles read in index order with the table not cached. Every request
+       taken while a fill is in flight is a miss on the same line, so no tile
+       read leaves for about 106 cycles once every 32 tiles, and each slice
+       runs dry: 0.87 of the goal at 90 cycles in the model, 31.4 Gsample/s in
+       the bench.
+     - serious
+     - Not fixed. Hiding the fill needs the next line fetched ahead. The
+       stated latency with fills is 50 cycles.
+     - ``test=latency_raw`` (``latency_raw_misses``), failing and listed
+   * - J
+     - The plan's ready rule kept room for two requests while ready was low,
+       when no request can come at the next edge, so one slice with room for
+       one request stayed unused.
+     - moderate
+     - Ready is registered from room for one request while it is low and for
+       two while it is high, as the RTL does.
+     - ``tests/unit/front_tb.sv`` (no slice with room passed over, no
+       request taken without room)
+   * - K
+     - The cycle in which the slice is chosen was stated two ways, and "the
+       slice chosen last" was not defined.
+     - minor
+     - The plan gives one statement: the choice for an edge is made in the
+       cycle before it, from the credits less the requests of the last two
+       edges, and the rotation moves on a request taken.
+     - ``tests/unit/front_tb.sv`` (the first request after reset goes to slice
+       0)
+   * - L
+     - A run of first reads to one slice, returned back to back, holds the
+       R channel for about 14 cycles, and the plan gives no bound.
+     - minor
+     - None in the RTL: no beat is lost, and the rate runs count R-channel
+       stall cycles. The bound is not stated.
+     - ``test=workload`` and the rate runs (no R-channel stall)
+   * - M
+     - Capacities a verifier needs were not stated: requests in flight, reads
+       outstanding on AXI, the wait list of misses.
+     - minor
+     - ``interface.rst`` states at most 56 requests taken and not yet
+       returned. The others are not stated yet.
+     - None yet: no committed run counts the requests in flight
 
 Results of the twelve bench runs after the fix of row G: every run passes,
 ``latency_coded`` with 37.17 Gsample/s (35.84 before) and ``latency_raw`` with

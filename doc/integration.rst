@@ -337,9 +337,10 @@ Ordering:
 
 - Read data and write responses of one ID must return in issue order, as AXI4 requires. The order
   between IDs is free.
-- Tile reads on one ID are issued in order, except that a tile's first read can overtake the
-  previous tile's later reads. The block gives every returning beat its own ring address, so that
-  order does not matter.
+- Tile reads on one ID are issued in order, except that a tile's first read is not paced and can
+  overtake any earlier read of its slice, the first read of a tile that waited on a table fill
+  included. The block gives every returning beat its own ring address, so that order does not
+  matter.
 - A tile's entry write is issued only after the write responses of all its data bursts.
 - ``RLAST`` must be high on every beat, since every read is one beat. A beat with ``RLAST`` low is
   handled as an error response.
@@ -350,14 +351,12 @@ a table fill installs nothing, and every request waiting on it returns an error 
 tile data write makes the block write the tile's entry as 0, so that a later request for it returns
 an error tile. An error on an entry write is ignored, and ``rec_done`` still follows.
 
-The decode rate of 36 Gsample/s assumes a read latency, from the AR handshake to the R beat at the
-block's pins, of at most 200 ``clk`` cycles on content coded at 2:1 and 90 cycles on raw content.
-At those latencies the testbench decodes 37.17 and 38.01 Gsample/s (``latency_coded`` and
-``latency_raw``, ``runs/19``). The bitstream buffer covers about 210 and 100 cycles by the
-derivation in ``plan.rst`` (Bitstream buffer and read latency). A longer latency lowers the decode
-rate and loses nothing. ``axi_rready`` is low only while beats wait in the block's two-entry R
-buffer, which a memory that returns each ID's beats no closer together than they were issued never
-causes, and ``axi_bready`` is high whenever the main domain is out of reset.
+The decode rate of 36 Gsample/s assumes the read latency that ``interface.rst`` (Read latency)
+states, from the AR handshake to the R beat at the block's pins and the same for tile reads and
+table fills. ``plan.rst`` (Bitstream buffer and read latency) derives it and names the runs. A
+longer latency lowers the decode rate and loses nothing. ``axi_rready`` is low only while beats
+wait in the block's two-entry R buffer, which happens when a slice's beats come back closer than 4
+cycles apart, and ``axi_bready`` is high whenever the main domain is out of reset.
 
 Motion compensation
 -------------------

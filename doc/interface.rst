@@ -282,15 +282,29 @@ request's tag and beat indices 0 to 15 in order.
 Beat ``b`` holds row ``b >> 1``, columns ``32 (b & 1)`` to ``32 (b & 1) + 31``.
 Sample ``j`` of the beat is at ``mc_ret_data[10 j + 9 : 10 j]``.
 
+A slice has room for a request while it has a free descriptor and 10 free
+ring beats not reserved by an earlier request. A request goes to the first
+slice with room in rotation order, starting after the slice that took the
+request before it. The first request after ``rst_n`` is released goes to slice
+0, and ``ring_rst_n`` and configuration copies leave the rotation as it is. The
+slice is seen at the pins as the ID of the tile's reads.
+
 ``mc_req_ready`` is high only while all of these hold:
 
 - the main domain is out of reset and its configuration copy is applied, with
   no copy waiting,
 - ``CTRL[0]`` (decode enable) is 1,
-- the next slice in rotation has a free descriptor and 10 free ring beats not
-  reserved by an earlier request,
+- some slice has room for the request, with the request that may be taken at
+  the edge before counted against the slice that it goes to,
 - the miss table can take a miss from every request accepted and not yet
   looked up.
+
+At most 56 requests are taken and not yet returned in full. A slice holds at
+most 8 tiles with descriptors, and frees a tile's descriptor before its return
+ends: a coded tile's when its last row is decoded, a raw tile's when its last
+return beat has read the ring, and an error tile's at once. Up to 6 more tiles
+of a slice without descriptors can be in its return: 4 waiting, the one being
+returned and one whose last beats are on their way to ``mc_ret``.
 
 ``mc_ret`` carries at most one beat a cycle. Beats of one tile come in order.
 Beats of different tiles can interleave in any way.
@@ -412,13 +426,20 @@ Read latency
 ~~~~~~~~~~~~
 
 The decode rate of 36 Gsample/s holds while the AXI read latency (AR handshake
-to R beat at the port) is at most about 210 cycles on content coded at 2:1 and
-about 100 cycles on raw content. ``plan.rst`` derives both. A longer latency
-lowers the decode rate without loss of data.
+to R beat at the port), the same for tile reads and table fills, is at most:
 
-A memory that returns each ID's beats no closer together than they were issued
-never stalls the R channel. If it returns a slice's beats closer than 4 cycles
-apart, ``axi_rready`` falls for the cycles needed, and no beat is lost.
+- 170 cycles on coded content of 3 to 7 beats a tile (2:1 on average) whose
+  entries are cached,
+- 50 cycles on content with raw tiles, up to all raw, and with up to one table
+  fill for every 32 tiles.
+
+``plan.rst`` derives the bound and names the runs. A longer latency lowers the
+decode rate without loss of data.
+
+A slice writes a beat in 4 cycles. If the memory returns a slice's beats closer
+than that, which follows when a slice's first reads are issued in consecutive
+cycles and the memory keeps their spacing, ``axi_rready`` falls for the cycles
+needed, and no beat is lost.
 
 Write latency
 ~~~~~~~~~~~~~
@@ -617,11 +638,11 @@ Where requests meet
        invalidation of its line. Fills of the line not yet installed two
        cycles after the response are dropped.
    * - Reads on one AXI ID (0 to 3)
-     - Issued in order, except that a tile's first read is sent outside the
-       4-cycle pacing and can overtake the previous tile's continuation reads.
-       The top records each read's ring address in a per-slice queue in issue
-       order and gives every returning beat its address, so the return order
-       across tiles is free.
+     - Issued in order, except that a tile's first read is not paced and can
+       overtake any earlier read of its slice, the first read of a tile that
+       waited on a fill included. The top records each read's ring address in
+       a per-slice queue in issue order and gives every returning beat its
+       address, so the return order across tiles is free.
    * - Fills on ID 4
      - Returned in issue order and matched to the miss table in that order.
    * - Writes on IDs 5 and 6

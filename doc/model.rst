@@ -86,7 +86,8 @@ Message model
 
 ``model/fbc_messages.m`` has one rule per message. The rules are:
 
-- ``mc_req``: accept with rotation over the slices and the credit check.
+- ``mc_req``: accept to the first slice with room after the one chosen last,
+  with the credit check.
 - ``lookup``: hit, join of an outstanding fill of the line, or a new fill (AXI
   ID 4).
 - ``fill_serve`` and ``fill_resp``: the memory reads the line at any time
@@ -138,7 +139,7 @@ and the memory, slice and write-path events take effect at the end of it.
      - Work in the cycle before the edge
    * - 0
      - input register
-     - ``mc_req`` accepted, slice chosen, credits taken
+     - ``mc_req`` accepted, first slice with room chosen, credits taken
    * - 1
      - SRAM address
      - SRAM port given to the lookup (then invalidations, then fill installs)
@@ -238,20 +239,21 @@ other work on the machine:
      - Rules fired
      - Time
    * - ``fbc_messages_errors``
-     - 11,279,186
-     - 28,378,936
-     - 120 s
+     - 11,856,324
+     - 30,022,658
+     - 75 s
    * - ``fbc_messages_copy``
-     - 22,885,608
-     - 63,401,820
-     - 255 s
+     - 23,976,532
+     - 66,497,713
+     - 157 s
    * - ``fbc_front_pipe``
-     - 527,374
-     - 9,877,715
-     - 53 s
+     - 530,158
+     - 9,931,843
+     - 37 s
 
-No run reported an error or a deadlock. The copy run uses about 85% of the
-5-minute limit, so a larger size for it needs a cut elsewhere. The message
+No run reported an error or a deadlock. The copy run uses about half of the
+5-minute limit, and more on a loaded machine, so a larger size for it needs a
+cut elsewhere. The message
 model has as many states as before the raw tile's split release: at its size
 the last beat that a returning tile still holds never keeps a request out, so
 the split changes no transition, and its ownership checks still apply.
@@ -356,10 +358,15 @@ rule below is the decision, and the specification and the RTL must follow it.
   joins it and is served from the fill data.
 - ``mc_req_ready`` is high when the input register is free in the next cycle,
   no configuration copy is pending, the miss table has more free entries than
-  there are accepted requests not yet past it, and the next slice in rotation
-  has 10 free ring beats and a free descriptor slot, counting earlier accepted
-  requests of that slice at 10 beats each. At allocation the unused beats go
-  back. A miss therefore never waits for a miss table entry.
+  there are accepted requests not yet past it, and some slice has 10 free ring
+  beats and a free descriptor slot, counting earlier accepted requests of that
+  slice at 10 beats each. The request goes to the first such slice after the
+  one chosen last. At allocation the unused beats go back. A miss therefore
+  never waits for a miss table entry. Both models charge a request in the cycle
+  that takes it. The RTL charges it two edges later and counts the requests in
+  between against the slices that they went to, so its ready is lower in some
+  cycles and never higher. The front end's unit bench checks the choice and
+  that no ring or descriptor store overflows.
 - A raw tile gives its ring space back in two steps, its first 8 beats once its
   return has read them and the last 2 with its descriptor slot at its end.
   Because the ring is allocated in order, a later tile can then take only the

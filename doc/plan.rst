@@ -226,14 +226,34 @@ Decode path
 Front end
 ~~~~~~~~~
 
-The front end takes ``mc_req`` (slot, tile, tag) at the north edge and assigns
-it to a slice in rotation. It accepts a request only when the next slice has a
-free descriptor and 10 free ring beats that no other request has reserved, and
-when the miss table can take a miss from every request already accepted and
-not yet looked up. An accepted request therefore never waits for space. The
-request pins go straight into registers, and the handshake is known a cycle
-later, so ``mc_req_ready`` stays high for a second cycle only if the slice
-after the next one has room too.
+The front end takes ``mc_req`` (slot, tile, tag) at the north edge and gives
+it to a slice. A slice has room for a request when it has a free descriptor and
+10 free ring beats that no other request has reserved. A request goes to the
+first slice with room in rotation order, starting after the slice chosen last.
+When every slice has room this is plain rotation. When some have none, one
+slice can take several requests in a row, up to its 8 descriptors, so a slice
+that holds large tiles or a miss that waits on its fill holds up no other
+slice. The rotation starts at slice 0 when ``rst_n`` is released.
+``ring_rst_n`` and configuration copies leave it as it is.
+
+The front end accepts a request only when some slice is sure to have room for
+it, and when the miss table can take a miss from every request already
+accepted and not yet looked up. An accepted request therefore never waits for
+space. The request pins go straight into registers, and the handshake is known
+a cycle later, so the credits are charged two edges after a request is taken.
+In each cycle the front end chooses the slice for a request at the coming edge
+from the credit registers, less 10 beats and a descriptor for each request of
+the last two edges, whose slices are known by then. From the same figures it
+registers ``mc_req_ready`` for the edge after. While ready is high, the
+request at the coming edge may be taken and charged to the chosen slice, so
+ready stays high only while two slices have room, or one has room for two
+requests (20 beats and two descriptors). While ready is low no request can be
+taken at the coming edge, so room for one request raises it. Beats and descriptors that a slice
+frees at this edge count at once for ready, and for the choice a cycle later,
+once they are in the credit registers, which keeps an adder off the choice's
+path. The choice still finds the room that ready counted on, since ready was
+formed a cycle earlier. Every other gain waits for the credit registers, so the
+count errs only on the safe side.
 
 Each request looks its entry up in the length-table cache. A hit sends the
 tile's descriptor to its slice and its first AXI read within 6 cycles (see
@@ -258,10 +278,26 @@ The arbiter gives each cycle to, in order of priority:
 3. a length-table fill (ID 4),
 4. continuation reads, round robin over the slices.
 
-A slice gets at most one read every 4 cycles, except that a first read is not
-held back by this pacing. An in-order memory then returns each slice's beats no
-faster than the slice can write them, and one slice's raw tile does not block
-the R channel for the others.
+The continuation reads of a slice are paced at one every 4 cycles, so an
+in-order memory returns them no faster than the slice can write them, and one
+slice's raw tile does not block the R channel for the others. A first read is
+not held back by this pacing, and it can overtake any earlier read of its
+slice, the first read of a tile that waited on a fill included. A slice can
+get first reads in consecutive cycles, up to one for each of its 8
+descriptors. If the memory returns such a run back to back, the fan-out holds
+its third and later beats in the skid buffer for a few cycles, and
+``axi_rready`` falls.
+
+The arbiter keeps a count per slice of the cycles of writing ahead
+(``busy``, as at the fan-out) from the AR handshakes. It grants a continuation
+read only while the count is at most 3 and no read of the slice is on its way
+to the pins. The count gains 4 a handshake and loses 1 a cycle. While it stays
+above 3, the slice's handshakes are at most one continuation read and the
+first reads of distinct tiles. At most 8 of these tiles are held at once, and
+a tile is freed only after the fan-out has delivered its beats, which it does
+at most once every 4 cycles after the first two. Over ``d`` cycles at most
+``10 + d / 4`` reads therefore come, so the count stays at most 3 + 40 = 43,
+and it is kept in 6 bits.
 
 The grant is registered beside the arbiter and moves in the next cycle to the
 AR pin register at the south edge, which has one skid entry behind it.
@@ -1196,12 +1232,11 @@ Throughput
 Bitstream buffer and read latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring of 32 beats covers a certain AXI read latency ``L`` (cycles from the
-AR handshake to the R beat at the port). A slice accepts a request only while
-10 beats are free, because the entry is not known yet, so at most three raw
-tiles or five 5-beat tiles at 2:1 are resident. The request after them waits
-for the oldest tile to give back enough beats. From the acceptance of a tile to
-the acceptance that its release allows, the tile takes:
+The rings of 32 beats bound the AXI read latency ``L`` (cycles from the AR
+handshake to the R beat at the port, the same for tile reads and table fills)
+under which the decode rate holds. We count what each tile holds and for how
+long. From the acceptance of a hit to the acceptance that its release allows,
+a coded tile of ``B`` beats takes:
 
 - 6 cycles from the request to the AR handshake,
 - ``L``,
@@ -1215,45 +1250,131 @@ the acceptance that its release allows, the tile takes:
 A coded tile is released when row 7 ends. Its header is read as soon as its
 first beat is written, so the rows start 8 cycles after the last beat reaches
 the port, and the release comes about 100 cycles after it, 78 of them for the
-wavefront. A raw tile starts its return as soon as every beat has arrived with
-its response, which is 3 cycles after the last beat, since the return needs
-its last two beats no earlier than 36 cycles later. It gives back its first 8
-beats once its return beat 12 has read them, and the last 2 with its
-descriptor at its end. Because the ring is allocated in order, only those
-leading beats can be taken again. With 2 beats spare, the first release is
-enough for the next raw tile. The figures of the slice's part are those of the
-slice's unit bench, with a return beat every 4 cycles as when the four slices
-share ``mc_ret``.
+wavefront. A coded tile therefore holds its ``B`` beats for ``L + 108 + 4 B``
+cycles, and the other ``10 - B`` beats of its reservation for the 5 cycles
+until its entry is known.
 
-At the needed 68.3 cycles a tile:
+A raw tile starts its return as soon as every beat has arrived with its
+response, which is 3 cycles after the last beat, since the return needs its
+last two beats no earlier than 36 cycles later. It gives back its first 8
+beats once its return beat 12 has read them, after
+6 + 36 + 3 + (3 + 13 x 4) + 3 = 103 cycles and ``L``, and the last 2 with its
+descriptor at its end, 12 cycles later. Because the ring is allocated in
+order, only those leading beats can be taken again. The figures of the slice's
+part are those of the slice's unit bench, with a return beat every 4 cycles as
+when the four slices share ``mc_ret``.
+
+A miss holds its full reservation of 10 beats until its entry has reached its
+slice's queue. For the request that starts the fill that is ``L + 14`` cycles:
+7 to the fill's AR handshake, ``L``, and 7 more through the R port, the miss
+table and the queue. Its first read follows 2 cycles later, and from then on
+it holds its ``B`` beats as a hit would. A request that joins the fill waits
+only for the rest of it.
+
+At 36 Gsample/s a tile enters the block every 512 / 30 = 17.07 cycles. By
+Little's law the tiles in flight then hold ``H / 17.07`` beats on average,
+where ``H`` is the mean over the tiles of beats times the cycles for which they
+are held. Because a request goes to any slice with room, the four rings act as
+one pool of 128 beats for this count, and a slice with large tiles or a waiting
+miss does not hold up the others. A request is turned away only while every
+slice has fewer than 10 free beats. The beats held at that point depend on the
+sizes: 120 with raw tiles alone (three tiles and 2 spare beats in each slice),
+100 with 5-beat tiles alone (five tiles and 7 spare) and at least 4 x 23 = 92
+for any mix. The rate needs ``H / 17.07`` below that level, which bounds ``L``:
 
 .. list-table::
    :header-rows: 1
 
    * - Content
-     - ``B``
-     - Resident tiles
-     - Time allowed
-     - Fixed part
-     - ``L`` covered
-   * - Raw
-     - 10
-     - 3
-     - 3 x 68.3 = 205
-     - 6 + 36 + 3 + (3 + 13 x 4) + 3 = 103
-     - about 100 cycles
-   * - 2:1
-     - 5
-     - 5
-     - 5 x 68.3 = 341
-     - 6 + 16 + 3 + 100 + 3 = 128
-     - about 210 cycles
+     - ``H`` (beat-cycles)
+     - Level turned away
+     - Bound on ``L``
+   * - Raw, all hits
+     - ``10 L + 1054``
+     - 120 (2,048 at 17.07)
+     - 99
+   * - 5 beats, all hits
+     - ``5 L + 665``
+     - 100 (1,707)
+     - 208
+   * - 3 to 7 beats, 5 on average, all hits
+     - ``5 L + 673``
+     - 92 to 120
+     - 180 to 275
+   * - Half raw, half 5 beats, all hits
+     - ``7.5 L + 860``
+     - 92 to 120
+     - 95 to 158
 
-The ring could hold six 2:1 tiles (30 beats), but the room kept for a possible
-raw tile leaves five. We state about 210 cycles at 2:1 and about 100 cycles raw
-as the assumption on the SoC. The testbench's runs ``latency_coded`` (200
-cycles, 2:1) and ``latency_raw`` (90 cycles, raw) decode 37.17 and 38.01
-Gsample/s.
+The bound is needed, not sufficient. Two things that it leaves out lower the
+figures for mixed sizes. A slice turns requests away with up to 9 beats free,
+so the level lies nearer 92 than 120. And a slice decodes its tiles one at a
+time in order, while the slices' loads differ, because a request goes to the
+first slice with room whatever that slice has queued. A tile whose beats are in
+can wait for its slice's decoder, and its beats stay held meanwhile.
+
+Table fills cost more than their own wait. With tiles read in index order, all
+32 tiles of a table line wait on one fill. A slice holds at most three raw
+tiles, so when the line's first request is accepted, its slice has at most two
+other tiles ahead, 128 cycles of decoding and the rest of the tile that it
+decodes. The new tile takes ``2 L + 58`` cycles from its acceptance until its
+beats are in: ``L + 16`` to its first read and ``L + 42`` for its reads. Every
+later request of the line waits on the same fill, so each slice runs dry at
+each fill once ``2 L + 58`` passes the 128 to 192 cycles that it holds, that is
+from ``L`` of about 35 to 67.
+
+The figures that we state as the assumption on the SoC (``interface.rst``, Read
+latency) are those measured in the testbench, with the memory answering every
+read, fills too, a fixed ``L`` after its AR handshake and a request waiting in
+every cycle. The rate is taken over the middle 80% of the returned beats. The
+phases ``latency_coded_sizes`` (of the run ``latency_coded``) and
+``latency_raw_mixed`` and ``latency_raw_misses`` (of ``latency_raw``) request
+600 tiles of one slot once each in index order, at 200 and 90 cycles. The lower
+latencies come from the same runs and seeds with ``+mixed_latency=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Content
+     - ``L``
+     - Decode rate (Gsample/s)
+   * - ``latency_coded``
+     - 5 beats, hits
+     - 200
+     - 37.17
+   * - ``latency_raw``
+     - raw, hits
+     - 90
+     - 38.01
+   * - ``latency_coded_sizes``
+     - 3 to 7 beats, 5 on average, hits
+     - 160, 170, 180, 200
+     - 36.77, 36.05, 35.67, 34.36
+   * - ``latency_raw_mixed``
+     - half raw, half 5 beats in random order, hits
+     - 50, 60, 70, 80, 90
+     - 37.24, 36.77, 36.32, 35.43, 34.78
+   * - ``latency_raw_misses``
+     - raw, one fill per 32 tiles
+     - 50, 60, 70, 80, 90
+     - 36.54, 35.30, 33.78, 32.66, 31.41
+
+We therefore state 170 cycles on coded content of 3 to 7 beats a tile whose
+entries are cached, and 50 cycles on content with raw tiles and table fills.
+The bitstream buffer and the reservation of 10 beats until the entry is known
+set both figures. The ring is the size of the slice's two 128 x 64 SRAMs.
+
+Each of the two runs goes on at its latency with content that this derivation
+does not cover, and holds each phase to 36 Gsample/s on its own:
+
+- ``latency_coded``: tiles of 3 to 7 beats, as many of each, in random order.
+- ``latency_raw``: half raw and half 5-beat tiles in random order, then raw
+  tiles whose table lines are not cached, so one fill every 32 tiles.
+
+A phase requests 600 tiles of one slot once each in index order, with a
+request waiting in every cycle, and its rate is taken over the middle 80% of
+the returned beats.
 
 Hit path
 ~~~~~~~~
@@ -1275,13 +1396,15 @@ of the AR handshake. Each edge loads one register:
      - Register loaded
      - Logic in the cycle before it
    * - 0
-     - ``mc_req`` pin registers (valid, slot, tile, tag)
-     - none, the pins go straight into registers
+     - ``mc_req`` pin registers (valid, slot, tile, tag), slice chosen for a
+       request at this edge
+     - the slice choice from the credit registers (the pins go straight into
+       registers)
    * - 1
      - SRAM address (the macro's input register), second lookup register,
        tile and line address terms as four words each
-     - handshake from the registered valid and ready, slice choice, set
-       index, wire to the west column, two rows of full adders
+     - handshake from the registered valid and ready, set index, wire to the
+       west column, two rows of full adders
    * - 2
      - hit, entry and tile address
      - SRAM access, tag compare against the valid bits read in this cycle,

@@ -108,7 +108,7 @@ type
 
 var
   req: array [tag_t] of request_t;
-  rr: slice_t;
+  rr: slice_t;                          -- slice chosen last
   ir: stage_t;                          -- input register, SRAM address cycle
   cmp: stage_t;                         -- SRAM data and compare
   res: result_t;                        -- lookup result, allocation cycle
@@ -342,6 +342,7 @@ var
   ar_loaded: slice_t;
   ar_load: boolean;
   ready: boolean;
+  chosen: slice_t;
 begin
   valid_now := valid;
   for k: miss_t do
@@ -575,20 +576,28 @@ begin
 
   -- REQUEST ACCEPT
 
-  -- every request not yet past the miss table must find a free entry there
-  ready := ir.op = OP_NONE & slices[rr].avail >= MAXB & slices[rr].descs >= 1
-           & free_misses() > unresolved();
+  -- The request goes to the first slice with room after the one chosen last, and
+  -- every request not yet past the miss table must find a free entry there.
+  found := false;
+  for i := 1 to SLICES do
+    s := (rr + i) % SLICES;
+    if !found & slices[s].avail >= MAXB & slices[s].descs >= 1 then
+      found := true;
+      chosen := s;
+    endif;
+  endfor;
+  ready := ir.op = OP_NONE & found & free_misses() > unresolved();
   if take & ready then
     req[t_in].phase := FRONT;
     req[t_in].tile := n_in;
-    req[t_in].slice := rr;
+    req[t_in].slice := chosen;
     req[t_in].newest := wr[n_in] = W_DONE;
     req[t_in].err := false;
     req[t_in].age := 0;
     req[t_in].excused := false;
-    slices[rr].avail := slices[rr].avail - MAXB;
-    slices[rr].descs := slices[rr].descs - 1;
-    rr := (rr + 1) % SLICES;
+    slices[chosen].avail := slices[chosen].avail - MAXB;
+    slices[chosen].descs := slices[chosen].descs - 1;
+    rr := chosen;
     ir.op := OP_LOOKUP;
     ir.tag := t_in;
   endif;
@@ -720,7 +729,7 @@ begin
     undefine req[t];
     req[t].phase := IDLE;
   endfor;
-  rr := 0;
+  rr := SLICES - 1;
   clear_stage(ir);
   clear_stage(cmp);
   clear_result(res);

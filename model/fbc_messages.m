@@ -103,7 +103,7 @@ var
   req: array [tag_t] of request_t;
   lq: array [0..TAGS-1] of tag_t;
   lq_n: 0..TAGS;
-  rr: slice_t;
+  rr: slice_t;          -- slice chosen last
   cache: array [way_t] of way_rec_t;
   fills: array [miss_t] of fill_t;
   fq: array [0..MISSES-1] of miss_t;
@@ -224,28 +224,47 @@ end;
 
 -- REQUEST ACCEPT
 
+function has_room(s: slice_t): boolean;
+begin
+  return slices[s].avail >= MAXB & slices[s].descs >= 1;
+end;
+
+-- the first slice with room after the one chosen last
+function next_slice(): slice_t;
+var s: slice_t;
+begin
+  s := (rr + 1) % SLICES;
+  for i := 2 to SLICES do
+    if !has_room(s) then
+      s := (rr + i) % SLICES;
+    endif;
+  endfor;
+  return s;
+end;
+
 ruleset t: tag_t; n: tile_t do
   rule "mc_req"
     req[t].phase = IDLE
     & !draining
     & !cfg_pending
-    & slices[rr].avail >= MAXB
-    & slices[rr].descs >= 1
+    & has_room(next_slice())
     & free_fills() > lq_n
     & (wr[n] = W_IDLE | wr[n] = W_DONE)
   ==>
+  var s: slice_t;
   begin
+    s := next_slice();
     req[t].phase := LOOKUP;
     req[t].tile := n;
-    req[t].slice := rr;
+    req[t].slice := s;
     req[t].newest := wr[n] = W_DONE;
     req[t].err := false;
     req[t].poisoned := false;
     req[t].issued := 0;
     req[t].next_ret := 0;
-    slices[rr].avail := slices[rr].avail - MAXB;
-    slices[rr].descs := slices[rr].descs - 1;
-    rr := (rr + 1) % SLICES;
+    slices[s].avail := slices[s].avail - MAXB;
+    slices[s].descs := slices[s].descs - 1;
+    rr := s;
     lq[lq_n] := t;
     lq_n := lq_n + 1;
   end;
@@ -645,7 +664,7 @@ begin
   endfor;
   undefine lq;
   lq_n := 0;
-  rr := 0;
+  rr := SLICES - 1;
   for w: way_t do
     clear_way(w);
   endfor;

@@ -1,4 +1,4 @@
-// Request front end: pin register, slice rotation with credits, lookup pipeline, miss table and descriptor issue.
+// Request front end: pin register, slice choice by credits, lookup pipeline, miss table and descriptor issue.
 module fbc_front (
   input  logic                clk,
   input  logic                rst_n,
@@ -105,7 +105,9 @@ module fbc_front (
   logic        ready_q;
   logic        offered;          // ready as the pins showed it at the last edge
   logic        valid_q;
-  logic [1:0]  rotation;
+  logic [1:0]  chosen;           // slice for a request taken at the last edge
+  logic [1:0]  last_slice;       // slice of the last request taken before req_v's
+  logic [1:0]  choice;
   logic        req_v;
   logic [3:0]  req_slot;
   logic [16:0] req_tile;
@@ -119,18 +121,21 @@ module fbc_front (
   // low and the front end is reset within two edges, so nothing taken then counts.
   assign mc_req_ready = ready_q & port_en;
   assign req_v = valid_q & offered;
-  assign req_slice = rotation;
+  assign req_slice = chosen;
 
+  // The first request after reset goes to slice 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       offered <= 1'b0;
-      rotation <= 2'd0;
+      chosen <= 2'd0;
+      last_slice <= 2'd3;
     end else begin
       valid_q <= mc_req_valid;
       offered <= ready_q;
+      chosen <= choice;
       if (req_v) begin
-        rotation <= rotation + 2'd1;
+        last_slice <= req_slice;
       end
     end
   end
@@ -1012,37 +1017,93 @@ module fbc_front (
     end
   end
 
-  // REQUEST READY
-  // The next slice in rotation must hold a full reservation and a descriptor, and the miss
-  // table must have room for every lookup that could still allocate an entry. Whether a
-  // request is taken at the coming edge is not known yet, so while ready is high both slices
-  // that the request after it could go to must have room. The credits of both are exact,
-  // since the requests of the last two edges went to other slices. A tile freed at this edge
-  // counts at once, which is exact too, and other gains wait for the credit register.
-  logic [2:0] lookups_open;
-  logic       ready_base;
-  logic [1:0] slice_next;
-  logic       room_first;
-  logic       room_second;
-  logic [3:0] room;
+  // SLICE CHOICE AND REQUEST READY
+  // The credits are charged two edges after a request is taken, so the requests of req_v and
+  // taken_v are taken off here. Whether the request at the coming edge is taken is not known
+  // yet, so ready for the edge after stays high only if room is left once it is charged: two
+  // slices with room for one request, or one with room for two. A beat freed at this edge
+  // counts at once for ready and a cycle later for the choice, which keeps the adder off the
+  // choice's path and still leaves it the room that ready counted on.
+  logic [2:0]      lookups_open;
+  logic            ready_base;
+  logic [3:0][1:0] charges;
+  logic [3:0][5:0] ring_avail;
+  logic [3:0][3:0] desc_avail;
+  logic [3:0]      ring_one;
+  logic [3:0]      ring_two;
+  logic [3:0]      desc_one;
+  logic [3:0]      desc_two;
+  logic [3:0]      room_one;
+  logic [3:0]      room_two;
+  logic [3:0]      room_held;        // room in the credit registers alone
+  logic [1:0]      start;
+  logic            any_room;
+  logic            room_left;
+  logic [2:0]      room_count;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      room[k] = ((ring_credit[k] + {2'd0, free_gain[k]}) >= RESERVE) & ((desc_credit[k] != 4'd0) | free_pop[k]);
+      charges[k] = {1'b0, taken_v && taken_slice == 2'(k)} + {1'b0, req_v && req_slice == 2'(k)};
+      ring_avail[k] = ring_credit[k] + {2'd0, free_gain[k]};
+      desc_avail[k] = desc_credit[k] + {3'd0, free_pop[k]};
+      case (charges[k])
+        2'd0: begin
+          ring_one[k] = ring_avail[k] >= RESERVE;
+          ring_two[k] = ring_avail[k] >= 2 * RESERVE;
+          desc_one[k] = desc_avail[k] >= 4'd1;
+          desc_two[k] = desc_avail[k] >= 4'd2;
+        end
+        2'd1: begin
+          ring_one[k] = ring_avail[k] >= 2 * RESERVE;
+          ring_two[k] = ring_avail[k] >= 3 * RESERVE;
+          desc_one[k] = desc_avail[k] >= 4'd2;
+          desc_two[k] = desc_avail[k] >= 4'd3;
+        end
+        default: begin
+          ring_one[k] = ring_avail[k] >= 3 * RESERVE;
+          ring_two[k] = 1'b0;
+          desc_one[k] = desc_avail[k] >= 4'd3;
+          desc_two[k] = desc_avail[k] >= 4'd4;
+        end
+      endcase
+      room_one[k] = ring_one[k] & desc_one[k];
+      room_two[k] = ring_two[k] & desc_two[k];
+      case (charges[k])
+        2'd0: room_held[k] = (ring_credit[k] >= RESERVE) & (desc_credit[k] >= 4'd1);
+        2'd1: room_held[k] = (ring_credit[k] >= 2 * RESERVE) & (desc_credit[k] >= 4'd2);
+        default: room_held[k] = (ring_credit[k] >= 3 * RESERVE) & (desc_credit[k] >= 4'd3);
+      endcase
     end
   end
 
+  assign start = req_v ? req_slice : last_slice;
+
+  always_comb begin
+    choice = start + 2'd1;
+    for (int i = 4; i >= 1; i--) begin
+      if (room_held[2'(start + 2'(i))]) begin
+        choice = start + 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    room_count = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      room_count = room_count + {2'd0, room_one[k]};
+    end
+  end
+
+  assign any_room = room_count != 3'd0;
+  assign room_left = (room_count >= 3'd2) | (|room_two);
   assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
   assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & (free_count > lookups_open);
-  assign slice_next = rotation + {1'b0, req_v};
-  assign room_first = room[slice_next];
-  assign room_second = room[slice_next + 2'd1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ready_base & room_first & (!ready_q | room_second);
+      ready_q <= ready_base & (ready_q ? room_left : any_room);
     end
   end
 

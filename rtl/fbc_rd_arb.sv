@@ -72,9 +72,10 @@ module fbc_rd_arb (
   // PACING
   // busy mirrors the fan-out's model of each slice's beat registers, on AR handshakes: with
   // a memory that keeps each ID's spacing, a continuation read finds the slice's registers
-  // empty and a first read finds at most one beat ahead, so the R channel never waits.
+  // empty. First reads are not paced, and a slice can get one in each of several cycles in a
+  // row, so its count can reach 43.
   logic [3:0][2:0]  queued;       // reads of this slice past the arbitration register, not yet seen at the handshake
-  logic [3:0][4:0]  busy;         // cycles of beat writing ahead, as seen at the AR port
+  logic [3:0][5:0]  busy;         // cycles of beat writing ahead, as seen at the AR port
 
   // FILL SLOT
   logic             fill_v;
@@ -141,7 +142,7 @@ module fbc_rd_arb (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cont_ok[k] = cont_v[k] & (queued[k] == 3'd0) & !rq_push[k] & (busy[k] <= 5'd3);
+      cont_ok[k] = cont_v[k] & (queued[k] == 3'd0) & !rq_push[k] & (busy[k] <= 6'd3);
     end
   end
 
@@ -445,13 +446,13 @@ module fbc_rd_arb (
   // The handshake is seen a cycle late, so busy starts a cycle late too, and a continuation
   // read may be granted at 3 instead of 1. The grant also reaches the pins a cycle later
   // than the AR register alone would, so the spacing at the handshakes is unchanged.
-  logic [3:0][4:0] busy_idle;
-  logic [3:0][4:0] busy_taken;
+  logic [3:0][5:0] busy_idle;
+  logic [3:0][5:0] busy_taken;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      busy_idle[k] = busy[k] - {4'd0, busy[k] != 5'd0};
-      busy_taken[k] = (busy[k] > 5'd27) ? 5'd31 : busy_idle[k] + 5'd4;
+      busy_idle[k] = busy[k] - {5'd0, busy[k] != 6'd0};
+      busy_taken[k] = (busy[k] > 6'd59) ? 6'd63 : busy_idle[k] + 6'd4;
     end
   end
 

@@ -75,8 +75,8 @@ reason = "nine of the sixteen codes of the 4-bit state are used and every transi
 
 [[coverage.exclude]]
 module = "fbc_rd_arb"
-text = ["busy_taken[k] = (busy[k] > 5'd27)"]
-reason = "busy gains 4 at each read handshake of a slice and loses 1 a cycle. A slice's first reads come once in four requests by the rotation, or at most three in a row from one fill because 10 ring beats are held for each request until its entry is known, and a continuation read waits for busy at 3 or less. busy stays below 28, and the arm only keeps the 5-bit count from wrapping"
+text = ["busy_taken[k] = (busy[k] > 6'd59)"]
+reason = "busy gains 4 at each read handshake of a slice and loses 1 a cycle, and a continuation read is granted only while busy is at most 3 and no read of its slice is on the way. While busy stays above 3, the slice's handshakes are at most one continuation read and the first reads of distinct tiles. At most 8 of these tiles are held at once (the slice's descriptors), and a tile is freed only after the fan-out has delivered its beats, which it does at most once every 4 cycles after the first two. So at most 10 + d / 4 reads come in d cycles, busy stays at most 3 + 40 = 43, and the arm only keeps the 6-bit count from wrapping"
 
 [[coverage.exclude]]
 module = "fbc_wr"

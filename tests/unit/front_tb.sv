@@ -148,6 +148,7 @@ module front_tb;
   logic [3:0][319:0]  ret_data;
   logic [3:0]         ret_credit;
   int                 slice_errors [4];
+  logic [3:0]         slice_hold = '0;
 
   fbc_front u_front (
     .clk             (clk),
@@ -348,6 +349,7 @@ module front_tb;
       .ret_err    (ret_err[k]),
       .ret_data   (ret_data[k]),
       .ret_credit (ret_credit[k]),
+      .hold       (slice_hold[k]),
       .errors     (slice_errors[k])
     );
   end
@@ -563,7 +565,6 @@ module front_tb;
   bit     busy_tag [64];
   int     accepted_count = 0;
   int     retired = 0;
-  int     rotation = 0;
   int     hit_cycles [$];
   int     hit_worst = 0;
   int     ar_busy [4];        // cycles of beat writing ahead of each slice, as the AR port sees it
@@ -605,7 +606,7 @@ module front_tb;
       r.slot = mc_req_slot;
       r.tile = mc_req_tile;
       r.accepted = now;
-      r.slice = rotation % 4;
+      r.slice = u_front.choice;
       r.addr = tile_addr(mc_req_slot, mc_req_tile);
       r.entry = lt_read(entry_addr(mc_req_slot, mc_req_tile));
       r.desc_seen = 1'b0;
@@ -616,8 +617,139 @@ module front_tb;
       r.hit = 1'b0;
       outstanding[mc_req_tag] = r;
       busy_tag[mc_req_tag] = 1'b1;
-      rotation++;
       accepted_count++;
+    end
+  end
+
+  // SLICE CHOICE
+  // The bench keeps each slice's beats and descriptors. A request holds 10 beats and a
+  // descriptor from its acceptance, its descriptor turns them into the tile's own beats, and
+  // each free gives beats back in descriptor order, a raw tile's first 8 before the rest. The
+  // front end counts every gain no later than this, frees once two edges have passed, so a
+  // slice that the choice passes over must lack room here.
+  int held [4];
+  int descs_used [4];
+  int owed_beats [4][$];
+  bit owed_raw [4][$];
+  bit owed_part [4];
+  int gain_at [$];
+  int gain_slice [$];
+  int gain_beats [$];
+  bit gain_desc [$];
+  int last_chosen = 3;
+  int run_slice = -1;
+  int run_length = 0;
+  int run_longest = 0;
+  int taken_by [4];
+  int first_after_reset = -1;
+  bit reset_seen = 1'b0;
+
+  // the arbiter's pacing count stays within the bound that the plan derives
+  int busy_max = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (u_rd_arb.rst_n && int'(u_rd_arb.busy[k]) > busy_max) begin
+        busy_max = int'(u_rd_arb.busy[k]);
+      end
+    end
+  end
+
+  function automatic bit has_room(input int k);
+    return (RING_BEATS - held[k] >= 10) && (SLICE_DESCS - descs_used[k] >= 1);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!west_rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        held[k] = 0;
+        descs_used[k] = 0;
+        owed_beats[k].delete();
+        owed_raw[k].delete();
+        owed_part[k] = 1'b0;
+      end
+      gain_at.delete();
+      gain_slice.delete();
+      gain_beats.delete();
+      gain_desc.delete();
+      last_chosen = 3;
+      run_slice = -1;
+      run_length = 0;
+      reset_seen = 1'b1;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (desc_valid[k]) begin
+          held[k] += int'(desc_beats[k]) - 10;
+          owed_beats[k].push_back(int'(desc_beats[k]));
+          owed_raw[k].push_back(desc_raw[k] && !desc_err[k]);
+        end
+      end
+
+      while (gain_at.size() != 0 && gain_at[0] <= now - 2) begin
+        held[gain_slice[0]] -= gain_beats[0];
+        if (gain_desc[0]) begin
+          descs_used[gain_slice[0]]--;
+        end
+        void'(gain_at.pop_front());
+        void'(gain_slice.pop_front());
+        void'(gain_beats.pop_front());
+        void'(gain_desc.pop_front());
+      end
+
+      if (mc_req_valid && mc_req_ready) begin
+        int  c;
+        bit  reached;
+        c = int'(u_front.choice);
+        reached = 1'b0;
+        for (int i = 1; i <= 4; i++) begin
+          int k;
+          k = (last_chosen + i) % 4;
+          if (k == c) begin
+            reached = 1'b1;
+          end
+          if (!reached && has_room(k)) begin
+            $display("ERROR %0d: request passed over slice %0d with %0d beats and %0d descriptors free for slice %0d",
+                     now, k, RING_BEATS - held[k], SLICE_DESCS - descs_used[k], c);
+            errors++;
+          end
+        end
+        if (reset_seen) begin
+          first_after_reset = c;
+          reset_seen = 1'b0;
+        end
+        held[c] += 10;
+        descs_used[c]++;
+        taken_by[c]++;
+        last_chosen = c;
+        run_length = (c == run_slice) ? run_length + 1 : 1;
+        run_slice = c;
+        if (run_length > run_longest) begin
+          run_longest = run_length;
+        end
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        if (free_valid[k]) begin
+          if (owed_beats[k].size() == 0) begin
+            $display("ERROR %0d: slice %0d frees a tile that it does not hold", now, k);
+            errors++;
+          end else begin
+            gain_at.push_back(now);
+            gain_slice.push_back(k);
+            if (owed_raw[k][0] && !owed_part[k]) begin
+              gain_beats.push_back(8);
+              gain_desc.push_back(1'b0);
+              owed_part[k] = 1'b1;
+            end else begin
+              gain_beats.push_back(owed_beats[k][0] - (owed_part[k] ? 8 : 0));
+              gain_desc.push_back(1'b1);
+              void'(owed_beats[k].pop_front());
+              void'(owed_raw[k].pop_front());
+              owed_part[k] = 1'b0;
+            end
+          end
+        end
+      end
     end
   end
 
@@ -707,7 +839,7 @@ module front_tb;
           r = outstanding[t];
           err_expect = entry_error(r.entry);
           if (r.slice != k) begin
-            $display("ERROR %0d: tag %0d went to slice %0d, rotation gives %0d", now, t, k, r.slice);
+            $display("ERROR %0d: tag %0d went to slice %0d, chosen at its request was %0d", now, t, k, r.slice);
             errors++;
           end
           if (bad_line.exists(line_of(r.slot, r.tile)) && !err_expect) begin
@@ -1304,6 +1436,57 @@ module front_tb;
     reorder = 1'b0;
   endtask
 
+  task automatic test_slice_choice();
+    // A slice that starts no tile fills its ring, and the others take the requests that it
+    // cannot. With three slices full, the fourth takes a run of requests, and its first reads
+    // come one after another.
+    int start;
+    int taken_before [4];
+    for (int i = 0; i < 40; i++) begin
+      lt_mem[entry_addr(10, 64 + i)] = 8'd31;
+      lt_mem[entry_addr(10, 128 + i)] = 8'd1;
+    end
+    send(10, 64);
+    send(10, 128);
+    drain();
+
+    slice_hold = 4'b0010;
+    taken_before = taken_by;
+    for (int i = 1; i < 25; i++) begin
+      send(10, 64 + i, 1'b1);
+    end
+    start = now;
+    while (pend.size() != 0 && now - start < 4000) begin
+      @(posedge clk);
+    end
+    check(pend.size() == 0, "requests flow while one slice holds its tiles");
+    check(taken_by[1] - taken_before[1] <= 3, $sformatf("the held slice took %0d raw tiles", taken_by[1] - taken_before[1]));
+    slice_hold = '0;
+    drain();
+
+    slice_hold = 4'b1110;
+    for (int i = 0; i < 9; i++) begin
+      send(10, 64 + i);
+    end
+    start = now;
+    while (pend.size() != 0 && now - start < 4000) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+    run_longest = 0;
+    for (int i = 1; i < 32; i++) begin
+      send(10, 128 + i, 1'b1);
+    end
+    start = now;
+    while (pend.size() != 0 && now - start < 8000) begin
+      @(posedge clk);
+    end
+    check(pend.size() == 0, "one slice takes every request while the others are full");
+    check(run_longest >= 8, $sformatf("one slice took %0d requests in a row", run_longest));
+    slice_hold = '0;
+    drain();
+  endtask
+
   task automatic test_reset();
     // reset in mid-traffic: every valid and ready output falls at once, then traffic resumes
     bit low;
@@ -1325,7 +1508,6 @@ module front_tb;
     end
     retired = 0;
     accepted_count = 0;
-    rotation = 0;
     @(negedge clk);
     rst_n <= 1'b1;
     begin
@@ -1342,6 +1524,7 @@ module front_tb;
     send(2, 4000);
     drain();
     check(retired == 2, "requests served after the reset");
+    check(first_after_reset == 0, $sformatf("the first request after the reset went to slice %0d", first_after_reset));
   endtask
 
   initial begin
@@ -1373,6 +1556,7 @@ module front_tb;
     test_join_around_install();
     test_pacing();
     test_eviction();
+    test_slice_choice();
     test_random(3000, 1, 70, 4, 2048);
     test_random(3000, 2, 100, 1, 256);
     test_random(2000, 3, 100, 16, 4096);
@@ -1389,6 +1573,11 @@ module front_tb;
     $display("hits measured while AR is always ready: %0d, installs checked %0d, R waits %0d", ready_hits,
              installs_checked, r_waits);
     $display("FIGURE hit_ar_cycles %0d", hit_worst);
+    $display("longest run of requests on one slice %0d, largest pacing count %0d", run_longest, busy_max);
+    if (busy_max > 43) begin
+      $display("ERROR: pacing count %0d above 43", busy_max);
+      errors++;
+    end
     $display("fills %0d, errors %0d", fills_seen, errors);
     if (errors == 0) begin
       $display("front_tb: 1 passed, 0 failed");

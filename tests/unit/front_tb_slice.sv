@@ -22,6 +22,7 @@ module front_tb_slice #(
   output logic         ret_err,
   output logic [319:0] ret_data,
   input  logic         ret_credit,
+  input  logic         hold,          // start no tile, so the ring fills
   output int           errors
 );
 
@@ -163,7 +164,7 @@ module front_tb_slice #(
       end
 
       // DECODE AND FREE
-      if (!busy && descs.size() != 0) begin
+      if (!busy && !hold && descs.size() != 0) begin
         logic all_in;
         all_in = 1'b1;
         for (int i = 0; i < descs[0].beats; i++) begin
