@@ -121,17 +121,23 @@ levels, is at most 650 ps with a skew of at most 120 ps. The last measured figur
      - Mean arrival of ``ring_clk``
      - Run
    * - SS
-     - 430.9 ps
-     - 65.7 ps
-     - 378.7 ps
-     - 235.9 ps
-     - ``runs/27``
+     - 446.8 ps
+     - 61.2 ps
+     - 386.8 ps
+     - 285.6 ps
+     - ``runs/30``
    * - FF
-     - 238.7 ps
-     - 41.8 ps
-     - 219.8 ps
-     - 137.7 ps
-     - ``runs/27``
+     - 249.0 ps
+     - 41.5 ps
+     - 225.7 ps
+     - 165.0 ps
+     - ``runs/30``
+
+The SRAMs and register files have typical views only, which the constraints derate by 10% on their
+clock-to-output and not on their setup and hold checks. Every slack of a path that starts or ends at
+a memory pin is therefore an estimate. Flat timing reports such paths apart: on the layout of
+``runs/30`` the worst is +129.5 ps setup at SS, +92.5 ps hold at SS and +14.2 ps hold at FF, against
++20.2, +24.6 and +6.1 ps over all paths.
 
 The codec core and the NoC bridge balance their trees to the block's mean arrival, which is the
 reference of every port budget below. ``make check-flat-timing`` prints the mean arrival of each

@@ -442,3 +442,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0; deck: top 0
      - 13,644 (top)
+   * - 30
+     - 93d735a
+     - all
+     - GDS; whole sign-off of the slice and the top with ``--record``
+     - slice +7.5, top +35.4, flat +20.2
+     -
+     - slice +8.3, top +9.0, flat +6.1
+     -
+     - router: 0 at every level
+     - 13,672.5 (top, the flow's standard-cell figure)

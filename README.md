@@ -14,52 +14,45 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 
 ## Targets and results
 
-Release 1.0 is commit 5eda2af (tag `release-1.0`). Its figures come from one `make signoff` on a clean checkout of that
-commit, in which every level's whole sign-off ran under the release bars (`SIGNOFF_FLAGS=--release`),
-followed by `make handoff` (`runs/27`). The partitions' figures equal those of `runs/25`, since their
-layouts are unchanged. The RTL's logic is frozen at commit 7741b58. The slice and the encoder are
-signed off: each passed its release run (SIGNOFF PASS). The top is not signed off, and so neither is
-the design as a whole. Its release run passed 27 checks and failed three: the static drop, where the
-sign-off's check takes each partition's current at the centres of its supply pins (a `tool:` row,
-with our own analysis standing in), one DRC marker that the new top layout brought (M3 corner
-spacing at the encoder's south edge), and `record`, since the top's cell area had moved by more than
-2% from `runs/signoff.csv` and a release run may not record. After the release, commit be4c369
-changes how the bench drives its resets (the top's bench, 16 of 16, and gate-level simulation, 24 of
-24, pass with it on the release layout).
-
-The top's layout has changed since the release. Commit 55635d9 keeps the top's wires clear of the
-shapes that the partitions' edge rails reach past their outlines, which caused the DRC marker, and
-pads hold ends that detailed routing leaves short by an ECO on the routed top (`runs/28`). The
-partitions are unchanged. The top's whole sign-off on that layout, with `--record`, passed 27 checks.
-The deck found no marker, and `drc` failed only because `signoff/pending` still listed the old
-marker ("nothing fails under the pending row"), so that row is gone. The drop check's `tool:` row
-is the one open item, and the top is still not signed off. The table gives the figures of
-`runs/28` for the top and across the levels, and those of the release (`runs/27`) for the
-partitions.
+Release 1.0 is commit 5eda2af (tag `release-1.0`), signed off at the slice and the encoder and not at
+the top (`runs/27`). Since then the RTL has changed in two places: the row decoder no longer reads
+outside a tile when a row's codes end before or after its stated length, and the front end gives
+each request to the first slice with room in place of strict rotation. The layout of all three
+levels in the table is that of commit 93d735a (`runs/30`). The encoder's final netlist is the
+release's, byte for byte, so its release sign-off (`runs/27`) stands for it. The slice and the top
+were signed off again on that layout with `--record` (`runs/30`), and neither passes: the decode
+rate on tiles of mixed sizes and with table fills is below 36 Gsample/s at the read latencies of the
+bench's rate phases, so two of its twelve runs fail, at every level that runs the bench, and the
+slice misses its clock slew limit at the typical corner. Timing
+figures of paths that start or end at an SRAM or register-file pin rest on typical-only memory
+views and are estimates; the table gives them apart.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 38.09 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/27) |
-| Decode rate at 200 cycles of read latency, 2:1 content | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/27) |
-| Decode rate at 90 cycles of read latency, raw content | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/27) |
-| Encode rate | 9.6 Gsample/s | 9.60 | bench `workload` (runs/27) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/27) |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions | top release run (runs/27) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivor of each draw is proved equivalent (`make proofs`). The partitions' own draws: slice 27 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20; their survivors are killed (unit benches, `make unit`), proved or argued in `doc/checks.rst` | runs/27 |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +16.8 ps, encoder +75.7 ps (runs/27), top +49.1 ps; flat across both levels +12.3 ps | runs/28 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +10.2 ps, encoder +12.8 ps (runs/27), top +7.4 ps; flat +25.1 ps at SS, +8.4 ps at FF | runs/28 |
-| Placed setup within about 5% of the period | -42 ps | slice +0.2 ps, encoder +39.2 ps, top +14.6 ps | runs/28 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 443.9 ps, skew 64.3 ps (flat, slow corner, 66,985 sinks) | runs/28 |
-| SLVT share | at most 35% | 2.93% over 280,335 cells | runs/28 |
-| Starting utilization of the partitions | 63% | slice 63.21%, encoder 63.22%, each within one row (0.25% and 0.47%) | runs/27 |
-| Channels between partitions | at most 12 um | 10.8 um | runs/27 |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.33 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/30) |
+| Decode rate at 200 cycles of read latency, 5-beat tiles | at least 36 Gsample/s | 37.17 | bench `latency_coded` (runs/30) |
+| Decode rate at 200 cycles, tiles of 3 to 7 beats | at least 36 Gsample/s | **34.36, missed** (36 up to 170 cycles) | bench `latency_coded`, phase `latency_coded_sizes` (runs/30) |
+| Decode rate at 90 cycles, raw tiles | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/30) |
+| Decode rate at 90 cycles, half raw and half 5-beat tiles | at least 36 Gsample/s | **34.78, missed** (36 up to 70 cycles) | phase `latency_raw_mixed` (runs/30) |
+| Decode rate at 90 cycles, raw tiles with one table fill per 32 | at least 36 Gsample/s | **31.41, missed** (36 up to 50 cycles) | phase `latency_raw_misses` (runs/30) |
+| Encode rate | 9.6 Gsample/s | 9.60, with write responses 6 cycles after the last W beat | bench `workload` (runs/30) |
+| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/30) |
+| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions on the release RTL; not yet measured on this RTL | top release run (runs/27) |
+| Mutants | 26 of 30, 14 of 20 in control | **not judged on this RTL**: with two bench runs failing, the sign-off judges no mutant. On the release RTL 29 of 30 and 19 of 20, slice 27 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20 | runs/27 |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +15.5 ps, encoder +75.7 ps (runs/27), top +46.5 ps; flat across both levels +20.2 ps. Paths at memory pins (estimates): flat +129.5 ps | runs/30 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +8.1 ps, encoder +12.8 ps (runs/27), top +7.2 ps; flat +24.6 ps at SS, +6.1 ps at FF. Paths at memory pins (estimates): flat +92.5 ps at SS, +14.2 ps at FF | runs/30 |
+| Placed setup within about 5% of the period | -42 ps | slice +8.2 ps, encoder +39.2 ps, top +33.6 ps | runs/30 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 446.8 ps, skew 61.2 ps (flat, slow corner, 66,991 sinks) | runs/30 |
+| SLVT share | at most 35% | 3.54% over 278,379 cells | runs/30 |
+| Starting utilization of the partitions | 63% | slice 63.12%, encoder 63.22%, each within one row | runs/30 |
+| Channels between partitions | at most 12 um | **36.3 um, missed**: the spine between the slice columns; the sensor and its keep-out need it between slices 0 and 2, and the floorplan keeps it between slices 1 and 3. The other channels are at most 10.8 um | `check_floorplan.tcl` (runs/30) |
 | Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top release run (runs/27) |
-| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/25 |
-| Sensor interface at SS and FF | no negative slack | worst 597.8 ps (`ts_dout` setup at SS) | flat timing (runs/28) |
-| Routing layers | slice M5, encoder M6, top M7 | within them at every level, GDS at every level; the router's report and the sign-off's routing check clean at every level; the DRC deck clean at every level (the top's 195 of 972 windows in runs/28) | runs/27, runs/28 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/28 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385% (runs/27); top 0.96% VDD, 0.93% VSS at the worst node with the partitions' current along their pins (`make check-top-ir`); **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder, with each partition's current at the centres of its pins (open, `tool:`)**; at the sensor's pins 0.429% | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/28) |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,254 / 36,397 / 62,662; routed 39,925 / 43,202 / 77,433, 280,335 flat | runs/28 |
+| Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/30 |
+| Sensor interface at SS and FF | no negative slack | worst 571.4 ps (`ts_dout` setup at SS) | flat timing (runs/30) |
+| Routing layers | slice M5, encoder M6, top M7 | within them at every level (floorplan check); the router's report clean at every level | runs/30 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/30 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; top 0.96% VDD, 0.93% VSS with the partitions' current along their pins; **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder (open, `tool:`)**; at the sensor's pins 0.429% (all on the layouts of runs/27 and runs/28; not yet measured on this layout) | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/27, runs/28) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,291 / 36,397 / 63,274; routed 39,639 / 43,202 / 76,621, 278,379 flat | runs/30 |
 
 ## Status
 
@@ -71,9 +64,10 @@ Closed:
 - Specification, interface, integration notes, budgets, reset test plan and the design review
   table (`doc/`).
 - Murphi models of the request path (`make model`, `doc/model.rst`).
-- The full RTL at `ROWS = 8`, its logic frozen at commit 7741b58, with the bit-exact reference
-  model and a self-checking bench of twelve runs that passes as a whole (`tb/`), and six unit benches
-  (`make unit`, in CI).
+- The full RTL at `ROWS = 8`, with the bit-exact reference model, a self-checking bench of twelve
+  runs (`tb/`; ten pass, see Open) and six unit benches (`make unit`, in CI). Its logic was frozen at
+  commit 7741b58, and two faults have since been mended in the row decoder and the front end's
+  slice choice has changed (`runs/30`).
 - Coverage and mutants in CI through the sign-off command; the mutant that survives each draw is
   proved to change no sampled value (`make proofs`, in CI).
 - Every level through scan, clock tree, routing, ECO, fill and GDS in CI (`make ci`), with the routed
@@ -118,7 +112,32 @@ Closed:
   counts. Now every run takes the same number of cycles on the RTL, the synthesized and the final
   netlist, from every start state (the top's sign-off bench and gate-level runs, `runs/29`).
 
+- The row decoder reads only its tile's own words. A row whose codes ended before its stated
+  length let the parser leave a job that the fetcher was still on, so a new job overwrote the
+  fetcher's entry and it read round the ring, into other tiles and into a beat being written. A
+  code that started in a job's last word took its tail from a stale queue entry. The bench's
+  `errors` run now feeds both cases and checks every return against the reference model, and
+  `tb/run_bench.sh` adds a monitor of every row read (`runs/30`).
+- A request goes to the first slice with room, so one slice that holds large tiles or waits on a
+  fill no longer stalls the others (design review rows H to M). It raised the rate on mixed tile
+  sizes from 32.4 and 33.3 to 34.4 and 34.8 Gsample/s, still short (see Open).
+- The floorplan check judges the channel between side-by-side partitions as well as stacked ones,
+  and flat timing reports the paths at every SRAM and register-file pin apart, as estimates.
+
 Open (each listed in `signoff/pending` where a check sees it):
+
+- The decode rate misses 36 Gsample/s inside the read latencies of the bench's rate phases: 34.36
+  on tiles of 3 to 7 beats at 200 cycles, 34.78 on half raw and half 5-beat tiles and 31.41 on raw
+  tiles with one table fill per 32, at 90 cycles. The interface now states the latencies measured
+  on such content (170 cycles coded, 50 with raw tiles and fills). A slice turns requests away with
+  up to 9 beats free, since the entry is not known when a request is taken, and in index order every
+  request taken during a fill waits on it. Choosing the slice once the entry is known, and fetching
+  the next table line ahead, are not done. The two runs `latency_coded` and `latency_raw` fail at
+  every level that runs the bench, on the RTL and on both netlists, and with them failing the
+  sign-off judges no mutant, so the mutants of the new front end and row decoder are not judged.
+- The spine between the slice columns is 36.3 um wide, against at most 12 um for a top channel
+  (`floorplan_fbc_top`).
+- The slice's clock slew at the typical corner is 85.39 ps against 60 at 4 of its 8,165 clock pins, all on one leaf net at its south-east (`fbc_slice:clocks`). The flow never reads the typical corner, and the release layout passed; the row decoder's change moved the placement. Not repaired.
 
 - The top is not signed off:
   - `fbc_top:ir` (`tool:`): the sign-off's drop check takes each partition's current at the centres
@@ -126,10 +145,9 @@ Open (each listed in `signoff/pending` where a check sees it):
     encoder in `runs/26`, `27` and `28`. Our own analysis of the same layout with the partitions'
     current along their pins stands in (`scripts/top_ir.py`, 0.96% and 0.93% in `runs/28`). With
     this row the top cannot pass the release bars, nor reach SIGNOFF PASS.
-- Release 1.0 holds the release's layout and its M3.S.6 marker, and no release has been made of the
-  layout of `runs/28`. Its sign-off run started from the release build's partitions, not from a
-  clean checkout; a clean checkout of the same commit passed CI and built the hand-off (37 files,
-  0.00 ps against flat timing in both modes).
+- Release 1.0 holds the release's RTL and layout, and no release has been made since. The sign-off
+  runs of `runs/30` ran on a build of this machine, not on a clean checkout, and the hand-off folder
+  was not built for this layout.
 - The deck checks a fifth of the top's windows a run, and other draws (`--seed`) have not been run
   on the new top.
 - The partitions pad narrowly met hold ends too (slice 1,907 hold cells, encoder 2,008). A trial of the
@@ -137,10 +155,14 @@ Open (each listed in `signoff/pending` where a check sees it):
   router violations in one spot at its south edge (x 115 to 120 um), after global routes with 1,612
   overflowing gcell edges against the current layout's 917. The cause is not traced, so the
   partitions keep their settings.
-- The keep-out changed the top's placement too, and the top has 4,402 hold cells where the release
-  has 3,507. The extra cells were not traced end by end.
-- The slice's mutant check has not yet finished with the bench's new generators. Its bench,
-  coverage and gate-level checks pass with them, as do all four of the encoder's (`runs/29`).
+- The top's hold cells were not traced end by end since the release (4,402 on the layout of
+  `runs/28` against the release's 3,507).
+- Stated and not tested: that `mc_req_valid` and `rec_valid` may fall before their transfer (no bench
+  run withdraws a valid), the write-response latency of 200 cycles behind the encode rate (derived;
+  the bench answers writes after 6 cycles), the goals at `ROWS = 4` (never built), and the bound of
+  56 requests in flight (no run counts them).
+- In the sign-off's bench the row-read monitor cannot run (the bench may not reach inside the
+  design), so on the netlists a stray row read shows only through wrong samples.
 
 ## Building and testing
 
