@@ -37,7 +37,7 @@ views and are estimates; the table gives them apart.
 | Decode rate at 90 cycles, raw tiles with one table fill per 32 | at least 36 Gsample/s | **31.41, missed** (36 up to 50 cycles) | phase `latency_raw_misses` (runs/30) |
 | Encode rate | 9.6 Gsample/s | 9.60, with write responses 6 cycles after the last W beat | bench `workload` (runs/30) |
 | Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/30) |
-| Coverage of the RTL | 90% of lines and branches | 100% and 100% after five written exclusions on the release RTL; not yet measured on this RTL | top release run (runs/27) |
+| Coverage of the RTL | 90% of lines and branches | **not measured on this RTL**: the check needs every bench run to pass. 100% and 100% after five written exclusions on the release RTL | runs/30, runs/27 |
 | Mutants | 26 of 30, 14 of 20 in control | **not judged on this RTL**: with two bench runs failing, the sign-off judges no mutant. On the release RTL 29 of 30 and 19 of 20, slice 27 of 30 and 17 of 20, encoder 28 of 30 and 19 of 20 | runs/27 |
 | Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +15.5 ps, encoder +75.7 ps (runs/27), top +46.5 ps; flat across both levels +20.2 ps. Paths at memory pins (estimates): flat +129.5 ps | runs/30 |
 | Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +8.1 ps, encoder +12.8 ps (runs/27), top +7.2 ps; flat +24.6 ps at SS, +6.1 ps at FF. Paths at memory pins (estimates): flat +92.5 ps at SS, +14.2 ps at FF | runs/30 |
@@ -134,7 +134,7 @@ Open (each listed in `signoff/pending` where a check sees it):
   request taken during a fill waits on it. Choosing the slice once the entry is known, and fetching
   the next table line ahead, are not done. The two runs `latency_coded` and `latency_raw` fail at
   every level that runs the bench, on the RTL and on both netlists, and with them failing the
-  sign-off judges no mutant, so the mutants of the new front end and row decoder are not judged.
+  sign-off judges no mutant and measures no coverage, so neither is known for the new front end and row decoder.
 - The spine between the slice columns is 36.3 um wide, against at most 12 um for a top channel
   (`floorplan_fbc_top`).
 - The slice's clock slew at the typical corner is 85.39 ps against 60 at 4 of its 8,165 clock pins, all on one leaf net at its south-east (`fbc_slice:clocks`). The flow never reads the typical corner, and the release layout passed; the row decoder's change moved the placement. Not repaired.
