@@ -110,8 +110,8 @@ Checks
      - Static drop over the top's routed layout at the sign-off run's instance power, each partition
        at its own run's power and the SRAMs and sensor with their added shares, fed at the sign-off
        configuration's bump points, with each partition's supply pins written as pieces of at most
-       2.16 um. It stands in for the sign-off's ``ir`` check at the top, which takes a partition's
-       current at the centres of its pin shapes (``signoff/pending``)
+       2.16 um. It stood in for the sign-off's ``ir`` check at the top while that check took a
+       partition's current at the centres of its pin shapes, before version 1.6d of the command
      - 1.5% of the supply (``ir_drop_pct``)
      - ``high`` (12.00 mV, 1.71% at ``u_slice0``), a missing voltage file, and a partition with no
        instance in the power file
@@ -342,8 +342,6 @@ Limits of the checks
 
 - Insertion delay is taken as the latest arrival of either edge at each sink, and the skew as the
   spread over all sinks, which is stricter than the skew between launching and capturing registers.
-- Channels are judged only between partitions stacked in y. The gap between the slice columns is the
-  spine, the top's own placement region, and is reported.
 - ``sensor_ir.py`` read the voltage files of the top's sign-off run of ``runs/18``, where it found
   one node of each rail at the sensor (0.472% on VDD, 0.581% on VSS of 700 mV).
 - ``top_ir.py`` solves with OpenROAD's drop analysis, as the sign-off does, and differs from it only in

@@ -273,19 +273,17 @@ The static drop limit is 2% per rail, and the drops of the levels add, so it is 
      - ``runs/25``
    * - Top grid, bumps to a partition's pins or a top cell
      - 1.5%
-     - 0.98% on ``VDD``, 0.91% on ``VSS``
-     - ``runs/27``
+     - 0.59% on ``VDD``, 0.83% on ``VSS``
+     - ``runs/30``
    * - At the sensor's supply pins, in all
      - 1%
-     - 0.28% on ``VDD``, 0.44% on ``VSS`` (of 700 mV)
-     - ``runs/26``
+     - 0.362% at the worse rail (of 700 mV)
+     - ``runs/30``
 
-The figures are from the drop analysis of each level at the typical corner (0.7 V): the sign-off's
-own for the partitions and at the sensor's pins (read by ``scripts/sensor_ir.py``), and for the top's
-grid ``scripts/top_ir.py``, which solves the top's layout with the partitions' current entering along
-their supply pins. The sign-off's check at the top takes each partition's current at the centres of
-its pin shapes and reads 4.17% and 4.66% at the encoder; that row is open in the sign-off
-(``doc/checks.rst``). The top's M8 and M9 straps are 2 um wide, M8 on a 12.96 um pitch and M9 on
+The figures are from the sign-off's drop analysis of each level at the typical corner (0.7 V), and at
+the sensor's pins from the top's, read by ``scripts/sensor_ir.py``. ``scripts/top_ir.py`` solves the
+top's layout again with the partitions' current entering along their supply pins (0.96% and 0.93% on
+the layout of ``runs/28``). The top's M8 and M9 straps are 2 um wide, M8 on a 12.96 um pitch and M9 on
 6.48 um, and M9 carries the block's supply pins.
 
 Thermal sensor

@@ -134,6 +134,11 @@ about 15 x 13 um at the slice's south-east corner, whose farthest sinks lie 11 u
 driver. The release's slice passed. The flow times and repairs at the slow and fast corners only,
 so nothing in it reads the typical corner. Not repaired; ``signoff/pending`` lists it.
 
+The top's ``ir`` check, whose ``tool:`` row had stood since ``runs/25``, passes under the command's
+version 1.6d: 0.59% VDD and 0.83% VSS at the worst node (4.15 and 5.79 mV), against 4.17% and 4.66%
+in ``runs/28``. It reported that nothing failed under the row, so the row is gone. The drop at the
+sensor's pins is 0.362% (``scripts/sensor_ir.py``).
+
 Sign-off slack from the runs' reports: slice setup +15.5 ps at SS, hold +8.1 ps at FF; top setup
 +46.5 ps, hold +7.2 ps. The bench runs ``latency_coded`` and ``latency_raw`` fail there as in
 ``tb/run_bench.sh``, and ``signoff/pending`` lists them with the gate-level and mutant checks that

@@ -51,7 +51,7 @@ views and are estimates; the table gives them apart.
 | Sensor interface at SS and FF | no negative slack | worst 571.4 ps (`ts_dout` setup at SS) | flat timing (runs/30) |
 | Routing layers | slice M5, encoder M6, top M7 | within them at every level (floorplan check); the router's report clean at every level | runs/30 |
 | Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 952, shifted through in simulation | runs/30 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320% VDD, 0.305% VSS; encoder 0.376%, 0.385%; top 0.96% VDD, 0.93% VSS with the partitions' current along their pins; **the sign-off's own check reads 4.17% VDD, 4.66% VSS at the encoder (open, `tool:`)**; at the sensor's pins 0.429% (all on the layouts of runs/27 and runs/28; not yet measured on this layout) | sign-off `ir`, `top_ir.py` and `sensor_ir.py` (runs/27, runs/28) |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | top 0.59% VDD, 0.83% VSS (the sign-off's check); at the sensor's pins 0.362%; slice and encoder 0.320% / 0.305% and 0.376% / 0.385% on the release layouts (runs/27) | sign-off `ir`, `sensor_ir.py` (runs/30) |
 | Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,291 / 36,397 / 63,274; routed 39,639 / 43,202 / 76,621, 278,379 flat | runs/30 |
 
 ## Status
@@ -68,8 +68,9 @@ Closed:
   runs (`tb/`; ten pass, see Open) and six unit benches (`make unit`, in CI). Its logic was frozen at
   commit 7741b58, and two faults have since been mended in the row decoder and the front end's
   slice choice has changed (`runs/30`).
-- Coverage and mutants in CI through the sign-off command; the mutant that survives each draw is
-  proved to change no sampled value (`make proofs`, in CI).
+- Coverage and mutants in CI through the sign-off command (neither judged on this RTL, see Open);
+  the mutant that survived each draw of the release is proved to change no sampled value (`make
+  proofs`, in CI).
 - Every level through scan, clock tree, routing, ECO, fill and GDS in CI (`make ci`), with the routed
   slack and the router's own report of each level, flat timing across both levels in both modes with
   the sensor's interface, the clock-tree check, the SLVT share, the scan shift simulation through all
@@ -121,6 +122,9 @@ Closed:
 - A request goes to the first slice with room, so one slice that holds large tiles or waits on a
   fill no longer stalls the others (design review rows H to M). It raised the rate on mixed tile
   sizes from 32.4 and 33.3 to 34.4 and 34.8 Gsample/s, still short (see Open).
+- The top's static drop. The sign-off's check read 4.17% VDD and 4.66% VSS in `runs/26` to `28`, with
+  each partition's current at the centres of its pins. Under the command's version 1.6d it reads
+  0.59% and 0.83% on the layout of `runs/30`, against the top's 1.5%, so its `tool:` row is gone.
 - The floorplan check judges the channel between side-by-side partitions as well as stacked ones,
   and flat timing reports the paths at every SRAM and register-file pin apart, as estimates.
 
@@ -138,13 +142,8 @@ Open (each listed in `signoff/pending` where a check sees it):
 - The spine between the slice columns is 36.3 um wide, against at most 12 um for a top channel
   (`floorplan_fbc_top`).
 - The slice's clock slew at the typical corner is 85.39 ps against 60 at 4 of its 8,165 clock pins, all on one leaf net at its south-east (`fbc_slice:clocks`). The flow never reads the typical corner, and the release layout passed; the row decoder's change moved the placement. Not repaired.
-
-- The top is not signed off:
-  - `fbc_top:ir` (`tool:`): the sign-off's drop check takes each partition's current at the centres
-    of its supply pin shapes, straps up to 295 um long, and reads 4.17% VDD and 4.66% VSS at the
-    encoder in `runs/26`, `27` and `28`. Our own analysis of the same layout with the partitions'
-    current along their pins stands in (`scripts/top_ir.py`, 0.96% and 0.93% in `runs/28`). With
-    this row the top cannot pass the release bars, nor reach SIGNOFF PASS.
+- `scripts/top_ir.py` (`make check-top-ir`) was not run on this layout, since it reads the
+  slice's finished sign-off.
 - Release 1.0 holds the release's RTL and layout, and no release has been made since. The sign-off
   runs of `runs/30` ran on a build of this machine, not on a clean checkout, and the hand-off folder
   was not built for this layout.
