@@ -73,8 +73,8 @@ Layout
 
 One layout of all three levels from commit 93d735a, on this machine's build folder. The encoder's RTL and flow are unchanged
 apart from comments in its SDC, and it came out as the release's: its final netlist has the
-release manifest's checksum (``runs/27-handoff-manifest.tsv``, ``86eb04ac...``), so its release
-sign-off (``runs/27``) stands for it.
+release manifest's checksum (``runs/27-handoff-manifest.tsv``, ``86eb04ac...``). Its GDS was
+written again on this machine, and no sign-off run has judged that GDS.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,16 @@ both levels: setup +20.2 ps at SS (+12.3), hold +24.6 ps at SS (+25.1) and +6.1 
 shift setup 3071.4 ps. Paths that start or end at a memory pin, reported apart as estimates since the
 memory views are typical ones: worst setup +129.5 ps at SS (into an input-buffer register file of
 the encoder), worst hold +92.5 ps at SS (into a cache SRAM) and +14.2 ps at FF (into an input-buffer
-register file of the encoder), the same in both modes. Clock insertion 446.8 ps, skew 61.2 ps, over 66,991 sinks. SLVT
+register file of the encoder), the same in both modes. The worst slack of those paths at each corner and mode (ps):
+
+=====  =============  ============  ============  ===========
+Mode   Setup at SS    Setup at FF   Hold at SS    Hold at FF
+=====  =============  ============  ============  ===========
+func   +129.5         +316.2        +92.5         +14.2
+shift  +9,171.5       +9,358.2      +92.5         +14.2
+=====  =============  ============  ============  ===========
+
+Clock insertion 446.8 ps, skew 61.2 ps, over 66,991 sinks. SLVT
 3.54% of 278,379 cells. The scan shift through all 89 chains and the four-state check after reset
 pass. The floorplan check fails only on the spine, 36.288 um between both pairs of side-by-side
 slices, which ``signoff/pending`` lists.
@@ -118,10 +127,29 @@ Sign-off
 --------
 
 Whole runs of the slice (``-j 5``) and the top (``-j 9``), side by side, with ``--record``, from
-this layout. At the time of this record they had not ended. These checks had passed at both levels:
-lock, placement, grid, size, structure, design, lvs, equiv, crossings, parasitics, electrical,
-slack, corners, exceptions, constrained, sdc and macros, and at the top clocks and rtl. The slice
-failed ``clocks``:
+this layout. ``signoff/pending`` gained the rows for the rate runs, the gate-level and mutant checks
+before the runs started, and those for coverage and the slice's clock slew while they ran.
+
+The top ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fbc_top (not signed off): 24 passed; failed: coverage, levels; open: bench, mutants,
+   gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``bench``, ``gatesim`` and ``mutants`` fail on the rate phases of ``latency_coded`` and
+  ``latency_raw`` alone, on the RTL and on both netlists from all four starts, and are listed.
+- ``coverage`` could not run for the same reason. Its row came after the run had read the list.
+- ``levels``: "no run of its own has judged this GDS" for the slice, whose run had not ended, and
+  for the encoder, whose GDS was written again on this machine. The encoder's netlist is the
+  release's byte for byte, but no sign-off run of the encoder judged this GDS.
+- ``drc`` passed on 195 of the 972 windows, ``ir`` passed (below), and the other checks passed.
+  The recorded power is 40.92 mW against 407.2 in ``runs/28``: with the slice's run unfinished the
+  partitions count only what their Liberty views state. Not traced further.
+
+The slice's run had passed every check but ``clocks`` when this record was written, and had not
+ended: bench and gate-level open on the same two runs, coverage not run, drc on 36 of 117 windows,
+ir and power passed.
 
 .. code-block:: text
 
@@ -147,7 +175,8 @@ they stop.
 Not run
 -------
 
-- The encoder's sign-off, since its layout is the release's.
+- The encoder's sign-off (its netlist is the release's, but the levels check needs a run on this GDS).
+- The end of the slice's run: mutants, levels and the record of its figures.
 - The hand-off folder, the top's drop analysis (``make check-top-ir``) and the drop at the sensor's
   pins, which read the top's sign-off results.
 - A run from a clean checkout, and a release run.

@@ -54,30 +54,24 @@ fbc_slice,synth_cells,34248
 fbc_slice,timed_endpoints,42322
 fbc_slice,wire_length_um,238523
 fbc_top,bench_cache_hit_ar_cycles,6
-fbc_top,bench_cycles,8457
-fbc_top,bench_decode_gsps,38.09
+fbc_top,bench_cycles,8417
+fbc_top,bench_decode_gsps,38.33
 fbc_top,bench_encode_gsps,9.6
 fbc_top,bench_hit_ar_cycles,6
-fbc_top,bench_latency_coded_gsps,37.17
-fbc_top,bench_latency_coded_mean_beats,5
-fbc_top,bench_latency_coded_r_stall_cycles,0
-fbc_top,bench_latency_raw_gsps,38.01
-fbc_top,bench_latency_raw_mean_beats,10
-fbc_top,bench_latency_raw_r_stall_cycles,0
 fbc_top,bench_r_stall_cycles,0
 fbc_top,bench_raw_gsps,38.4
 fbc_top,bench_raw_mean_beats,10
 fbc_top,bench_raw_r_stall_cycles,0
-fbc_top,cell_area_um2,13644.4
+fbc_top,cell_area_um2,13542.9
 fbc_top,core_area_um2,94114.5
 fbc_top,die_area_um2,94114.5
-fbc_top,excepted_endpoints,47158
+fbc_top,excepted_endpoints,47170
 fbc_top,exceptions,15
-fbc_top,hold_slack_ns,0.007372
+fbc_top,hold_slack_ns,0.00722
 fbc_top,max_delays_ns,15.833
 fbc_top,period_ns,0.833
-fbc_top,power_mw,407.169
-fbc_top,setup_slack_ns,0.049131
-fbc_top,synth_cells,62654
-fbc_top,timed_endpoints,123829
-fbc_top,wire_length_um,955758
+fbc_top,power_mw,40.92
+fbc_top,setup_slack_ns,0.046529
+fbc_top,synth_cells,63266
+fbc_top,timed_endpoints,123859
+fbc_top,wire_length_um,958430
