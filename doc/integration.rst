@@ -321,7 +321,7 @@ non-secure data accesses. Every transfer is 64 bytes a beat, INCR and aligned.
      - one beat
      - 32 per ID
    * - 4
-     - length-table fills
+     - length-table fills, for misses and ahead of requests
      - one beat
      - 4
    * - 5
@@ -355,12 +355,27 @@ a table fill installs nothing, and every request waiting on it returns an error 
 tile data write makes the block write the tile's entry as 0, so that a later request for it returns
 an error tile. An error on an entry write is ignored, and ``rec_done`` still follows.
 
-The decode rate of 36 Gsample/s assumes the read latency that ``interface.rst`` (Read latency)
-states, from the AR handshake to the R beat at the block's pins and the same for tile reads and
-table fills. ``plan.rst`` (Bitstream buffer and read latency) derives it and names the runs. A
-longer latency lowers the decode rate and loses nothing. ``axi_rready`` is low only while beats
-wait in the block's two-entry R buffer, which happens when a slice's beats come back closer than 4
-cycles apart, and ``axi_bready`` is high whenever the main domain is out of reset.
+The decode rate of 36 Gsample/s assumes a read latency, from the AR handshake to the R beat at the
+block's pins and the same for tile reads and table fills, of at most about 210 cycles on coded
+content of 2:1 on average and about 100 cycles on content with raw tiles, mixed sizes included in
+both, with the table lines met in index order (``interface.rst``, Read latency). ``plan.rst``
+(Bitstream buffer and read latency) derives the figures and names the runs. A longer latency lowers
+the decode rate and loses nothing. ``axi_rready`` is low only while beats wait in the block's
+two-entry R buffer, which happens when a slice's beats come back closer than 4 cycles apart, and
+``axi_bready`` is high whenever the main domain is out of reset.
+
+Table reads come ahead of requests as well as for misses. Once a request at tile offset 16 of a
+table line is taken and looked up, the block reads the slot's next line unless it is cached or already being
+read (``interface.rst``, AXI usage). With tiles requested in index order this is one table read
+per 32 tiles, made before the tiles are requested, and the last read of a run can fall on the
+64-byte line after the last one that the run uses, which the NoC must answer like any other read.
+In other orders a read ahead may go unused, at most one for each request at tile offset 16. An
+error response to a read that no request waits on is ignored.
+
+Only the block's own entry writes and a configuration copy clear cached table lines. Software or
+another master that writes the length table must therefore have a copy applied afterwards, as
+``interface.rst`` (Configuration copy) describes, since the cache can hold any line, including one
+read ahead.
 
 Motion compensation
 -------------------
@@ -375,3 +390,11 @@ The motion compensation must keep these rules, which the block does not check:
    ready, so space is reserved at request time.
 
 A tile begun on ``rec`` should be completed, because a configuration change waits for it.
+
+``mc_req_valid`` may fall before its transfer. While a request waits with ``mc_req_ready`` low, the
+block looks up its entry and reserves only the tile's own ring beats for it. A request that is
+withdrawn and replaced, or changed, in the few edges before ``mc_req_ready`` rises may therefore
+be taken with too few beats reserved. Its first read may then come later than 6 cycles, and
+``mc_req_ready`` stays low until its slice has the beats (``interface.rst``, Tile requests). A
+motion compensation that holds each request on the pins until it is taken keeps every hit within
+6 cycles while ``axi_arready`` is high.

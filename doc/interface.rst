@@ -282,22 +282,53 @@ request's tag and beat indices 0 to 15 in order.
 Beat ``b`` holds row ``b >> 1``, columns ``32 (b & 1)`` to ``32 (b & 1) + 31``.
 Sample ``j`` of the beat is at ``mc_ret_data[10 j + 9 : 10 j]``.
 
-A slice has room for a request while it has a free descriptor and 10 free
-ring beats not reserved by an earlier request. A request goes to the first
-slice with room in rotation order, starting after the slice that took the
-request before it. The first request after ``rst_n`` is released goes to slice
-0, and ``ring_rst_n`` and configuration copies leave the rotation as it is. The
-slice is seen at the pins as the ID of the tile's reads.
+Each request is given to one of the four slices at the edge that takes it, and
+the slice is seen at the pins as the ID of the tile's reads. A slice has room
+for a request while it has a free descriptor and as many free ring beats, not
+reserved by earlier requests, as the request reserves. A request reserves 10
+beats, the largest tile. The exception is the request taken at the first edge
+at which ``mc_req_ready`` is high after being low. While a request waits with
+``mc_req_ready`` low, the block looks up its entry, and that request reserves
+the tile's own beats (none for an error tile) if the look found the entry, or
+10 beats if it did not. The look counts only if the request was on the pins and
+not taken at the fourth, third and second edges before ``mc_req_ready`` rose.
+When the entry is known, the tile keeps its own beats and gives back the rest.
+
+Among the slices with room, a request goes to the slice that holds the fewest
+tiles, then to the one with the fewest free ring beats that still hold its
+reservation, then to the first in rotation after the slice that took the
+request before it. A slice holds a tile from the edge that takes its request
+until it frees the tile's descriptor (below). The choice is made in the cycle
+before the edge, with the requests taken at the two edges before counted
+against their slices, and beats or descriptors freed in that cycle count from
+the next choice on. The first request after ``rst_n`` is released goes to
+slice 0, and ``ring_rst_n`` and configuration copies leave the rotation as it
+is.
 
 ``mc_req_ready`` is high only while all of these hold:
 
 - the main domain is out of reset and its configuration copy is applied, with
   no copy waiting,
 - ``CTRL[0]`` (decode enable) is 1,
-- some slice has room for the request, with the request that may be taken at
-  the edge before counted against the slice that it goes to,
-- the miss table can take a miss from every request accepted and not yet
-  looked up.
+- for ``mc_req_ready`` to rise, some slice has room for the waiting request's
+  reservation, and for it to stay high, room is left for two requests of 10
+  beats (two slices with room for one, or one with 20 beats and two
+  descriptors), in both cases with the requests taken at the two edges before
+  counted against their slices,
+- the miss table, whose 4 entries also serve the reads ahead of requests (AXI
+  usage), can take a miss from every request accepted and not yet looked up
+  and from the one that may be taken at the next edge,
+- the 12 entries for misses that wait on a fill have one free for every
+  request that can still miss,
+- no tile waits for more beats than its request reserved (below).
+
+A hit issues its first read within 6 edges of the edge that takes its request
+while ``axi_arready`` is high, with one exception. If the request taken is not
+the one that was looked up, because the waiting request was withdrawn and
+replaced, or changed, after those edges, its tile may have more beats than were
+reserved for it. Such a tile waits until its slice has the beats that it lacks,
+``mc_req_ready`` stays low meanwhile, and its first read may come more than 6
+edges after its request was taken. Later hits of its slice can pass it.
 
 At most 56 requests are taken and not yet returned in full. A slice holds at
 most 8 tiles with descriptors, and frees a tile's descriptor before its return
@@ -378,9 +409,10 @@ AXI usage
      - ARLEN 0, one 64-byte beat
      - ``(slot_base + s * slot_stride) * 64 + n * 640 + 64 i`` for beat ``i``
    * - 4
-     - length-table fills
+     - length-table fills, for misses and ahead of requests
      - ARLEN 0, one 64-byte beat
-     - the 64-byte line holding ``(lt_base + s * lt_stride) * 64 + n``
+     - the 64-byte line holding entry ``m``,
+       ``(lt_base + s * lt_stride) * 64 + m``, with ``m = n`` for a miss
    * - 5
      - tile writes
      - bursts of up to 10 beats, split at 4 KB
@@ -410,11 +442,22 @@ address is 64-byte aligned.
 - ``RLAST`` must be high on every beat, since every read is one beat. A beat
   with ``RLAST`` low is handled as an error response.
 
+The block also reads table lines that no request has asked for yet. Once a
+request for tile ``n`` of slot ``s`` with ``n mod 32 = 16`` has been taken and
+looked up, the block reads the line that holds the next 32 entries of the slot, from
+entry ``32 (n / 32 + 1)``. It does so unless ``n / 32`` is the slot's last
+line (4,095), those entries are cached or already being read, or the miss
+table lacks room. The read has ID 4 and the form of any fill, and it is issued
+after every fill that a request waits on. Its data is installed, or dropped at
+an entry write of the line, as a fill's is. When the request's own entries are
+in the lower half of a 64-byte line, the next 32 are in its upper half, and the
+read is of that same line.
+
 Responses other than OKAY are handled as follows:
 
 - on a tile read, the tile becomes an error tile,
 - on a table fill, nothing is installed and each request waiting on it returns
-  an error tile,
+  an error tile (a fill ahead of requests may have none),
 - on a tile data write, the entry is written as 0, so a later request returns
   an error tile,
 - on an entry write, no action, and ``rec_done`` still follows.
@@ -428,11 +471,13 @@ Read latency
 The decode rate of 36 Gsample/s holds while the AXI read latency (AR handshake
 to R beat at the port), the same for tile reads and table fills, is at most:
 
-- 170 cycles on coded content of 3 to 7 beats a tile (2:1 on average) whose
-  entries are cached,
-- 50 cycles on content with raw tiles, up to all raw, and with up to one table
-  fill for every 32 tiles.
+- about 210 cycles on coded content of 2:1 on average, tiles of mixed sizes
+  included,
+- about 100 cycles on content with raw tiles, up to all raw, mixes of raw and
+  coded tiles included.
 
+Both figures hold with table fills when the requests meet the table lines in
+index order, so that the lines are read ahead of their requests.
 ``plan.rst`` derives the bound and names the runs. A longer latency lowers the
 decode rate without loss of data.
 
@@ -562,7 +607,8 @@ A copy is made after every ring write to 0x01 to 0x12 and on release of either
 reset.
 
 - A copy is applied only when the main domain is idle: no request accepted and
-  not yet returned in full, and no ``rec`` tile begun and not yet reported by
+  not yet returned in full, no table read (ID 4) outstanding, reads ahead of
+  requests included, and no ``rec`` tile begun and not yet reported by
   ``rec_done``.
 - While a copy waits, ``mc_req_ready`` is low, and ``rec_ready`` is low from
   the next tile boundary on.
@@ -571,6 +617,13 @@ reset.
   with the matching enable at 0 first, then the base or stride, then the
   enable. The block does not guard against traffic between the parts of one
   value.
+- The length-table cache can hold lines that no request has asked for yet
+  (AXI usage), and only the block's own entry writes invalidate a line. If
+  another master writes the length table, a configuration copy must be applied
+  afterwards, before any request that must see the new entries. The ring write
+  that starts the copy (``CTRL`` written with its current value will do) must
+  come after the responses of the table writes. Requests taken before the copy
+  is applied may use the old entries.
 
 With the main domain idle and no transfer in progress, a write is applied
 within 7 ``ring_clk`` cycles and 14 ``clk`` cycles of its ``ring_ld`` edge (56
@@ -613,16 +666,19 @@ Where requests meet
    * - Two requests on one slice
      - The slice decodes and returns its tiles in descriptor order. A tile's
        descriptor goes out when its entry is known, so among hits the order is
-       request order, and a hit can pass an earlier miss of the same slice.
+       request order, and a hit can pass an earlier miss of the same slice. A
+       hit can also pass an earlier tile that waits for more beats than its
+       request reserved (Tile requests).
    * - Hit under miss on one cache line
      - A lookup that hits is served at once, whatever misses are outstanding.
    * - Two misses on one cache line
      - The second joins the fill of the first, and the line is read once. Both
-       take their entries from the fill data.
+       take their entries from the fill data. A miss on a line that is being
+       read ahead of requests joins that read in the same way.
    * - Fill and invalidation of one line
-     - A fill of the line that is not yet installed in the cycle of the entry
-       write's response, whether its data has come back or not, is dropped
-       and not installed. Requests already waiting on it are served from its
+     - A fill of the line, for a miss or ahead of requests, that is not yet
+       installed in the cycle of the entry write's response, whether its data
+       has come back or not, is dropped and not installed. Requests already waiting on it are served from its
        data. A later request does not join it and starts a new table read. A
        fill installed before that cycle is cleared by the invalidation.
    * - Two lines in one set
@@ -630,9 +686,11 @@ Where requests meet
        replaces the least recently used way. Requests waiting on a fill take
        their entries from its data, so an eviction never loses an entry that
        they need.
-   * - Lookup and fill or invalidation on one SRAM
-     - The lookup goes first. The fill or invalidation waits for a cycle
-       without a lookup.
+   * - Lookup, fill, invalidation and read ahead on one SRAM
+     - The lookup of a taken request goes first, then the invalidation, the
+       check of a line to be read ahead, and the fill's install. A look at a
+       waiting request comes last and counts as a miss when it gives way, so
+       the request then reserves 10 beats.
    * - Entry write and ``rec_done``
      - ``rec_done`` follows both the entry write's response and the
        invalidation of its line. Fills of the line not yet installed two
@@ -761,5 +819,6 @@ The testbench measures these figures over its sustained workload, at
    * - ``hit_ar_cycles``
      - the largest number of clock edges from the request handshake to the
        handshake of the tile's first read, over the requests that hit while
-       ``axi_arready`` stays high
+       ``axi_arready`` stays high, other than the exception under Tile
+       requests
      - at most 6

@@ -227,45 +227,77 @@ Front end
 ~~~~~~~~~
 
 The front end takes ``mc_req`` (slot, tile, tag) at the north edge and gives
-it to a slice. A slice has room for a request when it has a free descriptor and
-10 free ring beats that no other request has reserved. A request goes to the
-first slice with room in rotation order, starting after the slice chosen last.
-When every slice has room this is plain rotation. When some have none, one
-slice can take several requests in a row, up to its 8 descriptors, so a slice
-that holds large tiles or a miss that waits on its fill holds up no other
-slice. The rotation starts at slice 0 when ``rst_n`` is released.
+it to a slice at the edge that takes it. A slice has room for a request when it has a
+free descriptor and as many free ring beats, not reserved by another request,
+as the request reserves. A request reserves the tile's own ``B`` beats (none
+for an error tile) when a look at the request while it waited on the pins found
+its entry, and 10 beats, the largest tile, otherwise.
+
+While a request waits on ``mc_req`` with ``mc_req_ready`` low, its pin
+registers are looked up in the length-table cache in every cycle, at the lowest
+priority at the SRAMs (Length-table cache). Fill data that has come back and is
+not yet installed counts as a hit, and a look that gives way to other work
+reads as a miss. The look's result comes two cycles later. It sets the
+reservation of a request at the coming edge (``next_reserve``), to the tile's
+beats on a hit and to 10 on a miss, but only if the same request has waited
+since the look, that is, if it was on the pins and not taken at both edges
+since. The reservation goes back to 10 whenever ready is high, because a
+request may then be taken and the next one is unknown. It is held while ready
+rises on it, so that the choice finds the room that ready counted on. Only the request taken at the first edge with ready high
+can therefore reserve less than 10 beats.
+
+Among the slices with room, a request goes to the one that holds the fewest
+tiles (the most free descriptors), then to the one with the least ring room
+that still holds its reservation, then in rotation after the slice chosen
+last. A tile takes about as long to decode whatever its size, so the tiles
+held measure a slice's queued work, and taking the least room keeps the largest
+room for a raw tile. The rotation starts at slice 0 when ``rst_n`` is released.
 ``ring_rst_n`` and configuration copies leave it as it is.
 
 The front end accepts a request only when some slice is sure to have room for
-it, and when the miss table can take a miss from every request already
-accepted and not yet looked up. An accepted request therefore never waits for
-space. The request pins go straight into registers, and the handshake is known
-a cycle later, so the credits are charged two edges after a request is taken.
-In each cycle the front end chooses the slice for a request at the coming edge
-from the credit registers, less 10 beats and a descriptor for each request of
-the last two edges, whose slices are known by then. From the same figures it
-registers ``mc_req_ready`` for the edge after. While ready is high, the
-request at the coming edge may be taken and charged to the chosen slice, so
-ready stays high only while two slices have room, or one has room for two
-requests (20 beats and two descriptors). While ready is low no request can be
-taken at the coming edge, so room for one request raises it. Beats and descriptors that a slice
-frees at this edge count at once for ready, and for the choice a cycle later,
-once they are in the credit registers, which keeps an adder off the choice's
-path. The choice still finds the room that ready counted on, since ready was
-formed a cycle earlier. Every other gain waits for the credit registers, so the
-count errs only on the safe side.
+it, when the miss table can take a miss from every request already accepted and
+not yet looked up, when the pool of waiting misses has an entry for every
+request that can still miss, and while no short tile waits (below). An accepted
+request therefore never waits for space. The request pins go straight into
+registers, and the handshake is known a cycle later, so the credits are charged
+two edges after a request is taken. In each cycle the front end chooses the
+slice for a request at the coming edge from the credit registers, less the
+reservation and a descriptor of each request of the last two edges, whose
+slices are known by then. From the same figures it registers ``mc_req_ready``
+for the edge after. While ready is high, the request at the coming edge may be
+taken and charged to the chosen slice, so ready stays high only while room is
+left for two requests of 10 beats: two slices with room for one, or one with
+room for two (20 beats and two descriptors). While ready is low no request can
+be taken at the coming edge, so room for one request of ``next_reserve`` beats
+raises it. Beats and descriptors that a slice frees at this edge count at once
+for ready, and for the choice a cycle later, once they are in the credit
+registers, which keeps an adder off the choice's path. The choice still finds
+the room that ready counted on, since ready was formed a cycle earlier. Every
+other gain waits for the credit registers, so the count errs only on the safe
+side.
 
-Each request looks its entry up in the length-table cache. A hit sends the
-tile's descriptor to its slice and its first AXI read within 6 cycles (see
-Main sizes and margins). A miss joins the fill in flight for its line, unless
-that fill has been dropped, or starts one. The tile address is formed beside the lookup, from the slot's base
-and stride and ``n * 640``, so it is ready when the entry is.
+Each request looks its entry up in the length-table cache. A hit that is not
+short (below) sends the tile's descriptor to its slice and its first AXI read
+within 6 cycles (see Main sizes and margins). A miss joins the fill in flight
+for its line, unless that fill has been dropped, or starts one. The tile
+address is formed beside the lookup, from the slot's base and stride and
+``n * 640``, so it is ready when the entry is. Misses wait in a pool of 12
+entries, each with the reservation that its request was taken with.
 
-The front end releases the 10 reserved beats when the entry is known and
-allocates the tile's ``B`` beats in its slice's ring, contiguous and wrapping
-at 32. A tile's descriptor goes to its slice when its entry is known, so a hit
-can pass an earlier miss of the same slice. Error tiles (invalid entry or
-failed fill) take a descriptor and no ring space.
+When the entry is known, in the third cycle of the hit path for a hit and when
+its fill is back for a miss, the tile gives back its reservation less its
+``B`` beats and takes the ``B`` beats in its slice's ring, contiguous and
+wrapping at 32. A tile's descriptor goes to its slice when its entry is known,
+so a hit can pass an earlier miss of the same slice. Error tiles (invalid entry
+or failed fill) take a descriptor and no ring space.
+
+A tile with more beats than its request reserved is short. This happens only
+when the request on the pins was withdrawn and replaced, or changed, after its
+look, or when a miss's entry was rewritten before it resolved. A short tile is
+not issued on the hit path. It waits in its slice's queue until the slice has
+the beats that it lacks, and ready is held low while any short tile waits, so
+no request is taken and no choice counts on the same beats. A later hit of the
+same slice can pass it.
 
 AR arbiter
 ~~~~~~~~~~
@@ -275,7 +307,7 @@ The arbiter gives each cycle to, in order of priority:
 
 1. the first read of a hit, in its reserved slot,
 2. the first read of a tile whose fill has returned,
-3. a length-table fill (ID 4),
+3. a length-table fill (ID 4), a demand fill before a prefetch,
 4. continuation reads, round robin over the slices.
 
 The continuation reads of a slice are paced at one every 4 cycles, so an
@@ -407,12 +439,17 @@ line holds 32 entries of one (slot, tile / 32).
      - reads the 64-byte DRAM line holding the entry (ID 4) and installs the
        32-entry half selected by ``tile[5]``
    * - Misses
-     - up to 4 outstanding, hit under miss
+     - up to 4 outstanding, prefetches included, hit under miss
    * - Port priority
-     - lookups first, then fills and invalidations
+     - a taken request's lookup, the invalidation read, the prefetch probe, a
+       fill's install, a waiting request's look
 
-Lookups win every conflict at the single-port SRAMs, so the hit path never
-waits. A fill or an invalidation waits for a cycle without a lookup. Requests
+A taken request's lookup wins every conflict at the single-port SRAMs, so the
+hit path never waits. The invalidation read, the probe and the install wait
+for a cycle without such a lookup, in that order. A waiting request's look
+(Front end) reads the SRAMs only when none of them waits, and otherwise reads
+as a miss. No install starts in the compare cycle of a lookup, a probe or an
+invalidation, so the SRAM outputs that they compare stay as read. Requests
 that wait on a fill take their entries from the fill data, not from the SRAM,
 so a line that is evicted before they are served does them no harm.
 
@@ -437,7 +474,38 @@ valid bit. The outcomes where requests meet on one line are specified in
 ``interface.rst``, and ``model.rst`` gives the model checks behind these
 rules.
 
-Applying a configuration copy clears every valid bit.
+Once the lookup of a taken request at tile offset 16 of its line
+(``tile[4:0]`` = 16) has been classified, the front end fetches the next line
+of the same slot, ``{slot, tile[16:5] + 1}``, ahead of its requests. The line
+number does not carry into the next slot, so the slot's last line starts no
+prefetch. First the line is probed in the cache. The probe waits for a cycle
+without a taken lookup or an invalidation read, so no lookup ever waits for it.
+A newer probe replaces one that still waits for the SRAMs, and one that comes
+while a probe is being read is dropped. The probe leaves the LRU bits as they
+are.
+
+If the probe misses, the line gets a miss-table entry with no waiter when all
+of these hold:
+
+- no miss-table entry holds the line, and no miss of the same cycle is on it,
+- at least two entries are free, since the prefetch takes the highest free
+  entry and leaves the lowest for a miss of the same cycle,
+- more entries are free than requests accepted and not yet looked up, counting
+  the one that may be taken at the coming edge.
+
+The fill of a prefetch entry is issued after every demand fill that waits. Its
+address is formed from the request's line address: the next line is the upper
+half of the same 64-byte beat when ``tile[5]`` is 0, and the lower half of the
+next beat when it is 1. From then on the entry is like any other. A miss of
+the line joins it, its data is installed, and it is freed once installed with
+no waiter. An entry write's response of its line drops it as it drops a demand
+fill, and an error response frees it with nothing installed, which is all that
+it does while no request waits on it.
+
+Applying a configuration copy clears every valid bit and the miss table. The
+front end therefore reports itself idle (``front_quiet``) to the configuration
+logic only when no request is open, no fill is outstanding and no probe is
+pending, since a prefetch has no request that would hold the copy back.
 
 Encode path
 -----------
@@ -1251,8 +1319,11 @@ A coded tile is released when row 7 ends. Its header is read as soon as its
 first beat is written, so the rows start 8 cycles after the last beat reaches
 the port, and the release comes about 100 cycles after it, 78 of them for the
 wavefront. A coded tile therefore holds its ``B`` beats for ``L + 108 + 4 B``
-cycles, and the other ``10 - B`` beats of its reservation for the 5 cycles
-until its entry is known.
+cycles. A request taken while ready was already high also holds the other
+``10 - B`` beats of its reservation for the 5 cycles until its entry is known,
+and a request taken as ready rises after a look holds only its ``B`` beats.
+The figures of ``H`` below count the 10 beats for every request, so they err
+on the safe side.
 
 A raw tile starts its return as soon as every beat has arrived with its
 response, which is 3 cycles after the last beat, since the return needs its
@@ -1264,8 +1335,8 @@ order, only those leading beats can be taken again. The figures of the slice's
 part are those of the slice's unit bench, with a return beat every 4 cycles as
 when the four slices share ``mc_ret``.
 
-A miss holds its full reservation of 10 beats until its entry has reached its
-slice's queue. For the request that starts the fill that is ``L + 14`` cycles:
+A miss holds its reservation until its entry has reached its slice's queue.
+For the request that starts the fill that is ``L + 14`` cycles:
 7 to the fill's AR handshake, ``L``, and 7 more through the R port, the miss
 table and the queue. Its first read follows 2 cycles later, and from then on
 it holds its ``B`` beats as a hit would. A request that joins the fill waits
@@ -1276,11 +1347,17 @@ Little's law the tiles in flight then hold ``H / 17.07`` beats on average,
 where ``H`` is the mean over the tiles of beats times the cycles for which they
 are held. Because a request goes to any slice with room, the four rings act as
 one pool of 128 beats for this count, and a slice with large tiles or a waiting
-miss does not hold up the others. A request is turned away only while every
-slice has fewer than 10 free beats. The beats held at that point depend on the
-sizes: 120 with raw tiles alone (three tiles and 2 spare beats in each slice),
-100 with 5-beat tiles alone (five tiles and 7 spare) and at least 4 x 23 = 92
-for any mix. The rate needs ``H / 17.07`` below that level, which bounds ``L``:
+miss does not hold up the others. Once the front end has looked up a waiting
+request, it is turned away only while no slice has a descriptor and room for
+that tile's own beats. The level at which requests are turned away is therefore set
+by the size of the waiting tile, not by the 10 beats of a full reservation. The
+beats held at that point are 120 with raw tiles alone (three tiles and 2 spare
+beats in each slice) and 120 with 5-beat tiles alone (six tiles and 2 spare).
+With tiles of 3 to 7 beats a slice turns requests away with at most 6 beats
+free, or with its 8 descriptors taken, which holds at least 24 beats, so the
+level is at least 4 x 24 = 96. With raw and 5-beat tiles mixed it is at least
+4 x 23 = 92 while a raw tile waits. The rate needs ``H / 17.07`` below that
+level, which bounds ``L``:
 
 .. list-table::
    :header-rows: 1
@@ -1295,42 +1372,45 @@ for any mix. The rate needs ``H / 17.07`` below that level, which bounds ``L``:
      - 99
    * - 5 beats, all hits
      - ``5 L + 665``
-     - 100 (1,707)
-     - 208
+     - 120 (2,048)
+     - 276
    * - 3 to 7 beats, 5 on average, all hits
      - ``5 L + 673``
-     - 92 to 120
-     - 180 to 275
+     - 96 to 120
+     - 193 to 275
    * - Half raw, half 5 beats, all hits
      - ``7.5 L + 860``
      - 92 to 120
      - 95 to 158
 
-The bound is needed, not sufficient. Two things that it leaves out lower the
-figures for mixed sizes. A slice turns requests away with up to 9 beats free,
-so the level lies nearer 92 than 120. And a slice decodes its tiles one at a
-time in order, while the slices' loads differ, because a request goes to the
-first slice with room whatever that slice has queued. A tile whose beats are in
-can wait for its slice's decoder, and its beats stay held meanwhile.
+The bound is needed, not sufficient. A slice decodes its tiles one at a time
+in order, so a tile whose beats are in can wait for its slice's decoder, and
+its beats stay held meanwhile. Choosing the slice that holds the fewest tiles
+keeps the slices' queues even, but the wait remains.
 
-Table fills cost more than their own wait. With tiles read in index order, all
-32 tiles of a table line wait on one fill. A slice holds at most three raw
-tiles, so when the line's first request is accepted, its slice has at most two
-other tiles ahead, 128 cycles of decoding and the rest of the tile that it
-decodes. The new tile takes ``2 L + 58`` cycles from its acceptance until its
-beats are in: ``L + 16`` to its first read and ``L + 42`` for its reads. Every
-later request of the line waits on the same fill, so each slice runs dry at
-each fill once ``2 L + 58`` passes the 128 to 192 cycles that it holds, that is
-from ``L`` of about 35 to 67.
+Table fills are hidden when the tiles meet their table lines in index order. A
+request at tile offset 16 of line ``k`` starts the fill of line ``k + 1``
+(Length-table cache). With the SRAMs and the AR channel free, that fill's AR
+handshake comes 10 edges after the request is taken: 3 to classify the lookup,
+3 for the probe's read and compare and the entry's allocation, and 4 more, as
+for a demand fill. The first request of line ``k + 1`` is taken 16 requests
+later, 16 x 17.07 = 273 cycles at 36 Gsample/s. For ``L`` up to about 250
+cycles the line's data is back by then, and the 32 requests of the line hit,
+on the fill data until it is installed. At a longer latency the first requests
+of the line join the fill and wait only for the rest of it. The lines of a run
+up to the one that holds its first request at offset 16 are not fetched ahead,
+and their requests wait on demand fills.
 
 The figures that we state as the assumption on the SoC (``interface.rst``, Read
-latency) are those measured in the testbench, with the memory answering every
-read, fills too, a fixed ``L`` after its AR handshake and a request waiting in
-every cycle. The rate is taken over the middle 80% of the returned beats. The
-phases ``latency_coded_sizes`` (of the run ``latency_coded``) and
+latency) are those measured in the testbench on the RTL, with the memory
+answering every read, fills too, a fixed ``L`` after its AR handshake and a
+request waiting in every cycle. The rate is taken over the middle 80% of the
+returned beats, and each phase must reach 36 Gsample/s on its own. The phases
+``latency_coded_sizes`` (of the run ``latency_coded``) and
 ``latency_raw_mixed`` and ``latency_raw_misses`` (of ``latency_raw``) request
-600 tiles of one slot once each in index order, at 200 and 90 cycles. The lower
-latencies come from the same runs and seeds with ``+mixed_latency=N``.
+600 tiles of one slot once each in index order. The figures at 210 and 100
+cycles come from the same runs and seeds with ``+mixed_latency=N``, and the
+rows marked "to be measured" have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -1342,49 +1422,52 @@ latencies come from the same runs and seeds with ``+mixed_latency=N``.
    * - ``latency_coded``
      - 5 beats, hits
      - 200
-     - 37.17
+     - 38.40
    * - ``latency_raw``
      - raw, hits
      - 90
      - 38.01
    * - ``latency_coded_sizes``
-     - 3 to 7 beats, 5 on average, hits
-     - 160, 170, 180, 200
-     - 36.77, 36.05, 35.67, 34.36
+     - 3 to 7 beats, 5 on average, in random order, hits
+     - 200
+     - 37.52
+   * - ``latency_coded_sizes``
+     - 3 to 7 beats, 5 on average, in random order, hits
+     - 210
+     - **to be measured**
    * - ``latency_raw_mixed``
      - half raw, half 5 beats in random order, hits
-     - 50, 60, 70, 80, 90
-     - 37.24, 36.77, 36.32, 35.43, 34.78
+     - 90
+     - 36.44
+   * - ``latency_raw_mixed``
+     - half raw, half 5 beats in random order, hits
+     - 100
+     - **to be measured**
    * - ``latency_raw_misses``
-     - raw, one fill per 32 tiles
-     - 50, 60, 70, 80, 90
-     - 36.54, 35.30, 33.78, 32.66, 31.41
+     - raw, table not cached, one fill per 32 tiles
+     - 90
+     - 38.00
+   * - ``latency_raw_misses``
+     - raw, table not cached, one fill per 32 tiles
+     - 100
+     - **to be measured**
 
-We therefore state 170 cycles on coded content of 3 to 7 beats a tile whose
-entries are cached, and 50 cycles on content with raw tiles and table fills.
-The bitstream buffer and the reservation of 10 beats until the entry is known
-set both figures. The ring is the size of the slice's two 128 x 64 SRAMs.
-
-Each of the two runs goes on at its latency with content that this derivation
-does not cover, and holds each phase to 36 Gsample/s on its own:
-
-- ``latency_coded``: tiles of 3 to 7 beats, as many of each, in random order.
-- ``latency_raw``: half raw and half 5-beat tiles in random order, then raw
-  tiles whose table lines are not cached, so one fill every 32 tiles.
-
-A phase requests 600 tiles of one slot once each in index order, with a
-request waiting in every cycle, and its rate is taken over the middle 80% of
-the returned beats.
+No measured phase stalls the R channel. We therefore state about 210 cycles on coded
+content of 2:1 on average, tiles of mixed sizes included, and about 100 cycles
+on content with raw tiles, up to all raw and mixed with coded tiles, in both
+cases with the table lines met in index order. The bitstream buffer sets both
+figures. The ring is the size of the slice's two 128 x 64 SRAMs.
 
 Hit path
 ~~~~~~~~
 
 A request that hits issues its first AXI read within 6 cycles while
-``axi_arready`` is high. The path runs the full height of the die, from
-``mc_req`` at the north edge through the west column to ``axi_ar`` at the
-south edge, and has no transport stages. A buffered wire crosses the die
-height in about 200 ps. The wire from the north pins to the cache SRAMs has
-the first cycle to itself, and the wire to the south pins has the fifth.
+``axi_arready`` is high, unless its tile is short (Front end). The path runs
+the full height of the die, from ``mc_req`` at the north edge through the west
+column to ``axi_ar`` at the south edge, and has no transport stages. A buffered
+wire crosses the die height in about 200 ps. The wire from the north pins to
+the cache SRAMs has the first cycle to itself, and the wire to the south pins
+has the fifth.
 
 We count clock edges from the edge that takes the request (edge 0) to the edge
 of the AR handshake. Each edge loads one register:
@@ -1398,7 +1481,8 @@ of the AR handshake. Each edge loads one register:
    * - 0
      - ``mc_req`` pin registers (valid, slot, tile, tag), slice chosen for a
        request at this edge
-     - the slice choice from the credit registers (the pins go straight into
+     - the slice choice from the credit registers and ``next_reserve``: room,
+       fewest tiles held, least ring room, rotation (the pins go straight into
        registers)
    * - 1
      - SRAM address (the macro's input register), second lookup register,
@@ -1412,7 +1496,8 @@ of the AR handshake. Each edge loads one register:
        the address
    * - 3
      - first-read register of the arbiter
-     - hit classification, ring allocation, descriptor
+     - hit classification, the tile's beats against its reservation, ring
+       allocation, descriptor
    * - 4
      - arbitration register
      - arbitration, with the first read of a hit in its reserved slot
@@ -1429,11 +1514,18 @@ first cycle, beside the wire from the pins, two rows of full adders take them
 to four words. In the second, two more rows take them to two, and a
 parallel-prefix adder sums those. The line address of a fill is formed the
 same way. Both take the configuration from copies a cycle behind, which is
-safe because a copy is applied only while no request is open. Lookups never
-wait for fills
-or invalidations, and a hit's first read has its own arbitration slot, so no
-other traffic adds a cycle. The requirement of 6 cycles is met with no cycle
-to spare, as in the pipeline model (``model.rst``).
+safe because a copy is applied only while no request is open. A taken
+request's lookup never waits for an install, an invalidation, a probe or a
+waiting request's look, and a hit's first read has its own arbitration slot, so
+no other traffic adds a cycle.
+
+The slice is chosen at edge 0, before the entry is known, so the third cycle
+only compares the tile's beats with the reservation that its request was taken
+with, a register by then. A tile that fits is issued as usual and gives back
+the beats that it does not use. A short tile goes into its slice's queue
+instead (Front end). The requirement of 6 cycles is therefore met for every hit
+that is not short, with no cycle to spare, as in the pipeline model
+(``model.rst``).
 
 Write latency
 ~~~~~~~~~~~~~

@@ -29,6 +29,7 @@ module fbc_front (
   output logic [7:0]          lk_set,
   output logic [7:0]          lk_tag,
   output logic [4:0]          lk_index,
+  output logic                lk_peek,         // a look at a request not taken yet, after all else
   input  logic                res_hit,
   input  logic [4:0]          res_entry,
   output logic                ins_valid,
@@ -36,6 +37,11 @@ module fbc_front (
   output logic [7:0]          ins_tag,
   output logic [159:0]        ins_entries,
   input  logic                ins_ready,
+  output logic                pr_valid,
+  output logic [7:0]          pr_set,
+  output logic [7:0]          pr_tag,
+  input  logic                pr_ready,
+  input  logic                pr_hit,
 
   // ENTRY WRITE RESPONSES
   input  logic                drop_valid,      // an entry write of this line has its response
@@ -82,7 +88,7 @@ module fbc_front (
 
   import fbc_pkg::*;
 
-  localparam logic [5:0] RESERVE = 6'd10;   // ring beats held by a request until its entry is known
+  localparam logic [3:0] RESERVE = 4'd10;   // ring beats held by a request whose entry is not known
 
   // Entry decode
   function automatic logic [5:0] tile_kind(input logic [4:0] entry, input logic fill_error);
@@ -115,6 +121,11 @@ module fbc_front (
   logic [1:0]  req_slice;
   logic        taken_v;          // the request of req_v, a cycle later, for credits and counts
   logic [1:0]  taken_slice;
+  logic [3:0]  next_reserve;     // ring beats for a request at the coming edge
+  logic [3:0]  req_reserve;
+  logic [3:0]  taken_reserve;
+  logic        pending;          // the request on the pins at the last edge was not taken
+  logic        pending_q;
 
   // The pins go straight into registers, and the handshake is known a cycle later from the
   // valid and the ready that were on the pins. While the reset asserts, the pin is already
@@ -122,6 +133,7 @@ module fbc_front (
   assign mc_req_ready = ready_q & port_en;
   assign req_v = valid_q & offered;
   assign req_slice = chosen;
+  assign pending = valid_q & !offered;
 
   // The first request after reset goes to slice 0.
   always_ff @(posedge clk) begin
@@ -130,10 +142,12 @@ module fbc_front (
       offered <= 1'b0;
       chosen <= 2'd0;
       last_slice <= 2'd3;
+      pending_q <= 1'b0;
     end else begin
       valid_q <= mc_req_valid;
       offered <= ready_q;
       chosen <= choice;
+      pending_q <= pending;
       if (req_v) begin
         last_slice <= req_slice;
       end
@@ -156,13 +170,18 @@ module fbc_front (
 
   always_ff @(posedge clk) begin
     taken_slice <= req_slice;
+    req_reserve <= next_reserve;
+    taken_reserve <= req_reserve;
   end
 
   // LOOKUP
   logic [33:0] tile_addr;
   logic [33:0] line_addr;
 
-  assign lk_valid = req_v;
+  // A request that waits while ready is low is looked up as well, at the lowest priority, so
+  // that its entry can size its reservation. Only a taken request's lookup goes on.
+  assign lk_valid = req_v | (pending & !ready_q);
+  assign lk_peek = !req_v;
   assign lk_set = req_tile[12:5];
   assign lk_tag = {req_slot, req_tile[16:13]};
   assign lk_index = req_tile[4:0];
@@ -178,14 +197,22 @@ module fbc_front (
   logic [5:0]  look3_tag;
   logic [1:0]  look2_slice;
   logic [1:0]  look3_slice;
+  logic [3:0]  look2_reserve;
+  logic [3:0]  look3_reserve;
+  logic        look2_peek;
+  logic        look3_peek;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       look2_v <= 1'b0;
       look3_v <= 1'b0;
+      look2_peek <= 1'b0;
+      look3_peek <= 1'b0;
     end else begin
       look2_v <= req_v;
       look3_v <= look2_v;
+      look2_peek <= pending & !ready_q;
+      look3_peek <= look2_peek;
     end
   end
 
@@ -194,10 +221,12 @@ module fbc_front (
     look2_tile <= req_tile;
     look2_tag <= req_tag;
     look2_slice <= req_slice;
+    look2_reserve <= req_reserve;
     look3_slot <= look2_slot;
     look3_tile <= look2_tile;
     look3_tag <= look2_tag;
     look3_slice <= look2_slice;
+    look3_reserve <= look2_reserve;
   end
 
   // TILE AND LINE ADDRESSES
@@ -289,6 +318,47 @@ module fbc_front (
     line_addr <= prefix_add(line_save_a, line_save_b);
   end
 
+  // NEXT-LINE PROBE
+  // A lookup at entry 16 of its line asks the cache for the next line of the slot, the last
+  // line excepted. Two lines share a 64-byte beat, so the next line is the upper half of the
+  // same beat, or the lower half of the next one. The probe waits for a cycle in which the
+  // cache has no lookup or invalidation read, and a newer probe replaces one still waiting.
+  // One that comes while a probe is in flight is dropped, so a single set of registers serves.
+  logic        probe_start;
+  logic        probe_take;
+  logic        probe_pend;
+  logic        probe2_v;
+  logic        probe3_v;
+  logic [15:0] probe_line;
+  logic [33:0] probe_addr;
+  logic        probe_half;
+
+  assign probe_start = look3_v & (look3_tile[4:0] == 5'd16) & (look3_tile[16:5] != 12'hfff);
+  assign probe_take = probe_start & !(probe_pend & pr_ready) & !probe2_v & !probe3_v;
+  assign pr_valid = probe_pend;
+  assign pr_set = probe_line[7:0];
+  assign pr_tag = probe_line[15:8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_pend <= 1'b0;
+      probe2_v <= 1'b0;
+      probe3_v <= 1'b0;
+    end else begin
+      probe_pend <= probe_take | (probe_pend & !pr_ready);
+      probe2_v <= probe_pend & pr_ready;
+      probe3_v <= probe2_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_take) begin
+      probe_line <= {look3_slot, look3_tile[16:5] + 12'd1};
+      probe_addr <= line_addr + {33'd0, look3_tile[5]};
+      probe_half <= !look3_tile[5];
+    end
+  end
+
   // MISS TABLE ENTRIES
   logic [3:0]         miss_v;
   logic [3:0][15:0]   miss_line;      // {slot, tile[16:5]}: tag in [15:8], set in [7:0]
@@ -359,6 +429,33 @@ module fbc_front (
   assign drop_line = {drop_slot, drop_tile[16:5]};
   assign {hit_error, hit_raw, hit_beats} = tile_kind(entry3, 1'b0);
 
+  // RESERVATION OF A WAITING REQUEST
+  // A waiting request's lookup sizes the reservation for the request at the coming edge: its
+  // beats on a hit, none for an error tile, 10 beats on a miss. It counts only while the same
+  // request has waited since that lookup, since a request may be withdrawn and replaced once
+  // valid falls. The value is held while ready is high, so that the choice finds the room
+  // that ready counted on, and it goes back to 10 beats as soon as a request may be taken.
+  logic       peek_live;
+  logic [3:0] peek_reserve;
+  logic       hit_fits;          // the tile's beats are within what its request reserved
+  logic       ready_next;
+
+  assign peek_live = look3_peek & pending_q & pending;
+  assign peek_reserve = !(res_hit | table_hit) ? RESERVE : (hit_error ? 4'd0 : hit_beats);
+  assign hit_fits = hit_error | (hit_beats <= look3_reserve);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ready_q) begin
+      next_reserve <= RESERVE;
+    end else if (!ready_next) begin
+      if (peek_live) begin
+        next_reserve <= peek_reserve;
+      end else if (!pending) begin
+        next_reserve <= RESERVE;
+      end
+    end
+  end
+
   // MISS TABLE
   logic [3:0]         match;
   logic               any_match;
@@ -375,6 +472,13 @@ module fbc_front (
   logic               ins_any;
   logic [1:0]         ins_pick;
   logic [3:0]         ins_cand;
+  logic [2:0]         lookups_open;
+  logic               miss_room;
+  logic [3:0]         probe_match;
+  logic [1:0]         prefetch_id;
+  logic               prefetch_slot;
+  logic               prefetch;
+  logic               fill_demand;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -407,14 +511,44 @@ module fbc_front (
     end
   end
 
-  // fill request: lowest entry not yet sent
+  // RESERVED ENTRIES
+  // Every request accepted and not yet looked up keeps an entry free for its miss: the one
+  // that may be taken at the coming edge, those in the lookup pipeline and a miss of this
+  // cycle. Ready for the edge after needs one more. A probe result may take an entry at this
+  // edge, so it counts as one whether or not it allocates, which keeps the cache's answer off
+  // the ready path.
+  assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
+  assign miss_room = free_count > lookups_open + {2'd0, probe3_v};
+
+  // PREFETCH
+  // A probe that misses takes the highest free entry, with no waiter, when no entry holds the
+  // line, no miss of this cycle is on it and the entries stay reserved. The lowest free entry
+  // is a demand miss's, so the prefetch needs two free and its address is written beside the
+  // miss's in every probe result cycle.
+  always_comb begin
+    prefetch_id = 2'd0;
+    for (int m = 0; m < 4; m++) begin
+      probe_match[m] = miss_v[m] & (miss_line[m] == probe_line);
+      if (!miss_v[m]) begin
+        prefetch_id = 2'(m);
+      end
+    end
+  end
+
+  assign prefetch_slot = free_count >= 3'd2;
+  assign prefetch = probe3_v & !pr_hit & !(|probe_match) & !(miss3 & (line3 == probe_line))
+                  & prefetch_slot & (free_count > lookups_open);
+
+  // fill request: lowest entry not yet sent, prefetches after every demand fill
   always_comb begin
     fill_any = 1'b0;
     fill_pick = 2'd0;
+    fill_demand = 1'b0;
     for (int m = 3; m >= 0; m--) begin
-      if (miss_v[m] && !miss_issued[m]) begin
+      if (miss_v[m] && !miss_issued[m] && (miss_waiters[m] != 6'd0 || !fill_demand)) begin
         fill_any = 1'b1;
         fill_pick = 2'(m);
+        fill_demand = miss_waiters[m] != 6'd0;
       end
     end
   end
@@ -485,7 +619,7 @@ module fbc_front (
       miss_v <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        if (alloc && free_id == 2'(m)) begin
+        if ((alloc && free_id == 2'(m)) || (prefetch && prefetch_id == 2'(m))) begin
           miss_v[m] <= 1'b1;
         end else if (can_free[m]) begin
           miss_v[m] <= 1'b0;
@@ -504,6 +638,14 @@ module fbc_front (
         miss_stale[m] <= drop_valid & (line3 == drop_line);
         miss_inst[m] <= 1'b0;
         miss_waiters[m] <= 6'd1;
+      end else if (prefetch && prefetch_id == 2'(m)) begin
+        miss_line[m] <= probe_line;
+        miss_issued[m] <= 1'b0;
+        miss_done[m] <= 1'b0;
+        miss_err[m] <= 1'b0;
+        miss_stale[m] <= drop_valid & (probe_line == drop_line);
+        miss_inst[m] <= 1'b0;
+        miss_waiters[m] <= 6'd0;
       end else begin
         if (fill_req_valid && fill_req_ready && fill_pick == 2'(m)) begin
           miss_issued[m] <= 1'b1;
@@ -524,12 +666,16 @@ module fbc_front (
   end
 
   // The line address is written into the lowest free entry in every cycle, allocated or
-  // not, so that the late miss decision does not reach these registers.
+  // not, so that the late miss decision does not reach these registers. The same holds for a
+  // probe's line in the highest free entry.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       if (!miss_v[m] && free_id == 2'(m)) begin
         miss_addr[m] <= line_addr;
         miss_half[m] <= look3_tile[5];
+      end else if (!miss_v[m] && probe3_v && prefetch_slot && prefetch_id == 2'(m)) begin
+        miss_addr[m] <= probe_addr;
+        miss_half[m] <= probe_half;
       end
     end
   end
@@ -557,9 +703,10 @@ module fbc_front (
 
   // WAITING REQUESTS
   // Misses wait here, apart from the slices' queues, so that later hits of the same slice
-  // go ahead of them. A waiting request holds a full ring reservation, so no more than three
-  // per slice can wait at once. One waiting request a cycle whose fill has come back is
-  // picked, and the next cycle its entry is taken from the fill data into its slice's queue.
+  // go ahead of them, each with the reservation that its request was taken with. One waiting
+  // request a cycle whose fill has come back is picked, and the next cycle its entry is taken
+  // from the fill data into its slice's queue. Ready keeps an entry free for every request
+  // that can still miss.
   localparam int POOL = 12;
 
   logic [POOL-1:0]       pool_v;
@@ -568,6 +715,9 @@ module fbc_front (
   logic [4:0]            pool_index [POOL];
   logic [1:0]            pool_miss  [POOL];
   logic [33:0]           pool_addr  [POOL];
+  logic [3:0]            pool_reserve [POOL];
+  logic [3:0]            pool_used;
+  logic                  pool_room;
   logic [$clog2(POOL)-1:0] pool_free;
   logic [$clog2(POOL)-1:0] pool_pick;
   logic                  pool_any;
@@ -578,6 +728,7 @@ module fbc_front (
   logic [4:0]  pool_index_pick;
   logic [1:0]  pool_miss_pick;
   logic [33:0] pool_addr_pick;
+  logic [3:0]  pool_reserve_pick;
 
   logic        pick_v;
   logic [1:0]  pick_slice;
@@ -585,6 +736,7 @@ module fbc_front (
   logic [4:0]  pick_index;
   logic [1:0]  pick_miss;
   logic [33:0] pick_addr;
+  logic [3:0]  pick_reserve;
   logic        pick_err;
   logic [4:0]  pick_entry;
 
@@ -611,8 +763,10 @@ module fbc_front (
     pool_index_pick = '0;
     pool_miss_pick = '0;
     pool_addr_pick = '0;
+    pool_reserve_pick = '0;
     for (int i = 0; i < POOL; i++) begin
       if (pool_pick == ($clog2(POOL))'(i)) begin
+        pool_reserve_pick = pool_reserve_pick | pool_reserve[i];
         pool_slice_pick = pool_slice_pick | pool_slice[i];
         pool_tag_pick = pool_tag_pick | pool_tag[i];
         pool_index_pick = pool_index_pick | pool_index[i];
@@ -646,6 +800,7 @@ module fbc_front (
         pool_index[i] <= look3_tile[4:0];
         pool_miss[i] <= miss_id3;
         pool_addr[i] <= tile_addr;
+        pool_reserve[i] <= look3_reserve;
       end
     end
     pick_slice <= pool_slice_pick;
@@ -653,10 +808,20 @@ module fbc_front (
     pick_index <= pool_index_pick;
     pick_miss <= pool_miss_pick;
     pick_addr <= pool_addr_pick;
+    pick_reserve <= pool_reserve_pick;
     pick_err <= miss_err[pool_miss_pick];
   end
 
   assign pick_entry = miss_data[pick_miss][5 * pick_index +: 5];
+
+  always_comb begin
+    pool_used = 4'd0;
+    for (int i = 0; i < POOL; i++) begin
+      pool_used = pool_used + {3'd0, pool_v[i]};
+    end
+  end
+
+  assign pool_room = 4'(POOL) - pool_used > {1'b0, lookups_open};
 
   // A waiter is released when its entry has been read, a cycle after it was picked.
   always_comb begin
@@ -670,20 +835,26 @@ module fbc_front (
   // and resolved misses as they come back. The oldest one sits in a hold register where its
   // beats are decoded, so that issue starts from registers. A hit with no older hit queued
   // in its slice skips both and goes ahead of any resolved miss, through the arbiter's
-  // register for hits, which is free whenever the AR channel moves.
+  // register for hits, which is free whenever the AR channel moves. A tile with more beats
+  // than its request reserved is short: its request was replaced after its lookup, or its
+  // line changed before a miss resolved. It waits here until its slice has the beats it
+  // lacks, while no request is taken, so that no choice counts on the same beats.
   logic [3:0][3:0]  queue_count;
   logic [3:0][2:0]  queue_head;
   logic [3:0][2:0]  queue_tail;
   logic [5:0]       queue_tag   [4][8];
   logic [4:0]       queue_entry [4][8];
   logic             queue_ferr  [4][8];
-  logic             queue_res   [4][8];   // still holds the full ring reservation
+  logic             queue_res   [4][8];   // still holds its request's reservation
+  logic [3:0]       queue_reserve [4][8];
   logic [33:0]      queue_addr  [4][8];
 
   logic [3:0]       hold_v;
   logic [3:0][5:0]  hold_tag;
   logic [3:0][4:0]  hold_entry;
   logic [3:0]       hold_res;
+  logic [3:0][3:0]  hold_reserve;
+  logic [3:0][3:0]  hold_short;             // beats beyond the reservation
   logic [3:0][33:0] hold_addr;
   logic [3:0]       hold_error;
   logic [3:0]       hold_raw;
@@ -707,16 +878,24 @@ module fbc_front (
   logic [3:0]       queued_error;
   logic [3:0]       queued_raw;
   logic [3:0][3:0]  queued_beats;
+  logic [3:0]       hold_room;
+  logic [3:0]       short_in;
+  logic [3:0]       short_out;
+  logic [5:0]       short_count;            // short tiles queued or held
+  logic [5:0]       pick_kind;
+  logic             pick_short;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       queue_v[k] = queue_count[k] != 4'd0;
-      fresh[k] = hit3 & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
-      issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k];
+      fresh[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
+      issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k] & hold_room[k];
       hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k]);
-      direct[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
+      direct[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
       enqueue[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !direct[k];
       resolved[k] = pick_v & (pick_slice == 2'(k));
+      short_in[k] = (enqueue[k] & !hit_fits) | (resolved[k] & pick_short);
+      short_out[k] = issue_hold[k] & (hold_short[k] != 4'd0);
       issue[k] = fresh[k] | issue_hold[k];
       {queued_error[k], queued_raw[k], queued_beats[k]} =
         tile_kind(queue_entry[k][queue_head[k]], queue_ferr[k][queue_head[k]]);
@@ -736,6 +915,17 @@ module fbc_front (
     end
   end
 
+  assign pick_kind = tile_kind(pick_entry, pick_err);
+  assign pick_short = pick_kind[3:0] > pick_reserve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_count <= '0;
+    end else begin
+      short_count <= short_count + 6'($countones(short_in)) - 6'($countones(short_out));
+    end
+  end
+
   // A hit and a resolved miss can enter one queue in the same cycle, the resolved miss first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -746,7 +936,7 @@ module fbc_front (
       hits_queued <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        hits_queued[k] <= hits_queued[k] + {3'd0, enqueue[k] | direct[k]} - {3'd0, issue_hold[k] & !hold_res[k]};
+        hits_queued[k] <= hits_queued[k] + {3'd0, (enqueue[k] & hit_fits) | direct[k]} - {3'd0, issue_hold[k] & !hold_res[k]};
         queue_count[k] <= queue_count[k] + {3'd0, enqueue[k]} + {3'd0, resolved[k]} - {3'd0, hold_load[k]};
         queue_tail[k] <= queue_tail[k] + {2'd0, enqueue[k]} + {2'd0, resolved[k]};
         if (hold_load[k]) begin
@@ -767,6 +957,9 @@ module fbc_front (
         hold_tag[k] <= queue_tag[k][queue_head[k]];
         hold_entry[k] <= queue_entry[k][queue_head[k]];
         hold_res[k] <= queue_res[k][queue_head[k]];
+        hold_reserve[k] <= queue_reserve[k][queue_head[k]];
+        hold_short[k] <= (queue_res[k][queue_head[k]] && queued_beats[k] > queue_reserve[k][queue_head[k]])
+                         ? queued_beats[k] - queue_reserve[k][queue_head[k]] : 4'd0;
         hold_addr[k] <= queue_addr[k][queue_head[k]];
         hold_error[k] <= queued_error[k];
         hold_raw[k] <= queued_raw[k];
@@ -775,6 +968,8 @@ module fbc_front (
         hold_tag[k] <= look3_tag;
         hold_entry[k] <= entry3;
         hold_res[k] <= 1'b0;
+        hold_reserve[k] <= look3_reserve;
+        hold_short[k] <= 4'd0;
         hold_addr[k] <= tile_addr;
         hold_error[k] <= hit_error;
         hold_raw[k] <= hit_raw;
@@ -794,6 +989,7 @@ module fbc_front (
         logic [4:0]  entry;
         logic        ferr;
         logic        res;
+        logic [3:0]  reserve;
         logic [33:0] addr;
 
         assign from_pick = resolved[k] & (queue_tail[k] == 3'(i));
@@ -809,7 +1005,8 @@ module fbc_front (
           tag <= from_pick ? pick_tag : look3_tag;
           entry <= from_pick ? pick_entry : entry3;
           ferr <= from_pick & pick_err;
-          res <= from_pick;
+          res <= from_pick | !hit_fits;
+          reserve <= from_pick ? pick_reserve : look3_reserve;
           addr <= from_pick ? pick_addr : tile_addr;
         end
 
@@ -817,6 +1014,7 @@ module fbc_front (
         assign queue_entry[k][i] = entry;
         assign queue_ferr[k][i] = ferr;
         assign queue_res[k][i] = res;
+        assign queue_reserve[k][i] = reserve;
         assign queue_addr[k][i] = addr;
       end
     end
@@ -924,13 +1122,21 @@ module fbc_front (
       hit_gain_v <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        hit_gain_v[k] <= hit3 & (look3_slice == 2'(k));
+        hit_gain_v[k] <= hit3 & hit_fits & (look3_slice == 2'(k));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    hit_gain <= RESERVE - {2'd0, hit_beats};
+    hit_gain <= {2'd0, look3_reserve - hit_beats};
+  end
+
+  // A short tile takes the beats it lacks only while no request is taken or charged.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      hold_room[k] = (hold_short[k] == 4'd0)
+                   | (!ready_q & !req_v & !taken_v & (ring_credit[k] >= {2'd0, hold_short[k]}));
+    end
   end
 
   always_comb begin
@@ -980,8 +1186,8 @@ module fbc_front (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       ring_gain[k] = (hit_gain_v[k] ? hit_gain : 6'd0) + {2'd0, free_gain[k]};
-      credit_base[k] = ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? RESERVE : 6'd0);
-      credit_held[k] = credit_base[k] + RESERVE - {2'd0, hold_beats[k]};
+      credit_base[k] = ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? {2'd0, taken_reserve} : 6'd0);
+      credit_held[k] = credit_base[k] + {2'd0, hold_reserve[k]} - {2'd0, hold_beats[k]};
     end
   end
 
@@ -1018,71 +1224,97 @@ module fbc_front (
   end
 
   // SLICE CHOICE AND REQUEST READY
-  // The credits are charged two edges after a request is taken, so the requests of req_v and
-  // taken_v are taken off here. Whether the request at the coming edge is taken is not known
-  // yet, so ready for the edge after stays high only if room is left once it is charged: two
-  // slices with room for one request, or one with room for two. A beat freed at this edge
-  // counts at once for ready and a cycle later for the choice, which keeps the adder off the
-  // choice's path and still leaves it the room that ready counted on.
-  logic [2:0]      lookups_open;
+  // The credits are charged two edges after a request is taken, so the reservations of req_v
+  // and taken_v are taken off here. A slice has room for the request at the coming edge when
+  // it has its reservation of beats and a descriptor. Whether that request is taken is not
+  // known yet, so ready for the edge after stays high only if room is left for two requests
+  // of 10 beats: two slices with room for one, or one with room for two. A beat freed at this
+  // edge counts at once for ready and a cycle later for the choice, which keeps the adder off
+  // the choice's path and still leaves it the room that ready counted on. A short tile stops
+  // all taking until it has its beats.
   logic            ready_base;
   logic [3:0][1:0] charges;
+  logic [3:0][4:0] charged;          // beats reserved by the requests of req_v and taken_v
   logic [3:0][5:0] ring_avail;
+  logic [3:0][5:0] ring_left;
+  logic [3:0][5:0] held_left;
   logic [3:0][3:0] desc_avail;
-  logic [3:0]      ring_one;
-  logic [3:0]      ring_two;
   logic [3:0]      desc_one;
   logic [3:0]      desc_two;
   logic [3:0]      room_one;
   logic [3:0]      room_two;
+  logic [3:0]      room_fit;
   logic [3:0]      room_held;        // room in the credit registers alone
   logic [1:0]      start;
-  logic            any_room;
+  logic            any_fit;
   logic            room_left;
   logic [2:0]      room_count;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       charges[k] = {1'b0, taken_v && taken_slice == 2'(k)} + {1'b0, req_v && req_slice == 2'(k)};
+      charged[k] = ((taken_v && taken_slice == 2'(k)) ? {1'b0, taken_reserve} : 5'd0)
+                 + ((req_v && req_slice == 2'(k)) ? {1'b0, req_reserve} : 5'd0);
       ring_avail[k] = ring_credit[k] + {2'd0, free_gain[k]};
+      ring_left[k] = ring_avail[k] - {1'b0, charged[k]};
+      held_left[k] = ring_credit[k] - {1'b0, charged[k]};
       desc_avail[k] = desc_credit[k] + {3'd0, free_pop[k]};
       case (charges[k])
         2'd0: begin
-          ring_one[k] = ring_avail[k] >= RESERVE;
-          ring_two[k] = ring_avail[k] >= 2 * RESERVE;
           desc_one[k] = desc_avail[k] >= 4'd1;
           desc_two[k] = desc_avail[k] >= 4'd2;
+          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd1);
         end
         2'd1: begin
-          ring_one[k] = ring_avail[k] >= 2 * RESERVE;
-          ring_two[k] = ring_avail[k] >= 3 * RESERVE;
           desc_one[k] = desc_avail[k] >= 4'd2;
           desc_two[k] = desc_avail[k] >= 4'd3;
+          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd2);
         end
         default: begin
-          ring_one[k] = ring_avail[k] >= 3 * RESERVE;
-          ring_two[k] = 1'b0;
           desc_one[k] = desc_avail[k] >= 4'd3;
           desc_two[k] = desc_avail[k] >= 4'd4;
+          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd3);
         end
       endcase
-      room_one[k] = ring_one[k] & desc_one[k];
-      room_two[k] = ring_two[k] & desc_two[k];
-      case (charges[k])
-        2'd0: room_held[k] = (ring_credit[k] >= RESERVE) & (desc_credit[k] >= 4'd1);
-        2'd1: room_held[k] = (ring_credit[k] >= 2 * RESERVE) & (desc_credit[k] >= 4'd2);
-        default: room_held[k] = (ring_credit[k] >= 3 * RESERVE) & (desc_credit[k] >= 4'd3);
-      endcase
+      room_one[k] = (ring_left[k] >= 6'(RESERVE)) & desc_one[k];
+      room_two[k] = (ring_left[k] >= 6'(2 * RESERVE)) & desc_two[k];
+      room_fit[k] = (ring_left[k] >= {2'd0, next_reserve}) & desc_one[k];
     end
   end
+
+  // A tile takes about as long to decode whatever its size, so the request goes to the slice
+  // with room that holds the fewest tiles. Among those it goes to the one with the least ring
+  // room that holds it, which keeps the largest room for a raw tile, and then in rotation
+  // after the slice chosen last.
+  logic [3:0][3:0] desc_left;
+  logic [3:0][1:0] rank;
+  logic [3:0][3:0] better;           // better[j][k]: slice j goes before slice k
 
   assign start = req_v ? req_slice : last_slice;
 
   always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      desc_left[k] = desc_credit[k] - {2'd0, charges[k]};
+      rank[k] = 2'(k) - start - 2'd1;
+    end
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        better[j][k] = (desc_left[j] > desc_left[k])
+                     | ((desc_left[j] == desc_left[k]) & (held_left[j] < held_left[k]))
+                     | ((desc_left[j] == desc_left[k]) & (held_left[j] == held_left[k]) & (rank[j] < rank[k]));
+      end
+    end
     choice = start + 2'd1;
-    for (int i = 4; i >= 1; i--) begin
-      if (room_held[2'(start + 2'(i))]) begin
-        choice = start + 2'(i);
+    for (int j = 0; j < 4; j++) begin
+      logic first;
+      first = room_held[j];
+      for (int k = 0; k < 4; k++) begin
+        if (k != j) begin
+          first = first & (!room_held[k] | better[j][k]);
+        end
+      end
+      if (first) begin
+        choice = 2'(j);
       end
     end
   end
@@ -1094,35 +1326,104 @@ module fbc_front (
     end
   end
 
-  assign any_room = room_count != 3'd0;
+  assign any_fit = |room_fit;
   assign room_left = (room_count >= 3'd2) | (|room_two);
-  assign lookups_open = {2'd0, ready_q} + {2'd0, req_v} + {2'd0, look2_v} + {2'd0, miss3};
-  assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & (free_count > lookups_open);
+  assign ready_base = cfg_ready & !cfg_hold & cfg_dec_en & miss_room & pool_room & (short_count == 6'd0);
+  assign ready_next = ready_base & (ready_q ? room_left : any_fit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ready_base & (ready_q ? room_left : any_room);
+      ready_q <= ready_next;
     end
   end
 
   // OUTSTANDING REQUESTS
   logic [6:0] open_requests;
   logic [6:0] open_next;
+  logic       fill_open;
+  logic       probe_open;
 
   assign open_next = open_requests + {6'd0, taken_v} - {6'd0, tile_returned};
 
   // While ready is high a request may be on the pins, and a taken one is counted a cycle
-  // after req_v, so neither counts as quiet.
+  // after req_v, so neither counts as quiet. A prefetch has no request, and applying a copy
+  // clears the miss table, so a fill still out or a probe would come back to the wrong
+  // entry or the old configuration.
+  assign fill_open = |(miss_v & ~miss_done);
+  assign probe_open = probe_pend | probe2_v | probe3_v;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_requests <= '0;
       front_quiet <= 1'b0;
     end else begin
       open_requests <= open_next;
-      front_quiet <= (open_next == 7'd0) & !ready_q & !req_v;
+      front_quiet <= (open_next == 7'd0) & !ready_q & !req_v & !fill_open & !probe_open;
     end
+  end
+
+  // CHECKS
+  // The checks start once this block's reset has been low for eight edges, since before that
+  // the state is random. The mark passes down a chain at each reset edge, and only the checks
+  // read it, so synthesis removes the chain.
+  localparam int RESET_EDGES = 8;
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_96E1;
+
+  logic [31:0] reset_mark [RESET_EDGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark[0] <= RESET_MARK;
+      for (int i = 1; i < RESET_EDGES; i++) begin
+        reset_mark[i] <= reset_mark[i - 1];
+      end
+    end
+  end
+
+  // MISS TABLE CHECKS
+  // A miss always finds a free entry, and a prefetch takes another one.
+  miss_entry_free: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+    alloc |-> !miss_v[free_id]);
+
+  prefetch_entry_free: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+    prefetch |-> !miss_v[prefetch_id] && !(alloc && free_id == prefetch_id));
+
+  // Each request that may be taken at the coming edge or is in the lookup pipeline has an
+  // entry kept for it.
+  entries_reserved: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+    free_count >= lookups_open);
+
+  // A waiter is released only from an entry that has one, so a prefetch never gives one up.
+  for (genvar m = 0; m < 4; m++) begin : g_miss_check
+    waiter_held: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      (release_count[m] != 6'd0) |-> miss_v[m] && (miss_waiters[m] != 6'd0));
+
+    // No two entries that a miss can join hold one line.
+    for (genvar n = m + 1; n < 4; n++) begin : g_pair
+      line_once: assert property (@(posedge clk)
+        disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+        !(match[m] && match[n]) && !(miss_v[m] && miss_v[n] && !miss_stale[m] && !miss_err[m]
+                                     && !miss_stale[n] && !miss_err[n] && miss_line[m] == miss_line[n]));
+    end
+  end
+
+  // CREDIT CHECKS
+  // Reservations never take more beats than a slice has, and the slice chosen for a request
+  // that may be taken has room for its reservation.
+  for (genvar k = 0; k < 4; k++) begin : g_credit_check
+    reserved_in_ring: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      ({1'b0, ring_avail[k]} >= {2'b0, charged[k]}) && (ring_credit[k] <= 6'(RING_BEATS)));
+
+    chosen_has_room: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      (ready_q && mc_req_valid && choice == 2'(k)) |-> room_held[k]);
   end
 
 endmodule

@@ -9,6 +9,7 @@ module fbc_lt_cache (
   input  logic [7:0]   lk_set,
   input  logic [7:0]   lk_tag,
   input  logic [4:0]   lk_index,
+  input  logic         lk_peek,     // served only when nothing else needs the SRAMs
   output logic         res_hit,     // two cycles after lk_valid
   output logic [4:0]   res_entry,
 
@@ -18,6 +19,13 @@ module fbc_lt_cache (
   input  logic [7:0]   ins_tag,
   input  logic [159:0] ins_entries,
   output logic         ins_ready,
+
+  // PROBE
+  input  logic         pr_valid,
+  input  logic [7:0]   pr_set,
+  input  logic [7:0]   pr_tag,
+  output logic         pr_ready,    // the probe reads the SRAM in this cycle
+  output logic         pr_hit,      // two cycles after pr_ready
 
   // INVALIDATION
   input  logic         inv_valid,
@@ -50,6 +58,13 @@ module fbc_lt_cache (
   logic [7:0]   inv_tag_q;
 
   logic         inv_read;
+  logic         lookup;       // a taken request's lookup
+  logic         peek_read;
+  logic         probe_read;
+  logic         probe_v;      // probe read done, tags on the SRAM outputs
+  logic [15:0]  probe_row;
+  logic [15:0]  probe_col;
+  logic [7:0]   probe_tag;
   logic         install;
   logic         victim;
   logic         hit0;
@@ -60,9 +75,11 @@ module fbc_lt_cache (
   logic         clear1;
 
   // SRAM PORT
-  // Lookups go first, then the invalidation read, then installs. No install starts in the
+  // Lookups go first, then the invalidation read, then probes, then installs, and a waiting
+  // request's look last: it gives way to any of them that waits. No install starts in the
   // invalidation's compare cycle, so the way that it clears still holds the tag it compared,
-  // nor in a lookup's compare cycle. The way to replace is read in three steps from the held
+  // nor in a lookup's or a probe's compare cycle, nor while a probe waits. A look that gives
+  // way reads as a miss. The way to replace is read in three steps from the held
   // install request (set decode, bit read, victim), and an install waits whenever that set's
   // valid or LRU bits have changed or are about to change after the bit read.
   logic       victim_next;
@@ -83,8 +100,12 @@ module fbc_lt_cache (
   logic [1:0] clear_way;
   logic [7:0] clear_set;
 
-  assign inv_read = inv_valid & !inv_cmp & !lk_valid;
-  assign ins_ready = !lk_valid & !look_v & !inv_valid & !inv_cmp & victim_ok;
+  assign lookup = lk_valid & !lk_peek;
+  assign inv_read = inv_valid & !inv_cmp & !lookup;
+  assign pr_ready = !lookup & !inv_read;
+  assign probe_read = pr_valid & pr_ready;
+  assign peek_read = lk_valid & lk_peek & !inv_valid & !inv_cmp & !pr_valid & !ins_valid;
+  assign ins_ready = !lookup & !peek_read & !look_v & !inv_valid & !inv_cmp & !pr_valid & !probe_v & victim_ok;
   assign install = ins_valid & ins_ready;
 
   always_comb begin
@@ -147,12 +168,15 @@ module fbc_lt_cache (
     sram_ce = 2'b00;
     sram_we = 2'b00;
     sram_addr = ins_set;
-    if (lk_valid) begin
+    if (lookup || peek_read) begin
       sram_ce = 2'b11;
       sram_addr = lk_set;
     end else if (inv_read) begin
       sram_ce = 2'b11;
       sram_addr = inv_set;
+    end else if (probe_read) begin
+      sram_ce = 2'b11;
+      sram_addr = pr_set;
     end else if (install) begin
       sram_ce = victim ? 2'b10 : 2'b01;
       sram_we = sram_ce;
@@ -166,7 +190,7 @@ module fbc_lt_cache (
     if (!rst_n) begin
       look_v <= 1'b0;
     end else begin
-      look_v <= lk_valid;
+      look_v <= lookup | peek_read;
     end
   end
 
@@ -198,6 +222,29 @@ module fbc_lt_cache (
 
   always_ff @(posedge clk) begin
     res_entry <= hit0 ? entry0 : entry1;
+  end
+
+  // PROBE
+  // A probe only asks whether the line is held. It leaves the LRU bits as they are.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_v <= 1'b0;
+      pr_hit <= 1'b0;
+    end else begin
+      probe_v <= probe_read;
+      pr_hit <= probe_v & ((read_set(valid0, probe_row, probe_col) & (sram_rdata0[7:0] == probe_tag))
+                         | (read_set(valid1, probe_row, probe_col) & (sram_rdata1[7:0] == probe_tag)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_read) begin
+      probe_tag <= pr_tag;
+      for (int i = 0; i < 16; i++) begin
+        probe_row[i] <= pr_set[7:4] == 4'(i);
+        probe_col[i] <= pr_set[3:0] == 4'(i);
+      end
+    end
   end
 
   // INVALIDATION
@@ -285,5 +332,32 @@ module fbc_lt_cache (
       end
     end
   end
+
+  // CHECKS
+  // The checks start once this block's reset has been low for eight edges, since before that
+  // the state is random. The mark passes down a chain at each reset edge, and only the checks
+  // read it, so synthesis removes the chain.
+  localparam int RESET_EDGES = 8;
+  localparam logic [31:0] RESET_MARK = 32'hA5C3_96E1;
+
+  logic [31:0] reset_mark [RESET_EDGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_mark[0] <= RESET_MARK;
+      for (int i = 1; i < RESET_EDGES; i++) begin
+        reset_mark[i] <= reset_mark[i - 1];
+      end
+    end
+  end
+
+  // The SRAM outputs stay those of the last read through every compare cycle.
+  compare_held: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+    (look_v || inv_cmp || probe_v) |-> !(|sram_we));
+
+  probe_behind_lookup: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+    lookup |-> !probe_read && (sram_addr == lk_set));
 
 endmodule

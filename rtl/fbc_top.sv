@@ -195,6 +195,7 @@ module fbc_top
   logic [7:0]         lk_set;
   logic [7:0]         lk_tag;
   logic [4:0]         lk_index;
+  logic               lk_peek;
   logic               res_hit;
   logic [4:0]         res_entry;
   logic               ins_valid;
@@ -202,6 +203,11 @@ module fbc_top
   logic [7:0]         ins_tag;
   logic [159:0]       ins_entries;
   logic               ins_ready;
+  logic               pr_valid;
+  logic [7:0]         pr_set;
+  logic [7:0]         pr_tag;
+  logic               pr_ready;
+  logic               pr_hit;
   logic               drop_valid;
   logic [3:0]         drop_slot;
   logic [16:0]        drop_tile;
@@ -266,6 +272,7 @@ module fbc_top
     .lk_set          (lk_set),
     .lk_tag          (lk_tag),
     .lk_index        (lk_index),
+    .lk_peek         (lk_peek),
     .res_hit         (res_hit),
     .res_entry       (res_entry),
     .ins_valid       (ins_valid),
@@ -273,6 +280,11 @@ module fbc_top
     .ins_tag         (ins_tag),
     .ins_entries     (ins_entries),
     .ins_ready       (ins_ready),
+    .pr_valid        (pr_valid),
+    .pr_set          (pr_set),
+    .pr_tag          (pr_tag),
+    .pr_ready        (pr_ready),
+    .pr_hit          (pr_hit),
     .drop_valid      (drop_valid),
     .drop_slot       (drop_slot),
     .drop_tile       (drop_tile),
@@ -325,6 +337,7 @@ module fbc_top
     .lk_set      (lk_set),
     .lk_tag      (lk_tag),
     .lk_index    (lk_index),
+    .lk_peek     (lk_peek),
     .res_hit     (res_hit),
     .res_entry   (res_entry),
     .ins_valid   (ins_valid),
@@ -332,6 +345,11 @@ module fbc_top
     .ins_tag     (ins_tag),
     .ins_entries (ins_entries),
     .ins_ready   (ins_ready),
+    .pr_valid    (pr_valid),
+    .pr_set      (pr_set),
+    .pr_tag      (pr_tag),
+    .pr_ready    (pr_ready),
+    .pr_hit      (pr_hit),
     .inv_valid   (inv_valid),
     .inv_set     (inv_tile[12:5]),
     .inv_tag     ({inv_slot, inv_tile[16:13]}),

@@ -79,6 +79,7 @@ module front_tb;
   logic [7:0]         lk_set;
   logic [7:0]         lk_tag;
   logic [4:0]         lk_index;
+  logic               lk_peek;
   logic               res_hit;
   logic [4:0]         res_entry;
   logic               ins_valid;
@@ -86,6 +87,11 @@ module front_tb;
   logic [7:0]         ins_tag;
   logic [159:0]       ins_entries;
   logic               ins_ready;
+  logic               pr_valid;
+  logic [7:0]         pr_set;
+  logic [7:0]         pr_tag;
+  logic               pr_ready;
+  logic               pr_hit;
   logic               drop_valid = 1'b0;
   logic [3:0]         drop_slot = '0;
   logic [16:0]        drop_tile = '0;
@@ -174,6 +180,7 @@ module front_tb;
     .lk_set          (lk_set),
     .lk_tag          (lk_tag),
     .lk_index        (lk_index),
+    .lk_peek         (lk_peek),
     .res_hit         (res_hit),
     .res_entry       (res_entry),
     .ins_valid       (ins_valid),
@@ -181,6 +188,11 @@ module front_tb;
     .ins_tag         (ins_tag),
     .ins_entries     (ins_entries),
     .ins_ready       (ins_ready),
+    .pr_valid        (pr_valid),
+    .pr_set          (pr_set),
+    .pr_tag          (pr_tag),
+    .pr_ready        (pr_ready),
+    .pr_hit          (pr_hit),
     .drop_valid      (drop_valid),
     .drop_slot       (drop_slot),
     .drop_tile       (drop_tile),
@@ -225,6 +237,7 @@ module front_tb;
     .lk_set      (lk_set),
     .lk_tag      (lk_tag),
     .lk_index    (lk_index),
+    .lk_peek     (lk_peek),
     .res_hit     (res_hit),
     .res_entry   (res_entry),
     .ins_valid   (ins_valid),
@@ -232,6 +245,11 @@ module front_tb;
     .ins_tag     (ins_tag),
     .ins_entries (ins_entries),
     .ins_ready   (ins_ready),
+    .pr_valid    (pr_valid),
+    .pr_set      (pr_set),
+    .pr_tag      (pr_tag),
+    .pr_ready    (pr_ready),
+    .pr_hit      (pr_hit),
     .inv_valid   (inv_valid),
     .inv_set     (inv_tile[12:5]),
     .inv_tag     ({inv_slot, inv_tile[16:13]}),
@@ -377,6 +395,8 @@ module front_tb;
   // Length-table bytes live in an associative array with a hashed default. Tile beats carry
   // their own byte address in every 64-bit lane. Listed lines and tiles answer with SLVERR.
   byte unsigned lt_mem [longint];
+  int           rewritten_at [longint];  // entries rewritten by an entry write, and their old values
+  byte unsigned old_entry [longint];
   bit           bad_line [longint];     // 64-byte table lines whose fill fails
   bit           bad_tile [longint];     // tile byte addresses whose beat 1 fails
   int           lat_min = 8;
@@ -536,6 +556,26 @@ module front_tb;
     end
   end
 
+  // A copy is applied only with no table fill or probe in flight, since it clears the miss table.
+  int fills_back = 0;
+  int last_fill_back = 0;
+  int last_apply = 0;
+
+  always @(posedge clk) begin
+    if (fill_valid) begin
+      fills_back++;
+      last_fill_back = now;
+    end
+    if (cfg_apply) begin
+      last_apply = now;
+      if (fills_seen != fills_back || fill_req_valid || u_rd_arb.fill_v || pr_valid) begin
+        $display("ERROR %0d: copy applied with %0d table fills out, fill request %0d, probe %0d",
+                 now, fills_seen - fills_back + int'(u_rd_arb.fill_v), fill_req_valid, pr_valid);
+        errors++;
+      end
+    end
+  end
+
   // R channel waits for a slice's beat registers
   int r_waits = 0;
 
@@ -554,11 +594,18 @@ module front_tb;
     longint      addr;
     byte unsigned entry;
     bit          desc_seen;
+    int          desc_at;
     bit          first_seen;
     bit          fill_err;
     int          next_beat;
     bit          expect_hit;
     bit          hit;
+    int          reserve;
+    bit          has_alt;         // its entry was rewritten just before, either value may come
+    byte unsigned alt_entry;
+    bit          converted;       // its reservation has become its beats
+    bit          short_tile;
+    int          short_from;      // first edge at which no request may be taken for it
   } req_t;
 
   req_t   outstanding [64];
@@ -610,39 +657,81 @@ module front_tb;
       r.addr = tile_addr(mc_req_slot, mc_req_tile);
       r.entry = lt_read(entry_addr(mc_req_slot, mc_req_tile));
       r.desc_seen = 1'b0;
+      r.desc_at = 0;
       r.first_seen = 1'b0;
       r.fill_err = 1'b0;
       r.next_beat = 0;
       r.expect_hit = expect_hit_next;
       r.hit = 1'b0;
+      r.reserve = int'(u_front.next_reserve);
+      r.has_alt = rewritten_at.exists(entry_addr(mc_req_slot, mc_req_tile))
+                  && now - rewritten_at[entry_addr(mc_req_slot, mc_req_tile)] < 100;
+      r.alt_entry = r.has_alt ? old_entry[entry_addr(mc_req_slot, mc_req_tile)] : 8'd0;
+      r.converted = 1'b0;
+      r.short_tile = 1'b0;
+      r.short_from = 0;
       outstanding[mc_req_tag] = r;
       busy_tag[mc_req_tag] = 1'b1;
       accepted_count++;
     end
   end
 
-  // SLICE CHOICE
-  // The bench keeps each slice's beats and descriptors. A request holds 10 beats and a
-  // descriptor from its acceptance, its descriptor turns them into the tile's own beats, and
-  // each free gives beats back in descriptor order, a raw tile's first 8 before the rest. The
-  // front end counts every gain no later than this, frees once two edges have passed, so a
-  // slice that the choice passes over must lack room here.
-  int held [4];
-  int descs_used [4];
-  int owed_beats [4][$];
-  bit owed_raw [4][$];
-  bit owed_part [4];
-  int gain_at [$];
-  int gain_slice [$];
-  int gain_beats [$];
-  bit gain_desc [$];
-  int last_chosen = 3;
-  int run_slice = -1;
-  int run_length = 0;
-  int run_longest = 0;
-  int taken_by [4];
-  int first_after_reset = -1;
-  bit reset_seen = 1'b0;
+  // SLICE CHOICE AND CREDITS
+  // The bench keeps each slice's credit registers from the events it sees. A request's
+  // reservation is charged three cycles after its edge, a hit that fits its reservation gives
+  // back the difference two cycles after it is classified, any other tile gives it back as it
+  // issues, a cycle before its descriptor register, and each free gives its beats back two
+  // cycles later, a raw tile's first 8 before the rest. The choice also takes off the
+  // reservations of the requests of the last two edges, and ready counts a free a cycle earlier.
+  typedef struct {
+    int due;
+    int slice;
+    int beats;
+    int descs;
+  } credit_t;
+
+  credit_t credit_due [$];
+  int  ring_model [4];
+  int  desc_model [4];
+  int  ring_before [4];        // ring_model in the cycle before
+  int  free_beats_now [4];     // free of the last cycle, counted by ready only
+  int  free_desc_now [4];
+  int  owed_beats [4][$];
+  bit  owed_raw [4][$];
+  bit  owed_part [4];
+  int  take1_slice = -1;       // requests taken at the last edge and the one before
+  int  take1_reserve = 0;
+  int  take2_slice = -1;
+  int  take2_reserve = 0;
+  int  take1_at = -10;         // cycle that ended with a taken request
+  int  take2_at = -10;
+  int  last_chosen = 3;
+  int  run_slice = -1;
+  int  run_length = 0;
+  int  run_longest = 0;
+  int  taken_by [4];
+  int  first_after_reset = -1;
+  bit  reset_seen = 1'b0;
+  int  choice_tier [4];        // decided alone, by descriptors, by ring room, by rotation
+  int  shorts_seen = 0;
+  int  shorts_waited = 0;      // found their slice without the beats they lack
+
+  // RESERVATION MODEL
+  // A request waiting while ready is low is looked at in every cycle. The look's result, two
+  // cycles later, sets the reservation for the coming edge only while a request was pending at
+  // both edges since, and only while ready stays low. Ready high puts it back to 10 beats.
+  int  reserve_model = 10;
+  bit  pending_now = 1'b0;     // a request was on the pins at the last edge and not offered
+  bit  pending_before = 1'b0;
+  bit  look_made [3];          // looks of this cycle, the last and the one before
+  bit  look_served [3];
+  int  look_slot [3];
+  int  look_tile [3];
+  int  pin_slot = 0;
+  int  pin_tile = 0;
+  int  looks = 0;
+  int  looks_given = 0;
+  int  looks_refused [3];      // by an invalidation, a probe, an install
 
   // the arbiter's pacing count stays within the bound that the plan derives
   int busy_max = 0;
@@ -655,61 +744,193 @@ module front_tb;
     end
   end
 
-  function automatic bit has_room(input int k);
-    return (RING_BEATS - held[k] >= 10) && (SLICE_DESCS - descs_used[k] >= 1);
+  // Among the slices with room for the reservation and a descriptor: the most descriptors
+  // left, then the least ring room, then the first in rotation after the slice chosen last.
+  function automatic int expect_slice(input int need, input int start, input int ring_left [4],
+                                      input int descs_left [4], output int tier);
+    int best;
+    int candidates;
+    int top_desc;
+    int top_count;
+    int low_count;
+    best = -1;
+    candidates = 0;
+    top_desc = -1;
+    for (int i = 1; i <= 4; i++) begin
+      int k;
+      k = (start + i) % 4;
+      if (ring_left[k] >= need && descs_left[k] >= 1) begin
+        candidates++;
+        if (descs_left[k] > top_desc) begin
+          top_desc = descs_left[k];
+        end
+        if (best < 0 || descs_left[k] > descs_left[best]
+            || (descs_left[k] == descs_left[best] && ring_left[k] < ring_left[best])) begin
+          best = k;
+        end
+      end
+    end
+    top_count = 0;
+    low_count = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (ring_left[k] >= need && descs_left[k] == top_desc) begin
+        top_count++;
+        if (best >= 0 && ring_left[k] == ring_left[best]) begin
+          low_count++;
+        end
+      end
+    end
+    tier = (candidates <= 1) ? 0 : ((top_count == 1) ? 1 : ((low_count == 1) ? 2 : 3));
+    return best;
   endfunction
 
+  // While the port is off the pins show no ready, and the block is reset two edges later.
   always @(posedge clk) begin
-    if (!west_rst_n) begin
+    if (west_rst_n !== 1'b1 || rst_sync_n !== 1'b1) begin
       for (int k = 0; k < 4; k++) begin
-        held[k] = 0;
-        descs_used[k] = 0;
+        ring_model[k] = RING_BEATS;
+        desc_model[k] = SLICE_DESCS;
+        ring_before[k] = RING_BEATS;
+        free_beats_now[k] = 0;
+        free_desc_now[k] = 0;
         owed_beats[k].delete();
         owed_raw[k].delete();
         owed_part[k] = 1'b0;
       end
-      gain_at.delete();
-      gain_slice.delete();
-      gain_beats.delete();
-      gain_desc.delete();
+      credit_due.delete();
+      take1_slice = -1;
+      take2_slice = -1;
+      take1_at = -10;
+      take2_at = -10;
       last_chosen = 3;
       run_slice = -1;
       run_length = 0;
       reset_seen = 1'b1;
+      reserve_model = 10;
+      pending_now = 1'b0;
+      pending_before = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        look_made[i] = 1'b0;
+        look_served[i] = 1'b0;
+      end
     end else begin
+      int  charged [4];
+      int  charges [4];
+      int  ring_left [4];
+      int  descs_left [4];
+      int  room_one;
+      bit  room_two;
+      bit  room_fit;
+      bit  ready_expect;
+      bit  look_now;
+      bit  served;
+      bit  taken;
+
+      // CREDITS OF THIS CYCLE
+      for (int i = credit_due.size() - 1; i >= 0; i--) begin
+        if (credit_due[i].due <= now) begin
+          ring_model[credit_due[i].slice] += credit_due[i].beats;
+          desc_model[credit_due[i].slice] += credit_due[i].descs;
+          credit_due.delete(i);
+        end
+      end
       for (int k = 0; k < 4; k++) begin
-        if (desc_valid[k]) begin
-          held[k] += int'(desc_beats[k]) - 10;
-          owed_beats[k].push_back(int'(desc_beats[k]));
-          owed_raw[k].push_back(desc_raw[k] && !desc_err[k]);
-        end
-      end
-
-      while (gain_at.size() != 0 && gain_at[0] <= now - 2) begin
-        held[gain_slice[0]] -= gain_beats[0];
-        if (gain_desc[0]) begin
-          descs_used[gain_slice[0]]--;
-        end
-        void'(gain_at.pop_front());
-        void'(gain_slice.pop_front());
-        void'(gain_beats.pop_front());
-        void'(gain_desc.pop_front());
-      end
-
-      if (mc_req_valid && mc_req_ready) begin
-        int  c;
-        bit  reached;
-        c = int'(u_front.choice);
-        reached = 1'b0;
-        for (int i = 1; i <= 4; i++) begin
-          int k;
-          k = (last_chosen + i) % 4;
-          if (k == c) begin
-            reached = 1'b1;
+        if (u_front.desc_v[k]) begin
+          int t;
+          int beats;
+          t = u_front.desc_tag_q[k];
+          beats = int'(u_front.desc_beats_q[k]);
+          if (busy_tag[t] && !outstanding[t].converted) begin
+            // issued in the cycle before, from the slice's queue
+            outstanding[t].converted = 1'b1;
+            ring_model[k] += outstanding[t].reserve - beats;
+            if ((beats > outstanding[t].reserve) != outstanding[t].short_tile) begin
+              $display("ERROR %0d: tag %0d of %0d beats on a reservation of %0d issued as %sa short tile",
+                       now, t, beats, outstanding[t].reserve, outstanding[t].short_tile ? "" : "not ");
+              errors++;
+            end
+            if (beats > outstanding[t].reserve) begin
+              shorts_seen++;
+              if (ring_before[k] < beats - outstanding[t].reserve || take1_at >= now - 3) begin
+                $display("ERROR %0d: short tile of tag %0d issued on slice %0d with %0d beats free for the %0d it lacks, last request taken at %0d",
+                         now, t, k, ring_before[k], beats - outstanding[t].reserve, take1_at);
+                errors++;
+              end
+            end
           end
-          if (!reached && has_room(k)) begin
-            $display("ERROR %0d: request passed over slice %0d with %0d beats and %0d descriptors free for slice %0d",
-                     now, k, RING_BEATS - held[k], SLICE_DESCS - descs_used[k], c);
+        end
+      end
+
+      // CREDIT REGISTERS
+      for (int k = 0; k < 4; k++) begin
+        if (ring_model[k] != int'(u_front.ring_credit[k]) || desc_model[k] != int'(u_front.desc_credit[k])) begin
+          $display("ERROR %0d: slice %0d credits %0d beats %0d descriptors, the bench keeps %0d and %0d",
+                   now, k, u_front.ring_credit[k], u_front.desc_credit[k], ring_model[k], desc_model[k]);
+          errors++;
+          ring_model[k] = int'(u_front.ring_credit[k]);
+          desc_model[k] = int'(u_front.desc_credit[k]);
+        end
+        charged[k] = ((take1_slice == k) ? take1_reserve : 0) + ((take2_slice == k) ? take2_reserve : 0);
+        charges[k] = int'(take1_slice == k) + int'(take2_slice == k);
+        ring_left[k] = ring_model[k] - charged[k];
+        descs_left[k] = desc_model[k] - charges[k];
+        if (ring_left[k] < 0 || ring_model[k] > RING_BEATS || descs_left[k] < 0 || desc_model[k] > SLICE_DESCS) begin
+          $display("ERROR %0d: slice %0d has %0d beats and %0d descriptors after charges, %0d and %0d before",
+                   now, k, ring_left[k], descs_left[k], ring_model[k], desc_model[k]);
+          errors++;
+        end
+      end
+
+      // RESERVATION
+      if (reserve_model != int'(u_front.next_reserve)) begin
+        $display("ERROR %0d: reservation for the coming edge %0d beats, the bench expects %0d",
+                 now, u_front.next_reserve, reserve_model);
+        errors++;
+        reserve_model = int'(u_front.next_reserve);
+      end
+
+      // READY
+      // When low it rises on room for the reservation, when high it stays only with room for
+      // two requests of 10 beats. The other terms of ready come from the block.
+      room_one = 0;
+      room_two = 1'b0;
+      room_fit = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        int beats;
+        int descs;
+        beats = ring_left[k] + free_beats_now[k];
+        descs = descs_left[k] + free_desc_now[k];
+        room_one += int'(beats >= 10 && descs >= 1);
+        room_two |= beats >= 20 && descs >= 2;
+        room_fit |= beats >= reserve_model && descs >= 1;
+      end
+      ready_expect = u_front.ready_base && (u_front.ready_q ? (room_one >= 2 || room_two) : room_fit);
+      if (ready_expect != u_front.ready_next) begin
+        $display("ERROR %0d: ready for the next edge %0d with ready %0d, the room gives %0d (reservation %0d)",
+                 now, u_front.ready_next, u_front.ready_q, ready_expect, reserve_model);
+        errors++;
+      end
+
+      // TAKEN REQUEST
+      taken = mc_req_valid && mc_req_ready;
+      if (taken) begin
+        int c;
+        int want;
+        int tier;
+        c = int'(u_front.choice);
+        want = expect_slice(reserve_model, last_chosen, ring_left, descs_left, tier);
+        if (c != want) begin
+          $display("ERROR %0d: request with a reservation of %0d went to slice %0d, expected %0d (beats %0d %0d %0d %0d, descriptors %0d %0d %0d %0d, last %0d)",
+                   now, reserve_model, c, want, ring_left[0], ring_left[1], ring_left[2], ring_left[3],
+                   descs_left[0], descs_left[1], descs_left[2], descs_left[3], last_chosen);
+          errors++;
+        end
+        choice_tier[tier]++;
+        for (int t = 0; t < 64; t++) begin
+          if (busy_tag[t] && outstanding[t].short_tile && !outstanding[t].converted
+              && outstanding[t].short_from <= now) begin
+            $display("ERROR %0d: request taken while the short tile of tag %0d waits since %0d", now, t,
+                     outstanding[t].short_from - 2);
             errors++;
           end
         end
@@ -717,8 +938,6 @@ module front_tb;
           first_after_reset = c;
           reset_seen = 1'b0;
         end
-        held[c] += 10;
-        descs_used[c]++;
         taken_by[c]++;
         last_chosen = c;
         run_length = (c == run_slice) ? run_length + 1 : 1;
@@ -726,27 +945,154 @@ module front_tb;
         if (run_length > run_longest) begin
           run_longest = run_length;
         end
+        credit_due.push_back('{now + 3, c, -reserve_model, -1});
+      end
+      take2_slice = take1_slice;
+      take2_reserve = take1_reserve;
+      take1_slice = taken ? int'(u_front.choice) : -1;
+      take1_reserve = reserve_model;
+      if (taken) begin
+        take2_at = take1_at;
+        take1_at = now;
       end
 
+      // LOOKS
+      // A look gives way to an invalidation read or compare, a probe and an install that waits.
+      look_now = pending_now && !u_front.ready_q;
+      served = look_now && !inv_valid && !inv_ready && !pr_valid && !ins_valid;
+      if ((lk_valid && lk_peek) != look_now || u_cache.peek_read != served) begin
+        $display("ERROR %0d: look %0d served %0d, the bench expects %0d and %0d (invalidation %0d %0d, probe %0d, install %0d)",
+                 now, lk_valid && lk_peek, u_cache.peek_read, look_now, served, inv_valid, inv_ready, pr_valid, ins_valid);
+        errors++;
+      end
+      if (u_front.req_v && !(lk_valid && !lk_peek && sram_ce == 2'b11 && sram_we == 2'b00 && sram_addr == lk_set)) begin
+        $display("ERROR %0d: lookup of a taken request does not read the SRAM", now);
+        errors++;
+      end
+      if (look_now && pr_valid && !(inv_valid && !inv_ready) && !pr_ready) begin
+        $display("ERROR %0d: probe waits behind a look", now);
+        errors++;
+      end
+      if (look_now && inv_valid && !inv_ready && !(sram_ce == 2'b11 && sram_addr == inv_tile[12:5])) begin
+        $display("ERROR %0d: invalidation read waits behind a look", now);
+        errors++;
+      end
+      if (look_now) begin
+        looks++;
+        if (inv_valid || inv_ready) begin
+          looks_refused[0]++;
+        end else if (pr_valid) begin
+          looks_refused[1]++;
+        end else if (ins_valid) begin
+          looks_refused[2]++;
+        end
+      end
+      look_made[2] = look_made[1];
+      look_served[2] = look_served[1];
+      look_slot[2] = look_slot[1];
+      look_tile[2] = look_tile[1];
+      look_made[1] = look_made[0];
+      look_served[1] = look_served[0];
+      look_slot[1] = look_slot[0];
+      look_tile[1] = look_tile[0];
+      look_made[0] = look_now;
+      look_served[0] = served;
+      look_slot[0] = pin_slot;
+      look_tile[0] = pin_tile;
+
+      // A look made two cycles before has its answer now, from the cache or the miss table.
+      begin
+        bit           given;
+        byte unsigned entry;
+        int           look_reserve;
+        given = look_made[2] && ((look_served[2] && res_hit) || u_front.table_hit);
+        entry = (look_served[2] && res_hit) ? res_entry : u_front.table_entry;
+        look_reserve = given ? entry_beats(entry) : 10;
+        if (given) begin
+          longint a;
+          looks_given++;
+          a = entry_addr(look_slot[2], look_tile[2]);
+          if (entry[4:0] != lt_read(a) && !(rewritten_at.exists(a) && now - rewritten_at[a] < 60)) begin
+            $display("ERROR %0d: look at slot %0d tile %0d gave entry %0d, not %0d", now, look_slot[2],
+                     look_tile[2], entry, lt_read(a));
+            errors++;
+          end
+        end
+        if (u_front.ready_q) begin
+          reserve_model = 10;
+        end else if (!u_front.ready_next) begin
+          if (look_made[2] && pending_before && pending_now) begin
+            reserve_model = look_reserve;
+          end else if (!pending_now) begin
+            reserve_model = 10;
+          end
+        end
+      end
+      pending_before = pending_now;
+      pending_now = mc_req_valid && !u_front.ready_q;
+      pin_slot = mc_req_slot;
+      pin_tile = mc_req_tile;
+
+      // HITS AND RESOLVED MISSES
+      // A hit that fits gives back its reservation less its beats two cycles on. A hit or a
+      // resolved miss with more beats than its reservation is short, and no request may be
+      // taken from two edges after that on.
+      if (u_front.hit3 && busy_tag[u_front.look3_tag]) begin
+        int t;
+        int beats;
+        t = u_front.look3_tag;
+        beats = entry_beats(u_front.entry3);
+        if (int'(u_front.look3_slice) != outstanding[t].slice || int'(u_front.look3_reserve) != outstanding[t].reserve) begin
+          $display("ERROR %0d: tag %0d looked up on slice %0d with %0d beats, taken on %0d with %0d", now, t,
+                   u_front.look3_slice, u_front.look3_reserve, outstanding[t].slice, outstanding[t].reserve);
+          errors++;
+        end
+        if (beats <= outstanding[t].reserve) begin
+          outstanding[t].converted = 1'b1;
+          credit_due.push_back('{now + 2, outstanding[t].slice, outstanding[t].reserve - beats, 0});
+        end else begin
+          outstanding[t].short_tile = 1'b1;
+          outstanding[t].short_from = now + 2;
+          shorts_waited += int'(ring_model[outstanding[t].slice] < beats - outstanding[t].reserve);
+        end
+      end
+      if (u_front.pick_v && busy_tag[u_front.pick_tag]) begin
+        int t;
+        int beats;
+        t = u_front.pick_tag;
+        beats = u_front.pick_err ? 0 : entry_beats(u_front.pick_entry);
+        if (beats > outstanding[t].reserve) begin
+          outstanding[t].short_tile = 1'b1;
+          outstanding[t].short_from = now + 2;
+          shorts_waited += int'(ring_model[outstanding[t].slice] < beats - outstanding[t].reserve);
+        end
+      end
+
+      // DESCRIPTORS AND FREES
       for (int k = 0; k < 4; k++) begin
+        ring_before[k] = ring_model[k];
+        free_beats_now[k] = 0;
+        free_desc_now[k] = 0;
+        if (desc_valid[k]) begin
+          owed_beats[k].push_back(int'(desc_beats[k]));
+          owed_raw[k].push_back(desc_raw[k] && !desc_err[k]);
+        end
         if (free_valid[k]) begin
           if (owed_beats[k].size() == 0) begin
             $display("ERROR %0d: slice %0d frees a tile that it does not hold", now, k);
             errors++;
           end else begin
-            gain_at.push_back(now);
-            gain_slice.push_back(k);
             if (owed_raw[k][0] && !owed_part[k]) begin
-              gain_beats.push_back(8);
-              gain_desc.push_back(1'b0);
+              free_beats_now[k] = 8;
               owed_part[k] = 1'b1;
             end else begin
-              gain_beats.push_back(owed_beats[k][0] - (owed_part[k] ? 8 : 0));
-              gain_desc.push_back(1'b1);
+              free_beats_now[k] = owed_beats[k][0] - (owed_part[k] ? 8 : 0);
+              free_desc_now[k] = 1;
               void'(owed_beats[k].pop_front());
               void'(owed_raw[k].pop_front());
               owed_part[k] = 1'b0;
             end
+            credit_due.push_back('{now + 2, k, free_beats_now[k], free_desc_now[k]});
           end
         end
       end
@@ -837,6 +1183,10 @@ module front_tb;
           req_t   r;
           bit     err_expect;
           r = outstanding[t];
+          if (r.has_alt && desc_entry[k] == r.alt_entry[4:0] && desc_entry[k] != r.entry[4:0]) begin
+            r.entry = r.alt_entry;
+            outstanding[t].entry = r.alt_entry;
+          end
           err_expect = entry_error(r.entry);
           if (r.slice != k) begin
             $display("ERROR %0d: tag %0d went to slice %0d, chosen at its request was %0d", now, t, k, r.slice);
@@ -860,12 +1210,17 @@ module front_tb;
             end
           end
           outstanding[t].desc_seen = 1'b1;
+          outstanding[t].desc_at = now;
         end
       end
     end
   end
 
   // read addresses: first-read latency and continuation pacing
+  // Two open requests of one tile can share a slice, and a later one that hits can overtake an
+  // earlier one that waited on its fill. A tile's descriptor leaves a cycle or more before its
+  // first read, and while the AR channel is ready the descriptors of a slice leave in the order
+  // of its first reads, so the read belongs to the earliest descriptor without one.
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -879,9 +1234,9 @@ module front_tb;
       first = 1'b0;
       oldest = -1;
       for (int t = 0; t < 64; t++) begin
-        if (busy_tag[t] && outstanding[t].slice == k && !outstanding[t].first_seen
+        if (busy_tag[t] && outstanding[t].slice == k && !outstanding[t].first_seen && outstanding[t].desc_seen
             && outstanding[t].addr == longint'(axi_araddr)) begin
-          if (oldest < 0 || outstanding[t].accepted < outstanding[oldest].accepted) begin
+          if (oldest < 0 || outstanding[t].desc_at < outstanding[oldest].desc_at) begin
             oldest = t;
           end
         end
@@ -896,11 +1251,11 @@ module front_tb;
           if (delta > all_hit_worst) begin
             all_hit_worst = delta;
           end
-          if (ar_ready_pct == 100 && delta > ready_hit_worst) begin
+          if (ar_ready_pct == 100 && !outstanding[oldest].short_tile && delta > ready_hit_worst) begin
             ready_hit_worst = delta;
           end
         end
-        if (outstanding[oldest].hit && ar_ready_pct == 100) begin
+        if (outstanding[oldest].hit && !outstanding[oldest].short_tile && ar_ready_pct == 100) begin
           ready_hits++;
           if (delta > hit_worst) begin
             hit_worst = delta;
@@ -916,7 +1271,7 @@ module front_tb;
             $display("ERROR %0d: tag %0d expected to hit", now, oldest);
             errors++;
           end
-          if (delta != HIT_EDGES) begin
+          if (delta != HIT_EDGES && !outstanding[oldest].short_tile) begin
             $display("ERROR %0d: hit of tag %0d took %0d cycles to its AR, not %0d", now, oldest, delta, HIT_EDGES);
             errors++;
           end
@@ -1009,14 +1364,27 @@ module front_tb;
     return -1;
   endfunction
 
+  // In manual mode a test drives the pins itself, and a taken request leaves them at once.
+  bit       manual = 1'b0;
+  bit       manual_taken = 1'b0;
+
   always @(posedge clk) begin
     if (mc_req_valid && mc_req_ready) begin
-      void'(pend.pop_front());
+      if (manual) begin
+        manual_taken = 1'b1;
+      end else begin
+        void'(pend.pop_front());
+      end
     end
   end
 
   always @(negedge clk) begin
-    if (pend.size() != 0) begin
+    if (manual) begin
+      if (manual_taken) begin
+        mc_req_valid <= 1'b0;
+        manual_taken = 1'b0;
+      end
+    end else if (pend.size() != 0) begin
       int t;
       t = pick_tag();
       if (t >= 0) begin
@@ -1062,6 +1430,8 @@ module front_tb;
   // The entry write's response drops the line's fills at once, and the invalidation follows
   // gap cycles later, 2 when the write path is idle and more when invalidations queue.
   task automatic invalidate(input int slot, input int tile, input byte unsigned value, input int gap = 2);
+    old_entry[entry_addr(slot, tile)] = lt_read(entry_addr(slot, tile));
+    rewritten_at[entry_addr(slot, tile)] = now;
     lt_mem[entry_addr(slot, tile)] = value;
     @(negedge clk);
     drop_valid <= 1'b1;
@@ -1375,6 +1745,100 @@ module front_tb;
     check(fills_seen >= fills0 + 7, "two ways per set, older lines evicted");
   endtask
 
+  task automatic test_prefetch();
+    // A lookup at entry 16 fetches the next line with no request on it, in the upper half of
+    // the same beat and in the lower half of the next beat, and the next line's requests hit.
+    int fills0;
+    int start;
+    int off_tiles [3] = '{17'h1fff0, 32 * 1500 + 15, 32 * 1502 + 17};
+    for (int h = 0; h < 2; h++) begin
+      int n;
+      n = 32 * (1400 + 3 * h);
+      fills0 = fills_seen;
+      send(14, n + 16);
+      drain();
+      repeat (40) @(posedge clk);
+      check(fills_seen == fills0 + 2, $sformatf("entry 16 of line %0d fetches the next line too", n / 32));
+      for (int i = 0; i < 32; i += 5) begin
+        send(14, n + 32 + i, 1'b1);
+      end
+      drain();
+      check(fills_seen == fills0 + 2, $sformatf("line %0d hits after its prefetch", n / 32 + 1));
+    end
+
+    // none past the slot's last line, and none for other entries, each request on its own so
+    // that no reservation holds a prefetch back
+    fills0 = fills_seen;
+    foreach (off_tiles[i]) begin
+      send(14, off_tiles[i]);
+      drain();
+      repeat (40) @(posedge clk);
+    end
+    check(fills_seen == fills0 + 3, "no prefetch past the slot's last line or off entry 16");
+
+    // a probe of a cached line fetches nothing
+    send(14, 32 * 1504);
+    send(14, 32 * 1505);
+    drain();
+    fills0 = fills_seen;
+    send(14, 32 * 1504 + 16, 1'b1);
+    drain();
+    repeat (40) @(posedge clk);
+    check(fills_seen == fills0, "no prefetch of a cached line");
+
+    // a demand miss on a line whose prefetch is in flight joins it
+    fill_lat_extra = 60;
+    fills0 = fills_seen;
+    send(14, 32 * 1510 + 16);
+    repeat (20) @(posedge clk);
+    send(14, 32 * 1511 + 2);
+    send(14, 32 * 1511 + 9);
+    drain();
+    fill_lat_extra = 0;
+    check(fills_seen == fills0 + 2, "misses join the prefetch of their line");
+
+    // a failed prefetch is freed, and the line's first request fetches it again
+    bad_line[line_of(14, 32 * 1522)] = 1'b1;
+    fills0 = fills_seen;
+    send(14, 32 * 1521 + 16);
+    drain();
+    repeat (40) @(posedge clk);
+    check(fills_seen == fills0 + 2, "failed prefetch issued");
+    send(14, 32 * 1522 + 4);
+    drain();
+    check(fills_seen == fills0 + 3, "line of a failed prefetch fetched again");
+    bad_line.delete(line_of(14, 32 * 1522));
+
+    // an entry write response while the prefetch is out drops it, in either half of a beat
+    for (int h = 0; h < 2; h++) begin
+      int n;
+      n = 32 * (1530 + 3 * h);
+      fill_lat_extra = 120;
+      fills0 = fills_seen;
+      send(14, n + 16);
+      repeat (30) @(posedge clk);
+      invalidate(14, n + 32 + 3, 8'd13);
+      drain();
+      repeat (200) @(posedge clk);
+      fill_lat_extra = 0;
+      check(!line_stale(14, n + 32 + 3, 8'd13), "dropped prefetch not installed");
+      send(14, n + 32 + 3);
+      drain();
+      check(fills_seen == fills0 + 3, "line of a dropped prefetch fetched again");
+    end
+
+    // a copy waits for a prefetch still out, behind a request that hits
+    send(14, 32 * 1540);
+    drain();
+    fill_lat_extra = 150;
+    start = now;
+    send(14, 32 * 1540 + 16, 1'b1);
+    drain();
+    apply_config(cfg_slot_base, cfg_slot_stride, cfg_lt_base, cfg_lt_stride);
+    fill_lat_extra = 0;
+    check(last_fill_back > start && last_apply > last_fill_back, "a copy waits for the prefetch's fill");
+  endtask
+
   task automatic test_random(input int count, input int seed, input int ready_pct, input int slots,
                              input int tile_span);
     int sent;
@@ -1438,13 +1902,13 @@ module front_tb;
 
   task automatic test_slice_choice();
     // A slice that starts no tile fills its ring, and the others take the requests that it
-    // cannot. With three slices full, the fourth takes a run of requests, and its first reads
-    // come one after another.
+    // cannot. With three slices left 2 beats, the fourth takes a run of 3-beat requests, and its
+    // first reads come one after another.
     int start;
     int taken_before [4];
     for (int i = 0; i < 40; i++) begin
       lt_mem[entry_addr(10, 64 + i)] = 8'd31;
-      lt_mem[entry_addr(10, 128 + i)] = 8'd1;
+      lt_mem[entry_addr(10, 128 + i)] = 8'd5;
     end
     send(10, 64);
     send(10, 128);
@@ -1465,7 +1929,7 @@ module front_tb;
     drain();
 
     slice_hold = 4'b1110;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 14; i++) begin
       send(10, 64 + i);
     end
     start = now;
@@ -1473,6 +1937,8 @@ module front_tb;
       @(posedge clk);
     end
     repeat (200) @(posedge clk);
+    check(ring_model[1] < 3 && ring_model[2] < 3 && ring_model[3] < 3,
+          $sformatf("the held slices keep %0d, %0d and %0d beats", ring_model[1], ring_model[2], ring_model[3]));
     run_longest = 0;
     for (int i = 1; i < 32; i++) begin
       send(10, 128 + i, 1'b1);
@@ -1485,6 +1951,180 @@ module front_tb;
     check(run_longest >= 8, $sformatf("one slice took %0d requests in a row", run_longest));
     slice_hold = '0;
     drain();
+  endtask
+
+  // RESERVATIONS AND SHORT TILES
+  // Slot 15: line 300 holds raw tiles that fill the rings, line 310 the tiles that wait.
+  localparam int FILL_TILE = 32 * 300;
+  localparam int WAIT_TILE = 32 * 310;
+
+  function automatic int reserve_of(input int slot, input int tile);
+    for (int t = 0; t < 64; t++) begin
+      if (busy_tag[t] && outstanding[t].slot == slot && outstanding[t].tile == tile) begin
+        return outstanding[t].reserve;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_taken(input int limit);
+    int start;
+    start = now;
+    while (pend.size() != 0 && now - start < limit) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Each slice starts no tile and takes three raw tiles, which leaves it 2 beats.
+  task automatic fill_rings();
+    slice_hold = 4'b1111;
+    for (int i = 0; i < 12; i++) begin
+      send(15, FILL_TILE + i);
+    end
+    wait_taken(2000);
+    repeat (30) @(posedge clk);
+    check(pend.size() == 0 && !mc_req_ready, "twelve raw tiles fill the rings to 2 beats each");
+  endtask
+
+  task automatic warm_lines();
+    for (int i = 0; i < 12; i++) begin
+      lt_mem[entry_addr(15, FILL_TILE + i)] = 8'd31;
+    end
+    lt_mem[entry_addr(15, WAIT_TILE)] = 8'd1;
+    lt_mem[entry_addr(15, WAIT_TILE + 1)] = 8'd0;
+    lt_mem[entry_addr(15, WAIT_TILE + 2)] = 8'd31;
+    lt_mem[entry_addr(15, WAIT_TILE + 3)] = 8'd3;
+    lt_mem[entry_addr(15, WAIT_TILE + 4)] = 8'd1;
+    lt_mem[entry_addr(15, WAIT_TILE + 5)] = 8'd2;
+    lt_mem[entry_addr(15, WAIT_TILE + 6)] = 8'd1;
+    lt_mem[entry_addr(15, WAIT_TILE + 7)] = 8'd1;
+    send(15, FILL_TILE + 12);
+    send(15, WAIT_TILE + 7);
+    drain();
+  endtask
+
+  task automatic test_reservation();
+    // A waiting hit reserves its own beats and is taken on the 2 beats left, an error tile
+    // reserves none, and a raw hit or a miss keeps 10 beats and waits.
+    warm_lines();
+    fill_rings();
+    send(15, WAIT_TILE);
+    wait_taken(200);
+    check(pend.size() == 0 && reserve_of(15, WAIT_TILE) == 1, "a waiting 1-beat hit is taken on 1 beat");
+    send(15, WAIT_TILE + 1);
+    wait_taken(200);
+    check(pend.size() == 0 && reserve_of(15, WAIT_TILE + 1) == 0, "a waiting error tile is taken on no beats");
+    send(15, WAIT_TILE + 3);
+    wait_taken(200);
+    check(pend.size() == 0 && reserve_of(15, WAIT_TILE + 3) == 2, "a waiting 2-beat hit is taken on 2 beats");
+    send(15, WAIT_TILE + 2);
+    repeat (200) @(posedge clk);
+    check(pend.size() == 1, "a waiting raw tile is not taken on fewer than 10 beats");
+    slice_hold = '0;
+    drain();
+    slice_hold = 4'b1111;
+    fill_rings();
+    send(15, 32 * 320 + 3);
+    repeat (200) @(posedge clk);
+    check(pend.size() == 1, "a waiting miss is not taken on fewer than 10 beats");
+    slice_hold = '0;
+    drain();
+    check(reserve_of(15, 32 * 320 + 3) == -1, "every request returned");
+  endtask
+
+  // A request waits on full rings, is withdrawn after its look and replaced by a raw tile of
+  // the same line. Requests that come while the short tile waits are not taken.
+  task automatic test_short_replaced();
+    int shorts0;
+    shorts0 = shorts_seen;
+    warm_lines();
+    for (int w = 1; w <= 7; w++) begin
+      int tag_a;
+      int tag_b;
+      int start;
+      fill_rings();
+      manual = 1'b1;
+      @(negedge clk);
+      tag_a = pick_tag();
+      mc_req_tag <= 6'(tag_a);
+      mc_req_slot <= 4'd15;
+      mc_req_tile <= 17'(WAIT_TILE + 4);
+      mc_req_valid <= 1'b1;
+      expect_hit_next <= 1'b0;
+      repeat (w) @(negedge clk);
+      mc_req_valid <= 1'b0;
+      @(negedge clk);
+      tag_b = pick_tag();
+      mc_req_tag <= 6'(tag_b);
+      mc_req_tile <= 17'(WAIT_TILE + 2);
+      mc_req_valid <= 1'b1;
+      start = now;
+      while (!busy_tag[tag_b] && now - start < 60) begin
+        @(posedge clk);
+      end
+      if (busy_tag[tag_b]) begin
+        @(negedge clk);
+        manual = 1'b0;
+        send(15, WAIT_TILE + 5);
+        send(15, WAIT_TILE + 6);
+        repeat (80) @(posedge clk);
+        slice_hold = '0;
+      end else begin
+        slice_hold = '0;
+        while (!busy_tag[tag_b] && now - start < 400) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        manual = 1'b0;
+      end
+      drain();
+    end
+    check(shorts_seen > shorts0, $sformatf("%0d requests replaced after their look were taken short", shorts_seen - shorts0));
+  endtask
+
+  // A request waits on full rings while its entry is rewritten from 1 beat to a raw tile,
+  // the entry write's response and invalidation a few cycles after it appears.
+  task automatic test_short_rewritten();
+    int shorts0;
+    shorts0 = shorts_seen;
+    for (int d = 0; d <= 8; d++) begin
+      int tag_a;
+      int start;
+      invalidate(15, WAIT_TILE + 8, 8'd1);
+      warm_lines();
+      fill_rings();
+      manual = 1'b1;
+      @(negedge clk);
+      tag_a = pick_tag();
+      mc_req_tag <= 6'(tag_a);
+      mc_req_slot <= 4'd15;
+      mc_req_tile <= 17'(WAIT_TILE + 8);
+      mc_req_valid <= 1'b1;
+      expect_hit_next <= 1'b0;
+      start = now;
+      repeat (d) @(negedge clk);
+      invalidate(15, WAIT_TILE + 8, 8'd31, 1);
+      while (!busy_tag[tag_a] && now - start < 60) begin
+        @(posedge clk);
+      end
+      if (busy_tag[tag_a]) begin
+        @(negedge clk);
+        manual = 1'b0;
+        send(15, WAIT_TILE + 5);
+        send(15, WAIT_TILE + 6);
+        repeat (120) @(posedge clk);
+        slice_hold = '0;
+      end else begin
+        slice_hold = '0;
+        while (!busy_tag[tag_a] && now - start < 400) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        manual = 1'b0;
+      end
+      drain();
+    end
+    check(shorts_seen > shorts0, $sformatf("%0d requests whose entry grew after their look were taken short", shorts_seen - shorts0));
   endtask
 
   task automatic test_reset();
@@ -1556,7 +2196,11 @@ module front_tb;
     test_join_around_install();
     test_pacing();
     test_eviction();
+    test_prefetch();
     test_slice_choice();
+    test_reservation();
+    test_short_replaced();
+    test_short_rewritten();
     test_random(3000, 1, 70, 4, 2048);
     test_random(3000, 2, 100, 1, 256);
     test_random(2000, 3, 100, 16, 4096);
@@ -1574,6 +2218,16 @@ module front_tb;
              installs_checked, r_waits);
     $display("FIGURE hit_ar_cycles %0d", hit_worst);
     $display("longest run of requests on one slice %0d, largest pacing count %0d", run_longest, busy_max);
+    $display("choices decided alone %0d, by descriptors %0d, by ring room %0d, by rotation %0d", choice_tier[0],
+             choice_tier[1], choice_tier[2], choice_tier[3]);
+    $display("looks %0d, entries given %0d, given way to an invalidation %0d, a probe %0d, an install %0d",
+             looks, looks_given, looks_refused[0], looks_refused[1], looks_refused[2]);
+    $display("short tiles %0d, %0d of them without the beats when known", shorts_seen, shorts_waited);
+    if (choice_tier[1] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || looks_given == 0
+        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0) begin
+      $display("ERROR: a rule of the slice choice, a priority of the look or a short tile's wait was never exercised");
+      errors++;
+    end
     if (busy_max > 43) begin
       $display("ERROR: pacing count %0d above 43", busy_max);
       errors++;
