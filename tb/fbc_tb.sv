@@ -215,6 +215,8 @@ module fbc_tb;
     .axi_rvalid     (axi_rvalid),
     .axi_rready     (axi_rready),
     .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awid       (axi_awid),
@@ -680,12 +682,44 @@ module fbc_tb;
       return real'(sum) / RATE_TILES;
     endfunction
 
+    // Each table line of the phase is read once if it is not cached, and the line after the
+    // last one may be prefetched once. Two lines share a 64-byte beat, so the reads are counted
+    // by beat.
+    task automatic check_rate_fills(string name, int slot, bit cached, longint since);
+      int     low [longint];
+      int     high [longint];
+      longint beat;
+      int     made;
+      for (int line = 0; line <= (RATE_TILES - 1) / 32 + 1; line++) begin
+        beat = entry_address(plain, slot, 32 * line) >> 6;
+        if (!low.exists(beat)) begin
+          low[beat] = 0;
+          high[beat] = 0;
+        end
+        if (line <= (RATE_TILES - 1) / 32) begin
+          low[beat] += cached ? 0 : 1;
+          high[beat] += cached ? 0 : 1;
+        end else begin
+          high[beat] += 1;
+        end
+      end
+      foreach (mc.fill_cycles[line])
+        if (!low.exists(line) && mc.fills_since(line, since) > 0)
+          fail($sformatf("%s made %0d table fills at %0h, which holds none of its lines", name, mc.fills_since(line, since),
+                         line << 6));
+      foreach (low[line]) begin
+        made = mc.fills_since(line, since);
+        if (made < low[line] || made > high[line])
+          fail($sformatf("%s made %0d table fills at %0h, expected %0d to %0d", name, made, line << 6, low[line], high[line]));
+      end
+    endtask
+
     task automatic index_rate(string name, int slot, int latency, bit cached);
       int          start;
       int          first_beat;
       int          last_beat;
       int          half;
-      int          fills_expected;
+      longint      began;
       int unsigned fills;
       int unsigned stalls;
       real         gsps;
@@ -697,6 +731,7 @@ module fbc_tb;
         drain(2000);
       end
       start = int'(mc.beats_returned);
+      began = cycle;
       fills = mem.fills;
       stalls = mem.r_stall_cycles;
       for (int t = 0; t < RATE_TILES; t++)
@@ -711,9 +746,8 @@ module fbc_tb;
       $display("FIGURE %s_gsps %0.2f", name, gsps);
       $display("FIGURE %s_mean_beats %0.2f", name, stored_beats(slot));
       $display("FIGURE %s_r_stall_cycles %0d", name, mem.r_stall_cycles - stalls);
-      fills_expected = cached ? 0 : (RATE_TILES + 31) / 32;
-      if (mem.fills - fills != fills_expected)
-        fail($sformatf("%s made %0d table fills, expected %0d", name, mem.fills - fills, fills_expected));
+      $display("%s: %0d table fills", name, mem.fills - fills);
+      check_rate_fills(name, slot, cached, began);
       if (gsps < 36.0)
         fail($sformatf("%s decodes %0.2f Gsample/s, below 36", name, gsps));
       if (mem.r_stall_cycles != stalls)
@@ -887,9 +921,9 @@ module fbc_tb;
       request_encoded();
       drain(2000);
 
-      // After a reset the rotation starts at slice 0 and its ring at beat 0, so raw tile 5 takes
-      // ring beats 0 to 9 there. Its failed last beat lands in beat 9 and arrives after the tile
-      // waits at its check, and the tile must still come back as an error tile.
+      // After a reset every ring starts at beat 0, so raw tile 5 takes ring beats 0 to 9 of its
+      // slice. Its failed last beat lands in beat 9 and arrives after the tile waits at its
+      // check, and the tile must still come back as an error tile.
       hold_main_reset(32);
       mc.push(0, 5);
       drain(1000);
@@ -909,11 +943,12 @@ module fbc_tb;
     endtask
 
     // ROWS THAT END BEFORE THEIR STATED LENGTH
-    // Each kind comes in a group of four requests, so every slice takes in turn a 9-beat tile, a
-    // 10-beat tile whose row 7 is stated as 1,024 bits while its codes take about 200, an 8-beat
-    // tile, a 2-beat tile and a raw tile. Only the damaged tile's samples are left open. The
-    // latencies of 20 to 32 cycles are those at which a row that reads outside its tile also meets
-    // the ring's writes, which the register file's assertion reports without a probe in the design.
+    // Each kind comes in a group of four requests, which the slices share while their loads are
+    // even, so a slice meets in turn a 9-beat tile, a 10-beat tile whose row 7 is stated as
+    // 1,024 bits while its codes take about 200, an 8-beat tile, a 2-beat tile and a raw tile.
+    // Only the damaged tile's samples are left open. The latencies of 20 to 32 cycles are those
+    // at which a row that reads outside its tile also meets the ring's writes, which the register
+    // file's assertion reports without a probe in the design.
     task automatic row_overrun(int slot);
       coded_t kinds [5][$];
       coded_t coded;
@@ -974,9 +1009,10 @@ module fbc_tb;
     // A ROW STATED PAST ITS CODES
     // A tile of entry 8 stored with entry 20 and row 4 stated as 1,024 bits, so rows 5 to 7 start
     // in the zero padding and the codes of each run past its stated end. After a reset it is
-    // requested six times, one at a time, on slices 0, 1, 2, 3, 0 and 1. Every bit that a row can
-    // read past its stated end is zero, whether taken from the padding or given for a read past the
-    // beats, so the six returns must agree and equal the reference model's samples.
+    // requested six times, one at a time, so that every slice is idle and the rotation gives the
+    // requests to slices 0, 1, 2, 3, 0 and 1. Every bit that a row can read past its stated end
+    // is zero, whether taken from the padding or given for a read past the beats, so the six
+    // returns must agree and equal the reference model's samples.
     task automatic row_tail(int slot);
       coded_t coded;
       slot_t  bits;
@@ -1151,10 +1187,56 @@ module fbc_tb;
                        tiles[$], mem.fills - fills_before, expected));
     endtask
 
+    // A tile encoded while a table read of its line is made, by a miss of another tile of the
+    // line or by the prefetch that a request at tile offset 16 of the line before makes. The
+    // tile is requested after its rec_done, when the read must be neither joined nor installed,
+    // and again once the read has returned, so that an install of its old entry would be hit.
+    // The new entry differs from the old one, so that the old one gives other samples.
+    task automatic fill_across_entry_write(int slot, int tile, int other, int fill_latency);
+      int unsigned done;
+      longint      start;
+      longint      line;
+      longint      entry_aw;
+      longint      entry_b;
+      int          entry;
+      tile_t       samples;
+      mem.fill_latency = fill_latency;
+      mem.entry_write_latency = 40;
+      done = rec.tiles_done;
+      line = entry_address(setting, slot, tile) >> 6;
+      entry = int'(read_line(line) >> (8 * (entry_address(setting, slot, tile) & 63))) & 31;
+      samples = maker.content((entry == ENTRY_RAW) ? CONTENT_SMOOTH : CONTENT_NOISE);
+      if (code(samples).entry == entry)
+        fail($sformatf("slot %0d tile %0d encoded again with its old entry %0d", slot, tile, entry));
+      rec.push(slot, tile, samples);
+      mc.push(slot, other, AFTER_ENTRY_AW);
+      mc.push(slot, tile, AFTER_DONE);
+      start = cycle;
+      entry_aw = -1;
+      entry_b = -1;
+      while (rec.tiles_done == done && cycle - start < 1500) begin
+        @(posedge clk);
+        if (axi_awvalid && axi_awready && axi_awid == 3'd6)
+          entry_aw = cycle;
+        if (axi_bvalid && axi_bready && axi_bid == 3'd6)
+          entry_b = cycle;
+      end
+      while (!(axi_rvalid && axi_rready && axi_rid == 3'd4) && cycle - start < 1500)
+        @(posedge clk);
+      cycles(8);
+      mc.push(slot, tile);
+      drain(1500);
+      if (entry_aw < 0 || entry_b < entry_aw || mc.fills_since(line, entry_aw) == mc.fills_since(line, entry_b - 1))
+        fail($sformatf("no table read of the line of slot %0d tile %0d while its entry write waited, after a request for tile %0d",
+                       slot, tile, other));
+      mem.fill_latency = -1;
+      mem.entry_write_latency = -1;
+    endtask
+
     // Joined misses, a request in the cycle after a fill returns, a request in the cycle after
-    // rec_done, a fill dropped or cleared by an invalidation, an invalidation among full-rate
-    // lookups, first reads overtaking continuation reads, a configuration write that lands
-    // while requests are in flight, and the next fill of a set taking the way that an
+    // rec_done, a fill or a prefetch dropped or cleared by an invalidation, an invalidation among
+    // full-rate lookups, first reads overtaking continuation reads, a configuration write that
+    // lands while requests are in flight, and the next fill of a set taking the way that an
     // invalidation freed.
     task automatic run_cache();
       config_t moved;
@@ -1168,6 +1250,13 @@ module fbc_tb;
       fill_pool(12);
       setting = plain;
       populate(plain, 0, 1, 0, 255, CONTENT_HALF, 30);
+      populate(plain, 0, 0, 256, 287, CONTENT_HALF, 30);
+
+      // Raw tiles and 2-beat tiles in turn, placed before any request can prefetch their lines.
+      coded = pick(CONTENT_NOISE);
+      other = code(maker.gradient(100, 0, 0, 0));
+      for (int t = 192; t < 256; t++)
+        place_coded(plain, 1, t, ((t / 4) % 2) ? other : coded);
       power_up();
       configure(plain);
       mc.measure_hits = 1'b1;
@@ -1195,17 +1284,12 @@ module fbc_tb;
       mc.push(0, 40, AFTER_DONE);
       drain(1000);
 
-      // a fill issued while the entry write waits, returning after or before the invalidation
-      for (int variant = 0; variant < 2; variant++) begin
-        mem.fill_latency = variant ? 8 : 120;
-        mem.entry_write_latency = 40;
-        rec.push(1, 70 + 64 * variant, maker.content(CONTENT_SMOOTH));
-        mc.push(1, 71 + 64 * variant, AFTER_ENTRY_AW);
-        mc.push(1, 70 + 64 * variant, AFTER_DONE);
-        drain(1500);
-      end
-      mem.fill_latency = -1;
-      mem.entry_write_latency = -1;
+      // a fill issued while the entry write waits, returning after or before the invalidation,
+      // then the same with the prefetch of the next line from a hit and from a miss
+      fill_across_entry_write(1, 70, 71, 120);
+      fill_across_entry_write(1, 134, 135, 8);
+      fill_across_entry_write(0, 70, 48, 120);
+      fill_across_entry_write(0, 260, 240, 8);
 
       // an invalidation among lookups of its own line at full rate
       for (int t = 160; t < 192; t += 4)
@@ -1217,11 +1301,7 @@ module fbc_tb;
         mc.push(1, 160 + (n % 10));
       drain(3000);
 
-      // raw tiles and 2-beat tiles in turn on every slice, so first reads overtake
-      coded = pick(CONTENT_NOISE);
-      other = code(maker.gradient(100, 0, 0, 0));
-      for (int t = 192; t < 256; t++)
-        place_coded(plain, 1, t, ((t / 4) % 2) ? other : coded);
+      // raw tiles and 2-beat tiles in turn, so first reads overtake
       mc.push(1, 192);
       mc.push(1, 224);
       drain(1000);

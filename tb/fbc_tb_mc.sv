@@ -24,6 +24,8 @@ module fbc_tb_mc
   input  logic         axi_rvalid,
   input  logic         axi_rready,
   input  logic [2:0]   axi_rid,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast,
   input  logic         axi_awvalid,
   input  logic         axi_awready,
   input  logic [2:0]   axi_awid,
@@ -82,8 +84,15 @@ module fbc_tb_mc
   bit      setting_changing = 1'b0;
   longint  newest_seen = -1;  // acceptance cycle of the latest request seen with the new setting
 
-  // Lines that open requests may read: their fetched beats and their table lines.
+  // Lines that open requests may read: their fetched beats, their first beats and their
+  // table lines.
   int allowed [longint];
+  int allowed_starts [longint];
+  int start_beats [longint];
+  int allowed_table [longint];
+
+  // Next table lines that a request at tile offset 16 lets the block prefetch, one read each.
+  int prefetch_credit [longint];
 
   // COUNTS
   int unsigned accepted = 0;
@@ -150,6 +159,10 @@ module fbc_tb_mc
     open_count = 0;
     open_for_key.delete();
     allowed.delete();
+    allowed_starts.delete();
+    start_beats.delete();
+    allowed_table.delete();
+    prefetch_credit.delete();
   endfunction
 
   // DRIVER AND SCOREBOARD
@@ -328,16 +341,35 @@ module fbc_tb_mc
   bit          measure_hits = 1'b0;
 
 
+  function automatic void tally(ref int counts [longint], input longint line, input int step);
+    counts[line] = (counts.exists(line) ? counts[line] : 0) + step;
+  endfunction
+
   function automatic void allow(config_t c, int slot, int tile, int step);
     longint entry_at;
     longint at;
     int entry;
+    int beats;
     entry_at = entry_address(c, slot, tile);
     at = tile_address(c, slot, tile);
     entry = int'(read_line(entry_at >> 6) >> (8 * (entry_at & 63))) & 31;
-    allowed[entry_at >> 6] = (allowed.exists(entry_at >> 6) ? allowed[entry_at >> 6] : 0) + step;
-    for (int b = 0; b < entry_beats(entry); b++)
-      allowed[(at >> 6) + b] = (allowed.exists((at >> 6) + b) ? allowed[(at >> 6) + b] : 0) + step;
+    beats = entry_beats(entry);
+    tally(allowed_table, entry_at >> 6, step);
+    for (int b = 0; b < beats; b++)
+      tally(allowed, (at >> 6) + b, step);
+    if (beats > 0) begin
+      tally(allowed_starts, at >> 6, step);
+      if (allowed_starts[at >> 6] <= 0)
+        start_beats.delete(at >> 6);
+      else if (step > 0 && (!start_beats.exists(at >> 6) || beats < start_beats[at >> 6]))
+        start_beats[at >> 6] = beats;
+    end
+  endfunction
+
+  // The next line of the slot, unless the tile is on the slot's last line.
+  function automatic void allow_prefetch(config_t c, int slot, int tile);
+    if (tile % 32 == 16 && tile / 32 != 4095)
+      tally(prefetch_credit, entry_address(c, slot, (tile / 32 + 1) * 32) >> 6, 1);
   endfunction
 
   function automatic void note_request(int slot, int tile);
@@ -347,8 +379,11 @@ module fbc_tb_mc
     bit     any_data;
     tile_t  samples;
     allow(setting, slot, tile, 1);
-    if (setting_changing)
+    allow_prefetch(setting, slot, tile);
+    if (setting_changing) begin
       allow(old_setting, slot, tile, 1);
+      allow_prefetch(old_setting, slot, tile);
+    end
     line = entry_address(setting, slot, tile) >> 6;
     at = tile_address(setting, slot, tile);
     expect_tile(setting, slot, tile, error, samples, any_data);
@@ -359,17 +394,68 @@ module fbc_tb_mc
                                          && fill_returned.exists(line) && cycle - fill_returned[line] >= SETTLE});
   endfunction
 
+  // SLICE HOLDINGS
+  // From its first read to its last beat at the port a tile certainly holds a descriptor and
+  // its beats in its slice's ring, whatever slice the block chose. Beats go to the first tile
+  // of the slice that lacks them, and a tile with a failed beat is let go, so the count can
+  // only be low. No tile is started while a configuration changes, when a fetched beat of one
+  // setting can sit at the first beat of a tile of the other.
+  typedef struct {
+    longint start;
+    int     beats;
+    int     arrived;   // one bit a beat
+  } held_t;
+
+  held_t       held [4][$];
+  longint      read_lines [4][$];   // outstanding tile reads of each slice, in issue order
+  longint      fill_cycles [longint][$];
+
+  function automatic void hold_check(int id);
+    int beats;
+    beats = 0;
+    for (int n = 0; n < held[id].size(); n++)
+      beats += held[id][n].beats;
+    if (beats > 32 || held[id].size() > 8)
+      fail($sformatf("slice %0d holds %0d tiles of %0d beats in all between their first reads and last beats", id,
+                     held[id].size(), beats));
+  endfunction
+
+  function automatic void beat_arrived(int id, longint line, bit failed);
+    for (int n = 0; n < held[id].size(); n++)
+      if (line >= held[id][n].start && line < held[id][n].start + held[id][n].beats
+          && !held[id][n].arrived[int'(line - held[id][n].start)]) begin
+        held[id][n].arrived[int'(line - held[id][n].start)] = 1'b1;
+        if (failed || held[id][n].arrived == (1 << held[id][n].beats) - 1)
+          held[id].delete(n);
+        return;
+      end
+  endfunction
+
   always @(posedge clk or negedge rst_n) begin
     first_read_t first;
     longint      at;
     longint      line;
+    int          id;
     if (!rst_n) begin
       first_reads.delete();
       fills_open.delete();
       fill_lines.delete();
       fill_returned.delete();
       allowed.delete();
+      allowed_starts.delete();
+      start_beats.delete();
+      allowed_table.delete();
+      prefetch_credit.delete();
+      for (int k = 0; k < 4; k++) begin
+        read_lines[k].delete();
+        held[k].delete();
+      end
     end else begin
+      if (axi_rvalid && axi_rready) begin
+        id = int'(axi_rid);
+        if (id < 4 && read_lines[id].size() > 0)
+          beat_arrived(id, read_lines[id].pop_front(), axi_rresp != 2'b00 || !axi_rlast);
+      end
       if (axi_rvalid && axi_rready && axi_rid == 3'd4 && fill_lines.size() > 0) begin
         line = fill_lines.pop_front();
         fills_open[line]--;
@@ -377,16 +463,34 @@ module fbc_tb_mc
       end
       if (axi_arvalid && axi_arready) begin
         at = longint'(axi_araddr);
-        if (!allowed.exists(at >> 6) || allowed[at >> 6] <= 0)
-          fail($sformatf("read ID %0d at %0h belongs to no open request", axi_arid, at));
-        if (axi_arid == 3'd4) begin
-          line = at >> 6;
+        line = at >> 6;
+        id = int'(axi_arid);
+        if (id < 4)
+          read_lines[id].push_back(line);
+        if (id == 4) begin
+          if (!(allowed_table.exists(line) && allowed_table[line] > 0)) begin
+            if (prefetch_credit.exists(line) && prefetch_credit[line] > 0) begin
+              prefetch_credit[line]--;
+            end else begin
+              fail($sformatf("table read at %0h belongs to no open request and follows no request at tile offset 16 of the line before",
+                             at));
+            end
+          end
           if (trace)
             $display("trace %0d: fill of line %0h", cycle, line);
           fills_open[line] = fills_open.exists(line) ? fills_open[line] + 1 : 1;
           fill_issued[line] = cycle;
+          fill_cycles[line].push_back(cycle);
           fill_lines.push_back(line);
-        end else if (first_reads.exists(at) && first_reads[at].size() > 0) begin
+        end else begin
+          if (!allowed.exists(line) || allowed[line] <= 0)
+            fail($sformatf("tile read ID %0d at %0h belongs to no open request", id, at));
+          if (id < 4 && allowed_starts.exists(line) && allowed_starts[line] > 0 && !setting_changing) begin
+            held[id].push_back('{start: line, beats: start_beats[line], arrived: 0});
+            hold_check(id);
+          end
+        end
+        if (id != 4 && first_reads.exists(at) && first_reads[at].size() > 0) begin
           first = first_reads[at].pop_front();
           if (trace)
             $display("trace %0d: first read %0h ID %0d of the request accepted at %0d, counted %0b, last fill %0d",
@@ -406,6 +510,17 @@ module fbc_tb_mc
         note_request(int'(mc_req_slot), int'(mc_req_tile));
     end
   end
+
+  // Table fills of a line issued after the cycle given.
+  function automatic int fills_since(longint line, longint since);
+    int made;
+    made = 0;
+    if (fill_cycles.exists(line))
+      for (int n = 0; n < fill_cycles[line].size(); n++)
+        if (fill_cycles[line][n] > since)
+          made++;
+    return made;
+  endfunction
 
   // DECODE RATE
   // Samples per cycle between two beat counts, so that the ramp at the start and the
