@@ -440,12 +440,25 @@ module fbc_front (
   logic       hit_fits;          // the tile's beats are within what its request reserved
   logic       ready_next;
 
-  assign peek_live = look3_peek & pending_q & pending;
+  logic       applied_q;         // a configuration copy was applied at one of the last two edges
+  logic       applied_q2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      applied_q <= 1'b0;
+      applied_q2 <= 1'b0;
+    end else begin
+      applied_q <= cfg_apply;
+      applied_q2 <= applied_q;
+    end
+  end
+
+  assign peek_live = look3_peek & pending_q & pending & !cfg_apply & !applied_q & !applied_q2;
   assign peek_reserve = !(res_hit | table_hit) ? RESERVE : (hit_error ? 4'd0 : hit_beats);
   assign hit_fits = hit_error | (hit_beats <= look3_reserve);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || ready_q) begin
+    if (!rst_n || ready_q || cfg_apply) begin
       next_reserve <= RESERVE;
     end else if (!ready_next) begin
       if (peek_live) begin
@@ -838,7 +851,9 @@ module fbc_front (
   // register for hits, which is free whenever the AR channel moves. A tile with more beats
   // than its request reserved is short: its request was replaced after its lookup, or its
   // line changed before a miss resolved. It waits here until its slice has the beats it
-  // lacks, while no request is taken, so that no choice counts on the same beats.
+  // lacks, while no request is taken, so that no choice counts on the same beats. While it
+  // waits it goes to the back of the queue whenever a tile is queued behind it, since the
+  // beats it needs can be held by those tiles' reservations.
   logic [3:0][3:0]  queue_count;
   logic [3:0][2:0]  queue_head;
   logic [3:0][2:0]  queue_tail;
@@ -881,6 +896,7 @@ module fbc_front (
   logic [3:0]       hold_room;
   logic [3:0]       short_in;
   logic [3:0]       short_out;
+  logic [3:0]       rotate;
   logic [5:0]       short_count;            // short tiles queued or held
   logic [5:0]       pick_kind;
   logic             pick_short;
@@ -890,7 +906,8 @@ module fbc_front (
       queue_v[k] = queue_count[k] != 4'd0;
       fresh[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
       issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k] & hold_room[k];
-      hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k]);
+      rotate[k] = hold_v[k] & !hold_room[k] & queue_v[k] & !enqueue[k] & !resolved[k];
+      hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k] | rotate[k]);
       direct[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
       enqueue[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !direct[k];
       resolved[k] = pick_v & (pick_slice == 2'(k));
@@ -937,8 +954,9 @@ module fbc_front (
     end else begin
       for (int k = 0; k < 4; k++) begin
         hits_queued[k] <= hits_queued[k] + {3'd0, (enqueue[k] & hit_fits) | direct[k]} - {3'd0, issue_hold[k] & !hold_res[k]};
-        queue_count[k] <= queue_count[k] + {3'd0, enqueue[k]} + {3'd0, resolved[k]} - {3'd0, hold_load[k]};
-        queue_tail[k] <= queue_tail[k] + {2'd0, enqueue[k]} + {2'd0, resolved[k]};
+        queue_count[k] <= queue_count[k] + {3'd0, enqueue[k]} + {3'd0, resolved[k]} + {3'd0, rotate[k]}
+                        - {3'd0, hold_load[k]};
+        queue_tail[k] <= queue_tail[k] + {2'd0, enqueue[k]} + {2'd0, resolved[k]} + {2'd0, rotate[k]};
         if (hold_load[k]) begin
           queue_head[k] <= queue_head[k] + 3'd1;
         end
@@ -984,6 +1002,7 @@ module fbc_front (
     for (genvar k = 0; k < 4; k++) begin : g_queue
       for (genvar i = 0; i < 8; i++) begin : g_entry
         logic        from_pick;
+        logic        from_hold;
         logic        entry_clk;
         logic [5:0]  tag;
         logic [4:0]  entry;
@@ -993,21 +1012,38 @@ module fbc_front (
         logic [33:0] addr;
 
         assign from_pick = resolved[k] & (queue_tail[k] == 3'(i));
+        assign from_hold = rotate[k] & (queue_tail[k] == 3'(i));
 
         fbc_clk_gate u_entry_gate (
           .clk     (clk),
-          .en      (from_pick | (enqueue[k] & (queue_tail[k] + {2'd0, resolved[k]} == 3'(i)))),
+          .en      (from_pick | from_hold | (enqueue[k] & (queue_tail[k] + {2'd0, resolved[k]} == 3'(i)))),
           .test_en (scan_en),
           .gclk    (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-          tag <= from_pick ? pick_tag : look3_tag;
-          entry <= from_pick ? pick_entry : entry3;
-          ferr <= from_pick & pick_err;
-          res <= from_pick | !hit_fits;
-          reserve <= from_pick ? pick_reserve : look3_reserve;
-          addr <= from_pick ? pick_addr : tile_addr;
+          if (from_pick) begin
+            tag <= pick_tag;
+            entry <= pick_entry;
+            ferr <= pick_err;
+            res <= 1'b1;
+            reserve <= pick_reserve;
+            addr <= pick_addr;
+          end else if (from_hold) begin
+            tag <= hold_tag[k];
+            entry <= hold_entry[k];
+            ferr <= 1'b0;
+            res <= 1'b1;
+            reserve <= hold_reserve[k];
+            addr <= hold_addr[k];
+          end else begin
+            tag <= look3_tag;
+            entry <= entry3;
+            ferr <= 1'b0;
+            res <= !hit_fits;
+            reserve <= look3_reserve;
+            addr <= tile_addr;
+          end
         end
 
         assign queue_tag[k][i] = tag;

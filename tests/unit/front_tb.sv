@@ -719,11 +719,13 @@ module front_tb;
   // RESERVATION MODEL
   // A request waiting while ready is low is looked at in every cycle. The look's result, two
   // cycles later, sets the reservation for the coming edge only while a request was pending at
-  // both edges since, and only while ready stays low. Ready high puts it back to 10 beats.
+  // both edges since, and only while ready stays low. Ready high puts it back to 10 beats, and
+  // so does a configuration copy, after which the looks made up to its apply cycle do not count.
   int  reserve_model = 10;
   bit  pending_now = 1'b0;     // a request was on the pins at the last edge and not offered
   bit  pending_before = 1'b0;
   bit  look_made [3];          // looks of this cycle, the last and the one before
+  bit [2:0] apply_recent;      // a copy applied in this cycle, the last or the one before
   bit  look_served [3];
   int  look_slot [3];
   int  look_tile [3];
@@ -809,6 +811,7 @@ module front_tb;
       reserve_model = 10;
       pending_now = 1'b0;
       pending_before = 1'b0;
+      apply_recent = '0;
       for (int i = 0; i < 3; i++) begin
         look_made[i] = 1'b0;
         look_served[i] = 1'b0;
@@ -1001,11 +1004,12 @@ module front_tb;
       look_tile[0] = pin_tile;
 
       // A look made two cycles before has its answer now, from the cache or the miss table.
+      apply_recent = {apply_recent[1:0], cfg_apply};
       begin
         bit           given;
         byte unsigned entry;
         int           look_reserve;
-        given = look_made[2] && ((look_served[2] && res_hit) || u_front.table_hit);
+        given = look_made[2] && apply_recent == 3'b000 && ((look_served[2] && res_hit) || u_front.table_hit);
         entry = (look_served[2] && res_hit) ? res_entry : u_front.table_entry;
         look_reserve = given ? entry_beats(entry) : 10;
         if (given) begin
@@ -1018,10 +1022,10 @@ module front_tb;
             errors++;
           end
         end
-        if (u_front.ready_q) begin
+        if (u_front.ready_q || cfg_apply) begin
           reserve_model = 10;
         end else if (!u_front.ready_next) begin
-          if (look_made[2] && pending_before && pending_now) begin
+          if (look_made[2] && apply_recent == 3'b000 && pending_before && pending_now) begin
             reserve_model = look_reserve;
           end else if (!pending_now) begin
             reserve_model = 10;
@@ -2127,6 +2131,211 @@ module front_tb;
     check(shorts_seen > shorts0, $sformatf("%0d requests whose entry grew after their look were taken short", shorts_seen - shorts0));
   endtask
 
+  // LOOKS AROUND A CONFIGURATION COPY
+  // A request waits on the pins through a copy that moves its slot's length table, and its
+  // entry goes from 1 beat to a raw tile. The copy's hold falls in the apply cycle, as the
+  // transfer block drops it when no write is pending, or up to four cycles later, so that the
+  // looks made before the apply and those read across it are answered while ready is low.
+  task automatic test_apply_look();
+    longint slot_base;
+    longint slot_stride;
+    longint lt_base;
+    longint lt_stride;
+    longint moved;
+    int     n;
+    slot_base = cfg_slot_base;
+    slot_stride = cfg_slot_stride;
+    lt_base = cfg_lt_base;
+    lt_stride = cfg_lt_stride;
+    moved = lt_base + 4096;
+    n = 32 * 700;
+    for (int after = 0; after <= 4; after++) begin
+      int tag;
+      int start;
+      int shorts0;
+      int looked;
+      lt_mem[entry_addr(9, n)] = 8'd1;
+      lt_mem[entry_addr(9, n + 1)] = 8'd5;
+      lt_mem[longint'(34'(moved + 9 * lt_stride)) * 64 + longint'(n)] = 8'd31;
+      send(9, n + 1);
+      drain();
+      shorts0 = shorts_seen;
+
+      // the copy waits, and the request is looked at under the old table
+      manual = 1'b1;
+      @(negedge clk);
+      cfg_hold <= 1'b1;
+      repeat (2) @(negedge clk);
+      tag = pick_tag();
+      mc_req_tag <= 6'(tag);
+      mc_req_slot <= 4'd9;
+      mc_req_tile <= 17'(n);
+      mc_req_valid <= 1'b1;
+      expect_hit_next <= 1'b0;
+      @(posedge clk);
+      while (!front_quiet) begin
+        @(posedge clk);
+      end
+      repeat (6) @(posedge clk);
+      looked = int'(u_front.next_reserve);
+
+      // apply, then release the hold
+      @(negedge clk);
+      cfg_apply <= 1'b1;
+      cfg_lt_base <= 34'(moved);
+      if (after == 0) begin
+        cfg_hold <= 1'b0;
+      end
+      @(negedge clk);
+      cfg_apply <= 1'b0;
+      if (after > 0) begin
+        repeat (after - 1) @(negedge clk);
+        cfg_hold <= 1'b0;
+      end
+      start = now;
+      while (!busy_tag[tag] && now - start < 60) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      manual = 1'b0;
+      check(looked == 1 && busy_tag[tag] && reserve_of(9, n) == 10,
+            $sformatf("a request looked at before a copy is taken on 10 beats, hold falling %0d cycles after the apply (%0d before the copy, %0d taken)",
+                      after, looked, reserve_of(9, n)));
+      drain();
+      check(shorts_seen == shorts0, $sformatf("no short tile after the copy, hold falling %0d cycles after the apply", after));
+      apply_config(slot_base, slot_stride, lt_base, lt_stride);
+    end
+  endtask
+
+  // SHORT TILE WITH RESERVATIONS BEHIND IT
+  // Three slices are left no beats and the fourth is emptied. Three raw misses take 30 of its
+  // beats, and a raw hit that replaced a 1-beat request is taken on the last 2, so it lacks 9.
+  // The misses resolve behind it in its slice's queue, and their reservations hold the beats
+  // that it needs until they issue. Slot 15: line 340 holds the hits, line 350 the misses.
+  localparam int HIT_LINE = 32 * 340;
+  localparam int MISS_LINE = 32 * 350;
+  localparam int UNBLOCK_CYCLES = 3000;
+
+  task automatic test_short_behind();
+    int  slice;
+    int  tag_a;
+    int  tag_b;
+    int  start;
+    int  behind;
+    int  full;
+    bit  missed;
+    bit  hung;
+    for (int i = 0; i < 3; i++) begin
+      lt_mem[entry_addr(15, HIT_LINE + i)] = 8'd3;
+      lt_mem[entry_addr(15, MISS_LINE + i)] = 8'd31;
+    end
+    lt_mem[entry_addr(15, HIT_LINE + 3)] = 8'd1;
+    lt_mem[entry_addr(15, HIT_LINE + 4)] = 8'd31;
+    lt_mem[entry_addr(15, HIT_LINE + 5)] = 8'd2;
+    warm_lines();
+    send(15, HIT_LINE + 5);
+    drain();
+
+    // three slices full, the fourth emptied
+    fill_rings();
+    for (int i = 0; i < 3; i++) begin
+      send(15, HIT_LINE + i);
+    end
+    wait_taken(300);
+    repeat (30) @(posedge clk);
+    slice = -1;
+    full = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (ring_model[k] == 2) begin
+        slice = k;
+      end
+      full += int'(ring_model[k] == 0);
+    end
+    check(pend.size() == 0 && slice >= 0 && full == 3, "three slices are left no beats and one 2 beats");
+    if (slice < 0) begin
+      slice = 0;
+    end
+    slice_hold[slice] = 1'b0;
+    start = now;
+    while (ring_model[slice] != RING_BEATS && now - start < 2000) begin
+      @(posedge clk);
+    end
+
+    // three raw misses, whose fill comes back late
+    fill_lat_extra = 200;
+    for (int i = 0; i < 3; i++) begin
+      send(15, MISS_LINE + i);
+    end
+    wait_taken(200);
+    missed = pend.size() == 0;
+    for (int t = 0; t < 64; t++) begin
+      if (busy_tag[t] && outstanding[t].tile >= MISS_LINE && outstanding[t].tile < MISS_LINE + 3) begin
+        missed &= outstanding[t].slice == slice && outstanding[t].reserve == 10 && !outstanding[t].desc_seen;
+      end
+    end
+    check(missed, $sformatf("three raw misses wait on slice %0d", slice));
+
+    // a 1-beat request is looked at, withdrawn and replaced by a raw hit
+    manual = 1'b1;
+    @(negedge clk);
+    tag_a = pick_tag();
+    mc_req_tag <= 6'(tag_a);
+    mc_req_slot <= 4'd15;
+    mc_req_tile <= 17'(HIT_LINE + 3);
+    mc_req_valid <= 1'b1;
+    expect_hit_next <= 1'b0;
+    repeat (3) @(negedge clk);
+    mc_req_valid <= 1'b0;
+    @(negedge clk);
+    tag_b = pick_tag();
+    mc_req_tag <= 6'(tag_b);
+    mc_req_tile <= 17'(HIT_LINE + 4);
+    mc_req_valid <= 1'b1;
+    start = now;
+    while (!busy_tag[tag_b] && now - start < 60) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    manual = 1'b0;
+    check(busy_tag[tag_b] && reserve_of(15, HIT_LINE + 4) == 1 && outstanding[tag_b].slice == slice,
+          "a raw hit that replaced a 1-beat request is taken on 1 beat");
+
+    // the misses resolve behind the short tile
+    behind = 0;
+    start = now;
+    while (behind < 3 && now - start < 400) begin
+      @(posedge clk);
+      if (u_front.pick_v && busy_tag[u_front.pick_tag] && int'(u_front.pick_slice) == slice
+          && outstanding[tag_b].short_tile && !outstanding[tag_b].converted
+          && ring_model[slice] < 9) begin
+        behind++;
+      end
+    end
+    fill_lat_extra = 0;
+    check(behind == 3, $sformatf("%0d raw misses resolve behind a short tile that lacks 9 beats", behind));
+
+    // every request returns, and the block takes requests again
+    slice_hold = '0;
+    start = now;
+    while (retired != accepted_count && now - start < UNBLOCK_CYCLES) begin
+      @(posedge clk);
+    end
+    hung = retired != accepted_count;
+    if (!hung) begin
+      send(15, HIT_LINE + 5);
+      wait_taken(200);
+      hung = pend.size() != 0;
+    end
+    check(!hung, $sformatf("every request returns and a new one is taken within %0d cycles (%0d)", UNBLOCK_CYCLES,
+                           now - start));
+    if (hung) begin
+      $display("ERROR %0d: the front end hangs, %0d of %0d requests returned, ready %0d; the tests after this one are not run",
+               now, retired, accepted_count, mc_req_ready);
+      finish_bench();
+    end
+    drain();
+  endtask
+
   task automatic test_reset();
     // reset in mid-traffic: every valid and ready output falls at once, then traffic resumes
     bit low;
@@ -2167,6 +2376,40 @@ module front_tb;
     check(first_after_reset == 0, $sformatf("the first request after the reset went to slice %0d", first_after_reset));
   endtask
 
+  task automatic finish_bench();
+    for (int k = 0; k < 4; k++) begin
+      errors += slice_errors[k];
+    end
+    $display("hits %0d, worst first read %0d cycles, %0d while AR is always ready", all_hits, all_hit_worst,
+             ready_hit_worst);
+    $display("hits measured while AR is always ready: %0d, installs checked %0d, R waits %0d", ready_hits,
+             installs_checked, r_waits);
+    $display("FIGURE hit_ar_cycles %0d", hit_worst);
+    $display("longest run of requests on one slice %0d, largest pacing count %0d", run_longest, busy_max);
+    $display("choices decided alone %0d, by descriptors %0d, by ring room %0d, by rotation %0d", choice_tier[0],
+             choice_tier[1], choice_tier[2], choice_tier[3]);
+    $display("looks %0d, entries given %0d, given way to an invalidation %0d, a probe %0d, an install %0d",
+             looks, looks_given, looks_refused[0], looks_refused[1], looks_refused[2]);
+    $display("short tiles %0d, %0d of them without the beats when known", shorts_seen, shorts_waited);
+    if (choice_tier[1] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || looks_given == 0
+        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0) begin
+      $display("ERROR: a rule of the slice choice, a priority of the look or a short tile's wait was never exercised");
+      errors++;
+    end
+    if (busy_max > 43) begin
+      $display("ERROR: pacing count %0d above 43", busy_max);
+      errors++;
+    end
+    $display("fills %0d, errors %0d", fills_seen, errors);
+    if (errors == 0) begin
+      $display("front_tb: 1 passed, 0 failed");
+    end else begin
+      $display("front_tb: 0 passed, 1 failed");
+      $error("front_tb failed");
+    end
+    $finish;
+  endtask
+
   initial begin
     cfg_slot_base = 34'h10000;
     cfg_slot_stride = 34'd972000 + 34'd8;
@@ -2201,6 +2444,8 @@ module front_tb;
     test_reservation();
     test_short_replaced();
     test_short_rewritten();
+    test_apply_look();
+    test_short_behind();
     test_random(3000, 1, 70, 4, 2048);
     test_random(3000, 2, 100, 1, 256);
     test_random(2000, 3, 100, 16, 4096);
@@ -2209,37 +2454,7 @@ module front_tb;
     bursty = 1'b0;
     test_reset();
 
-    for (int k = 0; k < 4; k++) begin
-      errors += slice_errors[k];
-    end
-    $display("hits %0d, worst first read %0d cycles, %0d while AR is always ready", all_hits, all_hit_worst,
-             ready_hit_worst);
-    $display("hits measured while AR is always ready: %0d, installs checked %0d, R waits %0d", ready_hits,
-             installs_checked, r_waits);
-    $display("FIGURE hit_ar_cycles %0d", hit_worst);
-    $display("longest run of requests on one slice %0d, largest pacing count %0d", run_longest, busy_max);
-    $display("choices decided alone %0d, by descriptors %0d, by ring room %0d, by rotation %0d", choice_tier[0],
-             choice_tier[1], choice_tier[2], choice_tier[3]);
-    $display("looks %0d, entries given %0d, given way to an invalidation %0d, a probe %0d, an install %0d",
-             looks, looks_given, looks_refused[0], looks_refused[1], looks_refused[2]);
-    $display("short tiles %0d, %0d of them without the beats when known", shorts_seen, shorts_waited);
-    if (choice_tier[1] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || looks_given == 0
-        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0) begin
-      $display("ERROR: a rule of the slice choice, a priority of the look or a short tile's wait was never exercised");
-      errors++;
-    end
-    if (busy_max > 43) begin
-      $display("ERROR: pacing count %0d above 43", busy_max);
-      errors++;
-    end
-    $display("fills %0d, errors %0d", fills_seen, errors);
-    if (errors == 0) begin
-      $display("front_tb: 1 passed, 0 failed");
-    end else begin
-      $display("front_tb: 0 passed, 1 failed");
-      $error("front_tb failed");
-    end
-    $finish;
+    finish_bench();
   end
 
   // WATCHDOG
