@@ -870,6 +870,7 @@ module fbc_front (
   logic [3:0]       hold_res;
   logic [3:0][3:0]  hold_reserve;
   logic [3:0][3:0]  hold_short;             // beats beyond the reservation
+  logic [3:0][4:0]  hold_delta;             // reservation less beats, given back at issue
   logic [3:0][33:0] hold_addr;
   logic [3:0]       hold_error;
   logic [3:0]       hold_raw;
@@ -894,7 +895,12 @@ module fbc_front (
   logic [3:0]       queued_raw;
   logic [3:0][3:0]  queued_beats;
   logic [3:0]       hold_room;
-  logic [3:0]       short_in;
+  logic [3:0]       short_hit;              // a short hit entered the queue at the last edge
+  logic [3:0]       short_pick;             // a short miss entered the queue two edges ago
+  logic [3:0]       resolved_q;
+  logic [4:0]       pick_entry_q;
+  logic             pick_err_q;
+  logic [3:0]       pick_reserve_q;
   logic [3:0]       short_out;
   logic [3:0]       rotate;
   logic [5:0]       short_count;            // short tiles queued or held
@@ -906,12 +912,11 @@ module fbc_front (
       queue_v[k] = queue_count[k] != 4'd0;
       fresh[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
       issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k] & hold_room[k];
-      rotate[k] = hold_v[k] & !hold_room[k] & queue_v[k] & !enqueue[k] & !resolved[k];
-      hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k] | rotate[k]);
       direct[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
       enqueue[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !direct[k];
       resolved[k] = pick_v & (pick_slice == 2'(k));
-      short_in[k] = (enqueue[k] & !hit_fits) | (resolved[k] & pick_short);
+      rotate[k] = hold_v[k] & !hold_room[k] & queue_v[k] & !enqueue[k] & !resolved[k];
+      hold_load[k] = queue_v[k] & (!hold_v[k] | issue_hold[k] | rotate[k]);
       short_out[k] = issue_hold[k] & (hold_short[k] != 4'd0);
       issue[k] = fresh[k] | issue_hold[k];
       {queued_error[k], queued_raw[k], queued_beats[k]} =
@@ -932,15 +937,31 @@ module fbc_front (
     end
   end
 
-  assign pick_kind = tile_kind(pick_entry, pick_err);
-  assign pick_short = pick_kind[3:0] > pick_reserve;
+  assign pick_kind = tile_kind(pick_entry_q, pick_err_q);
+  assign pick_short = pick_kind[3:0] > pick_reserve_q;
 
+  // A short tile is counted once it is in its queue, a resolved miss a cycle later than a hit,
+  // since its entry comes from the fill data. Until then its own issue rule, not ready, keeps
+  // the choice off its beats, and it cannot reach the hold register before it is counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      short_hit <= '0;
+      short_pick <= '0;
+      resolved_q <= '0;
       short_count <= '0;
     end else begin
-      short_count <= short_count + 6'($countones(short_in)) - 6'($countones(short_out));
+      short_hit <= enqueue & {4{!hit_fits}};
+      resolved_q <= resolved;
+      short_pick <= resolved_q & {4{pick_short}};
+      short_count <= short_count + 6'($countones(short_hit)) + 6'($countones(short_pick))
+                   - 6'($countones(short_out));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_entry_q <= pick_entry;
+    pick_err_q <= pick_err;
+    pick_reserve_q <= pick_reserve;
   end
 
   // A hit and a resolved miss can enter one queue in the same cycle, the resolved miss first.
@@ -976,6 +997,7 @@ module fbc_front (
         hold_entry[k] <= queue_entry[k][queue_head[k]];
         hold_res[k] <= queue_res[k][queue_head[k]];
         hold_reserve[k] <= queue_reserve[k][queue_head[k]];
+        hold_delta[k] <= {1'b0, queue_reserve[k][queue_head[k]]} - {1'b0, queued_beats[k]};
         hold_short[k] <= (queue_res[k][queue_head[k]] && queued_beats[k] > queue_reserve[k][queue_head[k]])
                          ? queued_beats[k] - queue_reserve[k][queue_head[k]] : 4'd0;
         hold_addr[k] <= queue_addr[k][queue_head[k]];
@@ -987,6 +1009,7 @@ module fbc_front (
         hold_entry[k] <= entry3;
         hold_res[k] <= 1'b0;
         hold_reserve[k] <= look3_reserve;
+        hold_delta[k] <= {1'b0, look3_reserve} - {1'b0, hit_beats};
         hold_short[k] <= 4'd0;
         hold_addr[k] <= tile_addr;
         hold_error[k] <= hit_error;
@@ -1223,7 +1246,7 @@ module fbc_front (
     for (int k = 0; k < 4; k++) begin
       ring_gain[k] = (hit_gain_v[k] ? hit_gain : 6'd0) + {2'd0, free_gain[k]};
       credit_base[k] = ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? {2'd0, taken_reserve} : 6'd0);
-      credit_held[k] = credit_base[k] + {2'd0, hold_reserve[k]} - {2'd0, hold_beats[k]};
+      credit_held[k] = credit_base[k] + {{1{hold_delta[k][4]}}, hold_delta[k]};
     end
   end
 
