@@ -784,29 +784,46 @@ module fbc_tb;
       return code(samples);
     endfunction
 
-    // Tiles of 3 to 7 beats, as many of each, in random order, all hits.
-    task automatic rate_sizes(string name, int slot, int latency);
-      coded_t sized [8][$];
+    // Tiles of low to high beats, as many of each, in random order, all hits.
+    task automatic rate_sizes(string name, int slot, int latency, int low, int high);
+      coded_t sized [$];
       int     beats [$];
-      for (int b = 3; b <= 7; b++)
+      if (low < 2 || high > 10 || low > high) begin
+        fail($sformatf("%s asks for tiles of %0d to %0d beats, outside 2 to 10", name, low, high));
+        return;
+      end
+      for (int b = low; b <= high; b++)
         for (int n = 0; n < 6; n++)
-          sized[b].push_back(of_beats(b));
+          sized.push_back(of_beats(b));
       for (int t = 0; t < RATE_TILES; t++)
-        beats.push_back(3 + t % 5);
+        beats.push_back(low + t % (high - low + 1));
       shuffle(beats);
       foreach (beats[t])
-        place_coded(plain, slot, t, sized[beats[t]][maker.below(6)]);
+        place_coded(plain, slot, t, sized[6 * (beats[t] - low) + maker.below(6)]);
       index_rate(name, slot, latency, 1'b1);
     endtask
 
-    // Half raw and half 5-beat tiles in random order, all hits, from the pool.
-    task automatic rate_mixed(string name, int slot, int latency);
-      int kinds [$];
+    // Raw tiles in the quarters given and coded tiles in the rest, in random order, all hits.
+    // The coded tiles are the pool's 5-beat ones, or tiles of the beats given if not 0. Before
+    // the shuffle the raw tiles are spread evenly, on the odd tiles for half raw.
+    task automatic rate_mixed(string name, int slot, int latency, int raw_quarters, int coded_beats);
+      int     kinds [$];
+      coded_t sized [$];
+      if (raw_quarters < 0 || raw_quarters > 4 || coded_beats == 1 || coded_beats < 0 || coded_beats > 10) begin
+        fail($sformatf("%s asks for %0d raw quarters and coded tiles of %0d beats", name, raw_quarters, coded_beats));
+        return;
+      end
+      if (coded_beats > 0)
+        for (int n = 0; n < 6; n++)
+          sized.push_back(of_beats(coded_beats));
       for (int t = 0; t < RATE_TILES; t++)
-        kinds.push_back((t % 2) ? CONTENT_NOISE : CONTENT_HALF);
+        kinds.push_back(((t + 1) * raw_quarters / 4 > t * raw_quarters / 4) ? CONTENT_NOISE : CONTENT_HALF);
       shuffle(kinds);
       foreach (kinds[t])
-        place_coded(plain, slot, t, pick(content_t'(kinds[t])));
+        if (kinds[t] == CONTENT_NOISE || coded_beats == 0)
+          place_coded(plain, slot, t, pick(content_t'(kinds[t])));
+        else
+          place_coded(plain, slot, t, sized[maker.below(6)]);
       index_rate(name, slot, latency, 1'b1);
     endtask
 
@@ -1968,6 +1985,10 @@ module fbc_tb;
   int unsigned seed = 1;
   int requests = 240;   // measured requests of the rate runs (+requests=N)
   int mixed_latency = 0;   // read latency of the mixed-size and fill phases, if not their own (+mixed_latency=N)
+  int sizes_low = 3;   // beat range of the mixed-size phase (+sizes_lo=L +sizes_hi=H)
+  int sizes_high = 7;
+  int mixed_raw_quarters = 2;   // raw share of the raw-mixed phase (+mixed_raw_quarters=N)
+  int mixed_coded_beats = 0;   // its coded tiles' beats, 0 for the 5-beat pool (+mixed_coded_beats=B)
   scenario run;
 
   initial begin
@@ -1976,6 +1997,10 @@ module fbc_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("requests=%d", requests));
     void'($value$plusargs("mixed_latency=%d", mixed_latency));
+    void'($value$plusargs("sizes_lo=%d", sizes_low));
+    void'($value$plusargs("sizes_hi=%d", sizes_high));
+    void'($value$plusargs("mixed_raw_quarters=%d", mixed_raw_quarters));
+    void'($value$plusargs("mixed_coded_beats=%d", mixed_coded_beats));
     maker = new(seed);
     run = new();
     run.shadow_clear();
@@ -1985,11 +2010,12 @@ module fbc_tb;
       "raw_workload":  run.run_rate("raw", CONTENT_NOISE, 40, requests);
       "latency_coded": begin
         run.run_rate("latency_coded", CONTENT_HALF, 200, requests);
-        run.rate_sizes("latency_coded_sizes", 2, mixed_latency > 0 ? mixed_latency : 200);
+        run.rate_sizes("latency_coded_sizes", 2, mixed_latency > 0 ? mixed_latency : 200, sizes_low, sizes_high);
       end
       "latency_raw": begin
         run.run_rate("latency_raw", CONTENT_NOISE, 90, requests);
-        run.rate_mixed("latency_raw_mixed", 2, mixed_latency > 0 ? mixed_latency : 90);
+        run.rate_mixed("latency_raw_mixed", 2, mixed_latency > 0 ? mixed_latency : 90, mixed_raw_quarters,
+                     mixed_coded_beats);
         run.rate_misses("latency_raw_misses", 4, mixed_latency > 0 ? mixed_latency : 90);
       end
       "errors":        run.run_errors();
