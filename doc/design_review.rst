@@ -8,7 +8,10 @@ were found by a second reading of the fixed plan against the interface, and
 rows F and G while this specification was written. Rows H to M come from a
 review of the change from strict rotation to the first slice with room, made
 on the requirements and the changed plan alone, with a cycle model of the
-plan's timings. Every fix is in
+plan's timings. Rows N to V come from a review of the reservation sized by a
+look at the waiting request, the new slice choice and the next-line table
+prefetch, made the same way, one reading for ordinary operation, limits and
+errors and one for budgets. Every fix is in
 ``plan.rst`` and ``interface.rst``, and the request-path model of
 ``model.rst`` settled the races of rows R6 and A.
 
@@ -225,13 +228,13 @@ plan's timings. Every fix is in
        away with up to 9 beats free and tiles wait for their own slice's
        decoder.
      - serious
-     - A request goes to the first slice with room after the last one chosen.
-       The rates rose to 34.7 and 34.6 Gsample/s, still below 36. The read
-       latency stated for the rate is the one measured on mixed content
-       (``interface.rst``, Read latency). Not fixed at 90 and 200 cycles.
+     - A request that waits on the pins is looked up before it is taken, and
+       reserves its tile's own beats when the look found its entry. It goes
+       to the slice with room that holds the fewest tiles, then to the one
+       with the least room that holds it (``plan.rst``, Front end). The
+       rates are 36.44 and 37.52 Gsample/s at 90 and 200 cycles.
      - ``test=latency_raw`` (``latency_raw_mixed``) and ``test=latency_coded``
-       (``latency_coded_sizes``), both failing and listed in
-       ``signoff/pending``
+       (``latency_coded_sizes``)
    * - I
      - Tiles read in index order with the table not cached. Every request
        taken while a fill is in flight is a miss on the same line, so no tile
@@ -239,9 +242,11 @@ plan's timings. Every fix is in
        runs dry: 0.87 of the goal at 90 cycles in the model, 31.4 Gsample/s in
        the bench.
      - serious
-     - Not fixed. Hiding the fill needs the next line fetched ahead. The
-       stated latency with fills is 50 cycles.
-     - ``test=latency_raw`` (``latency_raw_misses``), failing and listed
+     - A lookup at tile offset 16 of a line fetches the slot's next line
+       ahead (``plan.rst``, Length-table cache). The rate is 38.00
+       Gsample/s at 90 cycles.
+     - ``test=latency_raw`` (``latency_raw_misses``), ``test=cache`` (a
+       prefetch raced against an entry write)
    * - J
      - The plan's ready rule kept room for two requests while ready was low,
        when no request can come at the next edge, so one slice with room for
@@ -274,6 +279,92 @@ plan's timings. Every fix is in
      - ``interface.rst`` states at most 56 requests taken and not yet
        returned. The others are not stated yet.
      - None yet: no committed run counts the requests in flight
+
+   * - N
+     - Coded tiles of 9 or 10 beats. A coded tile holds its beats until its
+       last row is decoded, longer than a raw tile, so 10-beat coded content
+       holds ``10 L + 1480`` beat-cycles a tile and the rings bound ``L`` to
+       about 57 cycles (60 at 9 beats), far below the 100 stated for content
+       with raw tiles.
+     - serious
+     - No change to the slice, whose release at the last row the plan fixes.
+       The interface states the latency for such content apart, from the
+       bench's characterization runs (``interface.rst``, Read latency).
+     - ``test=latency_coded`` with ``+sizes_lo``, ``+sizes_hi`` and
+       ``+mixed_latency`` (``runs/31``)
+   * - O
+     - Mixes with more raw tiles than half, or raw tiles with larger coded
+       ones: at the turned-away level of 92 beats, three raw to one 5-beat
+       tile bounds ``L`` to about 70 cycles and raw with 8-beat tiles to about
+       61, so the even mix is not the hardest case.
+     - moderate
+     - The mixes are measured and the interface states the lowest figure.
+     - ``test=latency_raw`` with ``+mixed_raw_quarters``,
+       ``+mixed_coded_beats`` and ``+mixed_latency`` (``runs/31``)
+   * - P
+     - A short tile that took the beats it lacked as soon as they were free
+       could take beats that ready and the choice had just counted for a
+       request taken at the next edge, and overwrite a live tile.
+     - serious
+     - Ready is held low from the cycle after a short tile is known, and the
+       short tile takes its beats only in a cycle with ready low and no
+       request of the last two edges still to be charged.
+     - ``tests/unit/front_tb.sv`` (no request taken while a short tile
+       waits, a short tile issued only with the beats it lacks free), the
+       RTL's ``reserved_in_ring`` assertion
+   * - Q
+     - A prefetch takes a miss-table entry in the cycle in which ready is
+       formed for the edge after, and two uncached requests taken back to
+       back find the table full.
+     - serious
+     - A probe's result counts as a used entry in the ready rule whether or
+       not it allocates, and a prefetch needs two free entries.
+     - ``tests/unit/front_tb.sv`` (``test_prefetch``), the RTL's
+       ``miss_entry_free`` and ``entries_reserved`` assertions
+   * - R
+     - A short tile at the head of its slice's queue waits for beats that
+       the reservations of the tiles queued behind it hold, with ready low:
+       after a short request, three uncached raw misses on the only slice
+       with beats resolve behind it and the block hangs.
+     - serious
+     - While a short tile cannot issue it goes to the back of its queue
+       whenever another tile waits there.
+     - ``tests/unit/front_tb.sv`` (``test_short_behind``: fails on the
+       earlier RTL, 603 of 607 requests returned)
+   * - S
+     - The look is matched to the waiting request by valid and handshake
+       alone, so a slot or tile changed while valid stays high keeps the old
+       look, and a hit can miss the 6 cycles with no stated exception.
+     - moderate
+     - The tile is then short and safe. The interface states that a request
+       withdrawn, replaced or changed after its look may take longer than 6
+       cycles to its first read.
+     - ``tests/unit/front_tb.sv`` (short tiles from a withdrawn and replaced
+       request)
+   * - T
+     - A look made before a configuration copy is applied, or from fill data
+       that is then dropped or failed, sizes a reservation from old entries.
+     - moderate
+     - Fill data counts for a look only while its fill is neither dropped nor
+       failed, and a look answered before an apply or in the two cycles after
+       does not count. The reservation goes back to 10 beats at the apply.
+     - ``tests/unit/front_tb.sv`` (``test_apply_look``: fails on the earlier
+       RTL)
+   * - U
+     - The prefetch window was given as about 250 cycles. With requests at
+       16-cycle intervals and the look about 4 cycles before the first request
+       of the next line is taken, the fill is hidden up to about 235 cycles.
+     - minor
+     - The plan states 235 cycles. The stated 210 cycles are not affected.
+     - ``test=latency_coded`` at 230 cycles (``runs/31``)
+   * - V
+     - Taken lookups win every cycle at the cache, so a run of requests for
+       tiles with invalid entries, which need no ring, can keep an
+       invalidation waiting about 57 cycles and delay ``rec_done``.
+     - minor
+     - None in the RTL. The delay lasts only while requests are taken in
+       every cycle, and the write-latency budget does not count it.
+     - None: no run sends such a burst
 
 Results of the twelve bench runs after the fix of row G: every run passes,
 ``latency_coded`` with 37.17 Gsample/s (35.84 before) and ``latency_raw`` with

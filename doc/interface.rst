@@ -469,16 +469,35 @@ Read latency
 ~~~~~~~~~~~~
 
 The decode rate of 36 Gsample/s holds while the AXI read latency (AR handshake
-to R beat at the port), the same for tile reads and table fills, is at most:
+to R beat at the port), the same for tile reads and table fills, is at most the
+figure of its content below, with the requests meeting the table lines in index
+order, so that the lines are read ahead of their requests. A coded tile holds
+its ring beats until its last row is decoded, longer than a raw tile, so content
+that codes at 8 beats a tile or more needs the shortest latency.
 
-- about 210 cycles on coded content of 2:1 on average, tiles of mixed sizes
-  included,
-- about 100 cycles on content with raw tiles, up to all raw, mixes of raw and
-  coded tiles included.
+.. list-table::
+   :header-rows: 1
 
-Both figures hold with table fills when the requests meet the table lines in
-index order, so that the lines are read ahead of their requests.
-``plan.rst`` derives the bound and names the runs. A longer latency lowers the
+   * - Content
+     - Read latency
+   * - coded at 2:1 on average, tiles of 3 to 7 beats in any mix
+     - about 210 cycles
+   * - raw, or raw with up to a quarter of 5-beat tiles
+     - about 100 cycles
+   * - half raw, half 5-beat tiles
+     - 95 cycles
+   * - three quarters raw, a quarter 5-beat tiles
+     - 80 cycles
+   * - coded at 8 beats a tile
+     - at least 100 cycles
+   * - coded at 9 beats a tile
+     - 50 cycles
+   * - half raw, half 8-beat tiles
+     - below 60 cycles
+   * - coded at 10 beats a tile
+     - below 50 cycles
+
+``plan.rst`` derives the bound and gives the runs. A longer latency lowers the
 decode rate without loss of data.
 
 A slice writes a beat in 4 cycles. If the memory returns a slice's beats closer

@@ -295,9 +295,21 @@ A tile with more beats than its request reserved is short. This happens only
 when the request on the pins was withdrawn and replaced, or changed, after its
 look, or when a miss's entry was rewritten before it resolved. A short tile is
 not issued on the hit path. It waits in its slice's queue until the slice has
-the beats that it lacks, and ready is held low while any short tile waits, so
-no request is taken and no choice counts on the same beats. A later hit of the
-same slice can pass it.
+the beats that it lacks. Ready is held low from the third edge after a short
+hit is known, and the fourth after a short miss, until the tile is issued, and
+the short tile takes its beats only in a
+cycle in which ready is low and no request of the last two edges is still to be
+charged, so no choice counts on the same beats. A later hit of the same slice can pass
+it. While it cannot be issued it goes to the back of its slice's queue whenever
+another tile waits there, because the beats that it lacks can be held by the
+reservations of the tiles behind it, which then issue, are decoded and free
+their beats.
+
+A look counts only for a request on the pins. A request whose look was made
+before a configuration copy was applied, or whose lookup was in flight at the
+apply, reserves 10 beats, since the copy clears the cache and changes the
+bases. Fill data counts for a look only while its fill is neither dropped nor
+failed.
 
 AR arbiter
 ~~~~~~~~~~
@@ -1394,8 +1406,9 @@ request at tile offset 16 of line ``k`` starts the fill of line ``k + 1``
 handshake comes 10 edges after the request is taken: 3 to classify the lookup,
 3 for the probe's read and compare and the entry's allocation, and 4 more, as
 for a demand fill. The first request of line ``k + 1`` is taken 16 requests
-later, 16 x 17.07 = 273 cycles at 36 Gsample/s. For ``L`` up to about 250
-cycles the line's data is back by then, and the 32 requests of the line hit,
+later, 16 x 17.07 = 273 cycles at 36 Gsample/s and 256 cycles at the decode
+rate of 38.4, and its look comes about 4 cycles before that. For ``L`` up to
+about 235 cycles the line's data is back by then, and the 32 requests of the line hit,
 on the fill data until it is installed. At a longer latency the first requests
 of the line join the fill and wait only for the rest of it. The lines of a run
 up to the one that holds its first request at offset 16 are not fetched ahead,
@@ -1408,9 +1421,10 @@ request waiting in every cycle. The rate is taken over the middle 80% of the
 returned beats, and each phase must reach 36 Gsample/s on its own. The phases
 ``latency_coded_sizes`` (of the run ``latency_coded``) and
 ``latency_raw_mixed`` and ``latency_raw_misses`` (of ``latency_raw``) request
-600 tiles of one slot once each in index order. The figures at 210 and 100
-cycles come from the same runs and seeds with ``+mixed_latency=N``, and the
-rows marked "to be measured" have not been run yet.
+600 tiles of one slot once each in index order. The figures at other
+latencies and for other content come from the same runs and seeds with
+``+mixed_latency=N``, and with ``+sizes_lo``, ``+sizes_hi``,
+``+mixed_raw_quarters`` and ``+mixed_coded_beats`` (``runs/31``).
 
 .. list-table::
    :header-rows: 1
@@ -1433,30 +1447,60 @@ rows marked "to be measured" have not been run yet.
      - 37.52
    * - ``latency_coded_sizes``
      - 3 to 7 beats, 5 on average, in random order, hits
-     - 210
-     - **to be measured**
+     - 210, 220, 230
+     - 37.21, 36.81, 36.77
    * - ``latency_raw_mixed``
      - half raw, half 5 beats in random order, hits
      - 90
      - 36.44
    * - ``latency_raw_mixed``
      - half raw, half 5 beats in random order, hits
-     - 100
-     - **to be measured**
+     - 95, 100, 110
+     - 36.00, 35.80, 34.93
    * - ``latency_raw_misses``
      - raw, table not cached, one fill per 32 tiles
      - 90
      - 38.00
    * - ``latency_raw_misses``
      - raw, table not cached, one fill per 32 tiles
-     - 100
-     - **to be measured**
+     - 100, 110
+     - 36.15, 34.46
+   * - ``latency_raw_mixed``
+     - a quarter raw, three quarters 5 beats
+     - 90, 100, 110
+     - 37.98, 37.49, 37.03
+   * - ``latency_raw_mixed``
+     - three quarters raw, a quarter 5 beats
+     - 60, 70, 80, 90, 100
+     - 38.17, 37.55, 36.98, 35.94, 34.46
+   * - ``latency_raw_mixed``
+     - half raw, half 8 beats
+     - 60, 70, 80, 90, 100
+     - 35.55, 34.72, 33.72, 33.75, 32.70
+   * - ``latency_coded_sizes``
+     - 8 beats
+     - 50 to 100
+     - 38.40
+   * - ``latency_coded_sizes``
+     - 9 beats
+     - 50, 57, 60, 70, 90, 100
+     - 36.29, 34.73, 34.12, 33.18, 30.67, 29.44
+   * - ``latency_coded_sizes``
+     - 10 beats
+     - 50, 57, 60, 70, 90, 100
+     - 34.88, 33.47, 32.97, 32.64, 29.99, 28.82
 
-No measured phase stalls the R channel. We therefore state about 210 cycles on coded
-content of 2:1 on average, tiles of mixed sizes included, and about 100 cycles
-on content with raw tiles, up to all raw and mixed with coded tiles, in both
-cases with the table lines met in index order. The bitstream buffer sets both
-figures. The ring is the size of the slice's two 128 x 64 SRAMs.
+No measured phase stalls the R channel. We therefore state about 210 cycles on
+coded content of 2:1 on average, tiles of mixed sizes included, and about 100
+cycles on raw content and on raw content with up to a quarter of 5-beat tiles,
+in both cases with the table lines met in index order. Heavier mixes and
+content that codes at 9 or 10 beats a tile need less, since a coded tile holds
+its beats until its last row is decoded: 95 cycles for an even mix of raw and
+5-beat tiles, 80 for three quarters raw, under 60 for raw with 8-beat tiles and
+50 or less for 9 and 10 beats (``interface.rst``, Read latency). The bitstream
+buffer sets every figure. The ring is the size of the slice's two 128 x 64
+SRAMs, and a release of a coded tile's leading beats before its last row, as
+a raw tile's are released, would raise the figures for such content.
 
 Hit path
 ~~~~~~~~
