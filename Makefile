@@ -85,7 +85,10 @@ else
 fi
 endef
 
-constraints_of = $(wildcard constraints/$(1).*.sdc) constraints/derate.sdc constraints/drivers.sdc
+# A level's routed SDC holds limits that only the routed layout is held to, and is read from the routed
+# ECO on.
+constraints_of = $(filter-out %.routed.sdc,$(wildcard constraints/$(1).*.sdc)) constraints/derate.sdc constraints/drivers.sdc
+routed_sdc = $(wildcard constraints/$(1).routed.sdc)
 # Scripts by the stage that runs them, so that a change restarts the flow from that stage
 floorplan_files = flow/common/settings.mk flow/common/geometry.tcl flow/common/outline.tcl \
   flow/common/macro_util.tcl flow/common/scan_swap.tcl flow/common/edge_blockages.tcl $(wildcard flow/$(1)/*) \
@@ -148,11 +151,12 @@ endef
 # Slew that detailed routing leaves over a limit is repaired on the routed database, whose result the
 # flow's last stage then reads in place of the detailed route's.
 eco-%: route-%
-	@$(call stage,$*,eco,route,$(ECO_FILES),,5_4_eco.odb,$(call eco_commands,$*))
+	@$(call stage,$*,eco,route,$(ECO_FILES) $(call routed_sdc,$*),,5_4_eco.odb,$(call eco_commands,$*))
 
 define eco_commands
 rm -f $(BUILD)/$(1)/5_4_eco.odb
-$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+ROUTED_SDC=$(addprefix $(PROJECT_DIR)/,$(call routed_sdc,$(1))) \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
   > $(BUILD)/$(1)/logs/5_4_eco.make.log 2>&1
 cp $(BUILD)/$(1)/5_4_eco.odb $(BUILD)/$(1)/5_route.odb
 $(call write_def,$(1),5_route)
@@ -414,6 +418,23 @@ check-flat-timing: $(foreach level,$(LEVELS),final-$(level))
 check-clock-tree: $(foreach level,$(LEVELS),final-$(level))
 	scripts/listed.sh clock_tree scripts/clock_tree.tcl $(flat_inputs) -sdc constraints/fbc_top.func.sdc
 
+# Slew at every pin of the clock tree, where a level's routed SDC limits it, on the final layout at each
+# corner and mode. Each corner is held to the SDC's own limit, which is set at the slow corner to keep the
+# typical one under sign-off's 60 ps. Sign-off's own check reads the clock pins at the typical corner only.
+CLOCK_SLEW_LEVELS := fbc_slice
+clock_slew_libs.SS = $(SLOW_CELL_LIBS) $(REGFILE_LIBS)
+clock_slew_libs.TT = $(TYPICAL_CELL_LIBS) $(REGFILE_LIBS)
+clock_slew_libs.FF = $(FAST_CELL_LIBS) $(REGFILE_LIBS)
+
+check-clock-slew-%: final-%
+	for mode in func shift; do
+	  $(foreach corner,SS TT FF,scripts/listed.sh clock_slew_$* scripts/clock_slew.tcl -top $* -netlist $(BUILD)/$*/6_final.v \
+	    -spef $(BUILD)/$*/6_final.spef $(foreach lib,$(clock_slew_libs.$(corner)),-lib $(lib)) \
+	    -sdc constraints/$*.$$mode.sdc -sdc constraints/$*.routed.sdc -corner $(corner) -mode $$mode;)
+	done
+
+check-clock-slew: $(foreach level,$(CLOCK_SLEW_LEVELS),check-clock-slew-$(level))
+
 check-vt-share: $(foreach level,$(LEVELS),final-$(level))
 	scripts/listed.sh vt_share scripts/vt_share.py $(foreach level,fbc_top fbc_slice fbc_enc,$(BUILD)/$(level)/6_final.v)
 
@@ -466,7 +487,7 @@ check-route-drc-%: final-%
 
 check-route-drc: $(foreach level,$(LEVELS),check-route-drc-$(level))
 
-.PHONY: check-flat-timing check-clock-tree check-vt-share check-sensor-ir check-top-ir check-scan-shift check-x-after-reset check-ring-drive \
+.PHONY: check-flat-timing check-clock-tree check-clock-slew check-vt-share check-sensor-ir check-top-ir check-scan-shift check-x-after-reset check-ring-drive \
   check-routed-slack check-route-drc
 
 # SIGN-OFF
@@ -485,7 +506,7 @@ signoff-full-%: final-% $$(if $$(filter fbc_top,$$*),signoff-full-fbc_slice sign
 	  --out $(BUILD)/signoff/$*
 
 # Every level from a clean checkout to GDS, the sign-off of each, then the checks across the levels.
-signoff: $(foreach level,$(LEVELS),signoff-full-$(level)) check-flat-timing check-clock-tree check-vt-share \
+signoff: $(foreach level,$(LEVELS),signoff-full-$(level)) check-flat-timing check-clock-tree check-clock-slew check-vt-share \
   check-sensor-ir check-top-ir check-scan-shift check-x-after-reset
 
 signoff-early-%: place-%
@@ -503,7 +524,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j4 ci-checks
 
 ci-checks: signoff-ci-function check-scripts-selftest proofs unit flow $(foreach level,$(LEVELS),signoff-early-$(level)) \
-  check-floorplan check-slack check-routed-slack check-route-drc equiv check-flat-timing check-clock-tree check-vt-share \
+  check-floorplan check-slack check-routed-slack check-route-drc equiv check-flat-timing check-clock-tree check-clock-slew check-vt-share \
   check-scan-shift check-x-after-reset check-ring-drive
 
 .PHONY: check-floorplan check-slack ci ci-checks signoff signoff-ci-function

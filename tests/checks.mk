@@ -69,6 +69,10 @@ flat_case = -top fbc_top -netlist $(CASES)/timing/slice.v -netlist $(CASES)/timi
   -instance_spef u_slice0=$(CASES)/timing/$(1).spef -instance_spef u_slice1=$(CASES)/timing/slice.spef \
   $(call check_libs,slow,SS) $(call check_libs,fast,FF) -sdc $(CASES)/timing/top.sdc
 
+# $(1) parasitics, $(2) constraints; a leaf wire gone far round breaks the limit
+clock_slew_case = scripts/clock_slew.tcl -top fbc_slice -netlist $(CASES)/clock_slew/slice.v -spef $(CASES)/clock_slew/$(1).spef \
+  $(patsubst -slow_lib,-lib,$(call check_libs,slow,SS)) -sdc $(CASES)/clock_slew/$(2).sdc -corner SS -mode func
+
 sensor_case = -top sensor_top -netlist $(CASES)/timing/sensor.v -spef $(CASES)/timing/$(1).spef \
   $(call check_libs,slow,SS) $(call check_libs,fast,FF) -slow_lib views/tsense/fbc_tsense_ss.lib \
   -fast_lib views/tsense/fbc_tsense_ff.lib -sdc $(CASES)/timing/sensor.sdc -mode func
@@ -85,6 +89,9 @@ selftest-timing:
 	@$(call expect,fail,flat_timing_no_sensor,no sensor instance u_sensor,scripts/flat_timing.tcl $(call sensor_case,sensor) -sensor u_sensor)
 	@$(call expect,pass,clock_tree,,scripts/clock_tree.tcl $(call flat_case,slice))
 	@$(call expect,fail,clock_tree_slow_clock,FAIL insertion delay .* at slow,scripts/clock_tree.tcl $(call flat_case,slice_slow_clock))
+	@$(call expect,pass,clock_slew,,$(call clock_slew_case,slice,slice))
+	@$(call expect,fail,clock_slew_long_leaf,FAIL 2 pins over 60 ps at SS,$(call clock_slew_case,slice_long_leaf,slice))
+	@$(call expect,fail,clock_slew_no_limit,set no slew limit on clock paths,$(call clock_slew_case,slice,no_limit))
 
 # HAND-OFF
 # A small hand-off folder is written from the flat timing case and compared with that case's flat figures.
