@@ -1190,11 +1190,13 @@ module fbc_front (
     hit_gain <= {2'd0, look3_reserve - hit_beats};
   end
 
-  // A short tile takes the beats it lacks only while no request is taken or charged.
+  // A short tile takes the beats it lacks only while no request is taken or charged, and only
+  // once a short tile is counted, so that ready, formed a cycle ahead, stays low.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       hold_room[k] = (hold_short[k] == 4'd0)
-                   | (!ready_q & !req_v & !taken_v & (ring_credit[k] >= {2'd0, hold_short[k]}));
+                   | ((short_count != 6'd0) & !ready_q & !req_v & !taken_v
+                      & (ring_credit[k] >= {2'd0, hold_short[k]}));
     end
   end
 
