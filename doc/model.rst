@@ -1,26 +1,39 @@
 Request-path models
 ===================
 
-The request path of the top is checked with two small Murphi models before
-its RTL is written. The first model treats the path as messages between the
+The request path of the top is checked with two small Murphi models. The first model treats the path as messages between the
 front end, the length-table cache, the AXI master, the memory, the slices, the
 encoder's write path and the configuration copy. The second runs the front end
 cycle by cycle, from the input register to the AR pin register. Both are checked
 with Rumur (Debian package ``rumur``), whose generated C is compiled with
 ``cc -O2 -mcx16 -pthread`` and run on 4 threads.
 
-``make model`` builds and runs every model in ``build/model/``. It fails when a
-run reports an error or a deadlock, when a run takes more than 300 s, and when
-the log lacks the checker's ``No error found``. The target was seen to fail on
-a pipeline model with a seeded error and on a run cut to a 2 s time-out. It
+``make model`` builds and runs every model in ``model/`` under the build folder
+(``build/model/`` unless ``BUILD`` is given) and records each run's wall time,
+failed runs included. It fails when a run reports an error or a deadlock, when
+a coverage point of a model is never reached, when a run takes more than
+300 s, when the log lacks the checker's ``No error found``, and when a run
+explores no state, as a model file that the checker read as empty showed. The target was seen to fail on
+a pipeline model with a seeded error and on a run cut to a 2 s time-out. A
+coverage point that is not reached ends the run with an error instead of
+``No error found``, as a trial pipeline run with one slice and a point that
+one slice cannot reach showed. It
 runs outside CI.
 
 Size
 ----
 
-Each model runs at the smallest size at which requests collide. The two tiles
-share one cache line, so a rewrite of one tile invalidates the line that a
-request for the other tile is filling.
+Each model runs at the smallest size at which requests collide. Requests ask
+for tiles 1 and 2 of four tiles in two cache lines. Tile 1 stands for a tile at
+offset 16 of its line, so its lookup probes the line of tiles 2 and 3, and the
+encoder rewrites tile 2 while that line is being prefetched or filled for a
+request.
+
+A request reserves ring beats in its slice from acceptance: a longest tile's
+beats, or the beats of the tile found by a look at the waiting request. With
+tiles of 1 and 2 beats in a ring of 3 beats, a reservation of 1 beat lets a
+second request into a slice that holds a longest tile, and a tile of 2 beats
+taken with a reservation of 1 is short by 1 beat.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +44,24 @@ request for the other tile is filling.
      - Design
    * - Slices
      - 2
-     - 2
+     - 2 (``fbc_front_pipe``), 1 (``fbc_front_pipe_withdraw``)
      - 4
    * - Request tags
      - 2
      - 2
      - 64
    * - Picture slots, tiles
-     - 1, 2
-     - 1, 2
+     - 1, 4 (2 requested)
+     - 1, 4 (2 requested)
      - 16, 131,072
    * - Tiles per cache line
      - 2
      - 2
      - 32
+   * - Cache lines met
+     - 2
+     - 2
+     - 4,096 per slot
    * - Cache
      - 1 set x 2 ways
      - 1 set x 2 ways
@@ -65,6 +82,10 @@ request for the other tile is filling.
      - 2 entries
      - 2 entries
      - 4 entries
+   * - Waiting misses
+     - 2
+     - 2
+     - 12
    * - Return beats per tile
      - 2
      - not modelled
@@ -74,10 +95,13 @@ request for the other tile is filling.
      - 1 in 4 cycles
      - 1 in 4 cycles
 
-Tile 0 is rewritten once by the encoder, so it has two versions in memory.
+Tile 2 is rewritten once by the encoder, so it has two versions in memory.
 The old entry gives 1 beat and the new entry 2 beats, so a stale entry also
-allocates the wrong amount of ring space. Tile 1 keeps its one version, since
-a rewrite of tile 1 would be the mirror case. Both models restart a slice's
+allocates the wrong amount of ring space. The other tiles keep one version
+each. A fill of the second line started by a request of tile 2 can outlive
+that request and meet the rewrite, and the prefetch after tile 1's lookup is a
+fill of that line that no request of tile 2 started, as a request of tile 3
+would be. Both models restart a slice's
 ring at beat 0 whenever it is empty. An empty ring behaves the same from any
 start, and this keeps the write pointer from multiplying the states.
 
@@ -86,13 +110,20 @@ Message model
 
 ``model/fbc_messages.m`` has one rule per message. The rules are:
 
-- ``mc_req``: accept to the first slice with room after the one chosen last,
-  with the credit check.
+- ``mc_req``: accept with the slice choice and the reservation. The rule's
+  parameters say whether a look gave the reservation and which tile it looked
+  at, which may be a tile of a request withdrawn before this one. No request is
+  taken while a short tile waits.
 - ``lookup``: hit, join of an outstanding fill of the line, or a new fill (AXI
-  ID 4).
+  ID 4). A lookup of tile 1 leaves a probe of the next line pending.
+- ``probe``: a prefetch fill with no waiter, when the line is neither cached
+  nor held by a fill and the miss table keeps an entry for every request not
+  yet looked up.
 - ``fill_serve`` and ``fill_resp``: the memory reads the line at any time
   between the AR and the response, and answers OKAY or SLVERR in ID order.
-- ``alloc``: ring space, descriptor and the tile's first read.
+- ``alloc``: ring space, descriptor and the tile's first read. A tile within
+  its reservation gives back the beats it does not use, and a short tile waits
+  until its slice has the beats it lacks.
 - ``continue_read``: the next read of a tile, at any later time.
 - ``read_resp``: the memory answers tile reads in order per slice ID, and the
   beat is written at the ring address that the top's read FIFO gives.
@@ -106,7 +137,8 @@ Message model
   entry write landing in memory, entry write response, cache invalidation and
   ``rec_done``.
 - ``cfg_write`` and ``cfg_apply``: a configuration copy becomes pending and is
-  applied when the front end is idle, which clears the cache.
+  applied when the front end is idle, with no fill outstanding and no probe
+  pending, which clears the cache.
 
 A message that its receiver does not expect stops the run with an assertion,
 for example a read beat for a tile that the slice does not hold, a beat that
@@ -118,14 +150,21 @@ takes the tile data when the read is answered. Fill reads do meet entry writes,
 so a fill takes its snapshot in a step of its own.
 
 The model runs twice, once with fill errors and once with configuration
-copies. An earlier form with both had not finished after 280 s.
+copies. An earlier form with both had not finished after 280 s. The message
+model has no pins and no clock, so it takes the look as a rule parameter and
+does not order short tiles behind other tiles of their slice. A short tile
+there holds back every request from the step in which its entry is known, so
+the count that a short tile waits for in the front end is not modelled.
 
 Pipeline model
 --------------
 
 ``model/fbc_front_pipe.m`` has one rule, a clock cycle, with the inputs of the
-cycle as rule parameters: a request (tag and tile), ``axi_arready``, and one
-event of the memory, the slices or the write path. Within the rule the stages
+cycle as rule parameters: the request on the pins (tag and tile, or none),
+``axi_arready``, and one event of the memory, the slices or the write path.
+The requester holds a request that was not taken while its valid stays high.
+In the run ``fbc_front_pipe_withdraw`` it may also drop valid and present
+another request after a cycle low, which the interface allows. Within the rule the stages
 are updated from the AR pin register back to the input register, so a stage
 can move into a register that empties in the same cycle. The valid bits and
 the miss table's drop flags are read as they were at the start of the cycle,
@@ -139,17 +178,19 @@ and the memory, slice and write-path events take effect at the end of it.
      - Work in the cycle before the edge
    * - 0
      - input register
-     - ``mc_req`` accepted, first slice with room chosen, credits taken
+     - ``mc_req`` taken while ready is high, slice chosen and reservation
+       charged
    * - 1
      - SRAM address
-     - SRAM port given to the lookup (then invalidations, then fill installs)
+     - SRAM port given to the lookup (then invalidations, probes, fill
+       installs and a waiting request's look)
    * - 2
      - lookup result
      - SRAM access, tag compare against the valid bits, entry extracted
    * - 3
      - first-read register
-     - ring space, descriptor and address for a hit, miss table join or
-       allocation for a miss
+     - ring space, descriptor and address for a hit within its reservation,
+       slice queue for a short tile, miss table join or allocation for a miss
    * - 4
      - arbitration result
      - arbiter: first read, then fill, then paced continuation reads
@@ -166,9 +207,50 @@ The plan places the read-data register and the allocation differently, but the
 count of edges and the conflicts at the SRAM port, the allocation stage and the
 arbiter are the same. The model holds the valid bits, the SRAM words of
 both ways, the miss table with its fill state, the fill queue toward the
-arbiter, the memory's fill FIFO, the invalidation queue, and per slice the ring
-credit, descriptor credit, write pointer, ownership of each ring beat,
-descriptor FIFO and pacing counter. It stops at the AR handshake of each tile
+arbiter, the memory's fill FIFO, the invalidation queue, the next-line probe,
+the request pin register, ``mc_req_ready``, the reservation for the coming
+edge, the look's two pipeline registers, the slice chosen last, and per slice
+the free ring beats, free descriptors, the queue of tiles with a known entry,
+write pointer, ownership of each ring beat, descriptor FIFO and pacing counter.
+
+Ready and the slice choice follow the front end. Ready rises when a slice has
+room for the reservation of the waiting request and a descriptor, and stays
+high only while room is left for two longest tiles. It is low while a short
+tile waits and while the miss table could not take a miss from every request
+that may be taken or is not yet looked up. The slice is chosen in the cycle
+that ready is high, from the credits at the start of that cycle. A reservation
+is charged at the taking edge, so the free ring beats of the model are the
+front end's credit with the charges of the last two requests taken off.
+
+A request that waits while ready is low is looked up in every cycle at the
+lowest priority. The look gives way to a lookup, an invalidation read or one
+waiting, a probe waiting, and an install waiting, and then reads as a miss.
+A fill that has returned and that no entry write has dropped answers a look
+and a lookup as a hit. The look's result sets the reservation for the coming
+edge only while the same request has waited since, and the reservation is
+held while ready rises and set back to a longest tile after a cycle with
+ready high.
+
+A hit within its reservation gives back the beats it does not use and goes
+straight to the first-read register when no hit of its slice is queued. Any
+other tile with a known entry joins its slice's queue: a hit that finds the
+first-read register taken, a short tile, and each waiter of a returned fill,
+one a cycle. The head of a queue issues from the cycle after it was queued,
+one queue a cycle. A short tile issues only in a cycle with ready low, no
+taken request in the lookup stages and a short tile counted, and only once its
+slice has the beats it lacks. A short tile at the head that lacks its beats goes to the back of its
+queue when another tile waits there and no tile enters that queue in the same
+cycle. The head of the model's queue stands for the front end's hold
+register, which a tile reaches a cycle after it enters the queue, so a short
+hit holds ready low from the cycle it may first issue and a short miss from
+the cycle after, as in the front end. A short miss therefore waits a cycle at
+the head before it may issue.
+
+The probe is started when a lookup result of tile 1 leaves the allocation
+stage. It waits for an SRAM cycle with no lookup and no invalidation read,
+compares the tags in the next cycle against the valid bits of that cycle, and
+decides in the cycle after, beside the allocation stage and after its demand
+miss, whether to allocate a prefetch entry. It stops at the AR handshake of each tile
 read, and a slice frees its oldest tile at any time after all of its reads have
 been issued. A tile of the longest size is freed in two such steps, all but its
 last beat first and then the last beat with its descriptor slot, as the slice
@@ -186,12 +268,29 @@ Properties
    * - Ring beat and descriptor slot never given twice
      - assertion at allocation
      - both
-   * - Ring space and descriptors always returned
-     - credit plus reservations plus allocated equals the pool, and owned
-       beats equal allocated beats
+   * - Ring beats owned as allocated
+     - owned beats equal allocated beats
      - both
+   * - A taken request finds a slice with room for its reservation
+     - assertion at the taking edge, against the credits at the start of the
+       cycle (``chosen_has_room``) and after any tile issued in that cycle
+     - pipeline
+   * - A short tile takes only free beats
+     - assertion at its issue
+     - pipeline
+   * - Reservations, ring space and descriptors always returned
+     - free plus reserved plus allocated equals the pool
+     - both
+   * - A miss never waits for a miss table entry
+     - assertion at the miss, and the invariant that the free entries cover
+       every request not yet looked up
+     - pipeline
+   * - No fill of a cached line
+     - a fill that is neither installed nor dropped is for a line that no
+       valid way holds
+     - pipeline
    * - No stale entry after ``rec_done``
-     - a request accepted after ``rec_done`` of tile 0 uses the new entry
+     - a request accepted after ``rec_done`` of tile 2 uses the new entry
      - both
    * - No tile mixes versions
      - every beat of a decoded tile has the version of the entry used
@@ -211,14 +310,22 @@ Properties
    * - No request or fill lost in the front end
      - every request in exactly one place, every fill in exactly one queue
      - pipeline
-   * - A hit reaches its AR handshake within 6 cycles
+   * - A hit that is not short reaches its AR handshake within 6 cycles
      - invariant on a per-request cycle counter, waived when ``axi_arready``
        was low during the wait
      - pipeline
    * - No deadlock
      - a ``drain`` rule stops new requests, rewrites and copies, and a state from
-       which nothing moves is reported unless every request is done
+       which nothing moves is reported unless every request is done, the miss
+       table is empty and no probe is pending
      - both
+
+Each model also has coverage points, which the run must reach: a prefetch
+fill outstanding, a prefetch dropped before its install, a miss that joins a
+prefetch, a request taken with a reservation below a longest tile, and a short
+tile waiting. The pipeline model adds a prefetch installed with no waiter, a
+prefetch fill error (run with fill errors) and a short tile waiting beside a
+waiting miss (run with withdrawals).
 
 Rumur's own liveness check (every request can still finish from every state)
 passed on an earlier form of the message model with fill errors in 140 s,
@@ -228,41 +335,55 @@ therefore use the drain check, which needs no proof step.
 Results
 -------
 
-From the ``make model`` run of the files as committed, on 4 threads, with
+From the ``make model`` run of these files, on 4 threads, with
 other work on the machine:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Result
      - States
      - Rules fired
      - Time
    * - ``fbc_messages_errors``
-     - 11,856,324
-     - 30,022,658
-     - 75 s
+     - no error
+     - 4,208,452
+     - 14,925,867
+     - 39 s
    * - ``fbc_messages_copy``
-     - 23,976,532
-     - 66,497,713
-     - 157 s
+     - no error
+     - 4,285,992
+     - 15,064,191
+     - 39 s
    * - ``fbc_front_pipe``
-     - 530,158
-     - 9,931,843
-     - 37 s
+     - no error
+     - 732,922
+     - 12,363,576
+     - 73 s
+   * - ``fbc_front_pipe_withdraw``
+     - no error
+     - 1,080,502
+     - 25,429,757
+     - 111 s
 
-No run reported an error or a deadlock. The copy run uses about half of the
-5-minute limit, and more on a loaded machine, so a larger size for it needs a
-cut elsewhere. The message
-model has as many states as before the raw tile's split release: at its size
-the last beat that a returning tile still holds never keeps a request out, so
-the split changes no transition, and its ownership checks still apply.
+Every run reached all its coverage points, and ``make model`` passed in 5 min
+19 s. The run ``fbc_front_pipe`` has no withdrawn requests and so no short
+tiles, which is why the rule that a short tile waits until it is counted
+leaves its figures unchanged.
+
+A form of the message model with three tags and two slices had not finished
+after 300 s at 35.6 million states, and a pipeline model with three tags grew
+past 0.8 million states in its first minute with its queue still rising.
 
 Counterexamples
 ---------------
 
 Every counterexample met while writing the models is listed here and in
-``tests/cases/model_counterexamples.txt``, under the name given below.
+``tests/cases/model_counterexamples.txt``, under the name given below. The
+traces of the earlier forms name the tiles of their size, in which tiles 0 and
+1 shared one line and tile 0 was rewritten, and the file gives each case in
+the design's tile numbers.
 
 ``model_rewrite_during_read`` (message model, "tile mixes versions"). A request
 for tile 0 missed, its fill returned the old entry (1 beat) and its read was
@@ -311,6 +432,44 @@ environment could free tiles only on slice 0, so an error tile on slice 1 never
 left after a fill error. The environment was fixed. The trace is kept as a
 test of a fill error with waiters on two slices.
 
+``model_short_tile_blocks_queue`` (pipeline model, run
+``fbc_front_pipe_withdraw``, deadlock, found before the short tile moved to
+the back of its queue). A request for tile 1 (1 beat)
+waited while ready was low, and its look sized the reservation to 1 beat. It
+was withdrawn, ready rose with that reservation held, and a request for tile 2
+(2 beats, not cached) was taken with 1 beat reserved. A second request for
+tile 2 was taken with 2 beats reserved, which filled the slice's ring of 3
+beats. When the fill returned, the first request was short by 1 beat and
+entered the slice queue ahead of the second, so it waited for a beat that only
+the tile behind it could free. In the design the same holds for a raw tile
+taken with the reservation of a small tile while misses of its slice hold more
+than 22 beats behind it. The short tile now goes to the back of its queue,
+so the tile behind it issues and frees its beats. A copy of the model without
+that move, with short misses counted at once, finds this deadlock again.
+
+``model_short_miss_counted_late`` (pipeline model, run
+``fbc_front_pipe_withdraw``, "request taken with no slice that has room for
+its reservation", found before a short tile waited until it was counted). A
+request for tile 2 was taken with the 1-beat reservation of a withdrawn
+request's look and missed. Its fill returned the 2-beat entry, and the tile
+entered the queue short by 1 beat with 2 beats free. In the next cycle ready was low, so it took its beat, while ready rose
+on the 2 beats counted before the take, since the short miss was not yet
+counted. The next request was taken with 2 beats reserved and 1 free. In the
+front end a resolved miss reaches the hold register a cycle after it enters
+the queue and may issue there, while ``short_count`` adds it only at the next
+edge, where its issue takes it off again, and ready rises on the ring credit
+from before the take. A short tile now takes the beats it lacks only once a
+short tile is counted (``short_count`` not zero), so ready, formed in the same
+cycle, is already low. A copy of the model without that condition finds the
+error again. The trace has not been run on the RTL.
+
+``model_reservation_held_while_ready_rises`` (pipeline model). While the model
+was written, a short tile could issue in the cycle it was queued, before ready
+had seen it, and a request was then taken into the beat it took. The front end
+queues a tile for at least a cycle, so this was a fault of the model. The trace
+is kept as a test of a reservation held while ready rises after the request
+that was looked at has been withdrawn.
+
 The checks were also seen to fail on deliberately broken copies of the
 models, which are not kept in the repository:
 
@@ -324,7 +483,43 @@ models, which are not kept in the repository:
 - a longest tile that frees its last beat first instead of its leading ones
   gives "ring beat allocated twice" in the pipeline model
 - a hit limit of 5 cycles gives "hit misses its AR cycle", so no hit at this
-  size has a cycle to spare.
+  size has a cycle to spare
+- a reservation that is not held while ready rises gives "request taken with
+  no slice that has room for its reservation" in the run with withdrawals
+  (``model_reservation_held_while_ready_rises``), and so does a ready that
+  rises while a short tile waits
+- a short tile that takes its beats while ready is high gives "slice choice
+  counts on beats that a short tile took" in the run with withdrawals
+- a short tile that takes its beats without checking its slice's room gives
+  "short tile takes beats that are not free"
+- a short tile that takes its beats before any short tile is counted gives
+  "request taken with no slice that has room for its reservation" in the run
+  with withdrawals after 49,378 states in 4 s
+  (``model_short_miss_counted_late``)
+- a short tile that never goes to the back of its queue gives the deadlock of
+  ``model_short_tile_blocks_queue`` in the run with withdrawals, with short
+  misses counted at once
+- a tile that gives back a longest tile's beats instead of its reservation
+  gives "ring credit lost" in the message model
+- a prefetch entry that is not dropped at the entry write's response gives
+  "stale length entry after rec_done" in the pipeline model and "tile mixes
+  versions" in the message model (``model_prefetch_dropped_at_entry_response``)
+- a prefetch after a probe that hit, or for a line that a miss table entry
+  holds, gives "fill outstanding for a cached line"
+  (``model_prefetch_cached_line``)
+- a prefetch that does not keep an entry for every request not yet looked up,
+  or for the request that may be taken at the coming edge, gives "accepted
+  requests exceed the free miss table entries"
+- a configuration copy applied while a probe is pending gives "hit on a line
+  read before the configuration copy" (``model_copy_during_probe``).
+
+Two seeded copies passed. A slice choice that ignores the ring room passed
+both pipeline runs: with two tags one slice is empty whenever a request waits,
+and with one slice ready has already checked the room, so the room condition
+of the choice never decides. A short tile in the message model that takes its
+beats without checking the room passed as well, because with two slices and
+two tags a short tile's slice always has the beats. Both are left to the
+front end's unit bench and its ``chosen_has_room`` assertion.
 
 Decisions
 ---------
@@ -356,17 +551,28 @@ rule below is the decision, and the specification and the RTL must follow it.
 - A miss table entry retires one cycle after its install, once its data has
   returned and no request waits on it. A miss that matches an installed entry
   joins it and is served from the fill data.
-- ``mc_req_ready`` is high when the input register is free in the next cycle,
-  no configuration copy is pending, the miss table has more free entries than
-  there are accepted requests not yet past it, and some slice has 10 free ring
-  beats and a free descriptor slot, counting earlier accepted requests of that
-  slice at 10 beats each. The request goes to the first such slice after the
-  one chosen last. At allocation the unused beats go back. A miss therefore
-  never waits for a miss table entry. Both models charge a request in the cycle
-  that takes it. The RTL charges it two edges later and counts the requests in
-  between against the slices that they went to, so its ready is lower in some
-  cycles and never higher. The front end's unit bench checks the choice and
-  that no ring or descriptor store overflows.
+- ``mc_req_ready`` is a register. It rises when some slice has room for the
+  reservation of the request at the coming edge and a free descriptor, and it
+  stays high only while room is left for two requests of a longest tile. It is
+  low while a configuration copy is pending, while a short tile waits, and
+  unless the miss table has more free entries than the requests that may be
+  taken, are in the lookup stages or miss in this cycle, with a probe result
+  counted as one.
+- The slice is chosen when the request is taken, among the slices with room
+  for its reservation and a free descriptor: the most free descriptors, then
+  the least ring room, then rotation after the slice chosen last. The
+  reservation and the descriptor are charged from acceptance.
+- A request reserves 10 ring beats, or the beats of its tile (none for an error
+  tile) when a look at it while it waited gave its entry and it has waited
+  since. The look has the lowest priority at the cache SRAMs and reads as a
+  miss when it gives way. The reservation found is held while ready rises.
+- When the entry is known the tile gives back its reservation minus its beats.
+  A tile with more beats than its reservation is short. It waits in its slice's
+  queue and takes the beats it lacks only once a short tile is counted, while
+  ready is low and no taken request is in the lookup stages. While it lacks them it goes to the back of
+  its queue whenever another tile waits there and none enters in that cycle.
+- Misses wait with their reservation, and a waiter of a returned fill enters
+  its slice's queue behind the tiles already there, one waiter a cycle.
 - A raw tile gives its ring space back in two steps, its first 8 beats once its
   return has read them and the last 2 with its descriptor slot at its end.
   Because the ring is allocated in order, a later tile can then take only the
@@ -376,15 +582,32 @@ rule below is the decision, and the specification and the RTL must follow it.
   earlier miss of the same slice, and the slice decodes in descriptor order.
 - The AXI address of a tile is computed once at allocation and kept for its
   continuation reads.
-- The SRAM serves lookups first, then invalidations, then fill installs. The
+- The SRAM serves lookups first, then invalidations, then probes, then fill
+  installs, then a waiting request's look. An install waits through the
+  compare cycle of every read, and a look gives way to any of the others that
+  waits. The
   valid bits are read in the compare cycle, an install sets its bit at the
   write edge and an invalidation clears it at its compare edge.
-- The allocation stage serves a lookup result first. In a cycle without one,
-  it allocates one waiter of a returned fill.
+- The allocation stage serves a lookup result first. A hit within its
+  reservation with no hit queued in its slice takes the first-read register,
+  and in a cycle without such a hit the head of one slice queue takes it.
+- A lookup of a tile at offset 16 of its line starts a probe of the next line
+  of the slot, when the tile's line is not the slot's last. A newer probe
+  replaces one still waiting for the SRAM, and one that comes after the probe
+  has read the SRAM is dropped.
+- A probe that misses allocates a miss table entry with no waiter when no entry
+  holds its line (dropped and installed entries included), no demand miss of
+  the same cycle is on the line, and the miss table then still has an entry
+  for every accepted request not yet looked up. A demand miss of the line
+  joins the prefetch entry. The entry is dropped at the entry write's response,
+  installed, retired and freed after a fill error exactly as a demand entry,
+  with zero waiters.
+- The arbiter sends the oldest fill that has a waiter first, and a fill with
+  none only when no other fill waits.
+- A configuration copy also waits until no probe is pending, because the
+  probe's line address was formed from the configuration before the copy.
 - The AR arbiter takes a first read first, then a fill, then a continuation
-  read of a slice whose last read was at least 4 cycles ago. The first read of
-  a hit comes before the first read of a fill's waiter, because waiters use the
-  allocation stage only in cycles without a lookup result. A first read is not
+  read of a slice whose last read was at least 4 cycles ago. A first read is not
   held by the pacing but restarts its slice's count.
 - The top keeps a FIFO of ring addresses per slice ID in AR order, and each R
   beat of that ID takes the head, which is valid because AXI returns reads in
@@ -396,7 +619,29 @@ rule below is the decision, and the specification and the RTL must follow it.
 Not checked
 -----------
 
-- Eviction and LRU, since the one line never needs a second way.
+- Eviction and LRU, since the two lines fit the two ways. A request whose
+  line is evicted between its look and its lookup, and a miss whose entry is
+  rewritten before it resolves, are therefore not met. Short tiles come only
+  from withdrawn requests.
+- The room condition of the slice choice, which never decides with two tags
+  (see Counterexamples), and the order among more than two slices.
+- Withdrawn requests and fill errors with two slices in the pipeline model. A
+  run with two slices, withdrawals and fill errors had not finished after
+  300 s at 2.4 million states, and one with two slices and fill errors alone
+  had not finished after 300 s at 2.8 million states, so withdrawals and fill
+  errors run with one slice.
+- A request whose tile changes while valid stays high. The interface lets
+  valid fall before a transfer but does not say that a request is held while
+  valid is high, and the look counts only if it is. The model holds it.
+- Error tiles in the cache, so no look sizes a reservation to 0 beats.
+- The pool's limit of 12 waiting misses, which two tags never reach.
+- The message model has no pins and no slice queues. It takes the look as a
+  rule parameter and lets a short tile take its beats in any order, so it
+  cannot show the deadlock of ``model_short_tile_blocks_queue``.
+- The skip of the probe at a slot's last line, since tile 3 is never
+  requested, and the next line's address and half-line bit.
+- A newer probe that replaces a waiting one for another line, since only tile
+  1 starts probes.
 - Round robin among the slices' continuation reads. The model takes the lowest
   slice that may issue, and no starvation between slices is checked.
 - The raw tile's split of 8 and 2 beats, which the models check as 1 and 1 on
@@ -412,14 +657,25 @@ Not checked
   the order of write responses per ID. Each tile's writes are matched to their
   own responses.
 - Fill errors together with configuration copies in one run.
+- In the message model a fill has no AR step of its own, so the order of
+  prefetch fills behind demand fills is checked only in the pipeline model.
+- A look answered before a configuration copy is applied or in the two
+  cycles after, which the front end does not count, and the reservation set
+  back to a longest tile at the apply. The pipeline model has no copies, and
+  the message model's look reads the cache at acceptance, after any copy.
 - Configuration copies and the slices' read responses in the pipeline model.
   With the read responses an earlier form of the pipeline model had not
   finished after 600 s at 6.4 million states, so the message model alone checks the R channel order.
-- In the message model only tile 0 is rewritten, and only once.
+- In both models only tile 2 is rewritten, and only once.
 - Starvation under endless traffic. The drain check shows only that every
   request finishes once new requests stop.
 - Resets, the configuration copy's clock crossing and the motion
   compensation's return path beyond the tag and beat order.
-- The model's ``mc_req_ready`` depends on whether the input register moves in
-  the same cycle. The RTL registers it and must keep the same behaviour with a
-  skid entry.
+- The front end's timing of credits. The model charges a reservation at the
+  taking edge and gives back a hit's unused beats at once, where the front end
+  takes the last two requests' charges off and gives the beats back a cycle
+  later. A freed beat counts in the model a cycle later for both ready and the
+  choice, where the front end counts it at once for ready.
+- The hold register and the per-slice first-read registers of the front end.
+  The model has one first-read register for all slices, and a queued tile
+  issues from the cycle after it was queued.

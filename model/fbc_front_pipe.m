@@ -3,9 +3,9 @@
 const
   SLICES: 2;
   TAGS: 2;
-  TILES: 2;
+  TILES: 4;
   TILES_PER_LINE: 2;
-  LINES: 1;
+  LINES: 2;
   WAYS: 2;
   RING: 3;              -- ring beats per slice
   DESCS: 2;             -- descriptor slots per slice
@@ -13,12 +13,18 @@ const
   MISSES: 2;            -- miss table entries
   PACE: 4;              -- cycles between two reads of one slice
   HIT_CYCLES: 6;        -- request to AR handshake on a hit
-  REWRITTEN: 0;         -- the tile that the encoder rewrites
+  FIRST_ASKED: 1;       -- requests ask for tiles 1 and 2 only
+  LAST_ASKED: 2;
+  REWRITTEN: 2;         -- the tile that the encoder rewrites
+  TRIGGER: 1;           -- offset in its line of a tile whose lookup probes the next line
+  WITHDRAW: true;       -- the requester may withdraw a request that waits
+  FILL_ERRORS: true;
 
 type
   slice_t: 0..SLICES-1;
   tag_t: 0..TAGS-1;
   tile_t: 0..TILES-1;
+  asked_t: FIRST_ASKED..LAST_ASKED;
   line_t: 0..LINES-1;
   offset_t: 0..TILES_PER_LINE-1;
   way_t: 0..WAYS-1;
@@ -27,16 +33,18 @@ type
   version_t: 0..1;
   beats_t: 0..MAXB;
 
-  phase_t: enum {IDLE, FRONT, MISS_WAIT, ISSUED};
+  phase_t: enum {IDLE, FRONT, MISS_WAIT, QUEUED, ISSUED};
   op_t: enum {OP_NONE, OP_LOOKUP, OP_INVAL};
   ar_t: enum {AR_NONE, AR_FIRST, AR_NEXT, AR_FILL};
   write_t: enum {W_IDLE, W_ENTRY, W_ENTRY_MEM, W_INVAL, W_DONE};
   env_t: enum {E_NONE, E_FILL_SERVE, E_FILL_OK, E_FILL_ERR, E_FREE, E_WRITE};
+  probe_stage_t: enum {P_NONE, P_WAIT, P_READ, P_RESULT};
 
   request_t: record
     phase: phase_t;
     tile: tile_t;
-    slice: slice_t;
+    slice: slice_t;         -- chosen at acceptance
+    reserve: beats_t;       -- ring beats reserved at acceptance
     newest: boolean;        -- rec_done of the tile came before the request
     entry: version_t;
     err: boolean;
@@ -47,6 +55,7 @@ type
     queued: beats_t;        -- reads loaded into the AR register
     age: 0..HIT_CYCLES;     -- cycles since accept, hits only, until the first AR handshake
     excused: boolean;       -- arready was low while waiting
+    uncounted: 0..1;        -- a queued short miss not yet counted
   end;
 
   word_t: record
@@ -72,6 +81,7 @@ type
     valid: boolean;
     line: line_t;
     dropped: boolean;
+    prefetch: boolean;      -- allocated by a probe, with no waiter
     sent: boolean;          -- AR handshake done
     served: boolean;
     returned: boolean;
@@ -79,6 +89,13 @@ type
     installed: boolean;
     settle: 0..1;           -- cycle kept after the install
     snap: array [offset_t] of version_t;
+  end;
+
+  probe_t: record
+    stage: probe_stage_t;
+    line: line_t;
+    match: array [way_t] of boolean;  -- tag compare of the SRAM words read
+    hit: boolean;
   end;
 
   ar_rec_t: record
@@ -104,6 +121,25 @@ type
     pace: 0..PACE-1;        -- cycles since the slice's last read, saturating
   end;
 
+  pin_t: record
+    valid: boolean;         -- a request not taken at the last edge
+    tag: tag_t;
+    tile: tile_t;
+  end;
+
+  look_t: record
+    valid: boolean;
+    read: boolean;                    -- the look had the SRAM, else it reads as a miss
+    way: way_t;                       -- way whose tag matched, undefined if none
+    entry: version_t;
+    reserve: beats_t;
+  end;
+
+  queue_t: record
+    tag: array [0..TAGS-1] of tag_t;
+    n: 0..TAGS;
+  end;
+
 -- STATE
 
 var
@@ -112,6 +148,13 @@ var
   ir: stage_t;                          -- input register, SRAM address cycle
   cmp: stage_t;                         -- SRAM data and compare
   res: result_t;                        -- lookup result, allocation cycle
+  probe: probe_t;                       -- next-line probe
+  pin: pin_t;                           -- request pin register
+  ready: boolean;                       -- mc_req_ready
+  next_reserve: beats_t;                -- reservation of a request at the coming edge
+  look2: look_t;                        -- waiting request's look, compare cycle
+  look3: look_t;                        -- waiting request's look, result
+  sq: array [slice_t] of queue_t;       -- known entries waiting for their slice's first read
   first: result_t;                      -- first read toward the arbiter
   ar: ar_rec_t;                         -- arbitration result
   arpin: ar_rec_t;                      -- AR pin register
@@ -144,19 +187,6 @@ end;
 function beats_of(v: version_t): beats_t;
 begin
   if v = 0 then return 1; else return 2; endif;
-end;
-
-function reserved(s: slice_t): 0..TAGS;
-var count: 0..TAGS;
-begin
-  count := 0;
-  for t: tag_t do
-    if (req[t].phase = FRONT | req[t].phase = MISS_WAIT)
-       & req[t].slice = s then
-      count := count + 1;
-    endif;
-  endfor;
-  return count;
 end;
 
 function allocated(s: slice_t): 0..RING;
@@ -249,6 +279,114 @@ begin
   return count;
 end;
 
+-- ring beats reserved by requests taken and not yet given their beats
+function reserved(s: slice_t): 0..TAGS*MAXB;
+var sum: 0..TAGS*MAXB;
+begin
+  sum := 0;
+  for t: tag_t do
+    if (req[t].phase = FRONT | req[t].phase = MISS_WAIT | req[t].phase = QUEUED) & req[t].slice = s then
+      sum := sum + req[t].reserve;
+    endif;
+  endfor;
+  return sum;
+end;
+
+function waiting(s: slice_t): 0..TAGS;
+var count: 0..TAGS;
+begin
+  count := 0;
+  for t: tag_t do
+    if (req[t].phase = FRONT | req[t].phase = MISS_WAIT | req[t].phase = QUEUED) & req[t].slice = s then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function beats_known(t: tag_t): beats_t;
+begin
+  if req[t].err then return 0; else return beats_of(req[t].entry); endif;
+end;
+
+-- a tile with more beats than its request reserved
+function short(t: tag_t): boolean;
+begin
+  return req[t].phase = QUEUED & beats_known(t) > req[t].reserve;
+end;
+
+function shorts(): 0..TAGS;
+var count: 0..TAGS;
+begin
+  count := 0;
+  for t: tag_t do
+    if short(t) then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+-- A short hit is counted from the cycle that it may first issue, a short miss a cycle later.
+function shorts_counted(): 0..TAGS;
+var count: 0..TAGS;
+begin
+  count := 0;
+  for t: tag_t do
+    if short(t) & req[t].uncounted = 0 then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+function hits_queued(s: slice_t): 0..TAGS;
+var count: 0..TAGS;
+begin
+  count := 0;
+  for i := 0 to TAGS-1 do
+    if i < sq[s].n then
+      if !short(sq[s].tag[i]) & isundefined(req[sq[s].tag[i]].miss) then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function queue_places(t: tag_t): 0..SLICES*TAGS;
+var count: 0..SLICES*TAGS;
+begin
+  count := 0;
+  for x: slice_t do
+    for i := 0 to TAGS-1 do
+      if i < sq[x].n then
+        if sq[x].tag[i] = t then count := count + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return count;
+end;
+
+-- the entry of a tile from a returned fill of its line that no entry write has dropped
+function table_hit(n: tile_t; dropped: array [miss_t] of boolean): boolean;
+begin
+  return exists m: miss_t do
+    misses[m].valid & misses[m].line = line_of(n) & misses[m].returned & !misses[m].err & !dropped[m]
+  endexists;
+end;
+
+function table_entry(n: tile_t; dropped: array [miss_t] of boolean): version_t;
+var v: version_t;
+begin
+  v := 0;
+  for m: miss_t do
+    if misses[m].valid & misses[m].line = line_of(n) & misses[m].returned & !misses[m].err & !dropped[m] then
+      v := misses[m].snap[offset_of(n)];
+    endif;
+  endfor;
+  return v;
+end;
+
+function line_held(l: line_t): boolean;
+begin
+  return exists k: miss_t do misses[k].valid & misses[k].line = l endexists;
+end;
+
 procedure clear_stage(var st: stage_t);
 begin
   undefine st;
@@ -267,12 +405,31 @@ begin
   misses[m].valid := false;
 end;
 
-procedure pop_fq();
+procedure push_fill(k: miss_t);
 begin
-  for i := 0 to MISSES-2 do
-    if i + 1 < fq_n then fq[i] := fq[i+1]; endif;
+  fq[fq_n] := k;
+  fq_n := fq_n + 1;
+end;
+
+-- the oldest fill with a waiter, else the oldest prefetch
+procedure take_fill(var k: miss_t);
+var pick: 0..MISSES-1; found: boolean;
+begin
+  pick := 0;
+  found := false;
+  for i := 0 to MISSES-1 do
+    if !found & i < fq_n then
+      if waiters(fq[i]) > 0 then
+        found := true;
+        pick := i;
+      endif;
+    endif;
   endfor;
-  undefine fq[MISSES-1];
+  k := fq[pick];
+  for i := 0 to MISSES-2 do
+    if pick <= i & i + 1 < fq_n then fq[i] := fq[i+1]; endif;
+  endfor;
+  undefine fq[fq_n-1];
   fq_n := fq_n - 1;
 end;
 
@@ -285,18 +442,19 @@ begin
   mq_n := mq_n - 1;
 end;
 
--- ring space, descriptor and first read of one tile
+-- Ring space, descriptor and address of a tile in the slice chosen at acceptance. A
+-- tile within its reservation gives back what it does not use, and a short tile takes
+-- the beats it lacks.
 procedure allocate(t: tag_t);
 var s: slice_t; b: beats_t;
 begin
   s := req[t].slice;
-  if req[t].err then
-    b := 0;
-  else
-    b := beats_of(req[t].entry);
-    if req[t].newest then
-      assert req[t].entry = 1 "stale length entry after rec_done";
-    endif;
+  b := beats_known(t);
+  if !req[t].err & req[t].newest then
+    assert req[t].entry = 1 "stale length entry after rec_done";
+  endif;
+  if b > req[t].reserve then
+    assert slices[s].avail >= b - req[t].reserve "short tile takes beats that are not free";
   endif;
 
   for i := 0 to MAXB-1 do
@@ -311,8 +469,10 @@ begin
   req[t].beats := b;
   req[t].issued := 0;
   req[t].queued := 0;
+  req[t].uncounted := 0;
+  undefine req[t].miss;
   slices[s].wp := (slices[s].wp + b) % RING;
-  slices[s].avail := slices[s].avail + MAXB - b;
+  slices[s].avail := slices[s].avail + req[t].reserve - b;
   slices[s].desc[slices[s].desc_n].tag := t;
   slices[s].desc[slices[s].desc_n].base := req[t].base;
   slices[s].desc[slices[s].desc_n].beats := b;
@@ -321,12 +481,39 @@ begin
   req[t].phase := ISSUED;
 end;
 
+procedure enqueue(t: tag_t; delay: 0..1);
+var s: slice_t;
+begin
+  s := req[t].slice;
+  sq[s].tag[sq[s].n] := t;
+  sq[s].n := sq[s].n + 1;
+  req[t].phase := QUEUED;
+  req[t].uncounted := 0;
+  if beats_known(t) > req[t].reserve then
+    req[t].uncounted := delay;
+  endif;
+end;
+
+procedure dequeue(s: slice_t);
+begin
+  for i := 0 to TAGS-2 do
+    if i + 1 < sq[s].n then sq[s].tag[i] := sq[s].tag[i+1]; endif;
+  endfor;
+  undefine sq[s].tag[sq[s].n-1];
+  sq[s].n := sq[s].n - 1;
+end;
+
 -- CLOCK CYCLE
 
-ruleset take: boolean; t_in: tag_t; n_in: tile_t; arready: boolean; env: env_t; env_sel: 0..MISSES-1 do
+-- The requester presents a request or none. It holds a request that was not taken
+-- while valid stays high, and may withdraw it and present another after a cycle low.
+ruleset present: boolean; t_in: tag_t; n_in: asked_t; arready: boolean; env: env_t; env_sel: 0..MISSES-1 do
 rule "cycle"
-  (!take | (req[t_in].phase = IDLE & !draining & (wr[n_in] = W_IDLE | wr[n_in] = W_DONE)))
-  & (take | (t_in = 0 & n_in = 0))
+  (!present | ((pin.valid -> (t_in = pin.tag & n_in = pin.tile))
+               & (!pin.valid -> (!draining & req[t_in].phase = IDLE & (wr[n_in] = W_IDLE | wr[n_in] = W_DONE)))))
+  & (present | (t_in = 0 & n_in = FIRST_ASKED))
+  & (WITHDRAW | present | !pin.valid)
+  & (FILL_ERRORS | env != E_FILL_ERR)
   & (env = E_FILL_SERVE | env = E_FREE | env_sel = 0)
   & (env != E_FREE | env_sel < SLICES)
   & (!draining | env != E_WRITE | wr[REWRITTEN] != W_IDLE)
@@ -334,20 +521,83 @@ rule "cycle"
 var
   valid_now: array [way_t] of boolean;
   dropped_now: array [miss_t] of boolean;
+  avail_now: array [slice_t] of 0..RING;
+  descs_now: array [slice_t] of 0..DESCS;
+  pin_now: boolean;
+  look3_now: look_t;
+  lookups_open: 0..4;
+  shorts_now: 0..TAGS;
   done: boolean;
   found: boolean;
   victim: way_t;
   t: tag_t;
   s: slice_t;
+  cand: slice_t;
   ar_loaded: slice_t;
   ar_load: boolean;
-  ready: boolean;
-  chosen: slice_t;
+  first_load: boolean;
+  ready_next: boolean;
+  room_count: 0..SLICES;
+  room_two: boolean;
+  any_fit: boolean;
+  k: miss_t;
+  b: beats_t;
+  probe_busy: boolean;
+  probe_read: boolean;
+  probe_start: boolean;
+  probe_line: line_t;
+  install_waits: boolean;
+  cmp_busy: boolean;
+  queued_now: array [slice_t] of boolean;
+  ready_was: boolean;
+  free_misses_now: 0..MISSES;
+  probe_result_now: boolean;
+  cmp_inval: boolean;
+  look_cmp: boolean;
+  queued_n: array [slice_t] of 0..TAGS;
+  entered: array [slice_t] of boolean;
+  rotate: array [slice_t] of boolean;
 begin
   valid_now := valid;
-  for k: miss_t do
-    dropped_now[k] := misses[k].valid & misses[k].dropped;
+  for m: miss_t do
+    dropped_now[m] := misses[m].valid & misses[m].dropped;
   endfor;
+  for y: slice_t do
+    avail_now[y] := slices[y].avail;
+    descs_now[y] := slices[y].descs;
+  endfor;
+  pin_now := pin.valid;
+  look3_now := look3;
+  shorts_now := shorts_counted();
+  for y: tag_t do
+    if req[y].phase = QUEUED & req[y].uncounted > 0 then
+      req[y].uncounted := req[y].uncounted - 1;
+    endif;
+  endfor;
+  lookups_open := 0;
+  if ready then lookups_open := lookups_open + 1; endif;
+  if ir.op = OP_LOOKUP then lookups_open := lookups_open + 1; endif;
+  if cmp.op = OP_LOOKUP then lookups_open := lookups_open + 1; endif;
+  if res.valid & !res.hit then lookups_open := lookups_open + 1; endif;
+  install_waits := exists m: miss_t do
+    misses[m].valid & misses[m].returned & !misses[m].err & !misses[m].installed & !dropped_now[m]
+  endexists;
+  cmp_busy := cmp.op != OP_NONE;
+  for y: slice_t do
+    queued_now[y] := sq[y].n > 0;
+    queued_n[y] := sq[y].n;
+    entered[y] := false;
+    rotate[y] := false;
+  endfor;
+  ready_was := ready;
+  free_misses_now := free_misses();
+  probe_result_now := probe.stage = P_RESULT;
+  cmp_inval := cmp.op = OP_INVAL;
+  look_cmp := look2.valid & look2.read;
+  probe_busy := probe.stage = P_READ | probe.stage = P_RESULT;
+  probe_read := false;
+  probe_start := false;
+  first_load := false;
 
   -- AR HANDSHAKE
 
@@ -393,8 +643,8 @@ begin
       clear_result(first);
     elsif fq_n > 0 then
       ar.kind := AR_FILL;
-      ar.miss := fq[0];
-      pop_fq();
+      take_fill(k);
+      ar.miss := k;
     else
       for x: slice_t do
         if !ar_load & slices[x].pace = PACE-1 then
@@ -424,73 +674,156 @@ begin
 
   -- ALLOCATION CYCLE
 
-  -- a result that cannot move stays, which holds the compare stage and the input register
+  -- A hit within its reservation goes straight to the first read when no hit of its
+  -- slice is queued, and joins its slice's queue otherwise. A short tile always queues.
   if res.valid then
     t := res.tag;
+    s := req[t].slice;
     if res.hit then
-      if !first.valid then
-        req[t].entry := res.entry;
+      req[t].entry := res.entry;
+      if beats_of(res.entry) > req[t].reserve then
+        undefine req[t].age;
+        undefine req[t].excused;
+        enqueue(t, 0);
+        entered[s] := true;
+      elsif !first.valid & hits_queued(s) = 0 then
         allocate(t);
         first.valid := true;
         first.tag := t;
-        clear_result(res);
+        first_load := true;
+      else
+        enqueue(t, 0);
+        entered[s] := true;
       endif;
     else
       done := false;
-      for k: miss_t do
-        if !done & misses[k].valid & misses[k].line = line_of(req[t].tile) & !misses[k].dropped then
+      for m: miss_t do
+        if !done & misses[m].valid & misses[m].line = line_of(req[t].tile) & !misses[m].dropped then
           done := true;
-          req[t].miss := k;
+          req[t].miss := m;
         endif;
       endfor;
-      for k: miss_t do
-        if !done & !misses[k].valid then
+      for m: miss_t do
+        if !done & !misses[m].valid then
           done := true;
-          misses[k].valid := true;
-          misses[k].line := line_of(req[t].tile);
-          misses[k].dropped := false;
-          misses[k].sent := false;
-          misses[k].served := false;
-          misses[k].returned := false;
-          misses[k].err := false;
-          misses[k].installed := false;
-          fq[fq_n] := k;
-          fq_n := fq_n + 1;
-          req[t].miss := k;
+          misses[m].valid := true;
+          misses[m].line := line_of(req[t].tile);
+          misses[m].dropped := false;
+          misses[m].prefetch := false;
+          misses[m].sent := false;
+          misses[m].served := false;
+          misses[m].returned := false;
+          misses[m].err := false;
+          misses[m].installed := false;
+          push_fill(m);
+          req[t].miss := m;
         endif;
       endfor;
-      if done then
-        req[t].phase := MISS_WAIT;
-        clear_result(res);
+      assert done "miss finds no miss table entry";
+      req[t].phase := MISS_WAIT;
+    endif;
+    clear_result(res);
+    if offset_of(req[t].tile) = TRIGGER & line_of(req[t].tile) < LINES-1 then
+      probe_start := true;
+      probe_line := line_of(req[t].tile) + 1;
+    endif;
+  endif;
+
+  -- The head of one slice queue issues in a cycle without a hit's first read, from the
+  -- cycle after it was queued. A short tile issues only once a short tile is counted,
+  -- so that ready stays low, while no request can be taken and none is on its way to
+  -- the allocation stage, and once its slice has the beats it lacks. A short tile that
+  -- lacks them goes to the back of its queue when another tile waits there and none
+  -- enters it in this cycle.
+  done := false;
+  for y: slice_t do
+    if queued_now[y] then
+      t := sq[y].tag[0];
+      b := beats_known(t);
+      rotate[y] := queued_n[y] >= 2 & b > req[t].reserve
+                 & !(shorts_now > 0 & !ready & ir.op != OP_LOOKUP & cmp.op != OP_LOOKUP
+                     & slices[y].avail >= b - req[t].reserve);
+    endif;
+    if !done & !first_load & queued_now[y] then
+      t := sq[y].tag[0];
+      b := beats_known(t);
+      if (b = 0 | !first.valid)
+         & (b <= req[t].reserve
+            | (shorts_now > 0 & !ready & ir.op != OP_LOOKUP & cmp.op != OP_LOOKUP
+               & slices[y].avail >= b - req[t].reserve)) then
+        done := true;
+        dequeue(y);
+        allocate(t);
+        if b > 0 then
+          first.valid := true;
+          first.tag := t;
+          first_load := true;
+        endif;
       endif;
     endif;
-  elsif !first.valid then
-    -- fill waiters use the allocation cycle when no lookup result holds it
-    done := false;
-    for k: miss_t do
-      for w: tag_t do
-        if !done & misses[k].valid & misses[k].returned
-           & req[w].phase = MISS_WAIT & req[w].miss = k then
+  endfor;
+
+  -- One waiter of a returned fill a cycle goes to its slice's queue.
+  done := false;
+  for m: miss_t do
+    for w: tag_t do
+      if !done & misses[m].valid & misses[m].returned
+         & req[w].phase = MISS_WAIT & req[w].miss = m then
+        done := true;
+        if misses[m].err then
+          req[w].err := true;
+        else
+          req[w].entry := misses[m].snap[offset_of(req[w].tile)];
+        endif;
+        enqueue(w, 1);
+        entered[req[w].slice] := true;
+      endif;
+    endfor;
+  endfor;
+
+  -- SHORT TILE ROTATION
+
+  for y: slice_t do
+    if rotate[y] & !entered[y] then
+      t := sq[y].tag[0];
+      dequeue(y);
+      sq[y].tag[sq[y].n] := t;
+      sq[y].n := sq[y].n + 1;
+    endif;
+  endfor;
+
+  -- PREFETCH
+
+  -- A probe that missed takes an entry with no waiter when no entry holds its line
+  -- and every request not yet looked up, or that may be taken at the coming edge,
+  -- still finds a free entry.
+  if probe.stage = P_RESULT then
+    if !probe.hit & !line_held(probe.line) & free_misses() > unresolved() + (ready_was ? 1 : 0) then
+      done := false;
+      for m: miss_t do
+        if !done & !misses[m].valid then
           done := true;
-          if misses[k].err then
-            req[w].err := true;
-          else
-            req[w].entry := misses[k].snap[offset_of(req[w].tile)];
-          endif;
-          undefine req[w].miss;
-          allocate(w);
-          if !req[w].err then
-            first.valid := true;
-            first.tag := w;
-          endif;
+          misses[m].valid := true;
+          misses[m].line := probe.line;
+          misses[m].dropped := false;
+          misses[m].prefetch := true;
+          misses[m].sent := false;
+          misses[m].served := false;
+          misses[m].returned := false;
+          misses[m].err := false;
+          misses[m].installed := false;
+          push_fill(m);
         endif;
       endfor;
-    endfor;
+    endif;
+    undefine probe;
+    probe.stage := P_NONE;
   endif;
 
   -- COMPARE CYCLE
 
-  if cmp.op = OP_LOOKUP & !res.valid then
+  -- A returned fill that no entry write has dropped answers as a hit.
+  if cmp.op = OP_LOOKUP then
     t := cmp.tag;
     res.valid := true;
     res.tag := t;
@@ -501,6 +834,10 @@ begin
         res.entry := cmp.word[w].entry[offset_of(req[t].tile)];
       endif;
     endfor;
+    if !res.hit & table_hit(req[t].tile, dropped_now) then
+      res.hit := true;
+      res.entry := table_entry(req[t].tile, dropped_now);
+    endif;
     if !res.hit then
       undefine req[t].age;
       undefine req[t].excused;
@@ -520,15 +857,44 @@ begin
     clear_stage(cmp);
   endif;
 
+  -- The look's result counts only while the same request still waits.
+  undefine look3;
+  look3.valid := false;
+  if look2.valid & pin_now then
+    look3.valid := true;
+    look3.reserve := MAXB;
+    if !isundefined(look2.way) then
+      if valid_now[look2.way] then
+        look3.reserve := beats_of(look2.entry);
+      endif;
+    endif;
+    if table_hit(pin.tile, dropped_now) then
+      look3.reserve := beats_of(table_entry(pin.tile, dropped_now));
+    endif;
+  endif;
+  undefine look2;
+  look2.valid := false;
+
+  if probe.stage = P_READ then
+    probe.hit := exists w: way_t do valid_now[w] & probe.match[w] endexists;
+    undefine probe.match;
+    probe.stage := P_RESULT;
+  endif;
+
   -- SRAM CYCLE
 
+  -- Lookups go first, then invalidation reads, probes and installs. An install waits
+  -- through every compare cycle. A waiting request's look comes last and gives way to
+  -- any of them that waits, and then reads as a miss.
+  if pin_now & !ready then
+    look2.valid := true;
+    look2.read := false;
+  endif;
   if ir.op = OP_LOOKUP then
-    if cmp.op = OP_NONE then
-      cmp.op := OP_LOOKUP;
-      cmp.tag := ir.tag;
-      cmp.word := sram;
-      clear_stage(ir);
-    endif;
+    cmp.op := OP_LOOKUP;
+    cmp.tag := ir.tag;
+    cmp.word := sram;
+    clear_stage(ir);
   elsif iq_n > 0 & cmp.op = OP_NONE then
     cmp.op := OP_INVAL;
     cmp.line := line_of(iq[0]);
@@ -538,11 +904,17 @@ begin
     endfor;
     undefine iq[TILES-1];
     iq_n := iq_n - 1;
-  else
+  elsif probe.stage = P_WAIT then
+    probe_read := true;
+    for w: way_t do
+      probe.match[w] := !isundefined(sram[w].line) & sram[w].line = probe.line;
+    endfor;
+    probe.stage := P_READ;
+  elsif install_waits & !cmp_busy & !look_cmp & iq_n = 0 & probe.stage = P_NONE then
     done := false;
-    for k: miss_t do
-      if !done & misses[k].valid & misses[k].returned & !misses[k].err
-         & !misses[k].installed & !dropped_now[k] then
+    for m: miss_t do
+      if !done & misses[m].valid & misses[m].returned & !misses[m].err
+         & !misses[m].installed & !dropped_now[m] then
         done := true;
         found := false;
         for w: way_t do
@@ -552,65 +924,130 @@ begin
           endif;
         endfor;
         assert found "no free way for a line that is not cached";
-        sram[victim].line := misses[k].line;
-        sram[victim].entry := misses[k].snap;
+        sram[victim].line := misses[m].line;
+        sram[victim].entry := misses[m].snap;
         valid[victim] := true;
-        misses[k].installed := true;
-        misses[k].settle := 1;
+        misses[m].installed := true;
+        misses[m].settle := 1;
       endif;
     endfor;
+  elsif look2.valid & iq_n = 0 & !cmp_inval & !install_waits then
+    look2.read := true;
+    for w: way_t do
+      if !isundefined(sram[w].line) then
+        if sram[w].line = line_of(pin.tile) then
+          look2.way := w;
+          look2.entry := sram[w].entry[offset_of(pin.tile)];
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- NEXT-LINE PROBE
+
+  -- A newer probe replaces one still waiting, and one that comes while a probe has
+  -- read the SRAM is dropped.
+  if probe_start & !probe_busy & !probe_read then
+    undefine probe;
+    probe.stage := P_WAIT;
+    probe.line := probe_line;
   endif;
 
   -- MISS TABLE RETIRE
 
   -- An installed entry stays one more cycle, so a lookup that read the SRAM just
   -- before the install joins it instead of fetching the line again.
-  for k: miss_t do
-    if misses[k].valid & misses[k].installed & misses[k].settle > 0 then
-      misses[k].settle := misses[k].settle - 1;
-    elsif misses[k].valid & misses[k].returned & waiters(k) = 0
-       & (misses[k].installed | misses[k].dropped | misses[k].err) then
-      clear_miss(k);
+  for m: miss_t do
+    if misses[m].valid & misses[m].installed & misses[m].settle > 0 then
+      misses[m].settle := misses[m].settle - 1;
+    elsif misses[m].valid & misses[m].returned & waiters(m) = 0
+       & (misses[m].installed | misses[m].dropped | misses[m].err) then
+      clear_miss(m);
     endif;
   endfor;
 
   -- REQUEST ACCEPT
 
-  -- The request goes to the first slice with room after the one chosen last, and
-  -- every request not yet past the miss table must find a free entry there.
+  -- The slice is chosen in the cycle that ready is high, from the room as it was at
+  -- the cycle's start: among the slices with room for the reservation and a
+  -- descriptor, the most free descriptors, then the least ring room, then rotation
+  -- after the slice chosen last.
   found := false;
   for i := 1 to SLICES do
-    s := (rr + i) % SLICES;
-    if !found & slices[s].avail >= MAXB & slices[s].descs >= 1 then
-      found := true;
-      chosen := s;
+    cand := (rr + i) % SLICES;
+    if avail_now[cand] >= next_reserve & descs_now[cand] >= 1 then
+      if !found then
+        found := true;
+        s := cand;
+      elsif descs_now[cand] > descs_now[s] | (descs_now[cand] = descs_now[s] & avail_now[cand] < avail_now[s]) then
+        s := cand;
+      endif;
     endif;
   endfor;
-  ready := ir.op = OP_NONE & found & free_misses() > unresolved();
-  if take & ready then
+  if present & ready_was then
+    assert found "request taken with no slice that has room for its reservation";
+    assert slices[s].avail >= next_reserve & slices[s].descs >= 1
+      "slice choice counts on beats that a short tile took";
+    slices[s].avail := slices[s].avail - next_reserve;
+    slices[s].descs := slices[s].descs - 1;
+    rr := s;
     req[t_in].phase := FRONT;
     req[t_in].tile := n_in;
-    req[t_in].slice := chosen;
+    req[t_in].slice := s;
+    req[t_in].reserve := next_reserve;
     req[t_in].newest := wr[n_in] = W_DONE;
     req[t_in].err := false;
     req[t_in].age := 0;
     req[t_in].excused := false;
-    slices[chosen].avail := slices[chosen].avail - MAXB;
-    slices[chosen].descs := slices[chosen].descs - 1;
-    rr := chosen;
     ir.op := OP_LOOKUP;
     ir.tag := t_in;
   endif;
 
+  -- Ready rises when some slice has room for the reservation of the waiting request,
+  -- and stays high only while room is left for two longest tiles. A short tile holds
+  -- it low, and the miss table keeps an entry for every request not yet looked up.
+  room_count := 0;
+  room_two := false;
+  any_fit := false;
+  for y: slice_t do
+    if avail_now[y] >= MAXB & descs_now[y] >= 1 then room_count := room_count + 1; endif;
+    if avail_now[y] >= 2 * MAXB & descs_now[y] >= 2 then room_two := true; endif;
+    if avail_now[y] >= next_reserve & descs_now[y] >= 1 then any_fit := true; endif;
+  endfor;
+  ready_next := shorts_now = 0
+              & free_misses_now > lookups_open + (probe_result_now ? 1 : 0)
+              & (ready_was ? (room_count >= 2 | room_two) : any_fit);
+
+  -- The look sizes the reservation only while the same request has waited since, and
+  -- the size is held while ready rises.
+  if ready_was then
+    next_reserve := MAXB;
+  elsif !ready_next then
+    if look3_now.valid & pin_now then
+      next_reserve := look3_now.reserve;
+    elsif !pin_now then
+      next_reserve := MAXB;
+    endif;
+  endif;
+  ready := ready_next;
+
+  undefine pin;
+  pin.valid := false;
+  if present & !(ready_was) then
+    pin.valid := true;
+    pin.tag := t_in;
+    pin.tile := n_in;
+  endif;
+
   -- HIT TIMER
 
-  for x: tag_t do
-    if !isundefined(req[x].age) & !(take & ready & x = t_in) then
-      if req[x].age < HIT_CYCLES then
-        req[x].age := req[x].age + 1;
+  for y: tag_t do
+    if !isundefined(req[y].age) & !(present & ready_was & y = t_in) then
+      if req[y].age < HIT_CYCLES then
+        req[y].age := req[y].age + 1;
       endif;
       if !arready then
-        req[x].excused := true;
+        req[y].excused := true;
       endif;
     endif;
   endfor;
@@ -676,7 +1113,8 @@ begin
   case E_WRITE:
     switch wr[REWRITTEN]
     case W_IDLE:
-      if forall x: tag_t do req[x].phase = IDLE | req[x].tile != REWRITTEN endforall then
+      if (forall x: tag_t do req[x].phase = IDLE | req[x].tile != REWRITTEN endforall)
+         & !(pin.valid & pin.tile = REWRITTEN) & !(present & n_in = REWRITTEN) then
         wr[REWRITTEN] := W_ENTRY;
       endif;
     case W_ENTRY:
@@ -684,9 +1122,9 @@ begin
       wr[REWRITTEN] := W_ENTRY_MEM;
     case W_ENTRY_MEM:
       -- entry write response drops the fills of the line
-      for k: miss_t do
-        if misses[k].valid & misses[k].line = line_of(REWRITTEN) & !misses[k].installed then
-          misses[k].dropped := true;
+      for m: miss_t do
+        if misses[m].valid & misses[m].line = line_of(REWRITTEN) & !misses[m].installed then
+          misses[m].dropped := true;
         endif;
       endfor;
       iq[iq_n] := REWRITTEN;
@@ -715,6 +1153,8 @@ rule "drained"
   draining
   & (forall t: tag_t do req[t].phase = IDLE endforall)
   & (forall k: miss_t do !misses[k].valid endforall)
+  & probe.stage = P_NONE
+  & !pin.valid
   & (wr[REWRITTEN] = W_IDLE | wr[REWRITTEN] = W_DONE)
 ==>
 begin
@@ -734,6 +1174,20 @@ begin
   clear_stage(cmp);
   clear_result(res);
   clear_result(first);
+  undefine probe;
+  probe.stage := P_NONE;
+  undefine pin;
+  pin.valid := false;
+  ready := false;
+  next_reserve := MAXB;
+  undefine look2;
+  look2.valid := false;
+  undefine look3;
+  look3.valid := false;
+  for s: slice_t do
+    undefine sq[s];
+    sq[s].n := 0;
+  endfor;
   undefine ar;
   ar.kind := AR_NONE;
   undefine arpin;
@@ -780,8 +1234,9 @@ invariant "line held in two ways"
 
 invariant "request lost or duplicated in the front end"
   forall t: tag_t do
-    ((req[t].phase = FRONT | req[t].phase = MISS_WAIT) -> front_places(t) = 1)
-    & ((req[t].phase = IDLE | req[t].phase = ISSUED) -> front_places(t) = 0)
+    ((req[t].phase = FRONT | req[t].phase = MISS_WAIT) -> (front_places(t) = 1 & queue_places(t) = 0))
+    & (req[t].phase = QUEUED -> (front_places(t) = 0 & queue_places(t) = 1))
+    & ((req[t].phase = IDLE | req[t].phase = ISSUED) -> (front_places(t) = 0 & queue_places(t) = 0))
   endforall;
 
 invariant "first read lost or duplicated"
@@ -797,13 +1252,49 @@ invariant "fill lost or duplicated on its way to memory"
 
 invariant "ring credit lost"
   forall s: slice_t do
-    slices[s].avail + MAXB * reserved(s) + allocated(s) = RING
+    slices[s].avail + reserved(s) + allocated(s) = RING
   endforall;
 
 invariant "descriptor credit lost"
   forall s: slice_t do
-    slices[s].descs + reserved(s) + slices[s].desc_n = DESCS
+    slices[s].descs + waiting(s) + slices[s].desc_n = DESCS
+  endforall;
+
+invariant "accepted requests exceed the free miss table entries"
+  free_misses() >= unresolved();
+
+invariant "fill outstanding for a cached line"
+  forall k: miss_t do
+    !(misses[k].valid & !misses[k].installed & !misses[k].dropped
+      & exists w: way_t do valid[w] & sram[w].line = misses[k].line endexists)
   endforall;
 
 invariant "ring ownership differs from descriptors"
   forall s: slice_t do owned(s) = allocated(s) endforall;
+
+-- COVERAGE
+
+-- Each of these must be reached, or the run fails.
+cover "prefetch fill outstanding"
+  exists k: miss_t do misses[k].valid & misses[k].prefetch & !misses[k].returned endexists;
+
+cover "prefetch installed with no waiter"
+  exists k: miss_t do misses[k].valid & misses[k].prefetch & misses[k].installed & waiters(k) = 0 endexists;
+
+cover "prefetch dropped at the entry write's response"
+  exists k: miss_t do misses[k].valid & misses[k].prefetch & misses[k].dropped endexists;
+
+cover "miss joined a prefetch"
+  exists k: miss_t do misses[k].valid & misses[k].prefetch & waiters(k) > 0 endexists;
+
+cover "prefetch fill error"
+  !FILL_ERRORS | exists k: miss_t do misses[k].valid & misses[k].prefetch & misses[k].err endexists;
+
+cover "look sized a reservation below the longest tile"
+  exists t: tag_t do req[t].phase = FRONT & req[t].reserve < MAXB endexists;
+
+cover "short tile waiting"
+  !WITHDRAW | shorts() > 0;
+
+cover "short tile waiting beside a waiting miss"
+  !WITHDRAW | (shorts() > 0 & exists t: tag_t do req[t].phase = MISS_WAIT endexists);

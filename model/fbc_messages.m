@@ -3,16 +3,19 @@
 const
   SLICES: 2;
   TAGS: 2;
-  TILES: 2;
+  TILES: 4;
   TILES_PER_LINE: 2;
-  LINES: 1;
+  LINES: 2;
   WAYS: 2;
   RING: 3;              -- ring beats per slice
   DESCS: 2;             -- descriptor slots per slice
   MAXB: 2;              -- beats of the longest tile
   MISSES: 2;            -- miss table entries
   RETB: 2;              -- return beats per tile
-  REWRITTEN: 0;         -- the tile that the encoder rewrites
+  FIRST_ASKED: 1;       -- requests ask for tiles 1 and 2 only
+  LAST_ASKED: 2;
+  REWRITTEN: 2;         -- the tile that the encoder rewrites
+  TRIGGER: 1;           -- offset in its line of a tile whose lookup probes the next line
   FILL_ERRORS: true;
   CFG_COPIES: true;
 
@@ -20,6 +23,7 @@ type
   slice_t: 0..SLICES-1;
   tag_t: scalarset(TAGS);
   tile_t: 0..TILES-1;
+  asked_t: FIRST_ASKED..LAST_ASKED;
   line_t: 0..LINES-1;
   offset_t: 0..TILES_PER_LINE-1;
   way_t: 0..WAYS-1;
@@ -34,7 +38,8 @@ type
   request_t: record
     phase: phase_t;
     tile: tile_t;
-    slice: slice_t;
+    slice: slice_t;     -- chosen at acceptance
+    reserve: beats_t;   -- ring beats reserved at acceptance
     newest: boolean;    -- rec_done of the tile came before the request
     entry: version_t;
     err: boolean;       -- error tile, no reads
@@ -57,9 +62,16 @@ type
     valid: boolean;
     line: line_t;
     dropped: boolean;
+    prefetch: boolean;  -- allocated by a probe, with no waiter
     stale: boolean;
     served: boolean;
     snap: array [offset_t] of version_t;
+  end;
+
+  probe_t: record
+    pending: boolean;
+    line: line_t;
+    stale: boolean;     -- address formed before the last configuration copy
   end;
 
   read_t: record
@@ -80,7 +92,7 @@ type
   end;
 
   slice_rec_t: record
-    avail: 0..RING;                  -- ring credit after worst-case reservations
+    avail: 0..RING;                  -- free ring beats
     descs: 0..DESCS;                 -- descriptor credit
     wp: ring_t;
     owner: array [ring_t] of tag_t;  -- undefined when free
@@ -106,6 +118,7 @@ var
   rr: slice_t;          -- slice chosen last
   cache: array [way_t] of way_rec_t;
   fills: array [miss_t] of fill_t;
+  probe: probe_t;       -- next-line probe
   fq: array [0..MISSES-1] of miss_t;
   fq_n: 0..MISSES;
   slices: array [slice_t] of slice_rec_t;
@@ -133,17 +146,40 @@ begin
   if v = 0 then return 1; else return 2; endif;
 end;
 
-function reserved(s: slice_t): 0..TAGS;
+-- ring beats and descriptors held by requests taken and not yet given their beats
+function reserved(s: slice_t): 0..TAGS*MAXB;
+var sum: 0..TAGS*MAXB;
+begin
+  sum := 0;
+  for t: tag_t do
+    if (req[t].phase = LOOKUP | req[t].phase = MISS_WAIT | req[t].phase = READY) & req[t].slice = s then
+      sum := sum + req[t].reserve;
+    endif;
+  endfor;
+  return sum;
+end;
+
+function waiting(s: slice_t): 0..TAGS;
 var count: 0..TAGS;
 begin
   count := 0;
   for t: tag_t do
-    if req[t].phase != IDLE & req[t].slice = s
-       & (req[t].phase = LOOKUP | req[t].phase = MISS_WAIT | req[t].phase = READY) then
+    if (req[t].phase = LOOKUP | req[t].phase = MISS_WAIT | req[t].phase = READY) & req[t].slice = s then
       count := count + 1;
     endif;
   endfor;
   return count;
+end;
+
+function beats_known(t: tag_t): beats_t;
+begin
+  if req[t].err then return 0; else return beats_of(req[t].entry); endif;
+end;
+
+-- a tile with more beats than its request reserved
+function short(t: tag_t): boolean;
+begin
+  return req[t].phase = READY & beats_known(t) > req[t].reserve;
 end;
 
 function allocated(s: slice_t): 0..RING;
@@ -187,7 +223,8 @@ function front_idle(): boolean;
 begin
   return lq_n = 0
        & (forall t: tag_t do req[t].phase = IDLE | req[t].phase = ISSUED endforall)
-       & (forall m: miss_t do !fills[m].valid endforall);
+       & (forall m: miss_t do !fills[m].valid endforall)
+       & !probe.pending;
 end;
 
 procedure clear_request(t: tag_t);
@@ -224,47 +261,70 @@ end;
 
 -- REQUEST ACCEPT
 
-function has_room(s: slice_t): boolean;
+-- The request reserves the longest tile's beats, or the beats of the tile that a look
+-- found in the cache while a request waited. That may be a request withdrawn before
+-- this one, so the tile looked at is a parameter of its own. The slice is the one with
+-- room for the reservation and the most free descriptors, then the least ring room,
+-- then the first in rotation after the slice chosen last. No request is taken while a
+-- short tile waits.
+function look_reserve(looked: boolean; n: asked_t): beats_t;
+var b: beats_t;
 begin
-  return slices[s].avail >= MAXB & slices[s].descs >= 1;
+  b := MAXB;
+  if looked then
+    for w: way_t do
+      if cache[w].valid & cache[w].line = line_of(n) then
+        b := beats_of(cache[w].entry[offset_of(n)]);
+      endif;
+    endfor;
+  endif;
+  return b;
 end;
 
--- the first slice with room after the one chosen last
-function next_slice(): slice_t;
-var s: slice_t;
+function fits(s: slice_t; b: beats_t): boolean;
 begin
-  s := (rr + 1) % SLICES;
-  for i := 2 to SLICES do
-    if !has_room(s) then
-      s := (rr + i) % SLICES;
-    endif;
-  endfor;
-  return s;
+  return slices[s].avail >= b & slices[s].descs >= 1;
 end;
 
-ruleset t: tag_t; n: tile_t do
+ruleset t: tag_t; n: asked_t; looked: boolean; seen: asked_t do
   rule "mc_req"
     req[t].phase = IDLE
+    & (looked | seen = FIRST_ASKED)
     & !draining
     & !cfg_pending
-    & has_room(next_slice())
+    & (exists s: slice_t do fits(s, look_reserve(looked, seen)) endexists)
+    & (forall x: tag_t do !short(x) endforall)
     & free_fills() > lq_n
     & (wr[n] = W_IDLE | wr[n] = W_DONE)
   ==>
-  var s: slice_t;
+  var s: slice_t; r: beats_t; found: boolean; x: slice_t;
   begin
-    s := next_slice();
+    r := look_reserve(looked, seen);
+    found := false;
+    for i := 1 to SLICES do
+      x := (rr + i) % SLICES;
+      if fits(x, r) then
+        if !found then
+          found := true;
+          s := x;
+        elsif slices[x].descs > slices[s].descs
+              | (slices[x].descs = slices[s].descs & slices[x].avail < slices[s].avail) then
+          s := x;
+        endif;
+      endif;
+    endfor;
+    rr := s;
+    slices[s].avail := slices[s].avail - r;
+    slices[s].descs := slices[s].descs - 1;
     req[t].phase := LOOKUP;
     req[t].tile := n;
     req[t].slice := s;
+    req[t].reserve := r;
     req[t].newest := wr[n] = W_DONE;
     req[t].err := false;
     req[t].poisoned := false;
     req[t].issued := 0;
     req[t].next_ret := 0;
-    slices[s].avail := slices[s].avail - MAXB;
-    slices[s].descs := slices[s].descs - 1;
-    rr := s;
     lq[lq_n] := t;
     lq_n := lq_n + 1;
   end;
@@ -307,6 +367,7 @@ begin
         fills[m].valid := true;
         fills[m].line := l;
         fills[m].dropped := false;
+        fills[m].prefetch := false;
         fills[m].stale := false;
         fills[m].served := false;
         fq[fq_n] := m;
@@ -318,11 +379,49 @@ begin
     assert joined "lookup fired without progress";
   endif;
 
+  -- A newer probe replaces one still waiting.
+  if offset_of(req[t].tile) = TRIGGER & l < LINES-1 then
+    probe.pending := true;
+    probe.line := l + 1;
+    probe.stale := false;
+  endif;
+
   for i := 0 to TAGS-2 do
     if i + 1 < lq_n then lq[i] := lq[i+1]; endif;
   endfor;
   undefine lq[TAGS-1];
   lq_n := lq_n - 1;
+end;
+
+-- NEXT-LINE PROBE
+
+-- A probe that misses takes an entry with no waiter when no entry holds its line and
+-- every request not yet looked up still finds a free entry.
+rule "probe"
+  probe.pending
+==>
+var done: boolean;
+begin
+  if !(exists w: way_t do cache[w].valid & cache[w].line = probe.line endexists)
+     & !(exists m: miss_t do fills[m].valid & fills[m].line = probe.line endexists)
+     & free_fills() > lq_n then
+    done := false;
+    for m: miss_t do
+      if !done & !fills[m].valid then
+        done := true;
+        fills[m].valid := true;
+        fills[m].line := probe.line;
+        fills[m].dropped := false;
+        fills[m].prefetch := true;
+        fills[m].stale := probe.stale;
+        fills[m].served := false;
+        fq[fq_n] := m;
+        fq_n := fq_n + 1;
+      endif;
+    endfor;
+  endif;
+  undefine probe;
+  probe.pending := false;
 end;
 
 -- LENGTH-TABLE FILL (ID 4)
@@ -392,17 +491,19 @@ end;
 -- ALLOCATION AND FIRST READ
 
 ruleset t: tag_t do
+  -- The slice is chosen among those with room for the tile's own beats and a
+  -- descriptor. The one with the fewest tiles wins, and ties go by rotation after the
+  -- slice chosen last.
+  -- A tile within its reservation gives back what it does not use. A short tile waits
+  -- until its slice has the beats it lacks.
   rule "alloc"
     req[t].phase = READY
+    & (!short(t) | slices[req[t].slice].avail >= beats_known(t) - req[t].reserve)
   ==>
   var s: slice_t; b: beats_t;
   begin
     s := req[t].slice;
-    if req[t].err then
-      b := 0;
-    else
-      b := beats_of(req[t].entry);
-    endif;
+    b := beats_known(t);
 
     for i := 0 to MAXB-1 do
       if i < b then
@@ -415,7 +516,7 @@ ruleset t: tag_t do
     req[t].base := slices[s].wp;
     req[t].beats := b;
     slices[s].wp := (slices[s].wp + b) % RING;
-    slices[s].avail := slices[s].avail + MAXB - b;
+    slices[s].avail := slices[s].avail + req[t].reserve - b;
     slices[s].desc[slices[s].desc_n].tag := t;
     slices[s].desc[slices[s].desc_n].base := req[t].base;
     slices[s].desc[slices[s].desc_n].beats := b;
@@ -628,6 +729,7 @@ begin
   for m: miss_t do
     fills[m].stale := true;
   endfor;
+  probe.stale := true;
 
   for w: way_t do
     clear_way(w);
@@ -671,6 +773,8 @@ begin
   for m: miss_t do
     clear_fill(m);
   endfor;
+  undefine probe;
+  probe.pending := false;
   undefine fq;
   fq_n := 0;
   for s: slice_t do
@@ -705,13 +809,31 @@ invariant "line held in two ways"
 
 invariant "ring credit lost"
   forall s: slice_t do
-    slices[s].avail + MAXB * reserved(s) + allocated(s) = RING
+    slices[s].avail + reserved(s) + allocated(s) = RING
   endforall;
 
 invariant "descriptor credit lost"
   forall s: slice_t do
-    slices[s].descs + reserved(s) + slices[s].desc_n + (slices[s].tail ? 1 : 0) = DESCS
+    slices[s].descs + waiting(s) + slices[s].desc_n + (slices[s].tail ? 1 : 0) = DESCS
   endforall;
+
+-- COVERAGE
+
+-- Each of these must be reached, or the run fails.
+cover "prefetch fill outstanding"
+  exists m: miss_t do fills[m].valid & fills[m].prefetch endexists;
+
+cover "prefetch dropped at the invalidation"
+  exists m: miss_t do fills[m].valid & fills[m].prefetch & fills[m].dropped endexists;
+
+cover "miss joined a prefetch"
+  exists t: tag_t do req[t].phase = MISS_WAIT & fills[req[t].miss].prefetch endexists;
+
+cover "look sized a reservation below the longest tile"
+  exists t: tag_t do req[t].phase = LOOKUP & req[t].reserve < MAXB endexists;
+
+cover "short tile waiting"
+  exists t: tag_t do short(t) endexists;
 
 invariant "ring ownership differs from descriptors"
   forall s: slice_t do owned(s) = allocated(s) endforall;
