@@ -291,7 +291,8 @@ at which ``mc_req_ready`` is high after being low. While a request waits with
 ``mc_req_ready`` low, the block looks up its entry, and that request reserves
 the tile's own beats (none for an error tile) if the look found the entry, or
 10 beats if it did not. The look counts only if the request was on the pins and
-not taken at the fourth, third and second edges before ``mc_req_ready`` rose.
+not taken at the fourth, third and second edges before ``mc_req_ready`` rose,
+and no configuration copy was applied in that time.
 When the entry is known, the tile keeps its own beats and gives back the rest.
 
 Among the slices with room, a request goes to the slice that holds the fewest

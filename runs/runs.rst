@@ -452,3 +452,13 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0 at every level
      - 13,672.5 (top, the flow's standard-cell figure)
+   * - 31
+     - ee474a2
+     - all
+     - GDS; whole sign-off of every level with ``--record``
+     - slice -6.4 (flow; sign-off +2.4), encoder +68.9, top +41.4 (sign-off +55.5), flat +20.2
+     -
+     - slice +8.3, encoder +13.7, top +9.7, flat +7.3
+     -
+     - router: 0 at every level
+     - 14,069 (top, the flow's standard-cell figure)
