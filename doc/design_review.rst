@@ -333,14 +333,22 @@ errors and one for budgets. Every fix is in
        earlier RTL, 603 of 607 requests returned)
    * - S
      - The look is matched to the waiting request by valid and handshake
-       alone, so a slot or tile changed while valid stays high keeps the old
-       look, and a hit can miss the 6 cycles with no stated exception.
-     - moderate
-     - The tile is then short and safe. The interface states that a request
-       withdrawn, replaced or changed after its look may take longer than 6
-       cycles to its first read.
-     - ``tests/unit/front_tb.sv`` (short tiles from a withdrawn and replaced
-       request)
+       alone. A slot or tile changed while valid stays high keeps the old
+       look, and a request presented just after a withdrawal is taken on the
+       look of the one before: with 27 of 32 beats held in every slice, a 3-beat
+       request withdrawn for one edge and followed by a raw hit gave that hit
+       its first read 177 cycles after it was taken.
+     - serious
+     - The interface's rule 5 holds a request unchanged while valid is high,
+       and ``mc_req_ready`` is gated low at the edge after a rise on a look's
+       reservation under 10 beats if valid was low at either of the two edges
+       before, so a request that follows a withdrawal is taken only on room
+       for any tile or on a look of its own. A tile is short only if the
+       motion compensation breaks its rules.
+     - ``tests/unit/front_tb.sv`` (``test_withdraw_hit``: fails on the earlier
+       RTL, 3 of 48 cases taken on 1 beat with the first read 28 edges late),
+       the top bench's ``withdraw`` run, and the pipeline model's run with
+       withdrawals (``hit misses its AR cycle`` without the gate)
    * - T
      - A look made before a configuration copy is applied, or from fill data
        that is then dropped or failed, sizes a reservation from old entries.

@@ -383,19 +383,18 @@ Motion compensation
 
 The motion compensation must keep these rules, which the block does not check:
 
-1. No request for a tile between that tile's first ``rec`` beat and its ``rec_done``.
+1. No request for a tile, taken or waiting, between that tile's first ``rec`` beat and its ``rec_done``.
 2. A tile's first ``rec`` beat only after the last ``mc_ret`` beat of every earlier request for that
    tile.
 3. A tag is not used again before the 16th beat of its earlier request.
 4. Every ``mc_ret`` beat is taken in the cycle that it comes. ``mc_ret`` and ``rec_done`` have no
    ready, so space is reserved at request time.
+5. A request stays the same while ``mc_req_valid`` is high and it is not taken. To withdraw it,
+   ``mc_req_valid`` falls for at least one edge, and another request may follow at the next edge.
 
 A tile begun on ``rec`` should be completed, because a configuration change waits for it.
 
-``mc_req_valid`` may fall before its transfer. While a request waits with ``mc_req_ready`` low, the
-block looks up its entry and reserves only the tile's own ring beats for it. A request that is
-withdrawn and replaced, or changed, in the few edges before ``mc_req_ready`` rises may therefore
-be taken with too few beats reserved. Its first read may then come later than 6 cycles, and
-``mc_req_ready`` stays low until its slice has the beats (``interface.rst``, Tile requests). A
-motion compensation that holds each request on the pins until it is taken keeps every hit within
-6 cycles while ``axi_arready`` is high.
+While a request waits with ``mc_req_ready`` low, the block looks up its entry and reserves only
+the tile's own ring beats for it. A withdrawal in the last edges before ``mc_req_ready`` would rise
+on that look keeps it low for that edge, so the next request is taken only once room for it is
+certain. Every hit then issues its first read within 6 cycles while ``axi_arready`` is high.

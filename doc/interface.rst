@@ -12,7 +12,8 @@ All main-domain ports are sampled and driven on the rising edge of ``clk``, and
 a valid/ready transfer takes place at an edge where both are high.
 ``mc_req_valid`` and ``rec_valid`` may fall before their transfer, and nothing
 is then taken. Every output comes from a register next to its pin, except for
-the reset forcing described under Resets.
+the reset forcing described under Resets and the gating of ``mc_req_ready`` by
+the two registered ``mc_req_valid`` samples (Tile requests).
 
 Ports
 -----
@@ -291,8 +292,13 @@ at which ``mc_req_ready`` is high after being low. While a request waits with
 ``mc_req_ready`` low, the block looks up its entry, and that request reserves
 the tile's own beats (none for an error tile) if the look found the entry, or
 10 beats if it did not. The look counts only if the request was on the pins and
-not taken at the fourth, third and second edges before ``mc_req_ready`` rose,
-and no configuration copy was applied in that time.
+not taken at every edge from the look to the edge that takes it, and no
+configuration copy was applied in that time. So when ``mc_req_ready`` is about
+to rise on a reservation under 10 beats, it stays low at that edge if
+``mc_req_valid`` was low at either of the two edges before it, and a request
+that follows a withdrawal is taken only on a reservation that holds any tile,
+or on a look of its own. Rule 5 (Motion-compensation rules) keeps the request
+the same while valid stays high.
 When the entry is known, the tile keeps its own beats and gives back the rest.
 
 Among the slices with room, a request goes to the slice that holds the fewest
@@ -316,20 +322,18 @@ is.
   beats (two slices with room for one, or one with 20 beats and two
   descriptors), in both cases with the requests taken at the two edges before
   counted against their slices,
+- at the first edge after it rises on a look's reservation under 10 beats,
+  ``mc_req_valid`` was high at the two edges before (above),
 - the miss table, whose 4 entries also serve the reads ahead of requests (AXI
   usage), can take a miss from every request accepted and not yet looked up
   and from the one that may be taken at the next edge,
 - the 12 entries for misses that wait on a fill have one free for every
   request that can still miss,
-- no tile waits for more beats than its request reserved (below).
+- no tile waits for more beats than its request reserved (Motion-compensation
+  rules).
 
 A hit issues its first read within 6 edges of the edge that takes its request
-while ``axi_arready`` is high, with one exception. If the request taken is not
-the one that was looked up, because the waiting request was withdrawn and
-replaced, or changed, after those edges, its tile may have more beats than were
-reserved for it. Such a tile waits until its slice has the beats that it lacks,
-``mc_req_ready`` stays low meanwhile, and its first read may come more than 6
-edges after its request was taken. Later hits of its slice can pass it.
+while ``axi_arready`` is high.
 
 At most 56 requests are taken and not yet returned in full. A slice holds at
 most 8 tiles with descriptors, and frees a tile's descriptor before its return
@@ -381,16 +385,25 @@ Motion-compensation rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The motion compensation must keep these rules. The block does not check them,
-and the testbench checks the first two with assertions.
+and the testbench checks rules 1, 2 and 5 with assertions.
 
-1. No request for a tile is made between that tile's first ``rec`` beat and
-   its ``rec_done``.
+1. No request for a tile is made, or waits on the pins, between that tile's
+   first ``rec`` beat and its ``rec_done``.
 2. A tile's first ``rec`` beat comes only after the last ``mc_ret`` beat of
    every earlier request for that tile.
 3. A tag is not used again before the 16th beat of its earlier request has
    come.
 4. Every ``mc_ret`` beat is taken when it comes. Space is reserved at request
    time.
+5. While ``mc_req_valid`` is high and the request is not taken, its slot, tile
+   and tag stay the same. A request is withdrawn by taking ``mc_req_valid`` low
+   for at least one edge, and another request may follow at the next edge.
+
+If rule 5 is broken, a request can be taken on the look of another one, and its
+tile can have more beats than were reserved. Such a tile waits until its slice
+has the beats that it lacks, ``mc_req_ready`` stays low meanwhile, and its first
+read can come more than 6 edges after its request was taken. Later hits of its
+slice can pass it. The block stays consistent and returns every tile.
 
 A configuration copy waits for a ``rec`` tile in progress, so a tile once begun
 should be completed.
@@ -686,9 +699,7 @@ Where requests meet
    * - Two requests on one slice
      - The slice decodes and returns its tiles in descriptor order. A tile's
        descriptor goes out when its entry is known, so among hits the order is
-       request order, and a hit can pass an earlier miss of the same slice. A
-       hit can also pass an earlier tile that waits for more beats than its
-       request reserved (Tile requests).
+       request order, and a hit can pass an earlier miss of the same slice.
    * - Hit under miss on one cache line
      - A lookup that hits is served at once, whatever misses are outstanding.
    * - Two misses on one cache line
@@ -839,6 +850,5 @@ The testbench measures these figures over its sustained workload, at
    * - ``hit_ar_cycles``
      - the largest number of clock edges from the request handshake to the
        handshake of the tile's first read, over the requests that hit while
-       ``axi_arready`` stays high, other than the exception under Tile
-       requests
+       ``axi_arready`` stays high
      - at most 6

@@ -164,7 +164,10 @@ cycle as rule parameters: the request on the pins (tag and tile, or none),
 ``axi_arready``, and one event of the memory, the slices or the write path.
 The requester holds a request that was not taken while its valid stays high.
 In the run ``fbc_front_pipe_withdraw`` it may also drop valid and present
-another request after a cycle low, which the interface allows. Within the rule the stages
+another request after a cycle low, which the interface allows (rule 5). Ready
+that rose on a look's reservation below a longest tile is offered only if the
+pin held a request both when ready was formed and in the cycle after, as the
+front end gates ``mc_req_ready``. Within the rule the stages
 are updated from the AR pin register back to the input register, so a stage
 can move into a register that empties in the same cycle. The valid bits and
 the miss table's drop flags are read as they were at the start of the cycle,
@@ -278,6 +281,9 @@ Properties
    * - A short tile takes only free beats
      - assertion at its issue
      - pipeline
+   * - No tile short of its reservation under the interface's rules
+     - invariant
+     - pipeline
    * - Reservations, ring space and descriptors always returned
      - free plus reserved plus allocated equals the pool
      - both
@@ -310,7 +316,7 @@ Properties
    * - No request or fill lost in the front end
      - every request in exactly one place, every fill in exactly one queue
      - pipeline
-   * - A hit that is not short reaches its AR handshake within 6 cycles
+   * - Every hit reaches its AR handshake within 6 cycles
      - invariant on a per-request cycle counter, waived when ``axi_arready``
        was low during the wait
      - pipeline
@@ -322,10 +328,11 @@ Properties
 
 Each model also has coverage points, which the run must reach: a prefetch
 fill outstanding, a prefetch dropped before its install, a miss that joins a
-prefetch, a request taken with a reservation below a longest tile, and a short
-tile waiting. The pipeline model adds a prefetch installed with no waiter, a
-prefetch fill error (run with fill errors) and a short tile waiting beside a
-waiting miss (run with withdrawals).
+prefetch, and a request taken with a reservation below a longest tile. The
+message model also has a short tile waiting, since it takes the look as a rule
+parameter. The pipeline model adds a prefetch installed with no waiter, a
+prefetch fill error (run with fill errors) and a request withdrawn while ready
+rises on a look (run with withdrawals).
 
 Rumur's own liveness check (every request can still finish from every state)
 passed on an earlier form of the message model with fill errors in 140 s,
@@ -358,19 +365,19 @@ other work on the machine:
      - 39 s
    * - ``fbc_front_pipe``
      - no error
-     - 732,922
-     - 12,363,576
-     - 73 s
+     - 799,666
+     - 13,451,396
+     - 79 s
    * - ``fbc_front_pipe_withdraw``
      - no error
-     - 1,080,502
-     - 25,429,757
-     - 111 s
+     - 1,018,424
+     - 24,521,008
+     - 105 s
 
-Every run reached all its coverage points, and ``make model`` passed in 5 min
-19 s. The run ``fbc_front_pipe`` has no withdrawn requests and so no short
-tiles, which is why the rule that a short tile waits until it is counted
-leaves its figures unchanged.
+Every run reached all its coverage points, and ``make model`` passed in about
+4.5 minutes. The pipeline model reaches no short tile in either run, so its
+short-tile path is unchecked there. The unit bench makes short tiles by
+changing a waiting request while valid stays high.
 
 A form of the message model with three tags and two slices had not finished
 after 300 s at 35.6 million states, and a pipeline model with three tags grew
@@ -432,6 +439,11 @@ environment could free tiles only on slice 0, so an error tile on slice 1 never
 left after a fill error. The environment was fixed. The trace is kept as a
 test of a fill error with waiters on two slices.
 
+The two traces below were found while a request that followed a withdrawal
+could still be taken on the look of the one before. With the gate on
+``mc_req_ready`` the pipeline model reaches neither, and the unit bench keeps
+them as tests with the waiting request changed while valid stays high.
+
 ``model_short_tile_blocks_queue`` (pipeline model, run
 ``fbc_front_pipe_withdraw``, deadlock, found before the short tile moved to
 the back of its queue). A request for tile 1 (1 beat)
@@ -488,6 +500,10 @@ models, which are not kept in the repository:
   no slice that has room for its reservation" in the run with withdrawals
   (``model_reservation_held_while_ready_rises``), and so does a ready that
   rises while a short tile waits
+- a ready that is offered after a withdrawal on the look of the request
+  before gives "hit misses its AR cycle" in the run with withdrawals after
+  55,871 states in 8 s. The mutations of the short-tile path in the pipeline
+  model below were found before that gate and need it taken off again
 - a short tile that takes its beats while ready is high gives "slice choice
   counts on beats that a short tile took" in the run with withdrawals
 - a short tile that takes its beats without checking its slice's room gives
@@ -621,8 +637,7 @@ Not checked
 
 - Eviction and LRU, since the two lines fit the two ways. A request whose
   line is evicted between its look and its lookup, and a miss whose entry is
-  rewritten before it resolves, are therefore not met. Short tiles come only
-  from withdrawn requests.
+  rewritten before it resolves, are therefore not met.
 - The room condition of the slice choice, which never decides with two tags
   (see Counterexamples), and the order among more than two slices.
 - Withdrawn requests and fill errors with two slices in the pipeline model. A
@@ -630,9 +645,8 @@ Not checked
   300 s at 2.4 million states, and one with two slices and fill errors alone
   had not finished after 300 s at 2.8 million states, so withdrawals and fill
   errors run with one slice.
-- A request whose tile changes while valid stays high. The interface lets
-  valid fall before a transfer but does not say that a request is held while
-  valid is high, and the look counts only if it is. The model holds it.
+- A request whose tile changes while valid stays high, which the interface's
+  rule 5 forbids. The model holds it.
 - Error tiles in the cache, so no look sizes a reservation to 0 beats.
 - The pool's limit of 12 waiting misses, which two tags never reach.
 - The message model has no pins and no slice queues. It takes the look as a

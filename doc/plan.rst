@@ -246,6 +246,16 @@ request may then be taken and the next one is unknown. It is held while ready
 rises on it, so that the choice finds the room that ready counted on. Only the request taken at the first edge with ready high
 can therefore reserve less than 10 beats.
 
+Ready registered from such a look has seen the pins only up to the third edge
+before the transfer. If valid was low at one of the two edges after those, the
+request at the transfer may be a new one, so the pin ``mc_req_ready`` is the
+ready register gated by the two registered valid samples whenever ready rose on
+a reservation under 10 beats (``sized_q``). Once gated, ready is high in the
+register only, the reservation goes back to 10, and ready stays high only with
+room for two requests of 10 beats, as always while it is high. The interface's
+rule 5 keeps a request that stays valid unchanged, so the request taken is the
+one looked up.
+
 Among the slices with room, a request goes to the one that holds the fewest
 tiles (the most free descriptors), then to the one with the least ring room
 that still holds its reservation, then in rotation after the slice chosen
@@ -292,8 +302,9 @@ so a hit can pass an earlier miss of the same slice. Error tiles (invalid entry
 or failed fill) take a descriptor and no ring space.
 
 A tile with more beats than its request reserved is short. This happens only
-when the request on the pins was withdrawn and replaced, or changed, after its
-look, or when a miss's entry was rewritten before it resolved. A short tile is
+when the motion compensation breaks one of its rules: a request changed while
+valid stays high (rule 5), or a tile rewritten while a request for it waits or
+is open (rules 1 and 2). The block then stays consistent. A short tile is
 not issued on the hit path. It waits in its slice's queue until the slice has
 the beats that it lacks. Ready is held low from the third edge after a short
 hit is known, and the fourth after a short miss, until the tile is issued, and
@@ -1506,7 +1517,7 @@ Hit path
 ~~~~~~~~
 
 A request that hits issues its first AXI read within 6 cycles while
-``axi_arready`` is high, unless its tile is short (Front end). The path runs
+``axi_arready`` is high. The path runs
 the full height of the die, from ``mc_req`` at the north edge through the west
 column to ``axi_ar`` at the south edge, and has no transport stages. A buffered
 wire crosses the die height in about 200 ps. The wire from the north pins to
@@ -1566,10 +1577,9 @@ no other traffic adds a cycle.
 The slice is chosen at edge 0, before the entry is known, so the third cycle
 only compares the tile's beats with the reservation that its request was taken
 with, a register by then. A tile that fits is issued as usual and gives back
-the beats that it does not use. A short tile goes into its slice's queue
-instead (Front end). The requirement of 6 cycles is therefore met for every hit
-that is not short, with no cycle to spare, as in the pipeline model
-(``model.rst``).
+the beats that it does not use. Under the interface's rules every hit fits
+its reservation (Front end), so the requirement of 6 cycles is met for every
+hit, with no cycle to spare, as in the pipeline model (``model.rst``).
 
 Write latency
 ~~~~~~~~~~~~~

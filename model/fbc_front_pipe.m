@@ -152,6 +152,8 @@ var
   pin: pin_t;                           -- request pin register
   ready: boolean;                       -- mc_req_ready
   next_reserve: beats_t;                -- reservation of a request at the coming edge
+  sized: boolean;                       -- ready rose on a look's reservation under MAXB
+  held: boolean;                        -- a request waited on the pin as ready was formed
   look2: look_t;                        -- waiting request's look, compare cycle
   look3: look_t;                        -- waiting request's look, result
   sq: array [slice_t] of queue_t;       -- known entries waiting for their slice's first read
@@ -550,6 +552,7 @@ var
   cmp_busy: boolean;
   queued_now: array [slice_t] of boolean;
   ready_was: boolean;
+  offer: boolean;
   free_misses_now: 0..MISSES;
   probe_result_now: boolean;
   cmp_inval: boolean;
@@ -590,6 +593,7 @@ begin
     rotate[y] := false;
   endfor;
   ready_was := ready;
+  offer := ready & (!sized | (held & pin.valid));
   free_misses_now := free_misses();
   probe_result_now := probe.stage = P_RESULT;
   cmp_inval := cmp.op = OP_INVAL;
@@ -682,8 +686,6 @@ begin
     if res.hit then
       req[t].entry := res.entry;
       if beats_of(res.entry) > req[t].reserve then
-        undefine req[t].age;
-        undefine req[t].excused;
         enqueue(t, 0);
         entered[s] := true;
       elsif !first.valid & hits_queued(s) = 0 then
@@ -984,7 +986,7 @@ begin
       endif;
     endif;
   endfor;
-  if present & ready_was then
+  if present & offer then
     assert found "request taken with no slice that has room for its reservation";
     assert slices[s].avail >= next_reserve & slices[s].descs >= 1
       "slice choice counts on beats that a short tile took";
@@ -1019,7 +1021,10 @@ begin
               & (ready_was ? (room_count >= 2 | room_two) : any_fit);
 
   -- The look sizes the reservation only while the same request has waited since, and
-  -- the size is held while ready rises.
+  -- the size is held while ready rises. Ready that rose on it is not offered if the pin
+  -- was let go in the meantime, since the request at the edge may then be another one.
+  sized := !ready_was & next_reserve < MAXB;
+  held := pin_now;
   if ready_was then
     next_reserve := MAXB;
   elsif !ready_next then
@@ -1033,7 +1038,7 @@ begin
 
   undefine pin;
   pin.valid := false;
-  if present & !(ready_was) then
+  if present & !offer then
     pin.valid := true;
     pin.tag := t_in;
     pin.tile := n_in;
@@ -1042,7 +1047,7 @@ begin
   -- HIT TIMER
 
   for y: tag_t do
-    if !isundefined(req[y].age) & !(present & ready_was & y = t_in) then
+    if !isundefined(req[y].age) & !(present & offer & y = t_in) then
       if req[y].age < HIT_CYCLES then
         req[y].age := req[y].age + 1;
       endif;
@@ -1180,6 +1185,8 @@ begin
   pin.valid := false;
   ready := false;
   next_reserve := MAXB;
+  sized := false;
+  held := false;
   undefine look2;
   look2.valid := false;
   undefine look3;
@@ -1269,6 +1276,11 @@ invariant "fill outstanding for a cached line"
       & exists w: way_t do valid[w] & sram[w].line = misses[k].line endexists)
   endforall;
 
+-- Under the requester's rules no tile has more beats than its request reserved, so
+-- the short-tile path is never taken.
+invariant "tile short of its reservation"
+  shorts() = 0;
+
 invariant "ring ownership differs from descriptors"
   forall s: slice_t do owned(s) = allocated(s) endforall;
 
@@ -1293,8 +1305,5 @@ cover "prefetch fill error"
 cover "look sized a reservation below the longest tile"
   exists t: tag_t do req[t].phase = FRONT & req[t].reserve < MAXB endexists;
 
-cover "short tile waiting"
-  !WITHDRAW | shorts() > 0;
-
-cover "short tile waiting beside a waiting miss"
-  !WITHDRAW | (shorts() > 0 & exists t: tag_t do req[t].phase = MISS_WAIT endexists);
+cover "request withdrawn as ready rose on a look"
+  !WITHDRAW | (ready & sized & !pin.valid);

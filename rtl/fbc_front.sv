@@ -109,7 +109,9 @@ module fbc_front (
 
   // REQUEST PIN REGISTER
   logic        ready_q;
+  logic        offer;            // ready as the pins show it
   logic        offered;          // ready as the pins showed it at the last edge
+  logic        sized_q;          // ready rose on a look's reservation under 10 beats
   logic        valid_q;
   logic [1:0]  chosen;           // slice for a request taken at the last edge
   logic [1:0]  last_slice;       // slice of the last request taken before req_v's
@@ -130,7 +132,11 @@ module fbc_front (
   // The pins go straight into registers, and the handshake is known a cycle later from the
   // valid and the ready that were on the pins. While the reset asserts, the pin is already
   // low and the front end is reset within two edges, so nothing taken then counts.
-  assign mc_req_ready = ready_q & port_en;
+  // Ready that rose on a look's reservation is formed from the pins up to the third edge
+  // before the transfer. It is taken down again if valid was low at either of the two edges
+  // after those, since the request at the transfer may then be another one.
+  assign offer = ready_q & (!sized_q | (pending & pending_q));
+  assign mc_req_ready = offer & port_en;
   assign req_v = valid_q & offered;
   assign req_slice = chosen;
   assign pending = valid_q & !offered;
@@ -145,7 +151,7 @@ module fbc_front (
       pending_q <= 1'b0;
     end else begin
       valid_q <= mc_req_valid;
-      offered <= ready_q;
+      offered <= offer;
       chosen <= choice;
       pending_q <= pending;
       if (req_v) begin
@@ -1395,8 +1401,10 @@ module fbc_front (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      sized_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
+      sized_q <= !ready_q & (next_reserve != RESERVE);
     end
   end
 
@@ -1484,7 +1492,7 @@ module fbc_front (
 
     chosen_has_room: assert property (@(posedge clk)
       disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
-      (ready_q && mc_req_valid && choice == 2'(k)) |-> room_held[k]);
+      (offer && mc_req_valid && choice == 2'(k)) |-> room_held[k]);
   end
 
 endmodule

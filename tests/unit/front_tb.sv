@@ -596,6 +596,7 @@ module front_tb;
     bit          desc_seen;
     int          desc_at;
     bit          first_seen;
+    int          first_at;
     bit          fill_err;
     int          next_beat;
     bit          expect_hit;
@@ -659,6 +660,7 @@ module front_tb;
       r.desc_seen = 1'b0;
       r.desc_at = 0;
       r.first_seen = 1'b0;
+      r.first_at = 0;
       r.fill_err = 1'b0;
       r.next_beat = 0;
       r.expect_hit = expect_hit_next;
@@ -714,6 +716,7 @@ module front_tb;
   bit  reset_seen = 1'b0;
   int  choice_tier [4];        // decided alone, by descriptors, by ring room, by rotation
   int  shorts_seen = 0;
+  int  shorts_hit = 0;         // found short at their lookup, not at a fill
   int  shorts_waited = 0;      // found their slice without the beats they lack
 
   // RESERVATION MODEL
@@ -721,9 +724,15 @@ module front_tb;
   // cycles later, sets the reservation for the coming edge only while a request was pending at
   // both edges since, and only while ready stays low. Ready high puts it back to 10 beats, and
   // so does a configuration copy, after which the looks made up to its apply cycle do not count.
+  // Pending means valid high and mc_req_ready low at the pins. Ready that rises on a look's
+  // reservation under 10 beats shows on mc_req_ready only while a request has been pending at
+  // both edges before, so a withdrawal in those edges holds the pin low for the transfer edge.
   int  reserve_model = 10;
-  bit  pending_now = 1'b0;     // a request was on the pins at the last edge and not offered
+  bit  pending_now = 1'b0;     // a request was on the pins at the last edge and not taken
   bit  pending_before = 1'b0;
+  bit  ready_model = 1'b0;     // ready as the room gives it, ahead of the pin's gate
+  bit  ready_sized = 1'b0;     // ready rose at the last edge on a reservation under 10 beats
+  int  ready_gated = 0;        // edges at which the gate held mc_req_ready low
   bit  look_made [3];          // looks of this cycle, the last and the one before
   bit [2:0] apply_recent;      // a copy applied in this cycle, the last or the one before
   bit  look_served [3];
@@ -811,6 +820,8 @@ module front_tb;
       reserve_model = 10;
       pending_now = 1'b0;
       pending_before = 1'b0;
+      ready_model = 1'b0;
+      ready_sized = 1'b0;
       apply_recent = '0;
       for (int i = 0; i < 3; i++) begin
         look_made[i] = 1'b0;
@@ -825,6 +836,7 @@ module front_tb;
       bit  room_two;
       bit  room_fit;
       bit  ready_expect;
+      bit  ready_pin;
       bit  look_now;
       bit  served;
       bit  taken;
@@ -895,6 +907,13 @@ module front_tb;
       // READY
       // When low it rises on room for the reservation, when high it stays only with room for
       // two requests of 10 beats. The other terms of ready come from the block.
+      ready_pin = ready_model && (!ready_sized || (pending_now && pending_before));
+      if (mc_req_ready != ready_pin) begin
+        $display("ERROR %0d: mc_req_ready %0d, the bench expects %0d (ready %0d, risen on a reservation under 10 beats %0d, pending at the last two edges %0d %0d)",
+                 now, mc_req_ready, ready_pin, ready_model, ready_sized, pending_before, pending_now);
+        errors++;
+      end
+      ready_gated += int'(ready_model && !mc_req_ready);
       room_one = 0;
       room_two = 1'b0;
       room_fit = 1'b0;
@@ -907,11 +926,12 @@ module front_tb;
         room_two |= beats >= 20 && descs >= 2;
         room_fit |= beats >= reserve_model && descs >= 1;
       end
-      ready_expect = u_front.ready_base && (u_front.ready_q ? (room_one >= 2 || room_two) : room_fit);
+      ready_expect = u_front.ready_base && (ready_model ? (room_one >= 2 || room_two) : room_fit);
       if (ready_expect != u_front.ready_next) begin
         $display("ERROR %0d: ready for the next edge %0d with ready %0d, the room gives %0d (reservation %0d)",
-                 now, u_front.ready_next, u_front.ready_q, ready_expect, reserve_model);
+                 now, u_front.ready_next, ready_model, ready_expect, reserve_model);
         errors++;
+        ready_expect = u_front.ready_next;
       end
 
       // TAKEN REQUEST
@@ -961,7 +981,7 @@ module front_tb;
 
       // LOOKS
       // A look gives way to an invalidation read or compare, a probe and an install that waits.
-      look_now = pending_now && !u_front.ready_q;
+      look_now = pending_now && !ready_model;
       served = look_now && !inv_valid && !inv_ready && !pr_valid && !ins_valid;
       if ((lk_valid && lk_peek) != look_now || u_cache.peek_read != served) begin
         $display("ERROR %0d: look %0d served %0d, the bench expects %0d and %0d (invalidation %0d %0d, probe %0d, install %0d)",
@@ -1022,9 +1042,10 @@ module front_tb;
             errors++;
           end
         end
-        if (u_front.ready_q || cfg_apply) begin
+        ready_sized = ready_expect && !ready_model && reserve_model < 10;
+        if (ready_model || cfg_apply) begin
           reserve_model = 10;
-        end else if (!u_front.ready_next) begin
+        end else if (!ready_expect) begin
           if (look_made[2] && apply_recent == 3'b000 && pending_before && pending_now) begin
             reserve_model = look_reserve;
           end else if (!pending_now) begin
@@ -1033,7 +1054,8 @@ module front_tb;
         end
       end
       pending_before = pending_now;
-      pending_now = mc_req_valid && !u_front.ready_q;
+      pending_now = mc_req_valid && !mc_req_ready;
+      ready_model = ready_expect;
       pin_slot = mc_req_slot;
       pin_tile = mc_req_tile;
 
@@ -1057,6 +1079,7 @@ module front_tb;
         end else begin
           outstanding[t].short_tile = 1'b1;
           outstanding[t].short_from = now + 2;
+          shorts_hit++;
           shorts_waited += int'(ring_model[outstanding[t].slice] < beats - outstanding[t].reserve);
         end
       end
@@ -1249,6 +1272,7 @@ module front_tb;
         int delta;
         first = 1'b1;
         outstanding[oldest].first_seen = 1'b1;
+        outstanding[oldest].first_at = now;
         delta = now - outstanding[oldest].accepted;
         if (outstanding[oldest].hit) begin
           all_hits++;
@@ -1372,6 +1396,12 @@ module front_tb;
   bit       manual = 1'b0;
   bit       manual_taken = 1'b0;
 
+  // A request that waits may leave the pins for 1 to 3 edges, and the next one in the list
+  // may come in its place.
+  int       withdraw_pct = 0;
+  int       withdrawn_until = 0;
+  int       withdrawals = 0;
+
   always @(posedge clk) begin
     if (mc_req_valid && mc_req_ready) begin
       if (manual) begin
@@ -1387,6 +1417,16 @@ module front_tb;
       if (manual_taken) begin
         mc_req_valid <= 1'b0;
         manual_taken = 1'b0;
+      end
+    end else if (now < withdrawn_until) begin
+      mc_req_valid <= 1'b0;
+    end else if (withdraw_pct != 0 && mc_req_valid && !busy_tag[mc_req_tag] && pend.size() != 0
+                 && $urandom_range(0, 99) < withdraw_pct) begin
+      mc_req_valid <= 1'b0;
+      withdrawn_until = now + $urandom_range(1, 3);
+      withdrawals++;
+      if (pend.size() > 1 && $urandom_range(0, 1) == 1) begin
+        pend.push_back(pend.pop_front());
       end
     end else if (pend.size() != 0) begin
       int t;
@@ -1904,6 +1944,23 @@ module front_tb;
     reorder = 1'b0;
   endtask
 
+  // Waiting requests leave the pins and come back, or another takes their place, with every
+  // hit's first read measured while AR is always ready.
+  task automatic test_withdraw_random();
+    int gated0;
+    int shorts0;
+    int hits0;
+    gated0 = ready_gated;
+    shorts0 = shorts_seen;
+    hits0 = ready_hits;
+    withdraw_pct = 20;
+    test_random(2000, 5, 100, 1, 256);
+    withdraw_pct = 0;
+    check(ready_gated > gated0 && shorts_seen == shorts0,
+          $sformatf("%0d withdrawals, ready held low at %0d edges, %0d short tiles, %0d hits within %0d edges",
+                    withdrawals, ready_gated - gated0, shorts_seen - shorts0, ready_hits - hits0, HIT_EDGES));
+  endtask
+
   task automatic test_slice_choice();
     // A slice that starts no tile fills its ring, and the others take the requests that it
     // cannot. With three slices left 2 beats, the fourth takes a run of 3-beat requests, and its
@@ -2036,9 +2093,11 @@ module front_tb;
     check(reserve_of(15, 32 * 320 + 3) == -1, "every request returned");
   endtask
 
-  // A request waits on full rings, is withdrawn after its look and replaced by a raw tile of
-  // the same line. Requests that come while the short tile waits are not taken.
-  task automatic test_short_replaced();
+  // A request waits on full rings and after its look is changed into a raw tile of the same
+  // line with valid held high. The motion compensation must not do this, and the block must
+  // still be safe: the changed request is taken short, and requests that come while the short
+  // tile waits are not taken.
+  task automatic test_short_changed();
     int shorts0;
     shorts0 = shorts_seen;
     warm_lines();
@@ -2056,8 +2115,11 @@ module front_tb;
       mc_req_valid <= 1'b1;
       expect_hit_next <= 1'b0;
       repeat (w) @(negedge clk);
-      mc_req_valid <= 1'b0;
-      @(negedge clk);
+
+      // a request taken already leaves the pins for an edge first
+      if (busy_tag[tag_a]) begin
+        @(negedge clk);
+      end
       tag_b = pick_tag();
       mc_req_tag <= 6'(tag_b);
       mc_req_tile <= 17'(WAIT_TILE + 2);
@@ -2083,7 +2145,91 @@ module front_tb;
       end
       drain();
     end
-    check(shorts_seen > shorts0, $sformatf("%0d requests replaced after their look were taken short", shorts_seen - shorts0));
+    check(shorts_seen > shorts0, $sformatf("%0d requests changed after their look were taken short", shorts_seen - shorts0));
+  endtask
+
+  // WITHDRAWAL BEFORE READY RISES
+  // With 2 beats left in every ring, ready rises only on a look's reservation. A 1-beat hit
+  // waits for k edges and is withdrawn for g edges, then a raw hit, or the 1-beat hit again,
+  // waits until it is taken. Whatever was looked at before, the request taken has its own beats
+  // reserved, so it is not short and its first read comes within 6 edges.
+  task automatic withdraw_case(input int k, input int g, input bit again, output bit ok);
+    int tag_x;
+    int tag_y;
+    int tile_y;
+    int start;
+    req_t r;
+    fill_rings();
+    manual = 1'b1;
+    @(negedge clk);
+    tag_x = pick_tag();
+    mc_req_tag <= 6'(tag_x);
+    mc_req_slot <= 4'd15;
+    mc_req_tile <= 17'(WAIT_TILE + 4);
+    mc_req_valid <= 1'b1;
+    expect_hit_next <= 1'b1;
+    repeat (k) @(negedge clk);
+    mc_req_valid <= 1'b0;
+    repeat (g) @(negedge clk);
+
+    // the same request comes back with its tag, another one with a new tag
+    tile_y = again ? WAIT_TILE + 4 : WAIT_TILE + 2;
+    if (again && !busy_tag[tag_x]) begin
+      tag_y = tag_x;
+    end else begin
+      free_tag_hint = tag_x + 1;
+      tag_y = pick_tag();
+    end
+    mc_req_tag <= 6'(tag_y);
+    mc_req_tile <= 17'(tile_y);
+    mc_req_valid <= 1'b1;
+    start = now;
+    while (!busy_tag[tag_y] && now - start < 60) begin
+      @(posedge clk);
+    end
+    slice_hold = '0;
+    while (!busy_tag[tag_y] && now - start < 400) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    manual = 1'b0;
+    while (busy_tag[tag_y] && !outstanding[tag_y].first_seen && now - start < 800) begin
+      @(posedge clk);
+    end
+
+    r = outstanding[tag_y];
+    ok = r.accepted >= start && r.tile == tile_y && r.first_seen && r.hit && !r.short_tile
+         && r.reserve >= entry_beats(r.entry) && r.first_at - r.accepted <= HIT_EDGES;
+    if (!ok) begin
+      $display("ERROR %0d: %0d edges waiting, %0d withdrawn, then tile %0d: taken at %0d on %0d beats for its %0d, %s, first read %0d edges later",
+               now, k, g, tile_y, r.accepted, r.reserve, entry_beats(r.entry), r.short_tile ? "short" : "not short",
+               r.first_seen ? r.first_at - r.accepted : -1);
+      errors++;
+    end
+    drain();
+  endtask
+
+  task automatic test_withdraw_hit();
+    int failed;
+    int cases;
+    int gated0;
+    failed = 0;
+    cases = 0;
+    gated0 = ready_gated;
+    warm_lines();
+    for (int again = 0; again < 2; again++) begin
+      for (int k = 1; k <= 8; k++) begin
+        for (int g = 1; g <= 3; g++) begin
+          bit ok;
+          withdraw_case(k, g, bit'(again), ok);
+          failed += int'(!ok);
+          cases++;
+        end
+      end
+    end
+    check(failed == 0 && ready_gated > gated0,
+          $sformatf("a request taken after a withdrawal has its beats reserved and its first read within %0d edges, %0d of %0d cases, ready held low at %0d edges",
+                    HIT_EDGES, cases - failed, cases, ready_gated - gated0));
   endtask
 
   // A request waits on full rings while its entry is rewritten from 1 beat to a raw tile,
@@ -2209,7 +2355,8 @@ module front_tb;
 
   // SHORT TILE WITH RESERVATIONS BEHIND IT
   // Three slices are left no beats and the fourth is emptied. Three raw misses take 30 of its
-  // beats, and a raw hit that replaced a 1-beat request is taken on the last 2, so it lacks 9.
+  // beats, and a waiting 1-beat request changed into a raw hit with valid held high is taken
+  // on the last 2, so it lacks 9.
   // The misses resolve behind it in its slice's queue, and their reservations hold the beats
   // that it needs until they issue. Slot 15: line 340 holds the hits, line 350 the misses.
   localparam int HIT_LINE = 32 * 340;
@@ -2275,7 +2422,7 @@ module front_tb;
     end
     check(missed, $sformatf("three raw misses wait on slice %0d", slice));
 
-    // a 1-beat request is looked at, withdrawn and replaced by a raw hit
+    // a 1-beat request is looked at and changed into a raw hit while valid stays high
     manual = 1'b1;
     @(negedge clk);
     tag_a = pick_tag();
@@ -2285,12 +2432,9 @@ module front_tb;
     mc_req_valid <= 1'b1;
     expect_hit_next <= 1'b0;
     repeat (3) @(negedge clk);
-    mc_req_valid <= 1'b0;
-    @(negedge clk);
     tag_b = pick_tag();
     mc_req_tag <= 6'(tag_b);
     mc_req_tile <= 17'(HIT_LINE + 4);
-    mc_req_valid <= 1'b1;
     start = now;
     while (!busy_tag[tag_b] && now - start < 60) begin
       @(posedge clk);
@@ -2298,7 +2442,7 @@ module front_tb;
     @(negedge clk);
     manual = 1'b0;
     check(busy_tag[tag_b] && reserve_of(15, HIT_LINE + 4) == 1 && outstanding[tag_b].slice == slice,
-          "a raw hit that replaced a 1-beat request is taken on 1 beat");
+          "a raw hit changed from a 1-beat request is taken on 1 beat");
 
     // the misses resolve behind the short tile
     behind = 0;
@@ -2390,10 +2534,13 @@ module front_tb;
              choice_tier[1], choice_tier[2], choice_tier[3]);
     $display("looks %0d, entries given %0d, given way to an invalidation %0d, a probe %0d, an install %0d",
              looks, looks_given, looks_refused[0], looks_refused[1], looks_refused[2]);
-    $display("short tiles %0d, %0d of them without the beats when known", shorts_seen, shorts_waited);
+    $display("short tiles %0d, %0d of them hits, %0d without the beats when known", shorts_seen, shorts_hit,
+             shorts_waited);
+    $display("edges with ready held low after a withdrawal %0d", ready_gated);
     if (choice_tier[1] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || looks_given == 0
-        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0) begin
-      $display("ERROR: a rule of the slice choice, a priority of the look or a short tile's wait was never exercised");
+        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0
+        || ready_gated == 0) begin
+      $display("ERROR: a rule of the slice choice, a priority of the look, a short tile's wait or the ready gate was never exercised");
       errors++;
     end
     if (busy_max > 43) begin
@@ -2442,7 +2589,8 @@ module front_tb;
     test_prefetch();
     test_slice_choice();
     test_reservation();
-    test_short_replaced();
+    test_short_changed();
+    test_withdraw_hit();
     test_short_rewritten();
     test_apply_look();
     test_short_behind();
@@ -2452,6 +2600,7 @@ module front_tb;
     bursty = 1'b1;
     test_random(2000, 4, 90, 4, 512);
     bursty = 1'b0;
+    test_withdraw_random();
     test_reset();
 
     finish_bench();
