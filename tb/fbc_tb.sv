@@ -1392,6 +1392,154 @@ module fbc_tb;
         fail($sformatf("a hit took %0d cycles to its first read", mc.hit_cycles_max));
     endtask
 
+    // WITHDRAWN REQUESTS
+    // Three 9-beat hits on every slice take 27 of its 32 ring beats, and the memory holds back
+    // their reads, so no beat is freed and mc_req_ready stays low. A 3-beat hit X is presented
+    // for some edges and withdrawn, and after a gap another request Y is held until taken: a raw
+    // hit, an 8-beat hit, X again, a raw miss, or a raw hit after a 2-beat hit presented for 4
+    // edges and withdrawn as well. A look at a withdrawn request must not size the reservation
+    // of the request after it, so every hit still reads within 6 edges of its transfer.
+    localparam int WITHDRAW_RELEASE = 100;   // first edge of X to the release of the held reads
+
+    task automatic withdraw_case(int hold, int gap, int kind, int index, ref int worst);
+      string       names [5] = '{"raw hit", "8-beat hit", "X again", "raw miss", "raw hit after a 2-beat hit"};
+      int          y_slot;
+      int          y_tile;
+      longint      y_at;
+      longint      first_edge;
+      longint      taken_at;
+      longint      start;
+      longint      reads_at [$];
+      int unsigned accepted;
+      int unsigned reads;
+      int unsigned withdrawn;
+      int unsigned hits;
+      int          beats;
+      int          edges;
+      int          nth;
+      int          shown;
+      int          left;
+      bit          x_taken;
+
+      // line cached, every ring at 27 beats
+      mc.push(0, 15);
+      drain(1000);
+      accepted = mc.accepted;
+      reads = mem.reads;
+      hits = mc.hits;
+      mem.hold_tile_reads = 1'b1;
+      for (int t = 0; t < 12; t++)
+        mc.push(0, t);
+      start = cycle;
+      while ((mc.accepted - accepted < 12 || mem.reads - reads < 108) && cycle - start < 400)
+        @(posedge clk);
+      cycles(4);
+      for (int id = 0; id < 4; id++) begin
+        beats = 0;
+        for (int n = 0; n < mc.held[id].size(); n++)
+          beats += mc.held[id][n].beats;
+        if (mc.held[id].size() != 3 || beats != 27)
+          fail($sformatf("withdraw case %0d: slice %0d holds %0d tiles of %0d beats, expected 3 of 27", index, id,
+                         mc.held[id].size(), beats));
+      end
+      if (mc_req_ready)
+        fail($sformatf("withdraw case %0d: mc_req_ready high with every ring at 27 beats", index));
+
+      // X, the gap and Y
+      case (kind)
+        0: {y_slot, y_tile} = {32'd0, 32'd13};
+        1: {y_slot, y_tile} = {32'd0, 32'd14};
+        2: {y_slot, y_tile} = {32'd0, 32'd12};
+        3: {y_slot, y_tile} = {32'(1 + index / 8), 32'(32 * (index % 8) + 5)};
+        default: {y_slot, y_tile} = {32'd0, 32'd13};
+      endcase
+      y_at = tile_address(setting, y_slot, y_tile);
+      withdrawn = mc.withdrawn;
+      mc.push(0, 12, AT_ONCE, hold, gap);
+      if (kind == 4)
+        mc.push(0, 15, AT_ONCE, 4, 1);
+      mc.push(y_slot, y_tile);
+      shown = mc.queue.size();
+      while (mc.queue.size() == shown)
+        @(posedge clk);
+      first_edge = mc.presented_at;
+      start = cycle;
+      while (mc.busy() && cycle - start < 3000) begin
+        @(posedge clk);
+        if (axi_arvalid && axi_arready && axi_arid < 3'd4 && longint'(axi_araddr) == y_at)
+          reads_at.push_back(cycle);
+        if (cycle == first_edge + WITHDRAW_RELEASE)
+          mem.hold_tile_reads = 1'b0;
+      end
+      mem.hold_tile_reads = 1'b0;
+      drain(1000);
+
+      // Y is the last request taken; X again makes a second first read at its address when X
+      // was taken too
+      left = int'(mc.withdrawn - withdrawn);
+      x_taken = left < shown - 1;
+      taken_at = mc.accept_cycles[$];
+      nth = (kind == 2 && x_taken) ? 2 : 1;
+      if (mc.accepted - accepted != 12 + shown - left || reads_at.size() < nth) begin
+        fail($sformatf("withdraw case %0d: %0d requests taken, %0d withdrawn, %0d first reads of Y", index,
+                       mc.accepted - accepted, left, reads_at.size()));
+        return;
+      end
+      edges = int'(reads_at[nth - 1] - taken_at);
+      $display("withdraw X %0d edges, gap %0d, Y %s: %0d withdrawn, Y taken at edge %0d, first read %0d edges later", hold,
+               gap, names[kind], left, taken_at - first_edge + 1, edges);
+      if (kind != 3) begin
+        if (edges > worst)
+          worst = edges;
+        if (edges > 6)
+          fail($sformatf("withdraw case %0d: %s taken at edge %0d after X for %0d edges and a gap of %0d read %0d edges later",
+                         index, names[kind], taken_at - first_edge + 1, hold, gap, edges));
+      end
+      if (mc.hits - hits < 12 + int'(kind != 3))
+        fail($sformatf("withdraw case %0d: %0d hits measured", index, mc.hits - hits));
+    endtask
+
+    task automatic run_withdraw();
+      coded_t nine [4];
+      coded_t raw;
+      int     worst;
+      int     withdraw_gaps;
+      withdraw_gaps = 3;
+      void'($value$plusargs("withdraw_gaps=%d", withdraw_gaps));
+      if (withdraw_gaps < 1 || withdraw_gaps > 8)
+        fail($sformatf("gaps of up to %0d edges asked for, 1 to 8 allowed", withdraw_gaps));
+      watchdog = 40000 * withdraw_gaps + 20000;
+      mem.read_latency = 16;
+      setting = plain;
+      for (int n = 0; n < 4; n++)
+        nine[n] = of_beats(9);
+      for (int t = 0; t < 12; t++)
+        place_coded(plain, 0, t, nine[t % 4]);
+      raw = code(maker.content(CONTENT_NOISE));
+      if (raw.beats != 10)
+        fail($sformatf("noise tile stored in %0d beats", raw.beats));
+      place_coded(plain, 0, 12, of_beats(3));
+      place_coded(plain, 0, 13, raw);
+      place_coded(plain, 0, 14, of_beats(8));
+      place_coded(plain, 0, 15, of_beats(2));
+      for (int n = 0; n < 8 * withdraw_gaps; n++)
+        place_coded(plain, 1 + n / 8, 32 * (n % 8) + 5, raw);
+      power_up();
+      configure(plain);
+      mc.measure_hits = 1'b1;
+      worst = -1;
+      for (int kind = 0; kind < 5; kind++)
+        for (int hold = 1; hold <= 8; hold++)
+          for (int gap = 1; gap <= withdraw_gaps; gap++)
+            withdraw_case(hold, gap, kind, withdraw_gaps * (hold - 1) + gap - 1, worst);
+      if (mc.hit_cycles_max > worst)
+        worst = mc.hit_cycles_max;
+      $display("withdraw: %0d requests withdrawn, %0d hits, %0d misses", mc.withdrawn, mc.hits, mc.misses);
+      $display("FIGURE withdraw_hit_ar_cycles %0d", worst);
+      if (worst > 6)
+        fail($sformatf("a hit took %0d cycles to its first read", worst));
+    endtask
+
     // RESETS
     // Limits from the interface: the ports accept within 9 clk and 4 ring_clk cycles of the
     // rst_n release, and a ring write is applied within 7 ring_clk and 14 clk cycles of its
@@ -1926,9 +2074,10 @@ module fbc_tb;
   // CHECKS SEEN TO FAIL
   // Each of these runs must end in BENCH FAIL: +violate=1 and +violate=2 break interface
   // rules 1 and 2, +violate=3 damages one line of the image behind the expectations,
-  // +violate=4 gives RLAST on a beat that the expectations take as one without it, and
+  // +violate=4 gives RLAST on a beat that the expectations take as one without it,
   // +violate=5 loads a CTRL write after a main reset that keeps the decode enable the check
-  // expects cleared, and +violate=6 takes axi_rready and axi_bready as low in one cycle.
+  // expects cleared, +violate=6 takes axi_rready and axi_bready as low in one cycle, and
+  // +violate=7 changes a waiting request without dropping mc_req_valid, against rule 5.
   class breaker;
 
     task automatic run_violation(int rule);
@@ -1969,6 +2118,16 @@ module fbc_tb;
           steps.hold_main_reset(32);
           mc.push(0, 9);
           rec.push(0, 40, maker.content(CONTENT_SMOOTH));
+        end
+        7: begin
+          setting.dec_en = 1'b0;
+          steps.write_register(8'h01, 16'h0002);
+          #(steps.write_recovery());
+          mc.push(0, 10, AT_ONCE, 3, 0);
+          mc.push(0, 11);
+          steps.cycles(20);
+          setting.dec_en = 1'b1;
+          steps.write_register(8'h01, 16'h0003);
         end
         default: begin
           memory[(tile_address(plain_setting, 0, 7) >> 6) + 1] ^= 512'h1;
@@ -2022,6 +2181,7 @@ module fbc_tb;
       "codes":         run.run_codes();
       "slot_stride":   run.run_slot_stride();
       "cache":         run.run_cache();
+      "withdraw":      run.run_withdraw();
       "reset_main":    run.run_reset_main();
       "reset_ring":    run.run_reset_ring();
       "reset_both":    run.run_reset_both();

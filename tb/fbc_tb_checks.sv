@@ -63,9 +63,6 @@ module fbc_tb_checks
   assert property (@(posedge clk) disable iff (!rst_n)
                    axi_wvalid && !axi_wready |=> axi_wvalid && $stable({axi_wdata, axi_wstrb, axi_wlast}))
     else fail("W changed before its handshake");
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   mc_req_valid && !mc_req_ready |=> mc_req_valid && $stable({mc_req_slot, mc_req_tile, mc_req_tag}))
-    else fail("request changed before its handshake");
 
   // NOTHING TAKEN OR OFFERED IN RESET
   logic [8:0] main_handshakes;
@@ -288,6 +285,12 @@ module fbc_tb_checks
       end
     end
   end
+
+  // interface rule 5: a waiting request keeps its fields and may only be withdrawn
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   mc_req_valid && !mc_req_ready |=> !mc_req_valid || $stable({mc_req_slot, mc_req_tile, mc_req_tag}))
+    else fail($sformatf("rule 5: request changed to slot %0d tile %0d tag %0d while it waited", mc_req_slot, mc_req_tile,
+                        mc_req_tag));
 
   // Every request returned in full and every tile reported.
   function automatic void check_idle();

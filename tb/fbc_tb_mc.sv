@@ -45,14 +45,27 @@ module fbc_tb_mc
   tile_maker draws;
 
   // REQUEST QUEUE
+  // A request with a hold is withdrawn after that many edges on the pins without a transfer.
+  // The gap is the number of edges with valid low after a request leaves the pins, taken or
+  // withdrawn. A request withdrawn with no gap is replaced in place, which breaks interface
+  // rule 5 and is there to see its check fail.
   typedef struct {
     int       slot;
     int       tile;
     trigger_t trigger;
     bit       seen;
+    int       hold;
+    int       gap;
   } request_t;
 
   request_t queue [$];
+
+  // The request on the pins
+  int shown = 0;      // edges it has been on the pins without a transfer
+  int hold_now = 0;
+  int gap_now = 0;
+  int quiet = 0;      // edges of valid low still to come before the next request
+  longint presented_at = -1;  // cycle of the first edge that carries it
 
   // Keys that may not be requested now (a tile being encoded, or about to be).
   bit blocked [int];
@@ -96,6 +109,7 @@ module fbc_tb_mc
 
   // COUNTS
   int unsigned accepted = 0;
+  int unsigned withdrawn = 0;
   int unsigned old_setting_seen = 0;
   int unsigned new_setting_seen = 0;
   realtime     last_accept_time = 0;
@@ -107,8 +121,8 @@ module fbc_tb_mc
   longint      first_accept_after_reset = -1;
   tile_t       kept [$];         // in return order
 
-  function automatic void push(int slot, int tile, trigger_t trigger = AT_ONCE);
-    queue.push_back('{slot: slot, tile: tile, trigger: trigger, seen: 1'b0});
+  function automatic void push(int slot, int tile, trigger_t trigger = AT_ONCE, int hold = 0, int gap = 0);
+    queue.push_back('{slot: slot, tile: tile, trigger: trigger, seen: 1'b0, hold: hold, gap: gap});
   endfunction
 
   // An event seen while the port was busy keeps its request ready for the next free cycle.
@@ -170,10 +184,13 @@ module fbc_tb_mc
     int     tag;
     int     key;
     int     pick;
+    bit     replace;
     logic [319:0] expected;
     bit     match [2];
     if (!rst_n) begin
       drop_open();
+      shown = 0;
+      quiet = 0;
     end else begin
 
       // returns
@@ -276,13 +293,31 @@ module fbc_tb_mc
                    open_tags[tag].tile, tile_address(setting, open_tags[tag].slot, open_tags[tag].tile),
                    entry_address(setting, open_tags[tag].slot, open_tags[tag].tile) >> 6);
         mc_req_valid <= 1'b0;
+        quiet = gap_now;
       end
 
-      // next request, held until taken
+      // withdrawal after the request's hold, and the edges of valid low after it
+      replace = 1'b0;
+      if (mc_req_valid && !mc_req_ready) begin
+        shown++;
+        if (hold_now > 0 && shown >= hold_now) begin
+          if (trace)
+            $display("trace %0d: request tag %0d slot %0d tile %0d withdrawn after %0d edges", cycle, mc_req_tag, mc_req_slot,
+                     mc_req_tile, shown);
+          withdrawn++;
+          mc_req_valid <= 1'b0;
+          quiet = gap_now;
+          replace = gap_now == 0;
+        end
+      end else if (!mc_req_valid && quiet > 0) begin
+        quiet--;
+      end
+
+      // next request, held until taken or withdrawn
       for (int q = 0; q < queue.size() && q < 8; q++)
         if (queue[q].trigger != AT_ONCE && fired(queue[q]))
           queue[q].seen = 1'b1;
-      if (!mc_req_valid || mc_req_ready) begin
+      if ((!mc_req_valid || mc_req_ready || replace) && quiet == 0) begin
         if (queue.size() > 0 && (gap_percent == 0 || draws.below(100) >= gap_percent) && open_count < tag_limit) begin
           pick = -1;
           for (int q = 0; q < queue.size() && q < 8 && pick < 0; q++)
@@ -297,6 +332,10 @@ module fbc_tb_mc
             mc_req_slot <= 4'(queue[pick].slot);
             mc_req_tile <= 17'(queue[pick].tile);
             mc_req_tag <= 6'(tag);
+            shown = 0;
+            presented_at = cycle + 1;
+            hold_now = queue[pick].hold;
+            gap_now = queue[pick].gap;
             queue.delete(pick);
           end else begin
             mc_req_valid <= 1'b0;

@@ -50,6 +50,7 @@ module fbc_tb_mem
   int w_ready_percent = 100;
   int b_valid_percent = 100;
   bit keep_last = 1'b0;       // RLAST high on every beat, to see the check of a missing RLAST fail
+  bit hold_tile_reads = 1'b0; // no R beat for IDs 0 to 3 while set, so that no ring beat is freed
   bit trace = $test$plusargs("trace");
 
   // COUNTS
@@ -175,7 +176,7 @@ module fbc_tb_mem
       if (!rvalid || rready) begin
         best = -1;
         for (int id = 0; id < 8; id++)
-          if (pending[id].size() > 0 && pending[id][0].due <= cycle + 1
+          if (pending[id].size() > 0 && pending[id][0].due <= cycle + 1 && !(hold_tile_reads && id < 4)
               && (best < 0 || pending[id][0].due < pending[best][0].due))
             best = id;
         if (best >= 0 && chance(read_draws, r_valid_percent)) begin
