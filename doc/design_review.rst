@@ -11,7 +11,9 @@ on the requirements and the changed plan alone, with a cycle model of the
 plan's timings. Rows N to V come from a review of the reservation sized by a
 look at the waiting request, the new slice choice and the next-line table
 prefetch, made the same way, one reading for ordinary operation, limits and
-errors and one for budgets. Every fix is in
+errors and one for budgets. Row W is the fault that the ring debt mends, and rows X to Z come
+from a review of that change, made on
+the requirements, the changed plan and the interface alone. Every fix is in
 ``plan.rst`` and ``interface.rst``, and the request-path model of
 ``model.rst`` settled the races of rows R6 and A.
 
@@ -373,6 +375,47 @@ errors and one for budgets. Every fix is in
      - None in the RTL. The delay lasts only while requests are taken in
        every cycle, and the write-latency budget does not count it.
      - None: no run sends such a burst
+   * - W
+     - Requests are taken in order. While the request at the head is a raw
+       tile and no slice has 10 beats, nothing is taken, with up to 9 beats
+       free in every slice: half raw, half 5-beat tiles at 90 cycles decoded at
+       35.73 to 36.43 Gsample/s over ten orders of the sizes.
+     - serious
+     - A slice takes a request at a credit of 1 and goes into debt by the rest
+       of the reservation; every read waits until its ring position is free,
+       and a fresh hit's first beat always is. A slice goes into debt only when
+       no other can hold the tile.
+     - the bench's ``latency_raw`` run over several orders, the unit bench's
+       ``test_debt_*`` tests, both protocol models with debt (``model.rst``)
+   * - X
+     - If a slice's continuation reads followed the order of first reads while
+       positions followed the order of entries, a hit that passed a miss could
+       wait in the queue for a position that only the miss can free, behind
+       the miss's own reads, and the slice would stop.
+     - serious
+     - Positions are taken at issue, so positions, descriptors and the
+       continuation queue follow one order; stated in the AR arbiter section.
+     - the pipeline model's ownership checks and its deadlock search with debt
+   * - Y
+     - A descriptor whose positions an older tile still holds could take that
+       tile's late beats as its own, or clear their marks, and decode wrong
+       samples or hang.
+     - serious
+     - The slice clears a tile's marks when it starts the tile, before the
+       tile frees them, looks at a descriptor only when it is the oldest, and
+       the front end reads a beat only after its position is freed; stated in
+       the Slice section.
+     - every bench run checks each returned tile against the reference with
+       slices in debt, also at a read latency of a few cycles
+   * - Z
+     - The read-latency table gave about 100 cycles for raw content with up to
+       a quarter of 5-beat tiles, while its own runs put that mix at 80; two
+       rows gave bounds with no run at 36 Gsample/s, and the plan still said
+       that no accepted request waits for space.
+     - minor
+     - The table was measured again after the change of row W, from runs that
+       reach 36 Gsample/s for each row, and the sentence now speaks of hits.
+     - characterization runs of ``runs/32``
 
 Results of the twelve bench runs after the fix of row G: every run passes,
 ``latency_coded`` with 37.17 Gsample/s (35.84 before) and ``latency_raw`` with

@@ -284,10 +284,13 @@ Beat ``b`` holds row ``b >> 1``, columns ``32 (b & 1)`` to ``32 (b & 1) + 31``.
 Sample ``j`` of the beat is at ``mc_ret_data[10 j + 9 : 10 j]``.
 
 Each request is given to one of the four slices at the edge that takes it, and
-the slice is seen at the pins as the ID of the tile's reads. A slice has room
-for a request while it has a free descriptor and as many free ring beats, not
-reserved by earlier requests, as the request reserves. A request reserves 10
-beats, the largest tile. The exception is the request taken at the first edge
+the slice is seen at the pins as the ID of the tile's reads. Each slice keeps a
+ring credit: its 32 ring beats less those that its tiles hold and less the
+reservations of its requests whose entry is not known yet. A slice has room for
+a request while it has a free descriptor and a credit of at least 1 beat. The
+request is charged its whole reservation, so the credit can fall to -9, and the
+slice then takes nothing until its tiles free enough beats. A request reserves
+10 beats, the largest tile. The exception is the request taken at the first edge
 at which ``mc_req_ready`` is high after being low. While a request waits with
 ``mc_req_ready`` low, the block looks up its entry, and that request reserves
 the tile's own beats (none for an error tile) if the look found the entry, or
@@ -300,11 +303,18 @@ that follows a withdrawal is taken only on a reservation that holds any tile,
 or on a look of its own. Rule 5 (Motion-compensation rules) keeps the request
 the same while valid stays high.
 When the entry is known, the tile keeps its own beats and gives back the rest.
+It takes ring positions after those of the slice's earlier tiles, and a position
+can still be held by an older tile while the slice is in debt. A read of such a
+beat waits until the older tile has freed it. A hit's first read never waits for
+that, since its slice had a credit of at least 1 when the request was taken.
 
-Among the slices with room, a request goes to the slice that holds the fewest
-tiles, then to the one with the fewest free ring beats that still hold its
-reservation, then to the first in rotation after the slice that took the
-request before it. A slice holds a tile from the edge that takes its request
+Among the slices with room, a request goes first to those whose credit holds
+its whole reservation, so that a slice goes into debt only when none can hold
+it. Among those it goes to a slice other than the one that took the request at
+the last edge, then to the slice that holds the fewest tiles, then to the
+one with the least credit that holds the reservation, or in debt to the one
+with the most credit, then to the first in rotation after the slice that took
+the request before it. A slice holds a tile from the edge that takes its request
 until it frees the tile's descriptor (below). The choice is made in the cycle
 before the edge, with the requests taken at the two edges before counted
 against their slices, and beats or descriptors freed in that cycle count from
@@ -317,11 +327,10 @@ is.
 - the main domain is out of reset and its configuration copy is applied, with
   no copy waiting,
 - ``CTRL[0]`` (decode enable) is 1,
-- for ``mc_req_ready`` to rise, some slice has room for the waiting request's
-  reservation, and for it to stay high, room is left for two requests of 10
-  beats (two slices with room for one, or one with 20 beats and two
-  descriptors), in both cases with the requests taken at the two edges before
-  counted against their slices,
+- for ``mc_req_ready`` to rise, some slice has room, and for it to stay high,
+  room is left for two requests (two slices with room, or one with a credit of
+  11 beats and two descriptors), in both cases with the requests taken at the
+  two edges before counted against their slices,
 - at the first edge after it rises on a look's reservation under 10 beats,
   ``mc_req_valid`` was high at the two edges before (above),
 - the miss table, whose 4 entries also serve the reads ahead of requests (AXI

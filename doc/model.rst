@@ -29,11 +29,19 @@ offset 16 of its line, so its lookup probes the line of tiles 2 and 3, and the
 encoder rewrites tile 2 while that line is being prefetched or filled for a
 request.
 
-A request reserves ring beats in its slice from acceptance: a longest tile's
-beats, or the beats of the tile found by a look at the waiting request. With
-tiles of 1 and 2 beats in a ring of 3 beats, a reservation of 1 beat lets a
-second request into a slice that holds a longest tile, and a tile of 2 beats
-taken with a reservation of 1 is short by 1 beat.
+A request is charged its reservation in its slice from acceptance: a longest
+tile's beats, or the beats of the tile found by a look at the waiting request.
+A slice takes a request while its credit is at least 1 beat, so the credit can
+fall below zero (debt) by up to a reservation less a beat. With tiles of 1 and
+2 beats in a ring of 3 beats, a slice that holds a longest tile has a credit
+of 1 and takes a second request of 2 beats, going to -1. The second tile's
+last beat then falls on the first beat of the first tile, and its read waits
+until that beat is freed. A tile of 2 beats taken with a reservation of 1 is
+short by 1 beat.
+
+With two tags and two slices a request always finds an empty slice, which
+holds any reservation, so only the runs with one slice go into debt. The
+message model therefore runs once with two slices and once with one.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +51,7 @@ taken with a reservation of 1 is short by 1 beat.
      - Pipeline model
      - Design
    * - Slices
-     - 2
+     - 2 (``fbc_messages_errors``), 1 (``fbc_messages_copy``)
      - 2 (``fbc_front_pipe``), 1 (``fbc_front_pipe_withdraw``)
      - 4
    * - Request tags
@@ -70,6 +78,10 @@ taken with a reservation of 1 is short by 1 beat.
      - 3
      - 3
      - 32
+   * - Ring credit
+     - -1 to 3
+     - -1 to 3
+     - -9 to 32
    * - Descriptor slots per slice
      - 2
      - 2
@@ -105,6 +117,13 @@ would be. Both models restart a slice's
 ring at beat 0 whenever it is empty. An empty ring behaves the same from any
 start, and this keeps the write pointer from multiplying the states.
 
+Each slice counts the beats allocated (the write pointer) and the beats freed,
+modulo twice its ring (6 here, 64 in the design), and a read of the beat with
+allocation number a may go only when a minus the beats freed, modulo twice the
+ring, is below the ring size. Counts a whole ring apart give the same gate and
+the same ring address, so the models take a ring off every count of a slice
+once its frees pass a ring. The write pointer still wraps.
+
 Message model
 -------------
 
@@ -121,10 +140,12 @@ Message model
   yet looked up.
 - ``fill_serve`` and ``fill_resp``: the memory reads the line at any time
   between the AR and the response, and answers OKAY or SLVERR in ID order.
-- ``alloc``: ring space, descriptor and the tile's first read. A tile within
-  its reservation gives back the beats it does not use, and a short tile waits
-  until its slice has the beats it lacks.
-- ``continue_read``: the next read of a tile, at any later time.
+- ``alloc``: ring space, descriptor and the tile's first read, if its beat has
+  been freed. A tile within its reservation gives back the beats it does not
+  use, and a short tile waits until its slice has the beats it lacks. A beat
+  still held by an older tile gets the new tile as its successor.
+- ``continue_read``: the next read of a tile, at any later time once its beat
+  has been freed, and a first read that ``alloc`` could not send.
 - ``read_resp``: the memory answers tile reads in order per slice ID, and the
   beat is written at the ring address that the top's read FIFO gives.
 - ``decode``: the slice starts the oldest tile once its beats are in, checks
@@ -149,8 +170,9 @@ and its ``rec_done``, so tile reads never meet the tile write and the model
 takes the tile data when the read is answered. Fill reads do meet entry writes,
 so a fill takes its snapshot in a step of its own.
 
-The model runs twice, once with fill errors and once with configuration
-copies. An earlier form with both had not finished after 280 s. The message
+The model runs twice, once with two slices and fill errors and once with one
+slice and configuration copies. An earlier form with both had not finished
+after 280 s. The message
 model has no pins and no clock, so it takes the look as a rule parameter and
 does not order short tiles behind other tiles of their slice. A short tile
 there holds back every request from the step in which its entry is known, so
@@ -196,7 +218,8 @@ and the memory, slice and write-path events take effect at the end of it.
        slice queue for a short tile, miss table join or allocation for a miss
    * - 4
      - arbitration result
-     - arbiter: first read, then fill, then paced continuation reads
+     - arbiter: first read, then fill, then paced continuation reads whose
+       beat has been freed
    * - 5
      - AR pin register
      - wire to the south edge
@@ -213,17 +236,22 @@ both ways, the miss table with its fill state, the fill queue toward the
 arbiter, the memory's fill FIFO, the invalidation queue, the next-line probe,
 the request pin register, ``mc_req_ready``, the reservation for the coming
 edge, the look's two pipeline registers, the slice chosen last, and per slice
-the free ring beats, free descriptors, the queue of tiles with a known entry,
-write pointer, ownership of each ring beat, descriptor FIFO and pacing counter.
+the ring credit, free descriptors, the queue of tiles with a known entry,
+the counts of beats allocated and freed, the owner and successor of each ring
+beat, descriptor FIFO and pacing counter.
 
 Ready and the slice choice follow the front end. Ready rises when a slice has
-room for the reservation of the waiting request and a descriptor, and stays
-high only while room is left for two longest tiles. It is low while a short
+a credit of at least 1 beat and a descriptor. It stays high only while two
+requests can be taken: two such slices, or one with a credit of at least
+1 + 2 beats (11 in the design) and two descriptors. It is low while a short
 tile waits and while the miss table could not take a miss from every request
 that may be taken or is not yet looked up. The slice is chosen in the cycle
-that ready is high, from the credits at the start of that cycle. A reservation
-is charged at the taking edge, so the free ring beats of the model are the
-front end's credit with the charges of the last two requests taken off.
+that ready is high, from the credits at the start of that cycle. Slices whose
+credit holds the whole reservation go first, then the most free descriptors,
+then the least credit among slices that hold the reservation or the most among
+slices in debt, then rotation after the slice chosen last. A reservation is
+charged at the taking edge, so the credit of the model is the front end's
+credit with the charges of the last two requests taken off.
 
 A request that waits while ready is low is looked up in every cycle at the
 lowest priority. The look gives way to a lookup, an invalidation read or one
@@ -249,6 +277,13 @@ hit holds ready low from the cycle it may first issue and a short miss from
 the cycle after, as in the front end. A short miss therefore waits a cycle at
 the head before it may issue.
 
+A tile with beats issues from the head of its queue only when its first beat
+has been freed. A hit that goes straight to the first-read register is not
+held, because its admission left its first beat free, and the model asserts
+that it is (``hit_beat_free`` in the front end). Continuation reads of a slice
+go in allocation order, and the oldest one waits at the arbiter until its beat
+has been freed while other slices may go.
+
 The probe is started when a lookup result of tile 1 leaves the allocation
 stage. It waits for an SRAM cycle with no lookup and no invalidation read,
 compares the tags in the next cycle against the valid bits of that cycle, and
@@ -268,13 +303,28 @@ Properties
    * - Property
      - Check
      - Model
-   * - Ring beat and descriptor slot never given twice
+   * - Descriptor slot never given twice, ring beat given to at most one
+       successor of the tile that holds it
      - assertion at allocation
      - both
+   * - A tile reads only into ring beats that it owns
+     - the beat of a read is owned by its tile, not held by an older one
+     - pipeline (AR handshake), message (read response, and no beat written
+       over a beat not yet decoded)
    * - Ring beats owned as allocated
-     - owned beats equal allocated beats
+     - owners and successors equal allocated beats, and beats allocated less
+       beats freed (modulo twice the ring) equal allocated beats
      - both
-   * - A taken request finds a slice with room for its reservation
+   * - Debt within a reservation less a beat (``reserved_in_ring``)
+     - credit at least 1 - 2 beats
+     - both
+   * - Ring not overfull (``ring_not_overfull``)
+     - allocated beats at most the ring plus 1 beat
+     - both
+   * - A fresh hit's first beat is free (``hit_beat_free``)
+     - assertion at its allocation
+     - pipeline
+   * - A taken request finds a slice with a credit of at least 1 beat
      - assertion at the taking edge, against the credits at the start of the
        cycle (``chosen_has_room``) and after any tile issued in that cycle
      - pipeline
@@ -305,8 +355,8 @@ Properties
      - assertion at lookup
      - message
    * - Beats land at the right ring address
-     - address equals base plus beat index, beat owned by the tile
-     - message (read response), pipeline (AR handshake)
+     - address equals base plus beat index
+     - message (read response)
    * - Return beats in order
      - beat index equals the next expected index of the tag
      - message
@@ -332,7 +382,10 @@ prefetch, and a request taken with a reservation below a longest tile. The
 message model also has a short tile waiting, since it takes the look as a rule
 parameter. The pipeline model adds a prefetch installed with no waiter, a
 prefetch fill error (run with fill errors) and a request withdrawn while ready
-rises on a look (run with withdrawals).
+rises on a look (run with withdrawals). Both models have a slice in debt and a
+read that waits for its ring beat, which only the runs with one slice can
+reach. In the runs with two slices these two points hold by definition, and
+those runs do not check the debt.
 
 Rumur's own liveness check (every request can still finish from every state)
 passed on an earlier form of the message model with fill errors in 140 s,
@@ -357,31 +410,42 @@ other work on the machine:
      - no error
      - 4,208,452
      - 14,925,867
-     - 39 s
+     - 48 s
    * - ``fbc_messages_copy``
      - no error
-     - 4,285,992
-     - 15,064,191
-     - 39 s
+     - 5,512,996
+     - 19,877,751
+     - 45 s
    * - ``fbc_front_pipe``
      - no error
-     - 799,666
-     - 13,451,396
-     - 79 s
+     - 796,566
+     - 13,345,428
+     - 90 s
    * - ``fbc_front_pipe_withdraw``
      - no error
-     - 1,018,424
-     - 24,521,008
-     - 105 s
+     - 1,458,360
+     - 32,449,692
+     - 154 s
 
 Every run reached all its coverage points, and ``make model`` passed in about
-4.5 minutes. The pipeline model reaches no short tile in either run, so its
+6.5 minutes. The pipeline model reaches no short tile in either run, so its
 short-tile path is unchecked there. The unit bench makes short tiles by
 changing a waiting request while valid stays high.
 
+Before the ring debt the run ``fbc_messages_copy`` had two slices (4,285,992
+states, 39 s), and ``fbc_front_pipe_withdraw`` explored 1,018,424 states in
+105 s. The debt lets a second request into the one slice, which accounts for
+the larger state count. A first form that kept the counts modulo 6 without
+taking a ring off explored 2,242,896 states in 263 s, too close to the limit.
+The message run with two slices has the same states as before, as it should,
+because a slice never goes into debt there.
+
 A form of the message model with three tags and two slices had not finished
 after 300 s at 35.6 million states, and a pipeline model with three tags grew
-past 0.8 million states in its first minute with its queue still rising.
+past 0.8 million states in its first minute with its queue still rising. With
+the ring debt, a pipeline model with one slice, three tags and three
+descriptors had not finished after 300 s at 2.43 million states, with no error
+found up to that point.
 
 Counterexamples
 ---------------
@@ -482,8 +546,50 @@ queues a tile for at least a cycle, so this was a fault of the model. The trace
 is kept as a test of a reservation held while ready rises after the request
 that was looked at has been withdrawn.
 
+The two traces below come from broken copies of the debt models, made to show
+that the ownership checks and the hit path catch a wrong gate or a wrong
+admission. Neither is a fault of the front end.
+
+``model_debt_read_gate`` (pipeline model, run ``fbc_front_pipe_withdraw``
+with both read gates taken off, "read into ring space of another tile" after
+547,938 states in 48 s). Tile 2 was rewritten to its 2-beat entry. A request
+for it was taken at a credit of 3, missed, and was given ring beats 0 and 1
+when its fill returned. A second request for tile 2 was taken at a credit of 1
+and went into debt at -1. It hit and was given beats 2 and 0, with beat 0
+still held by the first tile. Its first read went at once, and its
+continuation read for beat 0 reached the AR handshake 4 cycles later, before
+the first tile had freed the beat. In the message model with one slice the
+same copy gives "read queue overflow" after 27,672 states, because four reads
+of a ring of 3 beats are in flight, and with a deeper queue it gives "beat
+written to ring space of another tile" after 80,170 states.
+
+``model_debt_admission_at_zero`` (pipeline model with one slice, three tags
+and three descriptors, admission at a credit of 0, "hit's first ring beat not
+free" after 598,289 states in 59 s). A request for tile 1 was taken at a
+credit of 3 (to 1) and one for tile 2, rewritten to 2 beats, at a credit of 1
+(to -1). Both missed. When the fills returned, tile 1 was given beat 0 and gave
+back its unused beat (credit 0), and a second request for tile 1 was taken at
+a credit of 0 (to -2). Tile 2 was given beats 1 and 2, and the new request hit
+with its first beat on beat 0, which the first tile still held, so its first
+read could not go within 6 cycles. At the size of the runs this
+mutation cannot fail: a slice with a free descriptor holds at most one other
+tile, of at most 2 beats, so its credit is never 0, and the copy of
+``fbc_front_pipe_withdraw`` with admission at 0 passed with the same
+1,458,360 states. With the invariants on the debt and the overfull ring
+left in, the copy with three tags stops first at "ring debt beyond a
+reservation less a beat" (30,743 states, 3 s). A copy with a ring of 2
+beats also fails. It gives the debt invariant at once (42 states). Without
+the two range invariants it gives "hit's first ring beat not free" (67,005
+states, 5 s). Without that assertion it gives "ring counts differ from
+descriptors", because 4 beats allocated look like none modulo 4. Without that
+invariant too it gives "read into ring space of another tile" (156,788
+states, 11 s). The same copy with admission at 1 passed (722,072 states,
+80 s).
+
 The checks were also seen to fail on deliberately broken copies of the
-models, which are not kept in the repository:
+models, which are not kept in the repository. The entries marked (debt) were
+run again on the debt models, and the others were run only on the models
+before the ring debt and name the checks as they were then:
 
 - no drop of an outstanding fill at the entry write's response gives "stale
   length entry after rec_done" (``model_fill_dropped_at_entry_response``)
@@ -491,19 +597,26 @@ models, which are not kept in the repository:
   (``model_dropped_fill_waiters``)
 - a miss entry retired while it has waiters gives a deadlock in the pipeline
 - a miss entry retired at its install gives "line held in two ways"
-- a write pointer that does not advance gives "ring beat allocated twice"
+- a write pointer that does not advance gives "ring counts differ from
+  descriptors" in both models (debt)
 - a longest tile that frees its last beat first instead of its leading ones
-  gives "ring beat allocated twice" in the pipeline model
+  gives "read into ring space of another tile" in the run with one slice
+  after 488,210 states in 43 s, because the count of beats freed opens the
+  gate on the beat still held (debt)
 - a hit limit of 5 cycles gives "hit misses its AR cycle", so no hit at this
   size has a cycle to spare
-- a reservation that is not held while ready rises gives "request taken with
+- a reservation that is not held while ready rises gave "request taken with
   no slice that has room for its reservation" in the run with withdrawals
-  (``model_reservation_held_while_ready_rises``), and so does a ready that
-  rises while a short tile waits
+  (``model_reservation_held_while_ready_rises``), and so did a ready that
+  rises while a short tile waits. With the debt, admission no longer depends
+  on the reservation, and the first mutation gives "tile short of its
+  reservation" after 38,515 states in 3 s (debt)
 - a ready that is offered after a withdrawal on the look of the request
-  before gives "hit misses its AR cycle" in the run with withdrawals after
-  55,871 states in 8 s. The mutations of the short-tile path in the pipeline
-  model below were found before that gate and need it taken off again
+  before gave "hit misses its AR cycle" in the run with withdrawals after
+  55,871 states in 8 s, and with the debt gives "tile short of its
+  reservation" after 131,084 states in 10 s (debt). The mutations of the
+  short-tile path in the pipeline model below were found before that gate and
+  need it taken off again
 - a short tile that takes its beats while ready is high gives "slice choice
   counts on beats that a short tile took" in the run with withdrawals
 - a short tile that takes its beats without checking its slice's room gives
@@ -516,7 +629,7 @@ models, which are not kept in the repository:
   ``model_short_tile_blocks_queue`` in the run with withdrawals, with short
   misses counted at once
 - a tile that gives back a longest tile's beats instead of its reservation
-  gives "ring credit lost" in the message model
+  gives "ring credit lost" in both runs of the message model (debt)
 - a prefetch entry that is not dropped at the entry write's response gives
   "stale length entry after rec_done" in the pipeline model and "tile mixes
   versions" in the message model (``model_prefetch_dropped_at_entry_response``)
@@ -529,13 +642,25 @@ models, which are not kept in the repository:
 - a configuration copy applied while a probe is pending gives "hit on a line
   read before the configuration copy" (``model_copy_during_probe``).
 
-Two seeded copies passed. A slice choice that ignores the ring room passed
-both pipeline runs: with two tags one slice is empty whenever a request waits,
-and with one slice ready has already checked the room, so the room condition
-of the choice never decides. A short tile in the message model that takes its
-beats without checking the room passed as well, because with two slices and
-two tags a short tile's slice always has the beats. Both are left to the
-front end's unit bench and its ``chosen_has_room`` assertion.
+Some seeded copies passed. A slice choice that ignores the ring room passed
+both pipeline runs before the debt: with two tags one slice is empty whenever
+a request waits, and with one slice ready has already checked the room, so the
+room condition of the choice never decides. The same holds for the debt
+choice, and whether a slice holds the whole reservation, and the order by
+credit in debt, never decide in any run. A short tile in the message model
+that takes its beats without checking the room passed as well, because with
+two slices and two tags a short tile's slice always has the beats. These are
+left to the front end's unit bench and its ``chosen_has_room`` assertion.
+
+With the debt, two more copies of ``fbc_front_pipe_withdraw`` passed with
+exactly the states of the model itself (1,458,360 states, 153 s each): one
+whose queued tiles issue without waiting for their first beat, and one that
+takes requests at a credit of 0 (see ``model_debt_admission_at_zero``). With
+two tags no first read ever waits for its beat. Before a tile is allocated the
+slice holds at most one older tile, of at most 2 beats in a ring of 3, so the
+gate of the hold register is never exercised. A search of the copy with three
+tags and three descriptors for a queued tile that waits for its first beat
+found none in 300 s.
 
 Decisions
 ---------
@@ -567,17 +692,27 @@ rule below is the decision, and the specification and the RTL must follow it.
 - A miss table entry retires one cycle after its install, once its data has
   returned and no request waits on it. A miss that matches an installed entry
   joins it and is served from the fill data.
-- ``mc_req_ready`` is a register. It rises when some slice has room for the
-  reservation of the request at the coming edge and a free descriptor, and it
-  stays high only while room is left for two requests of a longest tile. It is
+- Each slice keeps a signed ring credit: 32 less the beats allocated and not
+  freed, less the reservations of requests taken whose entry is not known. A
+  slice can take a request when its credit after the charges is at least 1 and
+  it has a free descriptor. The whole reservation is charged, so the credit
+  can fall to -9, and the slice then takes nothing until frees bring it back
+  to 1.
+- ``mc_req_ready`` is a register. It rises when some slice has a credit of at
+  least 1 beat and a free descriptor. It stays high only while two requests
+  can be taken: two slices with a credit of at least 1, or one with a credit of
+  at least 11 and two descriptors, after the charges. It is
   low while a configuration copy is pending, while a short tile waits, and
   unless the miss table has more free entries than the requests that may be
   taken, are in the lookup stages or miss in this cycle, with a probe result
   counted as one.
-- The slice is chosen when the request is taken, among the slices with room
-  for its reservation and a free descriptor: the most free descriptors, then
-  the least ring room, then rotation after the slice chosen last. The
-  reservation and the descriptor are charged from acceptance.
+- The slice is chosen when the request is taken, among the slices that can
+  take it: first those whose credit holds the whole reservation, then the most
+  free descriptors, then the least credit among slices that hold the
+  reservation or the most among slices in debt, then rotation after the slice
+  chosen last. A slice therefore goes into debt only when no slice holds the
+  reservation. The reservation and the descriptor are charged from
+  acceptance.
 - A request reserves 10 ring beats, or the beats of its tile (none for an error
   tile) when a look at it while it waited gave its entry and it has waited
   since. The look has the lowest priority at the cache SRAMs and reads as a
@@ -591,11 +726,18 @@ rule below is the decision, and the specification and the RTL must follow it.
   its slice's queue behind the tiles already there, one waiter a cycle.
 - A raw tile gives its ring space back in two steps, its first 8 beats once its
   return has read them and the last 2 with its descriptor slot at its end.
-  Because the ring is allocated in order, a later tile can then take only the
-  freed leading beats.
+  Frees come in allocation order.
 - Ring space and descriptors are allocated in allocation order, which is the
   slice's descriptor order. A hit can therefore be allocated ahead of an
   earlier miss of the same slice, and the slice decodes in descriptor order.
+  A tile takes the next beats at its slice's write pointer even when older
+  tiles still hold them, which happens only in debt.
+- A read of the beat with allocation number a goes to the AR channel only when
+  a minus the slice's beats freed, modulo 64, is below 32, so its ring
+  position has been freed. A tile issues from its slice's hold register only
+  when its first beat is free. A fresh hit is not held, because its admission
+  at a credit of at least 1 leaves its first beat free. Continuation reads
+  carry their allocation number and wait in order per slice.
 - The AXI address of a tile is computed once at allocation and kept for its
   continuation reads.
 - The SRAM serves lookups first, then invalidations, then probes, then fill
@@ -623,8 +765,9 @@ rule below is the decision, and the specification and the RTL must follow it.
 - A configuration copy also waits until no probe is pending, because the
   probe's line address was formed from the configuration before the copy.
 - The AR arbiter takes a first read first, then a fill, then a continuation
-  read of a slice whose last read was at least 4 cycles ago. A first read is not
-  held by the pacing but restarts its slice's count.
+  read of a slice whose last read was at least 4 cycles ago and whose beat has
+  been freed. A first read is not held by the pacing but restarts its slice's
+  count.
 - The top keeps a FIFO of ring addresses per slice ID in AR order, and each R
   beat of that ID takes the head, which is valid because AXI returns reads in
   order per ID.
@@ -638,8 +781,23 @@ Not checked
 - Eviction and LRU, since the two lines fit the two ways. A request whose
   line is evicted between its look and its lookup, and a miss whose entry is
   rewritten before it resolves, are therefore not met.
-- The room condition of the slice choice, which never decides with two tags
-  (see Counterexamples), and the order among more than two slices.
+- The slice choice in debt. With two tags a request always finds an empty
+  slice in the runs with two slices, and the runs with one slice have no
+  choice, so the order by the whole reservation and by credit never decides
+  (see Counterexamples). The order among more than two slices is not met
+  either.
+- Debt with two slices. Only the runs with one slice go into debt, so the
+  message model checks configuration copies with one slice only and fill
+  errors without debt.
+- A first read that waits for its beat, and the margin of admission at a
+  credit of 1 rather than 0. With two tags a slice holds at most one older
+  tile, so neither can be reached. Both need three tiles in a slice and were
+  shown only on copies with a larger size or a smaller ring, which are not
+  among the runs (see ``model_debt_admission_at_zero``). The copy with three
+  tags and three descriptors had not finished after 300 s.
+- The debt limit of -9 beats and the counts modulo 64. The models check -1 and
+  counts modulo 6, and the front end's own assertions check the design's
+  values.
 - Withdrawn requests and fill errors with two slices in the pipeline model. A
   run with two slices, withdrawals and fill errors had not finished after
   300 s at 2.4 million states, and one with two slices and fill errors alone
@@ -651,7 +809,9 @@ Not checked
 - The pool's limit of 12 waiting misses, which two tags never reach.
 - The message model has no pins and no slice queues. It takes the look as a
   rule parameter and lets a short tile take its beats in any order, so it
-  cannot show the deadlock of ``model_short_tile_blocks_queue``.
+  cannot show the deadlock of ``model_short_tile_blocks_queue``. Its reads of
+  a slice go in any order once their beats are free, not in allocation
+  order.
 - The skip of the probe at a slot's last line, since tile 3 is never
   requested, and the next line's address and half-line bit.
 - A newer probe that replaces a waiting one for another line, since only tile

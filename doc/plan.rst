@@ -227,11 +227,19 @@ Front end
 ~~~~~~~~~
 
 The front end takes ``mc_req`` (slot, tile, tag) at the north edge and gives
-it to a slice at the edge that takes it. A slice has room for a request when it has a
-free descriptor and as many free ring beats, not reserved by another request,
-as the request reserves. A request reserves the tile's own ``B`` beats (none
-for an error tile) when a look at the request while it waited on the pins found
-its entry, and 10 beats, the largest tile, otherwise.
+it to a slice at the edge that takes it. Each slice has a ring credit, its 32
+beats less those held by its tiles and less the reservations of its requests
+whose entry is not known yet. A slice has room for a request when it has a free
+descriptor and a credit of at least 1. A request reserves the tile's own ``B``
+beats (none for an error tile) when a look at the request while it waited on
+the pins found its entry, and 10 beats, the largest tile, otherwise. It is
+charged the whole reservation, so the credit can fall to -9. A slice below 1 is
+in debt and takes nothing until its tiles free enough beats.
+
+Requests are taken in order, so a raw tile that no slice can hold whole would
+stop every request behind it with up to 9 beats free in each slice. Taking it
+into debt lets its first read go out at once, while its later beats wait for
+the older tiles of their slice (AR arbiter).
 
 While a request waits on ``mc_req`` with ``mc_req_ready`` low, its pin
 registers are looked up in the length-table cache in every cycle, at the lowest
@@ -256,19 +264,24 @@ room for two requests of 10 beats, as always while it is high. The interface's
 rule 5 keeps a request that stays valid unchanged, so the request taken is the
 one looked up.
 
-Among the slices with room, a request goes to the one that holds the fewest
-tiles (the most free descriptors), then to the one with the least ring room
-that still holds its reservation, then in rotation after the slice chosen
-last. A tile takes about as long to decode whatever its size, so the tiles
-held measure a slice's queued work, and taking the least room keeps the largest
-room for a raw tile. The rotation starts at slice 0 when ``rst_n`` is released.
+Among the slices with room, a request goes first to those whose credit holds
+its whole reservation, then to those that did not take the request at the last
+edge, since two first reads of one slice a cycle apart come back too close for
+its beat register and stall the R channel, then to the one that holds the
+fewest tiles (the most free descriptors), then to the one with the least credit that still holds the
+reservation, or in debt to the one with the most credit, then in rotation after
+the slice chosen last. A slice goes into debt only when no slice can hold the
+tile, and the choice is the same as without debt apart from the slice of the
+last edge. A tile takes about as long to decode
+whatever its size, so the tiles held measure a slice's queued work, and taking
+the least room keeps the largest room for a raw tile. The rotation starts at slice 0 when ``rst_n`` is released.
 ``ring_rst_n`` and configuration copies leave it as it is.
 
 The front end accepts a request only when some slice is sure to have room for
 it, when the miss table can take a miss from every request already accepted and
 not yet looked up, when the pool of waiting misses has an entry for every
 request that can still miss, and while no short tile waits (below). An accepted
-request therefore never waits for space. The request pins go straight into
+hit's first read therefore never waits for space. The request pins go straight into
 registers, and the handshake is known a cycle later, so the credits are charged
 two edges after a request is taken. In each cycle the front end chooses the
 slice for a request at the coming edge from the credit registers, less the
@@ -276,10 +289,9 @@ reservation and a descriptor of each request of the last two edges, whose
 slices are known by then. From the same figures it registers ``mc_req_ready``
 for the edge after. While ready is high, the request at the coming edge may be
 taken and charged to the chosen slice, so ready stays high only while room is
-left for two requests of 10 beats: two slices with room for one, or one with
-room for two (20 beats and two descriptors). While ready is low no request can
-be taken at the coming edge, so room for one request of ``next_reserve`` beats
-raises it. Beats and descriptors that a slice frees at this edge count at once
+left for two requests: two slices with room, or one with a credit of 11 and
+two descriptors. While ready is low no request can be taken at the coming
+edge, so one slice with room raises it. Beats and descriptors that a slice frees at this edge count at once
 for ready, and for the choice a cycle later, once they are in the credit
 registers, which keeps an adder off the choice's path. The choice still finds
 the room that ready counted on, since ready was formed a cycle earlier. Every
@@ -333,13 +345,31 @@ The arbiter gives each cycle to, in order of priority:
 3. a length-table fill (ID 4), a demand fill before a prefetch,
 4. continuation reads, round robin over the slices.
 
+A tile takes its ring positions when it is issued, a hit in the third cycle of
+its lookup and a tile from the slice queue when it leaves the hold register, so
+positions, descriptors and the continuation queue of a slice all follow one
+order, the order of issue. Every read of a beat waits until its ring position
+is free. The front end
+counts, per slice and modulo 64, the beats allocated to tiles and the beats that
+the slice has freed, and gives each tile the allocation number of its first
+beat. A read of the beat with number ``a`` passes only while ``a`` less the
+freed count is below 32. A tile issued from its slice's hold register waits so
+for its first beat, and continuation reads carry their numbers. A fresh hit's
+first beat is always free, because its slice had a credit of at least 1 after
+every earlier charge, so the hit path has no such wait (assertion
+``hit_beat_free``).
+
 The continuation reads of a slice are paced at one every 4 cycles, so an
 in-order memory returns them no faster than the slice can write them, and one
 slice's raw tile does not block the R channel for the others. A first read is
 not held back by this pacing, and it can overtake any earlier read of its
 slice, the first read of a tile that waited on a fill included. A slice can
 get first reads in consecutive cycles, up to one for each of its 8
-descriptors. If the memory returns such a run back to back, the fan-out holds
+descriptors. A continuation read also waits while a taken request of its
+slice is in the lookup pipeline (``first_soon``), since that request's first
+read may follow within a few cycles. Without that, the reads of beats freed
+after a debt came together with such a first read and stalled the R channel.
+If the memory returns such a run back to back, the fan-out holds
 its third and later beats in the skid buffer for a few cycles, and
 ``axi_rready`` falls.
 
@@ -394,7 +424,12 @@ buffer at 128 bits a cycle, 64 bits into each of its two SRAMs, so a beat
 takes 4 cycles. The buffer is a ring of 32 beats.
 
 The slice takes its descriptors in order and starts a tile only when all its
-beats are in. Before the rows start it checks the header (``L_r <= 1024`` and
+beats are in. It marks each ring position as a beat arrives there, and clears
+the marks of a tile's positions when it starts the tile, before the tile frees
+them. A descriptor that comes while an older tile still holds some of its
+positions (its slice was in debt) is looked at only once it is the oldest, and
+the front end reads its beats only after the older tile has freed them, so
+every mark then belongs to the tile that holds the position. Before the rows start it checks the header (``L_r <= 1024`` and
 ``T <= 256 E``) and forms the eight row start positions. If any beat had an
 error response or the header fails, the slice returns the error tile instead
 (16 beats of zero with ``mc_ret_err``), so a bad tile can neither hang the rows
@@ -1370,43 +1405,34 @@ Little's law the tiles in flight then hold ``H / 17.07`` beats on average,
 where ``H`` is the mean over the tiles of beats times the cycles for which they
 are held. Because a request goes to any slice with room, the four rings act as
 one pool of 128 beats for this count, and a slice with large tiles or a waiting
-miss does not hold up the others. Once the front end has looked up a waiting
-request, it is turned away only while no slice has a descriptor and room for
-that tile's own beats. The level at which requests are turned away is therefore set
-by the size of the waiting tile, not by the 10 beats of a full reservation. The
-beats held at that point are 120 with raw tiles alone (three tiles and 2 spare
-beats in each slice) and 120 with 5-beat tiles alone (six tiles and 2 spare).
-With tiles of 3 to 7 beats a slice turns requests away with at most 6 beats
-free, or with its 8 descriptors taken, which holds at least 24 beats, so the
-level is at least 4 x 24 = 96. With raw and 5-beat tiles mixed it is at least
-4 x 23 = 92 while a raw tile waits. The rate needs ``H / 17.07`` below that
-level, which bounds ``L``:
+miss does not hold up the others. A request is turned away only while no slice
+has a descriptor and a credit of at least 1, so with descriptors free the level
+is 4 x 32 = 128 charged beats (``H`` up to 2,185) whatever the size of
+the waiting tile, and up to 9 more in each slice in debt. The rate needs ``H /
+17.07`` below that level, which bounds ``L``:
 
 .. list-table::
    :header-rows: 1
 
    * - Content
      - ``H`` (beat-cycles)
-     - Level turned away
      - Bound on ``L``
    * - Raw, all hits
      - ``10 L + 1054``
-     - 120 (2,048 at 17.07)
-     - 99
+     - 113
    * - 5 beats, all hits
      - ``5 L + 665``
-     - 120 (2,048)
-     - 276
+     - 304
    * - 3 to 7 beats, 5 on average, all hits
      - ``5 L + 673``
-     - 96 to 120
-     - 193 to 275
+     - 302
    * - Half raw, half 5 beats, all hits
      - ``7.5 L + 860``
-     - 92 to 120
-     - 95 to 158
+     - 176
 
-The bound is needed, not sufficient. A slice decodes its tiles one at a time
+The bound is needed, not sufficient. A tile taken into debt has its later
+beats read only as the older tiles of its slice free theirs, so it arrives
+later than its own latency says. A slice decodes its tiles one at a time
 in order, so a tile whose beats are in can wait for its slice's decoder, and
 its beats stay held meanwhile. Choosing the slice that holds the fewest tiles
 keeps the slices' queues even, but the wait remains.

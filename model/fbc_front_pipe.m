@@ -29,6 +29,8 @@ type
   offset_t: 0..TILES_PER_LINE-1;
   way_t: 0..WAYS-1;
   ring_t: 0..RING-1;
+  number_t: 0..2*RING-1;      -- allocation number, beats allocated modulo twice the ring
+  credit_t: -MAXB..RING;
   miss_t: 0..MISSES-1;
   version_t: 0..1;
   beats_t: 0..MAXB;
@@ -49,7 +51,7 @@ type
     entry: version_t;
     err: boolean;
     miss: miss_t;
-    base: ring_t;
+    base: number_t;
     beats: beats_t;
     issued: beats_t;        -- reads through the AR handshake
     queued: beats_t;        -- reads loaded into the AR register
@@ -106,16 +108,18 @@ type
 
   desc_t: record
     tag: tag_t;
-    base: ring_t;
+    base: number_t;
     beats: beats_t;
     freed: beats_t;         -- leading beats already returned
   end;
 
   slice_rec_t: record
-    avail: 0..RING;
+    avail: credit_t;        -- ring credit, below zero in debt
     descs: 0..DESCS;
-    wp: ring_t;
+    wp: number_t;           -- beats allocated
+    freed: number_t;        -- beats freed
     owner: array [ring_t] of tag_t;
+    successor: array [ring_t] of tag_t;  -- allocated while the owner still holds the beat
     desc: array [0..DESCS-1] of desc_t;
     desc_n: 0..DESCS;
     pace: 0..PACE-1;        -- cycles since the slice's last read, saturating
@@ -191,8 +195,8 @@ begin
   if v = 0 then return 1; else return 2; endif;
 end;
 
-function allocated(s: slice_t): 0..RING;
-var sum: 0..RING;
+function allocated(s: slice_t): 0..DESCS*MAXB;
+var sum: 0..DESCS*MAXB;
 begin
   sum := 0;
   for i := 0 to DESCS-1 do
@@ -203,16 +207,39 @@ begin
   return sum;
 end;
 
-function owned(s: slice_t): 0..RING;
-var count: 0..RING;
+function owned(s: slice_t): 0..2*RING;
+var count: 0..2*RING;
 begin
   count := 0;
   for a: ring_t do
     if !isundefined(slices[s].owner[a]) then
       count := count + 1;
     endif;
+    if !isundefined(slices[s].successor[a]) then
+      count := count + 1;
+    endif;
   endfor;
   return count;
+end;
+
+function owns(s: slice_t; a: number_t; t: tag_t): boolean;
+begin
+  if isundefined(slices[s].owner[a % RING]) then
+    return false;
+  endif;
+  return slices[s].owner[a % RING] = t;
+end;
+
+-- The front end's gate on a read: the beat's allocation number is less than a ring ahead
+-- of the beats freed in its slice.
+function beat_free(s: slice_t; a: number_t): boolean;
+begin
+  return (a + 2 * RING - slices[s].freed) % (2 * RING) < RING;
+end;
+
+function number_of(t: tag_t; i: beats_t): number_t;
+begin
+  return (req[t].base + i) % (2 * RING);
 end;
 
 function waiters(m: miss_t): 0..TAGS;
@@ -446,9 +473,10 @@ end;
 
 -- Ring space, descriptor and address of a tile in the slice chosen at acceptance. A
 -- tile within its reservation gives back what it does not use, and a short tile takes
--- the beats it lacks.
+-- the beats it lacks. In debt a beat can still be held by an older tile of the slice,
+-- and the tile then queues behind it as the beat's successor.
 procedure allocate(t: tag_t);
-var s: slice_t; b: beats_t;
+var s: slice_t; b: beats_t; a: ring_t;
 begin
   s := req[t].slice;
   b := beats_known(t);
@@ -461,8 +489,13 @@ begin
 
   for i := 0 to MAXB-1 do
     if i < b then
-      assert isundefined(slices[s].owner[(slices[s].wp + i) % RING]) "ring beat allocated twice";
-      slices[s].owner[(slices[s].wp + i) % RING] := t;
+      a := (slices[s].wp + i) % RING;
+      if isundefined(slices[s].owner[a]) then
+        slices[s].owner[a] := t;
+      else
+        assert isundefined(slices[s].successor[a]) "ring beat allocated to a third tile";
+        slices[s].successor[a] := t;
+      endif;
     endif;
   endfor;
   assert slices[s].desc_n < DESCS "descriptor slot allocated twice";
@@ -473,7 +506,7 @@ begin
   req[t].queued := 0;
   req[t].uncounted := 0;
   undefine req[t].miss;
-  slices[s].wp := (slices[s].wp + b) % RING;
+  slices[s].wp := (slices[s].wp + b) % (2 * RING);
   slices[s].avail := slices[s].avail + req[t].reserve - b;
   slices[s].desc[slices[s].desc_n].tag := t;
   slices[s].desc[slices[s].desc_n].base := req[t].base;
@@ -481,6 +514,41 @@ begin
   slices[s].desc[slices[s].desc_n].freed := 0;
   slices[s].desc_n := slices[s].desc_n + 1;
   req[t].phase := ISSUED;
+end;
+
+procedure free_beat(s: slice_t; a: number_t; t: tag_t);
+var p: ring_t;
+begin
+  p := a % RING;
+  assert owns(s, a, t) "freed ring beat not owned by the tile";
+  if isundefined(slices[s].successor[p]) then
+    undefine slices[s].owner[p];
+  else
+    slices[s].owner[p] := slices[s].successor[p];
+    undefine slices[s].successor[p];
+  endif;
+  slices[s].freed := (slices[s].freed + 1) % (2 * RING);
+end;
+
+-- Counts a whole ring apart give the same gate and the same beats, so the model takes a
+-- ring off every count of a slice once its frees pass a ring. This keeps the states as
+-- few as with a plain write pointer, and the count of beats allocated still wraps.
+procedure rebase(s: slice_t);
+begin
+  if slices[s].freed >= RING then
+    slices[s].freed := slices[s].freed - RING;
+    slices[s].wp := (slices[s].wp + RING) % (2 * RING);
+    for i := 0 to DESCS-1 do
+      if i < slices[s].desc_n then
+        slices[s].desc[i].base := (slices[s].desc[i].base + RING) % (2 * RING);
+      endif;
+    endfor;
+    for t: tag_t do
+      if req[t].phase = ISSUED & req[t].slice = s then
+        req[t].base := (req[t].base + RING) % (2 * RING);
+      endif;
+    endfor;
+  endif;
 end;
 
 procedure enqueue(t: tag_t; delay: 0..1);
@@ -523,7 +591,7 @@ rule "cycle"
 var
   valid_now: array [way_t] of boolean;
   dropped_now: array [miss_t] of boolean;
-  avail_now: array [slice_t] of 0..RING;
+  avail_now: array [slice_t] of credit_t;
   descs_now: array [slice_t] of 0..DESCS;
   pin_now: boolean;
   look3_now: look_t;
@@ -537,6 +605,7 @@ var
   cand: slice_t;
   ar_loaded: slice_t;
   ar_load: boolean;
+  head_seen: boolean;
   first_load: boolean;
   ready_next: boolean;
   room_count: 0..SLICES;
@@ -615,7 +684,7 @@ begin
       s := req[t].slice;
       assert req[t].phase = ISSUED "read for a tile that is not allocated";
       assert req[t].issued < req[t].beats "more reads than beats";
-      assert slices[s].owner[(req[t].base + req[t].issued) % RING] = t "read into ring space of another tile";
+      assert owns(s, number_of(t, req[t].issued), t) "read into ring space of another tile";
       req[t].issued := req[t].issued + 1;
       if arpin.kind = AR_FIRST then
         undefine req[t].age;
@@ -650,17 +719,23 @@ begin
       take_fill(k);
       ar.miss := k;
     else
+      -- Continuation reads go in allocation order per slice, and the oldest waits until
+      -- its beat has been freed.
       for x: slice_t do
         if !ar_load & slices[x].pace = PACE-1 then
+          head_seen := false;
           for i := 0 to DESCS-1 do
-            if !ar_load & i < slices[x].desc_n then
+            if !head_seen & i < slices[x].desc_n then
               t := slices[x].desc[i].tag;
               if req[t].phase = ISSUED & req[t].queued >= 1 & req[t].queued < req[t].beats then
-                ar.kind := AR_NEXT;
-                ar.tag := t;
-                req[t].queued := req[t].queued + 1;
-                ar_load := true;
-                ar_loaded := x;
+                head_seen := true;
+                if beat_free(x, number_of(t, req[t].queued)) then
+                  ar.kind := AR_NEXT;
+                  ar.tag := t;
+                  req[t].queued := req[t].queued + 1;
+                  ar_load := true;
+                  ar_loaded := x;
+                endif;
               endif;
             endif;
           endfor;
@@ -689,6 +764,7 @@ begin
         enqueue(t, 0);
         entered[s] := true;
       elsif !first.valid & hits_queued(s) = 0 then
+        assert beat_free(s, slices[s].wp) "hit's first ring beat not free";
         allocate(t);
         first.valid := true;
         first.tag := t;
@@ -736,7 +812,7 @@ begin
   -- so that ready stays low, while no request can be taken and none is on its way to
   -- the allocation stage, and once its slice has the beats it lacks. A short tile that
   -- lacks them goes to the back of its queue when another tile waits there and none
-  -- enters it in this cycle.
+  -- enters it in this cycle. A tile with beats also waits until its first beat is free.
   done := false;
   for y: slice_t do
     if queued_now[y] then
@@ -749,7 +825,7 @@ begin
     if !done & !first_load & queued_now[y] then
       t := sq[y].tag[0];
       b := beats_known(t);
-      if (b = 0 | !first.valid)
+      if (b = 0 | (!first.valid & beat_free(y, slices[y].wp)))
          & (b <= req[t].reserve
             | (shorts_now > 0 & !ready & ir.op != OP_LOOKUP & cmp.op != OP_LOOKUP
                & slices[y].avail >= b - req[t].reserve)) then
@@ -970,25 +1046,32 @@ begin
 
   -- REQUEST ACCEPT
 
-  -- The slice is chosen in the cycle that ready is high, from the room as it was at
-  -- the cycle's start: among the slices with room for the reservation and a
-  -- descriptor, the most free descriptors, then the least ring room, then rotation
-  -- after the slice chosen last.
+  -- The slice is chosen in the cycle that ready is high, from the credits as they were
+  -- at the cycle's start, among the slices with a credit of at least one beat and a
+  -- descriptor. Slices whose credit holds the whole reservation go first, then the
+  -- most free descriptors, then the least credit among those that hold it or the most
+  -- among those in debt, then rotation after the slice chosen last.
   found := false;
   for i := 1 to SLICES do
     cand := (rr + i) % SLICES;
-    if avail_now[cand] >= next_reserve & descs_now[cand] >= 1 then
+    if avail_now[cand] >= 1 & descs_now[cand] >= 1 then
       if !found then
         found := true;
         s := cand;
-      elsif descs_now[cand] > descs_now[s] | (descs_now[cand] = descs_now[s] & avail_now[cand] < avail_now[s]) then
+      elsif (avail_now[cand] >= next_reserve) != (avail_now[s] >= next_reserve) then
+        if avail_now[cand] >= next_reserve then s := cand; endif;
+      elsif descs_now[cand] != descs_now[s] then
+        if descs_now[cand] > descs_now[s] then s := cand; endif;
+      elsif avail_now[s] >= next_reserve then
+        if avail_now[cand] < avail_now[s] then s := cand; endif;
+      elsif avail_now[cand] > avail_now[s] then
         s := cand;
       endif;
     endif;
   endfor;
   if present & offer then
-    assert found "request taken with no slice that has room for its reservation";
-    assert slices[s].avail >= next_reserve & slices[s].descs >= 1
+    assert found "request taken with no slice that has ring credit";
+    assert slices[s].avail >= 1 & slices[s].descs >= 1
       "slice choice counts on beats that a short tile took";
     slices[s].avail := slices[s].avail - next_reserve;
     slices[s].descs := slices[s].descs - 1;
@@ -1005,17 +1088,18 @@ begin
     ir.tag := t_in;
   endif;
 
-  -- Ready rises when some slice has room for the reservation of the waiting request,
-  -- and stays high only while room is left for two longest tiles. A short tile holds
-  -- it low, and the miss table keeps an entry for every request not yet looked up.
+  -- Ready rises when some slice has a credit of at least one beat and a descriptor,
+  -- and stays high only while two requests can be taken: two such slices, or one that
+  -- keeps a beat of credit after a longest tile's charge and has two descriptors. A
+  -- short tile holds it low, and the miss table keeps an entry for every request not
+  -- yet looked up.
   room_count := 0;
   room_two := false;
-  any_fit := false;
   for y: slice_t do
-    if avail_now[y] >= MAXB & descs_now[y] >= 1 then room_count := room_count + 1; endif;
-    if avail_now[y] >= 2 * MAXB & descs_now[y] >= 2 then room_two := true; endif;
-    if avail_now[y] >= next_reserve & descs_now[y] >= 1 then any_fit := true; endif;
+    if avail_now[y] >= 1 & descs_now[y] >= 1 then room_count := room_count + 1; endif;
+    if avail_now[y] >= 1 + MAXB & descs_now[y] >= 2 then room_two := true; endif;
   endfor;
+  any_fit := room_count >= 1;
   ready_next := shorts_now = 0
               & free_misses_now > lookups_open + (probe_result_now ? 1 : 0)
               & (ready_was ? (room_count >= 2 | room_two) : any_fit);
@@ -1089,18 +1173,18 @@ begin
       t := slices[s].desc[0].tag;
       if req[t].issued = req[t].beats & slices[s].desc[0].beats = MAXB & slices[s].desc[0].freed = 0 then
         for k := 0 to MAXB-2 do
-          assert slices[s].owner[(slices[s].desc[0].base + k) % RING] = t "freed ring beat not owned by the tile";
-          undefine slices[s].owner[(slices[s].desc[0].base + k) % RING];
+          free_beat(s, (slices[s].desc[0].base + k) % (2 * RING), t);
         endfor;
+        rebase(s);
         slices[s].avail := slices[s].avail + MAXB - 1;
         slices[s].desc[0].freed := MAXB - 1;
       elsif req[t].issued = req[t].beats then
         for k := 0 to MAXB-1 do
           if slices[s].desc[0].freed <= k & k < slices[s].desc[0].beats then
-            assert slices[s].owner[(slices[s].desc[0].base + k) % RING] = t "freed ring beat not owned by the tile";
-            undefine slices[s].owner[(slices[s].desc[0].base + k) % RING];
+            free_beat(s, (slices[s].desc[0].base + k) % (2 * RING), t);
           endif;
         endfor;
+        rebase(s);
         slices[s].avail := slices[s].avail + slices[s].desc[0].beats - slices[s].desc[0].freed;
         slices[s].descs := slices[s].descs + 1;
         for i := 0 to DESCS-2 do
@@ -1109,7 +1193,9 @@ begin
         undefine slices[s].desc[DESCS-1];
         slices[s].desc_n := slices[s].desc_n - 1;
         if slices[s].desc_n = 0 then
+          assert slices[s].freed = slices[s].wp "ring counts differ on an empty slice";
           slices[s].wp := 0;
+          slices[s].freed := 0;
         endif;
         undefine req[t];
         req[t].phase := IDLE;
@@ -1217,6 +1303,7 @@ begin
     slices[s].avail := RING;
     slices[s].descs := DESCS;
     slices[s].wp := 0;
+    slices[s].freed := 0;
     slices[s].desc_n := 0;
     slices[s].pace := PACE-1;
   endfor;
@@ -1284,6 +1371,17 @@ invariant "tile short of its reservation"
 invariant "ring ownership differs from descriptors"
   forall s: slice_t do owned(s) = allocated(s) endforall;
 
+invariant "ring counts differ from descriptors"
+  forall s: slice_t do
+    (slices[s].wp + 2 * RING - slices[s].freed) % (2 * RING) = allocated(s)
+  endforall;
+
+invariant "ring debt beyond a reservation less a beat"
+  forall s: slice_t do slices[s].avail >= 1 - MAXB endforall;
+
+invariant "ring overfull"
+  forall s: slice_t do allocated(s) <= RING + MAXB - 1 endforall;
+
 -- COVERAGE
 
 -- Each of these must be reached, or the run fails.
@@ -1307,3 +1405,14 @@ cover "look sized a reservation below the longest tile"
 
 cover "request withdrawn as ready rose on a look"
   !WITHDRAW | (ready & sized & !pin.valid);
+
+-- With two tags and two slices a request always finds an empty slice, so only the run
+-- with one slice goes into debt.
+cover "slice in debt"
+  SLICES > 1 | exists s: slice_t do slices[s].avail < 0 endexists;
+
+cover "read waits for its ring beat"
+  SLICES > 1 | exists t: tag_t do
+    req[t].phase = ISSUED & req[t].queued >= 1 & req[t].queued < req[t].beats
+    & !beat_free(req[t].slice, number_of(t, req[t].queued))
+  endexists;

@@ -28,6 +28,8 @@ type
   offset_t: 0..TILES_PER_LINE-1;
   way_t: 0..WAYS-1;
   ring_t: 0..RING-1;
+  number_t: 0..2*RING-1;  -- allocation number, beats allocated modulo twice the ring
+  credit_t: -MAXB..RING;
   miss_t: 0..MISSES-1;
   version_t: 0..1;
   beats_t: 0..MAXB;
@@ -45,7 +47,7 @@ type
     err: boolean;       -- error tile, no reads
     poisoned: boolean;  -- a fill error reached this request
     miss: miss_t;
-    base: ring_t;
+    base: number_t;
     beats: beats_t;
     issued: beats_t;
     next_ret: 0..RETB;
@@ -82,7 +84,7 @@ type
 
   desc_t: record
     tag: tag_t;
-    base: ring_t;
+    base: number_t;
     beats: beats_t;
   end;
 
@@ -92,10 +94,12 @@ type
   end;
 
   slice_rec_t: record
-    avail: 0..RING;                  -- free ring beats
+    avail: credit_t;                 -- ring credit, below zero in debt
     descs: 0..DESCS;                 -- descriptor credit
-    wp: ring_t;
+    wp: number_t;                    -- beats allocated
+    freed: number_t;                 -- beats freed
     owner: array [ring_t] of tag_t;  -- undefined when free
+    successor: array [ring_t] of tag_t;  -- allocated while the owner still holds the beat
     desc: array [0..DESCS-1] of desc_t;
     desc_n: 0..DESCS;
     rdq: array [0..RING-1] of read_t;
@@ -182,8 +186,8 @@ begin
   return req[t].phase = READY & beats_known(t) > req[t].reserve;
 end;
 
-function allocated(s: slice_t): 0..RING;
-var sum: 0..RING;
+function allocated(s: slice_t): 0..DESCS*MAXB;
+var sum: 0..DESCS*MAXB;
 begin
   sum := 0;
   for i := 0 to DESCS-1 do
@@ -197,16 +201,39 @@ begin
   return sum;
 end;
 
-function owned(s: slice_t): 0..RING;
-var count: 0..RING;
+function owned(s: slice_t): 0..2*RING;
+var count: 0..2*RING;
 begin
   count := 0;
   for a: ring_t do
     if !isundefined(slices[s].owner[a]) then
       count := count + 1;
     endif;
+    if !isundefined(slices[s].successor[a]) then
+      count := count + 1;
+    endif;
   endfor;
   return count;
+end;
+
+function owns(s: slice_t; a: ring_t; t: tag_t): boolean;
+begin
+  if isundefined(slices[s].owner[a]) then
+    return false;
+  endif;
+  return slices[s].owner[a] = t;
+end;
+
+-- The front end's gate on a read: the beat's allocation number is less than a ring ahead
+-- of the beats freed in its slice.
+function beat_free(s: slice_t; a: number_t): boolean;
+begin
+  return (a + 2 * RING - slices[s].freed) % (2 * RING) < RING;
+end;
+
+function number_of(t: tag_t; i: beats_t): number_t;
+begin
+  return (req[t].base + i) % (2 * RING);
 end;
 
 function free_fills(): 0..MISSES;
@@ -245,6 +272,39 @@ begin
   cache[w].valid := false;
 end;
 
+procedure free_beat(s: slice_t; a: ring_t; t: tag_t);
+begin
+  assert owns(s, a, t) "freed ring beat not owned by the tile";
+  if isundefined(slices[s].successor[a]) then
+    undefine slices[s].owner[a];
+  else
+    slices[s].owner[a] := slices[s].successor[a];
+    undefine slices[s].successor[a];
+  endif;
+  slices[s].freed := (slices[s].freed + 1) % (2 * RING);
+end;
+
+-- Counts a whole ring apart give the same gate and the same beats, so the model takes a
+-- ring off every count of a slice once its frees pass a ring. This keeps the states as
+-- few as with a plain write pointer, and the count of beats allocated still wraps.
+procedure rebase(s: slice_t);
+begin
+  if slices[s].freed >= RING then
+    slices[s].freed := slices[s].freed - RING;
+    slices[s].wp := (slices[s].wp + RING) % (2 * RING);
+    for i := 0 to DESCS-1 do
+      if i < slices[s].desc_n then
+        slices[s].desc[i].base := (slices[s].desc[i].base + RING) % (2 * RING);
+      endif;
+    endfor;
+    for t: tag_t do
+      if req[t].phase = ISSUED & req[t].slice = s then
+        req[t].base := (req[t].base + RING) % (2 * RING);
+      endif;
+    endfor;
+  endif;
+end;
+
 procedure issue_read(t: tag_t);
 var s: slice_t;
 begin
@@ -263,10 +323,11 @@ end;
 
 -- The request reserves the longest tile's beats, or the beats of the tile that a look
 -- found in the cache while a request waited. That may be a request withdrawn before
--- this one, so the tile looked at is a parameter of its own. The slice is the one with
--- room for the reservation and the most free descriptors, then the least ring room,
--- then the first in rotation after the slice chosen last. No request is taken while a
--- short tile waits.
+-- this one, so the tile looked at is a parameter of its own. A slice can take it with a
+-- credit of at least one beat and a descriptor, and is charged the whole reservation.
+-- Slices whose credit holds the reservation go first, then the most free descriptors,
+-- then the least credit among those that hold it or the most among those in debt, then
+-- rotation after the slice chosen last. No request is taken while a short tile waits.
 function look_reserve(looked: boolean; n: asked_t): beats_t;
 var b: beats_t;
 begin
@@ -281,9 +342,22 @@ begin
   return b;
 end;
 
-function fits(s: slice_t; b: beats_t): boolean;
+function has_credit(s: slice_t): boolean;
 begin
-  return slices[s].avail >= b & slices[s].descs >= 1;
+  return slices[s].avail >= 1 & slices[s].descs >= 1;
+end;
+
+function better(x: slice_t; s: slice_t; b: beats_t): boolean;
+begin
+  if (slices[x].avail >= b) != (slices[s].avail >= b) then
+    return slices[x].avail >= b;
+  elsif slices[x].descs != slices[s].descs then
+    return slices[x].descs > slices[s].descs;
+  elsif slices[s].avail >= b then
+    return slices[x].avail < slices[s].avail;
+  else
+    return slices[x].avail > slices[s].avail;
+  endif;
 end;
 
 ruleset t: tag_t; n: asked_t; looked: boolean; seen: asked_t do
@@ -292,7 +366,7 @@ ruleset t: tag_t; n: asked_t; looked: boolean; seen: asked_t do
     & (looked | seen = FIRST_ASKED)
     & !draining
     & !cfg_pending
-    & (exists s: slice_t do fits(s, look_reserve(looked, seen)) endexists)
+    & (exists s: slice_t do has_credit(s) endexists)
     & (forall x: tag_t do !short(x) endforall)
     & free_fills() > lq_n
     & (wr[n] = W_IDLE | wr[n] = W_DONE)
@@ -303,12 +377,11 @@ ruleset t: tag_t; n: asked_t; looked: boolean; seen: asked_t do
     found := false;
     for i := 1 to SLICES do
       x := (rr + i) % SLICES;
-      if fits(x, r) then
+      if has_credit(x) then
         if !found then
           found := true;
           s := x;
-        elsif slices[x].descs > slices[s].descs
-              | (slices[x].descs = slices[s].descs & slices[x].avail < slices[s].avail) then
+        elsif better(x, s, r) then
           s := x;
         endif;
       endif;
@@ -491,31 +564,34 @@ end;
 -- ALLOCATION AND FIRST READ
 
 ruleset t: tag_t do
-  -- The slice is chosen among those with room for the tile's own beats and a
-  -- descriptor. The one with the fewest tiles wins, and ties go by rotation after the
-  -- slice chosen last.
   -- A tile within its reservation gives back what it does not use. A short tile waits
-  -- until its slice has the beats it lacks.
+  -- until its slice has the beats it lacks. In debt a beat can still be held by an older
+  -- tile of the slice, and the tile then queues behind it as the beat's successor.
   rule "alloc"
     req[t].phase = READY
     & (!short(t) | slices[req[t].slice].avail >= beats_known(t) - req[t].reserve)
   ==>
-  var s: slice_t; b: beats_t;
+  var s: slice_t; b: beats_t; a: ring_t;
   begin
     s := req[t].slice;
     b := beats_known(t);
 
     for i := 0 to MAXB-1 do
       if i < b then
-        assert isundefined(slices[s].owner[(slices[s].wp + i) % RING]) "ring beat allocated twice";
-        slices[s].owner[(slices[s].wp + i) % RING] := t;
+        a := (slices[s].wp + i) % RING;
+        if isundefined(slices[s].owner[a]) then
+          slices[s].owner[a] := t;
+        else
+          assert isundefined(slices[s].successor[a]) "ring beat allocated to a third tile";
+          slices[s].successor[a] := t;
+        endif;
       endif;
     endfor;
     assert slices[s].desc_n < DESCS "descriptor slot allocated twice";
 
     req[t].base := slices[s].wp;
     req[t].beats := b;
-    slices[s].wp := (slices[s].wp + b) % RING;
+    slices[s].wp := (slices[s].wp + b) % (2 * RING);
     slices[s].avail := slices[s].avail + req[t].reserve - b;
     slices[s].desc[slices[s].desc_n].tag := t;
     slices[s].desc[slices[s].desc_n].base := req[t].base;
@@ -523,15 +599,18 @@ ruleset t: tag_t do
     slices[s].desc_n := slices[s].desc_n + 1;
     req[t].phase := ISSUED;
 
-    if b > 0 then
+    if b > 0 & beat_free(s, req[t].base) then
       issue_read(t);
     endif;
   end;
 
   -- CONTINUATION READS
 
+  -- Every read waits until its beat has been freed, a first read too when its slice is
+  -- in debt.
   rule "continue_read"
     req[t].phase = ISSUED & req[t].issued < req[t].beats
+    & beat_free(req[t].slice, number_of(t, req[t].issued))
   ==>
   begin
     issue_read(t);
@@ -549,7 +628,7 @@ ruleset s: slice_t do
     t := slices[s].rdq[0].tag;
     a := slices[s].rdq[0].addr;
     assert req[t].phase = ISSUED & req[t].slice = s "read beat for a tile the slice does not hold";
-    assert slices[s].owner[a] = t "beat written to ring space of another tile";
+    assert owns(s, a, t) "beat written to ring space of another tile";
     assert a = (req[t].base + slices[s].rdq[0].index) % RING "beat at the wrong ring address";
     assert !slices[s].slot[a].present "beat overwrites a beat not yet decoded";
 
@@ -603,10 +682,10 @@ ruleset s: slice_t do
     -- the descriptor slot after its last return beat.
     for k := 0 to MAXB-1 do
       if k < d.beats & !(d.beats = MAXB & k = MAXB-1) then
-        assert slices[s].owner[(d.base + k) % RING] = t "freed ring beat not owned by the tile";
-        undefine slices[s].owner[(d.base + k) % RING];
+        free_beat(s, (d.base + k) % RING, t);
       endif;
     endfor;
+    rebase(s);
     if d.beats = MAXB then
       slices[s].tail := true;
       slices[s].tail_addr := (d.base + MAXB - 1) % RING;
@@ -623,7 +702,9 @@ ruleset s: slice_t do
 
     -- An empty ring is the same from any start, so the model restarts it at beat 0.
     if slices[s].desc_n = 0 & !slices[s].tail then
+      assert slices[s].freed = slices[s].wp "ring counts differ on an empty slice";
       slices[s].wp := 0;
+      slices[s].freed := 0;
     endif;
   end;
 
@@ -640,14 +721,16 @@ ruleset s: slice_t do
     assert slices[s].ret_err = req[t].poisoned "error flag differs from the responses";
     if req[t].next_ret = RETB-1 then
       if slices[s].tail then
-        assert slices[s].owner[slices[s].tail_addr] = t "freed ring beat not owned by the tile";
-        undefine slices[s].owner[slices[s].tail_addr];
+        free_beat(s, slices[s].tail_addr, t);
+        rebase(s);
         slices[s].tail := false;
         undefine slices[s].tail_addr;
         slices[s].avail := slices[s].avail + 1;
         slices[s].descs := slices[s].descs + 1;
         if slices[s].desc_n = 0 then
+          assert slices[s].freed = slices[s].wp "ring counts differ on an empty slice";
           slices[s].wp := 0;
+          slices[s].freed := 0;
         endif;
       endif;
       clear_request(t);
@@ -782,6 +865,7 @@ begin
     slices[s].avail := RING;
     slices[s].descs := DESCS;
     slices[s].wp := 0;
+    slices[s].freed := 0;
     slices[s].desc_n := 0;
     slices[s].rdq_n := 0;
     for a: ring_t do
@@ -835,6 +919,28 @@ cover "look sized a reservation below the longest tile"
 cover "short tile waiting"
   exists t: tag_t do short(t) endexists;
 
+-- With two tags and two slices a request always finds an empty slice, so only the run
+-- with one slice goes into debt.
+cover "slice in debt"
+  SLICES > 1 | exists s: slice_t do slices[s].avail < 0 endexists;
+
+cover "read waits for its ring beat"
+  SLICES > 1 | exists t: tag_t do
+    req[t].phase = ISSUED & req[t].issued < req[t].beats
+    & !beat_free(req[t].slice, number_of(t, req[t].issued))
+  endexists;
+
 invariant "ring ownership differs from descriptors"
   forall s: slice_t do owned(s) = allocated(s) endforall;
+
+invariant "ring counts differ from descriptors"
+  forall s: slice_t do
+    (slices[s].wp + 2 * RING - slices[s].freed) % (2 * RING) = allocated(s)
+  endforall;
+
+invariant "ring debt beyond a reservation less a beat"
+  forall s: slice_t do slices[s].avail >= 1 - MAXB endforall;
+
+invariant "ring overfull"
+  forall s: slice_t do allocated(s) <= RING + MAXB - 1 endforall;
 

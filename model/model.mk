@@ -14,9 +14,9 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
 $(MODEL_BUILD):
 	mkdir -p $@
 
-# Message model, one run with fill errors and one with configuration copies. Pipeline
-# model, one run with two slices and one with one slice, withdrawn requests and fill
-# errors.
+# Message model, one run with two slices and fill errors and one with one slice and
+# configuration copies. Pipeline model, one run with two slices and one with one slice,
+# withdrawn requests and fill errors. Only the runs with one slice go into ring debt.
 $(MODEL_BUILD)/fbc_messages_errors.m: model/fbc_messages.m | $(MODEL_BUILD)
 	sed -e 's/^  CFG_COPIES: true;/  CFG_COPIES: false;/' $< > $@
 	grep -q '^  CFG_COPIES: false;' $@
@@ -24,10 +24,10 @@ $(MODEL_BUILD)/fbc_messages_errors.m: model/fbc_messages.m | $(MODEL_BUILD)
 	grep -q '^  SLICES: 2;' $@
 
 $(MODEL_BUILD)/fbc_messages_copy.m: model/fbc_messages.m | $(MODEL_BUILD)
-	sed -e 's/^  FILL_ERRORS: true;/  FILL_ERRORS: false;/' $< > $@
+	sed -e 's/^  FILL_ERRORS: true;/  FILL_ERRORS: false;/' -e 's/^  SLICES: 2;/  SLICES: 1;/' $< > $@
 	grep -q '^  FILL_ERRORS: false;' $@
 	grep -q '^  CFG_COPIES: true;' $@
-	grep -q '^  SLICES: 2;' $@
+	grep -q '^  SLICES: 1;' $@
 
 $(MODEL_BUILD)/fbc_front_pipe.m: model/fbc_front_pipe.m | $(MODEL_BUILD)
 	sed -e 's/^  WITHDRAW: true;/  WITHDRAW: false;/' -e 's/^  FILL_ERRORS: true;/  FILL_ERRORS: false;/' $< > $@

@@ -72,8 +72,10 @@ module fbc_front (
   output logic [3:0]          cont_push,
   output logic [3:0][33:0]    cont_addr,
   output logic [3:0]          cont_fresh,      // the tile's address is hit_addr, not cont_addr
-  output logic [3:0][4:0]     cont_ring,
+  output logic [3:0][5:0]     cont_ring,       // allocation number of the tile's first beat
   output logic [3:0][3:0]     cont_beats,
+  output logic [3:0][5:0]     ring_freed,      // beats freed per slice, modulo 64
+  output logic [3:0]          first_soon,      // a taken request of the slice is in the lookup pipeline
 
   // SLICE DESCRIPTORS
   output logic [3:0]          desc_valid,
@@ -233,6 +235,16 @@ module fbc_front (
     look3_tag <= look2_tag;
     look3_slice <= look2_slice;
     look3_reserve <= look2_reserve;
+  end
+
+  // A taken request's first read may come within a few cycles and is not paced, so a
+  // continuation read of its slice waits meanwhile. Otherwise beats freed at once after a
+  // debt can bunch with that first read and stall the R channel.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      first_soon[k] = (req_v & (req_slice == 2'(k))) | (look2_v & (look2_slice == 2'(k)))
+                    | (look3_v & (look3_slice == 2'(k)));
+    end
   end
 
   // TILE AND LINE ADDRESSES
@@ -896,11 +908,12 @@ module fbc_front (
   logic [3:0]       issue_error;
   logic [3:0]       issue_raw;
   logic [3:0][3:0]  issue_beats;
-  logic [3:0][4:0]  write_ptr;
+  logic [3:0][5:0]  write_ptr;              // beats allocated, modulo 64
   logic [3:0]       queued_error;
   logic [3:0]       queued_raw;
   logic [3:0][3:0]  queued_beats;
   logic [3:0]       hold_room;
+  logic [3:0]       hold_free;              // the held tile's first ring beat is free
   logic [3:0]       short_hit;              // a short hit entered the queue at the last edge
   logic [3:0]       short_pick;             // a short miss entered the queue two edges ago
   logic [3:0]       resolved_q;
@@ -917,7 +930,7 @@ module fbc_front (
     for (int k = 0; k < 4; k++) begin
       queue_v[k] = queue_count[k] != 4'd0;
       fresh[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & (hits_queued[k] == 4'd0) & (hit_error | hit_room);
-      issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k] & hold_room[k];
+      issue_hold[k] = hold_v[k] & (hold_error[k] | !fr_busy[k]) & !fresh[k] & hold_room[k] & hold_free[k];
       direct[k] = hit3 & hit_fits & (look3_slice == 2'(k)) & !fresh[k] & !hold_v[k] & !queue_v[k];
       enqueue[k] = hit3 & (look3_slice == 2'(k)) & !fresh[k] & !direct[k];
       resolved[k] = pick_v & (pick_slice == 2'(k));
@@ -1097,13 +1110,13 @@ module fbc_front (
   assign hit_push = |fresh & !hit_error;
   assign hit_slice = look3_slice;
   assign hit_addr = tile_addr;
-  assign hit_ring = write_ptr[look3_slice];
+  assign hit_ring = write_ptr[look3_slice][4:0];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       fr_push[k] = issue_hold[k] & (hold_beats[k] != 4'd0);
       fr_addr[k] = hold_addr[k];
-      fr_ring[k] = write_ptr[k];
+      fr_ring[k] = write_ptr[k][4:0];
       cont_push[k] = issue[k] & (issue_beats[k] > 4'd1);
       cont_addr[k] = hold_addr[k];
       cont_fresh[k] = fresh[k];
@@ -1120,7 +1133,7 @@ module fbc_front (
       desc_v <= issue;
       for (int k = 0; k < 4; k++) begin
         if (issue[k]) begin
-          write_ptr[k] <= write_ptr[k] + {1'b0, issue_beats[k]};
+          write_ptr[k] <= write_ptr[k] + {2'd0, issue_beats[k]};
         end
       end
     end
@@ -1129,7 +1142,7 @@ module fbc_front (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       desc_tag_q[k] <= issue_tag[k];
-      desc_base_q[k] <= write_ptr[k];
+      desc_base_q[k] <= write_ptr[k][4:0];
       desc_beats_q[k] <= issue_beats[k];
       desc_raw_q[k] <= issue_raw[k];
       desc_err_q[k] <= issue_error[k];
@@ -1166,7 +1179,9 @@ module fbc_front (
   // its descriptor.
   localparam logic [3:0] RAW_FIRST = 4'd8;
 
-  logic [3:0][5:0] ring_credit;
+  logic [3:0][6:0] ring_credit;      // signed, below zero while a slice is in debt
+  logic [3:0][5:0] freed_count;      // beats freed, modulo 64
+  logic [3:0][5:0] ring_used;        // beats allocated and not freed
   logic [3:0][3:0] desc_credit;
   logic [3:0][2:0] beats_wp;
   logic [3:0][2:0] beats_rp;
@@ -1202,7 +1217,17 @@ module fbc_front (
     for (int k = 0; k < 4; k++) begin
       hold_room[k] = (hold_short[k] == 4'd0)
                    | ((short_count != 6'd0) & !ready_q & !req_v & !taken_v
-                      & (ring_credit[k] >= {2'd0, hold_short[k]}));
+                      & ($signed(ring_credit[k]) >= $signed({3'd0, hold_short[k]})));
+    end
+  end
+
+  // A tile can be given ring beats that older tiles of its slice still hold, since a request
+  // is taken while its slice is in debt. Every read therefore waits until its beat is freed.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ring_used[k] = write_ptr[k] - freed_count[k];
+      hold_free[k] = (hold_beats[k] == 4'd0) | !ring_used[k][5];
+      ring_freed[k] = freed_count[k];
     end
   end
 
@@ -1247,21 +1272,23 @@ module fbc_front (
 
   // The issue of a held tile comes late from the lookup, so both sums are formed beside it and
   // it only picks one.
-  logic [3:0][5:0] credit_base;
-  logic [3:0][5:0] credit_held;
+  logic [3:0][6:0] credit_base;
+  logic [3:0][6:0] credit_held;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       ring_gain[k] = (hit_gain_v[k] ? hit_gain : 6'd0) + {2'd0, free_gain[k]};
-      credit_base[k] = ring_credit[k] + ring_gain[k] - ((taken_v && taken_slice == 2'(k)) ? {2'd0, taken_reserve} : 6'd0);
-      credit_held[k] = credit_base[k] + {{1{hold_delta[k][4]}}, hold_delta[k]};
+      credit_base[k] = ring_credit[k] + {1'b0, ring_gain[k]}
+                     - ((taken_v && taken_slice == 2'(k)) ? {3'd0, taken_reserve} : 7'd0);
+      credit_held[k] = credit_base[k] + {{2{hold_delta[k][4]}}, hold_delta[k]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        ring_credit[k] <= 6'(RING_BEATS);
+        ring_credit[k] <= 7'(RING_BEATS);
+        freed_count[k] <= '0;
         desc_credit[k] <= 4'(SLICE_DESCS);
       end
       beats_wp <= '0;
@@ -1270,6 +1297,7 @@ module fbc_front (
     end else begin
       for (int k = 0; k < 4; k++) begin
         ring_credit[k] <= (issue_hold[k] && hold_res[k]) ? credit_held[k] : credit_base[k];
+        freed_count[k] <= freed_count[k] + {2'd0, free_gain[k]};
         desc_credit[k] <= desc_credit[k] + {3'd0, free_pop[k]} - {3'd0, taken_v && taken_slice == 2'(k)};
         beats_count[k] <= beats_count[k] + {3'd0, issue[k]} - {3'd0, free_pop[k]};
         if (issue[k]) begin
@@ -1293,18 +1321,21 @@ module fbc_front (
   // SLICE CHOICE AND REQUEST READY
   // The credits are charged two edges after a request is taken, so the reservations of req_v
   // and taken_v are taken off here. A slice has room for the request at the coming edge when
-  // it has its reservation of beats and a descriptor. Whether that request is taken is not
-  // known yet, so ready for the edge after stays high only if room is left for two requests
-  // of 10 beats: two slices with room for one, or one with room for two. A beat freed at this
+  // it has a descriptor and a credit of at least one beat. The whole reservation is charged,
+  // so the credit can fall to -9, and the slice then takes nothing until frees bring it back.
+  // Whether that request is taken is not known yet, so ready for the edge after stays high
+  // only if room is left for two requests: two slices with credit, or one with 11 beats
+  // after a charge of 10. A beat freed at this
   // edge counts at once for ready and a cycle later for the choice, which keeps the adder off
   // the choice's path and still leaves it the room that ready counted on. A short tile stops
   // all taking until it has its beats.
   logic            ready_base;
   logic [3:0][1:0] charges;
   logic [3:0][4:0] charged;          // beats reserved by the requests of req_v and taken_v
-  logic [3:0][5:0] ring_avail;
-  logic [3:0][5:0] ring_left;
-  logic [3:0][5:0] held_left;
+  logic [3:0][6:0] ring_avail;       // signed, as the credit
+  logic [3:0][6:0] ring_left;
+  logic [3:0][6:0] held_left;
+  logic [3:0]      held_fits;        // the credit holds the whole reservation
   logic [3:0][3:0] desc_avail;
   logic [3:0]      desc_one;
   logic [3:0]      desc_two;
@@ -1322,53 +1353,68 @@ module fbc_front (
       charges[k] = {1'b0, taken_v && taken_slice == 2'(k)} + {1'b0, req_v && req_slice == 2'(k)};
       charged[k] = ((taken_v && taken_slice == 2'(k)) ? {1'b0, taken_reserve} : 5'd0)
                  + ((req_v && req_slice == 2'(k)) ? {1'b0, req_reserve} : 5'd0);
-      ring_avail[k] = ring_credit[k] + {2'd0, free_gain[k]};
-      ring_left[k] = ring_avail[k] - {1'b0, charged[k]};
-      held_left[k] = ring_credit[k] - {1'b0, charged[k]};
+      ring_avail[k] = ring_credit[k] + {3'd0, free_gain[k]};
+      ring_left[k] = ring_avail[k] - {2'd0, charged[k]};
+      held_left[k] = ring_credit[k] - {2'd0, charged[k]};
+      held_fits[k] = $signed(held_left[k]) >= $signed({3'd0, next_reserve});
       desc_avail[k] = desc_credit[k] + {3'd0, free_pop[k]};
       case (charges[k])
         2'd0: begin
           desc_one[k] = desc_avail[k] >= 4'd1;
           desc_two[k] = desc_avail[k] >= 4'd2;
-          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd1);
+          room_held[k] = ($signed(held_left[k]) >= 7'sd1) & (desc_credit[k] >= 4'd1);
         end
         2'd1: begin
           desc_one[k] = desc_avail[k] >= 4'd2;
           desc_two[k] = desc_avail[k] >= 4'd3;
-          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd2);
+          room_held[k] = ($signed(held_left[k]) >= 7'sd1) & (desc_credit[k] >= 4'd2);
         end
         default: begin
           desc_one[k] = desc_avail[k] >= 4'd3;
           desc_two[k] = desc_avail[k] >= 4'd4;
-          room_held[k] = (held_left[k] >= {2'd0, next_reserve}) & (desc_credit[k] >= 4'd3);
+          room_held[k] = ($signed(held_left[k]) >= 7'sd1) & (desc_credit[k] >= 4'd3);
         end
       endcase
-      room_one[k] = (ring_left[k] >= 6'(RESERVE)) & desc_one[k];
-      room_two[k] = (ring_left[k] >= 6'(2 * RESERVE)) & desc_two[k];
-      room_fit[k] = (ring_left[k] >= {2'd0, next_reserve}) & desc_one[k];
+      room_one[k] = ($signed(ring_left[k]) >= 7'sd1) & desc_one[k];
+      room_two[k] = ($signed(ring_left[k]) >= $signed(7'd1 + 7'(RESERVE))) & desc_two[k];
+      room_fit[k] = room_one[k];
     end
   end
 
-  // A tile takes about as long to decode whatever its size, so the request goes to the slice
-  // with room that holds the fewest tiles. Among those it goes to the one with the least ring
-  // room that holds it, which keeps the largest room for a raw tile, and then in rotation
-  // after the slice chosen last.
+  // A slice whose credit holds the whole reservation goes first, so a slice goes into debt
+  // only when no slice has the room. Among those, the slice that took the request at the last
+  // edge comes after the others, because two first reads of one slice a cycle apart come back
+  // too close for its beat register and stall the R channel. A tile takes about as long to decode
+  // whatever its size, so among those the request goes to the slice that holds the fewest
+  // tiles, then to the one with the least credit that holds it, which keeps the largest room
+  // for a raw tile, or in debt to the one with the most credit, and then in rotation after
+  // the slice chosen last.
   logic [3:0][3:0] desc_left;
   logic [3:0][1:0] rank;
   logic [3:0][3:0] better;           // better[j][k]: slice j goes before slice k
+  logic [3:0]      recent;           // took the request of the last edge
 
   assign start = req_v ? req_slice : last_slice;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       desc_left[k] = desc_credit[k] - {2'd0, charges[k]};
+      recent[k] = req_v & (req_slice == 2'(k));
       rank[k] = 2'(k) - start - 2'd1;
     end
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < 4; k++) begin
-        better[j][k] = (desc_left[j] > desc_left[k])
-                     | ((desc_left[j] == desc_left[k]) & (held_left[j] < held_left[k]))
-                     | ((desc_left[j] == desc_left[k]) & (held_left[j] == held_left[k]) & (rank[j] < rank[k]));
+        better[j][k] = (held_fits[j] & !held_fits[k])
+                     | ((held_fits[j] == held_fits[k]) & !recent[j] & recent[k])
+                     | ((held_fits[j] == held_fits[k]) & (recent[j] == recent[k])
+                        & (desc_left[j] > desc_left[k]))
+                     | ((held_fits[j] == held_fits[k]) & (recent[j] == recent[k])
+                        & (desc_left[j] == desc_left[k])
+                        & (held_fits[j] ? ($signed(held_left[j]) < $signed(held_left[k]))
+                                        : ($signed(held_left[j]) > $signed(held_left[k]))))
+                     | ((held_fits[j] == held_fits[k]) & (recent[j] == recent[k])
+                        & (desc_left[j] == desc_left[k])
+                        & (held_left[j] == held_left[k]) & (rank[j] < rank[k]));
       end
     end
     choice = start + 2'd1;
@@ -1483,12 +1529,22 @@ module fbc_front (
   end
 
   // CREDIT CHECKS
-  // Reservations never take more beats than a slice has, and the slice chosen for a request
-  // that may be taken has room for its reservation.
+  // A slice's debt never passes one reservation less a beat, the slice chosen for a request
+  // that may be taken has credit, the beats allocated and not freed stay within the ring and
+  // that debt, and a hit's first read always finds its beat free.
   for (genvar k = 0; k < 4; k++) begin : g_credit_check
     reserved_in_ring: assert property (@(posedge clk)
       disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
-      ({1'b0, ring_avail[k]} >= {2'b0, charged[k]}) && (ring_credit[k] <= 6'(RING_BEATS)));
+      ($signed(ring_left[k]) >= $signed(7'd1 - 7'(RESERVE)))
+      && ($signed(ring_credit[k]) <= $signed(7'(RING_BEATS))));
+
+    ring_not_overfull: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      ring_used[k] <= 6'(RING_BEATS + int'(RESERVE) - 1));
+
+    hit_beat_free: assert property (@(posedge clk)
+      disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)
+      (fresh[k] && !hit_error) |-> !ring_used[k][5]);
 
     chosen_has_room: assert property (@(posedge clk)
       disable iff (rst_n !== 1'b1 || reset_mark[RESET_EDGES - 1] !== RESET_MARK)

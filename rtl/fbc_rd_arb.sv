@@ -20,8 +20,10 @@ module fbc_rd_arb (
   input  logic [3:0]       cont_push,
   input  logic [3:0][33:0] cont_addr,      // held tile's address; a fresh hit's is hit_addr
   input  logic [3:0]       cont_fresh,
-  input  logic [3:0][4:0]  cont_ring,
+  input  logic [3:0][5:0]  cont_ring,      // allocation number of the tile's first beat
   input  logic [3:0][3:0]  cont_beats,
+  input  logic [3:0][5:0]  ring_freed,     // beats freed per slice, modulo 64
+  input  logic [3:0]       first_soon,     // a first read of the slice may come within a few cycles
 
   // LENGTH-TABLE FILLS
   input  logic             fill_req_valid,
@@ -59,7 +61,7 @@ module fbc_rd_arb (
 
   // CONTINUATION QUEUES
   logic [33:0]      cq_addr  [4][8];
-  logic [4:0]       cq_ring  [4][8];
+  logic [5:0]       cq_ring  [4][8];
   logic [3:0]       cq_beats [4][8];
   logic [3:0][3:0]  cq_count;
   logic [3:0][2:0]  cq_head;
@@ -67,7 +69,8 @@ module fbc_rd_arb (
   logic [3:0][3:0]  next_beat;
   logic [3:0]       cont_v;
   logic [3:0][33:0] cont_addr_q;
-  logic [3:0][4:0]  cont_ring_q;
+  logic [3:0][5:0]  cont_ring_q;
+  logic [3:0][5:0]  cont_ahead;   // beats of the read's position beyond the last beat freed
 
   // PACING
   // busy mirrors the fan-out's model of each slice's beat registers, on AR handshakes: with
@@ -140,9 +143,13 @@ module fbc_rd_arb (
   logic [4:0]  grant_ring;
   logic        push;
 
+  // A tile can be given ring beats that an older tile of its slice still holds, so a
+  // continuation read waits until its beat has been freed.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cont_ok[k] = cont_v[k] & (queued[k] == 3'd0) & !rq_push[k] & (busy[k] <= 6'd3);
+      cont_ahead[k] = cont_ring_q[k] - ring_freed[k];
+      cont_ok[k] = cont_v[k] & (queued[k] == 3'd0) & !rq_push[k] & (busy[k] <= 6'd3) & !cont_ahead[k][5]
+                 & !first_soon[k];
     end
   end
 
@@ -189,7 +196,7 @@ module fbc_rd_arb (
       grant_cont[cont_pick] = arb_room;
       grant_id = {1'b0, cont_pick};
       grant_addr = cont_addr_q[cont_pick];
-      grant_ring = cont_ring_q[cont_pick];
+      grant_ring = cont_ring_q[cont_pick][4:0];
     end
     grant_any = hit_v | any_first | fill_v | any_cont;
   end
@@ -329,14 +336,14 @@ module fbc_rd_arb (
   logic [3:0]       in_fresh;
   logic [33:0]      in_hit_addr;
   logic [3:0][33:0] in_addr;
-  logic [3:0][4:0]  in_ring;
+  logic [3:0][5:0]  in_ring;
   logic [3:0][3:0]  in_beats;
   logic [3:0]       cq_pop;
   logic [3:0]       cur_v;
   logic [3:0]       cur_ready;
   logic [3:0][33:0] cur_addr;
   logic [3:0][29:0] cur_upper;    // cur_addr[33:4] + 1
-  logic [3:0][4:0]  cur_ring;
+  logic [3:0][5:0]  cur_ring;
   logic [3:0][3:0]  cur_beats;
   logic [3:0]       cont_load;
   logic [3:0]       cur_last;
@@ -437,7 +444,7 @@ module fbc_rd_arb (
       cur_upper[k] <= cur_addr[k][33:4] + 30'd1;
       if (cont_load[k]) begin
         cont_addr_q[k] <= {low_sum[k][4] ? cur_upper[k] : cur_addr[k][33:4], low_sum[k][3:0]};
-        cont_ring_q[k] <= cur_ring[k] + {1'b0, next_beat[k]};
+        cont_ring_q[k] <= cur_ring[k] + {2'd0, next_beat[k]};
       end
     end
   end

@@ -236,7 +236,9 @@ module fbc_top
   logic [3:0]         cont_push;
   logic [3:0][33:0]   cont_addr;
   logic [3:0]         cont_fresh;
-  logic [3:0][4:0]    cont_ring;
+  logic [3:0][5:0]    cont_ring;
+  logic [3:0][5:0]    ring_freed;
+  logic [3:0]         first_soon;
   logic [3:0][3:0]    cont_beats;
   logic [3:0]         desc_valid;
   logic [3:0][5:0]    desc_tag;
@@ -311,6 +313,8 @@ module fbc_top
     .cont_fresh      (cont_fresh),
     .cont_ring       (cont_ring),
     .cont_beats      (cont_beats),
+    .ring_freed      (ring_freed),
+    .first_soon      (first_soon),
     .desc_valid      (desc_valid),
     .desc_tag        (desc_tag),
     .desc_base       (desc_base),
@@ -412,6 +416,8 @@ module fbc_top
     .cont_fresh     (cont_fresh),
     .cont_ring      (cont_ring),
     .cont_beats     (cont_beats),
+    .ring_freed     (ring_freed),
+    .first_soon     (first_soon),
     .fill_req_valid (fill_req_valid),
     .fill_req_addr  (fill_req_addr),
     .fill_req_id    (fill_req_id),

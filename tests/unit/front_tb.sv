@@ -120,7 +120,9 @@ module front_tb;
   logic [3:0]         cont_push;
   logic [3:0][33:0]   cont_addr;
   logic [3:0]         cont_fresh;
-  logic [3:0][4:0]    cont_ring;
+  logic [3:0][5:0]    cont_ring;
+  logic [3:0][5:0]    ring_freed;
+  logic [3:0]         first_soon;
   logic [3:0][3:0]    cont_beats;
   logic [3:0]         desc_valid;
   logic [3:0][5:0]    desc_tag;
@@ -219,6 +221,8 @@ module front_tb;
     .cont_fresh      (cont_fresh),
     .cont_ring       (cont_ring),
     .cont_beats      (cont_beats),
+    .ring_freed      (ring_freed),
+    .first_soon      (first_soon),
     .desc_valid      (desc_valid),
     .desc_tag        (desc_tag),
     .desc_base       (desc_base),
@@ -299,6 +303,8 @@ module front_tb;
     .cont_fresh     (cont_fresh),
     .cont_ring      (cont_ring),
     .cont_beats     (cont_beats),
+    .ring_freed     (ring_freed),
+    .first_soon     (first_soon),
     .fill_req_valid (fill_req_valid),
     .fill_req_addr  (fill_req_addr),
     .fill_req_id    (fill_req_id),
@@ -679,7 +685,8 @@ module front_tb;
   end
 
   // SLICE CHOICE AND CREDITS
-  // The bench keeps each slice's credit registers from the events it sees. A request's
+  // The bench keeps each slice's credit registers from the events it sees. A credit goes below
+  // zero when a slice takes a request whose reservation it does not hold. A request's
   // reservation is charged three cycles after its edge, a hit that fits its reservation gives
   // back the difference two cycles after it is classified, any other tile gives it back as it
   // issues, a cycle before its descriptor register, and each free gives its beats back two
@@ -692,8 +699,11 @@ module front_tb;
     int descs;
   } credit_t;
 
+  localparam int CREDIT_FLOOR = -9;  // a 10-beat reservation taken on a credit of 1
+
   credit_t credit_due [$];
   int  ring_model [4];
+  int  credit_low = 0;         // lowest credit after charges
   int  desc_model [4];
   int  ring_before [4];        // ring_model in the cycle before
   int  free_beats_now [4];     // free of the last cycle, counted by ready only
@@ -714,7 +724,8 @@ module front_tb;
   int  taken_by [4];
   int  first_after_reset = -1;
   bit  reset_seen = 1'b0;
-  int  choice_tier [4];        // decided alone, by descriptors, by ring room, by rotation
+  int  credit_taken [64];      // credit of the slice chosen, after the charges and before its own
+  int  choice_tier [7];        // alone, by the whole reservation, by descriptors, by the least credit, by the most credit in debt, by rotation, away from the last edge's slice
   int  shorts_seen = 0;
   int  shorts_hit = 0;         // found short at their lookup, not at a fill
   int  shorts_waited = 0;      // found their slice without the beats they lack
@@ -755,44 +766,83 @@ module front_tb;
     end
   end
 
-  // Among the slices with room for the reservation and a descriptor: the most descriptors
-  // left, then the least ring room, then the first in rotation after the slice chosen last.
-  function automatic int expect_slice(input int need, input int start, input int ring_left [4],
-                                      input int descs_left [4], output int tier);
-    int best;
-    int candidates;
+  // Among the slices with a beat of credit and a descriptor: those whose credit holds the whole
+  // reservation, then the most descriptors left, then the least credit among slices that hold
+  // the reservation or the most credit among slices in debt, then the first in rotation after
+  // the slice chosen last.
+  function automatic int expect_slice(input int need, input int start, input int credit [4],
+                                      input int descs_left [4], input int recent, output int tier);
+    bit cand [4];
+    int count;
+    bit fits;
     int top_desc;
-    int top_count;
-    int low_count;
-    best = -1;
-    candidates = 0;
-    top_desc = -1;
-    for (int i = 1; i <= 4; i++) begin
-      int k;
-      k = (start + i) % 4;
-      if (ring_left[k] >= need && descs_left[k] >= 1) begin
-        candidates++;
-        if (descs_left[k] > top_desc) begin
-          top_desc = descs_left[k];
-        end
-        if (best < 0 || descs_left[k] > descs_left[best]
-            || (descs_left[k] == descs_left[best] && ring_left[k] < ring_left[best])) begin
-          best = k;
-        end
-      end
-    end
-    top_count = 0;
-    low_count = 0;
+    int target;
+    count = 0;
+    fits = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (ring_left[k] >= need && descs_left[k] == top_desc) begin
-        top_count++;
-        if (best >= 0 && ring_left[k] == ring_left[best]) begin
-          low_count++;
+      cand[k] = credit[k] >= 1 && descs_left[k] >= 1;
+      count += int'(cand[k]);
+      fits |= cand[k] && credit[k] >= need;
+    end
+    tier = 0;
+    if (count > 1) begin
+      tier = 5;
+
+      // whole reservation
+      if (fits) begin
+        count = 0;
+        for (int k = 0; k < 4; k++) begin
+          cand[k] &= credit[k] >= need;
+          count += int'(cand[k]);
         end
+        tier = (count == 1) ? 1 : tier;
+      end
+
+      // not the slice that took the request at the last edge
+      if (count > 1 && recent >= 0 && cand[recent]) begin
+        count -= 1;
+        cand[recent] = 1'b0;
+        tier = (count == 1) ? 6 : tier;
+      end
+
+      // descriptors
+      if (count > 1) begin
+        top_desc = -1;
+        for (int k = 0; k < 4; k++) begin
+          if (cand[k] && descs_left[k] > top_desc) begin
+            top_desc = descs_left[k];
+          end
+        end
+        count = 0;
+        for (int k = 0; k < 4; k++) begin
+          cand[k] &= descs_left[k] == top_desc;
+          count += int'(cand[k]);
+        end
+        tier = (count == 1) ? 2 : tier;
+      end
+
+      // credit
+      if (count > 1) begin
+        target = fits ? 1 << 30 : -(1 << 30);
+        for (int k = 0; k < 4; k++) begin
+          if (cand[k] && (fits ? credit[k] < target : credit[k] > target)) begin
+            target = credit[k];
+          end
+        end
+        count = 0;
+        for (int k = 0; k < 4; k++) begin
+          cand[k] &= credit[k] == target;
+          count += int'(cand[k]);
+        end
+        tier = (count == 1) ? (fits ? 3 : 4) : tier;
       end
     end
-    tier = (candidates <= 1) ? 0 : ((top_count == 1) ? 1 : ((low_count == 1) ? 2 : 3));
-    return best;
+    for (int i = 1; i <= 4; i++) begin
+      if (cand[(start + i) % 4]) begin
+        return (start + i) % 4;
+      end
+    end
+    return -1;
   endfunction
 
   // While the port is off the pins show no ready, and the block is reset two edges later.
@@ -834,7 +884,6 @@ module front_tb;
       int  descs_left [4];
       int  room_one;
       bit  room_two;
-      bit  room_fit;
       bit  ready_expect;
       bit  ready_pin;
       bit  look_now;
@@ -878,21 +927,25 @@ module front_tb;
 
       // CREDIT REGISTERS
       for (int k = 0; k < 4; k++) begin
-        if (ring_model[k] != int'(u_front.ring_credit[k]) || desc_model[k] != int'(u_front.desc_credit[k])) begin
+        if (ring_model[k] != int'($signed(u_front.ring_credit[k])) || desc_model[k] != int'(u_front.desc_credit[k])) begin
           $display("ERROR %0d: slice %0d credits %0d beats %0d descriptors, the bench keeps %0d and %0d",
-                   now, k, u_front.ring_credit[k], u_front.desc_credit[k], ring_model[k], desc_model[k]);
+                   now, k, $signed(u_front.ring_credit[k]), u_front.desc_credit[k], ring_model[k], desc_model[k]);
           errors++;
-          ring_model[k] = int'(u_front.ring_credit[k]);
+          ring_model[k] = int'($signed(u_front.ring_credit[k]));
           desc_model[k] = int'(u_front.desc_credit[k]);
         end
         charged[k] = ((take1_slice == k) ? take1_reserve : 0) + ((take2_slice == k) ? take2_reserve : 0);
         charges[k] = int'(take1_slice == k) + int'(take2_slice == k);
         ring_left[k] = ring_model[k] - charged[k];
         descs_left[k] = desc_model[k] - charges[k];
-        if (ring_left[k] < 0 || ring_model[k] > RING_BEATS || descs_left[k] < 0 || desc_model[k] > SLICE_DESCS) begin
-          $display("ERROR %0d: slice %0d has %0d beats and %0d descriptors after charges, %0d and %0d before",
+        if (ring_left[k] < CREDIT_FLOOR || ring_left[k] > RING_BEATS || ring_model[k] > RING_BEATS
+            || descs_left[k] < 0 || desc_model[k] > SLICE_DESCS) begin
+          $display("ERROR %0d: slice %0d has a credit of %0d beats and %0d descriptors after charges, %0d and %0d before",
                    now, k, ring_left[k], descs_left[k], ring_model[k], desc_model[k]);
           errors++;
+        end
+        if (ring_left[k] < credit_low) begin
+          credit_low = ring_left[k];
         end
       end
 
@@ -905,8 +958,9 @@ module front_tb;
       end
 
       // READY
-      // When low it rises on room for the reservation, when high it stays only with room for
-      // two requests of 10 beats. The other terms of ready come from the block.
+      // When low it rises on a slice with a beat of credit and a descriptor, when high it stays
+      // only with two such slices, or one with 11 beats and two descriptors. The other terms of
+      // ready come from the block.
       ready_pin = ready_model && (!ready_sized || (pending_now && pending_before));
       if (mc_req_ready != ready_pin) begin
         $display("ERROR %0d: mc_req_ready %0d, the bench expects %0d (ready %0d, risen on a reservation under 10 beats %0d, pending at the last two edges %0d %0d)",
@@ -916,17 +970,15 @@ module front_tb;
       ready_gated += int'(ready_model && !mc_req_ready);
       room_one = 0;
       room_two = 1'b0;
-      room_fit = 1'b0;
       for (int k = 0; k < 4; k++) begin
         int beats;
         int descs;
         beats = ring_left[k] + free_beats_now[k];
         descs = descs_left[k] + free_desc_now[k];
-        room_one += int'(beats >= 10 && descs >= 1);
-        room_two |= beats >= 20 && descs >= 2;
-        room_fit |= beats >= reserve_model && descs >= 1;
+        room_one += int'(beats >= 1 && descs >= 1);
+        room_two |= beats >= 11 && descs >= 2;
       end
-      ready_expect = u_front.ready_base && (ready_model ? (room_one >= 2 || room_two) : room_fit);
+      ready_expect = u_front.ready_base && (ready_model ? (room_one >= 2 || room_two) : room_one >= 1);
       if (ready_expect != u_front.ready_next) begin
         $display("ERROR %0d: ready for the next edge %0d with ready %0d, the room gives %0d (reservation %0d)",
                  now, u_front.ready_next, ready_model, ready_expect, reserve_model);
@@ -941,14 +993,15 @@ module front_tb;
         int want;
         int tier;
         c = int'(u_front.choice);
-        want = expect_slice(reserve_model, last_chosen, ring_left, descs_left, tier);
+        want = expect_slice(reserve_model, last_chosen, ring_left, descs_left, take1_slice, tier);
         if (c != want) begin
-          $display("ERROR %0d: request with a reservation of %0d went to slice %0d, expected %0d (beats %0d %0d %0d %0d, descriptors %0d %0d %0d %0d, last %0d)",
+          $display("ERROR %0d: request with a reservation of %0d went to slice %0d, expected %0d (credits %0d %0d %0d %0d, descriptors %0d %0d %0d %0d, last %0d)",
                    now, reserve_model, c, want, ring_left[0], ring_left[1], ring_left[2], ring_left[3],
                    descs_left[0], descs_left[1], descs_left[2], descs_left[3], last_chosen);
           errors++;
         end
         choice_tier[tier]++;
+        credit_taken[mc_req_tag] = ring_left[c];
         for (int t = 0; t < 64; t++) begin
           if (busy_tag[t] && outstanding[t].short_tile && !outstanding[t].converted
               && outstanding[t].short_from <= now) begin
@@ -1322,6 +1375,152 @@ module front_tb;
       if (ar_busy_add[k]) begin
         ar_busy[k] += 4;
         ar_busy_add[k] = 0;
+      end
+    end
+  end
+
+  // RING POSITIONS
+  // Beats are numbered per slice in descriptor order, and the slice's frees count them off in
+  // the same order, a raw tile's leading 8 beats with its first free. A read may reach the AR
+  // channel only for a beat less than 32 ahead of the beats freed, when no older tile holds its
+  // position. A tile's first read is the one at its address, and the other reads of a slice
+  // come in descriptor order.
+  typedef struct {
+    int     tag;
+    longint addr;
+    int     first;         // allocation number of beat 0
+    int     beats;
+    bit     first_read;
+    int     next_beat;     // next continuation read
+  } ring_tile_t;
+
+  ring_tile_t ring_tiles [4][$];
+  int  alloc_count [4];        // beats allocated
+  int  freed_count [4];        // beats freed
+  int  gate_owed [4][$];       // beats of each tile not freed yet
+  bit  gate_raw [4][$];
+  bit  gate_part [4];
+  int  tile_held [64];         // beats of the tile allocated while an older tile held them
+  int  tile_reads [64];        // reads made of the tile
+  int  held_tiles = 0;
+  int  held_reads = 0;         // reads of beats that were held when allocated
+  int  debt_hits = 0;          // hits allocated over held beats, measured with AR always ready
+
+  always @(posedge clk) begin
+    if (west_rst_n !== 1'b1 || rst_sync_n !== 1'b1) begin
+      for (int k = 0; k < 4; k++) begin
+        ring_tiles[k].delete();
+        gate_owed[k].delete();
+        gate_raw[k].delete();
+        gate_part[k] = 1'b0;
+        alloc_count[k] = 0;
+        freed_count[k] = 0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+
+        // frees
+        if (free_valid[k] && gate_owed[k].size() != 0) begin
+          if (gate_raw[k][0] && !gate_part[k]) begin
+            freed_count[k] += 8;
+            gate_owed[k][0] -= 8;
+            gate_part[k] = 1'b1;
+          end else begin
+            freed_count[k] += gate_owed[k].pop_front();
+            void'(gate_raw[k].pop_front());
+            gate_part[k] = 1'b0;
+          end
+        end
+
+        // allocation
+        if (desc_valid[k]) begin
+          int t;
+          int beats;
+          t = desc_tag[k];
+          beats = int'(desc_beats[k]);
+          gate_owed[k].push_back(beats);
+          gate_raw[k].push_back(desc_raw[k] && !desc_err[k]);
+          tile_held[t] = alloc_count[k] + beats - freed_count[k] - RING_BEATS;
+          tile_held[t] = (tile_held[t] > 0) ? tile_held[t] : 0;
+          tile_reads[t] = 0;
+          held_tiles += int'(tile_held[t] > 0);
+          if (beats != 0) begin
+            ring_tile_t r;
+            r.tag = t;
+            r.addr = outstanding[t].addr;
+            r.first = alloc_count[k];
+            r.beats = beats;
+            r.first_read = 1'b0;
+            r.next_beat = 1;
+            ring_tiles[k].push_back(r);
+          end
+          alloc_count[k] += beats;
+          if (alloc_count[k] - freed_count[k] > RING_BEATS - CREDIT_FLOOR) begin
+            $display("ERROR %0d: slice %0d has %0d beats allocated and not freed", now, k,
+                     alloc_count[k] - freed_count[k]);
+            errors++;
+          end
+        end
+
+        // reads
+        if (axi_arvalid && axi_arready && axi_arid == 3'(k)) begin
+          longint addr;
+          int     i;
+          int     beat;
+          addr = longint'(axi_araddr);
+          i = -1;
+          beat = 0;
+          for (int j = 0; j < ring_tiles[k].size(); j++) begin
+            if (i < 0 && !ring_tiles[k][j].first_read && ring_tiles[k][j].addr == addr) begin
+              i = j;
+            end
+          end
+          if (i >= 0) begin
+            ring_tiles[k][i].first_read = 1'b1;
+          end else begin
+            for (int j = 0; j < ring_tiles[k].size(); j++) begin
+              if (i < 0 && ring_tiles[k][j].next_beat < ring_tiles[k][j].beats) begin
+                i = j;
+              end
+            end
+            if (i >= 0) begin
+              beat = ring_tiles[k][i].next_beat;
+              if (!ring_tiles[k][i].first_read || addr != ring_tiles[k][i].addr + 64 * beat) begin
+                $display("ERROR %0d: read of slice %0d at %h out of order, beat %0d of tag %0d at %h comes next",
+                         now, k, addr, beat, ring_tiles[k][i].tag, ring_tiles[k][i].addr + 64 * beat);
+                errors++;
+              end
+              ring_tiles[k][i].next_beat++;
+            end
+          end
+          if (i < 0) begin
+            $display("ERROR %0d: read of slice %0d at %h belongs to no tile", now, k, addr);
+            errors++;
+          end else begin
+            int t;
+            int a;
+            t = ring_tiles[k][i].tag;
+            a = ring_tiles[k][i].first + beat;
+            tile_reads[t]++;
+            held_reads += int'(beat >= ring_tiles[k][i].beats - tile_held[t]);
+            if (a - freed_count[k] >= RING_BEATS) begin
+              $display("ERROR %0d: read of beat %0d of tag %0d on slice %0d while an older tile holds its ring position (beat %0d allocated, %0d freed)",
+                       now, beat, t, k, a, freed_count[k]);
+              errors++;
+            end
+            if (beat == 0 && tile_held[t] > 0 && outstanding[t].hit && !outstanding[t].short_tile && ar_ready_pct == 100) begin
+              debt_hits++;
+              if (now - outstanding[t].accepted != HIT_EDGES) begin
+                $display("ERROR %0d: hit of tag %0d taken in debt held back, its first read came %0d edges after its request",
+                         now, t, now - outstanding[t].accepted);
+                errors++;
+              end
+            end
+            if (ring_tiles[k][i].first_read && ring_tiles[k][i].next_beat >= ring_tiles[k][i].beats) begin
+              ring_tiles[k].delete(i);
+            end
+          end
+        end
       end
     end
   end
@@ -1963,7 +2162,7 @@ module front_tb;
 
   task automatic test_slice_choice();
     // A slice that starts no tile fills its ring, and the others take the requests that it
-    // cannot. With three slices left 2 beats, the fourth takes a run of 3-beat requests, and its
+    // cannot. With three slices in debt, the fourth takes a run of 3-beat requests, and its
     // first reads come one after another.
     int start;
     int taken_before [4];
@@ -1985,21 +2184,26 @@ module front_tb;
       @(posedge clk);
     end
     check(pend.size() == 0, "requests flow while one slice holds its tiles");
-    check(taken_by[1] - taken_before[1] <= 3, $sformatf("the held slice took %0d raw tiles", taken_by[1] - taken_before[1]));
+    check(taken_by[1] - taken_before[1] <= 4, $sformatf("the held slice took %0d raw tiles, three that fit and one in debt at most",
+                                                        taken_by[1] - taken_before[1]));
     slice_hold = '0;
     drain();
 
-    slice_hold = 4'b1110;
-    for (int i = 0; i < 14; i++) begin
+    // every slice takes four raw tiles and is left 8 beats in debt, then slice 0 frees its own
+    slice_hold = 4'b1111;
+    for (int i = 0; i < 16; i++) begin
       send(10, 64 + i);
     end
     start = now;
     while (pend.size() != 0 && now - start < 4000) begin
       @(posedge clk);
     end
-    repeat (200) @(posedge clk);
-    check(ring_model[1] < 3 && ring_model[2] < 3 && ring_model[3] < 3,
-          $sformatf("the held slices keep %0d, %0d and %0d beats", ring_model[1], ring_model[2], ring_model[3]));
+    slice_hold = 4'b1110;
+    while (ring_model[0] != RING_BEATS && now - start < 8000) begin
+      @(posedge clk);
+    end
+    check(ring_model[0] == RING_BEATS && ring_model[1] <= 0 && ring_model[2] <= 0 && ring_model[3] <= 0,
+          $sformatf("the held slices keep credits of %0d, %0d and %0d beats", ring_model[1], ring_model[2], ring_model[3]));
     run_longest = 0;
     for (int i = 1; i < 32; i++) begin
       send(10, 128 + i, 1'b1);
@@ -2019,13 +2223,19 @@ module front_tb;
   localparam int FILL_TILE = 32 * 300;
   localparam int WAIT_TILE = 32 * 310;
 
-  function automatic int reserve_of(input int slot, input int tile);
+  function automatic int tag_of(input int slot, input int tile);
     for (int t = 0; t < 64; t++) begin
       if (busy_tag[t] && outstanding[t].slot == slot && outstanding[t].tile == tile) begin
-        return outstanding[t].reserve;
+        return t;
       end
     end
     return -1;
+  endfunction
+
+  function automatic int reserve_of(input int slot, input int tile);
+    int t;
+    t = tag_of(slot, tile);
+    return (t < 0) ? -1 : outstanding[t].reserve;
   endfunction
 
   task automatic wait_taken(input int limit);
@@ -2036,19 +2246,85 @@ module front_tb;
     end
   endtask
 
-  // Each slice starts no tile and takes three raw tiles, which leaves it 2 beats.
+  // A slice released at a set cycle starts its oldest tile, and is held again once that tile
+  // has been freed.
+  int release_slice = -1;
+  int release_at = 0;
+  bit releasing = 1'b0;
+
+  always @(negedge clk) begin
+    if (release_slice >= 0 && !releasing && now >= release_at) begin
+      slice_hold[release_slice] = 1'b0;
+      releasing = 1'b1;
+    end else if (releasing && free_valid[release_slice]) begin
+      slice_hold[release_slice] = 1'b1;
+      releasing = 1'b0;
+      release_slice = -1;
+    end
+  end
+
+  task automatic release_later(input int slice, input int edges);
+    release_slice = slice;
+    release_at = now + edges;
+  endtask
+
+  task automatic release_one(input int slice);
+    int start;
+    release_later(slice, 1);
+    start = now;
+    while (release_slice >= 0 && now - start < 400) begin
+      @(posedge clk);
+    end
+    check(release_slice < 0, $sformatf("slice %0d frees its oldest tile", slice));
+  endtask
+
+  task automatic release_all();
+    while (release_slice >= 0) begin
+      @(posedge clk);
+    end
+    slice_hold = '0;
+  endtask
+
+  // Every read that may be made has been made when each tile left waits only for beats that an
+  // older tile holds, and its beats have reached the slices some cycles later.
+  task automatic wait_reads(input int limit);
+    int  start;
+    bit  open;
+    start = now;
+    do begin
+      @(posedge clk);
+      open = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < ring_tiles[k].size(); j++) begin
+          open |= !ring_tiles[k][j].first_read
+                  || ring_tiles[k][j].first + ring_tiles[k][j].next_beat - freed_count[k] < RING_BEATS;
+        end
+      end
+    end while (open && now - start < limit);
+    repeat (40) @(posedge clk);
+    if (open) begin
+      $display("ERROR %0d: reads that the rings allow are still to be made after %0d cycles", now, limit);
+      errors++;
+    end
+  endtask
+
+  // Each slice starts no tile and takes four raw tiles, three that fit and one in debt, so every
+  // credit is left at -8 and ready is low.
   task automatic fill_rings();
     slice_hold = 4'b1111;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 16; i++) begin
       send(15, FILL_TILE + i);
     end
     wait_taken(2000);
-    repeat (30) @(posedge clk);
-    check(pend.size() == 0 && !mc_req_ready, "twelve raw tiles fill the rings to 2 beats each");
+    wait_reads(1000);
+    check(pend.size() == 0 && !mc_req_ready && ring_model[0] == -8 && ring_model[1] == -8 && ring_model[2] == -8
+          && ring_model[3] == -8,
+          $sformatf("sixteen raw tiles leave every slice 8 beats in debt (%0d %0d %0d %0d)", ring_model[0], ring_model[1],
+                    ring_model[2], ring_model[3]));
   endtask
 
   task automatic warm_lines();
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 20; i++) begin
       lt_mem[entry_addr(15, FILL_TILE + i)] = 8'd31;
     end
     lt_mem[entry_addr(15, WAIT_TILE)] = 8'd1;
@@ -2059,44 +2335,55 @@ module front_tb;
     lt_mem[entry_addr(15, WAIT_TILE + 5)] = 8'd2;
     lt_mem[entry_addr(15, WAIT_TILE + 6)] = 8'd1;
     lt_mem[entry_addr(15, WAIT_TILE + 7)] = 8'd1;
-    send(15, FILL_TILE + 12);
+    send(15, FILL_TILE + 20);
     send(15, WAIT_TILE + 7);
     drain();
   endtask
 
+  // A request waits while every slice is in debt, and is looked at. A raw tile freed on one
+  // slice gives it a credit of 2, and the request is taken there on the reservation that its
+  // look gave.
+  task automatic reservation_case(input int tile, input int slice, input int beats, input string what);
+    int t;
+    send(15, tile);
+    repeat (40) @(posedge clk);
+    check(pend.size() == 1 && int'(u_front.next_reserve) == beats,
+          $sformatf("%s waits while every slice is in debt, with %0d beats reserved", what, u_front.next_reserve));
+    release_one(slice);
+    wait_taken(200);
+    t = tag_of(15, tile);
+    check(pend.size() == 0 && t >= 0 && outstanding[t].reserve == beats && outstanding[t].slice == slice,
+          $sformatf("%s is taken on %0d beats by slice %0d once its credit is back", what, beats, slice));
+  endtask
+
+  // A waiting hit reserves its own beats, an error tile none, and a raw hit or a miss 10 beats,
+  // which takes the slice into debt. A raw tile taken at once puts a slice left with credit
+  // back into debt.
   task automatic test_reservation();
-    // A waiting hit reserves its own beats and is taken on the 2 beats left, an error tile
-    // reserves none, and a raw hit or a miss keeps 10 beats and waits.
     warm_lines();
     fill_rings();
-    send(15, WAIT_TILE);
+    reservation_case(WAIT_TILE, 0, 1, "a waiting 1-beat hit");
+    send(15, FILL_TILE + 17);
     wait_taken(200);
-    check(pend.size() == 0 && reserve_of(15, WAIT_TILE) == 1, "a waiting 1-beat hit is taken on 1 beat");
-    send(15, WAIT_TILE + 1);
+    reservation_case(WAIT_TILE + 1, 1, 0, "a waiting error tile");
+    send(15, FILL_TILE + 18);
     wait_taken(200);
-    check(pend.size() == 0 && reserve_of(15, WAIT_TILE + 1) == 0, "a waiting error tile is taken on no beats");
-    send(15, WAIT_TILE + 3);
-    wait_taken(200);
-    check(pend.size() == 0 && reserve_of(15, WAIT_TILE + 3) == 2, "a waiting 2-beat hit is taken on 2 beats");
-    send(15, WAIT_TILE + 2);
-    repeat (200) @(posedge clk);
-    check(pend.size() == 1, "a waiting raw tile is not taken on fewer than 10 beats");
-    slice_hold = '0;
-    drain();
-    slice_hold = 4'b1111;
-    fill_rings();
-    send(15, 32 * 320 + 3);
-    repeat (200) @(posedge clk);
-    check(pend.size() == 1, "a waiting miss is not taken on fewer than 10 beats");
-    slice_hold = '0;
+    reservation_case(WAIT_TILE + 3, 2, 2, "a waiting 2-beat hit");
+    reservation_case(WAIT_TILE + 2, 3, 10, "a waiting raw hit");
+    reservation_case(32 * 320 + 3, 0, 10, "a waiting miss");
+    repeat (20) @(posedge clk);
+    check(ring_model[0] == CREDIT_FLOOR && ring_model[1] == -8 && ring_model[2] == 0 && ring_model[3] == -8,
+          $sformatf("credits left %0d %0d %0d %0d", ring_model[0], ring_model[1], ring_model[2], ring_model[3]));
+    release_all();
     drain();
     check(reserve_of(15, 32 * 320 + 3) == -1, "every request returned");
   endtask
 
-  // A request waits on full rings and after its look is changed into a raw tile of the same
-  // line with valid held high. The motion compensation must not do this, and the block must
-  // still be safe: the changed request is taken short, and requests that come while the short
-  // tile waits are not taken.
+  // A request waits while every slice is in debt, and after its look is changed into a raw tile
+  // of the same line with valid held high, around the cycle in which a free gives slice 0 a
+  // credit of 2. The motion compensation must not do this, and the block must still be safe:
+  // the changed request is taken short, and requests that come while the short tile waits are
+  // not taken.
   task automatic test_short_changed();
     int shorts0;
     shorts0 = shorts_seen;
@@ -2114,6 +2401,7 @@ module front_tb;
       mc_req_tile <= 17'(WAIT_TILE + 4);
       mc_req_valid <= 1'b1;
       expect_hit_next <= 1'b0;
+      release_later(0, 4);
       repeat (w) @(negedge clk);
 
       // a request taken already leaves the pins for an edge first
@@ -2134,9 +2422,9 @@ module front_tb;
         send(15, WAIT_TILE + 5);
         send(15, WAIT_TILE + 6);
         repeat (80) @(posedge clk);
-        slice_hold = '0;
+        release_all();
       end else begin
-        slice_hold = '0;
+        release_all();
         while (!busy_tag[tag_b] && now - start < 400) begin
           @(posedge clk);
         end
@@ -2149,10 +2437,11 @@ module front_tb;
   endtask
 
   // WITHDRAWAL BEFORE READY RISES
-  // With 2 beats left in every ring, ready rises only on a look's reservation. A 1-beat hit
-  // waits for k edges and is withdrawn for g edges, then a raw hit, or the 1-beat hit again,
-  // waits until it is taken. Whatever was looked at before, the request taken has its own beats
-  // reserved, so it is not short and its first read comes within 6 edges.
+  // With every slice in debt, ready rises when a free gives slice 0 a credit of 2, 4 edges after
+  // a 1-beat hit comes. The hit waits for k edges and is withdrawn for g edges, then a raw hit,
+  // or the 1-beat hit again, waits until it is taken. Whatever was looked at before, the request
+  // taken has its own beats reserved, so it is not short and its first read comes within 6
+  // edges.
   task automatic withdraw_case(input int k, input int g, input bit again, output bit ok);
     int tag_x;
     int tag_y;
@@ -2168,6 +2457,7 @@ module front_tb;
     mc_req_tile <= 17'(WAIT_TILE + 4);
     mc_req_valid <= 1'b1;
     expect_hit_next <= 1'b1;
+    release_later(0, 4);
     repeat (k) @(negedge clk);
     mc_req_valid <= 1'b0;
     repeat (g) @(negedge clk);
@@ -2187,7 +2477,7 @@ module front_tb;
     while (!busy_tag[tag_y] && now - start < 60) begin
       @(posedge clk);
     end
-    slice_hold = '0;
+    release_all();
     while (!busy_tag[tag_y] && now - start < 400) begin
       @(posedge clk);
     end
@@ -2232,8 +2522,9 @@ module front_tb;
                     HIT_EDGES, cases - failed, cases, ready_gated - gated0));
   endtask
 
-  // A request waits on full rings while its entry is rewritten from 1 beat to a raw tile,
-  // the entry write's response and invalidation a few cycles after it appears.
+  // A request waits while every slice is in debt, and its entry is rewritten from 1 beat to a
+  // raw tile, the entry write's response and invalidation a few cycles after it appears, around
+  // the cycle in which a free gives slice 0 a credit of 2.
   task automatic test_short_rewritten();
     int shorts0;
     shorts0 = shorts_seen;
@@ -2251,6 +2542,7 @@ module front_tb;
       mc_req_tile <= 17'(WAIT_TILE + 8);
       mc_req_valid <= 1'b1;
       expect_hit_next <= 1'b0;
+      release_later(0, 4);
       start = now;
       repeat (d) @(negedge clk);
       invalidate(15, WAIT_TILE + 8, 8'd31, 1);
@@ -2263,9 +2555,9 @@ module front_tb;
         send(15, WAIT_TILE + 5);
         send(15, WAIT_TILE + 6);
         repeat (120) @(posedge clk);
-        slice_hold = '0;
+        release_all();
       end else begin
-        slice_hold = '0;
+        release_all();
         while (!busy_tag[tag_a] && now - start < 400) begin
           @(posedge clk);
         end
@@ -2354,11 +2646,11 @@ module front_tb;
   endtask
 
   // SHORT TILE WITH RESERVATIONS BEHIND IT
-  // Three slices are left no beats and the fourth is emptied. Three raw misses take 30 of its
-  // beats, and a waiting 1-beat request changed into a raw hit with valid held high is taken
-  // on the last 2, so it lacks 9.
-  // The misses resolve behind it in its slice's queue, and their reservations hold the beats
-  // that it needs until they issue. Slot 15: line 340 holds the hits, line 350 the misses.
+  // Three slices are left 8 beats in debt and the fourth is emptied. Three raw misses take 30
+  // of its beats. A 1-beat request waits while decode is disabled and is changed into a raw hit
+  // with valid held high as decode is enabled again, so it is taken on 1 beat of the last 2 and
+  // lacks 9. The misses resolve behind it in its slice's queue, and their reservations hold the
+  // beats that it needs until they issue. Slot 15: line 340 holds the hits, line 350 the misses.
   localparam int HIT_LINE = 32 * 340;
   localparam int MISS_LINE = 32 * 350;
   localparam int UNBLOCK_CYCLES = 3000;
@@ -2369,11 +2661,9 @@ module front_tb;
     int  tag_b;
     int  start;
     int  behind;
-    int  full;
     bit  missed;
     bit  hung;
     for (int i = 0; i < 3; i++) begin
-      lt_mem[entry_addr(15, HIT_LINE + i)] = 8'd3;
       lt_mem[entry_addr(15, MISS_LINE + i)] = 8'd31;
     end
     lt_mem[entry_addr(15, HIT_LINE + 3)] = 8'd1;
@@ -2383,30 +2673,16 @@ module front_tb;
     send(15, HIT_LINE + 5);
     drain();
 
-    // three slices full, the fourth emptied
+    // three slices in debt, the fourth emptied
     fill_rings();
-    for (int i = 0; i < 3; i++) begin
-      send(15, HIT_LINE + i);
-    end
-    wait_taken(300);
-    repeat (30) @(posedge clk);
-    slice = -1;
-    full = 0;
-    for (int k = 0; k < 4; k++) begin
-      if (ring_model[k] == 2) begin
-        slice = k;
-      end
-      full += int'(ring_model[k] == 0);
-    end
-    check(pend.size() == 0 && slice >= 0 && full == 3, "three slices are left no beats and one 2 beats");
-    if (slice < 0) begin
-      slice = 0;
-    end
+    slice = 0;
     slice_hold[slice] = 1'b0;
     start = now;
     while (ring_model[slice] != RING_BEATS && now - start < 2000) begin
       @(posedge clk);
     end
+    check(ring_model[0] == RING_BEATS && ring_model[1] == -8 && ring_model[2] == -8 && ring_model[3] == -8,
+          "three slices are left 8 beats in debt and one is emptied");
 
     // three raw misses, whose fill comes back late
     fill_lat_extra = 200;
@@ -2425,6 +2701,8 @@ module front_tb;
     // a 1-beat request is looked at and changed into a raw hit while valid stays high
     manual = 1'b1;
     @(negedge clk);
+    cfg_dec_en <= 1'b0;
+    @(negedge clk);
     tag_a = pick_tag();
     mc_req_tag <= 6'(tag_a);
     mc_req_slot <= 4'd15;
@@ -2435,6 +2713,8 @@ module front_tb;
     tag_b = pick_tag();
     mc_req_tag <= 6'(tag_b);
     mc_req_tile <= 17'(HIT_LINE + 4);
+    @(negedge clk);
+    cfg_dec_en <= 1'b1;
     start = now;
     while (!busy_tag[tag_b] && now - start < 60) begin
       @(posedge clk);
@@ -2478,6 +2758,243 @@ module front_tb;
       finish_bench();
     end
     drain();
+  endtask
+
+  // RING DEBT
+  // Slot 15, line 360: tiles that leave each slice a few beats of credit, and raw hits taken in
+  // debt.
+  localparam int DEBT_LINE = 32 * 360;
+
+  task automatic warm_debt_line();
+    byte unsigned entries [29] = '{31, 31, 31, 31, 31, 31, 31, 31, 31, 17, 15, 13, 31, 9, 1, 31, 0, 31, 1, 31, 31,
+                                   1, 1, 1, 1, 1, 31, 31, 31};
+    foreach (entries[i]) begin
+      lt_mem[entry_addr(15, DEBT_LINE + i)] = entries[i];
+    end
+    send(15, DEBT_LINE + 30);
+    drain();
+  endtask
+
+  // Each slice takes three tiles and is left a credit of 2 to 5 beats with 5 descriptors. A raw
+  // hit is taken at once by the slice with the most credit, which goes into debt, and its first
+  // read comes 6 edges after its request. Its beats past that credit are allocated over the
+  // slice's oldest tile, so their reads wait until that tile is freed. Then every beat returns
+  // in order.
+  task automatic test_debt_hit();
+    int credits [4];
+    int sorted [4];
+    int most;
+    int tag;
+    int at;
+    int start;
+    warm_debt_line();
+    slice_hold = 4'b1111;
+    for (int i = 0; i < 12; i++) begin
+      send(15, DEBT_LINE + i);
+    end
+    wait_taken(1000);
+    wait_reads(1000);
+    most = 0;
+    for (int k = 0; k < 4; k++) begin
+      credits[k] = ring_model[k];
+      sorted[k] = ring_model[k];
+      if (ring_model[k] > ring_model[most]) begin
+        most = k;
+      end
+    end
+    sorted.sort();
+    check(pend.size() == 0 && sorted[0] == 2 && sorted[1] == 3 && sorted[2] == 4 && sorted[3] == 5
+          && desc_model[0] == 5 && desc_model[1] == 5 && desc_model[2] == 5 && desc_model[3] == 5 && mc_req_ready,
+          $sformatf("no slice has 10 beats, credits %0d %0d %0d %0d with 5 descriptors each, and ready is high",
+                    credits[0], credits[1], credits[2], credits[3]));
+
+    manual = 1'b1;
+    @(negedge clk);
+    tag = pick_tag();
+    mc_req_tag <= 6'(tag);
+    mc_req_slot <= 4'd15;
+    mc_req_tile <= 17'(DEBT_LINE + 12);
+    mc_req_valid <= 1'b1;
+    expect_hit_next <= 1'b1;
+    at = now;
+    start = now;
+    while (!busy_tag[tag] && now - start < 20) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    manual = 1'b0;
+    check(busy_tag[tag] && outstanding[tag].accepted == at && outstanding[tag].slice == most
+          && credit_taken[tag] == credits[most],
+          $sformatf("a raw hit is taken at the first edge by slice %0d, in debt with the most credit (%0d)",
+                    outstanding[tag].slice, credit_taken[tag]));
+    repeat (100) @(posedge clk);
+    check(outstanding[tag].first_seen && outstanding[tag].first_at - outstanding[tag].accepted == HIT_EDGES,
+          $sformatf("its first read comes %0d edges after its request",
+                    outstanding[tag].first_seen ? outstanding[tag].first_at - outstanding[tag].accepted : -1));
+    check(tile_held[tag] == 10 - credits[most] && tile_reads[tag] == credits[most] && outstanding[tag].next_beat == 0,
+          $sformatf("%0d of its reads are made and %0d wait while the slice's oldest tile holds their beats",
+                    tile_reads[tag], tile_held[tag]));
+    slice_hold[most] = 1'b0;
+    start = now;
+    while (busy_tag[tag] && now - start < 2000) begin
+      @(posedge clk);
+    end
+    check(!busy_tag[tag] && tile_reads[tag] == 10, "its other reads follow the oldest tile's free and all 16 beats return");
+    slice_hold = '0;
+    drain();
+  endtask
+
+  // A slice in debt takes nothing until frees bring its credit back to 1. Three slices are left
+  // 8 beats in debt, and slice 0 takes tiles of 5, 1, 10, 10, 1 and 10 beats, which leave it 5
+  // beats in debt. A raw hit waits. The free of the 5-beat tile leaves slice 0 a credit of 0
+  // and the hit still waits. The free of the 1-beat tile gives it a credit of 1, and the hit is
+  // taken there, 9 beats into debt.
+  task automatic test_debt_wait();
+    int tag;
+    int start;
+    int tiles [6] = '{13, 14, 15, 17, 18, 19};
+    warm_lines();
+    warm_debt_line();
+    fill_rings();
+    slice_hold[0] = 1'b0;
+    start = now;
+    while ((ring_model[0] != RING_BEATS || desc_model[0] != SLICE_DESCS) && now - start < 2000) begin
+      @(posedge clk);
+    end
+    slice_hold[0] = 1'b1;
+    foreach (tiles[i]) begin
+      send(15, DEBT_LINE + tiles[i]);
+    end
+    wait_taken(1000);
+    repeat (40) @(posedge clk);
+    check(pend.size() == 0 && ring_model[0] == -5 && ring_model[1] == -8 && ring_model[2] == -8 && ring_model[3] == -8
+          && !mc_req_ready,
+          $sformatf("slice 0 takes tiles of 5, 1, 10, 10, 1 and 10 beats and is left a credit of %0d", ring_model[0]));
+
+    send(15, DEBT_LINE + 20);
+    repeat (60) @(posedge clk);
+    check(pend.size() == 1, "a raw hit waits while every slice is in debt");
+    release_one(0);
+    repeat (60) @(posedge clk);
+    check(pend.size() == 1 && ring_model[0] == 0, $sformatf("it still waits once slice 0 has a credit of %0d", ring_model[0]));
+    release_one(0);
+    wait_taken(100);
+    tag = tag_of(15, DEBT_LINE + 20);
+    check(pend.size() == 0 && tag >= 0 && outstanding[tag].slice == 0 && credit_taken[tag] == 1,
+          "it is taken by slice 0 once its credit is 1");
+    repeat (20) @(posedge clk);
+    check(ring_model[0] == CREDIT_FLOOR && outstanding[tag].first_seen
+          && outstanding[tag].first_at - outstanding[tag].accepted == HIT_EDGES,
+          $sformatf("slice 0 is left a credit of %0d, and the hit's first read comes %0d edges after its request",
+                    ring_model[0], outstanding[tag].first_seen ? outstanding[tag].first_at - outstanding[tag].accepted : -1));
+    slice_hold = '0;
+    drain();
+  endtask
+
+  // A slice whose credit holds the whole reservation goes before slices in debt, even with fewer
+  // descriptors left. Every slice takes three raw tiles and is left 2 beats, then slice 0 frees
+  // its own and takes five 1-beat hits, which leave it 27 beats and 3 descriptors against 2 beats
+  // and 5 descriptors on the others. Two raw hits go to slice 0, and the third, which no slice
+  // holds, goes to another slice, as it has more descriptors.
+  task automatic test_debt_prefer_fit();
+    int start;
+    int tag [3];
+    warm_lines();
+    warm_debt_line();
+    slice_hold = 4'b1111;
+    for (int i = 0; i < 12; i++) begin
+      send(15, FILL_TILE + i);
+    end
+    wait_taken(1000);
+    repeat (40) @(posedge clk);
+    slice_hold[0] = 1'b0;
+    start = now;
+    while ((ring_model[0] != RING_BEATS || desc_model[0] != SLICE_DESCS) && now - start < 2000) begin
+      @(posedge clk);
+    end
+    slice_hold[0] = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      send(15, DEBT_LINE + 21 + i);
+      wait_taken(100);
+      repeat (10) @(posedge clk);
+    end
+    check(ring_model[0] == 27 && ring_model[1] == 2 && ring_model[2] == 2 && ring_model[3] == 2 && desc_model[0] == 3
+          && desc_model[1] == 5 && desc_model[2] == 5 && desc_model[3] == 5,
+          $sformatf("slice 0 is left 27 beats and 3 descriptors, the others 2 beats and 5 descriptors (%0d %0d, %0d %0d)",
+                    ring_model[0], desc_model[0], ring_model[1], desc_model[1]));
+
+    for (int i = 0; i < 3; i++) begin
+      send(15, DEBT_LINE + 26 + i);
+    end
+    wait_taken(200);
+    for (int i = 0; i < 3; i++) begin
+      tag[i] = tag_of(15, DEBT_LINE + 26 + i);
+    end
+    check(pend.size() == 0 && tag[0] >= 0 && tag[1] >= 0 && tag[2] >= 0 && outstanding[tag[0]].slice == 0
+          && outstanding[tag[1]].slice == 0 && outstanding[tag[2]].slice != 0,
+          $sformatf("two raw hits go to slice 0, which holds their reservation, the third to slice %0d in debt",
+                    (tag[2] >= 0) ? outstanding[tag[2]].slice : -1));
+    slice_hold = '0;
+    drain();
+  endtask
+
+  // A request waits while every slice is in debt, and its look finds a 1-beat entry. The line is
+  // invalidated, the entry written again with the same value, around the cycle in which a free
+  // gives slice 0 a credit of 2, so that the request is taken on 1 beat and misses. A raw hit
+  // taken next is allocated first, 9 beats into debt, and the miss resolves while its beat is
+  // still held by the slice's oldest tile. It waits in the hold register, with no descriptor,
+  // until that tile is freed.
+  task automatic test_debt_held_first();
+    int cases;
+    int wrong;
+    cases = 0;
+    wrong = 0;
+    for (int d = 0; d <= 8; d++) begin
+      int tag_r;
+      int start;
+      lt_mem[entry_addr(15, WAIT_TILE + 9)] = 8'd1;
+      warm_lines();
+      fill_rings();
+      manual = 1'b1;
+      @(negedge clk);
+      tag_r = pick_tag();
+      mc_req_tag <= 6'(tag_r);
+      mc_req_slot <= 4'd15;
+      mc_req_tile <= 17'(WAIT_TILE + 9);
+      mc_req_valid <= 1'b1;
+      expect_hit_next <= 1'b0;
+      release_later(0, 4);
+      fill_lat_extra = 60;
+      start = now;
+      repeat (d) @(negedge clk);
+      invalidate(15, WAIT_TILE + 9, 8'd1, 1);
+      while (!busy_tag[tag_r] && now - start < 60) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      manual = 1'b0;
+      if (busy_tag[tag_r]) begin
+        send(15, FILL_TILE + 19);
+        repeat (150) @(posedge clk);
+        if (!outstanding[tag_r].hit && outstanding[tag_r].reserve == 1) begin
+          cases++;
+          if (outstanding[tag_r].desc_seen || !u_front.hold_v[0] || int'(u_front.hold_tag[0]) != tag_r
+              || alloc_count[0] - freed_count[0] < RING_BEATS) begin
+            $display("ERROR %0d: the miss of tag %0d %s while %0d beats of slice 0 are allocated and not freed",
+                     now, tag_r, outstanding[tag_r].desc_seen ? "issued" : "does not wait in the hold register",
+                     alloc_count[0] - freed_count[0]);
+            wrong++;
+            errors++;
+          end
+        end
+      end
+      release_all();
+      drain();
+      fill_lat_extra = 0;
+    end
+    check(cases > 0 && wrong == 0,
+          $sformatf("%0d of %0d misses taken on 1 beat wait in the hold register while their beat is held", cases - wrong,
+                    cases));
   endtask
 
   task automatic test_reset();
@@ -2530,17 +3047,23 @@ module front_tb;
              installs_checked, r_waits);
     $display("FIGURE hit_ar_cycles %0d", hit_worst);
     $display("longest run of requests on one slice %0d, largest pacing count %0d", run_longest, busy_max);
-    $display("choices decided alone %0d, by descriptors %0d, by ring room %0d, by rotation %0d", choice_tier[0],
-             choice_tier[1], choice_tier[2], choice_tier[3]);
+    $display("choices decided alone %0d, by the whole reservation %0d, away from the last edge's slice %0d, by descriptors %0d, by the least credit %0d, by the most credit in debt %0d, by rotation %0d",
+             choice_tier[0], choice_tier[1], choice_tier[6], choice_tier[2], choice_tier[3], choice_tier[4], choice_tier[5]);
+    $display("lowest credit %0d, tiles allocated over held beats %0d, reads of beats held when allocated %0d, hits taken in debt %0d",
+             credit_low, held_tiles, held_reads, debt_hits);
     $display("looks %0d, entries given %0d, given way to an invalidation %0d, a probe %0d, an install %0d",
              looks, looks_given, looks_refused[0], looks_refused[1], looks_refused[2]);
     $display("short tiles %0d, %0d of them hits, %0d without the beats when known", shorts_seen, shorts_hit,
              shorts_waited);
     $display("edges with ready held low after a withdrawal %0d", ready_gated);
-    if (choice_tier[1] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || looks_given == 0
-        || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0 || shorts_waited == 0
-        || ready_gated == 0) begin
+    if (choice_tier[1] == 0 || choice_tier[6] == 0 || choice_tier[2] == 0 || choice_tier[3] == 0 || choice_tier[4] == 0 || choice_tier[5] == 0
+        || looks_given == 0 || looks_refused[0] == 0 || looks_refused[1] == 0 || looks_refused[2] == 0
+        || shorts_waited == 0 || ready_gated == 0) begin
       $display("ERROR: a rule of the slice choice, a priority of the look, a short tile's wait or the ready gate was never exercised");
+      errors++;
+    end
+    if (credit_low != CREDIT_FLOOR || held_reads == 0 || debt_hits == 0) begin
+      $display("ERROR: the lowest credit, a read of a beat held when allocated or a hit taken in debt was never seen");
       errors++;
     end
     if (busy_max > 43) begin
@@ -2594,6 +3117,10 @@ module front_tb;
     test_short_rewritten();
     test_apply_look();
     test_short_behind();
+    test_debt_hit();
+    test_debt_wait();
+    test_debt_prefer_fit();
+    test_debt_held_first();
     test_random(3000, 1, 70, 4, 2048);
     test_random(3000, 2, 100, 1, 256);
     test_random(2000, 3, 100, 16, 4096);

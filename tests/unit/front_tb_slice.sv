@@ -37,7 +37,7 @@ module front_tb_slice #(
 
   desc_t        descs[$];
   logic         present [32];
-  logic         owned [32];
+  int           owners [32];    // tiles allocated on the position and not freed, the oldest first
   logic         beat_err [32];
   logic [511:0] beat_data [32];
   logic [4:0]   write_ptr;
@@ -94,7 +94,7 @@ module front_tb_slice #(
       descs.delete();
       for (int i = 0; i < 32; i++) begin
         present[i] = 1'b0;
-        owned[i] = 1'b0;
+        owners[i] = 0;
       end
       write_ptr = '0;
       owned_beats = 0;
@@ -131,12 +131,18 @@ module front_tb_slice #(
           $display("ERROR slice %0d: more than 8 descriptors", ID);
           errors++;
         end
-        if (owned_beats + desc_beats > 32) begin
+        // A tile taken in debt is allocated over up to 9 beats that older tiles still hold.
+        if (owned_beats + desc_beats > 41) begin
           $display("ERROR slice %0d: ring overflow (%0d + %0d)", ID, owned_beats, desc_beats);
           errors++;
         end
         for (int i = 0; i < desc_beats; i++) begin
-          owned[5'(desc_base + i)] = 1'b1;
+          owners[5'(desc_base + i)]++;
+          if (owners[5'(desc_base + i)] > 2) begin
+            $display("ERROR slice %0d: ring %0d allocated to %0d tiles", ID, 5'(desc_base + i),
+                     owners[5'(desc_base + i)]);
+            errors++;
+          end
         end
         owned_beats += desc_beats;
         write_ptr = write_ptr + 5'(desc_beats);
@@ -154,7 +160,7 @@ module front_tb_slice #(
         write_end = ((write_end > now + 2) ? write_end : now + 2) + 4;
         reg_free[in_sel] = write_end - 1;
         in_sel = 1 - in_sel;
-        if (!owned[rd_addr] || present[rd_addr]) begin
+        if (owners[rd_addr] == 0 || present[rd_addr]) begin
           $display("ERROR slice %0d: beat at ring %0d not expected", ID, rd_addr);
           errors++;
         end
@@ -177,7 +183,7 @@ module front_tb_slice #(
           for (int i = 0; i < cur.beats; i++) begin
             cur_err |= beat_err[5'(cur.base + i)];
             present[5'(cur.base + i)] = 1'b0;
-            owned[5'(cur.base + i)] = 1'b0;
+            owners[5'(cur.base + i)]--;
           end
           owned_beats -= cur.beats;
           busy = 1'b1;
