@@ -356,10 +356,11 @@ tile data write makes the block write the tile's entry as 0, so that a later req
 an error tile. An error on an entry write is ignored, and ``rec_done`` still follows.
 
 The decode rate of 36 Gsample/s assumes a read latency, from the AR handshake to the R beat at the
-block's pins and the same for tile reads and table fills, of at most about 210 cycles on coded
-content of 2:1 on average, mixed sizes included, and about 100 cycles on raw content, with the table
-lines met in index order. Mixes of more than a quarter raw tiles with coded ones, and content that
-codes at 8 to 10 beats a tile, need less, down to below 50 cycles (``interface.rst``, Read latency). ``plan.rst``
+block's pins and the same for tile reads and table fills, of at most about 250 cycles on coded
+content of 2:1 on average, mixed sizes included, and about 100 cycles on raw content and on half
+raw, half coded content, with the table lines met in index order. Three quarters raw mixed with
+coded tiles needs 90 cycles, and content that codes at 9 or 10 beats a tile 70 and 50 cycles
+(``interface.rst``, Read latency). ``plan.rst``
 (Bitstream buffer and read latency) derives the figures and names the runs. A longer latency lowers
 the decode rate and loses nothing. ``axi_rready`` is low only while beats wait in the block's
 two-entry R buffer, which happens when a slice's beats come back closer than 4 cycles apart, and

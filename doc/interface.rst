@@ -496,7 +496,7 @@ to R beat at the port), the same for tile reads and table fills, is at most the
 figure of its content below, with the requests meeting the table lines in index
 order, so that the lines are read ahead of their requests. A coded tile holds
 its ring beats until its last row is decoded, longer than a raw tile, so content
-that codes at 8 beats a tile or more needs the shortest latency.
+that codes at 9 beats a tile or more needs the shortest latency.
 
 .. list-table::
    :header-rows: 1
@@ -504,21 +504,26 @@ that codes at 8 beats a tile or more needs the shortest latency.
    * - Content
      - Read latency
    * - coded at 2:1 on average, tiles of 3 to 7 beats in any mix
-     - about 210 cycles
-   * - raw, or raw with up to a quarter of 5-beat tiles
-     - about 100 cycles
-   * - half raw, half 5-beat tiles
-     - 95 cycles
-   * - three quarters raw, a quarter 5-beat tiles
-     - 80 cycles
+     - about 250 cycles
+   * - a quarter raw, three quarters 5-beat tiles
+     - about 140 cycles
    * - coded at 8 beats a tile
-     - at least 100 cycles
+     - about 120 cycles
+   * - raw, with one table fill per 32 tiles
+     - about 110 cycles
+   * - raw, or half raw and half 5-beat tiles
+     - about 100 cycles
+   * - three quarters raw, a quarter 5-beat tiles
+     - 90 cycles
    * - coded at 9 beats a tile
-     - 50 cycles
+     - 70 cycles
    * - half raw, half 8-beat tiles
-     - below 60 cycles
+     - 60 cycles
    * - coded at 10 beats a tile
-     - below 50 cycles
+     - 50 cycles
+
+Each figure is the longest latency, in steps of 10 cycles, at which every one of
+four orders of the tile sizes decoded at 36 Gsample/s or more (``runs/32``).
 
 ``plan.rst`` derives the bound and gives the runs. A longer latency lowers the
 decode rate without loss of data.

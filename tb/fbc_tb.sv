@@ -589,6 +589,9 @@ module fbc_tb;
       checks.check_idle();
       $display("requests %0d returned %0d error tiles %0d, tiles encoded %0d, reads %0d fills %0d bursts %0d, hits %0d misses %0d",
                mc.accepted, mc.returned, mc.error_tiles, rec.tiles_done, mem.reads, mem.fills, mem.bursts, mc.hits, mc.misses);
+      $display("ring positions: %0d reads checked at a used position, %0d of them before the older tile's return ended, %0d at a fresh position, %0d unchecked after %0d tiles of unknown slice; %0d tiles read in debt, up to %0d beats",
+               mc.ring_checked, mc.ring_early, mc.ring_fresh, mc.ring_skipped, mc.ring_ambiguous, mc.ring_debt_tiles,
+               mc.ring_debt_max);
       $display("FIGURE cycles %0d", cycle);
       if (error_count == 0)
         $display("BENCH PASS");
@@ -658,10 +661,12 @@ module fbc_tb;
       $display("FIGURE %s_gsps %0.2f", name, gsps);
       $display("FIGURE %s_mean_beats %0.2f", name, mean_beats(kind));
       $display("FIGURE %s_r_stall_cycles %0d", name, mem.r_stall_cycles);
+      $display("FIGURE %s_r_stall_unexplained %0d", name, mem.r_stall_cycles - mem.r_stall_close);
       if (gsps < 36.0)
         fail($sformatf("%s decodes %0.2f Gsample/s, below 36", name, gsps));
-      if (mem.r_stall_cycles != 0)
-        fail($sformatf("%s stalled the R channel for %0d cycles", name, mem.r_stall_cycles));
+      if (mem.r_stall_cycles != mem.r_stall_close)
+        fail($sformatf("%s stalled the R channel for %0d cycles with no two beats of a slice closer than 4 cycles",
+                       name, mem.r_stall_cycles - mem.r_stall_close));
     endtask
 
     // RATE ON MIXED SIZES AND MISSES
@@ -714,6 +719,8 @@ module fbc_tb;
       end
     endtask
 
+    real last_gsps;
+
     task automatic index_rate(string name, int slot, int latency, bit cached);
       int          start;
       int          first_beat;
@@ -722,6 +729,7 @@ module fbc_tb;
       longint      began;
       int unsigned fills;
       int unsigned stalls;
+      int unsigned close_stalls;
       real         gsps;
       watchdog = cycle + 20000 + 20 * latency;
       mem.read_latency = latency;
@@ -734,6 +742,7 @@ module fbc_tb;
       began = cycle;
       fills = mem.fills;
       stalls = mem.r_stall_cycles;
+      close_stalls = mem.r_stall_close;
       for (int t = 0; t < RATE_TILES; t++)
         mc.push(slot, t);
       drain(20000);
@@ -748,10 +757,14 @@ module fbc_tb;
       $display("FIGURE %s_r_stall_cycles %0d", name, mem.r_stall_cycles - stalls);
       $display("%s: %0d table fills", name, mem.fills - fills);
       check_rate_fills(name, slot, cached, began);
+      last_gsps = gsps;
       if (gsps < 36.0)
         fail($sformatf("%s decodes %0.2f Gsample/s, below 36", name, gsps));
-      if (mem.r_stall_cycles != stalls)
-        fail($sformatf("%s stalled the R channel for %0d cycles", name, mem.r_stall_cycles - stalls));
+      $display("FIGURE %s_r_stall_unexplained %0d", name,
+               (mem.r_stall_cycles - stalls) - (mem.r_stall_close - close_stalls));
+      if (mem.r_stall_cycles - stalls != mem.r_stall_close - close_stalls)
+        fail($sformatf("%s stalled the R channel for %0d cycles with no two beats of a slice closer than 4 cycles",
+                       name, (mem.r_stall_cycles - stalls) - (mem.r_stall_close - close_stalls)));
     endtask
 
     // Fisher-Yates on the maker's draws.
@@ -825,6 +838,29 @@ module fbc_tb;
         else
           place_coded(plain, slot, t, sized[maker.below(6)]);
       index_rate(name, slot, latency, 1'b1);
+    endtask
+
+    // The mixed phase on other orders of the sizes, each in a slot pair of its own, since a
+    // slot's entries cannot change behind the cache. The first draw keeps the phase's name.
+    localparam int MIXED_DRAWS_MAX = 6;
+
+    task automatic rate_mixed_draws(string name, int draws, int latency, int raw_quarters, int coded_beats);
+      real   lowest;
+      string phase;
+      int    slot;
+      if (draws < 1 || draws > MIXED_DRAWS_MAX) begin
+        fail($sformatf("%s asks for %0d draws, 1 to %0d allowed", name, draws, MIXED_DRAWS_MAX));
+        return;
+      end
+      lowest = 0.0;
+      for (int d = 0; d < draws; d++) begin
+        phase = (d == 0) ? name : $sformatf("%s_%0d", name, d + 1);
+        slot = (d == 0) ? 2 : 4 + 2 * d;
+        rate_mixed(phase, slot, latency, raw_quarters, coded_beats);
+        if (d == 0 || last_gsps < lowest)
+          lowest = last_gsps;
+      end
+      $display("FIGURE %s_min_gsps %0.2f", name, lowest);
     endtask
 
     // Raw tiles from the pool on table lines that are not cached, so one fill every 32 tiles.
@@ -1393,12 +1429,13 @@ module fbc_tb;
     endtask
 
     // WITHDRAWN REQUESTS
-    // Three 9-beat hits on every slice take 27 of its 32 ring beats, and the memory holds back
-    // their reads, so no beat is freed and mc_req_ready stays low. A 3-beat hit X is presented
-    // for some edges and withdrawn, and after a gap another request Y is held until taken: a raw
-    // hit, an 8-beat hit, X again, a raw miss, or a raw hit after a 2-beat hit presented for 4
-    // edges and withdrawn as well. A look at a withdrawn request must not size the reservation
-    // of the request after it, so every hit still reads within 6 edges of its transfer.
+    // Three 9-beat hits and a 5-beat hit on every slice take all 32 of its ring beats, and the
+    // memory holds back their reads, so no beat is freed and mc_req_ready stays low. A 3-beat
+    // hit X is presented for some edges and withdrawn, and after a gap another request Y is held
+    // until taken: a raw hit, an 8-beat hit, X again, a raw miss, or a raw hit after a 2-beat hit
+    // presented for 4 edges and withdrawn as well. A look at a withdrawn request must not size
+    // the reservation of the request after it, so every hit still reads within 6 edges of its
+    // transfer.
     localparam int WITHDRAW_RELEASE = 100;   // first edge of X to the release of the held reads
 
     task automatic withdraw_case(int hold, int gap, int kind, int index, ref int worst);
@@ -1421,7 +1458,7 @@ module fbc_tb;
       int          left;
       bit          x_taken;
 
-      // line cached, every ring at 27 beats
+      // line cached, every ring at 32 beats
       mc.push(0, 15);
       drain(1000);
       accepted = mc.accepted;
@@ -1430,20 +1467,22 @@ module fbc_tb;
       mem.hold_tile_reads = 1'b1;
       for (int t = 0; t < 12; t++)
         mc.push(0, t);
+      for (int t = 20; t < 24; t++)
+        mc.push(0, t);
       start = cycle;
-      while ((mc.accepted - accepted < 12 || mem.reads - reads < 108) && cycle - start < 400)
+      while ((mc.accepted - accepted < 16 || mem.reads - reads < 128) && cycle - start < 400)
         @(posedge clk);
       cycles(4);
       for (int id = 0; id < 4; id++) begin
         beats = 0;
         for (int n = 0; n < mc.held[id].size(); n++)
           beats += mc.held[id][n].beats;
-        if (mc.held[id].size() != 3 || beats != 27)
-          fail($sformatf("withdraw case %0d: slice %0d holds %0d tiles of %0d beats, expected 3 of 27", index, id,
+        if (mc.held[id].size() != 4 || beats != 32)
+          fail($sformatf("withdraw case %0d: slice %0d holds %0d tiles of %0d beats, expected 4 of 32", index, id,
                          mc.held[id].size(), beats));
       end
       if (mc_req_ready)
-        fail($sformatf("withdraw case %0d: mc_req_ready high with every ring at 27 beats", index));
+        fail($sformatf("withdraw case %0d: mc_req_ready high with every ring at 32 beats", index));
 
       // X, the gap and Y
       case (kind)
@@ -1480,7 +1519,7 @@ module fbc_tb;
       x_taken = left < shown - 1;
       taken_at = mc.accept_cycles[$];
       nth = (kind == 2 && x_taken) ? 2 : 1;
-      if (mc.accepted - accepted != 12 + shown - left || reads_at.size() < nth) begin
+      if (mc.accepted - accepted != 16 + shown - left || reads_at.size() < nth) begin
         fail($sformatf("withdraw case %0d: %0d requests taken, %0d withdrawn, %0d first reads of Y", index,
                        mc.accepted - accepted, left, reads_at.size()));
         return;
@@ -1495,7 +1534,7 @@ module fbc_tb;
           fail($sformatf("withdraw case %0d: %s taken at edge %0d after X for %0d edges and a gap of %0d read %0d edges later",
                          index, names[kind], taken_at - first_edge + 1, hold, gap, edges));
       end
-      if (mc.hits - hits < 12 + int'(kind != 3))
+      if (mc.hits - hits < 16 + int'(kind != 3))
         fail($sformatf("withdraw case %0d: %0d hits measured", index, mc.hits - hits));
     endtask
 
@@ -1522,6 +1561,8 @@ module fbc_tb;
       place_coded(plain, 0, 13, raw);
       place_coded(plain, 0, 14, of_beats(8));
       place_coded(plain, 0, 15, of_beats(2));
+      for (int t = 20; t < 24; t++)
+        place_coded(plain, 0, t, of_beats(5));
       for (int n = 0; n < 8 * withdraw_gaps; n++)
         place_coded(plain, 1 + n / 8, 32 * (n % 8) + 5, raw);
       power_up();
@@ -1538,6 +1579,64 @@ module fbc_tb;
       $display("FIGURE withdraw_hit_ar_cycles %0d", worst);
       if (worst > 6)
         fail($sformatf("a hit took %0d cycles to its first read", worst));
+    endtask
+
+    // RING DEBT
+    // Raw tiles and coded tiles of 2 to 9 beats at a read latency of a few cycles, with a
+    // request waiting in every cycle, so that the rings stay full, requests are taken in debt
+    // and freed positions are read again at once. Tiles are requested in index order, from
+    // cold table lines in one phase, and last as runs of neighbors from three slots, where a
+    // tile can be requested again while it is open. Every phase must read tiles in debt.
+    localparam int DEBT_TILES = 400;
+
+    task automatic debt_phase(string name, int latency, int spread, int slot, bit cached);
+      int unsigned debt_tiles;
+      int unsigned early;
+      int unsigned stalls;
+      int unsigned returned;
+      watchdog = cycle + 40 * DEBT_TILES;
+      mem.read_latency = latency;
+      mem.latency_spread = spread;
+      debt_tiles = mc.ring_debt_tiles;
+      early = mc.ring_early;
+      stalls = mem.r_stall_cycles;
+      returned = mc.returned;
+      if (slot < 0) begin
+        motion_requests(DEBT_TILES, 3, 0, DEBT_TILES - 1, 40);
+      end else begin
+        if (cached) begin
+          for (int t = 0; t < DEBT_TILES; t += 32)
+            mc.push(slot, t);
+          drain(2000);
+        end
+        for (int t = 0; t < DEBT_TILES; t++)
+          mc.push(slot, t);
+      end
+      drain(30 * DEBT_TILES);
+      $display("%s: latency %0d to %0d, %0d tiles returned, %0d read in debt, %0d reads at positions freed before the older tile's return ended, %0d R stall cycles",
+               name, latency, latency + spread, mc.returned - returned, mc.ring_debt_tiles - debt_tiles, mc.ring_early - early,
+               mem.r_stall_cycles - stalls);
+      if (mc.ring_debt_tiles == debt_tiles)
+        fail($sformatf("%s read no tile in debt", name));
+    endtask
+
+    task automatic run_debt();
+      coded_t sized [$];
+      for (int b = 2; b <= 9; b++)
+        for (int n = 0; n < 3; n++)
+          sized.push_back(of_beats(b));
+      fill_pool(4);
+      for (int s = 0; s < 3; s++)
+        for (int t = 0; t < DEBT_TILES; t++)
+          place_coded(plain, s, t, maker.below(2) ? pick(CONTENT_NOISE) : sized[maker.below(sized.size())]);
+      power_up();
+      configure(plain);
+      debt_phase("debt_2", 2, 0, 0, 1'b1);
+      debt_phase("debt_2_spread", 2, 4, 1, 1'b0);
+      debt_phase("debt_6", 6, 0, 2, 1'b1);
+      debt_phase("debt_3_neighbors", 3, 3, -1, 1'b1);
+      $display("FIGURE debt_tiles %0d", mc.ring_debt_tiles);
+      $display("FIGURE debt_beats_max %0d", mc.ring_debt_max);
     endtask
 
     // RESETS
@@ -2076,8 +2175,9 @@ module fbc_tb;
   // rules 1 and 2, +violate=3 damages one line of the image behind the expectations,
   // +violate=4 gives RLAST on a beat that the expectations take as one without it,
   // +violate=5 loads a CTRL write after a main reset that keeps the decode enable the check
-  // expects cleared, +violate=6 takes axi_rready and axi_bready as low in one cycle, and
-  // +violate=7 changes a waiting request without dropping mc_req_valid, against rule 5.
+  // expects cleared, +violate=6 takes axi_rready and axi_bready as low in one cycle,
+  // +violate=7 changes a waiting request without dropping mc_req_valid, against rule 5, and
+  // +violate=8 takes each slice's ring as 30 beats while the slices go into debt.
   class breaker;
 
     task automatic run_violation(int rule);
@@ -2129,6 +2229,11 @@ module fbc_tb;
           setting.dec_en = 1'b1;
           steps.write_register(8'h01, 16'h0003);
         end
+        8: begin
+          mc.ring_beats = 30;
+          for (int t = 0; t < 32; t++)
+            mc.push(0, t);
+        end
         default: begin
           memory[(tile_address(plain_setting, 0, 7) >> 6) + 1] ^= 512'h1;
           mc.push(0, 7);
@@ -2148,6 +2253,7 @@ module fbc_tb;
   int sizes_high = 7;
   int mixed_raw_quarters = 2;   // raw share of the raw-mixed phase (+mixed_raw_quarters=N)
   int mixed_coded_beats = 0;   // its coded tiles' beats, 0 for the 5-beat pool (+mixed_coded_beats=B)
+  int mixed_draws = 6;   // orders of the sizes in the raw-mixed phase (+mixed_draws=N)
   scenario run;
 
   initial begin
@@ -2160,6 +2266,7 @@ module fbc_tb;
     void'($value$plusargs("sizes_hi=%d", sizes_high));
     void'($value$plusargs("mixed_raw_quarters=%d", mixed_raw_quarters));
     void'($value$plusargs("mixed_coded_beats=%d", mixed_coded_beats));
+    void'($value$plusargs("mixed_draws=%d", mixed_draws));
     maker = new(seed);
     run = new();
     run.shadow_clear();
@@ -2173,8 +2280,8 @@ module fbc_tb;
       end
       "latency_raw": begin
         run.run_rate("latency_raw", CONTENT_NOISE, 90, requests);
-        run.rate_mixed("latency_raw_mixed", 2, mixed_latency > 0 ? mixed_latency : 90, mixed_raw_quarters,
-                     mixed_coded_beats);
+        run.rate_mixed_draws("latency_raw_mixed", mixed_draws, mixed_latency > 0 ? mixed_latency : 90, mixed_raw_quarters,
+                             mixed_coded_beats);
         run.rate_misses("latency_raw_misses", 4, mixed_latency > 0 ? mixed_latency : 90);
       end
       "errors":        run.run_errors();
@@ -2186,6 +2293,7 @@ module fbc_tb;
       "reset_ring":    run.run_reset_ring();
       "reset_both":    run.run_reset_both();
       "ring":          run.run_ring();
+      "debt":          run.run_debt();
       "violation": begin
         breaker negative;
         int rule;

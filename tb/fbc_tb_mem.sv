@@ -55,6 +55,11 @@ module fbc_tb_mem
 
   // COUNTS
   int unsigned r_stall_cycles = 0;
+  int unsigned r_stall_close = 0;    // stall cycles within 8 cycles of two beats of one ID closer than 4
+  int          last_r [8];
+  int          close_until = -1;
+  int          close_window = 8;   // +r_close_window=N; 0 counts every stall as unexplained
+  initial void'($value$plusargs("r_close_window=%d", close_window));
   int unsigned reads = 0;
   int unsigned fills = 0;
   int unsigned bursts = 0;
@@ -136,10 +141,20 @@ module fbc_tb_mem
       for (int id = 0; id < 8; id++) begin
         pending[id].delete();
         last_due[id] = 0;
+        last_r[id] = -100;
       end
     end else begin
+      // A slice writes a beat in 4 cycles, so the interface lets axi_rready fall after two of a
+      // slice's beats come closer than that, for the cycles needed.
+      if (rvalid && rready) begin
+        if (cycle - last_r[rid] < 4 && close_window > 0)
+          close_until = cycle + close_window;
+        last_r[rid] = cycle;
+      end
       if (rvalid && !rready) begin
         r_stall_cycles++;
+        if (cycle <= close_until)
+          r_stall_close++;
         if (trace && r_stall_cycles <= 20)
           $display("trace %0d: R stall on ID %0d", cycle, rid);
       end
