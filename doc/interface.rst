@@ -347,9 +347,12 @@ while ``axi_arready`` is high.
 At most 56 requests are taken and not yet returned in full. A slice holds at
 most 8 tiles with descriptors, and frees a tile's descriptor before its return
 ends: a coded tile's when its last row is decoded, a raw tile's when its last
-return beat has read the ring, and an error tile's at once. Up to 6 more tiles
-of a slice without descriptors can be in its return: 4 waiting, the one being
-returned and one whose last beats are on their way to ``mc_ret``.
+return beat has read the ring, and an error tile's at once. Ring beats are
+freed in descriptor order: a coded tile's with its descriptor, a raw tile's
+first 8 once its return beat 12 has read them and its last 2 with its
+descriptor. An error tile holds none. Up to 6 more tiles of a slice without
+descriptors can be in its return: 4 waiting, the one being returned and one
+whose last beats are on their way to ``mc_ret``.
 
 ``mc_ret`` carries at most one beat a cycle. Beats of one tile come in order.
 Beats of different tiles can interleave in any way.

@@ -462,3 +462,23 @@ the router reported no overflow. Area is the standard-cell area without fill, ta
      -
      - router: 0 at every level
      - 14,069 (top, the flow's standard-cell figure)
+   * - 32
+     - 958c149
+     - top
+     - GDS; whole sign-off of the top with ``--record``
+     - top +20.9 (flow)
+     -
+     - top +9.0 (flow)
+     -
+     - router: 0
+     - 14,446.6 (top, the flow's standard-cell figure)
+   * - 32
+     - 2da07bd
+     - top
+     - GDS; the project's checks, no sign-off run
+     - top +49.8 (placed -50.2, listed), flat +20.2
+     -
+     - top +8.1, flat +2.9 at FF
+     -
+     - router: 0
+     - 14,353.6 (top, the flow's standard-cell figure)

@@ -95,16 +95,16 @@ fbc_top,bench_r_stall_cycles,0
 fbc_top,bench_raw_gsps,38.4
 fbc_top,bench_raw_mean_beats,10
 fbc_top,bench_raw_r_stall_cycles,0
-fbc_top,cell_area_um2,14069.2
+fbc_top,cell_area_um2,14316.9
 fbc_top,core_area_um2,94114.5
 fbc_top,die_area_um2,94114.5
-fbc_top,excepted_endpoints,47932
+fbc_top,excepted_endpoints,47934
 fbc_top,exceptions,15
-fbc_top,hold_slack_ns,0.010131
+fbc_top,hold_slack_ns,0.01003
 fbc_top,max_delays_ns,15.833
 fbc_top,period_ns,0.833
-fbc_top,power_mw,41.1436
-fbc_top,setup_slack_ns,0.055504
-fbc_top,synth_cells,66013
-fbc_top,timed_endpoints,125764
-fbc_top,wire_length_um,984679
+fbc_top,power_mw,407.81
+fbc_top,setup_slack_ns,0.029704
+fbc_top,synth_cells,66271
+fbc_top,timed_endpoints,125769
+fbc_top,wire_length_um,990221

@@ -15,44 +15,46 @@ partition placed four times, and the encoder `fbc_enc` is placed once.
 ## Targets and results
 
 Release 1.0 is commit 5eda2af (tag `release-1.0`), signed off at the slice and the encoder and not at
-the top (`runs/27`). Since then the row decoder reads only its own tile, and the front end sizes
-each request's ring reservation by a look at the waiting request, chooses the slice by tiles held
-and ring room, and fetches the next table line ahead. The layout of all three levels in the table
-is that of commit ee474a2 (`runs/31`), with the slice's clock slew relieved in its routed ECO.
-Every level had a whole sign-off run with `--record` on this layout: the slice and the encoder
-give SIGNOFF PASS (27 checks each); the top passes 28 checks and fails only `levels`, which it
-judged when its run started, before the partitions' runs had ended, and a run of `--only levels`
-after them passes (`runs/31`). The design is therefore not signed off in one run at every level. Timing figures of paths that start or end at an SRAM or register-file pin rest on
+the top (`runs/27`). Since then the row decoder reads only its own tile, the front end sizes each
+request's ring reservation by a look at the waiting request and fetches the next table line ahead,
+a request that follows a withdrawal is never taken on the look of the one before, and a slice takes
+a request into ring debt when no slice can hold its tile whole (`runs/31`, `runs/32`). The
+partitions' layout is that of commit ee474a2 (`runs/31`), unchanged since. The top's layout in the
+table is that of commit 2da07bd, the RTL of this commit, checked by the flow and the project's own
+scripts (`runs/32`). The last whole sign-off runs are of the slice and the encoder on their layout
+(`runs/31`, SIGNOFF PASS each) and of the top on its layout of commit 958c149, before the ring
+debt (`runs/32`): the top passed 27 checks and failed `ir` (4.18% and 4.66% against its 1.5% share, once its run counted the partitions' own power) and `levels` (the partitions' runs had judged an earlier `fbc_front.sv`). The top of this commit has had no sign-off run, so the design is
+not signed off. Timing figures of paths that start or end at an SRAM or register-file pin rest on
 typical-only memory views and are estimates; the table gives them apart.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Decode rate, sustained workload | at least 36 Gsample/s | 38.33 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/31) |
-| Decode rate at 200 cycles of read latency, 5-beat tiles | at least 36 Gsample/s | 38.40 | bench `latency_coded` (runs/31) |
-| Decode rate at 200 cycles, tiles of 3 to 7 beats | at least 36 Gsample/s | 37.52 (36 up to 230 cycles) | phase `latency_coded_sizes` (runs/31) |
-| Decode rate at 90 cycles, raw tiles | at least 36 Gsample/s | 38.01 | bench `latency_raw` (runs/31) |
-| Decode rate at 90 cycles, half raw and half 5-beat tiles | at least 36 Gsample/s | 36.44 (36 up to 95 cycles) | phase `latency_raw_mixed` (runs/31) |
-| Decode rate at 90 cycles, raw tiles with one table fill per 32 | at least 36 Gsample/s | 38.00 (36 up to 100 cycles) | phase `latency_raw_misses` (runs/31) |
-| Decode rate at about 100 cycles on content with raw tiles, mixes included | at least 36 Gsample/s | **missed for heavy mixes**: a quarter raw 37.49 at 100, half raw 35.80 at 100, three quarters raw 36 up to 80, raw with 8-beat tiles 35.55 at 60; coded at 9 beats 36 up to 50, at 10 beats 34.88 at 50 | characterization runs (runs/31) |
-| Encode rate | 9.6 Gsample/s | 9.60, with write responses 6 cycles after the last W beat | bench `workload` (runs/31) |
-| Hit to first AXI read | at most 6 cycles | 6 | bench `workload`, `cache` (runs/31) |
-| Coverage of the RTL | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of `fbc_front.sv` not reached); slice and encoder 100% and 100% | sign-off `coverage` (runs/31) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 in control; slice 28 of 30, 18 of 20; encoder 28 of 30, 19 of 20 | sign-off `mutants` (runs/31) |
-| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +2.4 ps, encoder +75.7 ps, top +55.5 ps; flat across both levels +20.2 ps. Paths at memory pins (estimates): flat +115.5 ps | runs/31 |
-| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +8.1 ps, encoder +12.8 ps, top +10.1 ps; flat +20.9 ps at SS, +7.3 ps at FF. Paths at memory pins (estimates): flat +100.8 ps at SS, +14.2 ps at FF | runs/31 |
-| Placed setup within about 5% of the period | -42 ps | slice +8.2 ps, encoder +39.2 ps, top **-64.9 ps, missed** (the probe's line register; +34.9 ps at global routing, listed) | runs/31 |
-| Clock insertion through both levels | at most 650 ps, skew 120 ps | 434.8 ps, skew 72.1 ps (flat, slow corner, 67,372 sinks) | runs/31 |
-| Clock slew at every clock pin | 60 ps at TT (sign-off) | sign-off at TT: slice 41.3 ps, encoder 29.3 ps, top 34.9 ps; the slice's routed SDC holds 66 ps at SS, met at every corner (`check-clock-slew`) | runs/31 |
-| SLVT share | at most 35% | 3.47% over 282,255 cells | runs/31 |
+| Decode rate, sustained workload | at least 36 Gsample/s | 38.40 Gsample/s, 38.40 on raw tiles | bench `workload`, `raw_workload` (runs/32) |
+| Decode rate at 200 cycles of read latency, 5-beat tiles | at least 36 Gsample/s | 38.40 | bench `latency_coded` (runs/32) |
+| Decode rate at 200 cycles, tiles of 3 to 7 beats | at least 36 Gsample/s | 38.05 (36 up to 250 cycles) | phase `latency_coded_sizes` (runs/32) |
+| Decode rate at 90 cycles, raw tiles | at least 36 Gsample/s | 38.40 (36 up to 100 cycles) | bench `latency_raw` (runs/32) |
+| Decode rate at 90 cycles, half raw and half 5-beat tiles, every order of the sizes | at least 36 Gsample/s | lowest 36.88 over the phase's six orders, 36.64 over sixty (36 up to 100 cycles) | phase `latency_raw_mixed` (runs/32) |
+| Decode rate at 90 cycles, raw tiles with one table fill per 32 | at least 36 Gsample/s | 38.40 (36 up to 110 cycles) | phase `latency_raw_misses` (runs/32) |
+| Decode rate at about 100 cycles on content with raw tiles, mixes included | at least 36 Gsample/s | **missed for heavy mixes**: a quarter raw 36 up to 140, half raw up to 100, three quarters raw up to 90 (35.54 at 100), raw with 8-beat tiles up to 60; coded at 8 beats up to 120, at 9 beats up to 70, at 10 beats up to 50 | characterization runs (runs/32) |
+| Encode rate | 9.6 Gsample/s | 9.60, with write responses 6 cycles after the last W beat | bench `workload` (runs/32) |
+| Hit to first AXI read | at most 6 cycles | 6, also for every hit taken after a withdrawn request | bench `workload`, `cache`, `withdraw` (runs/32) |
+| Coverage of the RTL | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of `fbc_front.sv` not reached); slice and encoder 100% and 100% (runs/31) | sign-off `coverage` (CI run of commit 35660dc, runs/32) |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 in control; slice 28 of 30, 18 of 20; encoder 28 of 30, 19 of 20 (runs/31) | sign-off `mutants` (CI run of commit 35660dc, runs/32) |
+| Setup at SS, 0.833 ns, 25 ps uncertainty, 5% OCV | no negative slack | sign-off: slice +2.4 ps, encoder +75.7 ps (runs/31), top of 958c149 +29.7 ps; flat across both levels on the top of 2da07bd +20.2 ps. Paths at memory pins (estimates): flat +121.3 ps | runs/31, runs/32 |
+| Hold at SS and FF, 10 ps uncertainty | no negative slack | sign-off: slice +8.1 ps, encoder +12.8 ps (runs/31), top of 958c149 +10.0 ps; flat on the top of 2da07bd +23.5 ps at SS, +2.9 ps at FF. Paths at memory pins (estimates): flat +9.0 ps at FF | runs/31, runs/32 |
+| Placed setup within about 5% of the period | -42 ps | slice +8.2 ps, encoder +39.2 ps (runs/31), top **-50.2 ps, missed** (the ring's allocation count and the slice choice; routed +49.8 ps, listed) | runs/32 |
+| Clock insertion through both levels | at most 650 ps, skew 120 ps | 431.6 ps, skew 60.2 ps (flat, slow corner, 67,449 sinks) | runs/32 |
+| Clock slew at every clock pin | 60 ps at TT (sign-off) | sign-off at TT: slice 41.3 ps, encoder 29.3 ps (runs/31), top of 958c149 27.8 ps; the slice's routed SDC holds 66 ps at SS, met at every corner (`check-clock-slew`) | runs/31, runs/32 |
+| SLVT share | at most 35% | 3.90% over 284,297 cells | runs/32 |
 | Starting utilization of the partitions | 63% | slice 63.12%, encoder 63.22%, each within one row | runs/30 |
 | Channels between partitions | at most 12 um | **36.3 um, missed**: the spine between the slice columns; the sensor and its keep-out need it between slices 0 and 2, and the floorplan keeps it between slices 1 and 3. The other channels are at most 10.8 um | `check_floorplan.tcl` (runs/31) |
 | Die outline | 4:3, 94,100 to 94,130 um2 | 354.24 x 265.68 um, 94,114 um2, fixed in the floorplan scripts | top release run (runs/27) |
 | Sensor corner at 55% W, 40% H with a 6 um keep-out | exact | 194.832, 106.272 um, no cell within 6 um | runs/31 |
-| Sensor interface at SS and FF | no negative slack | worst 444.5 ps (`ts_dout` setup at SS) | flat timing (runs/31) |
+| Sensor interface at SS and FF | no negative slack | worst 547.6 ps (`ts_dout` setup at SS) | flat timing (runs/32) |
 | Routing layers | slice M5, encoder M6, top M7 | within them at every level (floorplan check); the router's report clean at every level | runs/31 |
-| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 968, shifted through in simulation | runs/31 |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | top 0.61% VDD, 0.83% VSS; slice 0.320%, 0.305%; encoder 0.376%, 0.385%; the top with the partitions' current along their pins 0.96% and 0.94% (`check-top-ir`); at the sensor's pins 0.362% | sign-off `ir`, `sensor_ir.py` (runs/31) |
-| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,291 / 36,397 / 66,021; routed 39,642 / 43,202 / 80,485, 282,255 flat | runs/31 |
+| Scan chains | one clock each, about 1,000 flops at most | 89 chains, longest 971, shifted through in simulation | runs/32 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top), 1% at the sensor | slice 0.320%, 0.305%; encoder 0.376%, 0.385% (runs/31); top of 958c149 **4.18% VDD, 4.66% VSS, missed** at the encoder once the sign-off counts the partitions' own power (listed); the project's analysis with the partitions' current along their pins 0.96% and 0.94% and the sensor's pins 0.362% (runs/31) | sign-off `ir` (runs/32), `check-top-ir`, `sensor_ir.py` (runs/31) |
+| Cells (estimate; slice, encoder, top) | 48,000 / 65,000 / 35,000, about 290,000 in all | synthesized 34,291 / 36,397 / 66,715; 284,297 flat after routing | runs/31, runs/32 |
 
 ## Status
 
@@ -64,17 +66,24 @@ Closed:
 - Specification, interface, integration notes, budgets, reset test plan and the design review
   table (`doc/`).
 - Murphi models of the request path (`make model`, `doc/model.rst`): four runs pass, each under
-  two minutes, with the slice chosen at acceptance, the reservation sized by the look, short tiles,
-  withdrawn requests and the next-line prefetch.
-- The full RTL at `ROWS = 8`, with the bit-exact reference model, a self-checking bench of twelve
-  runs (`tb/`; all pass) and six unit benches (`make unit`, in CI). Its logic was frozen at commit
-  7741b58; since then two faults of the row decoder have been mended (`runs/30`) and the front end
-  has changed for the decode rate (`runs/31`).
+  three minutes, with the slice chosen at acceptance, the reservation sized by the look, the ready
+  gate after a withdrawal, ring debt with reads held for their positions and the next-line
+  prefetch.
+- The full RTL at `ROWS = 8`, with the bit-exact reference model, a self-checking bench of
+  fourteen runs (`tb/`; all pass) and six unit benches (`make unit`, in CI). Its logic was frozen
+  at commit 7741b58; since then two faults of the row decoder have been mended (`runs/30`) and the
+  front end has changed for the decode rate and for withdrawn requests (`runs/31`, `runs/32`).
 - The decode rate on mixed tile sizes and with table fills. A request that waits on the pins is
   looked up before it is taken and reserves its tile's own beats, goes to the slice that holds the
   fewest tiles and then the least room that holds it, and a lookup at tile offset 16 fetches the
-  next table line ahead. The three rate phases pass at 200 and 90 cycles: 37.52, 36.44 and 38.00
-  Gsample/s against 34.36, 34.78 and 31.41 before (design review rows H, I and N to V, `runs/31`).
+  next table line ahead. A slice takes a request into ring debt when no slice can hold its tile
+  whole, and each read waits until its ring position is freed. The rate phases pass at 200 and 90
+  cycles: 38.05 on 3 to 7 beats, 38.40 on raw tiles with fills, and half raw, half 5-beat tiles on
+  six orders of the sizes at 36.88 or more (design review rows H, I, N to V and W to Z,
+  `runs/31`, `runs/32`).
+- Every hit meets 6 cycles, also one taken right after a withdrawn request: `mc_req_ready` is
+  gated by the registered valid samples when ready rose on a look, and interface rule 5 keeps a
+  waiting request unchanged (design review row S, bench run `withdraw`, `runs/32`).
 - Coverage and mutants in CI through the sign-off command; the mutant that survived each draw of
   the release is proved to change no sampled value (`make proofs`, in CI).
 - Every level through scan, clock tree, routing, ECO, fill and GDS in CI (`make ci`), with the routed
@@ -105,39 +114,57 @@ Closed:
 
 Open (each listed in `signoff/pending` where a check sees it):
 
-- The top's whole sign-off run fails `levels` alone: the check read the partitions' results when
-  the run started, while their own runs were still going. `signoff run --only levels` after them
-  passes. `make signoff` runs the partitions first, and no such run was made here.
-- The read latency for content with raw tiles mixed with coded ones, and for content that codes at
-  8 to 10 beats a tile, is below the about 100 cycles stated before for content with raw tiles: 95
-  cycles for an even mix of raw and 5-beat tiles, 80 with three quarters raw, under 60 for raw with
-  8-beat tiles, 50 for 9-beat and under 50 for 10-beat coded tiles (`interface.rst`, Read latency).
-  A coded tile holds its ring beats until its last row is decoded. Releasing a coded tile's leading
-  beats once every row has fetched past them, as a raw tile's are released, would raise these
-  figures; it changes the slice and is not done.
+- The design is not signed off: the top of this commit (with the ring debt) has had no sign-off run.
+  The top's last whole run is of commit 958c149 (27 checks passed; `ir` and `levels` failed, both listed), and its `levels` check
+  judged the partitions' finished runs of `runs/31`; the partitions' runs were not repeated, since
+  their layouts are unchanged. A whole `make signoff` in its order has not been run.
+- The top's static drop in the sign-off reads 4.18% on VDD and 4.66% on VSS at the encoder against
+  its 1.5% share once the run counts the partitions' own power, which it did for the first time in
+  `runs/32` (`fbc_top:ir`). Not traced.
+- The read latency stated before for content with raw tiles (about 100 cycles) is met by raw,
+  a quarter raw and half raw mixes, and missed by three quarters raw (90 cycles; 35.54 Gsample/s at
+  100), half raw with 8-beat tiles (60) and content that codes at 9 or 10 beats a tile (70 and 50)
+  (`interface.rst`, Read latency). A coded tile holds its ring beats until its last row is decoded.
+  Releasing its leading beats once every row has fetched past them would change the slice; not done.
+- A rate phase may stall the R channel for a cycle or two where one slice takes consecutive requests
+  because only it holds a raw tile whole; the interface states this case, and the bench fails only
+  on other stalls. Such stalls, of 1 or 2 cycles, came in 9 of 60 orders of the mixed phase at 90
+  cycles (seeds 21 to 30).
 - The spine between the slice columns is 36.3 um wide, against at most 12 um for a top channel
   (`floorplan_fbc_top`).
-- The top's placed setup is -64.9 ps at the next-line probe's line register, which the clock tree's
-  repair closes (+34.9 ps at global routing, +41.4 ps routed; `slack_place_fbc_top`). Registering
-  the probe's start a cycle earlier would take it off the lookup's third cycle.
+- The top's placed setup is -50.2 ps at the ring's allocation count (`u_front.write_ptr`), the slice
+  choice and the reservation register, which the clock tree's repair closes (+49.8 ps routed;
+  `slack_place_fbc_top`).
 - The slice's own routed report reads -6.4 ps at `u_ring.rd_addr_q[0]` and -3.3 ps at
   `u_ring.in_sel`, input-port paths whose sinks clock earlier after the clock slew relief; the
   sign-off's extraction reads +2.4 ps at SS there (`slack_route_fbc_slice`).
 - Release 1.0 holds the release's RTL and layout, and no release has been made since. The sign-off
-  runs of `runs/31` ran on a build of this machine, not on a clean checkout, and the hand-off folder
-  was not built for this layout.
+  runs of `runs/31` and `runs/32` ran on builds of this machine, not on a clean checkout, and the
+  hand-off folder was not built for these layouts.
 - The deck checks a fifth of the top's windows a run, and other draws (`--seed`) have not been run
   on the new top.
 - The partitions pad narrowly met hold ends too (slice 1,907 hold cells, encoder 2,008); a trial of
   the top's setting left the slice with 83 router violations, not traced.
-- Short tiles come only from a request withdrawn and replaced after its look or an entry rewritten
-  before its miss resolves. Directed tests of the front-end unit bench make them, and the withdraw
-  run of the pipeline model covers them; the top bench withdraws no request. One rotation guard (no rotation in a cycle
-  in which a hit enters the same queue) is not reached by any test.
+- Short tiles come only when the motion compensation breaks its rules (a waiting request changed
+  while valid stays high). The front-end unit bench makes them that way; the models reach none.
+  The unit bench checks that no request is taken from 2 edges after a short tile is known, while
+  the plan lets the front end count it at the third or fourth edge; a random run with rule-5 breaks
+  showed such takes and is not in the bench. One rotation guard (no rotation in a cycle in which a
+  hit enters the same queue) is not reached by any test. The bench checks rule 1 only for taken
+  requests, not for one that waits on the pins while its tile is encoded.
+- The protocol models check debt only with one slice (two slices always find an empty one at their
+  size), never reach a first read that waits in the hold register for its position (the unit
+  bench does), and do not model the choice's key for the slice of the last edge or the wait of
+  continuation reads behind a request in the lookup pipeline.
 - Stated and not tested: the write-response latency of 200 cycles behind the encode rate (derived;
   the bench answers writes after 6 cycles), the goals at `ROWS = 4` (never built), the bound of 56
   requests in flight (no run counts them), and a run of invalid-entry requests delaying `rec_done`
   (design review row V).
+- The bench's ring check sees frees only as bounds from the pins, so a read gate that fails at
+  short latency may show only through wrong data; two open requests for one tile on different
+  slices cannot be told apart, and the reads in that window are counted and skipped. The reset runs
+  with a random start state fail in the row monitor at cycle 1 at seed 103 on every RTL tried,
+  the bench's own seeds 9 to 11 pass; not traced.
 - In the sign-off's bench the row-read monitor cannot run (the bench may not reach inside the
   design), so on the netlists a stray row read shows only through wrong samples.
 
