@@ -170,7 +170,7 @@ Open (each listed in `signoff/pending` where a check sees it):
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 42 minutes on 15 cores at the last landing). It needs the tools
+The test command is `make ci` (run by `.ci/run`, about 59 minutes on 15 cores for commit 35660dc, with a sign-off run beside it). It needs the tools
 named in `tools/README.rst`, OpenROAD, Verilator and the sign-off command `signoff`, which judges
 the design (`signoff help`). `make flow` takes every level to GDS, `make signoff` runs the full
 sign-off of every level and the checks across the levels, `make equiv` proves the placed netlists
